@@ -1,0 +1,669 @@
+=====================
+Salon-VOQ interface
+=====================
+
+Salon-VOQ (``voq_core``) is the ingress credit scheduler of one switch core. It
+keeps 2,048 virtual output queues, one entry per queue, and learns their state
+from enqueue reports (from the packet buffer) and from fabric and local credit
+grants. It answers with dequeue commands to the packet buffer and with credit
+requests to the fabric. This document describes what you see at the ports and
+through the register ring, and is complete enough to verify the design from.
+The internal structure is described in the *Salon-VOQ specification*.
+
+Every functional port except the register ring runs on ``core_clk`` (900 MHz,
+1.111 ns). A transfer happens on a rising edge of its clock. "Edge *n*" below
+means the *n*-th rising edge of that clock after a stated reference edge.
+
+
+Ports
+=====
+
+Nothing enters or leaves on the north or south edge. Every output is driven
+straight from a flop.
+
+================  =====  =====  ========  ==================================================
+Name              Dir    Width  Clock     Meaning
+================  =====  =====  ========  ==================================================
+core_clk          in     1                scheduler clock, 900 MHz
+ring_clk          in     1                register ring clock, 250 MHz, asynchronous to core_clk
+core_rst_n        in     1      async     core domain reset, active low
+ring_rst_n        in     1      async     ring domain reset, active low
+enq_valid         in     1      core      enqueue report present
+enq_ready         out    1      core      the core takes a report on this edge (registered)
+enq_queue         in     11     core      queue number of the report
+enq_length        in     14     core      bytes added to the queue
+fgrant_valid      in     1      core      fabric credit grant present (no ready)
+fgrant_queue      in     11     core      queue number of the fabric grant
+fgrant_bytes      in     16     core      credit added, in bytes
+lgrant_valid      in     1      core      local credit grant present (no ready)
+lgrant_queue      in     11     core      queue number of the local grant
+lgrant_bytes      in     16     core      credit added, in bytes
+deq_valid         out    1      core      dequeue command present
+deq_ready         in     1      core      the packet buffer takes the command on this edge
+deq_queue         out    11     core      queue number of the command
+deq_bytes         out    16     core      bytes to dequeue, never 0
+deq_path          out    1      core      0 fabric, 1 local
+creq_valid        out    1      core      credit request present
+creq_ready        in     1      core      the fabric interface takes the request on this edge
+creq_queue        out    11     core      queue number of the request
+creq_state        out    2      core      request state of the queue (see `Request states`_)
+ring_in_data      in     8      ring      register ring byte in
+ring_in_frame     in     1      ring      high on every byte of a packet
+ring_out_data     out    8      ring      register ring byte out
+ring_out_frame    out    1      ring      high on every byte of a packet
+scan_en           in     1                scan shift enable, 0 in functional use
+test_mode         in     1                test mode, 0 in functional use
+scan_in           in     36               scan chain inputs
+scan_out          out    36               scan chain outputs
+================  =====  =====  ========  ==================================================
+
+Scan chain bits ``[8k+7:8k]`` belong to slice *k* (k = 0 to 3), and bits
+``[35:32]`` are the top's own chains. Keep ``scan_en`` and ``test_mode`` low in
+every functional test. In the RTL ``scan_out`` is tied low, because the chains
+are stitched in the layout.
+
+Port timing (mode ``func``, budgets outside the core):
+
+===========================================  ==================================
+Ports                                        External delay
+===========================================  ==================================
+``enq_*``, ``fgrant_*``, ``lgrant_*``        500 ps (``enq_ready`` too)
+``deq_*``                                    440 ps (``deq_ready`` too)
+``creq_*``                                   610 ps (``creq_ready`` too)
+``ring_*``                                   2.0 ns
+``scan_*`` in ``func``                       40% of the period
+every port in scan shift (10 ns)             40% of the period
+===========================================  ==================================
+
+Every minimum delay is 0. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
+outputs are loaded with 10 fF.
+
+
+Queue numbering
+===============
+
+A queue number ``q[10:0]`` is split as follows. Neighbouring queue numbers fall
+in different slices, and then in different banks of a slice.
+
+=============  ===================  ==============================================
+Field          Bits (BANKS = 4)     Meaning
+=============  ===================  ==============================================
+slice          ``q[1:0]``           slice 0 to 3, also ring hop 1 to 4
+index          ``q[10:2]``          ``i``, the queue within its slice (0 to 511)
+bank           ``q[3:2]``           ``i mod BANKS``
+row            ``q[10:4]``          ``i div BANKS``, one row holds exactly one queue
+=============  ===================  ==============================================
+
+``BANKS`` is a package constant of 2 to 4, planned at 4 and confirmed at the
+first synthesis. The core serves queues 0 to ``512 x BANKS - 1``. With 4 banks
+every 11-bit number is a queue. With fewer banks an event for a higher number is
+an out-of-range event (see `Errors and limits`_). Slice *k* is the instance
+``u_slice_sw``, ``u_slice_se``, ``u_slice_nw`` or ``u_slice_ne`` for *k* = 0,
+1, 2 and 3.
+
+
+Transfers
+=========
+
+Enqueue reports
+---------------
+
+A report is taken on a rising edge at which ``enq_valid`` and ``enq_ready`` are
+both high. The core places no rule on ``enq_valid`` or the payload while
+``enq_ready`` is low, so a sender can hold or withdraw a report. ``enq_ready``
+is registered, and falls when the core's enqueue buffers are close to full.
+A report adds ``enq_length`` to the queue's queued bytes. A length of 0 is
+taken and changes nothing but the request check.
+
+Credit grants
+-------------
+
+Grants have no ready. Each edge at which ``fgrant_valid`` (or ``lgrant_valid``)
+is high carries one grant, and a grant adds its bytes to the queue's credit.
+Both interfaces add to the same credit, whatever the queue's path. The two
+interfaces are independent, and both can carry a grant on the same edge, also
+for the same queue. A grant that is taken is dropped only for a full grant
+buffer (see `Errors and limits`_), a disabled or uncorrectable queue, or an
+out-of-range queue number, and every dropped grant is counted. Grants that
+arrive while the core is in reset or initialising are ignored.
+
+Dequeue commands
+----------------
+
+A command is taken on a rising edge at which ``deq_valid`` and ``deq_ready`` are
+both high. Once ``deq_valid`` is high, the command and ``deq_valid`` stay
+unchanged until the command is taken. Only a core reset removes a command that
+was not taken. ``deq_ready`` can be low for any length of time, and no command
+is lost or repeated meanwhile.
+
+Credit requests
+---------------
+
+A request is taken on a rising edge at which ``creq_valid`` and ``creq_ready``
+are both high, and is held like a dequeue command until it is taken.
+``creq_ready`` can be low for any length of time. Requests then wait inside the
+core without holding up enqueues, grants or dequeues, and requests for one queue
+merge, so that when ``creq_ready`` returns every queue whose state changed
+sends its latest state.
+
+
+Queue state
+===========
+
+Each queue has one table entry. You see it through the table registers of its
+slice (see `Table access`_).
+
+=============  ===========  ===============================================
+Field          Bits         Meaning
+=============  ===========  ===============================================
+``credit``     24, signed   credit balance in bytes
+``queued``     24           bytes reported and not yet dequeued
+``path``       1            0 fabric, 1 local
+``port``       4            local egress port (0 to 15)
+``req_state``  2            last request state sent for the queue
+``enabled``    1            0: every event for the queue is dropped
+=============  ===========  ===============================================
+
+The entry is stored as a 64-bit codeword. Bits ``[23:0]`` hold ``credit``,
+``[47:24]`` ``queued``, ``[48]`` ``path``, ``[52:49]`` ``port``, ``[54:53]``
+``req_state``, ``[55]`` ``enabled`` and ``[63:56]`` the SEC-DED check bits.
+Every one of the 64 bits is covered by the code, so one flipped bit anywhere is
+corrected and any two flipped bits are detected.
+
+After a core reset every entry is zero and disabled.
+
+Eligibility and dequeue size
+----------------------------
+
+A queue is eligible when it is enabled, its entry is not uncorrectable,
+``credit > 0`` and ``queued > 0``. An eligible queue is offered on its own path
+(``path``). Every command for it carries::
+
+    deq_bytes = min(queued, quantum[path])
+
+where ``quantum`` is the slice's ``QUANTUM_F`` or ``QUANTUM_L`` register at the
+time the command is sized. The command subtracts ``deq_bytes`` from both
+``queued`` and ``credit``. The credit balance can therefore end below zero, but
+by less than one quantum, and the queue is not offered again until grants bring
+it above zero. ``deq_path`` is the queue's ``path``.
+
+A queue is never dequeued on stale state. Commands for one queue leave in the
+order in which they were sized, so for each queue you can check the following at
+the port, as long as no grant is dropped and no table write intervenes:
+
+* every command carries at least 1 byte and at most the quantum of its path;
+* the bytes of all commands never exceed the bytes reported;
+* when a command appears, the bytes of all grants taken so far minus the bytes
+  of the earlier commands are above zero;
+* once traffic stops, every queue whose credit is above zero has had all its
+  reported bytes dequeued;
+* a queue holding exactly one quantum of bytes and enough credit gets exactly
+  one command.
+
+Request states
+--------------
+
+The request state is a function of ``queued`` and the slice's thresholds,
+evaluated in this order:
+
+=======  ==================================================
+State    Condition
+=======  ==================================================
+0        ``queued == 0``
+1        ``queued < THRESH1``
+2        ``queued < THRESH2``
+3        otherwise
+=======  ==================================================
+
+Whenever an event leaves a queue in a state that differs from its ``req_state``,
+a request is scheduled for the queue. When the request is issued, the state is
+computed again from the latest entry. If it still differs, the core sends
+(queue, state) and stores the state in ``req_state``. Otherwise nothing is sent.
+From this you can check that:
+
+* two consecutive requests for one queue never carry the same state, unless a
+  table write changed ``req_state`` between them;
+* once traffic stops and ``creq_ready`` is high, the last request sent for each
+  queue carries its current state (or the queue's ``req_state`` already
+  matched it, and nothing was sent);
+* a disabled queue sends no requests.
+
+After a reset no requests are sent, because every entry holds
+``queued = 0`` and ``req_state = 0``.
+
+
+Arbitration and shaping
+=======================
+
+Each slice offers at most one queue a cycle on each path. The merged arbiter
+picks one of the eight offers (4 slices x 2 paths) each cycle. It serves local
+and fabric in rounds. Each round picks up to *L* local offers and up to *F*
+fabric offers, where *L* and *F* are the local and fabric weights in
+``ARB_WEIGHT``. A path that has no offer waiting is skipped, so the arbiter
+never idles while an offer waits. Within a
+path it serves the slices round robin. The order within a round is free.
+
+A local port *p* is shaped while ``SHAPE_ENABLE[p]`` is set. Its token bucket
+(in 1/16 byte) is refilled every cycle by ``RATE[p]`` up to ``BURST[p]``, and
+charged at the pick by the command's bytes. Port *p* is over rate while it is
+shaped and its bucket is negative. A local command for a port that is over rate
+is not picked, but waits. Fabric commands are never held by shaping. Because a
+command is picked whenever its bucket is zero or above, a shaped port gets in
+any window of *T* cycles at most::
+
+    bucket at the start of the window + T x RATE[p] / 16 + one quantum
+
+bytes. While one port of a slice is over rate, the other ports of that slice
+keep their commands flowing. When two or more ports of one slice are shaped to a
+rate of 0 at the same time, that slice's local path can stop until a bucket
+refills or shaping is turned off. This is a stated limit of the specification
+and is not tested.
+
+
+Register ring
+=============
+
+The register ring carries one register access at a time between a host and the
+nodes of the core. It runs on ``ring_clk``. Bytes enter at ``ring_in`` and leave
+at ``ring_out`` after passing every node in this order:
+
+=====  =====================  ====================================
+Hop    Node                   Registers
+=====  =====================  ====================================
+0      top node               top registers
+1      slice 0 (u_slice_sw)   slice registers, queues ``q[1:0] = 0``
+2      slice 1 (u_slice_se)   slice registers, queues ``q[1:0] = 1``
+3      slice 2 (u_slice_nw)   slice registers, queues ``q[1:0] = 2``
+4      slice 3 (u_slice_ne)   slice registers, queues ``q[1:0] = 3``
+=====  =====================  ====================================
+
+Packet format
+-------------
+
+A packet is 7 bytes, sent on consecutive edges with ``ring_in_frame`` high on
+each byte. At least one idle edge (frame low) separates two packets.
+
+====  ===========================================================
+Byte  Bits
+====  ===========================================================
+0     ``[7:6]`` op, ``[5:4]`` status, ``[3:0]`` hop
+1     address ``[15:8]``
+2     address ``[7:0]``, the word address of a 32-bit register
+3     data ``[31:24]``
+4     data ``[23:16]``
+5     data ``[15:8]``
+6     data ``[7:0]``
+====  ===========================================================
+
+====  ===========  =====================================================
+Code  Op           Status
+====  ===========  =====================================================
+00    error        none: the packet has not been taken by a node
+01    read         ok
+10    write        error
+11    error        not used
+====  ===========  =====================================================
+
+Send a request with status 00, the hop of the node that you address and, for a
+read, any data. A node takes a packet whose status is 00 and whose hop is 0, and
+forwards every other packet, with its hop decreased by one when the status is 00
+and the hop is not 0. It does not forward the packet that it takes. After the
+access it sends the response in place of the request: byte 0 is
+``{op, status, 0}``, then the address, then the read data, or for a write the
+write data echoed.
+
+A response with status 01 means that the access was done. A response with status
+10 means that it was not done, for one of these reasons:
+
+* the node's core domain is in reset, or has not been out of reset long enough
+  (see `Resets`_);
+* the op is 00 or 11;
+* the address is not mapped in that node;
+* a table access names an index at or above ``128 x BANKS``.
+
+A packet that returns with status 00 was taken by no node (its hop was 5 or
+more when sent, and comes back decreased by 5).
+
+Access rules
+------------
+
+* Send one packet, and wait for its response before you send the next.
+* A packet that reaches a node while that node is busy with an access is
+  forwarded unchanged. With one access at a time this does not happen.
+* A response has no fixed latency. Register accesses take a few tens of
+  ``ring_clk`` cycles, and table accesses and fills also wait for the slice.
+  Treat a response that has not arrived 1,000 ``ring_clk`` cycles after the
+  last byte was sent as a failure.
+* A packet of other than 7 bytes is outside the protocol and its outcome is not
+  specified.
+
+Register access rules
+---------------------
+
+Registers are 32 bits wide. Bits outside the listed fields read 0, and writes to
+them are ignored. A signed field reads as its own bits, without sign extension.
+
+===================  ==============================================================
+Access               Behaviour
+===================  ==============================================================
+RW                   read and write
+RO                   read only; a write is ignored and answered with status 01
+RO, write clears     a write of any value clears the register to 0
+W1C                  writing 1 to a bit clears it; writing 0 leaves it
+WO                   write only; reads return 0
+===================  ==============================================================
+
+A write that a register refuses (a quantum or weight of 0) leaves the register
+unchanged, sets its status flag and is answered with status 01.
+
+
+Top registers (hop 0)
+=====================
+
+================  ============  =================  ==========  =============================================================
+Address           Name          Access             Reset       Fields
+================  ============  =================  ==========  =============================================================
+0x0000            ID            RO                 0x564F5101
+0x0001            ARB_WEIGHT    RW                 0x00000101  ``[7:0]`` local weight, ``[15:8]`` fabric weight
+0x0002            STATUS        RO, W1C            0           ``[0]`` core ready (RO), ``[8]`` out-of-range event seen,
+                                                               ``[9]`` weight write refused, ``[10]`` grant ignored while
+                                                               not ready
+0x0003            RANGE_DROPS   RO, write clears   0           ``[15:0]`` events dropped for an out-of-range queue,
+                                                               saturating
+0x0004            DEQ_COUNT     RO, write clears   0           ``[31:0]`` dequeue commands taken at the port, wrapping
+0x0005            CREQ_COUNT    RO, write clears   0           ``[31:0]`` credit requests taken at the port, wrapping
+0x0006            SHAPE_ENABLE  RW                 0           bit *p*: local port *p* is shaped
+0x0100 + *p*      RATE[p]       RW                 0x00000100  ``[15:0]`` tokens added each cycle, in 1/16 byte
+0x0110 + *p*      BURST[p]      RW                 0x0000FFFF  ``[23:0]`` bucket limit in bytes
+0x0120 + *p*      BUCKET[p]     RO                 0x000FFFF0  ``[27:0]`` bucket, signed, 4 fraction bits
+================  ============  =================  ==========  =============================================================
+
+A write to ``ARB_WEIGHT`` in which either weight is 0 is refused as a whole and
+sets ``STATUS[9]``. A bucket is reset to its burst size (the reset value
+shown is that of the reset ``BURST``), and ``BURST`` values above ``0x7FFFFF``
+act as ``0x7FFFFF``, the largest bucket. Whether the bucket of a port that is
+not shaped is charged and refilled is free, so read ``BUCKET[p]`` only for
+shaped ports.
+
+
+Slice registers (hops 1 to 4)
+=============================
+
+Every slice has the same registers.
+
+=======  ===========  =================  ==========  ===========================================================
+Address  Name         Access             Reset       Fields
+=======  ===========  =================  ==========  ===========================================================
+0x0000   ID           RO                 0x564F5301
+0x0001   STATUS       RO, W1C            0           ``[0]`` ready (RO), ``[8]`` fabric grant dropped, ``[9]``
+                                                     local grant dropped, ``[10]`` credit saturated, ``[11]``
+                                                     queued saturated, ``[12]`` single-bit error corrected,
+                                                     ``[13]`` double-bit error, ``[14]`` quantum write refused,
+                                                     ``[15]`` event dropped (disabled or uncorrectable entry),
+                                                     ``[16]`` merged grant saturated
+0x0002   QUANTUM_F    RW                 0x00000800  ``[15:0]`` fabric quantum in bytes, a write of 0 is refused
+0x0003   QUANTUM_L    RW                 0x00000800  ``[15:0]`` local quantum in bytes, a write of 0 is refused
+0x0004   THRESH1      RW                 0x00001000  ``[23:0]`` request state 1 below this
+0x0005   THRESH2      RW                 0x00010000  ``[23:0]`` request state 2 below this, 3 at or above
+0x0006   SBE_COUNT    RO, write clears   0           ``[15:0]`` events that corrected a single-bit error,
+                                                     saturating
+0x0007   DBE_COUNT    RO, write clears   0           ``[15:0]`` events of any kind that found an
+                                                     uncorrectable entry, saturating
+0x0008   DBE_QUEUE    RO, write clears   0           ``[8:0]`` index of the first uncorrectable entry since the
+                                                     last clear, ``[31]`` valid
+0x0009   DROP_COUNT   RO, write clears   0           ``[15:0]`` reports and grants dropped for a disabled
+                                                     queue or an uncorrectable entry, saturating
+0x000A   GDROP_COUNT  RO, write clears   0           ``[15:0]`` grants dropped for a full buffer, saturating
+0x000B   SAT_COUNT    RO, write clears   0           ``[15:0]`` saturations of credit or queued, saturating
+0x0010   INJECT_LO    RW                 0           codeword bits ``[31:0]`` to flip in the next table write
+0x0011   INJECT_HI    RW                 0           codeword bits ``[63:32]`` to flip in the next table write
+0x0012   INJECT_ARM   RW                 0           ``[0]`` armed, clears itself when the next table write is
+                                                     written
+0x0020   TBL_CMD      WO                             ``[9]`` 1 write, 0 read, ``[8:0]`` index
+0x0021   TBL_CREDIT   RW                 0           ``[23:0]`` credit, signed
+0x0022   TBL_QUEUED   RW                 0           ``[23:0]`` queued
+0x0023   TBL_CONTROL  RW                 0           ``[0]`` enabled, ``[1]`` path, ``[5:2]`` port, ``[7:6]``
+                                                     req_state, ``[8]`` uncorrectable (RO, from the last table
+                                                     read)
+0x0024   TBL_FILL     WO                             ``[0]`` go, ``[1]`` port from index
+=======  ===========  =================  ==========  ===========================================================
+
+The counters count events of the slice's own queues. Selections, request
+events and table accesses are internal events, and ``DROP_COUNT`` never counts
+them. The index in ``TBL_CMD`` and
+``DBE_QUEUE`` is ``i = q[10:2]``.
+
+Table access
+------------
+
+Write the entry's fields to ``TBL_CREDIT``, ``TBL_QUEUED`` and ``TBL_CONTROL``,
+then write ``TBL_CMD`` with bit 9 set and the index. The table write replaces
+the whole entry, with a fresh check code. It passes through the bank pipeline in
+order with the other events on that queue, and the entry's eligibility and
+request state are computed afterwards as for any event. A table write is never
+dropped, so it is the way to enable a queue, to set its path and port, and to
+repair an uncorrectable entry. The response to the ``TBL_CMD`` write comes
+after the entry has been written.
+
+To read an entry, write ``TBL_CMD`` with bit 9 clear and the index, then read
+the three table registers. They hold the entry as it was after every earlier
+event on that queue. A single-bit error is shown corrected. ``TBL_CONTROL[8]``
+is set if the entry was uncorrectable, and the other fields then hold the stored
+bits uncorrected. A table read changes
+nothing in the entry and is never dropped, but it counts a single-bit or
+double-bit error like any other event (``SBE_COUNT``, or ``DBE_COUNT`` and
+``DBE_QUEUE``).
+
+``TBL_FILL`` with bit 0 set writes the entry held in the three table registers to
+every queue of the slice, one row per bank and cycle, and the response comes
+when the last row is written (about 128 cycles of ``core_clk`` on an idle
+slice). With bit 1 also set, each queue's port is its index mod 16
+(``q[5:2]``) instead of ``TBL_CONTROL[5:2]``. A fill is the quick way to set up
+every queue before traffic.
+
+Error injection
+---------------
+
+Write the bits to flip into ``INJECT_LO`` and ``INJECT_HI`` and set
+``INJECT_ARM[0]``. The next table write (``TBL_CMD`` with bit 9 set) stores its
+codeword with those bits flipped, and ``INJECT_ARM`` clears. One flipped bit
+gives a correctable entry, and two give an uncorrectable one. Events for other
+queues written in the meantime are not affected. Do not start a fill while
+injection is armed, because which entry of the fill takes the flip is not
+specified.
+
+
+Resets
+======
+
+Each domain has its own reset. ``core_rst_n`` and ``ring_rst_n`` are asserted
+asynchronously, and their release is synchronised inside the core. Keep both
+clocks running during either reset. The core domain holds the scheduler and
+every register, and the ring domain holds the ring nodes' packet logic.
+
+Core reset
+----------
+
+Any low pulse on ``core_rst_n`` resets the core domain for at least 16
+``core_clk`` cycles. From the 4th edge after ``core_rst_n`` falls:
+
+* ``enq_ready``, ``deq_valid`` and ``creq_valid`` are low;
+* grants are ignored;
+* every queue entry, count, bucket and register returns to its reset value
+  once the reset ends, and reports, grants, commands and requests that were
+  inside the core are lost;
+* ring accesses to the core domain are answered with status 10, and an access
+  in progress when the reset came is answered with status 10 or, if it finished
+  just before, with status 01.
+
+After ``core_rst_n`` rises, every slice writes a zeroed, disabled entry to all
+of its rows, and the core then becomes ready. The core is ready from the first
+edge at which ``enq_ready`` is high, at most 200 cycles after ``core_rst_n``
+rises. From that edge on, reports and grants are taken, and every register
+access is served. Before it, grants are ignored (from the end of the reset on,
+each one sets the top ``STATUS[10]``), and an access may be answered with status
+10. To find the end of a reset through the ring, read the top ``STATUS`` until
+it answers with status 01 and bit 0 set. The first access sent after that is
+served.
+
+Ring reset
+----------
+
+A ring reset clears the ring nodes and leaves the core domain running. Enqueue
+reports, grants, commands and requests go on with no effect, and every register
+keeps its value. An access in progress is abandoned. No response comes for it,
+and a write in it may or may not have taken effect. A packet that was leaving
+``ring_out`` may be cut short, so discard any packet of fewer than 7 bytes.
+
+The ring takes packets whose first byte arrives on the 16th ``ring_clk`` edge
+after ``ring_rst_n`` rises or later, and the first such access is served. Bytes
+that arrive earlier are ignored.
+
+
+Where requests meet
+===================
+
+The table below gives, for every case where two requests can meet on one queue
+or one resource, the outcome or that the order is free. "Row order" is the order
+in which events enter the bank pipeline. Events on one queue are always applied
+in row order, each to the entry left by the one before, and the row order of
+events that arrive within a few cycles of each other is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Report and grant for one queue on one edge, or a few cycles apart
+     - Both are applied. Their order is free and the resulting entry is the
+       same either way.
+   * - Fabric and local grant for one queue on one edge
+     - Both are applied, in either order.
+   * - Several reports for one queue
+     - Applied in the order they were taken.
+   * - Report or grant against a dequeue of that queue
+     - Applied in row order. A report that comes first is included in the
+       command's size. The per-queue rules of `Eligibility and dequeue size`_
+       hold in every order.
+   * - Grant arriving as the arbiter selects the same queue
+     - The queue is dequeued once. It can be offered again only after that
+       command has been sized.
+   * - Two queues of one slice becoming eligible on one edge
+     - Both are dequeued, one after the other. No command is lost.
+   * - Grants for one queue while an earlier one still waits
+     - The bytes are added to the waiting grant of the same path, up to
+       1,048,575 bytes. Beyond that the excess is lost and ``STATUS[16]`` is
+       set. Grants for a single queue are never dropped for a full buffer.
+   * - Both grant paths loaded on one bank
+     - The bank takes grants of both paths in turn. Drops happen only beyond
+       the grant-drop limit (see `Errors and limits`_), and every drop is
+       counted.
+   * - Request event against a dequeue of that queue
+     - The request carries the state after every event ahead of it in row
+       order. If that state equals ``req_state``, nothing is sent.
+   * - ``creq_ready`` low for a long time
+     - Requests merge per queue and none is lost. Dequeues continue at the full
+       rate.
+   * - ``deq_ready`` low
+     - Offers wait inside the core. Once their buffers are full, queues stay
+       eligible but are not dequeued. No command is lost.
+   * - Table write against traffic on that queue
+     - Applied in row order. A command sized before the write is sent with the
+       old size. Events after the write apply to the written entry. A
+       selection that meets a written entry that is no longer eligible ends
+       without a command.
+   * - Table read against traffic
+     - Returns the entry after every event ahead of it in row order.
+   * - Table fill against traffic
+     - Events already in the bank pipeline are applied before the fill writes
+       their row. From then until the fill ends the bank takes no other event,
+       and waiting reports, grants and selections are applied after the fill.
+       Grants still merge and can be dropped as usual, and ``enq_ready`` can
+       fall.
+   * - Quantum write against traffic
+     - Commands sized after the write use the new quantum, and commands sized
+       within a few cycles of it use either value.
+   * - Write of 0 to a quantum
+     - Refused. The register keeps its value, ``STATUS[14]`` is set and the
+       response has status 01. No command ever carries 0 bytes.
+   * - Write of 0 to an arbiter weight
+     - Refused as a whole. ``ARB_WEIGHT`` keeps its value and the top
+       ``STATUS[9]`` is set.
+   * - Event for an out-of-range queue (BANKS below 4)
+     - The report is taken or the grant accepted, then dropped at the top,
+       counted in ``RANGE_DROPS`` and flagged in the top ``STATUS[8]``.
+   * - Report or grant for a disabled queue
+     - Dropped, counted in the slice's ``DROP_COUNT`` and flagged in
+       ``STATUS[15]``. The entry is unchanged. A selection that finds its queue
+       disabled by a table write ends without a command.
+   * - Credit or queued reaching its limit
+     - The field saturates at 8,388,607 (credit) or 16,777,215 (queued). Each
+       saturating event is counted in ``SAT_COUNT`` and flagged in
+       ``STATUS[10]`` or ``STATUS[11]``.
+   * - Single-bit error in an entry
+     - Corrected and counted in ``SBE_COUNT`` (``STATUS[12]``). The event goes
+       on with the corrected entry and writes it back with a good code.
+   * - Double-bit error in an entry
+     - The event is dropped and the queue stops being eligible. The event is
+       counted in ``DBE_COUNT`` (``STATUS[13]``), and also in ``DROP_COUNT``
+       (``STATUS[15]``) if it is a report or a grant. The index is held in
+       ``DBE_QUEUE`` if it holds none. Every later event on that entry is
+       dropped and counted in the same way until a table write replaces it. A
+       selection of that queue ends without a command, a pending request for
+       it is not sent, and the path goes on dequeuing other queues.
+   * - Core reset during traffic or during an access
+     - See `Core reset`_.
+   * - Ring reset during traffic or during an access
+     - See `Ring reset`_.
+   * - Access in the first cycle after a reset ends
+     - Served (see `Resets`_).
+   * - Any port during a core reset or initialisation
+     - ``enq_ready``, ``deq_valid`` and ``creq_valid`` are low, and grants are
+       ignored.
+
+
+Errors and limits
+=================
+
+Grants are the only input that can be lost for lack of room, because they have
+no ready. A grant is dropped when its path's grant buffer in the slice is full
+of waiting grants for other queues. The
+specification's grant-drop limit is as follows. No grant is dropped while the
+two grant interfaces together carry at most 11 grants for any one bank of one
+slice in every window of 16 cycles, outside a table fill. Grants for a single
+queue are never dropped at any rate. Above that rate, drops are possible, each
+drop is counted in ``GDROP_COUNT`` and flagged in ``STATUS[8]`` or ``[9]``, and
+the other banks, and enqueue reports to the flooded bank, keep flowing.
+
+The testbench measures these limits of the specification on the RTL and on the
+final netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Figure
+     - Limit
+     - How it is measured
+   * - ``dequeue_per_cycle``
+     - 1.0
+     - Commands taken per cycle, over a window after warm-up, with
+       ``deq_ready`` and ``creq_ready`` high, one report and one grant per path
+       every cycle, and eligible queues in every slice. A command must be
+       taken on every edge of the window.
+   * - ``grant_to_dequeue_cycles``
+     - 12 at most
+     - Edges from the one at which a grant is sampled to the first one at which
+       ``deq_valid`` is sampled high with a command for that queue. The queue
+       holds bytes and has credit 0 before the grant, and may be in any slice,
+       since every slice has the same latency. There is no other traffic and
+       ``deq_ready`` is high. The design's plan is 10.
+   * - ``eligibility_loop_cycles``
+     - 6 at most
+     - Edges between two commands for one eligible queue, with no other
+       traffic and ``deq_ready`` high. The design's plan is 5, so a single
+       queue gets at most one command every 5 cycles.
+   * - grant drops
+     - none
+     - No ``GDROP_COUNT`` within the grant-drop limit above.

@@ -1,0 +1,88 @@
+# Core power grid
+
+source [file dirname [info script]]/../platform.tcl
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(CORE_BUILD)
+set abstract $::env(SLICE_BUILD)/abstract
+file mkdir $build/reports
+
+step "read floorplan"
+read_platform SS $abstract/voq_slice.lef $abstract/voq_slice_SS.lib
+read_db $build/2_floorplan.odb
+set_wire_values
+
+# Join supply pins to the nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Build the core grid
+# The spine's rails reach M7 through M5 and M6 straps, which stop at the
+# slices. M7 straps run over the whole core and drop onto the slices' M6
+# straps. M8 and M9 carry power alone and form the mesh under the bumps.
+# Via arrays above M6 are spaced apart by -cut_pitch, because the default
+# arrays break the cut spacing of V6 to V8.
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Drop the M7 straps onto the slices' M6 straps
+define_pdn_grid -name slices -macro -cells voq_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Check both nets
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/reports/grid_$net.rpt
+}
+
+# Write the bump feed points
+# Bumps stand on a 40 um grid for each rail, the VSS grid shifted by half a
+# pitch in both directions from the VDD grid. Each bump's 16 um pad feeds
+# the M9 straps of its rail beneath it, at one point on each.
+set bump_pitch 40.0
+set pad_size 16.0
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set channel [open $build/reports/power_sources.toml w]
+foreach net {VDD VSS} shift {0.0 0.5} {
+  set points {}
+  set straps {}
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
+      }
+    }
+  }
+  for {set y [expr {($shift + 0.5) * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    for {set x [expr {($shift + 0.5) * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+      foreach strap [lsort -real -unique $straps] {
+        if {abs($strap - $x) <= $pad_size / 2} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+        }
+      }
+    }
+  }
+  puts $channel "sources.$net = \[[join $points {, }]\]"
+  puts "  $net: [llength $points] feed points under bumps at a $bump_pitch um pitch"
+}
+close $channel
+
+write_db $build/2_pdn.odb
+write_def $build/2_pdn.def
+step "power grid written"

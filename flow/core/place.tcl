@@ -1,0 +1,49 @@
+# Core placement
+
+source [file dirname [info script]]/../platform.tcl
+source [file dirname [info script]]/../scan.tcl
+source [file dirname [info script]]/../report.tcl
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(CORE_BUILD)
+set abstract $::env(SLICE_BUILD)/abstract
+file mkdir $build/reports
+
+step "read power grid"
+read_platform SS $abstract/voq_slice.lef $abstract/voq_slice_SS.lib
+read_db $build/2_pdn.odb
+read_sdc $::env(CORE_SDC)
+set_wire_values
+bar_cells
+set_routing_layers -signal M2-M7
+set block [ord::get_db_block]
+
+step "global placement"
+global_placement -timing_driven -density 0.6 -random_seed 1
+
+step "scan stitching"
+stitch_scan_chains $block
+
+step "repair"
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_placed_timing $build/reports design_repair
+
+# Repair setup on the placement
+# The report above keeps the paths as the netlist gives them, for the RTL.
+step "setup repair"
+repair_timing -setup -skip_last_gasp
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v
+
+step "reports"
+estimate_parasitics -placement
+report_placed_timing $build/reports placed
+report_routing_estimate $build/reports M2 M7
+step "placement written"

@@ -2,7 +2,9 @@
 
 module voq_bank_controller
   import voq_pkg::*;
-(
+#(
+  parameter int BANK = 0
+) (
   input  logic clk,
   input  logic reset,
   input  logic test_enable,
@@ -21,6 +23,8 @@ module voq_bank_controller
   input  logic [ROW_BITS-1:0] table_row,
   input  logic table_write,
   output logic table_issue,
+  input  logic fill_start,
+  input  logic fill_port_index,
   input  logic request_valid,
   input  logic [ROW_BITS-1:0] request_row,
   output logic request_issue,
@@ -63,6 +67,7 @@ module voq_bank_controller
   output logic table_done,
   output entry_t table_entry,
   output logic table_uncorrectable,
+  output logic fill_done,
 
   // Registers
   input  logic [BYTES_BITS-1:0] quantum [2],
@@ -98,6 +103,7 @@ module voq_bank_controller
     KIND_ENQUEUE,
     KIND_DEQUEUE,
     KIND_TABLE,
+    KIND_FILL,
     KIND_REQUEST
   } kind_t;
 
@@ -145,6 +151,7 @@ module voq_bank_controller
   logic choose_enqueue;
   logic choose_table;
   logic choose_request;
+  logic choose_fill;
   logic dequeue_here;
   logic dequeue_path;
 
@@ -165,6 +172,31 @@ module voq_bank_controller
   assign table_ready = table_valid & ~(s0_valid & (s0_row == table_row));
   assign request_ready = request_valid & ~(s0_valid & (s0_row == request_row));
 
+  // Step a table fill through every row
+  // The fill has the bank to itself, so every other source waits in its
+  // buffer and the events already in the pipeline finish ahead of it.
+  logic fill_active;
+  logic [ROW_BITS-1:0] fill_row;
+  logic fill_ready;
+
+  assign fill_ready = fill_active & ~(s0_valid & (s0_row == fill_row));
+  assign choose_fill = ready & fill_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_active <= 1'b0;
+      fill_row <= '0;
+    end else if (fill_start) begin
+      fill_active <= 1'b1;
+      fill_row <= '0;
+    end else if (choose_fill) begin
+      fill_row <= fill_row + ROW_BITS'(1);
+      if (fill_row == ROW_BITS'(ROWS - 1)) begin
+        fill_active <= 1'b0;
+      end
+    end
+  end
+
   assign enqueue_urgent = enqueue_valid & (enqueue_wait == WAIT_FULL);
   assign table_urgent = table_ready & (table_wait == WAIT_FULL);
   assign request_urgent = request_ready & (request_wait == WAIT_FULL);
@@ -176,8 +208,8 @@ module voq_bank_controller
 
   // Open the slot to dequeues
   // An urgent dequeue path displaces grants and the other path.
-  assign dequeue_open[0] = ready & ~urgent_other & (dequeue_urgent[0] | (~grant_any & ~dequeue_urgent[1]));
-  assign dequeue_open[1] = ready & ~urgent_other & (dequeue_urgent[1] | (~grant_any & ~dequeue_urgent[0]));
+  assign dequeue_open[0] = ready & ~fill_active & ~urgent_other & (dequeue_urgent[0] | (~grant_any & ~dequeue_urgent[1]));
+  assign dequeue_open[1] = ready & ~fill_active & ~urgent_other & (dequeue_urgent[1] | (~grant_any & ~dequeue_urgent[0]));
 
   // Rank the other sources
   always_comb begin
@@ -185,7 +217,7 @@ module voq_bank_controller
     choose_enqueue = 1'b0;
     choose_table = 1'b0;
     choose_request = 1'b0;
-    if (ready) begin
+    if (ready && !fill_active) begin
       if (enqueue_urgent) begin
         choose_enqueue = 1'b1;
       end else if (table_urgent) begin
@@ -233,6 +265,9 @@ module voq_bank_controller
     end else if (choose_table) begin
       s0_kind_next = KIND_TABLE;
       s0_row_next = table_row;
+    end else if (choose_fill) begin
+      s0_kind_next = KIND_FILL;
+      s0_row_next = fill_row;
     end
   end
 
@@ -265,7 +300,7 @@ module voq_bank_controller
   // S0 register
   logic s0_gated_clk;
 
-  assign s0_load = ready & (grant_any | enqueue_valid | table_ready | request_ready | (|dequeue_open));
+  assign s0_load = ready & (grant_any | enqueue_valid | table_ready | request_ready | fill_ready | (|dequeue_open));
 
   voq_clock_gate u_gate_s0 (
     .clk(clk),
@@ -276,7 +311,7 @@ module voq_bank_controller
 
   logic s0_valid_next;
 
-  assign s0_valid_next = dequeue_here | choose_grant | choose_enqueue | choose_table | choose_request;
+  assign s0_valid_next = dequeue_here | choose_grant | choose_enqueue | choose_table | choose_request | choose_fill;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -452,13 +487,15 @@ module voq_bank_controller
   logic s2_poison;
   logic s2_eligible;
   logic s2_in_flight;
+  logic [PORT_BITS-1:0] fill_port;
 
   assign s2_active = s2_current.enabled & ~s2_current_poison;
-  assign s2_dropped = s2_valid & ~s2_active & (s2_kind == KIND_GRANT || s2_kind == KIND_ENQUEUE || s2_kind == KIND_DEQUEUE);
+  assign s2_dropped = s2_valid & ~s2_active & (s2_kind == KIND_GRANT || s2_kind == KIND_ENQUEUE);
   assign credit_sum = (CREDIT_BITS+1)'(s2_current.credit) + $signed({5'b0, s2_amount});
   assign queued_sum = {1'b0, s2_current.queued} + (QUEUED_BITS+1)'(s2_amount[LENGTH_BITS-1:0]);
   assign credit_saturated = credit_sum > CREDIT_MAX;
   assign queued_saturated = queued_sum[QUEUED_BITS];
+  assign fill_port = PORT_BITS'(32'(s2_row) * BANKS + BANK);
 
   always_comb begin
     s2_entry = s2_current;
@@ -469,9 +506,12 @@ module voq_bank_controller
     if (s2_kind == KIND_ENQUEUE && s2_active) begin
       s2_entry.queued = queued_saturated ? '1 : queued_sum[QUEUED_BITS-1:0];
     end
-    if (s2_kind == KIND_TABLE && s2_table_write) begin
+    if ((s2_kind == KIND_TABLE && s2_table_write) || s2_kind == KIND_FILL) begin
       s2_entry = table_data;
       s2_poison = 1'b0;
+    end
+    if (s2_kind == KIND_FILL && fill_port_index) begin
+      s2_entry.port = fill_port;
     end
   end
 
@@ -493,6 +533,7 @@ module voq_bank_controller
   logic s3_eligible;
   logic s3_table;
   logic s3_table_write;
+  logic s3_fill;
   logic s3_gated_clk;
 
   always_ff @(posedge clk) begin
@@ -527,6 +568,7 @@ module voq_bank_controller
     s3_eligible <= s2_eligible;
     s3_table <= s2_kind == KIND_TABLE;
     s3_table_write <= s2_table_write;
+    s3_fill <= s2_kind == KIND_FILL;
   end
 
   // Size and debit the dequeue
@@ -617,6 +659,7 @@ module voq_bank_controller
 
   logic s4_table;
   logic s4_table_write;
+  logic s4_fill;
   logic s4_gated_clk;
   logic [WORD_BITS-1:0] encoded;
   logic [WORD_BITS-1:0] s4_word;
@@ -642,6 +685,7 @@ module voq_bank_controller
     s4_poison <= s3_poison;
     s4_table <= s3_table;
     s4_table_write <= s3_table_write;
+    s4_fill <= s3_fill;
   end
 
   voq_secded_encode u_encode (
@@ -649,7 +693,9 @@ module voq_bank_controller
     .word(encoded)
   );
 
-  assign inject_used = s4_valid & s4_table_write & inject_armed;
+  // Inject only into a table access, since s4_table_write is stale for
+  // every other event. A fill never takes the injection.
+  assign inject_used = s4_valid & s4_table & s4_table_write & inject_armed;
 
   always_comb begin
     s4_word = encoded;
@@ -686,6 +732,9 @@ module voq_bank_controller
   assign table_done = s4_valid & s4_table;
   assign table_entry = s4_entry;
   assign table_uncorrectable = s4_poison;
+
+  // Finish the fill once its last row is written
+  assign fill_done = s4_valid & s4_fill & (s4_row == ROW_BITS'(ROWS - 1));
 
   // Count errors found in read data that was used
   assign count_corrected = s2_valid & s2_corrected & ~s2_from_s4;

@@ -52,6 +52,7 @@ module voq_core
 
   logic core_reset;
   logic ring_reset;
+  logic slices_unready;
   logic datapath_reset;
   logic test_enable;
 
@@ -186,8 +187,13 @@ module voq_core
     .reset(core_reset)
   );
 
+  // Stretch the ring reset by 11 cycles, so that after the 4 synchroniser
+  // stages the ring input register takes its first byte on the 16th ring_clk
+  // edge after ring_rst_n rises.
+  localparam int RING_RESET_STRETCH = 11;
+
   voq_reset_sync #(
-    .STRETCH(RESET_STRETCH)
+    .STRETCH(RING_RESET_STRETCH)
   ) u_ring_reset_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
@@ -196,11 +202,13 @@ module voq_core
   );
 
   // Hold the top's datapath in reset until every slice has initialised its
-  // table. The slices see core_reset one station later, in the same cycle as
-  // this register.
+  // table. core_reset is taken directly, so that enq_ready, deq_valid and
+  // creq_valid fall on the 4th edge after core_rst_n falls.
   always_ff @(posedge core_clk) begin
-    datapath_reset <= core_reset | ~&slice_ready;
+    slices_unready <= ~&slice_ready;
   end
+
+  assign datapath_reset = core_reset | slices_unready;
 
   // West input
   voq_west_input u_west_input (

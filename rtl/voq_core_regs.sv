@@ -53,7 +53,6 @@ module voq_core_regs
   logic [PORT_BITS-1:0] port;
   logic [11:0] page;
   logic mapped;
-  logic read_only;
   logic [31:0] read_data;
   logic weight_write;
   logic weight_refused;
@@ -86,10 +85,8 @@ module voq_core_regs
   // Decode and read
   always_comb begin
     mapped = 1'b1;
-    read_only = 1'b0;
     read_data = '0;
     if (reg_address == ADDRESS_ID) begin
-      read_only = 1'b1;
       read_data = CORE_ID;
     end else if (reg_address == ADDRESS_ARB_WEIGHT) begin
       read_data = 32'({fabric_weight, local_weight});
@@ -108,15 +105,14 @@ module voq_core_regs
     end else if (page == PAGE_BURST) begin
       read_data = 32'(burst[port]);
     end else if (page == PAGE_BUCKET) begin
-      read_only = 1'b1;
       read_data = 32'(bucket[port]);
     end else begin
       mapped = 1'b0;
     end
   end
 
-  // Answer one cycle after the access. Writes to ID or BUCKET are ignored
-  // and answered with an error, as are unmapped addresses.
+  // Answer one cycle after the access. Writes to ID or BUCKET are ignored,
+  // and only unmapped addresses are answered with an error.
   always_ff @(posedge clk) begin
     if (reset) begin
       reg_done <= 1'b0;
@@ -124,7 +120,7 @@ module voq_core_regs
       reg_rdata <= '0;
     end else begin
       reg_done <= access;
-      reg_error <= access & (~mapped | (reg_write & read_only));
+      reg_error <= access & ~mapped;
       if (access) begin
         reg_rdata <= reg_write ? reg_wdata : read_data;
       end

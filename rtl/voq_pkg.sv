@@ -101,7 +101,7 @@ package voq_pkg;
 
   // Scan chains
   localparam int SLICE_CHAINS = 8;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // Register ring

@@ -19,7 +19,7 @@ module voq_shaper
 
   localparam int SUM_BITS = BUCKET_BITS + 1;
   localparam int WHOLE_BITS = BUCKET_BITS - 1 - BUCKET_FRACTION_BITS;
-  localparam logic signed [BUCKET_BITS-1:0] BUCKET_MAX = {1'b0, {(BUCKET_BITS - 1){1'b1}}};
+  localparam logic signed [BUCKET_BITS-1:0] BUCKET_MAX = {1'b0, {WHOLE_BITS{1'b1}}, {BUCKET_FRACTION_BITS{1'b0}}};
 
   logic charge_pending;
   logic [PORT_BITS-1:0] pending_port;

@@ -172,6 +172,9 @@ module voq_slice
   logic table_done;
   entry_t table_entry;
   logic table_uncorrectable;
+  logic fill_start;
+  logic fill_port_index;
+  logic [BANKS-1:0] fill_done;
   logic inject_armed;
   logic [WORD_BITS-1:0] inject_mask;
   logic inject_used;
@@ -209,6 +212,9 @@ module voq_slice
     .table_done(table_done),
     .table_entry(table_entry),
     .table_uncorrectable(table_uncorrectable),
+    .fill_start(fill_start),
+    .fill_port_index(fill_port_index),
+    .fill_done(fill_done),
     .inject_armed(inject_armed),
     .inject_mask(inject_mask),
     .inject_used(inject_used),
@@ -369,7 +375,9 @@ module voq_slice
 
     assign table_here = table_valid & (index_bank(table_index) == BANK_BITS'(b));
 
-    voq_bank_controller u_controller (
+    voq_bank_controller #(
+      .BANK(b)
+    ) u_controller (
       .clk(core_clk),
       .reset(reset),
       .test_enable(test_enable),
@@ -386,6 +394,8 @@ module voq_slice
       .table_row(index_row(table_index)),
       .table_write(table_write),
       .table_issue(table_issue_bank[b]),
+      .fill_start(fill_start),
+      .fill_port_index(fill_port_index),
       .request_valid(request_valid[b]),
       .request_row(request_row[b]),
       .request_issue(request_issue[b]),
@@ -418,6 +428,7 @@ module voq_slice
       .table_done(table_done_bank[b]),
       .table_entry(table_entry_bank[b]),
       .table_uncorrectable(table_uncorrectable_bank[b]),
+      .fill_done(fill_done[b]),
       .quantum(quantum),
       .threshold1(threshold1),
       .threshold2(threshold2),

@@ -32,6 +32,9 @@ module voq_slice_regs
   input  logic table_done,
   input  entry_t table_entry,
   input  logic table_uncorrectable,
+  output logic fill_start,
+  output logic fill_port_index,
+  input  logic [BANKS-1:0] fill_done,
 
   // Error injection
   output logic inject_armed,
@@ -73,6 +76,7 @@ module voq_slice_regs
   localparam logic [15:0] ADDRESS_TBL_CREDIT = 16'h0021;
   localparam logic [15:0] ADDRESS_TBL_QUEUED = 16'h0022;
   localparam logic [15:0] ADDRESS_TBL_CONTROL = 16'h0023;
+  localparam logic [15:0] ADDRESS_TBL_FILL = 16'h0024;
 
   localparam int STATUS_FABRIC_GRANT_DROPPED = 8;
   localparam int STATUS_LOCAL_GRANT_DROPPED = 9;
@@ -280,9 +284,16 @@ module voq_slice_regs
   // Table access registers
   logic table_command;
   logic table_in_range;
+  logic fill_command;
+  logic [BANKS-1:0] fill_waiting;
+  logic fill_finished;
+  logic table_idle;
 
   assign table_command = write_access & (reg_address == ADDRESS_TBL_CMD);
   assign table_in_range = index_in_range(reg_wdata[INDEX_BITS-1:0]);
+  assign fill_command = write_access & (reg_address == ADDRESS_TBL_FILL) & reg_wdata[0];
+  assign fill_finished = (fill_waiting != '0) & ((fill_waiting & ~fill_done) == '0);
+  assign table_idle = ~table_busy & (fill_waiting == '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -313,7 +324,7 @@ module voq_slice_regs
       table_busy <= 1'b0;
       table_index <= '0;
       table_write <= 1'b0;
-    end else if (table_command && table_in_range && !table_busy) begin
+    end else if (table_command && table_in_range && table_idle) begin
       table_valid <= 1'b1;
       table_busy <= 1'b1;
       table_index <= reg_wdata[INDEX_BITS-1:0];
@@ -324,6 +335,24 @@ module voq_slice_regs
       end
       if (table_done) begin
         table_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Start a fill in every bank and wait for the last row of each
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_start <= 1'b0;
+      fill_port_index <= 1'b0;
+      fill_waiting <= '0;
+    end else begin
+      fill_start <= 1'b0;
+      if (fill_command && table_idle) begin
+        fill_start <= 1'b1;
+        fill_port_index <= reg_wdata[1];
+        fill_waiting <= '1;
+      end else begin
+        fill_waiting <= fill_waiting & ~fill_done;
       end
     end
   end
@@ -355,13 +384,15 @@ module voq_slice_regs
       ADDRESS_TBL_CREDIT: read_data = 32'(unsigned'(table_data.credit));
       ADDRESS_TBL_QUEUED: read_data = 32'(table_data.queued);
       ADDRESS_TBL_CONTROL: read_data = {23'b0, table_uncorrectable_seen, table_data.req_state, table_data.port, table_data.path, table_data.enabled};
+      ADDRESS_TBL_FILL: read_data = '0;
       default: mapped = 1'b0;
     endcase
   end
 
   // Answer the access
-  // A table command answers once its bank has passed S4; every other access
-  // answers in the next cycle.
+  // A table command answers once its bank has passed S4, and a fill once
+  // every bank has passed S4 with its last row. Every other access answers in
+  // the next cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       reg_done <= 1'b0;
@@ -373,11 +404,16 @@ module voq_slice_regs
       if (table_busy && table_done) begin
         reg_done <= 1'b1;
         reg_rdata <= '0;
-      end else if (table_command && table_in_range && !table_busy) begin
+      end else if (fill_finished) begin
+        reg_done <= 1'b1;
+        reg_rdata <= '0;
+      end else if (table_command && table_in_range && table_idle) begin
+        reg_done <= 1'b0;
+      end else if (fill_command && table_idle) begin
         reg_done <= 1'b0;
       end else if (reg_valid) begin
         reg_done <= 1'b1;
-        reg_error <= ~mapped | (table_command & ~table_in_range) | (table_command & table_busy);
+        reg_error <= ~mapped | (table_command & ~table_in_range) | ((table_command | fill_command) & ~table_idle);
         reg_rdata <= read_access ? read_data : '0;
       end
     end

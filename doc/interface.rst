@@ -53,12 +53,12 @@ ring_out_data     out    8      ring      register ring byte out
 ring_out_frame    out    1      ring      high on every byte of a packet
 scan_en           in     1                scan shift enable, 0 in functional use
 test_mode         in     1                test mode, 0 in functional use
-scan_in           in     36               scan chain inputs
-scan_out          out    36               scan chain outputs
+scan_in           in     40               scan chain inputs
+scan_out          out    40               scan chain outputs
 ================  =====  =====  ========  ==================================================
 
 Scan chain bits ``[8k+7:8k]`` belong to slice *k* (k = 0 to 3), and bits
-``[35:32]`` are the top's own chains. Keep ``scan_en`` and ``test_mode`` low in
+``[39:32]`` are the top's own chains. Keep ``scan_en`` and ``test_mode`` low in
 every functional test. In the RTL ``scan_out`` is tied low, because the chains
 are stitched in the layout.
 

@@ -433,37 +433,37 @@ arbiter.
 Sizes
 -----
 
-The sizes below are estimates for the planned cell counts, to be corrected at
-the first synthesis. Utilization here is the area of cells and macros over the
-area of the block. The average cell area of 0.125 um² is an estimate for this
-design's mix of flops and logic in ASAP7.
+The plan estimated a slice of 24,000 cells at an average of 0.125 um² a cell.
+The first synthesis (see `First synthesis`_) gave about twice that, so the
+outline is derived from the synthesized cell area rather than from the plan's
+count. Utilization here is the area of cells and macros over the area of the
+block, which is how the floorplan script sizes it. Figures are from the first
+placement of both levels on the trial netlist, before the clock tree.
 
 ===============================  ==========================================  ===============
-Quantity                         Derivation                                  Estimate
+Quantity                         Derivation                                  Trial netlist
 ===============================  ==========================================  ===============
-slice cells                      plan                                        24,000
-slice cell area                  24,000 x 0.125 um²                          3,000 um²
+slice cell area                  synthesis, SRAMs left out                   6,288 um²
 slice SRAM area                  4 x 8.36 um x 33.6 um                       1,124 um²
-slice area at 53%                (3,000 + 1,124) / 0.53                      7,781 um²
-slice height                     2 x 33.6 um of SRAM plus 10.56 um of gap    77.76 um (288 rows)
-                                 and keep-out, in rows of 0.27 um
-slice width                      7,781 / 77.76, in sites of 0.054 um         100.0 um
-cell density beside the SRAMs    3,000 / (7,781 - 1,124)                     45%
-top cells (own)                  plan                                        14,000
-top cell area                    14,000 x 0.125 um²                          1,750 um²
-core width                       2 slices + 10 um channel                    210 um
-core height                      210 / 1.2, in rows                          174.96 um (648 rows)
-spine height                     174.96 - 2 x 77.76                          19.44 um (72 rows)
-spine utilization                1,750 / (210 x 19.44)                       43%
-channel between a pair           210 - 2 x 100                               10 um (limit 12)
+slice area at 53%                (6,288 + 1,124) / 0.53                      13,991 um²
+slice height                     chosen so that four slices, a spine of      105.84 um
+                                 about 20 um and a 12 um channel form a
+                                 1.2:1 core, in steps of 2.16 um, and at
+                                 least two SRAMs and their gap
+slice width                      13,991 / 105.84                             132.19 um
+top cell area (own)              synthesis                                   3,387 um²
+core width                       2 x 132.19 + 12 channel + 2 x 4.37 margin   285.12 um
+core height                      285.12 / 1.2                                237.60 um
+spine height                     237.60 - 2 x 105.84                         25.92 um
+spine utilization                3,387 / (285.12 x 25.92)                    46% (before scan)
+channel between a pair           limit 12 um                                 12.00 um
 ===============================  ==========================================  ===============
 
-The 10.56 um of height left beside the two SRAMs of a side is split between the
-gap between them, through which the bank controllers reach the middle of the
-slice, and keep-outs at the slice edges. The floorplan script sets the exact
-offsets. If the slice grows, its width grows first, because its height is tied
-to the SRAM stack. A slice 10% wider makes the core 230 um wide and, at 1.2:1,
-191.7 um high, so the spine grows to about 36 um and its utilization falls.
+With a slice only as high as two SRAMs (77.76 um) the slice would be about 180
+um wide, and a 1.2:1 core would then need a spine about 150 um high, mostly
+empty. The slice is therefore made taller, and its two SRAM columns sit in the
+corners on the spine edge, so that the bank controllers lie next to the slice's
+pins.
 
 Pins
 ----
@@ -477,7 +477,7 @@ Edge                            Pins     Placement
 slice, spine edge               209      M5 in the middle 40 um of the 100 um edge, every
                                          4th track, M3 beside it where that is full
 core, west, functional          107      spine's west end (19.44 um), M4 every 3rd track
-core, west, scan                72       along the west edge beside the spine, slow ports
+core, west, scan                80       along the west edge beside the spine, slow ports
 core, east                      45       spine's east end
 ==============================  =======  ====================================================
 
@@ -530,7 +530,7 @@ Scan
 Scan is full scan with ``SDFHx1`` flops, inserted and stitched by the project's
 own scripts on the placed database. Chains stay within one clock domain, hold at
 most about 1,000 flops each, and never end on the first stage of a
-synchroniser. The core has 36 chains: 8 in each slice and 4 in the top. A slice
+synchroniser. The core has 40 chains: 8 in each slice and 8 in the top. A slice
 holds an estimated 5,700 flops (2,560 in its five 512-bit bitmaps and masks,
 about 1,500 in the bank pipelines and the rest in buffers, collectors and
 registers), so its chains hold about 700 flops each. At least one chain of each
@@ -636,16 +636,31 @@ table-pipeline model         ordering and forwarding in one bank
 First synthesis
 ===============
 
-This section records the first synthesis of the full design and the choice of
-``BANKS`` that follows from it. The counts are pending.
+The first synthesis of the full design at the SS corner, with every register
+kept, gave the counts below (LVT only, medium effort). The four slices and the
+top together hold about 220,000 cells, twice the planned 110,000, because the
+per-queue state in flops (four 512-bit masks per slice and their arbiters),
+the 12-entry source queues and the shaping buckets are larger than the plan's
+estimate. The planned sizes in the sign-off limits (48,000 cells a slice,
+28,000 for the top's own logic) are close to these counts, and synthesis may
+hold up to 1.5 times them.
 
-=====================================  ===========
+=====================================  ==============================================
 Item                                   Result
-=====================================  ===========
-slice cells                            pending
-slice flops                            pending
-top cells (own)                        pending
-SLVT share                             pending
-slice area at 53% and outline          pending
-``BANKS``                              pending (planned 4)
-=====================================  ===========
+=====================================  ==============================================
+slice cells                            50,774 (4 SRAMs left out)
+slice flops                            6,529, with 116 clock gates
+slice cell area                        7,468 um² with the SRAMs
+top cells (own)                        21,425, 6,179 flops, 165 clock gates
+SLVT share                             0% (LVT only at synthesis)
+slice outline at 53%                   132.19 x 105.84 um
+core outline                           285.12 x 237.60 um (1.2:1)
+``BANKS``                              4
+=====================================  ==============================================
+
+``BANKS`` stays at 4. It is the only value that gives the 16 SRAMs of the
+plan, and the cell counts at 4 are close to the planned sizes of the sign-off
+limits. With 2
+banks a slice would hold about 35,000 cells and the core 8 SRAMs and 1,024
+queues, which is nearer the planned cell count but halves the queues and the
+SRAMs.

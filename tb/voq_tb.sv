@@ -1,0 +1,1798 @@
+// Salon-VOQ testbench
+
+module voq_tb;
+  import voq_pkg::*;
+  import voq_ref_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Register addresses
+  localparam int TOP_ID = 'h0000;
+  localparam int TOP_ARB_WEIGHT = 'h0001;
+  localparam int TOP_STATUS = 'h0002;
+  localparam int TOP_RANGE_DROPS = 'h0003;
+  localparam int TOP_DEQ_COUNT = 'h0004;
+  localparam int TOP_CREQ_COUNT = 'h0005;
+  localparam int TOP_SHAPE_ENABLE = 'h0006;
+  localparam int TOP_RATE = 'h0100;
+  localparam int TOP_BURST = 'h0110;
+  localparam int TOP_BUCKET = 'h0120;
+  localparam int SL_ID = 'h0000;
+  localparam int SL_STATUS = 'h0001;
+  localparam int SL_QUANTUM_F = 'h0002;
+  localparam int SL_QUANTUM_L = 'h0003;
+  localparam int SL_THRESH1 = 'h0004;
+  localparam int SL_THRESH2 = 'h0005;
+  localparam int SL_SBE_COUNT = 'h0006;
+  localparam int SL_DBE_COUNT = 'h0007;
+  localparam int SL_DBE_QUEUE = 'h0008;
+  localparam int SL_DROP_COUNT = 'h0009;
+  localparam int SL_GDROP_COUNT = 'h000A;
+  localparam int SL_SAT_COUNT = 'h000B;
+  localparam int SL_INJECT_LO = 'h0010;
+  localparam int SL_INJECT_HI = 'h0011;
+  localparam int SL_INJECT_ARM = 'h0012;
+  localparam int SL_TBL_CMD = 'h0020;
+  localparam int SL_TBL_CREDIT = 'h0021;
+  localparam int SL_TBL_QUEUED = 'h0022;
+  localparam int SL_TBL_CONTROL = 'h0023;
+  localparam int SL_TBL_FILL = 'h0024;
+  localparam logic [31:0] TOP_ID_VALUE = 32'h564F5101;
+  localparam logic [31:0] SLICE_ID_VALUE = 32'h564F5301;
+
+  localparam int RING_TIMEOUT = 1000;
+  localparam int STATUS_TIMEOUT = -1;
+  localparam int STATUS_MALFORMED = -2;
+  localparam int STATUS_ABORTED = -3;
+
+  // Clocks and resets
+  real period_ns = 1.111;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // Ports
+  logic enq_valid = 1'b0;
+  logic enq_ready;
+  logic [QUEUE_BITS-1:0] enq_queue = '0;
+  logic [LENGTH_BITS-1:0] enq_length = '0;
+  logic fgrant_valid = 1'b0;
+  logic [QUEUE_BITS-1:0] fgrant_queue = '0;
+  logic [BYTES_BITS-1:0] fgrant_bytes = '0;
+  logic lgrant_valid = 1'b0;
+  logic [QUEUE_BITS-1:0] lgrant_queue = '0;
+  logic [BYTES_BITS-1:0] lgrant_bytes = '0;
+  logic deq_valid;
+  logic deq_ready = 1'b1;
+  logic [QUEUE_BITS-1:0] deq_queue;
+  logic [BYTES_BITS-1:0] deq_bytes;
+  logic deq_path;
+  logic creq_valid;
+  logic creq_ready = 1'b1;
+  logic [QUEUE_BITS-1:0] creq_queue;
+  logic [STATE_BITS-1:0] creq_state;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_frame = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_frame;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  voq_core dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .enq_valid(enq_valid),
+    .enq_ready(enq_ready),
+    .enq_queue(enq_queue),
+    .enq_length(enq_length),
+    .fgrant_valid(fgrant_valid),
+    .fgrant_queue(fgrant_queue),
+    .fgrant_bytes(fgrant_bytes),
+    .lgrant_valid(lgrant_valid),
+    .lgrant_queue(lgrant_queue),
+    .lgrant_bytes(lgrant_bytes),
+    .deq_valid(deq_valid),
+    .deq_ready(deq_ready),
+    .deq_queue(deq_queue),
+    .deq_bytes(deq_bytes),
+    .deq_path(deq_path),
+    .creq_valid(creq_valid),
+    .creq_ready(creq_ready),
+    .creq_queue(creq_queue),
+    .creq_state(creq_state),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  voq_model model = new();
+
+  // Rising edges of core_clk so far
+  longint cycle = 0;
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // Errors and the verdict
+  int errors = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0t cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + model.errors;
+  endfunction
+
+  task automatic finish_run();
+    if (model.errors > model.error_limit)
+      $display("(%0d model errors in all)", model.errors);
+    if (total_errors() == 0) begin
+      $display("%s: done at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Random numbers of the bench's own, so a seed repeats in every simulator
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.37ns;
+    forever begin
+      #2.0ns;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // West and east edge driver
+
+  typedef struct {
+    int queue;
+    int amount;
+  } event_t;
+
+  typedef struct {
+    longint taken_edge;
+    int queue;
+    int bytes;
+    bit path;
+  } command_t;
+
+  event_t enq_pending[$];
+  event_t fgrant_pending[$];
+  event_t lgrant_pending[$];
+
+  // Traffic generator settings
+  bit traffic_on = 0;
+  int enq_percent = 100;
+  int fgrant_percent = 100;
+  int lgrant_percent = 100;
+  int enq_pool[$];
+  int fgrant_pool[$];
+  int lgrant_pool[$];
+  int enq_min = 64;
+  int enq_max = 1500;
+  int grant_min = 100;
+  int grant_max = 200;
+  int deq_ready_percent = 100;
+  int creq_ready_percent = 100;
+
+  // Observed transfers
+  bit core_ready = 0;
+  bit trace = 0;
+  bit command_log_on = 0;
+  command_t command_log[$];
+  longint deq_taken = 0;
+  longint creq_taken = 0;
+  longint enq_taken = 0;
+  longint last_activity = 0;
+  longint last_command_edge[CORE_QUEUES];
+  int command_count[CORE_QUEUES];
+  bit deq_waiting = 0;
+  logic [27:0] deq_waiting_payload;
+  bit creq_waiting = 0;
+  logic [12:0] creq_waiting_payload;
+  bit enq_holding = 0;
+  longint enq_taken_for[CORE_QUEUES];
+  longint events_after_ready[SLICES];
+  longint fgrant_edge = 0;
+  longint lgrant_edge = 0;
+
+  function automatic void clear_counts();
+    for (int s = 0; s < SLICES; s++)
+      events_after_ready[s] = 0;
+    deq_taken = 0;
+    creq_taken = 0;
+    for (int q = 0; q < CORE_QUEUES; q++) begin
+      last_command_edge[q] = -1;
+      command_count[q] = 0;
+      enq_taken_for[q] = 0;
+    end
+  endfunction
+
+  function automatic int pick(ref int pool[$]);
+    return pool[random_range(0, pool.size() - 1)];
+  endfunction
+
+  // Grants a generator sent to each bank in the last 16 cycles, kept at 10 or
+  // fewer so that the random traffic stays inside the grant-drop limit
+  int grant_window[16][SLICES * BANKS];
+  int grant_window_total[SLICES * BANKS];
+
+  function automatic int bank_key(int queue);
+    return (queue % SLICES) * BANKS + (queue / SLICES) % BANKS;
+  endfunction
+
+  function automatic bit grant_allowed(int queue);
+    return grant_window_total[bank_key(queue)] < 10;
+  endfunction
+
+  function automatic void count_grant(int queue);
+    grant_window[cycle % 16][bank_key(queue)]++;
+    grant_window_total[bank_key(queue)]++;
+  endfunction
+
+  function automatic void generate_traffic();
+    for (int key = 0; key < SLICES * BANKS; key++) begin
+      grant_window_total[key] -= grant_window[cycle % 16][key];
+      grant_window[cycle % 16][key] = 0;
+    end
+    if (!traffic_on)
+      return;
+    if (enq_pool.size() != 0 && enq_pending.size() == 0 && !enq_holding && chance(enq_percent))
+      enq_pending.push_back('{pick(enq_pool), random_range(enq_min, enq_max)});
+    if (fgrant_pool.size() != 0 && fgrant_pending.size() == 0 && chance(fgrant_percent)) begin
+      int queue;
+      queue = pick(fgrant_pool);
+      if (grant_allowed(queue)) begin
+        count_grant(queue);
+        fgrant_pending.push_back('{queue, random_range(grant_min, grant_max)});
+      end
+    end
+    if (lgrant_pool.size() != 0 && lgrant_pending.size() == 0 && chance(lgrant_percent)) begin
+      int queue;
+      queue = pick(lgrant_pool);
+      if (grant_allowed(queue)) begin
+        count_grant(queue);
+        lgrant_pending.push_back('{queue, random_range(grant_min, grant_max)});
+      end
+    end
+  endfunction
+
+  function automatic void apply_grant(int queue, int bytes);
+    if (core_ready) begin
+      model.grant(queue, bytes);
+      events_after_ready[queue % SLICES]++;
+    end
+  endfunction
+
+  // Shaping buckets, in 1/16 byte
+  longint bucket_model;
+  longint bucket_limit;
+  int shaped_rate;
+  int shaped_port;
+  bit bucket_on = 0;
+  longint shaped_bytes;
+  longint other_commands;
+  int shaped_slice;
+
+  // Called from the edge driver once a cycle, after the command transfer is known
+  function automatic void bucket_step(bit taken);
+    if (!bucket_on)
+      return;
+    if (bucket_model < bucket_limit) begin
+      bucket_model += shaped_rate;
+      if (bucket_model > bucket_limit)
+        bucket_model = bucket_limit;
+    end
+    if (taken && deq_path && int'(deq_queue) % SLICES == shaped_slice) begin
+      if (model.port[deq_queue] == shaped_port) begin
+        // Allow 8 cycles of refill between the pick and the port
+        if (bucket_model < -8 * shaped_rate)
+          fail($sformatf("command of %0d bytes for shaped port %0d with the bucket at %0d/16",
+                         deq_bytes, shaped_port, bucket_model));
+        bucket_model -= 16 * longint'(deq_bytes);
+        shaped_bytes += deq_bytes;
+      end else begin
+        other_commands++;
+      end
+    end
+  endfunction
+
+  // Core reset tracking: 1 pin low before the 4th edge, 2 in reset, 3 initialising
+  int reset_phase = 1;
+  longint reset_fall_cycle = 0;
+  longint ready_cycle = 0;
+  bit reset_seen_low = 1;
+
+  // Inputs change at the falling edge and every transfer is decided there
+  // for the next rising edge, since every output of the core is a flop.
+  always @(negedge core_clk) begin
+    longint edge_number;
+    edge_number = cycle + 1;
+
+    if ((reset_phase == 1 || reset_phase == 2) && enq_ready === 1'b0 && !reset_seen_low) begin
+      reset_seen_low = 1;
+      $display("%s: enq_ready low %0d edges after core_rst_n fell", test_name, cycle - reset_fall_cycle);
+    end
+    if (reset_phase == 1 && cycle >= reset_fall_cycle + 4) begin
+      reset_phase = 2;
+      model.reset();
+      clear_counts();
+      forget_table_registers();
+      deq_waiting = 0;
+      creq_waiting = 0;
+    end
+    if (reset_phase == 2 && core_rst_n === 1'b1)
+      reset_phase = 3;
+    if (reset_phase == 2 || reset_phase == 3) begin
+      if (reset_phase == 2 && enq_ready !== 1'b0)
+        fail($sformatf("enq_ready high %0d edges after core_rst_n fell", cycle - reset_fall_cycle));
+      if (deq_valid !== 1'b0)
+        fail($sformatf("deq_valid high %0d edges after core_rst_n fell, before ready", cycle - reset_fall_cycle));
+      if (creq_valid !== 1'b0)
+        fail($sformatf("creq_valid high %0d edges after core_rst_n fell, before ready", cycle - reset_fall_cycle));
+      if (reset_phase == 3 && enq_ready === 1'b1) begin
+        reset_phase = 0;
+        core_ready = 1;
+        ready_cycle = edge_number;
+      end
+    end
+
+    generate_traffic();
+
+    // Enqueue reports
+    if (!enq_holding) begin
+      if (enq_pending.size() != 0) begin
+        event_t item;
+        item = enq_pending.pop_front();
+        enq_valid = 1'b1;
+        enq_queue = QUEUE_BITS'(item.queue);
+        enq_length = LENGTH_BITS'(item.amount);
+      end else begin
+        enq_valid = 1'b0;
+      end
+    end
+    if (enq_valid && enq_ready === 1'b1) begin
+      if (core_ready)
+        events_after_ready[int'(enq_queue) % SLICES]++;
+      enq_taken++;
+      enq_taken_for[enq_queue]++;
+      model.enqueue(int'(enq_queue), int'(enq_length), edge_number);
+      enq_holding = 0;
+    end else begin
+      enq_holding = enq_valid;
+    end
+
+    // Grants
+    if (fgrant_pending.size() != 0) begin
+      event_t item;
+      item = fgrant_pending.pop_front();
+      fgrant_valid = 1'b1;
+      fgrant_queue = QUEUE_BITS'(item.queue);
+      fgrant_bytes = BYTES_BITS'(item.amount);
+      apply_grant(item.queue, item.amount);
+      fgrant_edge = edge_number;
+    end else begin
+      fgrant_valid = 1'b0;
+    end
+    if (lgrant_pending.size() != 0) begin
+      event_t item;
+      item = lgrant_pending.pop_front();
+      lgrant_valid = 1'b1;
+      lgrant_queue = QUEUE_BITS'(item.queue);
+      lgrant_bytes = BYTES_BITS'(item.amount);
+      apply_grant(item.queue, item.amount);
+      lgrant_edge = edge_number;
+    end else begin
+      lgrant_valid = 1'b0;
+    end
+
+    // Dequeue commands
+    deq_ready = chance(deq_ready_percent);
+    if (deq_waiting && reset_phase == 0) begin
+      if (deq_valid !== 1'b1)
+        fail("deq_valid fell before the command was taken");
+      else if ({deq_queue, deq_bytes, deq_path} !== deq_waiting_payload)
+        fail("dequeue command changed before it was taken");
+    end
+    if (deq_valid === 1'b1 && deq_ready) begin
+      int queue;
+      queue = int'(deq_queue);
+      deq_taken++;
+      command_count[queue]++;
+      last_command_edge[queue] = edge_number;
+      if (command_log_on)
+        command_log.push_back('{edge_number, queue, int'(deq_bytes), deq_path});
+      if (trace)
+        $display("trace: edge %0d command queue %0d bytes %0d path %0d", edge_number, queue, deq_bytes, deq_path);
+      model.dequeue(queue, int'(deq_bytes), deq_path, edge_number);
+      if (^{deq_queue, deq_bytes, deq_path} === 1'bx)
+        fail("dequeue command with unknown bits");
+    end
+    bucket_step(deq_valid === 1'b1 && deq_ready);
+    deq_waiting = deq_valid === 1'b1 && !deq_ready;
+    deq_waiting_payload = {deq_queue, deq_bytes, deq_path};
+
+    // Credit requests
+    creq_ready = chance(creq_ready_percent);
+    if (creq_waiting && reset_phase == 0) begin
+      if (creq_valid !== 1'b1)
+        fail("creq_valid fell before the request was taken");
+      else if ({creq_queue, creq_state} !== creq_waiting_payload)
+        fail("credit request changed before it was taken");
+    end
+    if (creq_valid === 1'b1 && creq_ready) begin
+      creq_taken++;
+      if (trace)
+        $display("trace: edge %0d request queue %0d state %0d", edge_number, creq_queue, creq_state);
+      model.request(int'(creq_queue), int'(creq_state), edge_number);
+    end
+    creq_waiting = creq_valid === 1'b1 && !creq_ready;
+    creq_waiting_payload = {creq_queue, creq_state};
+
+    if (enq_valid || fgrant_valid || lgrant_valid || deq_valid === 1'b1 || creq_valid === 1'b1)
+      last_activity = cycle;
+  end
+
+  // Register ring host
+
+  typedef struct {
+    int length;
+    logic [55:0] bytes;
+  } packet_t;
+
+  packet_t ring_received[$];
+  bit ring_abort = 0;
+  int ring_count = 0;
+  logic [55:0] ring_bytes;
+
+  always @(negedge ring_clk) begin
+    if (ring_out_frame === 1'b1) begin
+      if (ring_count < RING_PACKET_BYTES)
+        ring_bytes[55 - 8 * ring_count -: 8] = ring_out_data;
+      ring_count++;
+    end else if (ring_count != 0) begin
+      ring_received.push_back('{ring_count, ring_bytes});
+      ring_count = 0;
+      ring_bytes = '0;
+    end
+  end
+
+  // Send one packet and return its status, or a negative code for no or a bad response
+  task automatic ring_access(input logic [1:0] op, input int hop, input int address,
+                             input logic [31:0] write_data, output logic [31:0] read_data,
+                             output int status);
+    logic [55:0] packet;
+    packet = {op, 2'b00, 4'(hop), 16'(address), write_data};
+    ring_received.delete();
+    status = STATUS_TIMEOUT;
+    read_data = '0;
+    for (int i = 0; i < RING_PACKET_BYTES && !ring_abort; i++) begin
+      @(negedge ring_clk);
+      ring_in_frame = 1'b1;
+      ring_in_data = packet[55 - 8 * i -: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+    ring_in_data = '0;
+    for (int wait_cycles = 0; wait_cycles < RING_TIMEOUT; wait_cycles++) begin
+      if (ring_received.size() != 0 || ring_abort)
+        break;
+      @(negedge ring_clk);
+    end
+    if (ring_abort) begin
+      status = STATUS_ABORTED;
+    end else if (ring_received.size() != 0) begin
+      packet_t response;
+      response = ring_received.pop_front();
+      if (response.length != RING_PACKET_BYTES || response.bytes[55:54] != op ||
+          response.bytes[51:48] != 4'd0 || response.bytes[47:32] != 16'(address)) begin
+        $display("ring: malformed response of %0d bytes %h to op %0d hop %0d address %h",
+                 response.length, response.bytes, op, hop, address);
+        status = STATUS_MALFORMED;
+      end else begin
+        status = int'(response.bytes[53:52]);
+        read_data = response.bytes[31:0];
+        if (op == RING_OP_WRITE && status == int'(RING_STATUS_OK) && read_data != write_data) begin
+          $display("ring: write response echoes %h, sent %h", read_data, write_data);
+          status = STATUS_MALFORMED;
+        end
+      end
+    end
+  endtask
+
+  task automatic reg_write(int hop, int address, logic [31:0] data);
+    logic [31:0] unused;
+    int status;
+    ring_access(RING_OP_WRITE, hop, address, data, unused, status);
+    if (status != int'(RING_STATUS_OK))
+      fail($sformatf("ring write hop %0d address %h data %h: status %0d", hop, address, data, status));
+  endtask
+
+  task automatic reg_read(int hop, int address, output logic [31:0] data);
+    int status;
+    ring_access(RING_OP_READ, hop, address, 32'h0, data, status);
+    if (status != int'(RING_STATUS_OK))
+      fail($sformatf("ring read hop %0d address %h: status %0d", hop, address, status));
+  endtask
+
+  task automatic reg_expect(int hop, int address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(hop, address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: hop %0d address %h reads %h, expected %h (mask %h)", what, hop, address,
+                     data, expected, mask));
+  endtask
+
+  // Table access
+  logic [31:0] table_shadow[SLICES][3];
+  bit table_shadow_valid[SLICES];
+
+  // Table registers reset to 0 with the core
+  function automatic void forget_table_registers();
+    for (int s = 0; s < SLICES; s++) begin
+      table_shadow_valid[s] = 1;
+      for (int i = 0; i < 3; i++)
+        table_shadow[s][i] = '0;
+    end
+  endfunction
+
+  function automatic logic [31:0] control_word(bit enabled, bit path, int port, int state);
+    return {24'd0, 2'(state), 4'(port), path, enabled};
+  endfunction
+
+  task automatic set_table_registers(int slice, longint credit, longint queued, logic [31:0] control);
+    logic [31:0] values[3];
+    values[0] = {8'd0, 24'(credit)};
+    values[1] = {8'd0, 24'(queued)};
+    values[2] = control;
+    for (int i = 0; i < 3; i++) begin
+      if (!table_shadow_valid[slice] || table_shadow[slice][i] != values[i]) begin
+        reg_write(slice + 1, SL_TBL_CREDIT + i, values[i]);
+        table_shadow[slice][i] = values[i];
+      end
+    end
+    table_shadow_valid[slice] = 1;
+  endtask
+
+  task automatic table_write(int queue, longint credit, longint queued, bit enabled, bit path,
+                             int port, int state);
+    int slice;
+    slice = queue % SLICES;
+    set_table_registers(slice, credit, queued, control_word(enabled, path, port, state));
+    model.write_entry(queue, credit, queued, enabled, path, port, state);
+    reg_write(slice + 1, SL_TBL_CMD, 32'(1 << 9) | 32'(queue / SLICES));
+  endtask
+
+  task automatic table_read(int queue, output longint credit, output longint queued,
+                            output logic [31:0] control);
+    int slice;
+    logic [31:0] data;
+    slice = queue % SLICES;
+    reg_write(slice + 1, SL_TBL_CMD, 32'(queue / SLICES));
+    reg_read(slice + 1, SL_TBL_CREDIT, data);
+    credit = longint'(signed'(data[23:0]));
+    reg_read(slice + 1, SL_TBL_QUEUED, data);
+    queued = longint'(data[23:0]);
+    reg_read(slice + 1, SL_TBL_CONTROL, control);
+    table_shadow_valid[slice] = 0;
+  endtask
+
+  task automatic fill_slice(int slice, longint credit, longint queued, bit enabled, bit path, int state);
+    set_table_registers(slice, credit, queued, control_word(enabled, path, 0, state));
+    model.fill(slice, credit, queued, enabled, path, 0, state, 1);
+    reg_write(slice + 1, SL_TBL_FILL, 32'h3);
+  endtask
+
+  // Compare one entry with the model
+  task automatic check_entry(int queue);
+    longint credit;
+    longint queued;
+    logic [31:0] control;
+    table_read(queue, credit, queued, control);
+    if (control[8] !== model.poisoned[queue]) begin
+      fail($sformatf("queue %0d uncorrectable flag %0d, expected %0d", queue, control[8], model.poisoned[queue]));
+      return;
+    end
+    if (model.poisoned[queue])
+      return;
+    if (!model.credit_unknown[queue] && credit != model.credit[queue])
+      fail($sformatf("queue %0d credit %0d, model %0d", queue, credit, model.credit[queue]));
+    if (queued != model.queued[queue])
+      fail($sformatf("queue %0d queued %0d, model %0d", queue, queued, model.queued[queue]));
+    if (control[0] !== model.enabled[queue] || control[1] !== model.path[queue] ||
+        int'(control[5:2]) != model.port[queue] || int'(control[7:6]) != model.last_state[queue])
+      fail($sformatf("queue %0d control %h, model enabled %0d path %0d port %0d req_state %0d", queue,
+                     control, model.enabled[queue], model.path[queue], model.port[queue],
+                     model.last_state[queue]));
+  endtask
+
+  task automatic set_quantum(int slice, bit which, int value);
+    reg_write(slice + 1, which ? SL_QUANTUM_L : SL_QUANTUM_F, value);
+    model.set_quantum(slice, which, value, cycle);
+  endtask
+
+  // Sequencing helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // Wait for the core to be ready after a core reset, then for the top STATUS
+  task automatic wait_ready(int limit);
+    longint start;
+    logic [31:0] data;
+    int status;
+    start = cycle;
+    while (!core_ready) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("enq_ready not high %0d cycles after the reset", limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+    for (int tries = 0; tries < 50; tries++) begin
+      ring_access(RING_OP_READ, 0, TOP_STATUS, 32'h0, data, status);
+      if (status == int'(RING_STATUS_OK) && data[0])
+        return;
+    end
+    fail("top STATUS never reports ready");
+  endtask
+
+  task automatic bring_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    cycles(20);
+    #0.3ns;
+    ring_rst_n = 1'b1;
+    cycles(3);
+    #0.2ns;
+    core_rst_n = 1'b1;
+    ring_cycles(20);
+    wait_ready(200);
+    clear_counts();
+    reg_write(0, TOP_DEQ_COUNT, 0);
+    reg_write(0, TOP_CREQ_COUNT, 0);
+    $display("%s: core ready at cycle %0d", test_name, cycle);
+  endtask
+
+  // Stop the generator and wait until no transfer has been seen for a while
+  task automatic wait_quiet(int idle, int limit, string label);
+    longint start;
+    traffic_on = 0;
+    start = cycle;
+    while (enq_pending.size() != 0 || enq_holding || fgrant_pending.size() != 0 ||
+           lgrant_pending.size() != 0 || cycle - last_activity < idle) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: traffic still running %0d cycles after the stop", label, limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Send events directly, one a cycle each, in the next free cycles
+  task automatic send_enqueue(int queue, int length);
+    enq_pending.push_back('{queue, length});
+  endtask
+
+  task automatic send_fgrant(int queue, int bytes);
+    fgrant_pending.push_back('{queue, bytes});
+  endtask
+
+  task automatic send_lgrant(int queue, int bytes);
+    lgrant_pending.push_back('{queue, bytes});
+  endtask
+
+  task automatic drain_inputs();
+    while (enq_pending.size() != 0 || enq_holding || fgrant_pending.size() != 0 || lgrant_pending.size() != 0)
+      @(posedge core_clk);
+  endtask
+
+  function automatic int queue_of(int slice, int bank, int row);
+    return (row * BANKS + bank) * SLICES + slice;
+  endfunction
+
+  // Common set-up: every queue enabled and empty, port from index
+  task automatic setup_slices(bit path_of_slice[SLICES], int quantum);
+    for (int s = 0; s < SLICES; s++) begin
+      if (quantum != model.quantum[s][0])
+        set_quantum(s, 0, quantum);
+      if (quantum != model.quantum[s][1])
+        set_quantum(s, 1, quantum);
+      fill_slice(s, 0, 0, 1, path_of_slice[s], 0);
+    end
+    $display("%s: %0d queues enabled at cycle %0d", test_name, CORE_QUEUES, cycle);
+  endtask
+
+  // Final checks of every run
+  task automatic final_checks(int sample_count);
+    logic [31:0] data;
+    int checked;
+    wait_quiet(150, 20000, "final");
+    void'(model.check_quiet("quiescence"));
+    reg_read(0, TOP_DEQ_COUNT, data);
+    if (longint'(data) != (deq_taken & 64'hFFFF_FFFF))
+      fail($sformatf("DEQ_COUNT %0d, commands taken %0d", data, deq_taken));
+    reg_read(0, TOP_CREQ_COUNT, data);
+    if (longint'(data) != (creq_taken & 64'hFFFF_FFFF))
+      fail($sformatf("CREQ_COUNT %0d, requests taken %0d", data, creq_taken));
+    for (int s = 0; s < SLICES; s++)
+      reg_expect(s + 1, SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT within the drop limit");
+    checked = 0;
+    for (int tries = 0; tries < 4 * CORE_QUEUES && checked < sample_count; tries++) begin
+      int queue;
+      queue = random_range(0, CORE_QUEUES - 1);
+      if (command_count[queue] == 0 && enq_taken_for[queue] == 0)
+        continue;
+      check_entry(queue);
+      checked++;
+    end
+    $display("%s: %0d commands, %0d requests, %0d reports, %0d entries compared", test_name, deq_taken,
+             creq_taken, enq_taken, checked);
+  endtask
+
+  function automatic void pool_all(ref int pool[$], input int low, input int high);
+    pool.delete();
+    for (int q = low; q <= high; q++)
+      pool.push_back(q);
+  endfunction
+
+  function automatic void pool_slices(ref int pool[$], input bit use_slice[SLICES], input int low,
+                                      input int high);
+    pool.delete();
+    for (int q = low; q <= high; q++)
+      if (use_slice[q % SLICES])
+        pool.push_back(q);
+  endfunction
+
+  // Runs
+
+  localparam bit FABRIC_LOCAL[SLICES] = '{1'b0, 1'b1, 1'b0, 1'b1};
+  localparam bit ALL_FABRIC[SLICES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  localparam bit FABRIC_SLICES[SLICES] = '{1'b1, 1'b0, 1'b1, 1'b0};
+  localparam bit LOCAL_SLICES[SLICES] = '{1'b0, 1'b1, 1'b0, 1'b1};
+
+  // Full load: one report and one grant per path every cycle
+  task automatic start_workload(int low, int high);
+    pool_all(enq_pool, low, high);
+    pool_slices(fgrant_pool, FABRIC_SLICES, low, high);
+    pool_slices(lgrant_pool, LOCAL_SLICES, low, high);
+    enq_percent = 100;
+    fgrant_percent = 100;
+    lgrant_percent = 100;
+    enq_min = 1000;
+    enq_max = 4200;
+    grant_min = 1200;
+    grant_max = 1800;
+    traffic_on = 1;
+  endtask
+
+  // Count the commands of a window
+  task automatic steady_window(int window, string label, output real rate);
+    longint start_taken;
+    longint start_cycle;
+    start_taken = deq_taken;
+    start_cycle = cycle;
+    cycles(window);
+    rate = real'(deq_taken - start_taken) / real'(cycle - start_cycle);
+    $display("%s: %0d commands in %0d cycles (%0.4f a cycle) %s", test_name, deq_taken - start_taken,
+             cycle - start_cycle, rate, label);
+  endtask
+
+  task automatic test_workload();
+    real rate_spread;
+    real rate_low;
+    real figure;
+    bring_up();
+    setup_slices(FABRIC_LOCAL, 2048);
+
+    // Load every queue
+    start_workload(0, CORE_QUEUES - 1);
+    cycles(1000);
+    steady_window(1500, "on every queue", rate_spread);
+
+    // Load queues 0 to 511 only
+    start_workload(0, 511);
+    cycles(400);
+    steady_window(1500, "on queues 0 to 511", rate_low);
+
+    figure = rate_spread < rate_low ? rate_spread : rate_low;
+    $display("FIGURE dequeue_per_cycle %0.4f", figure);
+    if (figure < 1.0)
+      fail($sformatf("dequeue rate %0.4f is below one command a cycle", figure));
+    final_checks(3);
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    worst = 0;
+    bring_up();
+    setup_slices(ALL_FABRIC, 2048);
+    check_entry(queue_of(3, 3, ROWS - 1));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int path = 0; path < 2; path++) begin
+        int queue;
+        longint grant_edge;
+        int latency;
+        queue = queue_of(slice, (slice + path) % BANKS, 5 + path);
+        table_write(queue, 0, 1000, 1, path, 0, 1);
+        cycles(40);
+        if (path == 0)
+          send_fgrant(queue, 500);
+        else
+          send_lgrant(queue, 500);
+        drain_inputs();
+        grant_edge = path == 0 ? fgrant_edge : lgrant_edge;
+        for (int wait_cycles = 0; wait_cycles < 100 && command_count[queue] == 0; wait_cycles++)
+          @(posedge core_clk);
+        if (command_count[queue] == 0) begin
+          fail($sformatf("no command for queue %0d (slice %0d path %0d) after its grant", queue, slice, path));
+          continue;
+        end
+        latency = int'(last_command_edge[queue] - grant_edge);
+        $display("latency: slice %0d path %0d queue %0d: %0d cycles", slice, path, queue, latency);
+        if (latency > worst)
+          worst = latency;
+      end
+    end
+    $display("FIGURE grant_to_dequeue_cycles %0d", worst);
+    if (worst > 12)
+      fail($sformatf("grant to dequeue takes %0d cycles, above 12", worst));
+    final_checks(3);
+  endtask
+
+  task automatic test_loop();
+    int worst;
+    int queue;
+    worst = 0;
+    bring_up();
+    setup_slices(ALL_FABRIC, 2048);
+    command_log_on = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int path = 0; path < 2; path++) begin
+        longint previous;
+        int count;
+        queue = queue_of(slice, (2 * slice + path) % BANKS, 9 + path);
+        table_write(queue, 0, 8 * 2048, 1, path, 0, 2);
+        cycles(40);
+        command_log.delete();
+        send_fgrant(queue, 8 * 2048);
+        cycles(120);
+        previous = -1;
+        count = 0;
+        foreach (command_log[i]) begin
+          if (command_log[i].queue != queue)
+            continue;
+          count++;
+          if (previous >= 0 && command_log[i].taken_edge - previous > worst)
+            worst = int'(command_log[i].taken_edge - previous);
+          previous = command_log[i].taken_edge;
+        end
+        $display("loop: slice %0d path %0d queue %0d: %0d commands", slice, path, queue, count);
+        if (count != 8)
+          fail($sformatf("queue %0d with 8 quanta got %0d commands", queue, count));
+      end
+    end
+    $display("FIGURE eligibility_loop_cycles %0d", worst);
+    if (worst > 6)
+      fail($sformatf("eligibility loop of %0d cycles, above 6", worst));
+
+    // Exactly one quantum of bytes, ample credit
+    queue = queue_of(1, 3, 30);
+    table_write(queue, 0, 2048, 1, 0, 0, 1);
+    cycles(40);
+    send_fgrant(queue, 60000);
+    cycles(100);
+    if (command_count[queue] != 1)
+      fail($sformatf("queue %0d holding one quantum got %0d commands", queue, command_count[queue]));
+
+    // Exactly one quantum of credit, ample bytes
+    queue = queue_of(2, 1, 31);
+    table_write(queue, 0, 50000, 1, 1, 0, 2);
+    cycles(40);
+    send_lgrant(queue, 2048);
+    cycles(100);
+    if (command_count[queue] != 1)
+      fail($sformatf("queue %0d with one quantum of credit got %0d commands", queue, command_count[queue]));
+
+    // One quantum reported to a queue that already has credit
+    queue = queue_of(3, 2, 32);
+    table_write(queue, 60000, 0, 1, 0, 0, 0);
+    cycles(40);
+    send_enqueue(queue, 2048);
+    cycles(100);
+    if (command_count[queue] != 1)
+      fail($sformatf("queue %0d given one quantum got %0d commands", queue, command_count[queue]));
+    $display("loop: single-quantum queues done");
+    final_checks(3);
+  endtask
+
+  // Events on one queue at chosen distances, and fast paths against selections
+  task automatic test_hazards();
+    int checked[$];
+    int queue;
+    int other;
+    bring_up();
+    setup_slices(ALL_FABRIC, 2048);
+    set_quantum(0, 0, 1500);
+
+    // Grant after a dequeue, 1 to 8 cycles apart (credit 1000, queued 3000, quantum 1500)
+    for (int distance = 1; distance <= 8; distance++) begin
+      queue = queue_of(0, distance % BANKS, 10 + distance);
+      send_enqueue(queue, 3000);
+      cycles(30);
+      send_fgrant(queue, 1000);
+      cycles(distance);
+      send_fgrant(queue, 2000);
+      cycles(40);
+      if (command_count[queue] != 2)
+        fail($sformatf("dequeue then grant %0d cycles apart: queue %0d got %0d commands", distance, queue,
+                       command_count[queue]));
+      checked.push_back(queue);
+    end
+    $display("hazards: dequeue then grant done");
+
+    // Report after a dequeue, 0 to 8 cycles apart
+    for (int distance = 0; distance <= 8; distance++) begin
+      queue = queue_of(0, distance % BANKS, 30 + distance);
+      send_fgrant(queue, 5000);
+      cycles(30);
+      send_enqueue(queue, 1500);
+      cycles(distance);
+      send_enqueue(queue, 1500);
+      cycles(40);
+      if (command_count[queue] != 2)
+        fail($sformatf("dequeue then report %0d cycles apart: queue %0d got %0d commands", distance, queue,
+                       command_count[queue]));
+      checked.push_back(queue);
+    end
+    $display("hazards: dequeue then report done");
+
+    // Reports and grants every cycle against a queue that the arbiter selects every loop
+    queue = queue_of(1, 0, 20);
+    send_fgrant(queue, 60000);
+    send_enqueue(queue, 16000);
+    cycles(12);
+    for (int i = 0; i < 14; i++)
+      send_enqueue(queue, 100 + i);
+    checked.push_back(queue);
+    other = queue_of(1, 1, 20);
+    send_enqueue(other, 16000);
+    cycles(30);
+    send_fgrant(other, 9000);
+    cycles(8);
+    for (int i = 0; i < 16; i++) begin
+      if (i % 2 == 0)
+        send_fgrant(other, 300 + i);
+      else
+        send_lgrant(other, 300 + i);
+    end
+    checked.push_back(other);
+    cycles(120);
+    $display("hazards: events against selections done");
+
+    // Two queues of one slice becoming eligible on one edge, or one apart
+    for (int pair = 0; pair < 3; pair++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        int first;
+        int second;
+        first = queue_of(2, pair, 40 + 3 * pair + offset + 1);
+        second = queue_of(2, pair + 1, 40 + 3 * pair + offset + 1);
+        send_enqueue(first, 1000);
+        send_enqueue(second, 1000);
+        cycles(30);
+        if (offset < 0) begin
+          send_fgrant(first, 800);
+          cycles(1);
+          send_lgrant(second, 800);
+        end else if (offset == 0) begin
+          send_fgrant(first, 800);
+          send_lgrant(second, 800);
+        end else begin
+          send_lgrant(second, 800);
+          cycles(1);
+          send_fgrant(first, 800);
+        end
+        cycles(40);
+        if (command_count[first] != 1 || command_count[second] != 1)
+          fail($sformatf("queues %0d and %0d eligible together got %0d and %0d commands", first, second,
+                         command_count[first], command_count[second]));
+      end
+    end
+    $display("hazards: two queues eligible together done");
+
+    // Fast paths in other banks while selections of bank 0 are in flight
+    queue = queue_of(3, 0, 60);
+    send_enqueue(queue, 16000);
+    for (int k = 0; k < 12; k++) begin
+      send_enqueue(queue_of(3, 1 + k % 3, 61 + k), 700);
+      send_enqueue(queue_of(3, 1 + (k + 1) % 3, 80 + k), 700);
+    end
+    cycles(60);
+    send_fgrant(queue, 60000);
+    cycles(7);
+    for (int k = 0; k < 12; k++) begin
+      send_fgrant(queue_of(3, 1 + k % 3, 61 + k), 500);
+      send_lgrant(queue_of(3, 1 + (k + 1) % 3, 80 + k), 500);
+    end
+    checked.push_back(queue);
+    checked.push_back(queue_of(3, 1, 61));
+    checked.push_back(queue_of(3, 2, 80));
+    cycles(150);
+    for (int k = 0; k < 12; k++) begin
+      if (command_count[queue_of(3, 1 + k % 3, 61 + k)] != 1 || command_count[queue_of(3, 1 + (k + 1) % 3, 80 + k)] != 1)
+        fail($sformatf("fast-path pair %0d against selections: %0d and %0d commands", k,
+                       command_count[queue_of(3, 1 + k % 3, 61 + k)], command_count[queue_of(3, 1 + (k + 1) % 3, 80 + k)]));
+    end
+    $display("hazards: fast paths against selections done");
+
+    final_checks(0);
+    foreach (checked[i])
+      check_entry(checked[i]);
+  endtask
+
+  task automatic test_backpressure();
+    real rate;
+    longint stalled_from;
+    bring_up();
+    setup_slices(FABRIC_LOCAL, 2048);
+
+    // Every queue of one slice and one path
+    $display("backpressure: slice 2 fabric only");
+    pool_slices(enq_pool, '{1'b0, 1'b0, 1'b1, 1'b0}, 0, CORE_QUEUES - 1);
+    fgrant_pool = enq_pool;
+    lgrant_pool = enq_pool;
+    enq_percent = 50;
+    enq_min = 3000;
+    enq_max = 10000;
+    fgrant_percent = 50;
+    lgrant_percent = 50;
+    grant_min = 2000;
+    grant_max = 4000;
+    traffic_on = 1;
+    cycles(600);
+    steady_window(1000, "on one slice and path", rate);
+    $display("FIGURE single_path_dequeue_per_cycle %0.4f", rate);
+    if (rate < 1.0)
+      fail($sformatf("one slice and path gives %0.4f commands a cycle, below one", rate));
+    reg_expect(3, SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT of slice 2 after one slice and path");
+
+    // Hold both outputs for 1,000 cycles under full load
+    start_workload(0, CORE_QUEUES - 1);
+    cycles(400);
+    model.exact_window = 3000;
+    deq_ready_percent = 0;
+    creq_ready_percent = 0;
+    stalled_from = deq_taken;
+    $display("backpressure: deq_ready and creq_ready low at cycle %0d", cycle);
+    cycles(1000);
+    if (deq_taken != stalled_from)
+      fail("commands taken while deq_ready was low");
+    deq_ready_percent = 100;
+    creq_ready_percent = 100;
+    $display("backpressure: released at cycle %0d", cycle);
+    cycles(400);
+    steady_window(600, "after the release", rate);
+    if (rate < 1.0)
+      fail($sformatf("dequeue rate %0.4f after the release, below one a cycle", rate));
+    wait_quiet(150, 20000, "stall");
+    for (int s = 0; s < SLICES; s++)
+      reg_expect(s + 1, SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT after the stall");
+    void'(model.check_quiet("after the stall"));
+
+    // Random ready patterns on both outputs
+    deq_ready_percent = 60;
+    creq_ready_percent = 30;
+    start_workload(0, CORE_QUEUES - 1);
+    cycles(1000);
+    deq_ready_percent = 100;
+    creq_ready_percent = 100;
+    final_checks(3);
+  endtask
+
+  task automatic test_shaping();
+    logic [31:0] data;
+    longint start_other;
+    longint start_shaped;
+    longint start_cycle;
+    real other_rate;
+    real shaped_rate_bytes;
+    bring_up();
+    setup_slices('{1'b0, 1'b1, 1'b0, 1'b0}, 2048);
+    set_quantum(1, 1, 256);
+
+    // Shape port 3 to 2 bytes a cycle with a 512-byte burst
+    shaped_port = 3;
+    shaped_slice = 1;
+    shaped_rate = 32;
+    reg_write(0, TOP_RATE + shaped_port, shaped_rate);
+    reg_write(0, TOP_BURST + shaped_port, 512);
+    reg_write(0, TOP_SHAPE_ENABLE, 1 << shaped_port);
+    reg_read(0, TOP_BUCKET + shaped_port, data);
+    bucket_model = longint'(signed'(data[27:0]));
+    $display("shaping: port %0d bucket starts at %0d/16", shaped_port, bucket_model);
+    bucket_on = 1;
+    bucket_limit = 512 * 16;
+
+    // Load every port of slice 1
+    model.exact_window = 100000;
+    pool_slices(enq_pool, '{1'b0, 1'b1, 1'b0, 1'b0}, 0, CORE_QUEUES - 1);
+    fgrant_pool = enq_pool;
+    lgrant_pool = enq_pool;
+    enq_percent = 100;
+    enq_min = 64;
+    enq_max = 1500;
+    grant_min = 200;
+    grant_max = 300;
+    traffic_on = 1;
+    cycles(400);
+    start_other = other_commands;
+    start_shaped = shaped_bytes;
+    start_cycle = cycle;
+    cycles(1200);
+    other_rate = real'(other_commands - start_other) / real'(cycle - start_cycle);
+    shaped_rate_bytes = real'(shaped_bytes - start_shaped) / real'(cycle - start_cycle);
+    $display("shaping: other ports %0.4f commands a cycle, port %0d %0.3f bytes a cycle", other_rate,
+             shaped_port, shaped_rate_bytes);
+    if (other_rate < 0.9)
+      fail($sformatf("other ports of the slice fall to %0.4f commands a cycle", other_rate));
+    if (shaped_rate_bytes < 1.0)
+      fail($sformatf("shaped port starved at %0.3f bytes a cycle", shaped_rate_bytes));
+    if (shaped_rate_bytes > 2.0 + 256.0 / 1200.0 + 512.0 / 1200.0)
+      fail($sformatf("shaped port ran at %0.3f bytes a cycle", shaped_rate_bytes));
+
+    // Drain with shaping on, then check the bucket refilled to its burst
+    traffic_on = 0;
+    drain_inputs();
+    bucket_on = 0;
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    final_checks(3);
+    reg_write(0, TOP_SHAPE_ENABLE, 1 << shaped_port);
+    cycles(600);
+    reg_expect(0, TOP_BUCKET + shaped_port, 32'h0FFF_FFFF, 512 * 16, "bucket after idle");
+  endtask
+
+  task automatic test_grant_flood();
+    int flood[$];
+    int others[$];
+    int single;
+    longint granted;
+    longint flood_enqueues;
+    longint other_commands_start;
+    longint enq_start;
+    longint sum_model;
+    longint sum_read;
+    logic [31:0] data;
+    logic [31:0] drops;
+    int other_flow;
+    bring_up();
+    setup_slices(ALL_FABRIC, 2048);
+    set_quantum(1, 0, 256);
+
+    // Sixteen queues of slice 1 bank 2 to flood, eight queues in its other banks
+    for (int k = 0; k < 16; k++)
+      flood.push_back(queue_of(1, 2, k));
+    for (int k = 0; k < 8; k++)
+      others.push_back(queue_of(1, k % 3 == 2 ? 3 : k % 3, 20 + k));
+    foreach (flood[k])
+      send_enqueue(flood[k], 4000);
+    foreach (others[k]) begin
+      send_enqueue(others[k], 16000);
+      send_enqueue(others[k], 16000);
+      send_fgrant(others[k], 40000);
+    end
+    drain_inputs();
+    cycles(10);
+
+    // Both grant interfaces on bank 2 every cycle for 200 cycles, reports alternating
+    foreach (flood[k])
+      model.credit_unknown[flood[k]] = 1;
+    other_commands_start = 0;
+    foreach (others[k])
+      other_commands_start += command_count[others[k]];
+    flood_enqueues = 0;
+    foreach (flood[k])
+      flood_enqueues -= enq_taken_for[flood[k]];
+    $display("grant_flood: flooding slice 1 bank 2 at cycle %0d", cycle);
+    granted = 0;
+    for (int i = 0; i < 200; i++) begin
+      send_fgrant(flood[i % 16], 64);
+      send_lgrant(flood[(i + 8) % 16], 64);
+      granted += 2;
+      if (enq_pending.size() < 2)
+        send_enqueue(i % 2 == 0 ? flood[i % 16] : others[i % 8], 100);
+      cycles(1);
+    end
+    other_flow = 0;
+    foreach (others[k])
+      other_flow += command_count[others[k]];
+    other_flow -= int'(other_commands_start);
+    foreach (flood[k])
+      flood_enqueues += enq_taken_for[flood[k]];
+    $display("grant_flood: other banks %0d commands, %0d reports to the flooded bank taken", other_flow,
+             flood_enqueues);
+    if (other_flow < 100)
+      fail($sformatf("other banks gave only %0d commands during the flood", other_flow));
+    if (flood_enqueues < 5)
+      fail($sformatf("only %0d reports to the flooded bank taken during the flood", flood_enqueues));
+    wait_quiet(150, 20000, "flood");
+
+    // Drops are counted, and the credits add up with them
+    reg_read(2, SL_GDROP_COUNT, drops);
+    reg_read(2, SL_STATUS, data);
+    $display("grant_flood: %0d grants, GDROP_COUNT %0d, STATUS %h", granted, drops, data);
+    if (drops == 0)
+      fail("no grant drop counted for two grants a cycle into one bank");
+    if (data[9:8] != 2'b11)
+      fail($sformatf("slice STATUS %h does not flag drops on both grant paths", data));
+    sum_model = 0;
+    sum_read = 0;
+    foreach (flood[k]) begin
+      longint credit;
+      longint queued;
+      reg_write(2, SL_TBL_CMD, 32'(flood[k] / SLICES));
+      reg_read(2, SL_TBL_CREDIT, data);
+      credit = longint'(signed'(data[23:0]));
+      reg_read(2, SL_TBL_QUEUED, data);
+      queued = longint'(data[23:0]);
+      table_shadow_valid[1] = 0;
+      sum_model += model.credit[flood[k]];
+      sum_read += credit;
+      if (queued != model.queued[flood[k]])
+        fail($sformatf("flooded queue %0d queued %0d, model %0d", flood[k], queued, model.queued[flood[k]]));
+      model.credit[flood[k]] = credit;
+      model.credit_unknown[flood[k]] = 0;
+    end
+    if (sum_read != sum_model - 64 * longint'(drops))
+      fail($sformatf("flooded credits add to %0d, expected %0d less %0d drops of 64 bytes", sum_read, sum_model,
+                     drops));
+
+    // Grants for one queue on 5 cycles of 8 never drop
+    reg_write(2, SL_GDROP_COUNT, 0);
+    reg_write(2, SL_STATUS, 32'h0001_FF00);
+    single = queue_of(1, 0, 100);
+    $display("grant_flood: one queue at 5 grants in 8 cycles from cycle %0d", cycle);
+    for (int i = 0; i < 500; i++) begin
+      if (i % 8 < 5)
+        send_fgrant(single, 100);
+      if (enq_pending.size() < 2)
+        send_enqueue(queue_of(1, 0, 101 + i % 16), 50);
+      if (i % 8 == 2)
+        send_lgrant(queue_of(1, 0, 120 + (i / 8) % 4), 10);
+      cycles(1);
+    end
+    wait_quiet(150, 20000, "single queue");
+    reg_expect(2, SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT for grants to one queue");
+    reg_expect(2, SL_STATUS, 32'h0001_0300, 0, "STATUS drop flags for grants to one queue");
+    check_entry(single);
+    foreach (others[k])
+      check_entry(others[k]);
+    final_checks(0);
+  endtask
+
+  task automatic test_errors();
+    int queue;
+    int poisoned_queue;
+    int recovery;
+    logic [31:0] data;
+    logic [31:0] dropped;
+    longint credit;
+    longint queued;
+    logic [31:0] control;
+    bring_up();
+    setup_slices(ALL_FABRIC, 2048);
+
+    // Single-bit error: corrected on the next event
+    queue = queue_of(2, 1, 10);
+    reg_write(3, SL_INJECT_LO, 32'h0000_0020);
+    reg_write(3, SL_INJECT_HI, 32'h0);
+    reg_write(3, SL_INJECT_ARM, 1);
+    table_write(queue, 0, 0, 1, 0, 0, 0);
+    reg_expect(3, SL_INJECT_ARM, 32'h1, 0, "INJECT_ARM after the table write");
+    send_enqueue(queue, 3000);
+    send_fgrant(queue, 3000);
+    cycles(60);
+    reg_read(3, SL_SBE_COUNT, data);
+    if (data[15:0] == 0)
+      fail("single-bit error not counted");
+    reg_expect(3, SL_STATUS, 32'h1000, 32'h1000, "STATUS[12] after a single-bit error");
+    if (command_count[queue] != 2)
+      fail($sformatf("queue %0d with a corrected entry got %0d commands", queue, command_count[queue]));
+    check_entry(queue);
+    $display("errors: single-bit error done");
+
+    // Double-bit error, then back-to-back events on the poisoned entry
+    poisoned_queue = queue_of(2, 2, 11);
+    reg_write(3, SL_DBE_QUEUE, 0);
+    reg_write(3, SL_DBE_COUNT, 0);
+    reg_write(3, SL_DROP_COUNT, 0);
+    reg_write(3, SL_INJECT_LO, 32'h4000_0008);
+    reg_write(3, SL_INJECT_ARM, 1);
+    table_write(poisoned_queue, 0, 0, 1, 0, 0, 0);
+    model.poisoned[poisoned_queue] = 1;
+    for (int i = 0; i < 3; i++) begin
+      send_enqueue(poisoned_queue, 500);
+      send_fgrant(poisoned_queue, 500);
+      send_lgrant(poisoned_queue, 500);
+    end
+    cycles(60);
+    // Grants of one path for one queue may merge, so 9 events count as 5 to 9
+    reg_read(3, SL_DBE_COUNT, data);
+    reg_read(3, SL_DROP_COUNT, dropped);
+    $display("errors: DBE_COUNT %0d, DROP_COUNT %0d after 9 events on an uncorrectable entry", data[15:0],
+             dropped[15:0]);
+    if (data[15:0] < 5 || data[15:0] > 9)
+      fail($sformatf("DBE_COUNT %0d after 9 events on an uncorrectable entry", data[15:0]));
+    if (dropped[15:0] != data[15:0])
+      fail($sformatf("DROP_COUNT %0d and DBE_COUNT %0d differ for drops on an uncorrectable entry",
+                     dropped[15:0], data[15:0]));
+    reg_expect(3, SL_DBE_QUEUE, 32'h8000_01FF, 32'h8000_0000 | 32'(poisoned_queue / SLICES), "DBE_QUEUE");
+    reg_expect(3, SL_STATUS, 32'hA000, 32'hA000, "STATUS[13] and [15] after a double-bit error");
+    check_entry(poisoned_queue);
+
+    // Rewrite the entry and use it again
+    table_write(poisoned_queue, 0, 0, 1, 0, 0, 0);
+    send_enqueue(poisoned_queue, 1000);
+    send_fgrant(poisoned_queue, 1000);
+    cycles(60);
+    if (command_count[poisoned_queue] != 1)
+      fail($sformatf("rewritten queue %0d got %0d commands", poisoned_queue, command_count[poisoned_queue]));
+    $display("errors: double-bit error done");
+
+    // Twenty uncorrectable entries written eligible; the path must go on
+    reg_write(3, SL_INJECT_LO, 32'h0000_0003);
+    for (int k = 0; k < 20; k++) begin
+      queue = queue_of(2, k % BANKS, 50 + k);
+      reg_write(3, SL_INJECT_ARM, 1);
+      table_write(queue, 4000, 4000, 1, 0, 0, 1);
+      model.poisoned[queue] = 1;
+    end
+    recovery = queue_of(2, 3, 90);
+    send_enqueue(recovery, 16000);
+    send_enqueue(recovery, 16000);
+    send_fgrant(recovery, 32000);
+    cycles(200);
+    if (command_count[recovery] != 16)
+      fail($sformatf("after 20 uncorrectable entries the path gave %0d of 16 commands", command_count[recovery]));
+    $display("errors: twenty uncorrectable entries done");
+
+    // Quantum and weight of 0 are refused
+    reg_write(3, SL_STATUS, 32'h0001_FF00);
+    reg_write(3, SL_QUANTUM_F, 0);
+    reg_expect(3, SL_QUANTUM_F, 32'hFFFF, 2048, "QUANTUM_F after a write of 0");
+    reg_expect(3, SL_STATUS, 32'h4000, 32'h4000, "STATUS[14] after a write of 0");
+    reg_write(0, TOP_ARB_WEIGHT, 32'h0000_0003);
+    reg_expect(0, TOP_ARB_WEIGHT, 32'hFFFF, 32'h0101, "ARB_WEIGHT after a write of 0");
+    reg_expect(0, TOP_STATUS, 32'h200, 32'h200, "top STATUS[9] after a weight of 0");
+    queue = queue_of(2, 0, 91);
+    send_enqueue(queue, 5000);
+    send_fgrant(queue, 5000);
+    cycles(60);
+    if (command_count[queue] != 3)
+      fail($sformatf("queue %0d after the refused quantum got %0d commands", queue, command_count[queue]));
+    $display("errors: quantum of 0 done");
+
+    // Out-of-range queue numbers
+    if (CORE_QUEUES < (1 << QUEUE_BITS)) begin
+      reg_write(0, TOP_RANGE_DROPS, 0);
+      send_enqueue(CORE_QUEUES, 100);
+      send_fgrant(CORE_QUEUES, 100);
+      send_lgrant((1 << QUEUE_BITS) - 1, 100);
+      cycles(40);
+      reg_expect(0, TOP_RANGE_DROPS, 32'hFFFF, 3, "RANGE_DROPS");
+      reg_expect(0, TOP_STATUS, 32'h100, 32'h100, "top STATUS[8]");
+    end else begin
+      $display("errors: every queue number is in range with %0d banks", BANKS);
+    end
+
+    // Disabled queue
+    queue = queue_of(2, 1, 92);
+    table_write(queue, 0, 0, 0, 0, 0, 0);
+    reg_write(3, SL_DROP_COUNT, 0);
+    send_enqueue(queue, 700);
+    send_fgrant(queue, 700);
+    send_lgrant(queue, 700);
+    cycles(40);
+    reg_expect(3, SL_DROP_COUNT, 32'hFFFF, 3, "DROP_COUNT after three events for a disabled queue");
+    check_entry(queue);
+
+    // Credit and queued saturation
+    reg_write(3, SL_SAT_COUNT, 0);
+    queue = queue_of(2, 2, 93);
+    table_write(queue, 64'h7FFF00, 0, 1, 0, 0, 0);
+    send_fgrant(queue, 200);
+    cycles(3);
+    send_fgrant(queue, 200);
+    cycles(40);
+    check_entry(queue);
+    queue = queue_of(2, 3, 94);
+    table_write(queue, 0, 64'hFFFF00, 1, 0, 0, 3);
+    send_enqueue(queue, 200);
+    cycles(3);
+    send_enqueue(queue, 200);
+    cycles(40);
+    check_entry(queue);
+    reg_expect(3, SL_SAT_COUNT, 32'hFFFF, 2, "SAT_COUNT after two saturations");
+    reg_expect(3, SL_STATUS, 32'h0C00, 32'h0C00, "STATUS[10] and [11] after saturation");
+    $display("errors: saturation done");
+    final_checks(3);
+  endtask
+
+  // Core reset pulse starting just after a rising edge, so a short one spans no edge
+  task automatic core_reset_pulse(real width_ns);
+    @(posedge core_clk);
+    #0.05ns;
+    core_rst_n = 1'b0;
+    core_ready = 0;
+    reset_fall_cycle = cycle;
+    reset_phase = 1;
+    reset_seen_low = 0;
+    #(width_ns * 1ns);
+    core_rst_n = 1'b1;
+    $display("%s: core reset from cycle %0d, %0.1f ns", test_name, reset_fall_cycle, width_ns);
+  endtask
+
+  task automatic check_reset_timing();
+    if (ready_cycle - reset_fall_cycle < RESET_STRETCH + ROWS)
+      fail($sformatf("core ready %0d cycles after the reset, before the tables can be initialised",
+                     ready_cycle - reset_fall_cycle));
+  endtask
+
+  // Any response but a well-formed one with status 01 or 10 fails
+  function automatic void check_reset_status(int status, string what);
+    if (status != int'(RING_STATUS_OK) && status != int'(RING_STATUS_ERROR))
+      fail($sformatf("%s: status %0d", what, status));
+  endfunction
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    int status;
+    int queue;
+    longint events_start[SLICES];
+    bring_up();
+    setup_slices(FABRIC_LOCAL, 2048);
+    reg_write(0, TOP_ARB_WEIGHT, 32'h0203);
+
+    // Reset in mid-traffic; the generator keeps running through it
+    start_workload(0, CORE_QUEUES - 1);
+    cycles(400);
+    core_reset_pulse(20 * period_ns);
+    wait_ready(200);
+    check_reset_timing();
+    cycles(30);
+    wait_quiet(100, 5000, "reset in traffic");
+    reg_expect(0, TOP_STATUS, 32'h401, 32'h401, "top STATUS after grants during initialisation");
+    reg_expect(0, TOP_ARB_WEIGHT, 32'hFFFF, 32'h0101, "ARB_WEIGHT after a core reset");
+    reg_expect(1, SL_QUANTUM_F, 32'hFFFF, 32'h0800, "QUANTUM_F after a core reset");
+    for (int s = 0; s < SLICES; s++)
+      reg_expect(s + 1, SL_DROP_COUNT, 32'hFFFF, 32'(events_after_ready[s]), "DROP_COUNT of events taken from the ready edge on");
+    check_entry(queue_of(0, 0, 0));
+    check_entry(queue_of(3, 3, 127));
+    reg_read(0, TOP_DEQ_COUNT, data);
+    if (data != 0 || deq_taken != 0)
+      fail($sformatf("%0d commands (DEQ_COUNT %0d) after a core reset with every queue disabled", deq_taken, data));
+    $display("core_reset: reset in traffic done");
+
+    // Reset during a table fill of slice 3
+    for (int k = 0; k < 2; k++) begin
+      reg_write(4, SL_TBL_CONTROL, control_word(1, 0, 0, 0));
+      fork
+        ring_access(RING_OP_WRITE, 4, SL_TBL_FILL, 32'h1, data, status);
+        begin
+          #((80 + 60 * k) * 1ns);
+          core_reset_pulse(10 * period_ns);
+        end
+      join
+      check_reset_status(status, "fill cut by a core reset");
+      $display("core_reset: fill cut by a reset answered with status %0d", status);
+      wait_ready(200);
+      check_entry(queue_of(3, 1, 7));
+      check_entry(queue_of(3, 2, 100));
+    end
+
+    // Reset at several points of a register write
+    for (int offset = 10; offset <= 130; offset += 20) begin
+      fork
+        ring_access(RING_OP_WRITE, 1, SL_QUANTUM_L, 32'h0123, data, status);
+        begin
+          #(offset * 1ns);
+          core_reset_pulse(8 * period_ns);
+        end
+      join
+      check_reset_status(status, "register write cut by a core reset");
+      wait_ready(200);
+      reg_expect(1, SL_QUANTUM_L, 32'hFFFF, 32'h0800, $sformatf("QUANTUM_L after a reset %0d ns into its write", offset));
+    end
+    $display("core_reset: resets during ring accesses done");
+
+    // Short pulse between two edges
+    reg_write(0, TOP_ARB_WEIGHT, 32'h0202);
+    queue = queue_of(2, 1, 3);
+    table_write(queue, 100, 0, 1, 1, 5, 0);
+    cycles(10);
+    core_reset_pulse(1.0);
+    wait_ready(200);
+    check_reset_timing();
+    reg_expect(0, TOP_ARB_WEIGHT, 32'hFFFF, 32'h0101, "ARB_WEIGHT after a short reset pulse");
+    reg_expect(3, SL_DROP_COUNT, 32'hFFFF, 0, "DROP_COUNT after a reset with no traffic");
+    check_entry(queue);
+    $display("core_reset: short pulse done");
+
+    // First access after the end of a reset is served
+    reg_write(4, SL_QUANTUM_F, 32'h0300);
+    reg_expect(4, SL_QUANTUM_F, 32'hFFFF, 32'h0300, "QUANTUM_F written right after a reset");
+    model.set_quantum(3, 0, 'h300, cycle);
+
+    // Traffic again after the resets
+    setup_slices(FABRIC_LOCAL, 2048);
+    start_workload(0, CORE_QUEUES - 1);
+    cycles(800);
+    final_checks(3);
+  endtask
+
+  task automatic ring_reset_pulse(int width_cycles);
+    @(posedge ring_clk);
+    #0.7ns;
+    ring_abort = 1;
+    ring_rst_n = 1'b0;
+    ring_cycles(width_cycles);
+    #1.1ns;
+    ring_rst_n = 1'b1;
+    $display("%s: ring reset released at cycle %0d", test_name, cycle);
+    // The 16th rising edge after the release takes the next first byte
+    repeat (15) @(posedge ring_clk);
+    ring_received.delete();
+    ring_count = 0;
+    ring_abort = 0;
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] data;
+    logic [31:0] written;
+    int status;
+    real rate;
+    longint start_taken;
+    longint start_cycle;
+    bring_up();
+    setup_slices(FABRIC_LOCAL, 2048);
+
+    // Ring reset alone in mid-traffic
+    start_workload(0, CORE_QUEUES - 1);
+    cycles(1000);
+    start_taken = deq_taken;
+    start_cycle = cycle;
+    ring_reset_pulse(6);
+    reg_expect(4, SL_ID, 32'hFFFF_FFFF, SLICE_ID_VALUE, "first access after a ring reset");
+    cycles(200);
+    rate = real'(deq_taken - start_taken) / real'(cycle - start_cycle);
+    $display("ring_reset: %0.4f commands a cycle across the ring reset", rate);
+    if (rate < 1.0)
+      fail($sformatf("scheduling slowed to %0.4f commands a cycle across a ring reset", rate));
+
+    // Ring reset at several points of an access, slice 3 and top
+    for (int offset = 10; offset <= 190; offset += 20) begin
+      int hop;
+      int address;
+      logic [31:0] previous_value;
+      hop = (offset / 20) % 2 == 0 ? 4 : 0;
+      address = hop == 4 ? SL_INJECT_LO : TOP_RATE + 9;
+      reg_read(hop, address, previous_value);
+      written = 32'h0000_0100 + offset;
+      fork
+        ring_access(RING_OP_WRITE, hop, address, written, data, status);
+        begin
+          #(offset * 1ns);
+          ring_reset_pulse(4);
+        end
+      join
+      if (status != -3 && status != int'(RING_STATUS_OK))
+        fail($sformatf("write cut by a ring reset at %0d ns: status %0d", offset, status));
+      reg_expect(hop, hop == 4 ? SL_ID : TOP_ID, 32'hFFFF_FFFF, hop == 4 ? SLICE_ID_VALUE : TOP_ID_VALUE,
+                 $sformatf("first access after a ring reset %0d ns into a write", offset));
+      reg_read(hop, address, data);
+      if (data != previous_value && data != written)
+        fail($sformatf("register %h holds %h after a cut write of %h over %h", address, data, written, previous_value));
+      reg_write(hop, address, hop == 4 ? 32'h0 : 32'h100);
+    end
+    $display("ring_reset: resets during ring accesses done");
+    final_checks(3);
+  endtask
+
+  // Ring traffic alongside the random mix
+  task automatic random_ring_traffic(int accesses);
+    logic [31:0] data;
+    logic [31:0] last_count;
+    last_count = 0;
+    for (int i = 0; i < accesses; i++) begin
+      int choice;
+      int hop;
+      choice = random_range(0, 4);
+      hop = random_range(0, SLICES);
+      case (choice)
+        0: reg_expect(hop, 0, 32'hFFFF_FFFF, hop == 0 ? TOP_ID_VALUE : SLICE_ID_VALUE, "ID");
+        1: begin
+          reg_read(0, TOP_DEQ_COUNT, data);
+          if (data < last_count)
+            fail($sformatf("DEQ_COUNT went back from %0d to %0d", last_count, data));
+          last_count = data;
+        end
+        2: begin
+          logic [31:0] weight;
+          weight = {16'd0, 8'(random_range(1, 4)), 8'(random_range(1, 4))};
+          reg_write(0, TOP_ARB_WEIGHT, weight);
+          reg_expect(0, TOP_ARB_WEIGHT, 32'hFFFF, weight, "ARB_WEIGHT");
+        end
+        3: reg_expect(random_range(1, SLICES), SL_STATUS, 32'h1, 32'h1, "slice ready");
+        default: reg_expect(random_range(1, SLICES), SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT");
+      endcase
+    end
+  endtask
+
+  task automatic test_random();
+    bit paths[SLICES];
+    int quantum;
+    bring_up();
+    for (int s = 0; s < SLICES; s++) begin
+      paths[s] = random_range(0, 1) == 1;
+      quantum = random_range(64, 3000);
+      set_quantum(s, 0, quantum);
+      set_quantum(s, 1, random_range(64, 3000));
+      fill_slice(s, 0, 0, 1, paths[s], 0);
+    end
+    model.exact_window = 5000;
+    for (int phase = 0; phase < 8; phase++) begin
+      int kind;
+      int slice;
+      kind = random_range(0, 5);
+      slice = random_range(0, SLICES - 1);
+      enq_pool.delete();
+      case (kind)
+        0: pool_all(enq_pool, 0, CORE_QUEUES - 1);
+        1: pool_all(enq_pool, 0, 511);
+        2: for (int i = 0; i < SLICE_QUEUES; i++) enq_pool.push_back(i * SLICES + slice);
+        3: for (int row = 0; row < ROWS; row++) enq_pool.push_back(queue_of(slice, slice % BANKS, row));
+        4: for (int i = 0; i < 8; i++) enq_pool.push_back(random_range(0, CORE_QUEUES - 1));
+        default: enq_pool.push_back(random_range(0, CORE_QUEUES - 1));
+      endcase
+      fgrant_pool = enq_pool;
+      lgrant_pool = enq_pool;
+      enq_percent = random_range(30, 100);
+      // Keep grants into one bank under the drop limit
+      fgrant_percent = kind >= 2 && kind <= 3 ? random_range(10, 30) : random_range(30, 100);
+      lgrant_percent = kind >= 2 && kind <= 3 ? random_range(10, 30) : random_range(30, 100);
+      enq_min = random_range(0, 200);
+      enq_max = enq_min + random_range(0, 8000);
+      grant_min = random_range(1, 300);
+      grant_max = grant_min + random_range(0, 3000);
+      deq_ready_percent = random_range(0, 3) == 0 ? random_range(10, 90) : 100;
+      creq_ready_percent = random_range(0, 2) == 0 ? random_range(5, 90) : 100;
+      $display("random: phase %0d kind %0d slice %0d, %0d%% reports, ready %0d%%/%0d%%", phase, kind, slice,
+               enq_percent, deq_ready_percent, creq_ready_percent);
+      traffic_on = 1;
+      fork
+        cycles(500);
+        random_ring_traffic(2);
+      join
+    end
+    deq_ready_percent = 100;
+    creq_ready_percent = 100;
+    final_checks(3);
+  endtask
+
+  // Run selection
+
+  task automatic run_selected();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "loop": test_loop();
+      "hazards": test_hazards();
+      "backpressure": test_backpressure();
+      "shaping": test_shaping();
+      "grant_flood": test_grant_flood();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+  endtask
+
+  // Watchdog limits in ns of simulated time
+  function automatic real watchdog_limit(string name);
+    case (name)
+      "workload": return 20000.0;
+      "latency": return 20000.0;
+      "loop": return 20000.0;
+      "hazards": return 40000.0;
+      "backpressure": return 20000.0;
+      "shaping": return 20000.0;
+      "grant_flood": return 30000.0;
+      "errors": return 40000.0;
+      "core_reset": return 40000.0;
+      "ring_reset": return 40000.0;
+      default: return 30000.0;
+    endcase
+  endfunction
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    if (random_state == 0)
+      random_state = 1;
+    clear_counts();
+    forget_table_registers();
+    $display("%s: start, core period %0.3f ns", test_name, period_ns);
+    run_selected();
+    finish_run();
+  end
+
+  initial begin
+    real limit_ns;
+    #1ps;
+    limit_ns = watchdog_limit(test_name);
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns * 1ns);
+    fail($sformatf("watchdog: no verdict after %0.0f ns", limit_ns));
+    finish_run();
+  end
+
+  initial begin
+    wait (total_errors() > 40);
+    fail("too many errors, stopping");
+    finish_run();
+  end
+
+endmodule

@@ -6,7 +6,8 @@ The plan was reviewed before design work by working concrete cases through it,
 and a second review followed the first fixes. Each finding below is a case that
 the plan got wrong, with its fix and the testbench run (by its plusarg) or model
 that covers it. Findings 1 to 12 come from the first review and R2-1 to R2-5
-from the second. The fixes are part of the *Salon-VOQ specification*.
+from the second. The fixes are part of the *Salon-VOQ specification*, and every
+one of them is built in the RTL. The residual limit of R2-2 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -88,14 +89,16 @@ from the second. The fixes are part of the *Salon-VOQ specification*.
        The ring side answers with an error on a core reset and raises a new
        request only after the acknowledge falls. The core side drops an access
        not yet run on a ring reset, and takes a request only after seeing it
-       low once.
+       low once. As built, each side checks the handshake signal again two
+       cycles after it copies a held word, and the core side ignores its
+       synchroniser for two cycles after its reset.
      - ring access model; ``test=core_reset``; ``test=ring_reset``
    * - 9
      - Fabric grants at one a cycle, all to one bank, took every slot of that
        bank, so its enqueues and dequeues never ran, and ring accesses made
        grants drop below the stated limit.
      - medium
-     - Any event that has waited 16 cycles takes the next slot, grants keep 11
+     - Any event that has waited 15 cycles takes the next slot, grants keep 11
        of 16, buffers issue out of order by bank, and the drop limit was
        restated.
      - ``test=grant_flood``
@@ -130,9 +133,10 @@ from the second. The fixes are part of the *Salon-VOQ specification*.
      - A collector FIFO per path with one write port per bank (6 entries, at
        most *W* + 5 offers in *W* cycles), and a request collector of
        ``REQ_CREDITS`` entries. Both bypass when empty, and the slice asserts
-       in simulation that neither overflows.
-     - ``test=hazards``; ``test=random``; the collectors' assertions in every
-       run
+       in simulation that neither overflows. Fixed as built.
+     - ``test=hazards`` (fast paths in banks 1 to 3 while selections of bank 0
+       are in flight, two a cycle); ``test=random``; the collectors' assertions
+       in every run
    * - R2-2
      - A local port shaped to a low rate keeps being selected in its slice.
        Its committed offers wait in the slice's local source queue until all
@@ -144,8 +148,9 @@ from the second. The fixes are part of the *Salon-VOQ specification*.
        offer, returns its credit and parks the queue until a held bit falls.
        Residual limit, open: two or more ports of one slice at rate 0 at once
        can still fill the source queue with offers committed before
-       ``port_held`` arrives.
-     - ``test=shaping``
+       ``port_held`` arrives. Fixed as built, residual limit open.
+     - ``test=shaping`` (port 3 of slice 1 shaped while the other ports of the
+       slice keep their rate)
    * - R2-3
      - Grants at one a cycle for a single queue drain at most every second
        cycle, because of the row spacing, so the grant buffer fills and drops
@@ -154,8 +159,9 @@ from the second. The fixes are part of the *Salon-VOQ specification*.
      - A grant for a queue that already waits in the same path's buffer adds
        its bytes to that entry (20 bits, saturating and flagged). Grants for
        one queue are never dropped, and drops need more than 8 distinct queues
-       of one bank waiting on one path.
-     - ``test=grant_flood``
+       of one bank waiting on one path. Fixed as built.
+     - ``test=grant_flood`` (grants for one queue on 5 cycles of 8 for 500
+       cycles with the bank loaded, no drop)
    * - R2-4
      - A core reset of one cycle releases the top one cycle before the slices.
        The top takes reports and grants for slices still in reset, and offers
@@ -163,14 +169,18 @@ from the second. The fixes are part of the *Salon-VOQ specification*.
      - high
      - The core reset is stretched to at least 16 cycles. The top's scheduling
        logic stays in reset until every slice is ready, and drops offers and
-       requests from a slice that is not ready.
-     - ``test=core_reset`` (short and long pulses in mid-traffic)
+       requests from a slice that is not ready. Grants are taken only from the
+       edge at which ``enq_ready`` is first high. Fixed as built.
+     - ``test=core_reset`` (a reset in mid-traffic, a 1 ns pulse between two
+       edges, resets during a fill and a register write)
    * - R2-5
      - The synchroniser asserted reset asynchronously into registers with a
        synchronous reset, so flops of one structure saw it at different edges,
        for example an in-flight bit cleared while its bitmap was not.
      - high
      - Two plain flops follow the two flops with asynchronous assertion, so
-       assertion and release both reach the logic on a clock edge.
-     - ``test=core_reset`` and ``test=ring_reset`` (reset asserted at random
-       phases); the four-state simulation after reset
+       assertion and release both reach the logic on a clock edge. Fixed as
+       built.
+     - ``test=core_reset`` (a 1 ns pulse between two edges) and
+       ``test=ring_reset`` (ring reset in mid-traffic); the four-state
+       simulation after reset

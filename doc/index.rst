@@ -11,17 +11,19 @@ partitions.
 Document                   Contents
 =========================  ==============================================================
 `Specification`_           units, table pipeline, latency, floorplan, clocking, power,
-                           scan, timing targets and test plan
+                           scan, timing targets, slice port budgets, model findings and
+                           test plan
 `Interface`_               ports, transfers, register ring, registers, resets, and the
                            outcome wherever requests meet
 `Design review`_           findings of the plan's reviews, fixes and their tests
 `Protocol models`_         the ring access and table-pipeline models, run by
                            ``make model``
-Integration notes          hand-off views, budgets and constraints for the chip's top,
-                           to follow with the hand-off
+`Integration notes`_       hand-off views, clocks, resets, modes, port budgets and power
+                           connection for the chip's top
 =========================  ==============================================================
 
 .. _Specification: specification.html
 .. _Interface: interface.html
 .. _Design review: design_review.html
-.. _Protocol models: specification.html#protocol-models
+.. _Protocol models: models.html
+.. _Integration notes: integration.html

@@ -167,8 +167,13 @@ Field          Bits         Meaning
 The entry is stored as a 64-bit codeword. Bits ``[23:0]`` hold ``credit``,
 ``[47:24]`` ``queued``, ``[48]`` ``path``, ``[52:49]`` ``port``, ``[54:53]``
 ``req_state``, ``[55]`` ``enabled`` and ``[63:56]`` the SEC-DED check bits.
-Every one of the 64 bits is covered by the code, so one flipped bit anywhere is
-corrected and any two flipped bits are detected.
+The code is an odd-weight-column (Hsiao) (64,56) code. Check bit *k* (word bit
+56 + *k*) is the parity of the data bits whose column has bit *k* set, where
+data bit *i* has the *i*-th of the 56 weight-3 columns in ascending order of
+their value. One flipped bit anywhere in the word is corrected and any two
+flipped bits are detected. An entry that was found uncorrectable is written
+back with all 8 check bits inverted, so it stays uncorrectable in the table
+until a table write replaces it.
 
 After a core reset every entry is zero and disabled.
 
@@ -237,19 +242,22 @@ Arbitration and shaping
 
 Each slice offers at most one queue a cycle on each path. The merged arbiter
 picks one of the eight offers (4 slices x 2 paths) each cycle. It serves local
-and fabric in rounds. Each round picks up to *L* local offers and up to *F*
-fabric offers, where *L* and *F* are the local and fabric weights in
-``ARB_WEIGHT``. A path that has no offer waiting is skipped, so the arbiter
-never idles while an offer waits. Within a
-path it serves the slices round robin. The order within a round is free.
+and fabric in turns: a local turn of up to *L* picks, then a fabric turn of up
+to *F* picks, where *L* and *F* are the local and fabric weights in
+``ARB_WEIGHT``. Local has the first turn after a core reset. When the path whose
+turn it is has no offer waiting, it gives its turn to the other path, and that
+pick counts as the first of the other path's turn, so the arbiter never idles
+while an offer waits. Within a path it serves the slices round robin.
 
 A local port *p* is shaped while ``SHAPE_ENABLE[p]`` is set. Its token bucket
 (in 1/16 byte) is refilled every cycle by ``RATE[p]`` up to ``BURST[p]``, and
-charged at the pick by the command's bytes. Port *p* is over rate while it is
-shaped and its bucket is negative. A local command for a port that is over rate
-is not picked, but waits. Fabric commands are never held by shaping. Because a
-command is picked whenever its bucket is zero or above, a shaped port gets in
-any window of *T* cycles at most::
+charged by the command's bytes one cycle after the pick, only while the port is
+shaped. The bucket of a port that is not shaped refills to ``BURST[p]`` and
+stays there. Port *p* is over rate while it is shaped and its bucket, less a
+charge not yet applied, is negative. A local command for a port that is over
+rate is not picked, but waits. Fabric commands are never held by shaping.
+Because a command is picked only while its bucket covers the charges before it,
+a shaped port gets in any window of *T* cycles at most::
 
     bucket at the start of the window + T x RATE[p] / 16 + one quantum
 
@@ -317,9 +325,13 @@ A response with status 01 means that the access was done. A response with status
 
 * the node's core domain is in reset, or has not been out of reset long enough
   (see `Resets`_);
-* the op is 00 or 11;
+* the op is 00 or 11, or the packet that the node took was not 7 bytes long;
 * the address is not mapped in that node;
-* a table access names an index at or above ``128 x BANKS``.
+* a table access names an index at or above ``128 x BANKS``, or meets a table
+  fill still running in that slice (see `Table access`_);
+* the packet reached its node while the node was busy with another access.
+
+A response with status 10 carries 0 in data bytes 3 to 6.
 
 A packet that returns with status 00 was taken by no node (its hop was 5 or
 more when sent, and comes back decreased by 5).
@@ -327,15 +339,24 @@ more when sent, and comes back decreased by 5).
 Access rules
 ------------
 
-* Send one packet, and wait for its response before you send the next.
-* A packet that reaches a node while that node is busy with an access is
-  forwarded unchanged. With one access at a time this does not happen.
-* A response has no fixed latency. Register accesses take a few tens of
-  ``ring_clk`` cycles, and table accesses and fills also wait for the slice.
-  Treat a response that has not arrived 1,000 ``ring_clk`` cycles after the
-  last byte was sent as a failure.
-* A packet of other than 7 bytes is outside the protocol and its outcome is not
-  specified.
+* Send one packet, and wait for its response before you send the next. Keep
+  at least one edge with ``ring_in_frame`` low between packets.
+* A node is busy from the first byte of a packet that it takes until the last
+  byte of its response. A packet for a busy node (status 00, hop 0 on arrival)
+  is passed on with status 10, so that no later node takes it, and comes back
+  as a failed access. Packets for other hops are still passed on, with the hop
+  decreased. A packet that arrives while a node is sending its own response is
+  discarded by that node. With one access at a time none of this happens.
+* A node that takes a packet of other than 7 bytes answers it with status 10
+  and does not run it.
+* A register access takes about 26 ``ring_clk`` cycles from the first byte at
+  ``ring_in_data`` to the first byte of the response at ``ring_out_data``,
+  whichever node it addresses. Table accesses and fills also wait for the slice
+  (a fill about 262 ``core_clk`` cycles on an idle slice). Treat a response that
+  has not arrived 1,000 ``ring_clk`` cycles after the last byte was sent as a
+  failure.
+* Treat a response with status 10 as a failed access that may have run once,
+  and repeat a read or check the register after a write.
 
 Register access rules
 ---------------------
@@ -354,7 +375,14 @@ WO                   write only; reads return 0
 ===================  ==============================================================
 
 A write that a register refuses (a quantum or weight of 0) leaves the register
-unchanged, sets its status flag and is answered with status 01.
+unchanged, sets its status flag and is answered with status 01. Only an
+unmapped address gives status 10 in the top node. A write is answered with its
+own data echoed.
+
+A write that clears a counter in the same cycle as an event that it counts
+behaves differently in the two kinds of node. A slice counter, and
+``DBE_QUEUE``, loses that event. A top counter counts it from zero. A W1C flag
+whose event comes in the cycle of its clear stays set.
 
 
 Top registers (hop 0)
@@ -381,9 +409,10 @@ Address           Name          Access             Reset       Fields
 A write to ``ARB_WEIGHT`` in which either weight is 0 is refused as a whole and
 sets ``STATUS[9]``. A bucket is reset to its burst size (the reset value
 shown is that of the reset ``BURST``), and ``BURST`` values above ``0x7FFFFF``
-act as ``0x7FFFFF``, the largest bucket. Whether the bucket of a port that is
-not shaped is charged and refilled is free, so read ``BUCKET[p]`` only for
-shaped ports.
+act as ``0x7FFFFF``, the largest bucket. ``BUCKET[p]`` reads the bucket in bits
+``[27:0]`` with the upper bits 0. The bucket of a port that is not shaped is
+never charged and reads its burst. ``DEQ_COUNT`` and ``CREQ_COUNT`` count a
+transfer 2 cycles after it is taken at the port.
 
 
 Slice registers (hops 1 to 4)
@@ -449,16 +478,21 @@ To read an entry, write ``TBL_CMD`` with bit 9 clear and the index, then read
 the three table registers. They hold the entry as it was after every earlier
 event on that queue. A single-bit error is shown corrected. ``TBL_CONTROL[8]``
 is set if the entry was uncorrectable, and the other fields then hold the stored
-bits uncorrected. A table read changes
-nothing in the entry and is never dropped, but it counts a single-bit or
-double-bit error like any other event (``SBE_COUNT``, or ``DBE_COUNT`` and
-``DBE_QUEUE``).
+bits uncorrected. A table read changes nothing in the entry and is never
+dropped. Table reads, table writes and fills count a single-bit or double-bit
+error that they find in the old entry like any other event (``SBE_COUNT``, or
+``DBE_COUNT`` and ``DBE_QUEUE``), and never count in ``DROP_COUNT``.
 
 ``TBL_FILL`` with bit 0 set writes the entry held in the three table registers to
-every queue of the slice, one row per bank and cycle, and the response comes
-when the last row is written (about 128 cycles of ``core_clk`` on an idle
-slice). With bit 1 also set, each queue's port is its index mod 16
-(``q[5:2]``) instead of ``TBL_CONTROL[5:2]``. A fill is the quick way to set up
+every queue of the slice, one row per bank and cycle. The slice answers when
+the last row of each of its four banks has been written, about 131 ``core_clk``
+cycles after the fill starts on an idle slice. With bit 1 also set, each
+queue's port is its index mod 16 (``q[5:2]``, where the index is row x
+``BANKS`` + bank) instead of ``TBL_CONTROL[5:2]``. A write of ``TBL_FILL``
+with bit 0 clear does nothing and is answered with status 01. A ``TBL_CMD``
+write while a fill still runs, or a fill while a ``TBL_CMD`` access still runs,
+is refused with status 10. With one access at a time this can only happen after
+a ring reset has abandoned the first access. A fill is the quick way to set up
 every queue before traffic.
 
 Error injection
@@ -468,9 +502,8 @@ Write the bits to flip into ``INJECT_LO`` and ``INJECT_HI`` and set
 ``INJECT_ARM[0]``. The next table write (``TBL_CMD`` with bit 9 set) stores its
 codeword with those bits flipped, and ``INJECT_ARM`` clears. One flipped bit
 gives a correctable entry, and two give an uncorrectable one. Events for other
-queues written in the meantime are not affected. Do not start a fill while
-injection is armed, because which entry of the fill takes the flip is not
-specified.
+queues written in the meantime are not affected. A fill never takes the
+injection, and ``INJECT_ARM`` stays armed through it.
 
 
 Resets
@@ -493,8 +526,10 @@ Any low pulse on ``core_rst_n`` resets the core domain for at least 16
   once the reset ends, and reports, grants, commands and requests that were
   inside the core are lost;
 * ring accesses to the core domain are answered with status 10, and an access
-  in progress when the reset came is answered with status 10 or, if it finished
-  just before, with status 01.
+  in progress when the reset came is answered with status 10 or, if the ring
+  side had already confirmed its acknowledge, with status 01. A status 10 here
+  means that the access ran at most once before the reset, and the reset then
+  cleared its effect. It never runs after the reset.
 
 After ``core_rst_n`` rises, every slice writes a zeroed, disabled entry to all
 of its rows, and the core then becomes ready. The core is ready from the first
@@ -515,9 +550,15 @@ keeps its value. An access in progress is abandoned. No response comes for it,
 and a write in it may or may not have taken effect. A packet that was leaving
 ``ring_out`` may be cut short, so discard any packet of fewer than 7 bytes.
 
+If the core side had already started the access (for example a table access
+or a fill), it completes in the core domain, but no response comes for it.
+
 The ring takes packets whose first byte arrives on the 16th ``ring_clk`` edge
-after ``ring_rst_n`` rises or later, and the first such access is served. Bytes
-that arrive earlier are ignored.
+after ``ring_rst_n`` rises or later, and the first such access is served. Do not
+send during a ring reset or before that edge. A packet that starts earlier and
+is cut by that boundary may be taken for a new packet from its remaining bytes,
+and can then come back as a fragment or as a malformed packet with status 10.
+Such a packet is never run, because its remaining bytes are too few.
 
 
 Where requests meet
@@ -577,10 +618,19 @@ events that arrive within a few cycles of each other is free.
      - Returns the entry after every event ahead of it in row order.
    * - Table fill against traffic
      - Events already in the bank pipeline are applied before the fill writes
-       their row. From then until the fill ends the bank takes no other event,
-       and waiting reports, grants and selections are applied after the fill.
-       Grants still merge and can be dropped as usual, and ``enq_ready`` can
-       fall.
+       their row. From then on a bank takes no other event until its own last
+       row has entered the pipeline, and waiting reports, grants and selections
+       are applied after that. The four banks finish within a cycle of each
+       other. Grants still merge and can be dropped as usual, and ``enq_ready``
+       can fall.
+   * - Table access or fill against a fill or table access still running in
+       the same slice
+     - Refused with status 10, without effect.
+   * - Register write that clears a counter, against an event in the same cycle
+     - A slice counter and ``DBE_QUEUE`` lose the event. A top counter counts it
+       from zero. A W1C flag stays set.
+   * - Access to a node that is busy with another access
+     - Passed on with status 10 and not run.
    * - Quantum write against traffic
      - Commands sized after the write use the new quantum, and commands sized
        within a few cycles of it use either value.
@@ -658,12 +708,14 @@ final netlist:
        ``deq_valid`` is sampled high with a command for that queue. The queue
        holds bytes and has credit 0 before the grant, and may be in any slice,
        since every slice has the same latency. There is no other traffic and
-       ``deq_ready`` is high. The design's plan is 10.
+       ``deq_ready`` is high. The design's cycle count is given in the
+       *Salon-VOQ specification*, section Latency and loop budgets.
    * - ``eligibility_loop_cycles``
      - 6 at most
      - Edges between two commands for one eligible queue, with no other
-       traffic and ``deq_ready`` high. The design's plan is 5, so a single
-       queue gets at most one command every 5 cycles.
+       traffic and ``deq_ready`` high. A queue is selected again at the
+       earliest 5 cycles after its last selection (*Salon-VOQ
+       specification*, section Latency and loop budgets).
    * - grant drops
      - none
      - No ``GDROP_COUNT`` within the grant-drop limit above.

@@ -1,5 +1,6 @@
-Model checking
-==============
+===========================
+Salon-VOQ protocol models
+===========================
 
 The register-ring access and the slice table pipeline are model-checked in Murphi with Rumur, because both
 are ordering protocols that the RTL must follow exactly. Each model is small: it holds the fewest queues,
@@ -136,6 +137,16 @@ The plan was silent on these points. The models take the choice below, and the R
 * The fast path also requires that the queue is not in flight and that the path holds a source credit.
 * The request generator does not issue a second request event for a queue whose request event is still in
   the pipeline. A request event that finds the state unchanged returns its request credit in S3.
+
+The RTL as built differs on the first two points. Its synchronisers and held
+words are cleared with their own domain's reset. Instead, the core side ignores
+the synchronised request for the two cycles after its reset, and each side
+checks the handshake signal again two cycles after it has copied a held word,
+before it uses the word. The models have not been run with that form. The
+request generator as built also clears a queue's pending bit when it picks the
+queue, so a second request event for the queue can issue while the first is
+still in the pipeline. The second event finds ``req_state`` already written,
+and sends the newer state or returns its credit.
 
 Counterexamples
 ---------------

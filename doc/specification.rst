@@ -94,28 +94,43 @@ cycle, and forwarding supplies the entry in every such case. The project's SRAM
 model returns corrupted data if that rule is broken, so a breach fails a test
 rather than passing unseen. An uncorrectable entry carries its error flag through forwarding.
 
-S0 chooses among the waiting events in this order:
+S0 chooses one event a cycle for its bank in this order:
 
-#. grants, fabric and local in turn;
-#. dequeue selections, local and fabric in turn;
-#. enqueue reports;
-#. ring table accesses;
-#. request events.
+#. an enqueue report, a ring table access or a request event that has waited
+   15 cycles (urgent), in that order;
+#. a dequeue selection of a path that has waited 15 cycles while the path
+   holds a source-queue credit, and then the bank is open to that path alone;
+#. grants, fabric and local in turn when both wait;
+#. dequeue selections, the two paths in turn when both select the bank;
+#. enqueue reports, ring table accesses and request events, in that order.
 
-An event of any other class that has waited 16 cycles takes the next slot, so no
-source starves. With five other sources, grants keep at least 11 slots in every
-16. The enqueue buffer and both grant buffers issue out of order by bank, so a
-busy bank holds up only its own events. Events for one queue leave a buffer in
-their order of arrival.
+Each source, and each dequeue path, has its own 4-bit wait counter per bank,
+which counts the cycles in which it waits and is not chosen. A dequeue path
+without a source-queue credit never becomes urgent, because its slot would go
+unused while the grants starve. With five other sources, grants keep at least
+11 slots in every 16. The enqueue buffer and both grant buffers issue out of
+order by bank, so a busy bank holds up only its own events. Events for one
+queue leave a buffer in their order of arrival.
+
+S3 computes the request state for the entry after its debit. To keep S3 to one
+subtract, the register block keeps each threshold plus each path's quantum as
+a ready sum, and S3 compares the entry's queued bytes before the debit against
+those sums.
+
 
 Entry and SEC-DED
 -----------------
 
 An entry is 56 data bits (credit, queued, path, port, request state and enable)
-and 8 check bits, stored as one 64-bit SRAM word. The code is an extended
-Hamming code with 7 check bits over the data and an overall parity bit, so every
-bit of the word is covered. A single-bit error is corrected and a double-bit
-error is detected. The bit layout is given in the *Salon-VOQ interface*.
+and 8 check bits, stored as one 64-bit SRAM word with the data in bits
+``[55:0]`` and the check bits in ``[63:56]``. The code is an odd-weight-column
+(Hsiao) (64,56) SEC-DED code. Check bit *k* has the unit column, and data bit
+*i* has the *i*-th of the 56 weight-3 columns in ascending order of their
+value. Every column is distinct and odd, so a single-bit error anywhere in the
+word is corrected and a double-bit error is detected, and no check bit needs a
+parity tree over all 56 data bits. An all-zero entry has all-zero check bits.
+The field layout is given in the *Salon-VOQ interface*.
+
 
 Eligibility, quantum and debit
 ------------------------------
@@ -142,14 +157,16 @@ selection in that cycle's S0. Selection sets the queue's in-flight bit and takes
 a credit. S3 writes the new eligibility and clears the in-flight bit, so the
 arbiter never selects a queue on stale eligibility.
 
-When a grant or an enqueue makes a queue eligible in S2, and that path's arbiter
-selects nothing in that cycle, the queue is taken at once. This fast path counts
-as the path's selection for that cycle, with the in-flight bit and a credit as
-for any selection, and S3 debits the queue in the same pass. At most one fast
-path a cycle is taken per slice and path, chosen among the banks, and none while
-the arbiter has selected. A path therefore makes at most one selection a cycle,
-and the fast path and the arbiter never take the same queue. The grant-to-dequeue latency
-rests on the fast path.
+The fast path is decided in S2 of a grant or an enqueue report. The event
+qualifies when it leaves its queue eligible, the queue is not in flight (S0
+holds no dequeue selection of the same row) and the queue's path holds a
+source-queue credit. Per path, only the lowest-numbered bank with a candidate
+can take it, and only when that path's arbiter commits no selection in the same
+cycle. The queue is then taken at once, with the in-flight bit and a credit as
+for any selection, and S3 debits it in the same pass. A path therefore makes at
+most one selection a cycle, and the fast path and the arbiter never take the
+same queue. A candidate that is not taken stays eligible and waits for its
+arbiter. The grant-to-dequeue latency rests on the fast path.
 
 Offers and source-queue credits
 -------------------------------
@@ -195,11 +212,16 @@ raises ``ready``. Until then, the slice takes no event.
 
 A table write from the ring passes through the bank pipeline as a table access
 event, in row order with other events, and S3 recomputes eligibility and the
-request state as for any event. A table fill writes the same entry to every row,
-one row per bank and cycle. While a fill runs it has the banks to itself:
-events already in the pipeline finish before the fill reaches their row, and
-all other events wait in their buffers until it ends. The fill is meant for
-setting up a test, not for use under traffic.
+request state as for any event. A table fill writes the entry held in the table
+registers to every row, one row per bank and cycle. From the cycle in which the
+fill starts, a bank chooses no other event in S0. Events already in the pipeline
+finish before the fill reaches their row, because the fill keeps the same row
+spacing as any event, and all other events wait in their buffers. The four banks
+start together and stay within a cycle of each other. Each bank takes other
+events again from the cycle after its own last row enters S0, and the slice
+answers the fill when the last rows of all four banks have passed S4. A fill
+never takes an error injection. The fill is meant for setting up a test, not
+for use under traffic.
 
 ECC handling
 ------------
@@ -208,11 +230,16 @@ A single-bit error is corrected in S1 and counted, and the event writes the
 entry back with a good code. A double-bit error drops the event, clears the
 queue's eligibility and records the queue in the sticky ``DBE_QUEUE`` register.
 The error flag travels with the entry through forwarding, so a younger event on
-the same row is dropped too and never writes the bad data back with a valid
-code. Every later event on that entry is dropped until a table write replaces
-it. A selection that meets such an entry returns its credit, so the path keeps
-running. The error-injection registers flip chosen bits of the next table write,
-so that a test can reach both cases through the ring.
+the same row is dropped too. S4 writes a poisoned entry back with all 8 check
+bits inverted, which no valid word has, so the stored word stays uncorrectable
+and never returns with a valid code. Every later event on that entry is dropped
+and counted until a table write replaces it. A selection that meets such an
+entry returns its credit, so the path keeps running.
+
+Table reads, table writes and fills count the errors that they find in the old
+entry, as any other event does. The error-injection registers flip chosen bits
+of the codeword of the next ``TBL_CMD`` write, so that a test can reach both
+cases through the ring.
 
 
 Top
@@ -221,14 +248,16 @@ Top
 ====================  ==================================================================
 Unit                  Work
 ====================  ==================================================================
-west input            grant input registers, enqueue skid queue with registered
-                      ``enq_ready``, enqueue credits per slice, range check
+west input            grant input registers, enqueue skid queue of 4 entries with
+                      registered ``enq_ready``, enqueue credits per slice, range
+                      check
 spine stations        one register stage at each slice pair, in each direction
 source queues         8 buffers of 12 committed offers (4 slices x 2 paths), credits
                       back to the slices
 merged arbiter        picks one of the 8 sources a cycle
 shaping buckets       one token bucket per local port (16), ``port_held`` per slice
 output queues         dequeue command queue and credit request queue, 4 entries each
+                      including the output register
 request merge         round robin over the four slices into the request queue
 ring top node         first node of the register ring, top registers
 ====================  ==================================================================
@@ -244,24 +273,32 @@ Merged arbiter
 
 From each source queue the arbiter takes the oldest offer whose port is not
 over rate. Fabric offers are never held. It then picks one of the eight
-candidates by a weighted round robin of local against fabric, with
-``ARB_WEIGHT`` giving the number of picks of each path in a round, and round
-robin over the slices within a path. It picks only when the dequeue output queue
-has room, and each pick frees a source-queue entry and sends a credit back to
-its slice. The pick is one cycle.
+candidates by a weighted round robin of local against fabric, and round robin
+over the slices within a path. The paths take turns, a local turn of up to the
+local weight in picks and a fabric turn of up to the fabric weight (both in
+``ARB_WEIGHT``), and local has the first turn after a reset. When the path whose
+turn it is has nothing to offer, it gives its turn to the other path, and that
+pick counts as the first of the other path's turn. The end of a turn is decided
+from registers alone, to keep the pick to one cycle. It picks only when the
+dequeue output queue has room, and each pick frees a source-queue entry and
+sends a credit back to its slice.
 
 Shaping
 -------
 
-Each local port has a token bucket in units of 1/16 byte, charged at the pick by
-the command's bytes and refilled each cycle by its rate up to its burst. A port
-is over rate while it is shaped and its bucket is negative.
+Each local port has a token bucket in units of 1/16 byte, refilled each cycle
+by its rate up to its burst. A bucket is charged by the command's bytes one
+cycle after the pick, and only while its port is shaped, so the bucket of a
+port that is not shaped stays at its burst. A port is over rate while it is
+shaped and its bucket is negative, and also in the cycle after a pick for it
+when that charge exceeds the bucket, because the charge has not yet reached
+the bucket.
 
 Shaping is applied at the merged arbiter, not in the slices, so that a shaped
 port never costs a slice its source-queue credits or wastes its bank slots. To
 keep offers for a held port from filling a source queue, the top sends each
-slice a 16-bit ``port_held``. Bit *p* is set while port *p* is shaped and its
-bucket is negative, or while two or more offers for port *p* wait in that
+slice a 16-bit ``port_held``, from a register. Bit *p* is set while port *p*
+is over rate, or while two or more offers for port *p* wait in that
 slice's local source queue. In S3 a local selection whose port is held ends
 without debit and without offer, returns its credit, and sets the queue's bit in
 the 512-bit parked mask. Parked queues are left out of the local arbiter, and the
@@ -294,23 +331,88 @@ it, is given in the *Salon-VOQ interface*, section Errors and limits.
 Register ring
 =============
 
-The ring runs on ``ring_clk`` from ``ring_in`` through the top node (hop 0) and
-slices 0 to 3 (hops 1 to 4) to an output stage in the top, and each node passes
-bytes through one register. ``voq_ring_node`` is the same module in the top and
-in every slice. Its ring side parses and forwards packets, and its core side
-presents one register access (``reg_valid``, ``reg_write``, ``reg_address``,
-``reg_wdata``) and takes ``reg_done``, ``reg_error`` and ``reg_rdata``, which
-can come several cycles later for a table access.
+The ring runs on ``ring_clk`` from ``ring_in`` through an input register in the
+top, the top node (hop 0) and slices 0 to 3 (hops 1 to 4) to an output stage in
+the top. Each slice registers its ring inputs at its pins, and each node passes
+bytes through one register, so a slice hop costs two ``ring_clk`` cycles.
+``voq_ring_node`` is the same module in the top and in every slice. Its ring side
+parses and forwards packets, and its core side presents one register access
+(``reg_valid``, ``reg_write``, ``reg_address``, ``reg_wdata``) and takes
+``reg_done``, ``reg_error`` and ``reg_rdata``. The register block answers every
+``reg_valid`` with exactly one ``reg_done``, one cycle later for a register and
+after the bank pipeline for a table access or a fill.
+
+A node takes a packet with status 00 and hop 0 when it is idle. It is busy from
+the first byte of a packet that it takes until the last byte of its response.
+A packet for a busy node is passed on with status 10, so that no later node
+takes it with hop 0, and the host sees it come back as a failed access. Packets
+for other hops are still passed on with the hop decreased while the node is
+busy. A packet that arrives while the node sends its own response is discarded.
+Only the first byte of a packet is ever changed. A packet that the node takes
+and that is not 7 bytes long, or has op 00 or 11, is answered with status 10 at
+once and never reaches the core domain.
+
+Access handshake
+----------------
 
 Each access crosses into the core domain by a four-phase request and
-acknowledge handshake through ``voq_sync``, and each domain's reset is also
-synchronised into the other side of the crossing. The ring side answers a
-pending access with an error when the core domain resets, and raises a new
-request only after the acknowledge has fallen. The core side drops an access
-that it has taken but not run when the ring domain resets, and takes a request
-only after it has seen the request low once since its own reset. Without these
-two rules, an access left over from one reset could be run again, or answered
-with the result of another, after the reset ends.
+acknowledge handshake. The request and the ring side's ready cross through one
+two-stage ``voq_sync``, and the acknowledge and the core side's ready through
+another. The op, address and data stay in ring-side flops, unchanged while the
+request is high, and the read data and error flag stay in core-side flops while
+the acknowledge is high.
+
+#. The ring side raises the request once it sees the acknowledge low and the
+   core domain out of reset.
+#. The core side takes the request only if it has seen it low since its own
+   reset and since the access before. It copies the address and data, waits two
+   more cycles with the request still high, and then pulses ``reg_valid``.
+#. On ``reg_done`` the core side stores the read data and error flag and raises
+   the acknowledge.
+#. The ring side copies the reply when it sees the acknowledge, holds the
+   request for two more cycles with the acknowledge still high, then drops the
+   request and queues the response.
+#. The core side drops the acknowledge when it sees the request low, and the
+   ring side sends the response in the first cycle in which ``ring_in_frame`` is
+   low.
+
+Each synchroniser, and each held word, is cleared by its own domain's
+synchronous reset. A reset therefore clears a held word together with the
+request or acknowledge that qualifies it, and the far side sees the handshake
+signal fall two synchroniser cycles later. The two confirm cycles in steps 2
+and 4 cover that delay, so a word that a reset has cleared is never used. After
+a core reset the core side also ignores the synchronised request for two cycles,
+until its synchroniser holds real samples, so that a cleared synchroniser cannot
+count as having seen the request low.
+
+The ring side answers a pending access with status 10 when it sees the core
+domain in reset, and raises a new request only after the acknowledge has
+fallen. The core side drops an access that it has taken but not yet run when
+the ring request falls. An access that the core side has already started when
+the ring reset arrives (``reg_valid`` given, for example a table access or a
+fill in the bank pipeline) completes, but raises no acknowledge. An access is
+never run twice, and no acknowledge is ever taken for a later access. The
+*Salon-VOQ interface*, section Resets, gives what the host sees in each case.
+
+Ring timing
+-----------
+
+From the first byte of a request at a node's input to the first byte of its
+response at that node's output, a register access takes 17 ``ring_clk`` cycles
+when the register block answers one core cycle after ``reg_valid``. This was
+measured with the node alone at eight phases of the two clocks and did not vary.
+Each further core cycle of register latency adds about 0.28 ``ring_clk`` cycles.
+A forwarded byte takes one cycle at each of the ten register stages between
+``ring_in`` and ``ring_out`` (input register, top node, two stages for each slice,
+output stage), so an access takes about 26 ``ring_clk`` cycles from pin to pin,
+whichever node it addresses. A table access adds the bank pipeline, and a fill
+takes about 262 core cycles for the whole access.
+
+The ring is reset by ``ring_rst_n`` through ``voq_reset_sync``, which stretches
+the ring reset by 11 ``ring_clk`` cycles after its four synchroniser stages, so
+every ring register sees it for more than two edges. The slices take it one
+stage later through their pin register. The top's input register takes its
+first byte on the 16th ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 
 Resets
@@ -319,20 +421,31 @@ Resets
 Each domain has an active-low reset that is asserted asynchronously at the pin.
 ``voq_reset_sync`` passes it through two flops with asynchronous assertion and
 synchronised release, then two plain flops on the same clock, so that both
-assertion and release reach the logic on a clock edge. Every other register
-uses a synchronous reset, because ASAP7 has no scan flop with an asynchronous
-reset.
+assertion and release reach the logic on a clock edge. A counter after them
+stretches the reset. Every other register uses a synchronous reset, because
+ASAP7 has no scan flop with an asynchronous reset. With ``test_mode`` high the
+asynchronous clear is held off and the reset is taken straight from the pin, so
+that scan controls the synchroniser's flops.
 
-A core reset is stretched to at least 16 core cycles by a counter after the
-synchroniser, and sent to the slices through the spine stations, so that all
-four leave reset in the same cycle and one stage after the top. The slices then
+A core reset is stretched to at least 16 core cycles and sent to the slices as
+payload of the spine stations. Each slice registers it once more at its pin, so
+all four leave reset in the same cycle, two cycles after the top. The slices then
 initialise their tables. The top's register block and the core side of its ring
 node leave reset with the stretched reset, so that the status register can show
 that the core is not yet ready. The rest of the top (west input, source queues,
 arbiter, buckets and output queues) stays in reset until every slice reports
 ready, and drops any offer or request that arrives from a slice that is not
-ready. Grants that arrive meanwhile are ignored and flagged, and ``enq_ready``
-stays low.
+ready. Grants are taken only from the edge at which ``enq_ready`` is first high
+after the reset, and grants that arrive before it are ignored and flagged.
+
+The stretch must outlast the time that the ring side needs to see the core
+reset and drop its request, plus the request synchroniser's delay back into the
+core domain. Otherwise a second core reset that starts as the first one ends
+lets the core side take a request that the ring side has already answered with
+status 10. The ring access model passes with a stretch of 15 and 16 core cycles
+and fails with 14, so the stretch of 16 leaves two core cycles of margin. The
+ring reset must reach the ring nodes for at least two ring edges, so that the
+core side sees it, and its stretch of 11 cycles gives more than that.
 
 A core reset alone clears all queue state and registers, and the ring keeps
 running and answers accesses to the core domain with an error. A ring reset
@@ -356,16 +469,18 @@ Cycle  Place         Action
 3      slice         S0
 4      slice         S1
 5      slice         S2, the queue becomes eligible, fast path taken
-6      slice         S3, offer collector written, its output register is
-                     the offer port
-7      top, spine    outbound spine station
-8      top           source queue, bypassed when empty
-9      top           merged pick into the dequeue output queue
-10     top, east     ``deq_valid`` on the port
+6      slice         S3, offer collector written
+7      slice         collector output register, which is the offer port
+8      top, spine    outbound spine station
+9      top           source queue, bypassed when empty
+10     top           merged pick into the dequeue output queue
+11     top, east     ``deq_valid`` on the port
 =====  ============  =====================================================
 
-The grant-to-dequeue latency is 10 cycles against the specification's limit of
-12.
+The plan had the offer port in the same cycle as S3 and counted 10 cycles. As
+built, the collector's output register takes a cycle of its own, and the
+latency run of the testbench (``test=latency``, on the RTL) measures 11 cycles
+for every slice and path against the specification's limit of 12.
 
 The requirement's eligibility loop runs from a pick through the in-flight mask
 to the next offer. In this design the in-flight mask is set at selection inside
@@ -385,7 +500,8 @@ Cycle  Action
 =====  ===========================================================
 
 The loop is 5 cycles against the limit of 6. At the ports it is the interval
-between two commands for one queue.
+between two commands for one queue, and the loop run of the testbench
+(``test=loop``, on the RTL) measures 5 cycles.
 
 The pick's way back to a slice is flow control, through the source-queue
 credits:
@@ -398,13 +514,14 @@ Cycle  Action
 2      slice input register
 3      selection takes the credit
 4-7    S0 to S3, offer collector written in S3
-8      spine station toward the top
-9      source queue written, or bypassed when empty
-10     the new offer can be picked
+8      offer port register
+9      spine station toward the top
+10     source queue written, or bypassed when empty
+11     the new offer can be picked
 =====  ===========================================================
 
-The credit loop is 10 cycles, so 12 entries let one slice and path alone sustain
-one dequeue a cycle, with 2 entries of margin. The enqueue credit loop (west
+The credit loop is 11 cycles, so 12 entries let one slice and path alone sustain
+one dequeue a cycle, with one entry of margin. The enqueue credit loop (west
 input, spine station, slice register, buffer, issue, credit register, spine
 station, credit counter) is about 7 cycles against 8 credits, so one slice alone
 can take one report a cycle.
@@ -468,17 +585,21 @@ pins.
 Pins
 ----
 
-The pin counts follow from the port lists. Pitches are those of ASAP7's M4 and
-M5 (48 nm).
+The pin counts follow from the port lists, and the floorplan scripts place the
+pins by port name. Pitches are those of ASAP7's M4 and M5 (48 nm) and M3 (36 nm).
 
 ==============================  =======  ====================================================
 Edge                            Pins     Placement
 ==============================  =======  ====================================================
-slice, spine edge               209      M5 in the middle 40 um of the 100 um edge, every
-                                         4th track, M3 beside it where that is full
-core, west, functional          107      spine's west end (19.44 um), M4 every 3rd track
-core, west, scan                80       along the west edge beside the spine, slow ports
-core, east                      45       spine's east end
+slice, spine edge               209      M5 on every 2nd track, 12 um clear of each corner,
+                                         M3 added only where M5 is full; offers, source
+                                         credits, grants, ``port_held`` and ``core_clk``
+                                         in the middle on every 4th track; scan at the
+                                         west end
+core, west                      187      spine's west end, on M4 (M6 added only where the
+                                         end is too short); clocks, resets, enqueue reports,
+                                         grants, ring and scan
+core, east                      45       spine's east end, on M4
 ==============================  =======  ====================================================
 
 A slice's 209 signal pins are: enqueue 25, grants 52, offers 60, source credits
@@ -553,11 +674,8 @@ slice routing                            M1 to M6
 top routing                              M1 to M7, M8 and M9 for power
 =======================================  ==================================================
 
-The port budgets of the core are given in the *Salon-VOQ interface*. The
-slice's budgets are set from the floorplan and pin plan so that one set holds in
-all four placed contexts. Every slice port is registered next to its pin and
-every top-side end in a spine station, so each crossing is one flop-to-flop
-path.
+The port budgets of the core are given in the *Salon-VOQ interface*, and the
+slice's in `Slice port budgets`_.
 
 The SRAM has only a typical timing view, so its arcs carry a 10% derate and
 every figure that rests on it is an estimate. Its read data come 218 ps after
@@ -568,29 +686,172 @@ size, debit, request check, encode and write setup, about 1.1 ns at SS on LVT,
 so the encode and the SRAM write were moved to S4.
 
 
+Slice port budgets
+==================
+
+Every slice port is registered next to its pin, and the top's end of every
+port is a spine-station flop in the spine next to the slice's pin edge, so each
+crossing is one flop-to-flop path. Every slice keeps its signal pins on its
+spine edge in both orientations (R0 in the south pair, MX in the north pair),
+so the station lies at the same distance from the pin in all four placed
+contexts, and one set of budgets serves all four slices. As every port budget
+of the project, they are timed against the slice's mean clock arrival at its
+registers, which the slice's timing view records per corner. The budgets are
+set in the slice's functional constraints. They are not locked, and the top
+must meet them on its own side of each wire.
+
+Derivation
+----------
+
+The first floorplan estimate (slice about 100 x 78 um, spine about 20 um,
+core about 210 x 175 um) puts a station at most about 100 um of wire from the
+slice pin that it serves. The trial outline (slice 132.19 x 105.84 um, spine
+25.92 um) keeps that bound when each station is placed in the spine under the
+middle of its slice's edge: the farthest pin is 54 um along the edge and the
+spine 26 um across. The figures below are taken at SS (0.63 V, 100 C) on LVT
+cells, with the platform's wire values (about 0.17 fF and 32 ohm per um on M4
+and M5).
+
+============================================================  ========
+Item                                                          Delay
+============================================================  ========
+station flop, clock to output (DFFHQNx1, light load)          50 ps
+100 um of wire in two 50 um pieces, each driven by a BUFx4    105 ps
+station flop setup                                            22 ps
+skew allowance, port registers of both levels (5% each)       110 ps
+============================================================  ========
+
+An input then needs about 265 ps on the top's side, or about 280 ps with the 5%
+derate, and an output about 237 ps, or about 250 ps with the derate. Both are
+given 400 ps, which leaves the top about 120 ps for a detour or a third
+repeater. The slice keeps 681 ps (1,111 ps less 400 ps and the 30 ps setup
+uncertainty) for its own path between the pin and the register next to it.
+
+The ring runs from slice to slice at 4 ns without a register in the top, so each
+end takes 40% of the period and the wire between two slices keeps 800 ps. The
+longest such wire, from slice 1 (``u_slice_se``) to slice 2 (``u_slice_nw``), is
+about 300 um in the trial outline, or about 320 ps when repeated as above. The
+scan ports take the core's 40% (444 ps) plus about 150 ps of top-level wire
+to the slice pin.
+
+Budgets
+-------
+
+Every minimum delay is 0. Where a station flop is clocked earlier than the
+slice's mean arrival, the top adds hold delay on its own side of the wire.
+
+=================================================  ==========  ===========  ============
+Ports                                              Clock       Input max    Output max
+=================================================  ==========  ===========  ============
+enqueue and grant inputs, ``fcredit``,             core_clk    400 ps
+``lcredit``, ``creq_credit``, ``port_held``,
+``core_reset``
+offers, ``enq_credit``, requests, ``ready``        core_clk                 400 ps
+``scan_en``, ``scan_in``                           core_clk    600 ps
+``scan_out``                                       core_clk                 600 ps
+``ring_in_*``, ``ring_reset``                      ring_clk    1,600 ps
+``ring_out_*``                                     ring_clk                 1,600 ps
+every port, scan shift (10 ns)                     both        4,000 ps     4,000 ps
+=================================================  ==========  ===========  ============
+
+``test_mode`` is held at 0 in the functional mode, and ``scan_en`` and
+``test_mode`` at 1 in scan shift. Inside the slice every path between
+``ring_clk`` and ``core_clk`` is the ring node's handshake. These paths are
+bounded to one period of the mode's core clock, clock latency aside, so that
+the held words settle before the synchronised request, and hold is not checked
+across the two clocks.
+
+
 Protocol models
 ===============
 
 The ring access and the table pipeline are model-checked in Murphi, at the
 smallest size at which requests collide, with ``make model``. A message or
-event that a state does not expect is an error.
+event that a state does not expect is an error. The models, what they check and
+what they leave out are described in the *Salon-VOQ protocol models*.
 
 ==================  ================================================================
 Model               Scope
 ==================  ================================================================
-ring access         the messages of the four-phase handshake of one node, with a
-                    core reset and a ring reset at any step
-table pipeline      one bank, cycle by cycle, with its stages and tables and only
-                    the stalls and forwarding stated above, including request
-                    events
+ring access         the four-phase handshake of one node and its core side, both
+                    clocks, and a core reset and a ring reset at any step
+table pipeline      two banks, cycle by cycle, with their stages and tables and
+                    only the stalls and forwarding stated above, including
+                    request events
 ==================  ================================================================
 
-Both check that no access or event is lost, run twice or answered with another's
-result, that every change starts from the latest entry, and that nothing
-deadlocks.
+Findings
+--------
 
-What each model leaves out, and each counterexample with the test that it
-became, are entered here once the models have run.
+With every rule of this specification in place, neither model finds an error
+(ring access 1,434,449 states, table pipeline 570,880 states, in the last run of
+``make model``). Each rule switched off makes its model fail, which
+``make model-selftest`` repeats. The plan was silent on the points below, and
+the models took these decisions:
+
+* The fast path also needs the queue not in flight and a source credit on its
+  path (`Selection and the fast path`_).
+* A request event that finds the state unchanged returns its request credit in
+  S3, and the request generator issues no second request event for a queue
+  whose request event is still in the pipeline.
+* An access that the core side has already started when the ring reset arrives
+  completes, but raises no acknowledge (`Access handshake`_).
+* The core reset stretch of 16 cycles has two core cycles of margin, and the
+  ring reset must last at least two ring edges (`Resets`_).
+* The ring side raises a new request only after the acknowledge has fallen. The
+  model needs this only for a packet of one ring cycle, but it is kept.
+* The seen-low rule needs a request synchroniser that does not count a cleared
+  sample as low, and no access may run from held words that a reset has
+  cleared. The models keep the synchronisers sampling through their own
+  domain's reset and never clear the held words. The RTL clears both with their
+  domain's reset and covers the same cases with the two settle cycles and the
+  two confirm cycles of `Access handshake`_. The models have not been run with
+  that form.
+
+The pipeline model has two banks, so it does not check the offer collector
+depth of 6, which rests on the four-bank rate argument.
+
+The request generator as built clears a queue's pending bit when it picks the
+queue. An event whose S3 finds the state changed after that pick sets the bit
+again, and the generator can then issue a second request event for the queue
+once the bank's request slot is free, even while the first is still in the
+pipeline. The second event reads the entry after the first has written
+``req_state``, so it sends the newer state or returns its credit, but this
+differs from the model's rule and is not model-checked.
+
+Counterexamples as tests
+------------------------
+
+Each ring counterexample of the models is a testbench case. Offsets count core
+cycles from the ring cycle in which the packet's last byte leaves
+``ring_in_data``, and the pulses sweep over every offset given.
+
+====  ==========================================  ========================================
+Case  Stimulus                                    Expected
+====  ==========================================  ========================================
+CE-1  write ``QUANTUM_F`` of slice 0 with         status 01 or 10; once the slice is
+      0x0123, ``core_rst_n`` pulse at offsets     ready, ``QUANTUM_F`` reads 0x0800 with
+      0 to 40                                     status 01
+CE-2  read ``ID`` of slice 0, ``core_rst_n``      status 10, or status 01 with
+      pulse at offsets 0 to 40                    0x564F5301, never 01 with 0
+CE-3  write ``TBL_FILL`` go to slice 0,           a read of slice 0 ``ID`` in the first
+      ``ring_rst_n`` pulse of one ring cycle at   ring cycle after the reset returns
+      offsets 0 to 160                            0x564F5301 with status 01, exactly once
+CE-4  write ``ARB_WEIGHT`` with 0x00000302,       every read-write register of the top
+      ``ring_rst_n`` pulse of one ring cycle at   and of slice 0 holds its reset value
+      offsets 0 to 12                             (``ARB_WEIGHT`` may hold 0x302), top
+                                                  ``STATUS[9]`` clear
+CE-5  two ``core_rst_n`` pulses, the second 0 to  ``QUANTUM_L`` reads 0x0800, and an
+      4 core cycles after the first stretched     ``ID`` read returns 0x564F5301 with
+      reset ends, with a ``QUANTUM_L`` write      status 01
+      whose last byte arrives 0 to 6 ring
+      cycles after the second pulse
+====  ==========================================  ========================================
+
+The ``core_reset`` run covers CE-1 in part, with a write of ``QUANTUM_L`` cut at
+seven points, and the ``ring_reset`` run cuts writes at ten points. The sweeps
+above are not yet in the testbench. The pipeline counterexamples are the cases
+of the design review's findings 1 and 3, which the ``hazards`` run covers.
 
 
 Test plan

@@ -31,6 +31,7 @@ module voq_bank_controller
 
   // Dequeue selections
   input  logic [1:0] dequeue_demand,
+  input  logic [1:0] dequeue_credit,
   output logic [1:0] dequeue_open,
   output logic [1:0] dequeue_urgent,
   input  logic [1:0] dequeue_win,
@@ -112,7 +113,7 @@ module voq_bank_controller
   localparam logic signed [CREDIT_BITS:0] CREDIT_MAX = (CREDIT_BITS+1)'(2 ** (CREDIT_BITS - 1) - 1);
 
   // Invert the check bits of a poisoned entry, so that the stored word stays
-  // uncorrectable until a table write replaces it and is not counted again.
+  // uncorrectable until a table write replaces it.
   localparam logic [WORD_BITS-1:0] POISON_FLIP = {{CHECK_BITS{1'b1}}, {DATA_BITS{1'b0}}};
 
   // ==== Table initialisation ====
@@ -200,8 +201,12 @@ module voq_bank_controller
   assign enqueue_urgent = enqueue_valid & (enqueue_wait == WAIT_FULL);
   assign table_urgent = table_ready & (table_wait == WAIT_FULL);
   assign request_urgent = request_ready & (request_wait == WAIT_FULL);
-  assign dequeue_urgent[0] = dequeue_wait[0] == WAIT_FULL;
-  assign dequeue_urgent[1] = dequeue_wait[1] == WAIT_FULL;
+
+  // Make a dequeue urgent only while its path holds a source-queue credit,
+  // since without one the slot goes unused and the grants starve.
+  assign dequeue_urgent[0] = (dequeue_wait[0] == WAIT_FULL) & dequeue_credit[0];
+  assign dequeue_urgent[1] = (dequeue_wait[1] == WAIT_FULL) & dequeue_credit[1];
+
   assign urgent_other = enqueue_urgent | table_urgent | request_urgent;
   assign grant_any = |grant_valid;
   assign grant_path = (grant_valid == 2'b11) ? grant_turn : grant_valid[1];
@@ -321,7 +326,7 @@ module voq_bank_controller
     end
   end
 
-  row_spacing: assert property (@(posedge clk) disable iff (reset) !(s0_valid && s0_valid_next) || s0_row_next != s0_row);
+  row_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(s0_valid && s0_valid_next) || s0_row_next != s0_row);
 
   always_ff @(posedge s0_gated_clk) begin
     s0_kind <= s0_kind_next;
@@ -379,14 +384,12 @@ module voq_bank_controller
   logic [DATA_BITS-1:0] read_entry;
   logic read_corrected;
   logic read_uncorrectable;
-  logic read_marked;
 
   voq_secded_decode u_decode (
     .word(sram_read_data),
     .data(read_entry),
     .corrected(read_corrected),
-    .uncorrectable(read_uncorrectable),
-    .marked(read_marked)
+    .uncorrectable(read_uncorrectable)
   );
 
   // Forward from S4 and from the write just done
@@ -426,18 +429,15 @@ module voq_bank_controller
   entry_t s2_read;
   logic s2_read_poison;
   logic s2_corrected;
-  logic s2_uncorrectable;
   logic s2_gated_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       s2_valid <= 1'b0;
       s2_corrected <= 1'b0;
-      s2_uncorrectable <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_corrected <= s1_valid & s1_from_sram & read_corrected;
-      s2_uncorrectable <= s1_valid & s1_from_sram & read_uncorrectable & ~read_marked;
     end
   end
 
@@ -736,9 +736,10 @@ module voq_bank_controller
   // Finish the fill once its last row is written
   assign fill_done = s4_valid & s4_fill & (s4_row == ROW_BITS'(ROWS - 1));
 
-  // Count errors found in read data that was used
+  // Count errors found in read data that was used, and every event that
+  // meets a poisoned entry, whether read or forwarded
   assign count_corrected = s2_valid & s2_corrected & ~s2_from_s4;
-  assign count_uncorrectable = s2_valid & s2_uncorrectable & ~s2_from_s4;
+  assign count_uncorrectable = s2_valid & s2_current_poison;
   assign uncorrectable_row = s2_row;
 
 endmodule

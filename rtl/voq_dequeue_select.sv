@@ -16,6 +16,7 @@ module voq_dequeue_select
   input  logic [1:0] dequeue_open [BANKS],
   input  logic [1:0] dequeue_urgent [BANKS],
   output logic [1:0] dequeue_demand [BANKS],
+  output logic [1:0] dequeue_credit,
   output logic [1:0] dequeue_win [BANKS],
   output logic [ROW_BITS-1:0] dequeue_row [2],
 
@@ -283,8 +284,9 @@ module voq_dequeue_select
     end
 
     assign credit_ok[p] = credit_count[p] != '0;
+    assign dequeue_credit[p] = credit_ok[p];
 
-    no_excess: assert property (@(posedge clk) disable iff (reset) next_count <= (CREDIT_COUNT_BITS+3)'(SOURCE_DEPTH));
+    no_excess: assert property (@(posedge clk) disable iff (reset !== 1'b0) next_count <= (CREDIT_COUNT_BITS+3)'(SOURCE_DEPTH));
   end
 
 endmodule

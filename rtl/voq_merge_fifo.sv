@@ -138,7 +138,7 @@ module voq_merge_fifo #(
   end
 
   // Check the depth
-  no_overflow: assert property (@(posedge clk) disable iff (reset)
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     32'(count) + 32'(write_count) <= DEPTH + 32'(!empty || write_count != '0));
 
 endmodule

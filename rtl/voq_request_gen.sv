@@ -116,6 +116,6 @@ module voq_request_gen
     end
   end
 
-  no_excess: assert property (@(posedge clk) disable iff (reset) next_count <= (COUNT_BITS+3)'(REQ_CREDITS));
+  no_excess: assert property (@(posedge clk) disable iff (reset !== 1'b0) next_count <= (COUNT_BITS+3)'(REQ_CREDITS));
 
 endmodule

@@ -6,8 +6,7 @@ module voq_secded_decode
   input  logic [WORD_BITS-1:0] word,
   output logic [DATA_BITS-1:0] data,
   output logic corrected,
-  output logic uncorrectable,
-  output logic marked
+  output logic uncorrectable
 );
 
   logic [DATA_BITS-1:0] received;
@@ -40,9 +39,5 @@ module voq_secded_decode
   assign check_error = odd_weight & ($countones(syndrome) == 1);
   assign corrected = data_error | check_error;
   assign uncorrectable = (syndrome != '0) & ~corrected;
-
-  // Flag a word written with every check bit inverted, which no one- or
-  // two-bit error can produce.
-  assign marked = &syndrome;
 
 endmodule

@@ -52,8 +52,8 @@ module voq_shaper
   end
 
   // Refill by the rate and take the charge of a shaped port. There is no lower
-  // clamp, because a shaped port is picked only while its bucket is not
-  // negative and at most two charges are in flight.
+  // clamp, because a shaped port is picked only while its bucket, less the
+  // charge in flight, is not negative.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic signed [SUM_BITS-1:0] sum;
@@ -81,9 +81,16 @@ module voq_shaper
   end
 
   // Flag shaped ports with a negative bucket
+  // Also flag the port picked last cycle when its charge, which reaches the
+  // bucket only at the end of this cycle, exceeds the bucket. The charge is
+  // in whole bytes, so the compare drops the fraction bits.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      over_rate[p] = shape_enable[p] & bucket[p][BUCKET_BITS-1];
+      logic charge_short;
+      charge_short = charge_pending & (pending_port == PORT_BITS'(p))
+                   & (bucket[p][BUCKET_BITS-2:BUCKET_FRACTION_BITS+BYTES_BITS] == '0)
+                   & (bucket[p][BUCKET_FRACTION_BITS +: BYTES_BITS] < pending_bytes);
+      over_rate[p] = shape_enable[p] & (bucket[p][BUCKET_BITS-1] | charge_short);
     end
   end
 

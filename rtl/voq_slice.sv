@@ -326,7 +326,7 @@ module voq_slice
 
   // The top sends enqueues only against credits, so the buffer never fills
   // and never merges.
-  no_enqueue_overrun: assert property (@(posedge core_clk) disable iff (reset) !enqueue_dropped && !enqueue_merge_saturated);
+  no_enqueue_overrun: assert property (@(posedge core_clk) disable iff (reset !== 1'b0) !enqueue_dropped && !enqueue_merge_saturated);
 
   // ==== Banks ====
 
@@ -339,6 +339,7 @@ module voq_slice
   logic [ROW_BITS-1:0] request_row [BANKS];
   logic [BANKS-1:0] request_issue;
   logic [1:0] dequeue_demand [BANKS];
+  logic [1:0] dequeue_credit;
   logic [1:0] dequeue_open [BANKS];
   logic [1:0] dequeue_urgent [BANKS];
   logic [1:0] dequeue_win [BANKS];
@@ -400,6 +401,7 @@ module voq_slice
       .request_row(request_row[b]),
       .request_issue(request_issue[b]),
       .dequeue_demand(dequeue_demand[b]),
+      .dequeue_credit(dequeue_credit),
       .dequeue_open(dequeue_open[b]),
       .dequeue_urgent(dequeue_urgent[b]),
       .dequeue_win(dequeue_win[b]),
@@ -502,6 +504,7 @@ module voq_slice
     .dequeue_open(dequeue_open),
     .dequeue_urgent(dequeue_urgent),
     .dequeue_demand(dequeue_demand),
+    .dequeue_credit(dequeue_credit),
     .dequeue_win(dequeue_win),
     .dequeue_row(dequeue_row),
     .fast_candidate(fast_candidate),

@@ -48,6 +48,8 @@ module voq_west_input
   logic lgrant_valid_q;
   logic [QUEUE_BITS-1:0] lgrant_queue_q;
   logic [BYTES_BITS-1:0] lgrant_bytes_q;
+  logic grant_open;
+  logic grant_taken;
   logic enq_in_range;
   logic fgrant_in_range;
   logic lgrant_in_range;
@@ -89,22 +91,33 @@ module voq_west_input
   assign fgrant_in_range = index_in_range(queue_index(fgrant_queue_q));
   assign lgrant_in_range = index_in_range(queue_index(lgrant_queue_q));
 
-  // Drop and count out-of-range events, and ignore grants while the core
-  // or any slice is in reset
-  always_comb begin
-    range_drops = {1'b0, enq_valid_q & ~enq_in_range};
-    range_drops = range_drops + {1'b0, fgrant_valid_q & ~reset & ~fgrant_in_range};
-    range_drops = range_drops + {1'b0, lgrant_valid_q & ~reset & ~lgrant_in_range};
+  // Take grants from the edge at which enq_ready is first seen high
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_open <= 1'b0;
+    end else if (enq_ready) begin
+      grant_open <= 1'b1;
+    end
   end
 
-  assign grant_ignored = reset & (fgrant_valid_q | lgrant_valid_q);
+  assign grant_taken = grant_open & ~reset;
+
+  // Drop and count out-of-range events, and ignore grants until the core
+  // is ready
+  always_comb begin
+    range_drops = {1'b0, enq_valid_q & ~enq_in_range};
+    range_drops = range_drops + {1'b0, fgrant_valid_q & grant_taken & ~fgrant_in_range};
+    range_drops = range_drops + {1'b0, lgrant_valid_q & grant_taken & ~lgrant_in_range};
+  end
+
+  assign grant_ignored = ~grant_taken & (fgrant_valid_q | lgrant_valid_q);
 
   // Send grants to the slice given by the queue number
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      slice_fgrant_valid[k] = fgrant_valid_q & ~reset & fgrant_in_range
+      slice_fgrant_valid[k] = fgrant_valid_q & grant_taken & fgrant_in_range
                               & (queue_slice(fgrant_queue_q) == 2'(k));
-      slice_lgrant_valid[k] = lgrant_valid_q & ~reset & lgrant_in_range
+      slice_lgrant_valid[k] = lgrant_valid_q & grant_taken & lgrant_in_range
                               & (queue_slice(lgrant_queue_q) == 2'(k));
     end
   end

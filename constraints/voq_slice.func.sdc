@@ -1,0 +1,95 @@
+# Scheduler slice, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Slice port budgets
+#
+# Every slice port is registered next to its pin, and its other end is a
+# spine-station flop in the top, so each crossing is one flop-to-flop path.
+# The floorplan (slice about 100 x 78 um, spine about 20 um high, core about
+# 210 x 175 um) puts the station at most about 100 um of wire from the pin in
+# each of the four placements, because every slice keeps its pins on the
+# spine edge in both R0 and MX.
+#
+# Top share of an input, SS corner, LVT, 5% derate:
+#   port-register skew, both levels     2 x 55 ps = 110 ps
+#   station flop clock to output                     50 ps
+#   100 um of M4/M5 wire, two BUFx4 repeaters       105 ps
+#   total with derate                              ~280 ps
+# Top share of an output: skew 110, wire 105, station setup 22, so ~250 ps.
+#
+# Both are given 400 ps, which leaves the slice 681 ps for its pin-to-flop
+# path after the 30 ps setup uncertainty and the top about 120 ps for detours
+# and a third repeater. Every minimum is 0. The top adds hold delay on its
+# own side of the wire where its station clocks early.
+#
+# Ring ports run slice to slice at 4 ns and get 40% each way. Scan ports get
+# 600 ps, the core's 40% plus about 150 ps of top-level wire.
+set slice_input_ps 400
+set slice_output_ps 400
+set ring_ps 1600
+set scan_ps 600
+
+# Clocks
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold the test mode off
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+#
+# Timing views are written with DRIVER_FREE set, because the view would
+# otherwise count the clock port's driver into every arc.
+if {![info exists ::env(DRIVER_FREE)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so its arcs carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Core clock interfaces
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {core_reset enq_valid enq_index* enq_length* fgrant_* lgrant_* fcredit lcredit port_held* creq_credit}]
+set core_outputs [get_ports {enq_credit foffer_* loffer_* creq_valid creq_index* creq_state* ready}]
+set_input_delay {*}$core_outside -max $slice_input_ps $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $slice_output_ps $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Scan ports
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_outside -max $scan_ps $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max $scan_ps [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Ring clock interface
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_reset ring_in_*}]
+set_input_delay {*}$ring_outside -max $ring_ps $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max $ring_ps [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# Clock domain crossings
+#
+# The ring node's four-phase handshake crosses through voq_sync, and the
+# address, data and reply words it qualifies are held steady until the far
+# side has seen the request. Bound every ring-to-core and core-to-ring path to
+# one core period, clock latency aside, so that the words settle before the
+# synchronised request. Hold is not checked across the two clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1111
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1111
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,56 @@
+# Scheduler slice, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold the chains in shift
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+if {![info exists ::env(DRIVER_FREE)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so its arcs carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Core clock ports, 40% of the period
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {core_reset enq_valid enq_index* enq_length* fgrant_* lgrant_* fcredit lcredit port_held* creq_credit scan_en test_mode scan_in*}]
+set core_outputs [get_ports {enq_credit foffer_* loffer_* creq_valid creq_index* creq_state* ready scan_out*}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Ring clock ports, 40% of the period
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_reset ring_in_*}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# Clock domain crossings
+#
+# Chains stay within one clock, so only the ring node's handshake crosses.
+# Bound it to one period, clock latency aside, and leave hold unchecked
+# across the two clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 10000
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 10000
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,2 @@
+# Dequeue valid flop without reset
+hold_output_flop deq_valid

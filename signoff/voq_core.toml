@@ -23,3 +23,16 @@ name = "voq_slice"
 lef = "build/voq_slice/abstract/voq_slice.lef"
 gds = "build/voq_slice/6_final.gds"
 lib = { slow = "build/voq_slice/abstract/voq_slice_SS.lib", typical = "build/voq_slice/abstract/voq_slice_TT.lib", fast = "build/voq_slice/abstract/voq_slice_FF.lib" }
+
+# Faults that the testbench's bounds must catch
+[[fault]]
+patch = "tests/faults/dequeue_output_stages.patch"
+fails = "bench:test=latency"
+
+[[fault]]
+patch = "tests/faults/eligibility_loop_hold.patch"
+fails = "bench:test=loop"
+
+[[fault]]
+patch = "tests/faults/dequeue_half_rate.patch"
+fails = "bench:test=workload"

@@ -490,6 +490,9 @@ module voq_tb;
   int ring_count = 0;
   logic [55:0] ring_bytes;
 
+  // Ring edge that samples the last byte of the packet being sent
+  event ring_sent;
+
   always @(negedge ring_clk) begin
     if (ring_out_frame === 1'b1) begin
       if (ring_count < RING_PACKET_BYTES)
@@ -508,6 +511,12 @@ module voq_tb;
                              output int status);
     logic [55:0] packet;
     packet = {op, 2'b00, 4'(hop), 16'(address), write_data};
+
+    // Report a response that arrived with no access outstanding, since it
+    // is a repeated or stale one
+    if (ring_received.size() != 0)
+      fail($sformatf("ring: %0d packets with no access outstanding, the first %0d bytes %h",
+                     ring_received.size(), ring_received[0].length, ring_received[0].bytes));
     ring_received.delete();
     status = STATUS_TIMEOUT;
     read_data = '0;
@@ -515,6 +524,10 @@ module voq_tb;
       @(negedge ring_clk);
       ring_in_frame = 1'b1;
       ring_in_data = packet[55 - 8 * i -: 8];
+    end
+    if (!ring_abort) begin
+      @(posedge ring_clk);
+      -> ring_sent;
     end
     @(negedge ring_clk);
     ring_in_frame = 1'b0;
@@ -800,6 +813,14 @@ module voq_tb;
   localparam bit ALL_FABRIC[SLICES] = '{1'b0, 1'b0, 1'b0, 1'b0};
   localparam bit FABRIC_SLICES[SLICES] = '{1'b1, 1'b0, 1'b1, 1'b0};
   localparam bit LOCAL_SLICES[SLICES] = '{1'b0, 1'b1, 1'b0, 1'b1};
+
+  // Reset sweeps across ring accesses, in core edges after the last byte
+  localparam int CORE_CUT_OFFSETS[7] = '{0, 5, 10, 15, 20, 28, 38};
+  localparam int DOUBLE_RESET_LEAD = 40;
+  localparam int DOUBLE_RESET_POINTS[8][2] = '{'{20, -3}, '{23, -2}, '{26, -1}, '{22, 0}, '{25, 1}, '{21, 2},
+                                               '{24, 4}, '{22, 6}};
+  localparam int FILL_CUT_OFFSETS[7] = '{0, 12, 24, 40, 80, 120, 160};
+  localparam int WEIGHT_CUT_OFFSETS[5] = '{0, 3, 6, 9, 12};
 
   // Full load: one report and one grant per path every cycle
   task automatic start_workload(int low, int high);
@@ -1493,6 +1514,41 @@ module voq_tb;
       fail($sformatf("%s: status %0d", what, status));
   endfunction
 
+  // Wait for the ready edge alone, so that the next access starts in the
+  // first ring cycle after it
+  task automatic wait_ready_edge(int limit);
+    longint start;
+    start = cycle;
+    while (!core_ready) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("enq_ready not high %0d cycles after the reset", limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Send an access to slice 0 and pulse core_rst_n a number of core edges
+  // after the ring edge that samples its last byte
+  task automatic access_cut_by_core_reset(logic [1:0] op, int address, logic [31:0] write_data, int offset,
+                                          output logic [31:0] read_data, output int status);
+    fork
+      ring_access(op, 1, address, write_data, read_data, status);
+      begin
+        @(ring_sent);
+        repeat (offset) @(posedge core_clk);
+        core_reset_pulse(3 * period_ns);
+      end
+    join
+  endtask
+
+  // A cut access is answered once, with status 01, or with status 10 and no data
+  function automatic void check_cut_response(int status, logic [31:0] data, string what);
+    check_reset_status(status, what);
+    if (status == int'(RING_STATUS_ERROR) && data != 0)
+      fail($sformatf("%s: status 10 with data %h", what, data));
+  endfunction
+
   task automatic test_core_reset();
     logic [31:0] data;
     int status;
@@ -1554,6 +1610,68 @@ module voq_tb;
     end
     $display("core_reset: resets during ring accesses done");
 
+    // Slice write and read cut by a core reset
+    foreach (CORE_CUT_OFFSETS[i]) begin
+      int offset;
+      offset = CORE_CUT_OFFSETS[i];
+      access_cut_by_core_reset(RING_OP_WRITE, SL_QUANTUM_F, 32'h0123, offset, data, status);
+      check_cut_response(status, data, $sformatf("QUANTUM_F write cut at edge %0d", offset));
+      wait_ready_edge(250);
+      check_reset_timing();
+      reg_expect(1, SL_QUANTUM_F, 32'hFFFF_FFFF, 32'h0800,
+                 $sformatf("first access after a reset at edge %0d of a QUANTUM_F write", offset));
+      $display("core_reset: QUANTUM_F write, reset at edge %0d, status %0d", offset, status);
+
+      offset = offset + 2;
+      access_cut_by_core_reset(RING_OP_READ, SL_ID, 32'h0, offset, data, status);
+      check_cut_response(status, data, $sformatf("ID read cut at edge %0d", offset));
+      if (status == int'(RING_STATUS_OK) && data != SLICE_ID_VALUE)
+        fail($sformatf("ID read cut at edge %0d: status 01 with %h", offset, data));
+      wait_ready_edge(250);
+      reg_expect(1, SL_ID, 32'hFFFF_FFFF, SLICE_ID_VALUE,
+                 $sformatf("first access after a reset at edge %0d of an ID read", offset));
+      $display("core_reset: ID read, reset at edge %0d, status %0d", offset, status);
+    end
+
+    // Second reset as the first one's stretch ends, with a QUANTUM_L write
+    // whose last byte arrives around the second pulse. The sweep starts three
+    // ring cycles early, because the packet takes that long to reach slice 0.
+    foreach (DOUBLE_RESET_POINTS[i]) begin
+      int gap;
+      int ring_offset;
+      gap = DOUBLE_RESET_POINTS[i][0];
+      ring_offset = DOUBLE_RESET_POINTS[i][1];
+      @(posedge core_clk);
+      fork
+        begin
+          repeat (DOUBLE_RESET_LEAD) @(posedge core_clk);
+          core_reset_pulse(1.0);
+          repeat (gap - 1) @(posedge core_clk);
+          core_reset_pulse(1.0);
+        end
+        begin
+          #(((DOUBLE_RESET_LEAD + 1 + gap) * period_ns + 0.05 + 4.0 * ring_offset - 28.0) * 1ns);
+          ring_access(RING_OP_WRITE, 1, SL_QUANTUM_L, 32'h0123, data, status);
+        end
+      join
+      check_cut_response(status, data, $sformatf("QUANTUM_L write around two resets %0d edges apart", gap));
+      wait_ready_edge(300);
+      check_reset_timing();
+
+      // A write answered with status 10 never runs after the reset, and one
+      // answered with status 01 may have run after it, exactly once
+      reg_read(1, SL_QUANTUM_L, data);
+      if (data != 32'h0800 && !(status == int'(RING_STATUS_OK) && data == 32'h0123))
+        fail($sformatf("QUANTUM_L %h after two resets %0d edges apart, write %0d ring cycles after the second, status %0d",
+                       data, gap, ring_offset, status));
+      reg_expect(1, SL_ID, 32'hFFFF_FFFF, SLICE_ID_VALUE, $sformatf("ID after two resets %0d edges apart", gap));
+      if (data != 32'h0800)
+        reg_write(1, SL_QUANTUM_L, 32'h0800);
+      $display("core_reset: resets %0d edges apart, write %0d ring cycles after the second, status %0d, QUANTUM_L %h",
+               gap, ring_offset, status, data);
+    end
+    $display("core_reset: counterexample sweeps done");
+
     // Short pulse between two edges
     reg_write(0, TOP_ARB_WEIGHT, 32'h0202);
     queue = queue_of(2, 1, 3);
@@ -1593,6 +1711,57 @@ module voq_tb;
     ring_received.delete();
     ring_count = 0;
     ring_abort = 0;
+  endtask
+
+  // Ring reset from now, not aligned to ring_clk
+  task automatic ring_reset_now(real width_ns);
+    ring_abort = 1;
+    ring_rst_n = 1'b0;
+    #(width_ns * 1ns);
+    ring_rst_n = 1'b1;
+    repeat (15) @(posedge ring_clk);
+    ring_received.delete();
+    ring_count = 0;
+    ring_abort = 0;
+  endtask
+
+  // Send an access and pulse ring_rst_n for one ring cycle a number of core
+  // edges after the ring edge that samples its last byte
+  task automatic access_cut_by_ring_reset(int hop, int address, logic [31:0] write_data, int offset,
+                                          output int status);
+    logic [31:0] data;
+    fork
+      ring_access(RING_OP_WRITE, hop, address, write_data, data, status);
+      begin
+        @(ring_sent);
+        repeat (offset) @(posedge core_clk);
+        #0.05ns;
+        ring_reset_now(4.0);
+      end
+    join
+  endtask
+
+  // Compare every read-write register of the top and of slice 0 with the value last written
+  task automatic check_read_write_registers(string what);
+    reg_expect(0, TOP_ARB_WEIGHT, 32'hFFFF_FFFF, 32'h0101, what);
+    reg_expect(0, TOP_SHAPE_ENABLE, 32'hFFFF_FFFF, 0, what);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(0, TOP_RATE + p, 32'hFFFF_FFFF, 32'h0100, what);
+      reg_expect(0, TOP_BURST + p, 32'hFFFF_FFFF, 32'hFFFF, what);
+    end
+    reg_expect(0, TOP_STATUS, 32'h0200, 0, {what, ", weight write refused"});
+    reg_expect(1, SL_QUANTUM_F, 32'hFFFF_FFFF, 32'(model.quantum[0][0]), what);
+    reg_expect(1, SL_QUANTUM_L, 32'hFFFF_FFFF, 32'(model.quantum[0][1]), what);
+    reg_expect(1, SL_THRESH1, 32'hFFFF_FFFF, 32'h1000, what);
+    reg_expect(1, SL_THRESH2, 32'hFFFF_FFFF, 32'h10000, what);
+    reg_expect(1, SL_INJECT_LO, 32'hFFFF_FFFF, 0, what);
+    reg_expect(1, SL_INJECT_HI, 32'hFFFF_FFFF, 0, what);
+    reg_expect(1, SL_INJECT_ARM, 32'hFFFF_FFFF, 0, what);
+    if (table_shadow_valid[0]) begin
+      reg_expect(1, SL_TBL_CREDIT, 32'hFFFF_FFFF, table_shadow[0][0], what);
+      reg_expect(1, SL_TBL_QUEUED, 32'hFFFF_FFFF, table_shadow[0][1], what);
+      reg_expect(1, SL_TBL_CONTROL, 32'h0000_00FF, table_shadow[0][2], what);
+    end
   endtask
 
   task automatic test_ring_reset();
@@ -1644,6 +1813,44 @@ module voq_tb;
       reg_write(hop, address, hop == 4 ? 32'h0 : 32'h100);
     end
     $display("ring_reset: resets during ring accesses done");
+    wait_quiet(150, 20000, "before the counterexample sweeps");
+
+    // Ring reset right after an ARB_WEIGHT write
+    foreach (WEIGHT_CUT_OFFSETS[i]) begin
+      int offset;
+      offset = WEIGHT_CUT_OFFSETS[i];
+      access_cut_by_ring_reset(0, TOP_ARB_WEIGHT, 32'h0302, offset, status);
+      reg_read(0, TOP_ARB_WEIGHT, data);
+      if (data != 32'h0101 && data != 32'h0302)
+        fail($sformatf("ARB_WEIGHT %h after a ring reset at edge %0d of its write", data, offset));
+      if (status == int'(RING_STATUS_OK) && data != 32'h0302)
+        fail($sformatf("ARB_WEIGHT write answered with status 01 but reads %h", data));
+      if (status != STATUS_ABORTED && status != int'(RING_STATUS_OK))
+        fail($sformatf("ARB_WEIGHT write cut at edge %0d: status %0d", offset, status));
+      reg_write(0, TOP_ARB_WEIGHT, 32'h0101);
+      $display("ring_reset: ARB_WEIGHT write, reset at edge %0d, reads %h", offset, data);
+    end
+    check_read_write_registers("read-write register after ring resets cut an ARB_WEIGHT write");
+
+    // Ring reset during a fill of slice 0, which writes the entries that the
+    // slice already holds, so the reference model is right whether it runs or not
+    fill_slice(0, 0, 0, 1, FABRIC_LOCAL[0], 0);
+    foreach (FILL_CUT_OFFSETS[i]) begin
+      int offset;
+      offset = FILL_CUT_OFFSETS[i];
+      access_cut_by_ring_reset(1, SL_TBL_FILL, 32'h3, offset, status);
+      if (status != STATUS_ABORTED && status != int'(RING_STATUS_OK))
+        fail($sformatf("fill cut at edge %0d: status %0d", offset, status));
+      reg_expect(1, SL_ID, 32'hFFFF_FFFF, SLICE_ID_VALUE,
+                 $sformatf("first access after a ring reset at edge %0d of a fill", offset));
+      $display("ring_reset: fill, reset at edge %0d, ID read served", offset);
+    end
+
+    // Wait out a fill that completes without a response
+    ring_cycles(80);
+    if (ring_received.size() != 0)
+      fail($sformatf("%0d extra packets after the fill sweep", ring_received.size()));
+    $display("ring_reset: counterexample sweeps done");
     final_checks(3);
   endtask
 
@@ -1758,8 +1965,8 @@ module voq_tb;
       "shaping": return 20000.0;
       "grant_flood": return 30000.0;
       "errors": return 40000.0;
-      "core_reset": return 40000.0;
-      "ring_reset": return 40000.0;
+      "core_reset": return 50000.0;
+      "ring_reset": return 50000.0;
       default: return 30000.0;
     endcase
   endfunction

@@ -193,8 +193,13 @@ early-core: $(CORE_BUILD)/1_synth.v
 .PHONY: ci ci-bench ci-slice ci-core
 ci: ci-bench ci-slice ci-core
 
+# The testbench, coverage and mutants run at the top, whose RTL holds the
+# slice's; the slice's own configuration runs the same bench in place.
+CI_SIGNOFF_CORES ?= 8
+
 ci-bench:
-	signoff run $(SIGNOFF_CORE) --only lock,design,bench
+	signoff run $(SIGNOFF_CORE) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-core
+	signoff run $(SIGNOFF_SLICE) --only lock,design,bench -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-slice
 
 ci-slice:
 	$(MAKE) ci-place-slice place-slice

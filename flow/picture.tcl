@@ -15,10 +15,11 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 read_def $::env(PICTURE_DEF)
 
 # Draw inside a viewer that opens offscreen and closes again
-proc draw_pictures {folder} {
+proc draw_pictures {folder stage} {
   # Scale to about 1,200 pixels across
   set die [[ord::get_db_block] getDieArea]
-  set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1200.0}]
+  set width [ord::dbu_to_microns [$die dx]]
+  set resolution [expr {$width / 1200.0}]
   gui::fit
 
   # Draw cells, macros and pins
@@ -28,6 +29,25 @@ proc draw_pictures {folder} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
+
+  if {$stage eq "routed"} {
+    # Draw the signal wires, then the supply grid over them
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    save_image -resolution $resolution $folder/routed.png
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    save_image -resolution $resolution $folder/routed_grid.png
+
+    # Draw a small picture without the grid, about 600 pixels across
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Misc/Scale bar" visible false
+    save_image -resolution [expr {$width / 600.0}] $folder/routed_small.png
+    return
+  }
+
   save_image -resolution $resolution $folder/placed.png
 
   # Draw the supply grid over them
@@ -41,5 +61,9 @@ proc draw_pictures {folder} {
   save_image -resolution $resolution $folder/congestion.png
 }
 
-gui::show "draw_pictures [file normalize $::env(PICTURE_FOLDER)]" false
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+gui::show "draw_pictures [file normalize $::env(PICTURE_FOLDER)] $stage" false
 exit

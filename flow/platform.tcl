@@ -42,6 +42,22 @@ proc read_platform {corner {extra_lefs {}} {extra_libs {}}} {
   foreach lib $extra_libs { read_liberty $lib }
 }
 
+# Read LEF and the Liberty of several corners
+# Each extra Liberty name holds %s, which takes the corner's name. The SRAM's
+# typical view serves every corner.
+proc read_platform_corners {corners {extra_lefs {}} {extra_libs {}}} {
+  define_corners {*}$corners
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs { read_lef $lef }
+  read_lef $::sram_lef
+  foreach lef $extra_lefs { read_lef $lef }
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] { read_liberty -corner $corner $lib }
+    read_liberty -corner $corner $::sram_lib
+    foreach lib $extra_libs { read_liberty -corner $corner [format $lib $corner] }
+  }
+}
+
 # Set the wire values for estimates
 # The platform gives M8 and M9 no resistance, which stops any analysis of a
 # grid that uses them. They take the extraction rules' values at least width.
@@ -62,4 +78,15 @@ proc bar_cells {} {
 # Report progress
 proc step {text} {
   puts "== [clock format [clock seconds] -format %H:%M:%S] $text"
+}
+
+# Return the fill cells, decaps first, of every threshold voltage
+proc fill_masters {} {
+  set masters {}
+  foreach vt {R L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${name}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
 }

@@ -65,16 +65,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Place the slices
 # The south pair stands as drawn (R0) and the north pair is mirrored about
 # the spine's axis (MX), so every slice turns its pin edge to the spine.
-set east_x [expr {$width - $end_margin - $slice_width}]
+# Round the east pair down to the grid, so the channel never exceeds its limit
+set west_x [expr {$step_x * round($end_margin / $step_x)}]
+set east_x [expr {$step_x * floor(($west_x + $slice_width + $channel) / $step_x)}]
 set north_y [expr {$height - $slice_height}]
 set positions [dict create \
-  sw [list $end_margin 0 R0] \
+  sw [list $west_x 0 R0] \
   se [list $east_x 0 R0] \
-  nw [list $end_margin $north_y MX] \
+  nw [list $west_x $north_y MX] \
   ne [list $east_x $north_y MX]]
 dict for {position inst} $slices {
   lassign [dict get $positions $position] x y orientation
-  set x [expr {$step_x * round($x / $step_x)}]
   $inst setOrient $orientation
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM

@@ -7,23 +7,35 @@ set corner $::env(CORNER)
 set folder $build/abstract
 file mkdir $folder
 
-# Read the placed slice at one corner
+# Read the routed slice at one corner
 # Each view is written in a session of its own corner, because with several
 # corners loaded every view takes the slow clock-to-output. The constraints
 # are read without their port drivers (DRIVER_FREE), which the view would
 # otherwise count into every arc.
-step "read placement at $corner"
+step "read routed slice at $corner"
 if {![info exists ::env(DRIVER_FREE)]} {
   error "the timing view needs the constraints without port drivers (DRIVER_FREE)"
 }
 read_platform $corner
-read_db $build/3_place.odb
+read_db $build/6_final.odb
+set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
-set_wire_values
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
 
 # Write the timing view
 write_timing_model -library_name voq_slice_$corner -cell_name voq_slice $folder/voq_slice_$corner.lib
+
+# Write the mean clock arrival at the registers
+# The top balances its own registers against these, and the slice's port
+# budgets count from them.
+set channel [open $folder/voq_slice_$corner.latency w]
+foreach clock {core_clk ring_clk} {
+  set latency [mean_clock_arrival $clock]
+  puts $channel "$clock $latency"
+  puts [format "  %s mean arrival %.1f ps at %s" $clock $latency $corner]
+}
+close $channel
 
 # Write the abstract once
 # Every layer the slice uses is closed over its whole area, so the top

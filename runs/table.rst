@@ -1,0 +1,22 @@
+Runs
+====
+
+WNS and TNS are setup at SS and hold WNS is the worst hold at any corner, all
+in ps, from sign-off where it ran and from the flow otherwise. Overflow counts
+gcell edges over the adjusted capacity after the last global route, and DRC
+the router's violations. Area is sign-off's standard-cell area, without the
+slices at the core, or the flow's design area with them where marked.
+
+==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
+Run                 Level  Stage reached            WNS    TNS     Hold WNS  Overflow  DRC  Area (um²)     Commit
+==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
+slice-route, run 1  slice  sign-off subset, failed  +53.4  0       +6.4      0         0    7,299          uncommitted
+slice-route, run 2  slice  sign-off subset, passed  +49.8  0       +6.7      0         0    7,241          uncommitted
+slice-route, run 3  slice  sign-off subset, passed  +36.2  0       +3.2      0         0    7,140          uncommitted
+slice-route, run 4  slice  sign-off subset, passed  +36.2  0       +11.5     0         0    7,200          uncommitted
+core-route, run 1   core   routed, GDS              -6.2   -14.2   +6.9      2         0    58,628 (flow)  uncommitted
+core-route, run 2   core   sign-off subset, failed  -44.9  -104.8  +6.5      0         0    4,833          uncommitted
+core-route, run 3   core   sign-off subset, failed  -45.3  -90.2   +13.3     1         0    4,719          uncommitted
+==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
+
+The records are the slice and core routing records of 2026-12-21.

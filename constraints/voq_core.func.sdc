@@ -82,3 +82,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1111
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Scan enable into the ring domain
+#
+# scan_en is timed against core_clk but also reaches the ring-clock scan
+# flops of the top and the slices. It only changes when the tester enters or
+# leaves shift, many cycles before any clock edge that uses it, so bound that
+# crossing by half a ring period instead of one core period.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] 2000

@@ -92,7 +92,17 @@
     "seconds": 40,
     "instance": "dut.u_slice_sw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=loop",
+      "+test=hazards",
+      "+test=backpressure",
+      "+test=shaping",
+      "+test=grant_flood",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

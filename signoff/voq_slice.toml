@@ -47,3 +47,39 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Scan is swapped in and stitched by the layout scripts
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by location after global placement"
+
+# Register ring crossings, all inside the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "the four-phase handshake of a ring access, through voq_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_ready", "u_ring_node.ring_ready"]
+reason = "each domain's reset state, synchronised into the other side of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet_op", "u_ring_node.packet_body"]
+to = ["u_ring_node.reg_write", "u_ring_node.reg_address", "u_ring_node.reg_wdata"]
+reason = "the access is held from before the request rises until the acknowledge is seen, and the core side captures it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reply_error", "u_ring_node.reply_data"]
+to = ["u_ring_node.packet_body", "u_ring_node.response_status"]
+reason = "the reply is held from before the acknowledge rises until the request falls, and the ring side captures it on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.ring_confirm"]
+to = ["scan_out"]
+reason = "the last flop of the ring-clock scan chain reaches scan_out, which carries data only in scan shift"

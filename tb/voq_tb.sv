@@ -231,6 +231,8 @@ module voq_tb;
   longint last_activity = 0;
   longint last_command_edge[CORE_QUEUES];
   int command_count[CORE_QUEUES];
+  int request_count[CORE_QUEUES];
+  int request_state[CORE_QUEUES];
   bit deq_waiting = 0;
   logic [27:0] deq_waiting_payload;
   bit creq_waiting = 0;
@@ -249,6 +251,7 @@ module voq_tb;
     for (int q = 0; q < CORE_QUEUES; q++) begin
       last_command_edge[q] = -1;
       command_count[q] = 0;
+      request_count[q] = 0;
       enq_taken_for[q] = 0;
     end
   endfunction
@@ -470,6 +473,8 @@ module voq_tb;
       if (trace)
         $display("trace: edge %0d request queue %0d state %0d", edge_number, creq_queue, creq_state);
       model.request(int'(creq_queue), int'(creq_state), edge_number);
+      request_count[creq_queue]++;
+      request_state[creq_queue] = int'(creq_state);
     end
     creq_waiting = creq_valid === 1'b1 && !creq_ready;
     creq_waiting_payload = {creq_queue, creq_state};
@@ -766,6 +771,9 @@ module voq_tb;
     $display("%s: %0d queues enabled at cycle %0d", test_name, CORE_QUEUES, cycle);
   endtask
 
+  // Slice STATUS flags that a run expects at its end
+  logic [31:0] status_expected[SLICES] = '{default: 32'h0};
+
   // Final checks of every run
   task automatic final_checks(int sample_count);
     logic [31:0] data;
@@ -778,8 +786,9 @@ module voq_tb;
     reg_read(0, TOP_CREQ_COUNT, data);
     if (longint'(data) != (creq_taken & 64'hFFFF_FFFF))
       fail($sformatf("CREQ_COUNT %0d, requests taken %0d", data, creq_taken));
+    // Check every slice flag, grant drops included, against the run's own events
     for (int s = 0; s < SLICES; s++)
-      reg_expect(s + 1, SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT within the drop limit");
+      reg_expect(s + 1, SL_STATUS, 32'h0001_FF00, status_expected[s], "slice STATUS flags at the end of the run");
     checked = 0;
     for (int tries = 0; tries < 4 * CORE_QUEUES && checked < sample_count; tries++) begin
       int queue;
@@ -806,6 +815,92 @@ module voq_tb;
       if (use_slice[q % SLICES])
         pool.push_back(q);
   endfunction
+
+  // Arbiter sweep: every queue of every slice filled with one command's worth of
+  // bytes and credit on one path. A fill makes a slice's queues eligible
+  // together, so each round-robin arbiter must serve its 512 queues once each,
+  // in ascending index order from wherever its pointer stood.
+  task automatic sweep_arbiters(bit path);
+    int order[SLICES][$];
+    longint start;
+    command_log.delete();
+    command_log_on = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      if (model.quantum[s][path] < 64)
+        set_quantum(s, path, 64);
+      for (int i = 0; i < SLICE_QUEUES; i++)
+        command_count[i * SLICES + s] = 0;
+      fill_slice(s, 64, 64, 1, path, 1);
+    end
+    start = cycle;
+    while (command_log.size() < CORE_QUEUES && cycle - start < 4 * CORE_QUEUES)
+      @(posedge core_clk);
+    wait_quiet(100, 5000, "arbiter sweep");
+    command_log_on = 0;
+    foreach (command_log[i])
+      order[command_log[i].queue % SLICES].push_back(command_log[i].queue / SLICES);
+    for (int s = 0; s < SLICES; s++) begin
+      int descents;
+      int missing;
+      descents = 0;
+      missing = 0;
+      for (int i = 1; i < order[s].size(); i++)
+        if (order[s][i] < order[s][i - 1])
+          descents++;
+      if (descents > 1 || (descents == 1 && order[s][order[s].size() - 1] > order[s][0]))
+        fail($sformatf("arbiter sweep: slice %0d path %0d served its queues out of round-robin order", s, path));
+      for (int i = 0; i < SLICE_QUEUES; i++) begin
+        if (command_count[i * SLICES + s] != 1) begin
+          if (missing < 4)
+            $display("arbiter sweep: queue %0d got %0d commands", i * SLICES + s, command_count[i * SLICES + s]);
+          missing++;
+        end
+      end
+      if (missing != 0)
+        fail($sformatf("arbiter sweep: %0d queues of slice %0d path %0d without exactly one command", missing, s,
+                       path));
+    end
+    command_log.delete();
+    for (int q = 0; q < CORE_QUEUES; q++) begin
+      command_count[q] = 0;
+      last_command_edge[q] = -1;
+    end
+    $display("%s: arbiter sweep of path %0d over %0d queues done at cycle %0d", test_name, path, CORE_QUEUES, cycle);
+  endtask
+
+  // Report to a queue that holds credit, and require its command within a bound
+  task automatic probe_report(int queue, int length, int limit);
+    longint taken_before;
+    int commands_before;
+    longint taken_edge;
+    taken_before = enq_taken_for[queue];
+    commands_before = command_count[queue];
+    send_enqueue(queue, length);
+    while (enq_taken_for[queue] == taken_before)
+      @(posedge core_clk);
+    taken_edge = cycle;
+    while (command_count[queue] == commands_before && cycle - taken_edge <= limit)
+      @(posedge core_clk);
+    if (command_count[queue] == commands_before)
+      fail($sformatf("report to queue %0d under a grant flood gave no command within %0d cycles", queue, limit));
+  endtask
+
+  // Drain a queue completely and leave it 1 byte of credit. Commands of a
+  // 64-byte quantum that end in a 1-byte command show a lost report or grant
+  // as a queue that stays eligible.
+  task automatic drain_exact(int queue);
+    longint credit;
+    longint queued;
+    longint report;
+    credit = model.credit[queue];
+    queued = model.queued[queue];
+    report = ((1 - queued) % 64 + 64) % 64;
+    while (credit > queued + report)
+      report += 64;
+    if (report != 0)
+      send_enqueue(queue, int'(report));
+    send_fgrant(queue, int'(queued + report + 1 - credit));
+  endtask
 
   // Runs
 
@@ -877,7 +972,7 @@ module voq_tb;
     int worst;
     worst = 0;
     bring_up();
-    setup_slices(ALL_FABRIC, 2048);
+    sweep_arbiters(1);
     check_entry(queue_of(3, 3, ROWS - 1));
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int path = 0; path < 2; path++) begin
@@ -908,21 +1003,57 @@ module voq_tb;
     $display("FIGURE grant_to_dequeue_cycles %0d", worst);
     if (worst > 12)
       fail($sformatf("grant to dequeue takes %0d cycles, above 12", worst));
+
+    // Hold requests, then release them: every queue reported to sends one request of state 1
+    begin
+      int requests_before[SLICES][BANKS][16];
+      int wrong;
+      wait_quiet(100, 5000, "latency");
+      creq_ready_percent = 0;
+      for (int s = 0; s < SLICES; s++)
+        for (int b = 0; b < BANKS; b++)
+          for (int row = 0; row < 16; row++) begin
+            requests_before[s][b][row] = request_count[queue_of(s, b, row)];
+            send_enqueue(queue_of(s, b, row), 16);
+          end
+      drain_inputs();
+      cycles(40);
+      creq_ready_percent = 100;
+      wait_quiet(100, 5000, "held requests");
+      wrong = 0;
+      for (int s = 0; s < SLICES; s++)
+        for (int b = 0; b < BANKS; b++)
+          for (int row = 0; row < 16; row++) begin
+            int queue;
+            queue = queue_of(s, b, row);
+            if (request_count[queue] - requests_before[s][b][row] != 1 || request_state[queue] != 1) begin
+              if (wrong < 4)
+                $display("latency: queue %0d sent %0d requests after the release, last state %0d", queue,
+                         request_count[queue] - requests_before[s][b][row], request_state[queue]);
+              wrong++;
+            end
+          end
+      if (wrong != 0)
+        fail($sformatf("%0d queues without exactly one request of state 1 after held requests", wrong));
+      $display("latency: held requests done");
+    end
     final_checks(3);
   endtask
 
   task automatic test_loop();
     int worst;
     int queue;
+    int shortest;
     worst = 0;
+    shortest = 1000;
     bring_up();
-    setup_slices(ALL_FABRIC, 2048);
+    sweep_arbiters(0);
     command_log_on = 1;
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int path = 0; path < 2; path++) begin
         longint previous;
         int count;
-        queue = queue_of(slice, (2 * slice + path) % BANKS, 9 + path);
+        queue = queue_of(slice, (2 * slice + path) % BANKS, ROWS - 2 + path);
         table_write(queue, 0, 8 * 2048, 1, path, 0, 2);
         cycles(40);
         command_log.delete();
@@ -936,6 +1067,8 @@ module voq_tb;
           count++;
           if (previous >= 0 && command_log[i].taken_edge - previous > worst)
             worst = int'(command_log[i].taken_edge - previous);
+          if (previous >= 0 && command_log[i].taken_edge - previous < shortest)
+            shortest = int'(command_log[i].taken_edge - previous);
           previous = command_log[i].taken_edge;
         end
         $display("loop: slice %0d path %0d queue %0d: %0d commands", slice, path, queue, count);
@@ -946,6 +1079,11 @@ module voq_tb;
     $display("FIGURE eligibility_loop_cycles %0d", worst);
     if (worst > 6)
       fail($sformatf("eligibility loop of %0d cycles, above 6", worst));
+
+    // A queue is selected again 5 cycles after its last selection at the earliest
+    $display("loop: shortest interval %0d cycles", shortest);
+    if (shortest < 5)
+      fail($sformatf("two commands for one queue %0d cycles apart, below 5", shortest));
 
     // Exactly one quantum of bytes, ample credit
     queue = queue_of(1, 3, 30);
@@ -1002,6 +1140,33 @@ module voq_tb;
     end
     $display("hazards: dequeue then grant done");
 
+    // A second grant 1 cycle after a fast-path dequeue, every bank of every
+    // slice and each grant interface (credit 1000, queued 3000, quantum 2048
+    // outside slice 0)
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int local_grant = 0; local_grant < 2; local_grant++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          queue = queue_of(slice, bank, 100 + 4 * local_grant + bank);
+          send_enqueue(queue, 3000);
+          cycles(20);
+          if (local_grant == 1)
+            send_lgrant(queue, 1000);
+          else
+            send_fgrant(queue, 1000);
+          cycles(1);
+          if (local_grant == 1)
+            send_lgrant(queue, 2000);
+          else
+            send_fgrant(queue, 2000);
+          cycles(30);
+          if (command_count[queue] != 2)
+            fail($sformatf("slice %0d bank %0d grant 1 cycle after a dequeue on interface %0d: queue %0d got %0d commands",
+                           slice, bank, local_grant, queue, command_count[queue]));
+        end
+      end
+    end
+    $display("hazards: dequeue then grant in every slice done");
+
     // Report after a dequeue, 0 to 8 cycles apart
     for (int distance = 0; distance <= 8; distance++) begin
       queue = queue_of(0, distance % BANKS, 30 + distance);
@@ -1018,28 +1183,56 @@ module voq_tb;
     end
     $display("hazards: dequeue then report done");
 
-    // Reports and grants every cycle against a queue that the arbiter selects every loop
-    queue = queue_of(1, 0, 20);
-    send_fgrant(queue, 60000);
-    send_enqueue(queue, 16000);
-    cycles(12);
-    for (int i = 0; i < 14; i++)
-      send_enqueue(queue, 100 + i);
-    checked.push_back(queue);
-    other = queue_of(1, 1, 20);
-    send_enqueue(other, 16000);
-    cycles(30);
-    send_fgrant(other, 9000);
-    cycles(8);
-    for (int i = 0; i < 16; i++) begin
-      if (i % 2 == 0)
-        send_fgrant(other, 300 + i);
-      else
-        send_lgrant(other, 300 + i);
+    // Reports and grants every cycle against a queue that the arbiter selects every loop, every slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      queue = queue_of(slice, 0, 20);
+      send_fgrant(queue, 60000);
+      send_enqueue(queue, 16000);
+      cycles(12);
+      for (int i = 0; i < 14; i++)
+        send_enqueue(queue, 100 + i);
+      if (slice == 1)
+        checked.push_back(queue);
+      other = queue_of(slice, 1, 20);
+      send_enqueue(other, 16000);
+      cycles(30);
+      send_fgrant(other, 9000);
+      cycles(8);
+      for (int i = 0; i < 16; i++) begin
+        if (i % 2 == 0)
+          send_fgrant(other, 300 + i);
+        else
+          send_lgrant(other, 300 + i);
+      end
+      if (slice == 1)
+        checked.push_back(other);
+      cycles(slice == SLICES - 1 ? 120 : 30);
     end
-    checked.push_back(other);
-    cycles(120);
     $display("hazards: events against selections done");
+
+    // Single grants 7 cycles apart against a queue in its eligibility loop,
+    // every slice, so that each grant meets a different stage of a selection
+    for (int slice = 0; slice < SLICES; slice++) begin
+      queue = queue_of(slice, slice % BANKS, 24);
+      for (int k = 0; k < 3; k++)
+        send_enqueue(queue, 13000);
+    end
+    drain_inputs();
+    cycles(10);
+    for (int slice = 0; slice < SLICES; slice++)
+      send_fgrant(queue_of(slice, slice % BANKS, 24), 60000);
+    cycles(12);
+    for (int step = 0; step < 14; step++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (step % 2 == 0)
+          send_lgrant(queue_of(slice, slice % BANKS, 24), 100 + step);
+        else
+          send_fgrant(queue_of(slice, slice % BANKS, 24), 100 + step);
+      end
+      cycles(7);
+    end
+    cycles(60);
+    $display("hazards: single grants against selections done");
 
     // Two queues of one slice becoming eligible on one edge, or one apart
     for (int pair = 0; pair < 3; pair++) begin
@@ -1071,28 +1264,39 @@ module voq_tb;
     end
     $display("hazards: two queues eligible together done");
 
-    // Fast paths in other banks while selections of bank 0 are in flight
-    queue = queue_of(3, 0, 60);
-    send_enqueue(queue, 16000);
-    for (int k = 0; k < 12; k++) begin
-      send_enqueue(queue_of(3, 1 + k % 3, 61 + k), 700);
-      send_enqueue(queue_of(3, 1 + (k + 1) % 3, 80 + k), 700);
+    // Fast paths in other banks while selections of bank 0 are in flight, every slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      queue = queue_of(slice, 0, 60);
+      send_enqueue(queue, 16000);
+      for (int k = 0; k < 12; k++) begin
+        send_enqueue(queue_of(slice, 1 + k % 3, 61 + k), 700);
+        send_enqueue(queue_of(slice, 1 + (k + 1) % 3, 80 + k), 700);
+      end
+      cycles(60);
+      send_fgrant(queue, 60000);
+      cycles(7);
+      for (int k = 0; k < 12; k++) begin
+        send_fgrant(queue_of(slice, 1 + k % 3, 61 + k), 500);
+        send_lgrant(queue_of(slice, 1 + (k + 1) % 3, 80 + k), 500);
+      end
+      if (slice == SLICES - 1) begin
+        checked.push_back(queue);
+        checked.push_back(queue_of(slice, 1, 61));
+        checked.push_back(queue_of(slice, 2, 80));
+      end
+      cycles(slice == SLICES - 1 ? 150 : 60);
     end
     cycles(60);
-    send_fgrant(queue, 60000);
-    cycles(7);
-    for (int k = 0; k < 12; k++) begin
-      send_fgrant(queue_of(3, 1 + k % 3, 61 + k), 500);
-      send_lgrant(queue_of(3, 1 + (k + 1) % 3, 80 + k), 500);
-    end
-    checked.push_back(queue);
-    checked.push_back(queue_of(3, 1, 61));
-    checked.push_back(queue_of(3, 2, 80));
-    cycles(150);
-    for (int k = 0; k < 12; k++) begin
-      if (command_count[queue_of(3, 1 + k % 3, 61 + k)] != 1 || command_count[queue_of(3, 1 + (k + 1) % 3, 80 + k)] != 1)
-        fail($sformatf("fast-path pair %0d against selections: %0d and %0d commands", k,
-                       command_count[queue_of(3, 1 + k % 3, 61 + k)], command_count[queue_of(3, 1 + (k + 1) % 3, 80 + k)]));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 12; k++) begin
+        int first;
+        int second;
+        first = queue_of(slice, 1 + k % 3, 61 + k);
+        second = queue_of(slice, 1 + (k + 1) % 3, 80 + k);
+        if (command_count[first] != 1 || command_count[second] != 1)
+          fail($sformatf("slice %0d fast-path pair %0d against selections: %0d and %0d commands", slice, k,
+                         command_count[first], command_count[second]));
+      end
     end
     $display("hazards: fast paths against selections done");
 
@@ -1126,6 +1330,11 @@ module voq_tb;
     if (rate < 1.0)
       fail($sformatf("one slice and path gives %0.4f commands a cycle, below one", rate));
     reg_expect(3, SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT of slice 2 after one slice and path");
+
+    // Swap the paths of slices 1 and 2, so that every slice's local path is held once
+    wait_quiet(150, 20000, "one slice and path");
+    fill_slice(1, 0, 0, 1, 0, 0);
+    fill_slice(2, 0, 0, 1, 1, 0);
 
     // Hold both outputs for 1,000 cycles under full load
     start_workload(0, CORE_QUEUES - 1);
@@ -1220,6 +1429,96 @@ module voq_tb;
     reg_write(0, TOP_SHAPE_ENABLE, 1 << shaped_port);
     cycles(600);
     reg_expect(0, TOP_BUCKET + shaped_port, 32'h0FFF_FFFF, 512 * 16, "bucket after idle");
+  endtask
+
+  // Flood every bank in turn, fabric grants into even banks and local grants
+  // into odd ones, one grant a cycle over four queues. The grants of four
+  // queues merge in the 8-entry buffers, so none may be dropped. A report to
+  // a fifth queue of the flooded bank, which already holds credit, must still
+  // become a command within 80 cycles, and a burst of reports must wait at
+  // enq_ready rather than be lost.
+  task automatic flood_every_bank();
+    int flooded[$];
+    for (int s = 0; s < SLICES; s++)
+      set_quantum(s, 0, 64);
+    for (int period = 0; period < 2 * SLICES; period++) begin
+      int slice;
+      int fabric_bank;
+      int local_bank;
+      slice = period / 2;
+      fabric_bank = 2 * (period % 2);
+      local_bank = fabric_bank + 1;
+      for (int k = 0; k < 5; k++) begin
+        flooded.push_back(queue_of(slice, fabric_bank, 64 + k));
+        flooded.push_back(queue_of(slice, local_bank, 64 + k));
+      end
+      send_fgrant(queue_of(slice, fabric_bank, 68), 100);
+      send_lgrant(queue_of(slice, local_bank, 68), 100);
+      cycles(1);
+      fork
+        for (int i = 0; i < 200; i++) begin
+          send_fgrant(queue_of(slice, fabric_bank, 64 + i % 4), 8 + i % 9);
+          send_lgrant(queue_of(slice, local_bank, 64 + (i + 2) % 4), 8 + (5 * i) % 9);
+          cycles(1);
+        end
+        begin
+          cycles(20);
+          fork
+            probe_report(queue_of(slice, fabric_bank, 68), 40, 80);
+            probe_report(queue_of(slice, local_bank, 68), 40, 80);
+          join
+          for (int k = 0; k < 24; k++)
+            send_enqueue(queue_of(slice, k % 2 == 0 ? fabric_bank : local_bank, 64 + k % 4), 16 + k);
+        end
+      join
+      cycles(30);
+    end
+    wait_quiet(100, 5000, "bank floods");
+    foreach (flooded[k])
+      drain_exact(flooded[k]);
+    wait_quiet(150, 5000, "bank flood drain");
+    $display("grant_flood: every bank flooded in turn, %0d queues drained exactly", flooded.size());
+  endtask
+
+  // Refill each slice while grants wait for it. Each 8-entry grant buffer
+  // takes grants for 8 queues, merges a repeated grant and drops the grant
+  // for a ninth queue, so every slice counts exactly one drop a path.
+  task automatic grant_buffer_capacity();
+    int granted[$];
+    for (int s = 0; s < SLICES; s++) begin
+      logic [31:0] data;
+      int status;
+      set_table_registers(s, 0, 0, control_word(1, 0, 0, 0));
+      model.fill(s, 0, 0, 1, 0, 0, 0, 1);
+      fork
+        ring_access(RING_OP_WRITE, s + 1, SL_TBL_FILL, 32'h3, data, status);
+        begin
+          @(ring_sent);
+          cycles(90);
+          for (int k = 0; k < 8; k++) begin
+            send_fgrant(queue_of(s, k % BANKS, 70 + k), 100 + k);
+            send_lgrant(queue_of(s, k % BANKS, 80 + k), 100 + k);
+            granted.push_back(queue_of(s, k % BANKS, 70 + k));
+            granted.push_back(queue_of(s, k % BANKS, 80 + k));
+          end
+          send_fgrant(queue_of(s, 0, 70), 50);
+          send_lgrant(queue_of(s, 1, 81), 50);
+          send_fgrant(queue_of(s, 2, 78), 60);
+          send_lgrant(queue_of(s, 3, 88), 60);
+          drain_inputs();
+          model.credit[queue_of(s, 2, 78)] -= 60;
+          model.credit[queue_of(s, 3, 88)] -= 60;
+        end
+      join
+      if (status != int'(RING_STATUS_OK))
+        fail($sformatf("fill of slice %0d with grants waiting: status %0d", s, status));
+      reg_expect(s + 1, SL_GDROP_COUNT, 32'hFFFF, 2, "GDROP_COUNT after grants for nine queues wait on a fill");
+      status_expected[s] = 32'h0000_0300;
+    end
+    foreach (granted[k])
+      drain_exact(granted[k]);
+    wait_quiet(150, 5000, "grant buffers");
+    $display("grant_flood: grant buffers of every slice full at 8 queues");
   endtask
 
   task automatic test_grant_flood();
@@ -1337,8 +1636,13 @@ module voq_tb;
     check_entry(single);
     foreach (others[k])
       check_entry(others[k]);
+    grant_buffer_capacity();
+    flood_every_bank();
     final_checks(0);
   endtask
+
+  // Injected bit per slice: credit sign, queued, port, a check bit
+  localparam int SINGLE_BIT_POSITION[SLICES] = '{23, 29, 49, 60};
 
   task automatic test_errors();
     int queue;
@@ -1485,6 +1789,37 @@ module voq_tb;
     reg_expect(3, SL_SAT_COUNT, 32'hFFFF, 2, "SAT_COUNT after two saturations");
     reg_expect(3, SL_STATUS, 32'h0C00, 32'h0C00, "STATUS[10] and [11] after saturation");
     $display("errors: saturation done");
+
+    // Single-bit errors in every bank, one bit position a slice: the events
+    // that follow correct each entry once and dequeue its exact bytes
+    reg_write(3, SL_SBE_COUNT, 0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int position;
+      position = SINGLE_BIT_POSITION[slice];
+      reg_write(slice + 1, SL_INJECT_LO, position < 32 ? 32'(1) << position : 32'h0);
+      reg_write(slice + 1, SL_INJECT_HI, position < 32 ? 32'h0 : 32'(1) << (position - 32));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        reg_write(slice + 1, SL_INJECT_ARM, 1);
+        table_write(queue_of(slice, bank, 110), 0, 0, 1, 0, 0, 0);
+      end
+      for (int bank = 0; bank < BANKS; bank++)
+        send_enqueue(queue_of(slice, bank, 110), 700 + bank);
+      cycles(12);
+      for (int bank = 0; bank < BANKS; bank++)
+        send_fgrant(queue_of(slice, bank, 110), 500);
+    end
+    cycles(40);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_expect(slice + 1, SL_SBE_COUNT, 32'hFFFF, BANKS, "SBE_COUNT after one single-bit error in each bank");
+      for (int bank = 0; bank < BANKS; bank++)
+        if (command_count[queue_of(slice, bank, 110)] != 1)
+          fail($sformatf("queue %0d with a corrected entry got %0d commands", queue_of(slice, bank, 110),
+                         command_count[queue_of(slice, bank, 110)]));
+      status_expected[slice] = 32'h0000_1000;
+    end
+    check_entry(queue_of(0, 3, 110));
+    $display("errors: single-bit errors in every bank done");
+    status_expected[2] = 32'h0000_DC00;
     final_checks(3);
   endtask
 

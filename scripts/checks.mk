@@ -124,6 +124,7 @@ endef
 .PHONY: flat-timing
 flat-timing:
 	$(copy_netlists)
+	@mkdir -p $(FLAT_DIR)
 	$(if $(FLAT_SPEF_FILES),$(call estimate_spef,voq_slice,))
 	$(if $(FLAT_SPEF_FILES),$(call estimate_spef,voq_core,$(CHECK_ABSTRACT_LIB)))
 	@failed=0; \

@@ -46,6 +46,11 @@ foreach slice $slices {
 
 # Read the top's constraints
 # Placement holds no clock tree, so clocks stay ideal until the tree exists.
+# Once it does, the port budgets count from the mean clock arrival, as the
+# constraints expect after the tree is built.
+if {$::env(CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(CORE_SDC)
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]

@@ -17,10 +17,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# Buffer the input ports
-# Every input that switches must meet a buffer before any logic. The clock
-# inputs are left out and get their trunks below.
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+# Buffer the ports
+# Every port that switches must meet a buffer before any logic, and each
+# buffer is placed at its pin. The outputs include the scan outputs that
+# come straight from a slice's pin over the spine. The clock inputs are
+# left out and get their trunks below.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
 
 set die [$block getDieArea]
@@ -183,6 +185,16 @@ report_corner_slack
 # Repair setup at SS and hold at SS and FF
 step "setup repair"
 repair_timing -setup -setup_margin 10 -skip_last_gasp
+
+# Repair slew and capacitance after setup repair
+# Setup repair can move a slice output's only load far from its pin, as on
+# the scan outputs of the east slices, so slew is repaired again on every
+# net, those driven by a slice and those into a port included. The margin
+# of 20% covers the placement estimate, which read 10% under the extracted
+# slew on such a wire.
+step "electrical repair"
+repair_design -slew_margin 20 -cap_margin 10
+
 step "hold repair"
 repair_timing -hold -hold_margin 8
 detailed_placement

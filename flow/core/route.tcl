@@ -113,4 +113,6 @@ read_spef $build/6_final.spef
 report_placed_timing $build/reports final
 report_clock_trees $build/reports final
 report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $build/reports/final_electrical.rpt
+puts "  slew violations [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
 step "routing written"

@@ -54,11 +54,13 @@ reason = "flops become scan flops after the floorplan and are stitched by locati
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.acknowledge", "u_ring_node.request"]
-reason = "the four-phase handshake of a ring access, through voq_sync"
+gated_by = ["u_core_reset_sync.g_stretch.stretched", "u_ring_reset_sync.g_stretch.stretched"]
+reason = "the four-phase handshake of a ring access, through voq_sync, whose stages clear with their own domain's reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_node.core_ready", "u_ring_node.ring_ready"]
+gated_by = ["u_core_reset_sync.g_stretch.stretched", "u_ring_reset_sync.g_stretch.stretched"]
 reason = "each domain's reset state, synchronised into the other side of the handshake"
 
 [[crossing]]
@@ -72,3 +74,23 @@ scheme = "qualified"
 from = ["u_ring_node.reply_error", "u_ring_node.reply_data"]
 to = ["u_ring_node.packet_body", "u_ring_node.response_status"]
 reason = "the reply is held from before the acknowledge rises until the request falls, and the ring side captures it on the synchronised acknowledge"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.release_stage", "u_core_reset_sync.clocked_stage"]
+reason = "the core reset asserts asynchronously and is released and re-timed by two flop pairs"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.release_stage", "u_ring_reset_sync.clocked_stage"]
+reason = "the ring reset asserts asynchronously and is released and re-timed by two flop pairs"
+
+# Ends of the ring-clock scan chains
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.packet_body[26]", "u_slice_ne.scan_out[3]", "u_slice_nw.scan_out[3]", "u_slice_se.scan_out[3]", "u_slice_sw.scan_out[3]"]
+to = ["scan_out"]
+reason = "the last flops of the ring-clock scan chains reach scan_out, which carries data only in scan shift"

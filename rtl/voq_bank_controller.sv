@@ -286,9 +286,23 @@ module voq_bank_controller
       dequeue_wait[1] <= '0;
       grant_turn <= 1'b0;
     end else begin
-      enqueue_wait <= (enqueue_valid & ~enqueue_issue) ? enqueue_wait + WAIT_BITS'(enqueue_wait != WAIT_FULL) : '0;
-      table_wait <= (table_valid & ~table_issue) ? table_wait + WAIT_BITS'(table_wait != WAIT_FULL) : '0;
-      request_wait <= (request_valid & ~request_issue) ? request_wait + WAIT_BITS'(request_wait != WAIT_FULL) : '0;
+      // Hold the count through cycles in which the waiting event is held back
+      // by the row spacing, so that a flood on its own row cannot keep resetting it.
+      if (enqueue_issue) begin
+        enqueue_wait <= '0;
+      end else if (enqueue_valid) begin
+        enqueue_wait <= enqueue_wait + WAIT_BITS'(enqueue_wait != WAIT_FULL);
+      end
+      if (table_issue) begin
+        table_wait <= '0;
+      end else if (table_valid) begin
+        table_wait <= table_wait + WAIT_BITS'(table_wait != WAIT_FULL);
+      end
+      if (request_issue) begin
+        request_wait <= '0;
+      end else if (request_valid) begin
+        request_wait <= request_wait + WAIT_BITS'(request_wait != WAIT_FULL);
+      end
       for (int p = 0; p < 2; p++) begin
         if (dequeue_demand[p] && !dequeue_win[p]) begin
           dequeue_wait[p] <= dequeue_wait[p] + WAIT_BITS'(dequeue_wait[p] != WAIT_FULL);

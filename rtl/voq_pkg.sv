@@ -121,12 +121,24 @@ package voq_pkg;
     return queue[QUEUE_BITS-1:2];
   endfunction
 
+  // Split an index into bank and row
+  // Take bit fields when BANKS is a power of two, and keep any division at the
+  // index width, because a 32-bit divider by a constant is mapped in full by
+  // generic netlist readers before it is folded.
+  localparam bit BANKS_POWER_OF_TWO = (BANKS == 2 ** BANK_BITS);
+
   function automatic logic [BANK_BITS-1:0] index_bank(input logic [INDEX_BITS-1:0] index);
-    return BANK_BITS'(index % BANKS);
+    if (BANKS_POWER_OF_TWO) begin
+      return index[BANK_BITS-1:0];
+    end
+    return BANK_BITS'(index % INDEX_BITS'(BANKS));
   endfunction
 
   function automatic logic [ROW_BITS-1:0] index_row(input logic [INDEX_BITS-1:0] index);
-    return ROW_BITS'(index / BANKS);
+    if (BANKS_POWER_OF_TWO) begin
+      return ROW_BITS'(index >> BANK_BITS);
+    end
+    return ROW_BITS'(index / INDEX_BITS'(BANKS));
   endfunction
 
   function automatic logic index_in_range(input logic [INDEX_BITS-1:0] index);

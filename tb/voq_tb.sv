@@ -346,7 +346,10 @@ module voq_tb;
   endfunction
 
   // Core reset tracking: 1 pin low before the 4th edge, 2 in reset, 3 initialising
+  // Outputs before the first reset has acted come from the power-up state and
+  // are not judged.
   int reset_phase = 1;
+  bit reset_acted = 0;
   longint reset_fall_cycle = 0;
   longint ready_cycle = 0;
   bit reset_seen_low = 1;
@@ -363,6 +366,7 @@ module voq_tb;
     end
     if (reset_phase == 1 && cycle >= reset_fall_cycle + 4) begin
       reset_phase = 2;
+      reset_acted = 1;
       model.reset();
       clear_counts();
       forget_table_registers();
@@ -442,7 +446,7 @@ module voq_tb;
       else if ({deq_queue, deq_bytes, deq_path} !== deq_waiting_payload)
         fail("dequeue command changed before it was taken");
     end
-    if (deq_valid === 1'b1 && deq_ready) begin
+    if (deq_valid === 1'b1 && deq_ready && reset_acted) begin
       int queue;
       queue = int'(deq_queue);
       deq_taken++;
@@ -468,7 +472,7 @@ module voq_tb;
       else if ({creq_queue, creq_state} !== creq_waiting_payload)
         fail("credit request changed before it was taken");
     end
-    if (creq_valid === 1'b1 && creq_ready) begin
+    if (creq_valid === 1'b1 && creq_ready && reset_acted) begin
       creq_taken++;
       if (trace)
         $display("trace: edge %0d request queue %0d state %0d", edge_number, creq_queue, creq_state);
@@ -498,8 +502,13 @@ module voq_tb;
   // Ring edge that samples the last byte of the packet being sent
   event ring_sent;
 
+  // Skip the power-up state of ring_out until the ring reset has acted
+  int ring_edges_seen = 0;
+
   always @(negedge ring_clk) begin
-    if (ring_out_frame === 1'b1) begin
+    if (ring_edges_seen < 6)
+      ring_edges_seen++;
+    if (ring_out_frame === 1'b1 && ring_edges_seen >= 6) begin
       if (ring_count < RING_PACKET_BYTES)
         ring_bytes[55 - 8 * ring_count -: 8] = ring_out_data;
       ring_count++;

@@ -1,0 +1,45 @@
+Mutant runs of the testbench
+============================
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and the testbench must catch 26 and 14 of them. Each mutant sits in
+one instance, for example one bank of one slice, so a test that exercises a
+feature in only one slice or bank leaves most of them alive.
+
+==========================  ===========  ==========  ==========================
+Run                         Main draw    Control     Testbench
+==========================  ===========  ==========  ==========================
+core, RTL b476ab4           17 of 30     16 of 20    first version
+core, after sharpening      25 of 30     17 of 20    every slice and bank
+CI check on 9a14f51         24 of 30     17 of 20    same, RTL changed
+==========================  ===========  ==========  ==========================
+
+The first run's survivors sat in one slice or bank each: an enqueue starvation
+count, a grant buffer's free-entry choice, an offer collector writer, a
+request pending bit, one queue of a local arbiter, one check-bit column of the
+encoder and decoder, one spine station bit. The testbench now floods every
+bank in turn and drains each queue exactly, refills each slice's grant
+buffers to an exact drop count, sweeps all 2,048 queues on each path and
+checks the round-robin order, injects a single-bit error in every bank with
+exact counts, and compares every slice's status exactly at the end. That
+caught eight more.
+
+The RTL change of commit 9a14f51 (bank and row by bit fields, and wait counts
+held through row holds) moved the draw. Six of the main draw survive:
+
+.. code-block:: text
+
+    survivor 6:  voq_dequeue_select.sv:70  s0_dequeue stuck at 0 in 'busy[i] & s0_dequeue[BANK]'
+    survivor 7:  voq_first_set.sv:35       'lower_any | upper_any' stuck at 0, slice 3 local arbiter
+    survivor 9:  voq_merge_fifo.sv:72      write_valid[3] stuck at 1, slice 0 fabric offers
+    survivor 14: voq_shaper.sv:92          bucket bit stuck at 0 in the previous-pick compare
+    survivor 19: voq_clock_gate.sv:10      enable stuck at 1, slice 2 offer collector entry 6
+    survivor 26: voq_bank_controller.sv:202 'table_wait == WAIT_FULL' inverted, slice 0 bank 2
+
+Survivor 6 meets an entry that is already debited and would end without a
+command, as the specification requires of any selection. Survivors 9 and 19
+need two or more offers of one path stored in a collector at once, which no
+run has produced yet. Survivor 14 delays a shaped port's pick by a cycle,
+which the interface leaves free. Survivor 26 only shortens a table access's
+wait. Survivor 7 is new and not yet analysed. The row ``voq_core:mutants`` in
+``signoff/pending`` stays until a run catches 26.

@@ -18,7 +18,9 @@ core-route, run 1   core   routed, GDS              -6.2   -14.2   +6.9      2  
 core-route, run 2   core   sign-off subset, failed  -44.9  -104.8  +6.5      0         0    4,833          uncommitted
 core-route, run 3   core   sign-off subset, failed  -45.3  -90.2   +13.3     1         0    4,719          uncommitted
 core-electrical, 1  core   sign-off subset, passed  +52.6  0       +11.6     0         0    4,627          uncommitted
+core-grid-drc, 1    slice  routed, GDS, abstract    +26.5  0       +12.1     1         0    8,370 (flow)   uncommitted
+core-grid-drc, 1    core   sign-off subset, passed  +52.6  0       +11.6     0         0    4,627          uncommitted
 ==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
 
-The records are the slice and core routing records and the core electrical
-record of 2026-12-21.
+The records are the slice and core routing records, the core electrical
+record and the core grid and drc record of 2026-12-21.

@@ -37,11 +37,11 @@ fails = "bench:test=loop"
 patch = "tests/faults/dequeue_half_rate.patch"
 fails = "bench:test=workload"
 
-# Supply feed points on the M9 mesh, one a bump on a 40 um pitch for each rail,
-# as written by the top's power-grid stage (build/voq_core/reports/power_sources.toml)
-[power]
-sources.VDD = [["M9", 17.000, 20.000], ["M9", 27.000, 20.000], ["M9", 57.000, 20.000], ["M9", 67.000, 20.000], ["M9", 97.000, 20.000], ["M9", 107.000, 20.000], ["M9", 137.000, 20.000], ["M9", 147.000, 20.000], ["M9", 177.000, 20.000], ["M9", 187.000, 20.000], ["M9", 217.000, 20.000], ["M9", 227.000, 20.000], ["M9", 257.000, 20.000], ["M9", 267.000, 20.000], ["M9", 17.000, 60.000], ["M9", 27.000, 60.000], ["M9", 57.000, 60.000], ["M9", 67.000, 60.000], ["M9", 97.000, 60.000], ["M9", 107.000, 60.000], ["M9", 137.000, 60.000], ["M9", 147.000, 60.000], ["M9", 177.000, 60.000], ["M9", 187.000, 60.000], ["M9", 217.000, 60.000], ["M9", 227.000, 60.000], ["M9", 257.000, 60.000], ["M9", 267.000, 60.000], ["M9", 17.000, 100.000], ["M9", 27.000, 100.000], ["M9", 57.000, 100.000], ["M9", 67.000, 100.000], ["M9", 97.000, 100.000], ["M9", 107.000, 100.000], ["M9", 137.000, 100.000], ["M9", 147.000, 100.000], ["M9", 177.000, 100.000], ["M9", 187.000, 100.000], ["M9", 217.000, 100.000], ["M9", 227.000, 100.000], ["M9", 257.000, 100.000], ["M9", 267.000, 100.000], ["M9", 17.000, 140.000], ["M9", 27.000, 140.000], ["M9", 57.000, 140.000], ["M9", 67.000, 140.000], ["M9", 97.000, 140.000], ["M9", 107.000, 140.000], ["M9", 137.000, 140.000], ["M9", 147.000, 140.000], ["M9", 177.000, 140.000], ["M9", 187.000, 140.000], ["M9", 217.000, 140.000], ["M9", 227.000, 140.000], ["M9", 257.000, 140.000], ["M9", 267.000, 140.000], ["M9", 17.000, 180.000], ["M9", 27.000, 180.000], ["M9", 57.000, 180.000], ["M9", 67.000, 180.000], ["M9", 97.000, 180.000], ["M9", 107.000, 180.000], ["M9", 137.000, 180.000], ["M9", 147.000, 180.000], ["M9", 177.000, 180.000], ["M9", 187.000, 180.000], ["M9", 217.000, 180.000], ["M9", 227.000, 180.000], ["M9", 257.000, 180.000], ["M9", 267.000, 180.000], ["M9", 17.000, 220.000], ["M9", 27.000, 220.000], ["M9", 57.000, 220.000], ["M9", 67.000, 220.000], ["M9", 97.000, 220.000], ["M9", 107.000, 220.000], ["M9", 137.000, 220.000], ["M9", 147.000, 220.000], ["M9", 177.000, 220.000], ["M9", 187.000, 220.000], ["M9", 217.000, 220.000], ["M9", 227.000, 220.000], ["M9", 257.000, 220.000], ["M9", 267.000, 220.000]]
-sources.VSS = [["M9", 32.000, 40.000], ["M9", 42.000, 40.000], ["M9", 72.000, 40.000], ["M9", 82.000, 40.000], ["M9", 112.000, 40.000], ["M9", 122.000, 40.000], ["M9", 152.000, 40.000], ["M9", 162.000, 40.000], ["M9", 192.000, 40.000], ["M9", 202.000, 40.000], ["M9", 232.000, 40.000], ["M9", 242.000, 40.000], ["M9", 32.000, 80.000], ["M9", 42.000, 80.000], ["M9", 72.000, 80.000], ["M9", 82.000, 80.000], ["M9", 112.000, 80.000], ["M9", 122.000, 80.000], ["M9", 152.000, 80.000], ["M9", 162.000, 80.000], ["M9", 192.000, 80.000], ["M9", 202.000, 80.000], ["M9", 232.000, 80.000], ["M9", 242.000, 80.000], ["M9", 32.000, 120.000], ["M9", 42.000, 120.000], ["M9", 72.000, 120.000], ["M9", 82.000, 120.000], ["M9", 112.000, 120.000], ["M9", 122.000, 120.000], ["M9", 152.000, 120.000], ["M9", 162.000, 120.000], ["M9", 192.000, 120.000], ["M9", 202.000, 120.000], ["M9", 232.000, 120.000], ["M9", 242.000, 120.000], ["M9", 32.000, 160.000], ["M9", 42.000, 160.000], ["M9", 72.000, 160.000], ["M9", 82.000, 160.000], ["M9", 112.000, 160.000], ["M9", 122.000, 160.000], ["M9", 152.000, 160.000], ["M9", 162.000, 160.000], ["M9", 192.000, 160.000], ["M9", 202.000, 160.000], ["M9", 232.000, 160.000], ["M9", 242.000, 160.000], ["M9", 32.000, 200.000], ["M9", 42.000, 200.000], ["M9", 72.000, 200.000], ["M9", 82.000, 200.000], ["M9", 112.000, 200.000], ["M9", 122.000, 200.000], ["M9", 152.000, 200.000], ["M9", 162.000, 200.000], ["M9", 192.000, 200.000], ["M9", 202.000, 200.000], ["M9", 232.000, 200.000], ["M9", 242.000, 200.000]]
+# Supply feed points on the M9 mesh, at each crossing of the rail's M8 and M9
+# straps under a bump's pad, on a 40 um pitch for each rail, as written by the
+# top's power-grid stage (build/voq_core/reports/power_sources.toml)
+sources.VDD = [["M9", 7.000, 17.000], ["M9", 17.000, 17.000], ["M9", 47.000, 17.000], ["M9", 57.000, 17.000], ["M9", 87.000, 17.000], ["M9", 97.000, 17.000], ["M9", 127.000, 17.000], ["M9", 137.000, 17.000], ["M9", 167.000, 17.000], ["M9", 177.000, 17.000], ["M9", 207.000, 17.000], ["M9", 217.000, 17.000], ["M9", 247.000, 17.000], ["M9", 257.000, 17.000], ["M9", 7.000, 57.000], ["M9", 17.000, 57.000], ["M9", 47.000, 57.000], ["M9", 57.000, 57.000], ["M9", 87.000, 57.000], ["M9", 97.000, 57.000], ["M9", 127.000, 57.000], ["M9", 137.000, 57.000], ["M9", 167.000, 57.000], ["M9", 177.000, 57.000], ["M9", 207.000, 57.000], ["M9", 217.000, 57.000], ["M9", 247.000, 57.000], ["M9", 257.000, 57.000], ["M9", 7.000, 97.000], ["M9", 17.000, 97.000], ["M9", 47.000, 97.000], ["M9", 57.000, 97.000], ["M9", 87.000, 97.000], ["M9", 97.000, 97.000], ["M9", 127.000, 97.000], ["M9", 137.000, 97.000], ["M9", 167.000, 97.000], ["M9", 177.000, 97.000], ["M9", 207.000, 97.000], ["M9", 217.000, 97.000], ["M9", 247.000, 97.000], ["M9", 257.000, 97.000], ["M9", 7.000, 137.000], ["M9", 17.000, 137.000], ["M9", 47.000, 137.000], ["M9", 57.000, 137.000], ["M9", 87.000, 137.000], ["M9", 97.000, 137.000], ["M9", 127.000, 137.000], ["M9", 137.000, 137.000], ["M9", 167.000, 137.000], ["M9", 177.000, 137.000], ["M9", 207.000, 137.000], ["M9", 217.000, 137.000], ["M9", 247.000, 137.000], ["M9", 257.000, 137.000], ["M9", 7.000, 177.000], ["M9", 17.000, 177.000], ["M9", 47.000, 177.000], ["M9", 57.000, 177.000], ["M9", 87.000, 177.000], ["M9", 97.000, 177.000], ["M9", 127.000, 177.000], ["M9", 137.000, 177.000], ["M9", 167.000, 177.000], ["M9", 177.000, 177.000], ["M9", 207.000, 177.000], ["M9", 217.000, 177.000], ["M9", 247.000, 177.000], ["M9", 257.000, 177.000], ["M9", 7.000, 217.000], ["M9", 17.000, 217.000], ["M9", 47.000, 217.000], ["M9", 57.000, 217.000], ["M9", 87.000, 217.000], ["M9", 97.000, 217.000], ["M9", 127.000, 217.000], ["M9", 137.000, 217.000], ["M9", 167.000, 217.000], ["M9", 177.000, 217.000], ["M9", 207.000, 217.000], ["M9", 217.000, 217.000], ["M9", 247.000, 217.000], ["M9", 257.000, 217.000]]
+sources.VSS = [["M9", 22.000, 32.000], ["M9", 22.000, 42.000], ["M9", 32.000, 32.000], ["M9", 32.000, 42.000], ["M9", 62.000, 32.000], ["M9", 62.000, 42.000], ["M9", 72.000, 32.000], ["M9", 72.000, 42.000], ["M9", 102.000, 32.000], ["M9", 102.000, 42.000], ["M9", 112.000, 32.000], ["M9", 112.000, 42.000], ["M9", 142.000, 32.000], ["M9", 142.000, 42.000], ["M9", 152.000, 32.000], ["M9", 152.000, 42.000], ["M9", 182.000, 32.000], ["M9", 182.000, 42.000], ["M9", 192.000, 32.000], ["M9", 192.000, 42.000], ["M9", 222.000, 32.000], ["M9", 222.000, 42.000], ["M9", 232.000, 32.000], ["M9", 232.000, 42.000], ["M9", 262.000, 32.000], ["M9", 262.000, 42.000], ["M9", 272.000, 32.000], ["M9", 272.000, 42.000], ["M9", 22.000, 72.000], ["M9", 22.000, 82.000], ["M9", 32.000, 72.000], ["M9", 32.000, 82.000], ["M9", 62.000, 72.000], ["M9", 62.000, 82.000], ["M9", 72.000, 72.000], ["M9", 72.000, 82.000], ["M9", 102.000, 72.000], ["M9", 102.000, 82.000], ["M9", 112.000, 72.000], ["M9", 112.000, 82.000], ["M9", 142.000, 72.000], ["M9", 142.000, 82.000], ["M9", 152.000, 72.000], ["M9", 152.000, 82.000], ["M9", 182.000, 72.000], ["M9", 182.000, 82.000], ["M9", 192.000, 72.000], ["M9", 192.000, 82.000], ["M9", 222.000, 72.000], ["M9", 222.000, 82.000], ["M9", 232.000, 72.000], ["M9", 232.000, 82.000], ["M9", 262.000, 72.000], ["M9", 262.000, 82.000], ["M9", 272.000, 72.000], ["M9", 272.000, 82.000], ["M9", 22.000, 112.000], ["M9", 22.000, 122.000], ["M9", 32.000, 112.000], ["M9", 32.000, 122.000], ["M9", 62.000, 112.000], ["M9", 62.000, 122.000], ["M9", 72.000, 112.000], ["M9", 72.000, 122.000], ["M9", 102.000, 112.000], ["M9", 102.000, 122.000], ["M9", 112.000, 112.000], ["M9", 112.000, 122.000], ["M9", 142.000, 112.000], ["M9", 142.000, 122.000], ["M9", 152.000, 112.000], ["M9", 152.000, 122.000], ["M9", 182.000, 112.000], ["M9", 182.000, 122.000], ["M9", 192.000, 112.000], ["M9", 192.000, 122.000], ["M9", 222.000, 112.000], ["M9", 222.000, 122.000], ["M9", 232.000, 112.000], ["M9", 232.000, 122.000], ["M9", 262.000, 112.000], ["M9", 262.000, 122.000], ["M9", 272.000, 112.000], ["M9", 272.000, 122.000], ["M9", 22.000, 152.000], ["M9", 22.000, 162.000], ["M9", 32.000, 152.000], ["M9", 32.000, 162.000], ["M9", 62.000, 152.000], ["M9", 62.000, 162.000], ["M9", 72.000, 152.000], ["M9", 72.000, 162.000], ["M9", 102.000, 152.000], ["M9", 102.000, 162.000], ["M9", 112.000, 152.000], ["M9", 112.000, 162.000], ["M9", 142.000, 152.000], ["M9", 142.000, 162.000], ["M9", 152.000, 152.000], ["M9", 152.000, 162.000], ["M9", 182.000, 152.000], ["M9", 182.000, 162.000], ["M9", 192.000, 152.000], ["M9", 192.000, 162.000], ["M9", 222.000, 152.000], ["M9", 222.000, 162.000], ["M9", 232.000, 152.000], ["M9", 232.000, 162.000], ["M9", 262.000, 152.000], ["M9", 262.000, 162.000], ["M9", 272.000, 152.000], ["M9", 272.000, 162.000], ["M9", 22.000, 192.000], ["M9", 22.000, 202.000], ["M9", 32.000, 192.000], ["M9", 32.000, 202.000], ["M9", 62.000, 192.000], ["M9", 62.000, 202.000], ["M9", 72.000, 192.000], ["M9", 72.000, 202.000], ["M9", 102.000, 192.000], ["M9", 102.000, 202.000], ["M9", 112.000, 192.000], ["M9", 112.000, 202.000], ["M9", 142.000, 192.000], ["M9", 142.000, 202.000], ["M9", 152.000, 192.000], ["M9", 152.000, 202.000], ["M9", 182.000, 192.000], ["M9", 182.000, 202.000], ["M9", 192.000, 192.000], ["M9", 192.000, 202.000], ["M9", 222.000, 192.000], ["M9", 222.000, 202.000], ["M9", 232.000, 192.000], ["M9", 232.000, 202.000], ["M9", 262.000, 192.000], ["M9", 262.000, 202.000], ["M9", 272.000, 192.000], ["M9", 272.000, 202.000]]
 
 # Scan is swapped in and stitched by the layout scripts
 [[inserted]]

@@ -51,35 +51,56 @@ foreach net {VDD VSS} {
 
 # Write the bump feed points
 # Bumps stand on a 40 um grid for each rail, the VSS grid shifted by half a
-# pitch in both directions from the VDD grid. Each bump's 16 um pad feeds
-# the M9 straps of its rail beneath it, at one point on each.
+# pitch in both directions from the VDD grid. Both grids are centred on the
+# die together, and every bump whose pad lies on the die is kept. A pad
+# feeds its rail's M9 straps beneath it, and a point is written at each of
+# their crossings with the rail's M8 straps under the pad. A single point
+# between two M8 straps would carry all of the bump's current along the thin
+# M9 strap first, which alone gave 1% of drop.
 set bump_pitch 40.0
 set pad_size 16.0
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
+set half_pitch [expr {$bump_pitch / 2}]
+set columns [expr {int(floor(($die_width - $pad_size) / $half_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $pad_size) / $half_pitch)) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $half_pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $half_pitch) / 2}]
 set channel [open $build/reports/power_sources.toml w]
-foreach net {VDD VSS} shift {0.0 0.5} {
-  set points {}
-  set straps {}
+foreach net {VDD VSS} parity {0 1} {
+  set straps [dict create M8 {} M9 {}]
   foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9"} {
+        dict lappend straps M9 [expr {[ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box dx]] / 2}]
+      } elseif {$layer eq "M8"} {
+        dict lappend straps M8 [expr {[ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box dy]] / 2}]
       }
     }
   }
-  for {set y [expr {($shift + 0.5) * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-    for {set x [expr {($shift + 0.5) * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-      foreach strap [lsort -real -unique $straps] {
-        if {abs($strap - $x) <= $pad_size / 2} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+  set points {}
+  set bumps 0
+  for {set row $parity} {$row < $rows} {incr row 2} {
+    set y [expr {$first_y + $row * $half_pitch}]
+    for {set column $parity} {$column < $columns} {incr column 2} {
+      set x [expr {$first_x + $column * $half_pitch}]
+      incr bumps
+      foreach strap_x [lsort -real -unique [dict get $straps M9]] {
+        foreach strap_y [lsort -real -unique [dict get $straps M8]] {
+          if {abs($strap_x - $x) <= $pad_size / 2 && abs($strap_y - $y) <= $pad_size / 2} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
+          }
         }
       }
     }
   }
   puts $channel "sources.$net = \[[join $points {, }]\]"
-  puts "  $net: [llength $points] feed points under bumps at a $bump_pitch um pitch"
+  puts "  $net: $bumps bumps at a $bump_pitch um pitch, [llength $points] feed points"
 }
 close $channel
 

@@ -42,6 +42,67 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Clear the SRAMs' pin edge
+# The SRAM's supply stripes start 24 nm from its M4 signal pins, so a strap
+# via at the start of a stripe lands 31 nm from the router's wire into the
+# pin, and the sign-off deck asks for 40 nm (M4.S.2). Such vias are removed.
+# Every stripe keeps its vias to the other straps over the SRAM.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_spacing [ord::microns_to_dbu 0.040]
+set pin_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m4} {
+          set rect [odb::Rect]
+          $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          $transform apply $rect
+          lappend pin_boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+  }
+}
+set removed 0
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach via [$wire getWires] {
+      if {![$via isVia]} {
+        continue
+      }
+      set near 0
+      foreach shape [$via getViaBoxes] {
+        if {[$shape getTechLayer] ne $m4} {
+          continue
+        }
+        foreach pin $pin_boxes {
+          lassign $pin x0 y0 x1 y1
+          set gap_x [expr {max($x0 - [$shape xMax], [$shape xMin] - $x1, 0)}]
+          set gap_y [expr {max($y0 - [$shape yMax], [$shape yMin] - $y1, 0)}]
+          if {$gap_x < $m4_spacing && $gap_y < $m4_spacing} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        odb::dbSBox_destroy $via
+        incr removed
+      }
+    }
+  }
+}
+puts "  $removed supply vias removed beside SRAM pins"
+
 # Check both nets
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build/reports/grid_$net.rpt

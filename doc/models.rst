@@ -216,8 +216,9 @@ core cycles counted from the ring cycle in which the last byte of the packet lea
   ARB_WEIGHT, 0x00000302, and STATUS[9] must be clear.
 * Pulse ``core_rst_n`` twice, the second pulse 0 to 4 core cycles after the first stretched reset ends,
   with a write of QUANTUM_L whose last byte arrives 0 to 6 ring cycles after the second pulse. After both
-  resets, a read of QUANTUM_L must return 0x0800, and a following read of the ID register must return
-  0x564F5301 with status 01.
+  resets, a read of QUANTUM_L must return 0x0800, or 0x0123 when the write was answered with status 01
+  (an access sent during initialisation may be served), and a following read of the ID register must
+  return 0x564F5301 with status 01.
 
 The pipeline counterexamples are the cases that the design review already lists for findings 1 and 3: a
 dequeue followed by an enqueue and by a grant on the same queue one, two and three cycles apart; two queues

@@ -841,11 +841,11 @@ CE-4  write ``ARB_WEIGHT`` with 0x00000302,       every read-write register of t
       ``ring_rst_n`` pulse of one ring cycle at   and of slice 0 holds its reset value
       offsets 0 to 12                             (``ARB_WEIGHT`` may hold 0x302), top
                                                   ``STATUS[9]`` clear
-CE-5  two ``core_rst_n`` pulses, the second 0 to  ``QUANTUM_L`` reads 0x0800, and an
-      4 core cycles after the first stretched     ``ID`` read returns 0x564F5301 with
-      reset ends, with a ``QUANTUM_L`` write      status 01
-      whose last byte arrives 0 to 6 ring
-      cycles after the second pulse
+CE-5  two ``core_rst_n`` pulses, the second 0 to  ``QUANTUM_L`` reads 0x0800, or the
+      4 core cycles after the first stretched     written value when the write was
+      reset ends, with a ``QUANTUM_L`` write      answered with status 01, and an
+      whose last byte arrives 0 to 6 ring         ``ID`` read returns 0x564F5301 with
+      cycles after the second pulse               status 01
 ====  ==========================================  ========================================
 
 The ``core_reset`` run covers CE-1 in part, with a write of ``QUANTUM_L`` cut at

@@ -212,10 +212,15 @@ ci-core: synth-core
 SIGNOFF_PREREQUISITES ?= $(SLICE_BUILD)/6_final.gds $(CORE_BUILD)/6_final.gds
 
 .PHONY: signoff
+# The slice is signed off first, since the core's levels check reads its run.
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: $(SIGNOFF_PREREQUISITES)
 	$(MAKE) check-floorplan-slice check-floorplan-core
-	signoff run $(SIGNOFF_SLICE)
-	signoff run $(SIGNOFF_CORE)
+	status=0; \
+	signoff run $(SIGNOFF_SLICE) || status=1; \
+	signoff run $(SIGNOFF_CORE) || status=1; \
+	$(MAKE) own-checks CHECK_STAGE=6_final || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

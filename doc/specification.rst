@@ -925,3 +925,19 @@ limits. With 2
 banks a slice would hold about 35,000 cells and the core 8 SRAMs and 1,024
 queues, which is nearer the planned cell count but halves the queues and the
 SRAMs.
+
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit 9a14f51. The routed build of that RTL derives the
+slice from its synthesized area at 53% and the core from four slices, the
+spine and the 1.2:1 ratio:
+
+======================  ==============================  ============
+Item                    Size                            Area
+======================  ==============================  ============
+slice                   129.60 x 103.68 um              13,437 um²
+channel between a pair  11.66 um                        
+spine                   25.92 um high                   
+core                    279.94 x 233.28 um (1.2:1)      65,303 um²
+======================  ==============================  ============

@@ -82,6 +82,6 @@ reason = "the reply is held from before the acknowledge rises until the request 
 
 [[crossing]]
 scheme = "static"
-from = ["u_ring_node.ring_confirm"]
+from = ["u_ring_node.*", "ring_*"]
 to = ["scan_out"]
-reason = "the last flop of the ring-clock scan chain reaches scan_out, which carries data only in scan shift"
+reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift"

@@ -46,6 +46,9 @@ module voq_tb;
   localparam int STATUS_MALFORMED = -2;
   localparam int STATUS_ABORTED = -3;
 
+  // Idle edges at the ports that mark the end of traffic
+  localparam int QUIET_CYCLES = 64;
+
   // Clocks and resets
   real period_ns = 1.111;
   logic core_clk = 1'b0;
@@ -726,8 +729,6 @@ module voq_tb;
     ring_cycles(20);
     wait_ready(200);
     clear_counts();
-    reg_write(0, TOP_DEQ_COUNT, 0);
-    reg_write(0, TOP_CREQ_COUNT, 0);
     $display("%s: core ready at cycle %0d", test_name, cycle);
   endtask
 
@@ -787,7 +788,7 @@ module voq_tb;
   task automatic final_checks(int sample_count);
     logic [31:0] data;
     int checked;
-    wait_quiet(150, 20000, "final");
+    wait_quiet(QUIET_CYCLES, 20000, "final");
     void'(model.check_quiet("quiescence"));
     reg_read(0, TOP_DEQ_COUNT, data);
     if (longint'(data) != (deq_taken & 64'hFFFF_FFFF))
@@ -844,7 +845,7 @@ module voq_tb;
     start = cycle;
     while (command_log.size() < CORE_QUEUES && cycle - start < 4 * CORE_QUEUES)
       @(posedge core_clk);
-    wait_quiet(100, 5000, "arbiter sweep");
+    wait_quiet(QUIET_CYCLES, 5000, "arbiter sweep");
     command_log_on = 0;
     foreach (command_log[i])
       order[command_log[i].queue % SLICES].push_back(command_log[i].queue / SLICES);
@@ -875,6 +876,31 @@ module voq_tb;
       last_command_edge[q] = -1;
     end
     $display("%s: arbiter sweep of path %0d over %0d queues done at cycle %0d", test_name, path, CORE_QUEUES, cycle);
+  endtask
+
+  // Lone queues after a sweep: each one is written eligible while no other
+  // queue of its slice and path is, so the arbiter has to find it from a
+  // pointer in another group of 64
+  localparam int LONE_INDEX[SLICES][2] = '{'{37, 301}, '{6, 455}, '{59, 170}, '{10, 233}};
+
+  task automatic lone_queues(bit path);
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        int queue;
+        queue = LONE_INDEX[s][k] * SLICES + s;
+        command_count[queue] = 0;
+        table_write(queue, 64, 64, 1, path, 0, 1);
+      end
+      cycles(20);
+      for (int s = 0; s < SLICES; s++) begin
+        int queue;
+        queue = LONE_INDEX[s][k] * SLICES + s;
+        if (command_count[queue] != 1)
+          fail($sformatf("lone queue %0d (slice %0d index %0d path %0d) got %0d commands", queue, s,
+                         LONE_INDEX[s][k], path, command_count[queue]));
+      end
+    end
+    $display("%s: lone queues of path %0d served", test_name, path);
   endtask
 
   // Report to a queue that holds credit, and require its command within a bound
@@ -920,6 +946,7 @@ module voq_tb;
 
   // Reset sweeps across ring accesses, in core edges after the last byte
   localparam int CORE_CUT_OFFSETS[7] = '{0, 5, 10, 15, 20, 28, 38};
+  localparam int WRITE_CUT_NS[4] = '{10, 90, 110, 130};
   localparam int DOUBLE_RESET_LEAD = 40;
   localparam int DOUBLE_RESET_POINTS[8][2] = '{'{20, -3}, '{23, -2}, '{26, -1}, '{22, 0}, '{25, 1}, '{21, 2},
                                                '{24, 4}, '{22, 6}};
@@ -982,6 +1009,7 @@ module voq_tb;
     worst = 0;
     bring_up();
     sweep_arbiters(1);
+    lone_queues(1);
     check_entry(queue_of(3, 3, ROWS - 1));
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int path = 0; path < 2; path++) begin
@@ -990,7 +1018,7 @@ module voq_tb;
         int latency;
         queue = queue_of(slice, (slice + path) % BANKS, 5 + path);
         table_write(queue, 0, 1000, 1, path, 0, 1);
-        cycles(40);
+        cycles(12);
         if (path == 0)
           send_fgrant(queue, 500);
         else
@@ -1017,7 +1045,7 @@ module voq_tb;
     begin
       int requests_before[SLICES][BANKS][16];
       int wrong;
-      wait_quiet(100, 5000, "latency");
+      wait_quiet(QUIET_CYCLES, 5000, "latency");
       creq_ready_percent = 0;
       for (int s = 0; s < SLICES; s++)
         for (int b = 0; b < BANKS; b++)
@@ -1028,7 +1056,7 @@ module voq_tb;
       drain_inputs();
       cycles(40);
       creq_ready_percent = 100;
-      wait_quiet(100, 5000, "held requests");
+      wait_quiet(QUIET_CYCLES, 5000, "held requests");
       wrong = 0;
       for (int s = 0; s < SLICES; s++)
         for (int b = 0; b < BANKS; b++)
@@ -1058,31 +1086,39 @@ module voq_tb;
     bring_up();
     sweep_arbiters(0);
     command_log_on = 1;
+
+    // Two queues of one bank loop side by side, the second on a lower row
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int path = 0; path < 2; path++) begin
-        longint previous;
-        int count;
-        queue = queue_of(slice, (2 * slice + path) % BANKS, ROWS - 2 + path);
-        table_write(queue, 0, 8 * 2048, 1, path, 0, 2);
-        cycles(40);
+        int pair[2];
+        pair[0] = queue_of(slice, (2 * slice + path) % BANKS, ROWS - 2 + path);
+        pair[1] = queue_of(slice, (2 * slice + path) % BANKS, 30 + 11 * ((slice + 2) % SLICES) + 40 * path);
+        foreach (pair[k])
+          table_write(pair[k], 0, 8 * 2048, 1, path, 0, 2);
+        cycles(12);
         command_log.delete();
-        send_fgrant(queue, 8 * 2048);
-        cycles(120);
-        previous = -1;
-        count = 0;
-        foreach (command_log[i]) begin
-          if (command_log[i].queue != queue)
-            continue;
-          count++;
-          if (previous >= 0 && command_log[i].taken_edge - previous > worst)
-            worst = int'(command_log[i].taken_edge - previous);
-          if (previous >= 0 && command_log[i].taken_edge - previous < shortest)
-            shortest = int'(command_log[i].taken_edge - previous);
-          previous = command_log[i].taken_edge;
+        send_fgrant(pair[0], 8 * 2048);
+        send_lgrant(pair[1], 8 * 2048);
+        cycles(70);
+        foreach (pair[k]) begin
+          longint previous;
+          int count;
+          previous = -1;
+          count = 0;
+          foreach (command_log[i]) begin
+            if (command_log[i].queue != pair[k])
+              continue;
+            count++;
+            if (previous >= 0 && command_log[i].taken_edge - previous > worst)
+              worst = int'(command_log[i].taken_edge - previous);
+            if (previous >= 0 && command_log[i].taken_edge - previous < shortest)
+              shortest = int'(command_log[i].taken_edge - previous);
+            previous = command_log[i].taken_edge;
+          end
+          $display("loop: slice %0d path %0d queue %0d: %0d commands", slice, path, pair[k], count);
+          if (count != 8)
+            fail($sformatf("queue %0d with 8 quanta got %0d commands", pair[k], count));
         end
-        $display("loop: slice %0d path %0d queue %0d: %0d commands", slice, path, queue, count);
-        if (count != 8)
-          fail($sformatf("queue %0d with 8 quanta got %0d commands", queue, count));
       end
     end
     $display("FIGURE eligibility_loop_cycles %0d", worst);
@@ -1097,31 +1133,78 @@ module voq_tb;
     // Exactly one quantum of bytes, ample credit
     queue = queue_of(1, 3, 30);
     table_write(queue, 0, 2048, 1, 0, 0, 1);
-    cycles(40);
+    cycles(12);
     send_fgrant(queue, 60000);
-    cycles(100);
+    cycles(40);
     if (command_count[queue] != 1)
       fail($sformatf("queue %0d holding one quantum got %0d commands", queue, command_count[queue]));
 
     // Exactly one quantum of credit, ample bytes
     queue = queue_of(2, 1, 31);
     table_write(queue, 0, 50000, 1, 1, 0, 2);
-    cycles(40);
+    cycles(12);
     send_lgrant(queue, 2048);
-    cycles(100);
+    cycles(40);
     if (command_count[queue] != 1)
       fail($sformatf("queue %0d with one quantum of credit got %0d commands", queue, command_count[queue]));
 
     // One quantum reported to a queue that already has credit
     queue = queue_of(3, 2, 32);
     table_write(queue, 60000, 0, 1, 0, 0, 0);
-    cycles(40);
+    cycles(12);
     send_enqueue(queue, 2048);
-    cycles(100);
+    cycles(40);
     if (command_count[queue] != 1)
       fail($sformatf("queue %0d given one quantum got %0d commands", queue, command_count[queue]));
     $display("loop: single-quantum queues done");
     final_checks(3);
+  endtask
+
+  // Offers of one path that finish together. Two queues of slice 2 loop in
+  // banks 0 and 1, which leaves the fabric arbiter idle three cycles in five.
+  // Runs of three 64-byte reports to queues of banks 2 and 3 that already
+  // hold credit, placed at every phase of that loop, are taken by the fast
+  // path in the idle cycles, so that two offers of the path finish in one
+  // cycle on two cycles running and wait in the collector.
+  task automatic collector_bursts();
+    int loopers[2];
+    int singles[12];
+    wait_quiet(QUIET_CYCLES, 5000, "before the collector bursts");
+    set_quantum(2, 0, 256);
+    for (int b = 0; b < 2; b++) begin
+      loopers[b] = queue_of(2, b, 120);
+      command_count[loopers[b]] = 0;
+      send_enqueue(loopers[b], 16000);
+      send_enqueue(loopers[b], 16000);
+    end
+    foreach (singles[k]) begin
+      singles[k] = queue_of(2, 2 + k % 2, k / 2);
+      command_count[singles[k]] = 0;
+      send_fgrant(singles[k], 15 * 64);
+    end
+    drain_inputs();
+    cycles(10);
+    foreach (loopers[b])
+      send_fgrant(loopers[b], 32000);
+    cycles(20);
+    for (int run = 0; run < 60; run++) begin
+      longint seen;
+      seen = last_command_edge[loopers[0]];
+      for (int wait_cycles = 0; wait_cycles < 20 && last_command_edge[loopers[0]] == seen; wait_cycles++)
+        @(posedge core_clk);
+      cycles(run % 5);
+      for (int k = 0; k < 3; k++)
+        send_enqueue(singles[(3 * run + k) % 12], 64);
+      drain_inputs();
+    end
+    wait_quiet(QUIET_CYCLES, 5000, "collector bursts");
+    foreach (loopers[b])
+      if (command_count[loopers[b]] != 125)
+        fail($sformatf("looping queue %0d got %0d of 125 commands", loopers[b], command_count[loopers[b]]));
+    foreach (singles[k])
+      if (command_count[singles[k]] != 15)
+        fail($sformatf("queue %0d got %0d of 15 commands for 15 reports", singles[k], command_count[singles[k]]));
+    $display("hazards: collector bursts done");
   endtask
 
   // Events on one queue at chosen distances, and fast paths against selections
@@ -1137,11 +1220,11 @@ module voq_tb;
     for (int distance = 1; distance <= 8; distance++) begin
       queue = queue_of(0, distance % BANKS, 10 + distance);
       send_enqueue(queue, 3000);
-      cycles(30);
+      cycles(20);
       send_fgrant(queue, 1000);
       cycles(distance);
       send_fgrant(queue, 2000);
-      cycles(40);
+      cycles(30);
       if (command_count[queue] != 2)
         fail($sformatf("dequeue then grant %0d cycles apart: queue %0d got %0d commands", distance, queue,
                        command_count[queue]));
@@ -1151,13 +1234,15 @@ module voq_tb;
 
     // A second grant 1 cycle after a fast-path dequeue, every bank of every
     // slice and each grant interface (credit 1000, queued 3000, quantum 2048
-    // outside slice 0)
-    for (int slice = 0; slice < SLICES; slice++) begin
-      for (int local_grant = 0; local_grant < 2; local_grant++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
+    // outside slice 0). The four slices run together, each pair of grants two
+    // edges after the previous slice's pair.
+    for (int local_grant = 0; local_grant < 2; local_grant++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slice = 0; slice < SLICES; slice++)
+          send_enqueue(queue_of(slice, bank, 100 + 4 * local_grant + bank), 3000);
+        cycles(20);
+        for (int slice = 0; slice < SLICES; slice++) begin
           queue = queue_of(slice, bank, 100 + 4 * local_grant + bank);
-          send_enqueue(queue, 3000);
-          cycles(20);
           if (local_grant == 1)
             send_lgrant(queue, 1000);
           else
@@ -1167,7 +1252,11 @@ module voq_tb;
             send_lgrant(queue, 2000);
           else
             send_fgrant(queue, 2000);
-          cycles(30);
+          cycles(1);
+        end
+        cycles(30);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          queue = queue_of(slice, bank, 100 + 4 * local_grant + bank);
           if (command_count[queue] != 2)
             fail($sformatf("slice %0d bank %0d grant 1 cycle after a dequeue on interface %0d: queue %0d got %0d commands",
                            slice, bank, local_grant, queue, command_count[queue]));
@@ -1180,11 +1269,11 @@ module voq_tb;
     for (int distance = 0; distance <= 8; distance++) begin
       queue = queue_of(0, distance % BANKS, 30 + distance);
       send_fgrant(queue, 5000);
-      cycles(30);
+      cycles(20);
       send_enqueue(queue, 1500);
       cycles(distance);
       send_enqueue(queue, 1500);
-      cycles(40);
+      cycles(30);
       if (command_count[queue] != 2)
         fail($sformatf("dequeue then report %0d cycles apart: queue %0d got %0d commands", distance, queue,
                        command_count[queue]));
@@ -1252,7 +1341,7 @@ module voq_tb;
         second = queue_of(2, pair + 1, 40 + 3 * pair + offset + 1);
         send_enqueue(first, 1000);
         send_enqueue(second, 1000);
-        cycles(30);
+        cycles(20);
         if (offset < 0) begin
           send_fgrant(first, 800);
           cycles(1);
@@ -1265,7 +1354,7 @@ module voq_tb;
           cycles(1);
           send_fgrant(first, 800);
         end
-        cycles(40);
+        cycles(30);
         if (command_count[first] != 1 || command_count[second] != 1)
           fail($sformatf("queues %0d and %0d eligible together got %0d and %0d commands", first, second,
                          command_count[first], command_count[second]));
@@ -1308,6 +1397,7 @@ module voq_tb;
       end
     end
     $display("hazards: fast paths against selections done");
+    collector_bursts();
 
     final_checks(0);
     foreach (checked[i])
@@ -1333,7 +1423,7 @@ module voq_tb;
     grant_min = 2000;
     grant_max = 4000;
     traffic_on = 1;
-    cycles(600);
+    cycles(800);
     steady_window(1000, "on one slice and path", rate);
     $display("FIGURE single_path_dequeue_per_cycle %0.4f", rate);
     if (rate < 1.0)
@@ -1341,7 +1431,7 @@ module voq_tb;
     reg_expect(3, SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT of slice 2 after one slice and path");
 
     // Swap the paths of slices 1 and 2, so that every slice's local path is held once
-    wait_quiet(150, 20000, "one slice and path");
+    wait_quiet(QUIET_CYCLES, 20000, "one slice and path");
     fill_slice(1, 0, 0, 1, 0, 0);
     fill_slice(2, 0, 0, 1, 1, 0);
 
@@ -1363,7 +1453,7 @@ module voq_tb;
     steady_window(600, "after the release", rate);
     if (rate < 1.0)
       fail($sformatf("dequeue rate %0.4f after the release, below one a cycle", rate));
-    wait_quiet(150, 20000, "stall");
+    wait_quiet(QUIET_CYCLES, 20000, "stall");
     for (int s = 0; s < SLICES; s++)
       reg_expect(s + 1, SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT after the stall");
     void'(model.check_quiet("after the stall"));
@@ -1434,10 +1524,49 @@ module voq_tb;
     drain_inputs();
     bucket_on = 0;
     reg_write(0, TOP_SHAPE_ENABLE, 0);
+    bucket_exact();
     final_checks(3);
     reg_write(0, TOP_SHAPE_ENABLE, 1 << shaped_port);
     cycles(600);
     reg_expect(0, TOP_BUCKET + shaped_port, 32'h0FFF_FFFF, 512 * 16, "bucket after idle");
+  endtask
+
+  // Port 2 of slice 0 shaped at rate 0 with a 200-byte bucket, and four
+  // commands of 100 bytes granted on consecutive edges. The first three are
+  // picked on consecutive cycles, the third with the bucket exactly covering
+  // the charge still in flight, and the fourth waits until shaping stops.
+  task automatic bucket_exact();
+    int queues[4];
+    int edges[$];
+    wait_quiet(QUIET_CYCLES, 5000, "before the exact bucket");
+    for (int b = 0; b < BANKS; b++) begin
+      queues[b] = queue_of(0, b, 120);
+      table_write(queues[b], 0, 100, 1, 1, 2, 1);
+    end
+    reg_write(0, TOP_RATE + 2, 0);
+    reg_write(0, TOP_BURST + 2, 200);
+    reg_write(0, TOP_SHAPE_ENABLE, 1 << 2);
+    reg_expect(0, TOP_BUCKET + 2, 32'h0FFF_FFFF, 200 * 16, "bucket of port 2 at its burst");
+    command_log.delete();
+    command_log_on = 1;
+    foreach (queues[b])
+      send_lgrant(queues[b], 150);
+    cycles(40);
+    foreach (command_log[i])
+      edges.push_back(int'(command_log[i].taken_edge));
+    if (edges.size() != 3)
+      fail($sformatf("port 2 with a 200-byte bucket gave %0d commands of 100 bytes, expected 3", edges.size()));
+    else if (edges[1] != edges[0] + 1 || edges[2] != edges[1] + 1)
+      fail($sformatf("port 2 commands at edges %0d, %0d and %0d, expected on consecutive edges", edges[0],
+                     edges[1], edges[2]));
+    reg_expect(0, TOP_BUCKET + 2, 32'h0FFF_FFFF, 32'h0FFF_FFFF & 32'(-100 * 16), "bucket of port 2 after three picks");
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    cycles(20);
+    command_log_on = 0;
+    if (command_log.size() != 4)
+      fail($sformatf("port 2 gave %0d of 4 commands once shaping stopped", command_log.size()));
+    command_log.delete();
+    $display("shaping: exact bucket of port 2 done");
   endtask
 
   // Flood every bank in turn, fabric grants into even banks and local grants
@@ -1482,10 +1611,10 @@ module voq_tb;
       join
       cycles(30);
     end
-    wait_quiet(100, 5000, "bank floods");
+    wait_quiet(QUIET_CYCLES, 5000, "bank floods");
     foreach (flooded[k])
       drain_exact(flooded[k]);
-    wait_quiet(150, 5000, "bank flood drain");
+    wait_quiet(QUIET_CYCLES, 5000, "bank flood drain");
     $display("grant_flood: every bank flooded in turn, %0d queues drained exactly", flooded.size());
   endtask
 
@@ -1526,7 +1655,7 @@ module voq_tb;
     end
     foreach (granted[k])
       drain_exact(granted[k]);
-    wait_quiet(150, 5000, "grant buffers");
+    wait_quiet(QUIET_CYCLES, 5000, "grant buffers");
     $display("grant_flood: grant buffers of every slice full at 8 queues");
   endtask
 
@@ -1544,7 +1673,11 @@ module voq_tb;
     logic [31:0] drops;
     int other_flow;
     bring_up();
-    setup_slices(ALL_FABRIC, 2048);
+
+    // The capacity check fills every slice with enabled, empty fabric queues
+    grant_buffer_capacity();
+    reg_write(2, SL_GDROP_COUNT, 0);
+    reg_write(2, SL_STATUS, 32'h0001_FF00);
     set_quantum(1, 0, 256);
 
     // Sixteen queues of slice 1 bank 2 to flood, eight queues in its other banks
@@ -1593,7 +1726,7 @@ module voq_tb;
       fail($sformatf("other banks gave only %0d commands during the flood", other_flow));
     if (flood_enqueues < 5)
       fail($sformatf("only %0d reports to the flooded bank taken during the flood", flood_enqueues));
-    wait_quiet(150, 20000, "flood");
+    wait_quiet(QUIET_CYCLES, 20000, "flood");
 
     // Drops are counted, and the credits add up with them
     reg_read(2, SL_GDROP_COUNT, drops);
@@ -1639,13 +1772,13 @@ module voq_tb;
         send_lgrant(queue_of(1, 0, 120 + (i / 8) % 4), 10);
       cycles(1);
     end
-    wait_quiet(150, 20000, "single queue");
+    wait_quiet(QUIET_CYCLES, 20000, "single queue");
     reg_expect(2, SL_GDROP_COUNT, 32'hFFFF, 0, "GDROP_COUNT for grants to one queue");
     reg_expect(2, SL_STATUS, 32'h0001_0300, 0, "STATUS drop flags for grants to one queue");
+    status_expected[1] = 32'h0;
     check_entry(single);
     foreach (others[k])
       check_entry(others[k]);
-    grant_buffer_capacity();
     flood_every_bank();
     final_checks(0);
   endtask
@@ -1663,7 +1796,9 @@ module voq_tb;
     longint queued;
     logic [31:0] control;
     bring_up();
-    setup_slices(ALL_FABRIC, 2048);
+
+    // Enable slice 2 alone, since the other slices see only table writes
+    fill_slice(2, 0, 0, 1, 0, 0);
 
     // Single-bit error: corrected on the next event
     queue = queue_of(2, 1, 10);
@@ -1909,7 +2044,7 @@ module voq_tb;
     wait_ready(200);
     check_reset_timing();
     cycles(30);
-    wait_quiet(100, 5000, "reset in traffic");
+    wait_quiet(QUIET_CYCLES, 5000, "reset in traffic");
     reg_expect(0, TOP_STATUS, 32'h401, 32'h401, "top STATUS after grants during initialisation");
     reg_expect(0, TOP_ARB_WEIGHT, 32'hFFFF, 32'h0101, "ARB_WEIGHT after a core reset");
     reg_expect(1, SL_QUANTUM_F, 32'hFFFF, 32'h0800, "QUANTUM_F after a core reset");
@@ -1939,8 +2074,11 @@ module voq_tb;
       check_entry(queue_of(3, 2, 100));
     end
 
-    // Reset at several points of a register write
-    for (int offset = 10; offset <= 130; offset += 20) begin
+    // Reset at several points of a register write, outside the window that
+    // the QUANTUM_F sweep below covers
+    foreach (WRITE_CUT_NS[i]) begin
+      int offset;
+      offset = WRITE_CUT_NS[i];
       fork
         ring_access(RING_OP_WRITE, 1, SL_QUANTUM_L, 32'h0123, data, status);
         begin
@@ -2111,6 +2249,7 @@ module voq_tb;
   task automatic test_ring_reset();
     logic [31:0] data;
     logic [31:0] written;
+    logic [31:0] previous[2];
     int status;
     real rate;
     longint start_taken;
@@ -2131,14 +2270,17 @@ module voq_tb;
     if (rate < 1.0)
       fail($sformatf("scheduling slowed to %0.4f commands a cycle across a ring reset", rate));
 
-    // Ring reset at several points of an access, slice 3 and top
+    // Ring reset at several points of an access, slice 3 and top. Each point
+    // starts from the value that the point before it left.
+    reg_read(4, SL_INJECT_LO, previous[1]);
+    reg_read(0, TOP_RATE + 9, previous[0]);
     for (int offset = 10; offset <= 190; offset += 20) begin
       int hop;
       int address;
       logic [31:0] previous_value;
       hop = (offset / 20) % 2 == 0 ? 4 : 0;
       address = hop == 4 ? SL_INJECT_LO : TOP_RATE + 9;
-      reg_read(hop, address, previous_value);
+      previous_value = previous[hop == 4];
       written = 32'h0000_0100 + offset;
       fork
         ring_access(RING_OP_WRITE, hop, address, written, data, status);
@@ -2154,10 +2296,12 @@ module voq_tb;
       reg_read(hop, address, data);
       if (data != previous_value && data != written)
         fail($sformatf("register %h holds %h after a cut write of %h over %h", address, data, written, previous_value));
-      reg_write(hop, address, hop == 4 ? 32'h0 : 32'h100);
+      previous[hop == 4] = data;
     end
+    reg_write(4, SL_INJECT_LO, 32'h0);
+    reg_write(0, TOP_RATE + 9, 32'h100);
     $display("ring_reset: resets during ring accesses done");
-    wait_quiet(150, 20000, "before the counterexample sweeps");
+    wait_quiet(QUIET_CYCLES, 20000, "before the counterexample sweeps");
 
     // Ring reset right after an ARB_WEIGHT write
     foreach (WEIGHT_CUT_OFFSETS[i]) begin

@@ -85,3 +85,8 @@ scheme = "static"
 from = ["u_ring_node.*", "ring_*"]
 to = ["scan_out"]
 reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift"
+
+# Event buffers' age matrices
+[[retimed]]
+registers = ["u_fabric_grants.*", "u_local_grants.*", "u_enqueues.*"]
+reason = "synthesis drops the constant diagonal of each event buffer's age matrix and merges its mirrored bits; the equivalence proof of the slice netlist against the RTL holds"

@@ -20,7 +20,9 @@ core-route, run 3   core   sign-off subset, failed  -45.3  -90.2   +13.3     1  
 core-electrical, 1  core   sign-off subset, passed  +52.6  0       +11.6     0         0    4,627          uncommitted
 core-grid-drc, 1    slice  routed, GDS, abstract    +26.5  0       +12.1     1         0    8,370 (flow)   uncommitted
 core-grid-drc, 1    core   sign-off subset, passed  +52.6  0       +11.6     0         0    4,627          uncommitted
+voq_slice, frozen   slice  whole sign-off, failed   +43.4  0       +11.7     0         0    7,249          3e1722e
 ==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
 
 The records are the slice and core routing records, the core electrical
-record and the core grid and drc record of 2026-12-21.
+record, the core grid and drc record, and the sign-off record of the
+frozen build of 2026-12-21.

@@ -1,0 +1,18 @@
+name,figure,value
+voq_slice,bench_dequeue_per_cycle,1
+voq_slice,bench_eligibility_loop_cycles,5
+voq_slice,bench_grant_to_dequeue_cycles,11
+voq_slice,bench_single_path_dequeue_per_cycle,1
+voq_slice,cell_area_um2,7249.38
+voq_slice,core_area_um2,13297
+voq_slice,die_area_um2,13436.9
+voq_slice,excepted_endpoints,534
+voq_slice,exceptions,11
+voq_slice,hold_slack_ns,0.011688
+voq_slice,max_delays_ns,11.111
+voq_slice,period_ns,1.111
+voq_slice,power_mw,41.0786
+voq_slice,setup_slack_ns,0.043439
+voq_slice,synth_cells,46730
+voq_slice,timed_endpoints,34045
+voq_slice,wire_length_um,388845

@@ -193,7 +193,13 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 # of 20% covers the placement estimate, which read 10% under the extracted
 # slew on such a wire.
 step "electrical repair"
+
+# Free the test mode while repairing
+# The constraints hold test_mode at 0, which makes its net constant and hides
+# its slew from the repair, while sign-off still judges that slew.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 
 step "hold repair"
 repair_timing -hold -hold_margin 8

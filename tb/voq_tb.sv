@@ -353,6 +353,11 @@ module voq_tb;
   // are not judged.
   int reset_phase = 1;
   bit reset_acted = 0;
+
+  // The design's own assertions are judged from the same point on: before the
+  // first reset has acted, its registers hold power-up values, and in a
+  // netlist from a random start its reset itself may pulse for a cycle.
+  initial $assertoff(0, dut);
   longint reset_fall_cycle = 0;
   longint ready_cycle = 0;
   bit reset_seen_low = 1;
@@ -386,6 +391,7 @@ module voq_tb;
       if (creq_valid !== 1'b0)
         fail($sformatf("creq_valid high %0d edges after core_rst_n fell, before ready", cycle - reset_fall_cycle));
       if (reset_phase == 3 && enq_ready === 1'b1) begin
+        $asserton(0, dut);
         reset_phase = 0;
         core_ready = 1;
         ready_cycle = edge_number;

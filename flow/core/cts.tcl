@@ -22,7 +22,13 @@ set block [ord::get_db_block]
 # buffer is placed at its pin. The outputs include the scan outputs that
 # come straight from a slice's pin over the spine. The clock inputs are
 # left out and get their trunks below.
+# The constraints hold test_mode at 0, and the port buffering passes over an
+# input under case analysis, which left the port itself to drive the four
+# slices (500 ps of slew at SS in the routed core), so the case analysis is
+# lifted here and again for the electrical repair.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 set die [$block getDieArea]
@@ -195,11 +201,14 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 step "electrical repair"
 
 # Free the test mode while repairing
-# The constraints hold test_mode at 0, which makes its net constant and hides
-# its slew from the repair, while sign-off still judges that slew.
+# The constraints hold test_mode at 0, which makes its net constant: the
+# estimate then gives it no wire and the repair sees no slew, while sign-off
+# still judges that slew. The estimate is made again with the net free.
 unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
 
 step "hold repair"
 repair_timing -hold -hold_margin 8

@@ -82,9 +82,9 @@ reason = "the reply is held from before the acknowledge rises until the request 
 
 [[crossing]]
 scheme = "static"
-from = ["u_ring_node.*", "ring_*"]
+from = ["u_ring_node.*"]
 to = ["scan_out"]
-reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift"
+reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift; in the current layout it is a ring node flop"
 
 # Event buffers' age matrices
 [[retimed]]

@@ -164,6 +164,25 @@ proc port_budget {budgets direction port} {
     return $found
 }
 
+# Return the clock arrival at the register that holds a path's start or end
+# pin, at its clock pin's latest rising arrival (ps, the constraints' unit)
+# The path end's source latency holds only the clock's source latency, not
+# its network, so the arrival is read at the register's clock pin.
+proc register_clock_arrival {pin} {
+    set cell [get_cells -of_objects $pin]
+    set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock_pins] != 1} {
+        fail "[get_full_name $pin]: [llength $clock_pins] register clock pins on its cell"
+        return 0.0
+    }
+    set arrival [get_property [lindex $clock_pins 0] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        fail "[get_full_name $pin]: no clock arrival"
+        return 0.0
+    }
+    return $arrival
+}
+
 # Check each slice context against one set of slice budgets
 # An inbound crossing takes the top's launch latency, clock to output and
 # wire up to the slice, counted from the slice register's clock arrival. An
@@ -188,20 +207,28 @@ if {$mode eq "func" && $corner eq "SS"} {
                 lassign $side pin_time port
                 set budget [port_budget $budgets $direction $port]
                 if {$budget eq ""} continue
-                set launch [expr {[$end source_clk_latency] * 1e12}]
+                set launch [register_clock_arrival [get_property $end startpoint]]
                 set capture [expr {[$end target_clk_delay] * 1e12}]
                 if {$direction eq "input"} {
                     set top_side [expr {$pin_time - $capture}]
-                    set slice_clock $capture
                 } else {
                     set arrival [expr {[$end data_arrival_time] * 1e12}]
                     set top_side [expr {$arrival - $pin_time + [$end margin] * 1e12 + $launch - $capture}]
-                    set slice_clock $launch
                 }
-                # Judge port-register clocks on core_clk alone, since the ring clock has a tree of its own
+
+                # Take insertion and skew from late arrivals at both ends
+                # The budgets above set a late launch against an early capture,
+                # which would count the derates into the skew.
+                # Port-register clocks are judged on core_clk alone, since the
+                # ring clock has a tree of its own.
                 if {[get_name [get_property $end endpoint_clock]] eq "core_clk"} {
-                    lappend insertion $slice_clock
-                    lappend skews [expr {abs($launch - $capture)}]
+                    set capture_late [register_clock_arrival [get_property $end endpoint]]
+                    set slice_clock [expr {$direction eq "input" ? $capture_late : $launch}]
+                    set ends_named [format "%s to %s" \
+                        [get_full_name [get_property $end startpoint]] \
+                        [get_full_name [get_property $end endpoint]]]
+                    lappend insertion [list $slice_clock $ends_named]
+                    lappend skews [list [expr {abs($launch - $capture_late)}] $ends_named]
                 }
                 incr count
                 set margin [expr {$budget - $top_side}]
@@ -229,10 +256,15 @@ if {$mode eq "func" && $corner eq "SS"} {
 
     # Report insertion and skew at the slices' port registers
     if {$::env(CLOCKS) eq "propagated" && [llength $insertion]} {
-        set low [tcl::mathfunc::min {*}$insertion]
-        set high [tcl::mathfunc::max {*}$insertion]
-        set skew [tcl::mathfunc::max {*}$skews]
+        set insertion [lsort -real -index 0 $insertion]
+        set skews [lsort -real -index 0 -decreasing $skews]
+        lassign [lindex $insertion 0] low low_ends
+        lassign [lindex $insertion end] high high_ends
+        lassign [lindex $skews 0] skew skew_ends
         note [format "slice port registers: insertion %.1f to %.1f ps, largest skew across a crossing %.1f ps" $low $high $skew]
+        note "  least insertion: $low_ends"
+        note "  most insertion: $high_ends"
+        note "  largest skew: $skew_ends"
         puts $out [format "FIGURE port_insertion_min_ps %.1f" $low]
         puts $out [format "FIGURE port_insertion_max_ps %.1f" $high]
         puts $out [format "FIGURE port_crossing_skew_ps %.1f" $skew]

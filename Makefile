@@ -209,7 +209,9 @@ ci-core: synth-core
 	$(MAKE) early-core
 
 # Full rebuild and sign-off of every level, one sign-off run at a time
+# SIGNOFF_FLAGS passes options to both runs, such as --record or -j.
 SIGNOFF_PREREQUISITES ?= $(SLICE_BUILD)/6_final.gds $(CORE_BUILD)/6_final.gds
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 # The slice is signed off first, since the core's levels check reads its run.
@@ -217,8 +219,8 @@ SIGNOFF_PREREQUISITES ?= $(SLICE_BUILD)/6_final.gds $(CORE_BUILD)/6_final.gds
 signoff: $(SIGNOFF_PREREQUISITES)
 	$(MAKE) check-floorplan-slice check-floorplan-core
 	status=0; \
-	signoff run $(SIGNOFF_SLICE) || status=1; \
-	signoff run $(SIGNOFF_CORE) || status=1; \
+	signoff run $(SIGNOFF_SLICE) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CORE) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECK_STAGE=6_final || status=1; \
 	exit $$status
 

@@ -60,7 +60,7 @@ $(SLICE_BUILD)/2_pdn.odb: $(SLICE_BUILD)/2_pdn.key
 	$(call run_stage,flow/slice/pdn.tcl,$(SLICE_BUILD)/logs/2_pdn.log)
 
 # Slice placement, scan chains, repair and the placed reports
-SLICE_PLACE_INPUTS = $(SLICE_BUILD)/2_pdn.odb $(SLICE_SDC) flow/slice/place.tcl flow/scan.tcl $(FLOW_COMMON)
+SLICE_PLACE_INPUTS = $(SLICE_BUILD)/2_pdn.odb $(SLICE_SDC) flow/slice/place.tcl flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
 
 $(SLICE_BUILD)/3_place.key: FORCE | $(SLICE_BUILD)/2_pdn.odb
 	$(call content_key,$(SLICE_PLACE_INPUTS),$(FLOW_THREADS))
@@ -81,7 +81,7 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/4_cts.key
 	$(call run_stage,flow/slice/cts.tcl,$(SLICE_BUILD)/logs/4_cts.log)
 
 # Slice routing, fill and the final views
-SLICE_ROUTE_INPUTS = $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/slice/route.tcl $(FLOW_COMMON)
+SLICE_ROUTE_INPUTS = $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/slice/route.tcl flow/route.tcl $(FLOW_COMMON)
 
 $(SLICE_BUILD)/6_final.key: FORCE | $(SLICE_BUILD)/4_cts.odb
 	$(call content_key,$(SLICE_ROUTE_INPUTS),$(FLOW_THREADS) $(ROUTE_THREADS))
@@ -160,7 +160,7 @@ $(CORE_BUILD)/2_pdn.odb: $(CORE_BUILD)/2_pdn.key
 
 # Core placement of the spine logic
 CORE_PLACE_INPUTS = $(CORE_BUILD)/2_pdn.odb $(CORE_SDC) $(SLICE_ABSTRACT)/voq_slice.lef $(SLICE_ABSTRACT)/voq_slice_SS.lib \
-  flow/core/place.tcl flow/scan.tcl $(FLOW_COMMON)
+  flow/core/place.tcl flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
 
 $(CORE_BUILD)/3_place.key: FORCE | $(CORE_BUILD)/2_pdn.odb
 	$(call content_key,$(CORE_PLACE_INPUTS),$(FLOW_THREADS))
@@ -182,7 +182,7 @@ $(CORE_BUILD)/4_cts.odb: $(CORE_BUILD)/4_cts.key
 	$(call run_stage,flow/core/cts.tcl,$(CORE_BUILD)/logs/4_cts.log)
 
 # Core routing, fill and the final views
-CORE_ROUTE_INPUTS = $(CORE_BUILD)/4_cts.odb $(CORE_SDC) flow/core/route.tcl $(FLOW_COMMON)
+CORE_ROUTE_INPUTS = $(CORE_BUILD)/4_cts.odb $(CORE_SDC) flow/core/route.tcl flow/route.tcl $(FLOW_COMMON)
 
 $(CORE_BUILD)/6_final.key: FORCE | $(CORE_BUILD)/4_cts.odb
 	$(call content_key,$(CORE_ROUTE_INPUTS),$(FLOW_THREADS) $(ROUTE_THREADS))

@@ -1,113 +1,16 @@
 # Slice routing
 
-source [file dirname [info script]]/../platform.tcl
-source [file dirname [info script]]/../report.tcl
-source [file dirname [info script]]/../reroute.tcl
-set_thread_count $::env(FLOW_THREADS)
 set build $::env(SLICE_BUILD)
-file mkdir $build/reports
+set sdc $::env(SLICE_SDC)
+set top_layer M6
+set extra_lefs {}
+set extra_libs {}
 
-step "read clock tree"
-read_platform_corners {SS FF}
-read_db $build/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC)
-set_propagated_clock [all_clocks]
-set_wire_values
-set_wire_rc -clock -layer M5
-bar_cells
-set_routing_layers -signal M2-M6 -clock M4-M6
-
-# Route globally
+# Global routing adjustments
 # Without adjustment the tightest gcells of the arbiter and bitmaps in the
 # middle of the slice need 108% of their tracks. Holding back a tenth of
 # every layer spreads them to 104% with no overflow, where a quarter left
 # overflow that global routing could not clear.
-step "global route"
-set_global_routing_layer_adjustment M2-M6 0.10
-global_route -congestion_report_file $build/reports/congestion_route.rpt -verbose
-estimate_parasitics -global_routing
-report_placed_timing $build/reports global_route
-report_corner_slack
+set layer_adjustments {M2-M6 0.10}
 
-# Repair timing on the global routes
-step "repair on global routes"
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 8
-detailed_placement
-check_placement -verbose
-global_route -congestion_report_file $build/reports/congestion_route.rpt -verbose
-estimate_parasitics -global_routing
-report_placed_timing $build/reports global_route_repaired
-report_corner_slack
-
-# Fill every row
-# Fill goes in ahead of detailed routing, because the decap cells carry M1
-# shapes that the router must see.
-step "fill"
-filler_placement [fill_masters]
-global_connect
-check_placement -verbose
-
-# Check antennas
-# The technology LEF gives no antenna rules, and the kit no diode cell, so
-# any violation found here stops the stage.
-set antenna_violations [check_antennas -report_file $build/reports/antenna.rpt]
-if {$antenna_violations > 0} {
-  error "$antenna_violations antenna violations, and the kit has no diode"
-}
-
-# Route in detail
-step "detailed route"
-set block [ord::get_db_block]
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-  -output_drc $build/reports/route_drc.rpt -verbose 1
-set_thread_count $::env(FLOW_THREADS)
-
-# Repair hold again on the extracted wires
-# Scan paths between registers under different clock gates lose about 10 ps
-# of hold from the global-route estimate to the extracted wires, and flat
-# timing of the core reads hold inside the slice a few picoseconds worse
-# still. New and moved cells get their nets routed again.
-step "hold repair on extracted wires"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/5_route.spef
-read_spef $build/5_route.spef
-report_corner_slack
-set signatures [net_signatures $block]
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin 10
-detailed_placement
-drop_changed_wires $block $signatures
-global_route -end_incremental
-filler_placement [fill_masters]
-global_connect
-check_placement -verbose
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-  -output_drc $build/reports/route_drc.rpt -verbose 1
-set_thread_count $::env(FLOW_THREADS)
-write_db $build/5_route.odb
-
-# Write the final views
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-step "final views"
-global_connect
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-
-# Report timing on the extracted wires
-step "reports"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-report_placed_timing $build/reports final
-report_clock_trees $build/reports final
-report_corner_slack
-step "routing written"
+source [file dirname [info script]]/../route.tcl

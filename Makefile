@@ -60,11 +60,13 @@ $(SLICE_BUILD)/1_synth.key: FORCE
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.key
 	$(call synthesize,voq_slice,$(RTL_FILES),$(SLICE_SDC),$(SLICE_BUILD),,$(SRAM_LIB))
 
-# Synthesis of the core, with the slice as a black box and its timing view once it exists
-CORE_MACRO_LIBS = $(wildcard $(SLICE_ABSTRACT_LIB)) $(SRAM_LIB)
-CORE_SYNTH_INPUTS = $(RTL_FILES) $(CORE_SDC) tools/synth.tcl tools/tools.mk $(wildcard $(SLICE_ABSTRACT_LIB))
+# Synthesis of the core, with the slice as a black box timed by its view
+# The view comes from the routed slice, which is built first, so that a
+# clean checkout and an incremental build give one netlist.
+CORE_MACRO_LIBS = $(SLICE_ABSTRACT_LIB) $(SRAM_LIB)
+CORE_SYNTH_INPUTS = $(RTL_FILES) $(CORE_SDC) tools/synth.tcl tools/tools.mk $(SLICE_ABSTRACT_LIB)
 
-$(CORE_BUILD)/1_synth.key: FORCE
+$(CORE_BUILD)/1_synth.key: FORCE | $(SLICE_BUILD)/abstract/voq_slice.lef
 	$(call content_key,$(CORE_SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(CORE_BUILD)/1_synth.v: $(CORE_BUILD)/1_synth.key

@@ -698,7 +698,11 @@ contexts, and one set of budgets serves all four slices. As every port budget
 of the project, they are timed against the slice's mean clock arrival at its
 registers, which the slice's timing view records per corner. The budgets are
 set in the slice's functional constraints. They are not locked, and the top
-must meet them on its own side of each wire.
+must meet them on its own side of each wire. Placement holds each station
+pair in a region 40 um wide and 6.48 um deep at the middle of its slice's
+pin edge, because timing-driven placement alone moves a station toward the
+logic on its other side when the crossing has slack in the slice's timing
+view.
 
 Derivation
 ----------

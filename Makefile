@@ -190,8 +190,9 @@ early-core: $(CORE_BUILD)/1_synth.v
 # The bench runs under the sign-off command. The slice is taken through
 # global placement, whose own checks stop it on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply. It is
-# then held to its floorplan, its constraints and the RTL, and the core's
-# constraints are checked on its netlist.
+# then held to its floorplan, its constraints and the RTL. The core's
+# constraints are checked on its netlist, which is synthesized against the
+# routed slice's timing view, so the core waits for the slice's steps.
 .PHONY: ci ci-bench ci-slice ci-core
 ci: ci-bench ci-slice ci-core
 
@@ -207,7 +208,8 @@ ci-slice:
 	$(MAKE) ci-place-slice place-slice
 	$(MAKE) check-floorplan-slice early-slice equiv-slice EQUIV_SLICE_NETLIST=$(SLICE_CI_NETLIST)
 
-ci-core: synth-core
+ci-core: ci-slice
+	$(MAKE) synth-core
 	$(MAKE) early-core
 
 # Full rebuild and sign-off of every level, one sign-off run at a time

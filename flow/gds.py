@@ -90,5 +90,8 @@ if settings["copy_pins"] == "1":
         top.shapes(drawn).insert(shapes)
     print(f"  {copied} pin shapes copied to datatype 0")
 
+# Write without timestamps, so that the same layout gives the same file
 progress(f"write {settings['out_file']}")
-out.write(settings["out_file"])
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+out.write(settings["out_file"], options)

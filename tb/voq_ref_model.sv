@@ -193,28 +193,36 @@ package voq_ref_model;
       last_state[q] = state;
     endfunction
 
+    // Queues whose entry the model knows
+    function bit judged(int q);
+      return !credit_unknown[q] && !poisoned[q] && enabled[q];
+    endfunction
+
     // Quiescence: no eligible queue left, every request state current
+    // Keep each count in a loop of its own, after the method calls. A count
+    // that a later method call in the same loop follows is lost in Verilator
+    // 5.046, and the check with it.
     function int check_quiet(string label);
       int stuck = 0;
       int stale = 0;
       for (int q = 0; q < CORE_QUEUES; q++) begin
-        if (credit_unknown[q] || poisoned[q] || !enabled[q])
-          continue;
-        if (eligible(q)) begin
+        if (judged(q) && eligible(q)) begin
           if (stuck < 4)
             $display("%s: queue %0d eligible but not dequeued (credit %0d queued %0d)", label, q, credit[q],
                      queued[q]);
           stuck++;
         end
-        if (last_state[q] != state_of(q)) begin
+      end
+      if (stuck != 0)
+        fail($sformatf("%s: %0d queues eligible but not dequeued", label, stuck));
+      for (int q = 0; q < CORE_QUEUES; q++) begin
+        if (judged(q) && last_state[q] != state_of(q)) begin
           if (stale < 4)
             $display("%s: queue %0d last request state %0d, state %0d (queued %0d)", label, q, last_state[q],
                      state_of(q), queued[q]);
           stale++;
         end
       end
-      if (stuck != 0)
-        fail($sformatf("%s: %0d queues eligible but not dequeued", label, stuck));
       if (stale != 0)
         fail($sformatf("%s: %0d queues whose last request is not their state", label, stale));
       return stuck + stale;

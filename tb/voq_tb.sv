@@ -608,14 +608,26 @@ module voq_tb;
   logic [31:0] table_shadow[SLICES][3];
   bit table_shadow_valid[SLICES];
 
-  // Table registers reset to 0 with the core
+  logic [31:0] inject_shadow[SLICES][2];
+
+  // Table and injection registers reset to 0 with the core
   function automatic void forget_table_registers();
     for (int s = 0; s < SLICES; s++) begin
       table_shadow_valid[s] = 1;
       for (int i = 0; i < 3; i++)
         table_shadow[s][i] = '0;
+      inject_shadow[s] = '{'0, '0};
     end
   endfunction
+
+  // Write the injection mask, skipping a half that already holds its value
+  task automatic set_inject(int slice, logic [63:0] mask);
+    if (inject_shadow[slice][0] != mask[31:0])
+      reg_write(slice + 1, SL_INJECT_LO, mask[31:0]);
+    if (inject_shadow[slice][1] != mask[63:32])
+      reg_write(slice + 1, SL_INJECT_HI, mask[63:32]);
+    inject_shadow[slice] = '{mask[31:0], mask[63:32]};
+  endtask
 
   function automatic logic [31:0] control_word(bit enabled, bit path, int port, int state);
     return {24'd0, 2'(state), 4'(port), path, enabled};
@@ -1050,15 +1062,31 @@ module voq_tb;
     // Hold requests, then release them: every queue reported to sends one request of state 1
     begin
       int requests_before[SLICES][BANKS][16];
+      int moved_before[SLICES];
+      int alone_before[SLICES][BANKS];
       int wrong;
+
+      // Send state 1 for row 80 of bank 1, so that it is the bank's last request before the hold
+      for (int s = 0; s < SLICES; s++)
+        send_enqueue(queue_of(s, 1, 80), 16);
       wait_quiet(QUIET_CYCLES, 5000, "latency");
+
+      // Report to bank 1 last, so that its rows find the request credits used up
       creq_ready_percent = 0;
       for (int s = 0; s < SLICES; s++)
-        for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < BANKS; k++)
           for (int row = 0; row < 16; row++) begin
+            int b;
+            b = (k + 2) % BANKS;
             requests_before[s][b][row] = request_count[queue_of(s, b, row)];
             send_enqueue(queue_of(s, b, row), 16);
           end
+
+      // Move row 80 of bank 1 to state 2 once the request credits are used up
+      for (int s = 0; s < SLICES; s++) begin
+        moved_before[s] = request_count[queue_of(s, 1, 80)];
+        send_enqueue(queue_of(s, 1, 80), 5000);
+      end
       drain_inputs();
       cycles(40);
       creq_ready_percent = 100;
@@ -1078,9 +1106,31 @@ module voq_tb;
           end
       if (wrong != 0)
         fail($sformatf("%0d queues without exactly one request of state 1 after held requests", wrong));
+      for (int s = 0; s < SLICES; s++) begin
+        int queue;
+        queue = queue_of(s, 1, 80);
+        if (request_count[queue] - moved_before[s] != 1 || request_state[queue] != 2)
+          fail($sformatf("queue %0d moved to state 2 during the hold sent %0d requests, last state %0d", queue,
+                         request_count[queue] - moved_before[s], request_state[queue]));
+      end
       $display("latency: held requests done");
+
+      // Report to one queue a bank with no other request in that bank after it
+      for (int s = 0; s < SLICES; s++)
+        for (int b = 0; b < BANKS; b++) begin
+          alone_before[s][b] = request_count[queue_of(s, b, 127 - 8 * b)];
+          send_enqueue(queue_of(s, b, 127 - 8 * b), 16);
+        end
+      final_checks(3);
+      for (int s = 0; s < SLICES; s++)
+        for (int b = 0; b < BANKS; b++) begin
+          int queue;
+          queue = queue_of(s, b, 127 - 8 * b);
+          if (request_count[queue] - alone_before[s][b] != 1 || request_state[queue] != 1)
+            fail($sformatf("queue %0d reported alone in its bank sent %0d requests, last state %0d", queue,
+                           request_count[queue] - alone_before[s][b], request_state[queue]));
+        end
     end
-    final_checks(3);
   endtask
 
   task automatic test_loop();
@@ -1098,7 +1148,7 @@ module voq_tb;
       for (int path = 0; path < 2; path++) begin
         int pair[2];
         pair[0] = queue_of(slice, (2 * slice + path) % BANKS, ROWS - 2 + path);
-        pair[1] = queue_of(slice, (2 * slice + path) % BANKS, 30 + 11 * ((slice + 2) % SLICES) + 40 * path);
+        pair[1] = queue_of(slice, (2 * slice + path) % BANKS, 30 + 11 * ((slice + 2) % SLICES) + 17 * path);
         foreach (pair[k])
           table_write(pair[k], 0, 8 * 2048, 1, path, 0, 2);
         cycles(12);
@@ -1136,9 +1186,43 @@ module voq_tb;
     if (shortest < 5)
       fail($sformatf("two commands for one queue %0d cycles apart, below 5", shortest));
 
-    // Exactly one quantum of bytes, ample credit
+    // Grants at every phase of the loop, each bank of slice 0 in turn. A grant
+    // that meets the queue's next selection must not start a second dequeue.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      longint previous;
+      int count;
+      queue = queue_of(0, bank, 100 + bank);
+      send_enqueue(queue, 6 * 2048);
+      send_enqueue(queue, 6 * 2048);
+      cycles(12);
+      command_log.delete();
+      send_fgrant(queue, 12 * 2048);
+      cycles(12);
+      for (int step = 0; step < 8; step++) begin
+        send_lgrant(queue, 8 + step);
+        cycles(7);
+      end
+      cycles(20);
+      previous = -1;
+      count = 0;
+      shortest = 1000;
+      foreach (command_log[i]) begin
+        if (command_log[i].queue != queue)
+          continue;
+        count++;
+        if (previous >= 0 && command_log[i].taken_edge - previous < shortest)
+          shortest = int'(command_log[i].taken_edge - previous);
+        previous = command_log[i].taken_edge;
+      end
+      if (count != 12 || shortest < 5)
+        fail($sformatf("queue %0d looping under grants: %0d of 12 commands, shortest interval %0d cycles", queue,
+                       count, shortest));
+    end
+    $display("loop: grants against the loop done");
+
+    // Exactly one quantum of bytes, ample credit, on a queue that the sweep left empty
     queue = queue_of(1, 3, 30);
-    table_write(queue, 0, 2048, 1, 0, 0, 1);
+    send_enqueue(queue, 2048);
     cycles(12);
     send_fgrant(queue, 60000);
     cycles(40);
@@ -1156,7 +1240,7 @@ module voq_tb;
 
     // One quantum reported to a queue that already has credit
     queue = queue_of(3, 2, 32);
-    table_write(queue, 60000, 0, 1, 0, 0, 0);
+    send_fgrant(queue, 60000);
     cycles(12);
     send_enqueue(queue, 2048);
     cycles(40);
@@ -1584,7 +1668,8 @@ module voq_tb;
   task automatic flood_every_bank();
     int flooded[$];
     for (int s = 0; s < SLICES; s++)
-      set_quantum(s, 0, 64);
+      if (model.quantum[s][0] != 64)
+        set_quantum(s, 0, 64);
     for (int period = 0; period < 2 * SLICES; period++) begin
       int slice;
       int fabric_bank;
@@ -1641,12 +1726,12 @@ module voq_tb;
           cycles(90);
           for (int k = 0; k < 8; k++) begin
             send_fgrant(queue_of(s, k % BANKS, 70 + k), 100 + k);
-            send_lgrant(queue_of(s, k % BANKS, 80 + k), 100 + k);
+            send_lgrant(queue_of(s, (k + 2) % BANKS, 80 + k), 100 + k);
             granted.push_back(queue_of(s, k % BANKS, 70 + k));
-            granted.push_back(queue_of(s, k % BANKS, 80 + k));
+            granted.push_back(queue_of(s, (k + 2) % BANKS, 80 + k));
           end
           send_fgrant(queue_of(s, 0, 70), 50);
-          send_lgrant(queue_of(s, 1, 81), 50);
+          send_lgrant(queue_of(s, 3, 81), 50);
           send_fgrant(queue_of(s, 2, 78), 60);
           send_lgrant(queue_of(s, 3, 88), 60);
           drain_inputs();
@@ -1659,6 +1744,10 @@ module voq_tb;
       reg_expect(s + 1, SL_GDROP_COUNT, 32'hFFFF, 2, "GDROP_COUNT after grants for nine queues wait on a fill");
       status_expected[s] = 32'h0000_0300;
     end
+
+    // Drain with a 64-byte quantum, so that a grant left in a buffer shows as a queue that stays eligible
+    for (int s = 0; s < SLICES; s++)
+      set_quantum(s, 0, 64);
     foreach (granted[k])
       drain_exact(granted[k]);
     wait_quiet(QUIET_CYCLES, 5000, "grant buffers");
@@ -1789,8 +1878,8 @@ module voq_tb;
     final_checks(0);
   endtask
 
-  // Injected bit per slice: credit sign, queued, port, a check bit
-  localparam int SINGLE_BIT_POSITION[SLICES] = '{23, 29, 49, 60};
+  // Injected bit per slice: credit, queued, port, a check bit
+  localparam int SINGLE_BIT_POSITION[SLICES] = '{22, 29, 49, 60};
 
   task automatic test_errors();
     int queue;
@@ -1808,8 +1897,7 @@ module voq_tb;
 
     // Single-bit error: corrected on the next event
     queue = queue_of(2, 1, 10);
-    reg_write(3, SL_INJECT_LO, 32'h0000_0020);
-    reg_write(3, SL_INJECT_HI, 32'h0);
+    set_inject(2, 64'h20);
     reg_write(3, SL_INJECT_ARM, 1);
     table_write(queue, 0, 0, 1, 0, 0, 0);
     reg_expect(3, SL_INJECT_ARM, 32'h1, 0, "INJECT_ARM after the table write");
@@ -1830,7 +1918,7 @@ module voq_tb;
     reg_write(3, SL_DBE_QUEUE, 0);
     reg_write(3, SL_DBE_COUNT, 0);
     reg_write(3, SL_DROP_COUNT, 0);
-    reg_write(3, SL_INJECT_LO, 32'h4000_0008);
+    set_inject(2, 64'h4000_0008);
     reg_write(3, SL_INJECT_ARM, 1);
     table_write(poisoned_queue, 0, 0, 1, 0, 0, 0);
     model.poisoned[poisoned_queue] = 1;
@@ -1864,7 +1952,7 @@ module voq_tb;
     $display("errors: double-bit error done");
 
     // Twenty uncorrectable entries written eligible; the path must go on
-    reg_write(3, SL_INJECT_LO, 32'h0000_0003);
+    set_inject(2, 64'h3);
     for (int k = 0; k < 20; k++) begin
       queue = queue_of(2, k % BANKS, 50 + k);
       reg_write(3, SL_INJECT_ARM, 1);
@@ -1946,10 +2034,16 @@ module voq_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       int position;
       position = SINGLE_BIT_POSITION[slice];
-      reg_write(slice + 1, SL_INJECT_LO, position < 32 ? 32'(1) << position : 32'h0);
-      reg_write(slice + 1, SL_INJECT_HI, position < 32 ? 32'h0 : 32'(1) << (position - 32));
+      set_inject(slice, 64'(1) << position);
       for (int bank = 0; bank < BANKS; bank++) begin
         reg_write(slice + 1, SL_INJECT_ARM, 1);
+
+        // Read the entry just written while armed: the read leaves the table
+        // registers as they were and must not take the injection
+        if (slice == 0 && bank == 1) begin
+          reg_write(slice + 1, SL_TBL_CMD, 32'(queue_of(slice, 0, 110) / SLICES));
+          reg_expect(slice + 1, SL_INJECT_ARM, 32'h1, 32'h1, "INJECT_ARM after a table read");
+        end
         table_write(queue_of(slice, bank, 110), 0, 0, 1, 0, 0, 0);
       end
       for (int bank = 0; bank < BANKS; bank++)

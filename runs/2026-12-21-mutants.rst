@@ -59,3 +59,52 @@ Survivors 9 and 26 remain. Survivor 9 overwrites a collector slot that is
 always free when its writer is idle, so no output changes. Survivor 26 lets
 a table access take its slot from its first cycle of waiting, an order the
 interface leaves free.
+
+Slice draw
+----------
+
+The slice's own draw, run on the slice's configuration with the bench of
+commit 3e1722e and again with that of commit 13914dc, caught 22 of 30 both
+times, because each of its survivors sat in slice 0 (``u_slice_sw``), where
+the slice's bench places the mutant, on a row, bank or bit that no run
+reached:
+
+.. code-block:: text
+
+    survivor 0:  voq_bank_controller.sv:537  s0_row[6] inverted in 's0_row == s2_row', bank 2
+    survivor 4:  voq_dequeue_select.sv:70    in_flight_set[277] stuck at 0
+    survivor 5:  voq_secded_decode.sv:24     syndrome[1] stuck at 0, bank 3
+    survivor 16: voq_bank_controller.sv:537  's0_kind == KIND_DEQUEUE' constant inverted, bank 0
+    survivor 19: voq_request_gen.sv:44       loaded[1] inverted in pending_clear
+    survivor 22: voq_event_buffer.sv:63      block test stuck at 1, local grants
+    survivor 23: voq_bank_controller.sv:576  s3_table_write stuck at 1, bank 0
+    survivor 27: voq_request_gen.sv:43       'pending_row[BANK] == ROW' inverted
+
+The bench of commit ff6a14d adds a directed case for each. Small grants 7
+edges apart against a looping queue in every bank of slice 0 show commands
+2 cycles apart under survivors 0 and 16, and the slice-0 paired loop on
+index 277 does so under survivor 4. An injection on bit 22, whose check
+column includes syndrome bit 1, counts one correction too few under
+survivor 5, and a table read while an injection is armed clears the arm
+under survivor 23. Held requests on bank 1 row 80, and one row a bank
+reported alone after the release, send no request under survivors 19 and
+27. The grant-buffer capacity check with local grants two banks ahead leaves
+a queue eligible under survivor 22.
+
+That last failure showed that the end-of-run check for eligible queues had
+never fired: in Verilator 5.046 a count kept in a loop inside a class
+method is lost when a later method call follows it in the same loop, and
+the failure goes with it. Each count now has a loop of its own.
+
+==========================  ===========  ==========  ==========================
+Run                         Main draw    Control     Testbench
+==========================  ===========  ==========  ==========================
+slice, bench of 13914dc     22 of 30     15 of 20    as for the core
+slice, bench of ff6a14d     30 of 30     15 of 20    slice-0 directed cases
+core, bench of ff6a14d      28 of 30     17 of 20    run by hand, every mutant
+==========================  ===========  ==========  ==========================
+
+The core's row was run mutant by mutant outside the sign-off command, each
+until a run failed; its survivors are 9 and 26, as above, and 101, 104 and
+108 in control. The slice's control survivors (90, 93, 95, 107 and 110) were
+not examined.

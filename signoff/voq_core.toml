@@ -27,15 +27,15 @@ lib = { slow = "build/voq_slice/abstract/voq_slice_SS.lib", typical = "build/voq
 # Faults that the testbench's bounds must catch
 [[fault]]
 patch = "tests/faults/dequeue_output_stages.patch"
-fails = "bench:test=latency"
+fails = "bench:run/test=latency"
 
 [[fault]]
 patch = "tests/faults/eligibility_loop_hold.patch"
-fails = "bench:test=loop"
+fails = "bench:run/test=loop"
 
 [[fault]]
 patch = "tests/faults/dequeue_half_rate.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
 
 # Supply feed points on the M9 mesh, at each crossing of the rail's M8 and M9
 # straps under a bump's pad, on a 40 um pitch for each rail, as written by the

@@ -21,8 +21,17 @@ core-electrical, 1  core   sign-off subset, passed  +52.6  0       +11.6     0  
 core-grid-drc, 1    slice  routed, GDS, abstract    +26.5  0       +12.1     1         0    8,370 (flow)   uncommitted
 core-grid-drc, 1    core   sign-off subset, passed  +52.6  0       +11.6     0         0    4,627          uncommitted
 voq_slice, frozen   slice  whole sign-off, failed   +43.4  0       +11.7     0         0    7,249          3e1722e
+core-fixes, 1       core   sign-off subset, passed  +22.0  0       +12.1     n.r.      0    n.r.           6310864
+core-fixes, 2       core   sign-off subset, passed  +26.1  0       +9.6      90        0    4,776          df90e6f
+clean-signoff, 1    slice  whole sign-off, passed   +43.4  0       +11.7     1         0    7,249          a623283
+clean-signoff, 1    core   whole sign-off, failed   +26.1  0       +9.6      90        0    4,776          a623283
+clean-signoff, 2    core   whole sign-off, passed   +26.1  0       +9.6      90        0    4,776          cf3f145
 ==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
 
 The records are the slice and core routing records, the core electrical
-record, the core grid and drc record, and the sign-off record of the
-frozen build of 2026-12-21.
+record, the core grid and drc record, the sign-off records of the frozen
+build, the record of the gate-level, test-mode and spine-station fixes
+(core-fixes), and the record of ``make signoff`` from a clean checkout
+(clean-signoff), all of 2026-12-21. "n.r." marks a figure that the run did
+not report. The core's overflow of 90 gcell edges lies over the adjusted
+capacity only; no edge is short of real tracks.

@@ -39,8 +39,10 @@ set macro_area [expr {4 * $sram_width * $sram_height}]
 # core's 1.2:1 outline, the band grows: such a slice is 1.2 H + 6 um wide.
 # The height is rounded to 2.16 um, the least common step of the rows
 # (0.27 um) and the M4 tracks (0.048 um), so that every SRAM pin stays on a
-# track. The width follows from the starting utilization.
+# track. The width follows from the starting utilization of the rows, which
+# leave two rows clear at the south and north edges for the outer rails.
 set utilization 0.53
+set core_space [expr {2 * $row_height}]
 set sram_gap 2.16
 set least_band 8.0
 set planned_spine 20.0
@@ -52,7 +54,7 @@ set offset [expr {0.6 * $planned_spine - $channel / 2}]
 set shaped_height [expr {(sqrt($offset * $offset + 4.8 * $area) - $offset) / 2.4}]
 set least_height [expr {2 * $sram_height + $sram_gap + $least_band}]
 set height [expr {$height_step * ceil(max($least_height, $shaped_height) / $height_step)}]
-set width [expr {$area / $height}]
+set width [expr {$area / ($height - 2 * $core_space)}]
 
 # Choose the pin layers, and widen the outline if the spine edge is full
 # Pins take every second track, and 12 um at each corner stay free. M3 is
@@ -73,9 +75,7 @@ set width [expr {$width_step * ceil($width / $width_step)}]
 puts [format "cells %.1f um2, SRAMs %.1f um2, outline %.3f x %.3f um" $cell_area $macro_area $width $height]
 
 # Make the die and rows
-# The core keeps two rows clear at the south and north edges for the outer
-# rails, and sits flush with the west and east edges, where the SRAMs stand.
-set core_space [expr {2 * $row_height}]
+# The core sits flush with the west and east edges, where the SRAMs stand.
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 $core_space $width [expr {$height - $core_space}]] \
   -site $site

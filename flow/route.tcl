@@ -65,12 +65,15 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
   -output_drc $build/reports/route_drc.rpt -verbose 1
 set_thread_count $::env(FLOW_THREADS)
 
-# Repair hold again on the extracted wires
+# Repair again on the extracted wires
 # Scan paths between registers under different clock gates lose about 10 ps
 # of hold from the global-route estimate to the extracted wires, and flat
 # timing of the core reads hold inside a slice a few picoseconds worse
-# still. New and moved cells get their nets routed again.
-step "hold repair on extracted wires"
+# still. At the top, long wires over the slices read slew misses there, and
+# a reset path to the register read data, whose repair on the global routes
+# is taken back, missed setup by 22 ps. New and moved cells get their nets
+# routed again.
+step "repair on extracted wires"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/5_route.spef
@@ -79,6 +82,8 @@ report_corner_slack
 set signatures [net_signatures $block]
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 drop_changed_wires $block $signatures

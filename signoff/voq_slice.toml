@@ -82,9 +82,9 @@ reason = "the reply is held from before the acknowledge rises until the request 
 
 [[crossing]]
 scheme = "static"
-from = ["u_ring_node.*"]
+from = ["ring_reset_pin"]
 to = ["scan_out"]
-reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift; in the current layout it is a ring node flop"
+reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift; in the current layout it is the ring reset's pin flop"
 
 # Event buffers' age matrices
 [[retimed]]

@@ -934,13 +934,14 @@ Outline at RTL freeze
 ---------------------
 
 The RTL was frozen at commit 9a14f51. The routed build of that RTL derives the
-slice from its synthesized area at 53% and the core from four slices, the
+slice from its synthesized area at 53% of its rows, which leave two rows
+clear at the south and north edges, and the core from four slices, the
 spine and the 1.2:1 ratio:
 
 ======================  ==============================  ============
 Item                    Size                            Area
 ======================  ==============================  ============
-slice                   129.60 x 103.68 um              13,437 um²
+slice                   131.33 x 103.68 um              13,616 um²
 channel between a pair  11.66 um                        
 spine                   25.92 um high                   
 core                    279.94 x 233.28 um (1.2:1)      65,303 um²

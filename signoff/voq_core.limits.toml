@@ -88,3 +88,9 @@ max = 12.0
 [[goal]]
 figure = "bench_eligibility_loop_cycles"
 max = 6.0
+
+# core outline at RTL freeze: four slices at 53% starting utilization,
+# the spine and channels, 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 65304.0

@@ -657,6 +657,13 @@ about 1,500 in the bank pipelines and the rest in buffers, collectors and
 registers), so its chains hold about 700 flops each. At least one chain of each
 slice and of the top serves ``ring_clk``.
 
+Exactly one chain of each level serves ``ring_clk``, on the highest scan pair
+of that level (chain 7 of a slice, which is core chain 8 *s* + 7 for slice
+*s*, and core chain 39 in the top). It always ends on the ring node's output
+frame register (``u_ring_node.ring_out_frame``), whatever the placement. The
+crossing from that register to ``scan_out`` carries data only in scan shift,
+and the sign-off configurations name exactly these ends.
+
 
 Timing targets
 ==============

@@ -25,7 +25,11 @@ step "global placement"
 global_placement -timing_driven -density $density -random_seed 1
 
 step "scan stitching"
-stitch_scan_chains $block
+
+# End the ring-clock chain on the ring node's output frame register
+# The crossing from that register to scan_out is then the same in every
+# placement, and the sign-off configurations name it.
+stitch_scan_chains $block {ring_clk u_ring_node.ring_out_frame}
 
 step "repair"
 estimate_parasitics -placement

@@ -232,12 +232,33 @@ proc free_scan_chains {block} {
   return [lsort -integer $chains]
 }
 
+# Find a register by its RTL name
+# Synthesis appends the flop's type to a register's name after a dollar sign.
+proc find_register {block name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set base [lindex [split [$inst getName] \$] 0]
+    if {$base eq $name && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] scan flops are named $name"
+  }
+  return [lindex $found 0]
+}
+
 # Stitch the scan flops into chains by location
 # Chains stay within one clock, each clock gets chains in proportion to its
 # flops, and a chain never ends on a synchroniser's first stage. Chain k
 # runs from scan_in[k] to scan_out[k], for every scan_in that drives nothing
 # yet, and the chains are matched to the pairs from west to east.
-proc stitch_scan_chains {block} {
+#
+# A clock named in chain_ends gets exactly one chain, on the highest free
+# pair, ending on the named register. Its end then stays the same whatever
+# the placement, so the crossing from that register to scan_out can be named
+# exactly.
+proc stitch_scan_chains {block {chain_ends {}}} {
   set free [free_scan_chains $block]
   set chain_count [llength $free]
   puts "  chains [join $free {, }] are free"
@@ -267,6 +288,9 @@ proc stitch_scan_chains {block} {
     set worst ""
     set worst_length 0
     dict for {clock insts} $domains {
+      if {[dict exists $chain_ends $clock]} {
+        continue
+      }
       set length [expr {double([llength $insts]) / [dict get $shares $clock]}]
       if {$length > $worst_length} {
         set worst $clock
@@ -276,9 +300,33 @@ proc stitch_scan_chains {block} {
     dict incr shares $worst
   }
 
+  # Take each fixed end out of its clock's flops
+  set fixed_ends [dict create]
+  dict for {clock name} $chain_ends {
+    if {![dict exists $domains $clock]} {
+      error "no scan flop is clocked by $clock"
+    }
+    set end [find_register $block $name]
+    if {[dict get $clocks [$end getName]] ne $clock} {
+      error "$name is not clocked by $clock"
+    }
+    if {[is_synchroniser_stage $end $clock $clocks]} {
+      error "$name is a synchroniser's first stage"
+    }
+    dict set fixed_ends $clock $end
+    set insts [dict get $domains $clock]
+    set index [lsearch -exact $insts $end]
+    dict set domains $clock [lreplace $insts $index $index]
+  }
+
   # Cut each clock's flops into strips of equal count by x
   set chains {}
+  set fixed_chains {}
   dict for {clock insts} $domains {
+    if {[dict exists $fixed_ends $clock]} {
+      lappend fixed_chains [list $clock [concat [chain_order $insts] [list [dict get $fixed_ends $clock]]]]
+      continue
+    }
     set count [dict get $shares $clock]
     set by_x [lsort -integer -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts]
     set size [expr {int(ceil(double([llength $by_x]) / $count))}]
@@ -289,8 +337,10 @@ proc stitch_scan_chains {block} {
   }
 
   # Match chains to port pairs from west to east
+  # The chains with a fixed end take the highest pairs.
+  set fixed_count [llength $fixed_chains]
   set ports {}
-  foreach k $free {
+  foreach k [lrange $free 0 end-$fixed_count] {
     set pin [$block findBTerm "scan_in\[$k\]"]
     lappend ports [list $k [[$pin getBBox] xMin]]
   }
@@ -298,6 +348,12 @@ proc stitch_scan_chains {block} {
   set chains [lsort -command {apply {{a b} {
     expr {[lindex [[lindex $a 1 0] getLocation] 0] - [lindex [[lindex $b 1 0] getLocation] 0]}
   }}} $chains]
+  if {$fixed_count > 0} {
+    foreach chain $fixed_chains k [lrange $free end-[expr {$fixed_count - 1}] end] {
+      lappend chains $chain
+      lappend ports [list $k 0]
+    }
+  }
 
   set longest 0
   foreach chain $chains port $ports {
@@ -306,10 +362,13 @@ proc stitch_scan_chains {block} {
 
     # Keep a synchroniser's first stage off the end
     set last [expr {[llength $order] - 1}]
+    if {[dict exists $fixed_ends $clock]} {
+      set last -1
+    }
     while {$last > 0 && [is_synchroniser_stage [lindex $order $last] $clock $clocks]} {
       incr last -1
     }
-    if {$last != [llength $order] - 1} {
+    if {$last >= 0 && $last != [llength $order] - 1} {
       set moved [lindex $order $last]
       set order [lreplace $order $last $last]
       lappend order $moved

@@ -92,6 +92,6 @@ reason = "the ring reset asserts asynchronously and is released and re-timed by 
 # Ends of the ring-clock scan chains
 [[crossing]]
 scheme = "static"
-from = ["u_ring_node.*", "u_slice_*.scan_out*"]
-to = ["scan_out"]
-reason = "the last flops of the ring-clock scan chains, which stitching by location picks, reach scan_out, which carries data only in scan shift; in the current layout they are a ring node flop and the slices' scan outputs"
+from = ["u_ring_node.ring_out_frame", "u_slice_*.scan_out[7]"]
+to = ["scan_out[7]", "scan_out[15]", "scan_out[23]", "scan_out[31]", "scan_out[39]"]
+reason = "each ring-clock scan chain ends, by construction of the stitching, on its ring node's output frame register, and leaves on the highest scan output of its level (slice chain 7, top chain 39), which carries data only in scan shift"

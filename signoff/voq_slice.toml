@@ -82,9 +82,9 @@ reason = "the reply is held from before the acknowledge rises until the request 
 
 [[crossing]]
 scheme = "static"
-from = ["ring_reset_pin"]
-to = ["scan_out"]
-reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift; in the current layout it is the ring reset's pin flop"
+from = ["u_ring_node.ring_out_frame"]
+to = ["scan_out[7]"]
+reason = "the ring-clock scan chain ends, by construction of the stitching, on the ring node's output frame register and leaves on scan_out[7], which carries data only in scan shift"
 
 # Event buffers' age matrices
 [[retimed]]

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 
 step "global placement"
 global_placement -timing_driven -density 0.55 -random_seed 1
-stitch_scan_chains $block
+stitch_scan_chains $block {ring_clk u_ring_node.ring_out_frame}
 global_connect
 write_verilog $folder/global.v
 

@@ -181,3 +181,13 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
+
+# Distances from each slice pin to the top's register at its other end
+# The slice budget derivation takes these from the routed core.
+.PHONY: station-distances
+station-distances:
+	@mkdir -p $(CHECK_DIR)
+	@test -f $(CHECK_CORE_DEF) || { echo "stations: $(CHECK_CORE_DEF) is missing"; exit 1; }
+	DEF=$(CHECK_CORE_DEF) SLICE_LEF=$(CHECK_ABSTRACT_LEF) REPORT=$(CHECK_DIR)/stations.rpt \
+	  $(PNR) scripts/station_distances.tcl > $(CHECK_DIR)/stations.log 2>&1 || { tail -20 $(CHECK_DIR)/stations.log; exit 1; }
+	@cat $(CHECK_DIR)/stations.rpt

@@ -8,8 +8,9 @@ a run record.
 At the freeze all eleven testbench runs pass on the RTL (``make bench``):
 dequeue throughput 1.0 a cycle, grant to dequeue 11 cycles, eligibility loop
 5 cycles. Line and branch coverage passed the 90% bars in the sign-off
-command's coverage check of the core (run ``lead-mutants-core``, on the RTL of
-commit b476ab4, and in the CI check of 9a14f51). The last RTL changes before
+command's coverage check of the core (a run of the core's coverage and
+mutant checks alone, ``--only coverage,mutants``, on the RTL of commit
+b476ab4, and in the CI check of 9a14f51). The last RTL changes before
 the freeze were driven by the first sign-off runs: bank and row by bit
 fields so that the register-level proof can read the slice, and wait counts
 held through row holds so that a flood on an event's own row cannot delay it

@@ -637,6 +637,13 @@ the M6 straps. The top routes signals up to M7, drops M7 straps onto the
 slices' M6 straps, and carries an M8 and M9 mesh fed from source points on a
 bump pitch over the whole core.
 
+In the spine the top's rails reach M7 through M5 and M6 straps at a pitch of
+8.64 um, the pitch of the M7 straps. Every M5 strap brings a stack of vias down
+to the M2 rails of each row, and those stacks block the spine's horizontal
+tracks on M2 and M4, which carry all of the top's east-west wiring. At the
+plan's 4.32 um the stacks left the centre of the spine, under the source
+queues and the merged arbiter, short of horizontal tracks in global routing.
+
 The static IR-drop limit of 2.5% per rail is shared out between the levels,
 because their drops add: 1.0% inside a slice and 1.5% in the top. At 0.63 V that
 is 6.3 mV and 9.45 mV. Each SRAM is counted at 4 mW, so a slice's SRAMs draw

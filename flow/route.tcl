@@ -36,7 +36,7 @@ repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $build/reports/congestion_route.rpt -verbose
+global_route -congestion_report_file $build/reports/congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_placed_timing $build/reports global_route_repaired
 report_corner_slack

@@ -23,11 +23,15 @@ set_voltage_domain -power VDD -ground VSS
 # straps. M8 and M9 carry power alone and form the mesh under the bumps.
 # Via arrays above M6 are spaced apart by -cut_pitch, because the default
 # arrays break the cut spacing of V6 to V8.
+#
+# The M5 and M6 straps take the M7 pitch of 8.64 um. Each M5 strap's via
+# stacks down to the rails block the spine's horizontal tracks, and at half
+# that pitch they left its centre short of them in global routing.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 8.64 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0

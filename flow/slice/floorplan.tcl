@@ -55,6 +55,15 @@ set shaped_height [expr {(sqrt($offset * $offset + 4.8 * $area) - $offset) / 2.4
 set least_height [expr {2 * $sram_height + $sram_gap + $least_band}]
 set height [expr {$height_step * ceil(max($least_height, $shaped_height) / $height_step)}]
 set width [expr {$area / ($height - 2 * $core_space)}]
+puts [format "derived outline %.3f x %.3f um" [expr {$width_step * ceil($width / $width_step)}] $height]
+
+# Hold the outline frozen at RTL freeze
+# The derivation above gave this outline on the frozen RTL. Later changes to
+# the cell area are absorbed inside it.
+set width 131.328
+set height 103.68
+puts [format "frozen outline %.3f x %.3f um, %.2f%% of the rows" $width $height \
+  [expr {100 * ($cell_area + $macro_area) / ($width * ($height - 2 * $core_space))}]]
 
 # Choose the pin layers, and widen the outline if the spine edge is full
 # Pins take every second track, and 12 um at each corner stay free. M3 is

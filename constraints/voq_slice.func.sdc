@@ -3,28 +3,10 @@
 source /opt/signoff/sdc.tcl
 
 # Slice port budgets
-#
-# Every slice port is registered next to its pin, and its other end is a
-# spine-station flop in the top, so each crossing is one flop-to-flop path.
-# The floorplan (slice about 100 x 78 um, spine about 20 um high, core about
-# 210 x 175 um) puts the station at most about 100 um of wire from the pin in
-# each of the four placements, because every slice keeps its pins on the
-# spine edge in both R0 and MX.
-#
-# Top share of an input, SS corner, LVT, 5% derate:
-#   port-register skew, both levels     2 x 55 ps = 110 ps
-#   station flop clock to output                     50 ps
-#   100 um of M4/M5 wire, two BUFx4 repeaters       105 ps
-#   total with derate                              ~280 ps
-# Top share of an output: skew 110, wire 105, station setup 22, so ~250 ps.
-#
-# Both are given 400 ps, which leaves the slice 681 ps for its pin-to-flop
-# path after the 30 ps setup uncertainty and the top about 120 ps for detours
-# and a third repeater. Every minimum is 0. The top adds hold delay on its
-# own side of the wire where its station clocks early.
-#
-# Ring ports run slice to slice at 4 ns and get 40% each way. Scan ports get
-# 600 ps, the core's 40% plus about 150 ps of top-level wire.
+# Both core-clock budgets are 400 ps. The top's side of a crossing needs
+# about 215 ps at SS, for a station at most 41 um of wire from the pin. Ring
+# ports take 40% of the ring period each way, and scan ports the core's 40%
+# plus about 150 ps of top-level wire.
 set slice_input_ps 400
 set slice_output_ps 400
 set ring_ps 1600

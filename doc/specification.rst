@@ -553,27 +553,32 @@ Sizes
 The plan estimated a slice of 24,000 cells at an average of 0.125 um² a cell.
 The first synthesis (see `First synthesis`_) gave about twice that, so the
 outline is derived from the synthesized cell area rather than from the plan's
-count. Utilization here is the area of cells and macros over the area of the
-block, which is how the floorplan script sizes it. Figures are from the first
-placement of both levels on the trial netlist, before the clock tree.
+count. Both floorplan scripts derive the outline as below and print it, and
+then hold the sizes that the derivation gave on the frozen RTL (see `Outline
+at RTL freeze`_), so that a later change of cell area moves the utilization
+and not the outline. Utilization here is the area of cells and macros over
+the area of the slice's rows, which leave two rows clear at its south and
+north edges. Area figures are those of the frozen RTL's synthesis, as the
+floorplan stages of the clean sign-off run of commit b681c4d printed them.
 
 ===============================  ==========================================  ===============
-Quantity                         Derivation                                  Trial netlist
+Quantity                         Derivation                                  Frozen outline
 ===============================  ==========================================  ===============
-slice cell area                  synthesis, SRAMs left out                   6,288 um²
+slice cell area                  synthesis, SRAMs left out                   5,995 um²
 slice SRAM area                  4 x 8.36 um x 33.6 um                       1,124 um²
-slice area at 53%                (6,288 + 1,124) / 0.53                      13,991 um²
-slice height                     chosen so that four slices, a spine of      105.84 um
-                                 about 20 um and a 12 um channel form a
-                                 1.2:1 core, in steps of 2.16 um, and at
-                                 least two SRAMs and their gap
-slice width                      13,991 / 105.84                             132.19 um
-top cell area (own)              synthesis                                   3,387 um²
-core width                       2 x 132.19 + 12 channel + 2 x 4.37 margin   285.12 um
-core height                      285.12 / 1.2                                237.60 um
-spine height                     237.60 - 2 x 105.84                         25.92 um
-spine utilization                3,387 / (285.12 x 25.92)                    46% (before scan)
-channel between a pair           limit 12 um                                 12.00 um
+slice row area at 53%            (5,995 + 1,124) / 0.53                      13,431 um²
+slice height                     four slices, a spine of about 20 um and a   103.68 um
+                                 12 um channel forming a 1.2:1 core, in
+                                 steps of 2.16 um
+slice width                      13,431 / (103.68 - 2 x 0.54), rounded up    131.328 um
+                                 to 0.432 um
+top cell area (own)              synthesis                                   3,403 um²
+core width *W*                   *W* = 1.2 (2 x 103.68 + 2 x 3,403 / *W*),   279.936 um
+                                 the spine at 50%, rounded to the grid
+core height                      *W* / 1.2, in steps of 2.16 um              233.28 um
+spine height                     233.28 - 2 x 103.68                         25.92 um
+channel between a pair           limit 12 um, on the 0.432 um grid           11.664 um
+margins at the spine's ends      (279.936 - 2 x 131.328 - 12) / 2            2.64 um
 ===============================  ==========================================  ===============
 
 With a slice only as high as two SRAMs (77.76 um) the slice would be about 180
@@ -721,36 +726,59 @@ view.
 Derivation
 ----------
 
-The first floorplan estimate (slice about 100 x 78 um, spine about 20 um,
-core about 210 x 175 um) puts a station at most about 100 um of wire from the
-slice pin that it serves. The trial outline (slice 132.19 x 105.84 um, spine
-25.92 um) keeps that bound when each station is placed in the spine under the
-middle of its slice's edge: the farthest pin is 54 um along the edge and the
-spine 26 um across. The figures below are taken at SS (0.63 V, 100 C) on LVT
-cells, with the platform's wire values (about 0.17 fF and 32 ohm per um on M4
-and M5).
+The budgets are derived from the distances in the routed core. The target
+``make station-distances`` reads the core's routed layout and traces every
+slice port through repeaters to the top's register at its other end, and
+every ring input to the pin that drives it. On the layouts of the clean
+sign-off run of commit b681c4d it gave:
+
+==========================  ==============  ==============  ==============  ==============
+Distance (Manhattan)        ``u_slice_sw``  ``u_slice_se``  ``u_slice_nw``  ``u_slice_ne``
+==========================  ==============  ==============  ==============  ==============
+inputs, mean / largest      13.6 / 40.2 um  11.3 / 40.6 um  13.7 / 40.2 um  12.6 / 39.5 um
+outputs, mean / largest     13.2 / 25.8 um  9.4 / 28.0 um   16.0 / 26.6 um  9.3 / 27.3 um
+ring hop into the slice     18.0 um         139.9 um        172.1 um        139.9 um
+==========================  ==============  ==============  ==============  ==============
+
+The largest distance is the same in all four contexts within 1.1 um, because
+each station pair is held in its region at the middle of its slice's pin edge.
+The figures below are taken at SS (0.63 V, 100 C) on LVT cells, with the
+platform's wire values (about 0.17 fF and 32 ohm per um on M4 and M5).
 
 ============================================================  ========
 Item                                                          Delay
 ============================================================  ========
 station flop, clock to output (DFFHQNx1, light load)          50 ps
-100 um of wire in two 50 um pieces, each driven by a BUFx4    105 ps
+41 um of wire, driven by one BUFx4                            45 ps
 station flop setup                                            22 ps
 skew allowance, port registers of both levels (5% each)       110 ps
 ============================================================  ========
 
-An input then needs about 265 ps on the top's side, or about 280 ps with the 5%
-derate, and an output about 237 ps, or about 250 ps with the derate. Both are
-given 400 ps, which leaves the top about 120 ps for a detour or a third
-repeater. The slice keeps 681 ps (1,111 ps less 400 ps and the 30 ps setup
-uncertainty) for its own path between the pin and the register next to it.
+An input then needs about 205 ps on the top's side, or about 215 ps with the 5%
+derate, and an output about 180 ps, or about 190 ps with the derate. Both are
+given 400 ps. The flat run of the same layouts (``make flat-timing``) measured
+the top's side of every crossing in each context against these budgets:
 
-The ring runs from slice to slice at 4 ns without a register in the top, so each
-end takes 40% of the period and the wire between two slices keeps 800 ps. The
-longest such wire, from slice 1 (``u_slice_se``) to slice 2 (``u_slice_nw``), is
-about 300 um in the trial outline, or about 320 ps when repeated as above. The
-scan ports take the core's 40% (444 ps) plus about 150 ps of top-level wire
-to the slice pin.
+=================  ==================  ==================
+Context            Inputs, top side    Outputs, top side
+=================  ==================  ==================
+``u_slice_sw``     220.6 ps            229.0 ps
+``u_slice_se``     205.2 ps            238.3 ps
+``u_slice_nw``     213.2 ps            223.8 ps
+``u_slice_ne``     190.0 ps            228.2 ps
+=================  ==================  ==================
+
+The least margin is 161.7 ps, on an output of ``u_slice_se``. The outputs read
+more than the estimate because the top's side of an output also counts how
+much earlier the station flop is clocked than the slice's registers. The
+slice keeps 681 ps (1,111 ps less 400 ps and the 30 ps setup uncertainty)
+for its own path between the pin and the register next to it.
+
+The ring runs from slice to slice at 4 ns without a register in the top, so
+each end takes 40% of the period and the wire between two slices keeps 800 ps.
+The longest hop, from ``u_slice_se`` to ``u_slice_nw``, is 172 um, or about
+180 ps when repeated as above. The scan ports take the core's 40% (444 ps)
+plus about 150 ps of top-level wire to the slice pin.
 
 Budgets
 -------
@@ -932,8 +960,6 @@ slice flops                            6,529, with 116 clock gates
 slice cell area                        7,468 um² with the SRAMs
 top cells (own)                        21,425, 6,179 flops, 165 clock gates
 SLVT share                             0% (LVT only at synthesis)
-slice outline at 53%                   132.19 x 105.84 um
-core outline                           285.12 x 237.60 um (1.2:1)
 ``BANKS``                              4
 =====================================  ==============================================
 
@@ -947,16 +973,8 @@ SRAMs.
 Outline at RTL freeze
 ---------------------
 
-The RTL was frozen at commit 9a14f51. The routed build of that RTL derives the
-slice from its synthesized area at 53% of its rows, which leave two rows
-clear at the south and north edges, and the core from four slices, the
-spine and the 1.2:1 ratio:
-
-======================  ==============================  ============
-Item                    Size                            Area
-======================  ==============================  ============
-slice                   131.33 x 103.68 um              13,616 um²
-channel between a pair  11.66 um                        
-spine                   25.92 um high                   
-core                    279.94 x 233.28 um (1.2:1)      65,303 um²
-======================  ==============================  ============
+The RTL was frozen at commit 9a14f51. The outlines that the derivation gave on
+that RTL (see `Sizes`_) are held by both floorplan scripts, and the core's
+joined the sign-off limits as a goal: its area may not exceed 65,304 um².
+Later changes fit inside these outlines, and the run records give the
+utilization that results.

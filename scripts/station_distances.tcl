@@ -108,6 +108,43 @@ foreach name $slices {
     puts "stations: $line"
   }
 }
+# Measure each ring hop into a slice
+# The ring input is traced back through repeaters to the pin or register
+# that drives it, and the distance is taken between the two pins.
+puts $out ""
+puts $out [format "%-11s %-28s %9s" "ring hop" "driver" "um"]
+foreach name $slices {
+  set slice [$block findInst $name]
+  set iterm [$slice findITerm ring_in_frame]
+  set net [$iterm getNet]
+  set driver ""
+  for {set depth 0} {$depth < 32 && $net ne "NULL" && $driver eq ""} {incr depth} {
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      if {[is_repeater $inst]} {
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal]} { set next [$other getNet] }
+        }
+      } else {
+        set driver $pin
+      }
+    }
+    set net $next
+  }
+  if {$driver eq ""} {
+    puts "stations: no driver found for $name/ring_in_frame"
+    set failed 1
+    continue
+  }
+  lassign [pin_centre $iterm] px py
+  lassign [pin_centre $driver] dx dy
+  set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set line [format "%-11s %-28s %9.1f" $name $source [expr {abs($px - $dx) + abs($py - $dy)}]]
+  puts $out $line
+  puts "stations: $line"
+}
 close $out
 if {$failed} {
   exit 1

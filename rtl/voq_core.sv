@@ -50,11 +50,25 @@ module voq_core
   localparam int DEQ_BITS = QUEUE_BITS + BYTES_BITS + 1;
   localparam int CREQ_BITS = QUEUE_BITS + STATE_BITS;
 
-  logic core_reset;
-  logic ring_reset;
-  logic slices_unready;
-  logic datapath_reset;
   logic test_enable;
+
+  // Reset copies, one per unit
+  logic core_reset_next;
+  logic [SLICES-1:0] core_reset_station;
+  logic core_reset_regs;
+  logic core_reset_node;
+  logic datapath_reset_next;
+  logic datapath_reset_west;
+  logic [SLICES-1:0] datapath_reset_source;
+  logic datapath_reset_arbiter;
+  logic datapath_reset_shaper;
+  logic datapath_reset_deq;
+  logic datapath_reset_requests;
+  logic datapath_reset_status;
+  logic ring_reset_next;
+  logic ring_reset_ports;
+  logic ring_reset_node;
+  logic [SLICES-1:0] ring_reset_slice;
 
   // Slice side of the spine stations
   logic [SLICES-1:0] to_slice_core_reset;
@@ -184,7 +198,7 @@ module voq_core
     .clk(core_clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .reset(core_reset)
+    .reset_next(core_reset_next)
   );
 
   // Stretch the ring reset by 11 cycles, so that after the 4 synchroniser
@@ -198,22 +212,45 @@ module voq_core
     .clk(ring_clk),
     .rst_n(ring_rst_n),
     .test_mode(test_mode),
-    .reset(ring_reset)
+    .reset_next(ring_reset_next)
   );
 
-  // Hold the top's datapath in reset until every slice has initialised its
-  // table. core_reset is taken directly, so that enq_ready, deq_valid and
-  // creq_valid fall on the 4th edge after core_rst_n falls.
+  // Register the core reset once for each unit
+  // Every copy takes the place of the synchroniser's last stage, so all of
+  // them leave reset in the same cycle.
   always_ff @(posedge core_clk) begin
-    slices_unready <= ~&slice_ready;
+    core_reset_station <= {SLICES{core_reset_next}};
+    core_reset_regs <= core_reset_next;
+    core_reset_node <= core_reset_next;
   end
 
-  assign datapath_reset = core_reset | slices_unready;
+  // Hold the top's datapath in reset until every slice has initialised its
+  // table. The copies take the core reset's next value directly, so that
+  // enq_ready, deq_valid and creq_valid fall on the 4th edge after core_rst_n
+  // falls.
+  assign datapath_reset_next = core_reset_next | ~&slice_ready;
+
+  always_ff @(posedge core_clk) begin
+    datapath_reset_west <= datapath_reset_next;
+    datapath_reset_source <= {SLICES{datapath_reset_next}};
+    datapath_reset_arbiter <= datapath_reset_next;
+    datapath_reset_shaper <= datapath_reset_next;
+    datapath_reset_deq <= datapath_reset_next;
+    datapath_reset_requests <= datapath_reset_next;
+    datapath_reset_status <= datapath_reset_next;
+  end
+
+  // Register the ring reset once for each unit
+  always_ff @(posedge ring_clk) begin
+    ring_reset_ports <= ring_reset_next;
+    ring_reset_node <= ring_reset_next;
+    ring_reset_slice <= {SLICES{ring_reset_next}};
+  end
 
   // West input
   voq_west_input u_west_input (
     .clk(core_clk),
-    .reset(datapath_reset),
+    .reset(datapath_reset_west),
     .test_enable(test_enable),
     .enq_valid(enq_valid),
     .enq_ready(enq_ready),
@@ -239,8 +276,8 @@ module voq_core
     .grant_ignored(grant_ignored)
   );
 
-  // Pack and unpack the station contents, with core_reset among the payload
-  // so that the station's own reset does not clear it
+  // Pack and unpack the station contents, with the core reset among the
+  // payload so that the station's own reset does not clear it
   for (genvar k = 0; k < SLICES; k++) begin : g_pack
     assign inbound_control[k] = {
       enq_dispatch[k],
@@ -252,7 +289,7 @@ module voq_core
       port_held[k]
     };
     assign inbound_data[k] = {
-      core_reset,
+      core_reset_station[k],
       enq_dispatch_index,
       enq_dispatch_length,
       fgrant_dispatch_index,
@@ -319,7 +356,7 @@ module voq_core
     .DATA_WIDTH(INBOUND_DATA_BITS)
   ) u_inbound_sw (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_reset_station[0]),
     .control_d(inbound_control[0]),
     .data_d(inbound_data[0]),
     .control_q(inbound_control_q[0]),
@@ -331,7 +368,7 @@ module voq_core
     .DATA_WIDTH(OUTBOUND_DATA_BITS)
   ) u_outbound_sw (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_reset_station[0]),
     .control_d(outbound_control[0]),
     .data_d(outbound_data[0]),
     .control_q(outbound_control_q[0]),
@@ -343,7 +380,7 @@ module voq_core
     .DATA_WIDTH(INBOUND_DATA_BITS)
   ) u_inbound_se (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_reset_station[1]),
     .control_d(inbound_control[1]),
     .data_d(inbound_data[1]),
     .control_q(inbound_control_q[1]),
@@ -355,7 +392,7 @@ module voq_core
     .DATA_WIDTH(OUTBOUND_DATA_BITS)
   ) u_outbound_se (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_reset_station[1]),
     .control_d(outbound_control[1]),
     .data_d(outbound_data[1]),
     .control_q(outbound_control_q[1]),
@@ -367,7 +404,7 @@ module voq_core
     .DATA_WIDTH(INBOUND_DATA_BITS)
   ) u_inbound_nw (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_reset_station[2]),
     .control_d(inbound_control[2]),
     .data_d(inbound_data[2]),
     .control_q(inbound_control_q[2]),
@@ -379,7 +416,7 @@ module voq_core
     .DATA_WIDTH(OUTBOUND_DATA_BITS)
   ) u_outbound_nw (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_reset_station[2]),
     .control_d(outbound_control[2]),
     .data_d(outbound_data[2]),
     .control_q(outbound_control_q[2]),
@@ -391,7 +428,7 @@ module voq_core
     .DATA_WIDTH(INBOUND_DATA_BITS)
   ) u_inbound_ne (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_reset_station[3]),
     .control_d(inbound_control[3]),
     .data_d(inbound_data[3]),
     .control_q(inbound_control_q[3]),
@@ -403,7 +440,7 @@ module voq_core
     .DATA_WIDTH(OUTBOUND_DATA_BITS)
   ) u_outbound_ne (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_reset_station[3]),
     .control_d(outbound_control[3]),
     .data_d(outbound_data[3]),
     .control_q(outbound_control_q[3]),
@@ -415,7 +452,7 @@ module voq_core
     .core_clk(core_clk),
     .ring_clk(ring_clk),
     .core_reset(to_slice_core_reset[0]),
-    .ring_reset(ring_reset),
+    .ring_reset(ring_reset_slice[0]),
     .enq_valid(to_slice_enq_valid[0]),
     .enq_index(to_slice_enq_index[0]),
     .enq_length(to_slice_enq_length[0]),
@@ -456,7 +493,7 @@ module voq_core
     .core_clk(core_clk),
     .ring_clk(ring_clk),
     .core_reset(to_slice_core_reset[1]),
-    .ring_reset(ring_reset),
+    .ring_reset(ring_reset_slice[1]),
     .enq_valid(to_slice_enq_valid[1]),
     .enq_index(to_slice_enq_index[1]),
     .enq_length(to_slice_enq_length[1]),
@@ -497,7 +534,7 @@ module voq_core
     .core_clk(core_clk),
     .ring_clk(ring_clk),
     .core_reset(to_slice_core_reset[2]),
-    .ring_reset(ring_reset),
+    .ring_reset(ring_reset_slice[2]),
     .enq_valid(to_slice_enq_valid[2]),
     .enq_index(to_slice_enq_index[2]),
     .enq_length(to_slice_enq_length[2]),
@@ -538,7 +575,7 @@ module voq_core
     .core_clk(core_clk),
     .ring_clk(ring_clk),
     .core_reset(to_slice_core_reset[3]),
-    .ring_reset(ring_reset),
+    .ring_reset(ring_reset_slice[3]),
     .enq_valid(to_slice_enq_valid[3]),
     .enq_index(to_slice_enq_index[3]),
     .enq_length(to_slice_enq_length[3]),
@@ -584,7 +621,7 @@ module voq_core
       .LOCAL(1'b0)
     ) u_fabric (
       .clk(core_clk),
-      .reset(datapath_reset),
+      .reset(datapath_reset_source[k]),
       .test_enable(test_enable),
       .in_valid(foffer_valid[k]),
       .in_index(foffer_index[k]),
@@ -604,7 +641,7 @@ module voq_core
       .LOCAL(1'b1)
     ) u_local (
       .clk(core_clk),
-      .reset(datapath_reset),
+      .reset(datapath_reset_source[k]),
       .test_enable(test_enable),
       .in_valid(loffer_valid[k]),
       .in_index(loffer_index[k]),
@@ -624,7 +661,7 @@ module voq_core
   // Merged pick
   voq_merged_arbiter u_arbiter (
     .clk(core_clk),
-    .reset(datapath_reset),
+    .reset(datapath_reset_arbiter),
     .room(deq_room),
     .local_weight(local_weight),
     .fabric_weight(fabric_weight),
@@ -648,7 +685,7 @@ module voq_core
   // Shaping buckets
   voq_shaper u_shaper (
     .clk(core_clk),
-    .reset(datapath_reset),
+    .reset(datapath_reset_shaper),
     .shape_enable(shape_enable),
     .rate(rate),
     .burst(burst),
@@ -667,7 +704,7 @@ module voq_core
     .DEPTH(OUT_QUEUE_DEPTH)
   ) u_deq_queue (
     .clk(core_clk),
-    .reset(datapath_reset),
+    .reset(datapath_reset_deq),
     .test_enable(test_enable),
     .in_valid(pick_valid),
     .in_data({pick_queue, pick_bytes, pick_path}),
@@ -681,7 +718,7 @@ module voq_core
   // Credit requests
   voq_request_merge u_request_merge (
     .clk(core_clk),
-    .reset(datapath_reset),
+    .reset(datapath_reset_requests),
     .test_enable(test_enable),
     .slice_creq_valid(request_valid),
     .slice_creq_index(request_index),
@@ -698,7 +735,7 @@ module voq_core
     .DEPTH(OUT_QUEUE_DEPTH)
   ) u_creq_queue (
     .clk(core_clk),
-    .reset(datapath_reset),
+    .reset(datapath_reset_requests),
     .test_enable(test_enable),
     .in_valid(merge_valid),
     .in_data({merge_queue, merge_state}),
@@ -712,7 +749,7 @@ module voq_core
   // Registers
   voq_core_regs u_regs (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_reset_regs),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -720,7 +757,7 @@ module voq_core
     .reg_done(reg_done),
     .reg_error(reg_error),
     .reg_rdata(reg_rdata),
-    .core_ready(~datapath_reset),
+    .core_ready(~datapath_reset_status),
     .range_drops(range_drops),
     .grant_ignored(grant_ignored),
     .deq_sent(deq_valid & deq_ready),
@@ -735,7 +772,7 @@ module voq_core
 
   // Register ring: input stage, top node, four slices, output stage
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (ring_reset_ports) begin
       ring_in_data_q <= '0;
       ring_in_frame_q <= 1'b0;
     end else begin
@@ -746,9 +783,9 @@ module voq_core
 
   voq_ring_node u_ring_node (
     .ring_clk(ring_clk),
-    .ring_reset(ring_reset),
+    .ring_reset(ring_reset_node),
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(core_reset_node),
     .ring_in_data(ring_in_data_q),
     .ring_in_frame(ring_in_frame_q),
     .ring_out_data(ring_data[0]),
@@ -763,7 +800,7 @@ module voq_core
   );
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (ring_reset_ports) begin
       ring_out_data <= '0;
       ring_out_frame <= 1'b0;
     end else begin

@@ -1,12 +1,12 @@
 // Reset synchroniser
 
 module voq_reset_sync #(
-  parameter int STRETCH = 0
+  parameter int STRETCH = 1
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset_next
 );
 
   logic clear_n;
@@ -34,28 +34,21 @@ module voq_reset_sync #(
     clocked_stage <= {clocked_stage[0], reset_source};
   end
 
-  if (STRETCH > 0) begin : g_stretch
-    localparam int COUNT_BITS = $clog2(STRETCH + 1);
+  // Count down from the last cycle the reset was seen
+  localparam int COUNT_BITS = $clog2(STRETCH + 1);
 
-    logic [COUNT_BITS-1:0] count;
-    logic stretched;
+  logic [COUNT_BITS-1:0] count;
 
-    // Count down from the last cycle the reset was seen
-    always_ff @(posedge clk) begin
-      if (clocked_stage[1]) begin
-        count <= COUNT_BITS'(STRETCH - 1);
-      end else if (count != '0) begin
-        count <= count - 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (clocked_stage[1]) begin
+      count <= COUNT_BITS'(STRETCH - 1);
+    end else if (count != '0) begin
+      count <= count - 1'b1;
     end
-
-    always_ff @(posedge clk) begin
-      stretched <= clocked_stage[1] | (count != '0);
-    end
-
-    assign reset = stretched;
-  end else begin : g_direct
-    assign reset = clocked_stage[1];
   end
+
+  // Leave the last stage to the user, which registers this value once for
+  // each unit, so that no single flop drives every reset of the domain.
+  assign reset_next = clocked_stage[1] | (count != '0);
 
 endmodule

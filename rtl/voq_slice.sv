@@ -62,21 +62,48 @@ module voq_slice
   localparam int OFFER_BITS = INDEX_BITS + BYTES_BITS + PORT_BITS;
   localparam int REQUEST_BITS = INDEX_BITS + STATE_BITS;
 
-  logic reset;
-  logic ring_reset_pin;
   logic test_enable;
+
+  // Reset copies, one per unit
+  logic core_reset_pins;
+  logic core_reset_node;
+  logic core_reset_regs;
+  logic core_reset_fabric_grants;
+  logic core_reset_local_grants;
+  logic core_reset_enqueues;
+  logic [BANKS-1:0] core_reset_bank;
+  logic core_reset_select;
+  logic core_reset_request_gen;
+  logic core_reset_fabric_offers;
+  logic core_reset_local_offers;
+  logic core_reset_requests;
+  logic ring_reset_pins;
+  logic ring_reset_node;
 
   assign scan_out = '0;
   assign test_enable = scan_en | test_mode;
 
   // ==== Pin registers ====
 
+  // Register each reset at the pin once for each unit
   always_ff @(posedge core_clk) begin
-    reset <= core_reset;
+    core_reset_pins <= core_reset;
+    core_reset_node <= core_reset;
+    core_reset_regs <= core_reset;
+    core_reset_fabric_grants <= core_reset;
+    core_reset_local_grants <= core_reset;
+    core_reset_enqueues <= core_reset;
+    core_reset_bank <= {BANKS{core_reset}};
+    core_reset_select <= core_reset;
+    core_reset_request_gen <= core_reset;
+    core_reset_fabric_offers <= core_reset;
+    core_reset_local_offers <= core_reset;
+    core_reset_requests <= core_reset;
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_reset_pin <= ring_reset;
+    ring_reset_pins <= ring_reset;
+    ring_reset_node <= ring_reset;
   end
 
   logic enq_valid_pin;
@@ -95,7 +122,7 @@ module voq_slice
   logic ring_in_frame_pin;
 
   always_ff @(posedge core_clk) begin
-    if (reset) begin
+    if (core_reset_pins) begin
       enq_valid_pin <= 1'b0;
       fgrant_valid_pin <= 1'b0;
       lgrant_valid_pin <= 1'b0;
@@ -122,7 +149,7 @@ module voq_slice
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset_pin) begin
+    if (ring_reset_pins) begin
       ring_in_data_pin <= '0;
       ring_in_frame_pin <= 1'b0;
     end else begin
@@ -143,9 +170,9 @@ module voq_slice
 
   voq_ring_node u_ring_node (
     .ring_clk(ring_clk),
-    .ring_reset(ring_reset_pin),
+    .ring_reset(ring_reset_node),
     .core_clk(core_clk),
-    .core_reset(reset),
+    .core_reset(core_reset_node),
     .ring_in_data(ring_in_data_pin),
     .ring_in_frame(ring_in_frame_pin),
     .ring_out_data(ring_out_data),
@@ -190,7 +217,7 @@ module voq_slice
 
   voq_slice_regs u_regs (
     .clk(core_clk),
-    .reset(reset),
+    .reset(core_reset_regs),
     .ready(ready),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
@@ -247,7 +274,7 @@ module voq_slice
     .MERGE(1'b1)
   ) u_fabric_grants (
     .clk(core_clk),
-    .reset(reset),
+    .reset(core_reset_fabric_grants),
     .test_enable(test_enable),
     .in_valid(fgrant_valid_pin),
     .in_index(fgrant_index_pin),
@@ -268,7 +295,7 @@ module voq_slice
     .MERGE(1'b1)
   ) u_local_grants (
     .clk(core_clk),
-    .reset(reset),
+    .reset(core_reset_local_grants),
     .test_enable(test_enable),
     .in_valid(lgrant_valid_pin),
     .in_index(lgrant_index_pin),
@@ -292,7 +319,7 @@ module voq_slice
     .MERGE(1'b0)
   ) u_enqueues (
     .clk(core_clk),
-    .reset(reset),
+    .reset(core_reset_enqueues),
     .test_enable(test_enable),
     .in_valid(enq_valid_pin),
     .in_index(enq_index_pin),
@@ -315,7 +342,7 @@ module voq_slice
   assign enqueue_returns_total = enqueue_returns + RETURN_BITS'($countones(enqueue_issue));
 
   always_ff @(posedge core_clk) begin
-    if (reset) begin
+    if (core_reset_enqueues) begin
       enqueue_returns <= '0;
       enq_credit <= 1'b0;
     end else begin
@@ -326,7 +353,7 @@ module voq_slice
 
   // The top sends enqueues only against credits, so the buffer never fills
   // and never merges.
-  no_enqueue_overrun: assert property (@(posedge core_clk) disable iff (reset !== 1'b0) !enqueue_dropped && !enqueue_merge_saturated);
+  no_enqueue_overrun: assert property (@(posedge core_clk) disable iff (core_reset_enqueues !== 1'b0) !enqueue_dropped && !enqueue_merge_saturated);
 
   // ==== Banks ====
 
@@ -380,7 +407,7 @@ module voq_slice
       .BANK(b)
     ) u_controller (
       .clk(core_clk),
-      .reset(reset),
+      .reset(core_reset_bank[b]),
       .test_enable(test_enable),
       .ready(bank_ready[b]),
       .grant_valid({grant_valid[1][b], grant_valid[0][b]}),
@@ -485,7 +512,7 @@ module voq_slice
   end
 
   always_ff @(posedge core_clk) begin
-    if (reset) begin
+    if (core_reset_pins) begin
       ready <= 1'b0;
     end else begin
       ready <= &bank_ready;
@@ -496,7 +523,7 @@ module voq_slice
 
   voq_dequeue_select u_select (
     .clk(core_clk),
-    .reset(reset),
+    .reset(core_reset_select),
     .test_enable(test_enable),
     .s0_valid(s0_valid),
     .s0_row(s0_row),
@@ -525,7 +552,7 @@ module voq_slice
 
   voq_request_gen u_request_gen (
     .clk(core_clk),
-    .reset(reset),
+    .reset(core_reset_request_gen),
     .test_enable(test_enable),
     .pending_valid(s3_pending),
     .pending_row(s3_row),
@@ -557,7 +584,7 @@ module voq_slice
     .WIDTH(OFFER_BITS)
   ) u_fabric_offers (
     .clk(core_clk),
-    .reset(reset),
+    .reset(core_reset_fabric_offers),
     .test_enable(test_enable),
     .write_valid(offer_write[0]),
     .write_data(offer_data),
@@ -571,7 +598,7 @@ module voq_slice
     .WIDTH(OFFER_BITS)
   ) u_local_offers (
     .clk(core_clk),
-    .reset(reset),
+    .reset(core_reset_local_offers),
     .test_enable(test_enable),
     .write_valid(offer_write[1]),
     .write_data(offer_data),
@@ -588,7 +615,7 @@ module voq_slice
     .WIDTH(REQUEST_BITS)
   ) u_requests (
     .clk(core_clk),
-    .reset(reset),
+    .reset(core_reset_requests),
     .test_enable(test_enable),
     .write_valid(request_send),
     .write_data(request_data),

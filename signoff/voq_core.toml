@@ -55,13 +55,13 @@ reason = "flops become scan flops after the floorplan and are stitched by locati
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.acknowledge", "u_ring_node.request"]
-gated_by = ["u_core_reset_sync.g_stretch.stretched", "u_ring_reset_sync.g_stretch.stretched"]
+gated_by = ["core_reset_node", "ring_reset_node"]
 reason = "the four-phase handshake of a ring access, through voq_sync, whose stages clear with their own domain's reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_node.core_ready", "u_ring_node.ring_ready"]
-gated_by = ["u_core_reset_sync.g_stretch.stretched", "u_ring_reset_sync.g_stretch.stretched"]
+gated_by = ["core_reset_node", "ring_reset_node"]
 reason = "each domain's reset state, synchronised into the other side of the handshake"
 
 [[crossing]]

@@ -59,13 +59,13 @@ reason = "flops become scan flops after the floorplan and are stitched by locati
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.acknowledge", "u_ring_node.request"]
-gated_by = ["reset", "ring_reset_pin"]
+gated_by = ["core_reset_node", "ring_reset_node"]
 reason = "the four-phase handshake of a ring access, through voq_sync, whose stages clear with their own domain's reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_node.core_ready", "u_ring_node.ring_ready"]
-gated_by = ["reset", "ring_reset_pin"]
+gated_by = ["core_reset_node", "ring_reset_node"]
 reason = "each domain's reset state, synchronised into the other side of the handshake"
 
 [[crossing]]
@@ -82,9 +82,9 @@ reason = "the reply is held from before the acknowledge rises until the request 
 
 [[crossing]]
 scheme = "static"
-from = ["ring_reset_pin"]
+from = ["ring_reset_pins", "ring_reset_node"]
 to = ["scan_out"]
-reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift; in the current layout it is the ring reset's pin flop"
+reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift; the ring reset's pin flop ended it before that flop was split into these copies"
 
 # Event buffers' age matrices
 [[retimed]]

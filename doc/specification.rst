@@ -454,6 +454,63 @@ scheduling with its registers unchanged. What the ports do in each case is given
 in the *Salon-VOQ interface*, section Resets.
 
 
+Reset distribution
+------------------
+
+No reset is driven to a whole level by one flop. The synchroniser ends at the
+value that its last stage would take (``reset_next``), and the top registers
+that value once for each unit. Each slice likewise registers each reset input
+once for each unit at its pin. Every copy has the same source and the same
+latency and drives only its own unit, so it can be placed at the unit, and no
+reset has to cross a level through one buffer tree within the cycle in which it
+takes effect. The long wire is on the input of the copies instead, where it has
+a whole cycle. The datapath copies take ``reset_next`` or any slice not ready,
+which is the top's datapath reset one cycle early, so they give exactly the
+datapath reset that a single register would. Synthesis keeps every copy,
+because it keeps each register under its source name.
+
+==============================  =====  ====================================================
+Register                        Clock  Drives
+==============================  =====  ====================================================
+*Top*
+``core_reset_station[k]``       core   both spine stations of slice *k*, and the core reset
+                                       sent to slice *k* as station payload
+``core_reset_regs``             core   register block
+``core_reset_node``             core   core side of the ring node
+``datapath_reset_west``         core   west input
+``datapath_reset_source[k]``    core   fabric and local source queues of slice *k*
+``datapath_reset_arbiter``      core   merged arbiter
+``datapath_reset_shaper``       core   shaping buckets
+``datapath_reset_deq``          core   dequeue command queue
+``datapath_reset_requests``     core   request merge and credit request queue
+``datapath_reset_status``       core   ready bit of the top ``STATUS`` (bit 0)
+``ring_reset_ports``            ring   ring input and output registers
+``ring_reset_node``             ring   ring side of the ring node
+``ring_reset_slice[k]``         ring   ``ring_reset`` input of slice *k*
+*Slice*
+``core_reset_pins``             core   input pin registers, ``enq_credit`` and ``ready``
+``core_reset_node``             core   core side of the ring node
+``core_reset_regs``             core   slice register block
+``core_reset_fabric_grants``    core   fabric grant buffer
+``core_reset_local_grants``     core   local grant buffer
+``core_reset_enqueues``         core   enqueue buffer and its credit return
+``core_reset_bank[b]``          core   bank controller *b*
+``core_reset_select``           core   dequeue selection
+``core_reset_request_gen``      core   request generator
+``core_reset_fabric_offers``    core   fabric offer FIFO
+``core_reset_local_offers``     core   local offer FIFO
+``core_reset_requests``         core   credit request FIFO
+``ring_reset_pins``             ring   ring input pin registers
+``ring_reset_node``             ring   ring side of the ring node
+==============================  =====  ====================================================
+
+The top's copies are set on the 3rd ``core_clk`` edge after ``core_rst_n``
+falls, so ``enq_ready``, ``deq_valid`` and ``creq_valid`` fall on the 4th. The
+spine stations and the payload bit follow one edge later and the slices' copies
+one edge after that. Release takes the same steps, so the slices leave reset
+two cycles after the top.
+
+
 Latency and loop budgets
 ========================
 

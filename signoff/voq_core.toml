@@ -92,6 +92,6 @@ reason = "the ring reset asserts asynchronously and is released and re-timed by 
 # Ends of the ring-clock scan chains
 [[crossing]]
 scheme = "static"
-from = ["u_ring_node.*", "u_slice_*.scan_out*"]
+from = ["ring_reset_slice", "u_slice_*.scan_out*"]
 to = ["scan_out"]
-reason = "the last flops of the ring-clock scan chains, which stitching by location picks, reach scan_out, which carries data only in scan shift; in the current layout they are a ring node flop and the slices' scan outputs"
+reason = "the last flops of the ring-clock scan chains, which stitching by location picks, reach scan_out, which carries data only in scan shift; in the current layout they are a slice's ring reset copy and the slices' scan outputs"

@@ -55,6 +55,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched by location after global placement"
 
+# End of the ring-clock scan chain, ahead of the ring node's reset entry,
+# which would otherwise take it
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift; in the current layout it is u_ring_node.ring_ready"
+
 # Register ring crossings, all inside the ring node
 [[crossing]]
 scheme = "synchroniser"
@@ -79,12 +87,6 @@ scheme = "qualified"
 from = ["u_ring_node.reply_error", "u_ring_node.reply_data"]
 to = ["u_ring_node.packet_body", "u_ring_node.response_status"]
 reason = "the reply is held from before the acknowledge rises until the request falls, and the ring side captures it on the synchronised acknowledge"
-
-[[crossing]]
-scheme = "static"
-from = ["ring_reset_pins", "ring_reset_node"]
-to = ["scan_out"]
-reason = "the last flop of the ring-clock scan chain, which stitching by location picks, reaches scan_out, which carries data only in scan shift; the ring reset's pin flop ended it before that flop was split into these copies"
 
 # Event buffers' age matrices
 [[retimed]]

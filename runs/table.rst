@@ -28,13 +28,16 @@ clean-signoff, 1    core   whole sign-off, failed   +26.1  0       +9.6      90 
 clean-signoff, 2    core   whole sign-off, passed   +26.1  0       +9.6      90        0    4,776          cf3f145
 slice-rows, 1       slice  whole sign-off, passed   +53.5  0       +12.0     9         0    7,243          b681c4d
 slice-rows, 1       core   whole sign-off, passed   +8.6   0       +9.1      250       0    4,677          b681c4d
+reset-distribution  slice  routed, abstract         +20.9  0       +11.9     15        0    8,431 (flow)   c775581
+reset-distribution  core   sign-off subset, passed  +35.5  0       +7.3      240       0    59,819 (flow)  c775581
 ==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
 
 The records are the slice and core routing records, the core electrical
 record, the core grid and drc record, the sign-off records of the frozen
 build, the record of the gate-level, test-mode and spine-station fixes
 (core-fixes), and the record of ``make signoff`` from a clean checkout
-(clean-signoff), and the record of the slice sized by its rows (slice-rows),
-all of 2026-12-21. "n.r." marks a figure that the run did not report. The
-core's overflow of 90 and 250 gcell edges lies over the adjusted capacity
-only; no edge is short of real tracks.
+(clean-signoff), the record of the slice sized by its rows (slice-rows), and
+the record of the reset distribution (reset-distribution), all of
+2026-12-21. "n.r." marks a figure that the run did not report. The core's
+overflow of 90, 240 and 250 gcell edges lies over the adjusted capacity only;
+no edge is short of real tracks.

@@ -4,7 +4,7 @@ const
   QUANTUM : 2;
   MAX_AMOUNT : 2;
   GRANT_BUDGET_0 : 2;
-  ENQUEUE_BUDGET_0 : 2;
+  ENQUEUE_BUDGET_0 : 1;
   GRANT_BUDGET_1 : 1;
   ENQUEUE_BUDGET_1 : 1;
   GRANT_BUDGET_2 : 1;
@@ -12,7 +12,7 @@ const
   QUEUED_AT_START_1 : 1;
   QUEUED_AT_START_2 : 1;
   SOURCE_CREDITS : 2;
-  REQUEST_CREDITS : 1;
+  REQUEST_CREDITS : 2;
   COLLECTOR_DEPTH : 1;
   THRESHOLD_1 : 3;
   THRESHOLD_2 : 4;
@@ -23,7 +23,7 @@ const
   S1_FORWARDS : 1;
   FAST_PATH_CHECKS_IN_FLIGHT : 1;
   FAST_PATH_ONE_PER_PATH : 1;
-  REQUEST_SKIPS_IN_FLIGHT : 1;
+  PICK_NEEDS_EMPTY_SLOT : 1;
 
 type
   -- Queues 0 and 1 share bank 0 on rows 0 and 1, queue 2 is row 0 of bank 1.
@@ -70,6 +70,14 @@ type
     state : state_t;
   end;
 
+  pick_t : 0..3;
+
+  slot_t : record
+    valid : boolean;
+    queue : queue_t;
+    loaded : boolean;
+  end;
+
   choice_t : enum { IDLE, GRANT_0, GRANT_1, ENQUEUE_0, ENQUEUE_1, SELECT_0, SELECT_1, REQUEST_0, REQUEST_1 };
 
 var
@@ -80,7 +88,7 @@ var
   eligible : array [queue_t] of boolean;
   in_flight : array [queue_t] of boolean;
   pending : array [queue_t] of boolean;
-  request_busy : array [queue_t] of boolean;
+  request_slot : array [bank_t] of slot_t;
 
   source_credits : array [path_t] of 0..SOURCE_CREDITS;
   collector : array [path_t] of record
@@ -101,6 +109,8 @@ var
   last_sent : array [queue_t] of state_t;
   selections : array [queue_t] of 0..2;
   heartbeat : boolean;
+  picking : boolean;
+  picked : pick_t;
 
 function bank_of(q : queue_t) : bank_t;
 begin
@@ -153,6 +163,18 @@ begin
     end;
   end;
   return false;
+end;
+
+function slot_holds(q : queue_t) : boolean;
+begin
+  return request_slot[bank_of(q)].valid & request_slot[bank_of(q)].queue = q;
+end;
+
+-- Request generator candidate: pending, bank slot free, credit held
+function pick_candidate(q : queue_t) : boolean;
+begin
+  return pending[q] & request_credits > 0 &
+         (!request_slot[bank_of(q)].valid | PICK_NEEDS_EMPTY_SLOT = 0);
 end;
 
 -- Queue of a bank choice, or -1
@@ -287,7 +309,6 @@ var
   q : -1..2;
   p : path_t;
   path_selected : array [path_t] of boolean;
-  requests_started : 0..2;
 begin
   if choice_1 != IDLE & choice_queue(1, choice_1) < 0 then return false; end;
   if !(choice_kind(choice_0) = GRANT | choice_kind(choice_0) = ENQUEUE |
@@ -302,7 +323,6 @@ begin
   c[1] := choice_1;
   path_selected[FABRIC] := false;
   path_selected[LOCAL] := false;
-  requests_started := 0;
   for b : bank_t do
     if c[b] != IDLE then
       if held(b) then return false; end;
@@ -317,9 +337,7 @@ begin
         if path_selected[p] | !eligible[q] | in_flight[q] | source_credits[p] = 0 then return false; end;
         path_selected[p] := true;
       case REQUEST:
-        if !pending[q] | request_credits = 0 | requests_started > 0 then return false; end;
-        if REQUEST_SKIPS_IN_FLIGHT = 1 & request_busy[q] then return false; end;
-        requests_started := requests_started + 1;
+        if !(request_slot[b].valid & request_slot[b].queue = q) then return false; end;
       end;
     end;
   end;
@@ -339,14 +357,20 @@ begin
   return n;
 end;
 
-function requests_busy() : 0..3;
+-- Request events holding a credit: in a slot or before S4
+function requests_busy() : 0..10;
 var
-  n : 0..3;
+  n : 0..10;
 begin
   n := 0;
-  for q : queue_t do
-    if request_busy[q] then
+  for b : bank_t do
+    if request_slot[b].valid then
       n := n + 1;
+    end;
+    for s : 0..3 do
+      if pipe[b][s].kind = REQUEST then
+        n := n + 1;
+      end;
     end;
   end;
   return n;
@@ -356,7 +380,7 @@ end;
 function drained() : boolean;
 begin
   for q : queue_t do
-    if busy(q) | pending[q] | is_eligible(sram[q]) | selections[q] != 0 then
+    if busy(q) | pending[q] | slot_holds(q) | is_eligible(sram[q]) | selections[q] != 0 then
       return false;
     end;
   end;
@@ -378,7 +402,6 @@ begin
     eligible[q] := false;
     in_flight[q] := false;
     pending[q] := false;
-    request_busy[q] := false;
     granted[q] := 0;
     offered[q] := 0;
     selections[q] := 0;
@@ -407,15 +430,34 @@ begin
     top_count[p] := 0;
   end;
   request_credits := REQUEST_CREDITS;
+  for b : bank_t do
+    request_slot[b].valid := false;
+    undefine request_slot[b].queue;
+    request_slot[b].loaded := false;
+  end;
   request_fifo.count := 0;
   undefine request_fifo.slot;
   heartbeat := false;
+  picking := false;
+  undefine picked;
 end;
 
 -- Core clock edge
+-- Request generator pick, made before the clock edge of its cycle
+-- It takes one candidate whenever there is one, in any order.
+ruleset pick : pick_t do
+  rule "request generator picks"
+    !picking & (pick = 3 -> forall q : queue_t do !pick_candidate(q) end) & (pick != 3 -> pick_candidate(pick))
+  ==>
+  begin
+    picking := true;
+    picked := pick;
+  end;
+end;
+
 ruleset choice_0 : choice_t; choice_1 : choice_t; amount : amount_t; fast_first : bank_t do
   rule "core clock"
-    allowed(choice_0, choice_1, amount, fast_first)
+    picking & allowed(choice_0, choice_1, amount, fast_first)
   ==>
   var
     old : array [bank_t] of array [stage_t] of event_t;
@@ -427,6 +469,8 @@ ruleset choice_0 : choice_t; choice_1 : choice_t; amount : amount_t; fast_first 
     offer_valid : array [path_t] of array [bank_t] of boolean;
     requests : array [bank_t] of request_t;
     request_valid : array [bank_t] of boolean;
+    pending_set : array [queue_t] of boolean;
+    issued : array [bank_t] of boolean;
     new_eligible : array [queue_t] of boolean;
     new_in_flight : array [queue_t] of boolean;
     fast : array [bank_t] of boolean;
@@ -460,6 +504,9 @@ ruleset choice_0 : choice_t; choice_1 : choice_t; amount : amount_t; fast_first 
 
     new_eligible := eligible;
     new_in_flight := in_flight;
+    for q2 : queue_t do
+      pending_set[q2] := false;
+    end;
 
     for b : bank_t do
       hold[b] := held(b);
@@ -493,6 +540,7 @@ ruleset choice_0 : choice_t; choice_1 : choice_t; amount : amount_t; fast_first 
         state := request_state(s3_out[b].entry.queued);
         if pipe[b][3].kind = REQUEST then
           if state != s3_out[b].entry.req_state then
+            assert state != last_sent[q] "request repeats the state last sent";
             requests[b].queue := q;
             requests[b].state := state;
             request_valid[b] := true;
@@ -501,10 +549,8 @@ ruleset choice_0 : choice_t; choice_1 : choice_t; amount : amount_t; fast_first 
           else
             request_credits := request_credits + 1;
           end;
-          pending[q] := false;
-          request_busy[q] := false;
         elsif state != s3_out[b].entry.req_state then
-          pending[q] := true;
+          pending_set[q] := true;
         end;
       end;
 
@@ -553,6 +599,7 @@ ruleset choice_0 : choice_t; choice_1 : choice_t; amount : amount_t; fast_first 
       end;
 
       -- S0: read the SRAM unless held
+      issued[b] := false;
       if hold[b] then
         clear_event(pipe[b][1]);
       else
@@ -584,8 +631,7 @@ ruleset choice_0 : choice_t; choice_1 : choice_t; amount : amount_t; fast_first 
             assert selections[q] <= 1 "queue selected twice";
             new_in_flight[q] := true;
           case REQUEST:
-            request_credits := request_credits - 1;
-            request_busy[q] := true;
+            issued[b] := true;
           end;
         end;
       end;
@@ -605,6 +651,38 @@ ruleset choice_0 : choice_t; choice_1 : choice_t; amount : amount_t; fast_first 
 
     eligible := new_eligible;
     in_flight := new_in_flight;
+
+    -- Pending bitmap: clear the cycle after a pick, a set in that cycle wins
+    for b2 : bank_t do
+      if request_slot[b2].loaded then
+        pending[request_slot[b2].queue] := false;
+      end;
+    end;
+    for q2 : queue_t do
+      if pending_set[q2] then
+        pending[q2] := true;
+      end;
+    end;
+
+    -- Request slots: load a pick, empty on issue
+    for b2 : bank_t do
+      if picked != 3 & bank_of(picked) = b2 then
+        request_slot[b2].valid := true;
+        request_slot[b2].queue := picked;
+        request_slot[b2].loaded := true;
+      else
+        request_slot[b2].loaded := false;
+        if issued[b2] then
+          request_slot[b2].valid := false;
+          undefine request_slot[b2].queue;
+        end;
+      end;
+    end;
+    if picked != 3 then
+      request_credits := request_credits - 1;
+    end;
+    picking := false;
+    undefine picked;
 
     -- Offer collectors: writes in bank order, one read a cycle
     -- The merged pick takes each offer one cycle after it reaches the top and
@@ -645,7 +723,7 @@ end;
 
 -- Request output takes a request and returns its credit
 rule "top takes request"
-  request_fifo.count > 0
+  !picking & request_fifo.count > 0
 ==>
 begin
   for i : 0..REQUEST_CREDITS - 1 do
@@ -670,7 +748,8 @@ invariant "eligibility bitmap matches the table"
 
 invariant "request state sent is the table's"
   forall q : queue_t do
-    busy(q) | (sram[q].req_state = last_sent[q] & (pending[q] | sram[q].req_state = request_state(sram[q].queued)))
+    busy(q) | slot_holds(q) |
+    (sram[q].req_state = last_sent[q] & (pending[q] | sram[q].req_state = request_state(sram[q].queued)))
   end;
 
 invariant "source credits conserved"
@@ -685,8 +764,15 @@ invariant "request credits conserved"
 -- Keep a drained state alive, so that the stuttering check flags only a state
 -- that has work left and cannot move.
 rule "drained"
-  drained()
+  !picking & drained()
 ==>
 begin
   heartbeat := !heartbeat;
 end;
+
+cover "a second request event for a queue whose first is in the pipeline"
+  exists q : queue_t do exists older : stage_t do exists younger : stage_t do
+    younger < older &
+    pipe[bank_of(q)][older].kind = REQUEST & pipe[bank_of(q)][older].queue = q &
+    pipe[bank_of(q)][younger].kind = REQUEST & pipe[bank_of(q)][younger].queue = q
+  end end end;

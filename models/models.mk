@@ -39,15 +39,22 @@ $(MODEL_DIR)/%.result: $(MODEL_DIR)/%.verifier
 
 # Each design rule switched off must make its model fail.
 MODEL_MUTANTS := \
-  ring_access:CORE_WAITS_FOR_LOW \
-  ring_access:CORE_DROPS_ON_RING_RESET \
-  ring_access:RING_KEEPS_REQUEST_DATA \
-  ring_access:CORE_KEEPS_RESPONSE_DATA \
+  ring_access:CORE_CONFIRMS \
+  ring_access:CORE_DROPS_ABANDONED \
+  ring_access:RING_CONFIRMS \
   table_pipeline:ROW_SPACING \
   table_pipeline:S2_TAKES_OLDER \
   table_pipeline:S1_FORWARDS \
   table_pipeline:FAST_PATH_CHECKS_IN_FLIGHT \
-  table_pipeline:FAST_PATH_ONE_PER_PATH
+  table_pipeline:FAST_PATH_ONE_PER_PATH \
+  table_pipeline:PICK_NEEDS_EMPTY_SLOT
+
+# Mutants start from the repaired ring handshake, so that each fails for its
+# own rule, and from the pipeline's full queue 0 enqueues, which the one-per-path
+# fast-path counterexample needs. A mutant stops at its first error, so the
+# larger pipeline stays quick.
+MODEL_SELFTEST_SED_ring_access := s/^  RING_CONFIRM_CYCLES : 2;/  RING_CONFIRM_CYCLES : 3;/
+MODEL_SELFTEST_SED_table_pipeline := s/^  ENQUEUE_BUDGET_0 : 1;/  ENQUEUE_BUDGET_0 : 2;/
 
 model-selftest:
 	@mkdir -p $(MODEL_DIR)/selftest
@@ -55,8 +62,9 @@ model-selftest:
 	for mutant in $(MODEL_MUTANTS); do \
 	  name=$${mutant%%:*}; rule=$${mutant##*:}; base=$(MODEL_DIR)/selftest/$${name}_$$rule; \
 	  echo "model-selftest: $$name with $$rule off"; \
-	  sed "s/^\(  $$rule : \)1;/\10;/" models/$$name.m > $$base.m; \
-	  if cmp -s models/$$name.m $$base.m; then echo "model-selftest: no rule $$rule"; failed=1; continue; fi; \
+	  repair='$(MODEL_SELFTEST_SED_ring_access)'; [ $$name = table_pipeline ] && repair='$(MODEL_SELFTEST_SED_table_pipeline)'; \
+	  sed -e "s/^\(  $$rule : \)1;/\10;/" -e "$$repair" models/$$name.m > $$base.m; \
+	  if ! grep -q "^  $$rule : 1;" models/$$name.m; then echo "model-selftest: no rule $$rule"; failed=1; continue; fi; \
 	  flags="--deadlock-detection off"; [ $$name = table_pipeline ] && flags="--deadlock-detection stuttering"; \
 	  rumur $$flags --threads $(MODEL_THREADS) --output $$base.c $$base.m > /dev/null && \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$base $$base.c -lpthread || { failed=1; continue; }; \

@@ -442,8 +442,9 @@ The stretch must outlast the time that the ring side needs to see the core
 reset and drop its request, plus the request synchroniser's delay back into the
 core domain. Otherwise a second core reset that starts as the first one ends
 lets the core side take a request that the ring side has already answered with
-status 10. The ring access model passes with a stretch of 15 and 16 core cycles
-and fails with 14, so the stretch of 16 leaves two core cycles of margin. The
+status 10. The ring access model, with the ring side's confirm repaired (see
+`Findings`_), passes with a stretch of 13 core cycles and fails with 12, so the
+stretch of 16 leaves three core cycles of margin. The
 ring reset must reach the ring nodes for at least two ring edges, so that the
 core side sees it, and its stretch of 11 cycles gives more than that.
 
@@ -787,41 +788,36 @@ table pipeline      two banks, cycle by cycle, with their stages and tables and
 Findings
 --------
 
-With every rule of this specification in place, neither model finds an error
-(ring access 1,434,449 states, table pipeline 570,880 states, in the last run of
-``make model``). Each rule switched off makes its model fail, which
+The ring access model follows the RTL: synchronisers and held words cleared by
+their own domain's reset, the two settle cycles, and the confirm cycles of
+`Access handshake`_. It fails as built (last run of ``make model``, 97,522
+states). When a core reset clears the acknowledge and the read data in the last
+core cycle before the ring edge on which the ring side copies the reply, and
+the first synchroniser stage keeps the old acknowledge and ``core_ready`` for
+that edge, the ring side's two confirm cycles both see the stale value and it
+answers status 01 with read data 0. This is a fault of ``voq_ring_node``. The
+ring side must see the acknowledge on three more edges after the copy, as the
+core side already checks the request, and with that count the model finds no
+error (440,990 states). The table pipeline model finds no error (886,508
+states). Each rule switched off makes its model fail, which
 ``make model-selftest`` repeats. The plan was silent on the points below, and
 the models took these decisions:
 
 * The fast path also needs the queue not in flight and a source credit on its
   path (`Selection and the fast path`_).
-* A request event that finds the state unchanged returns its request credit in
-  S3, and the request generator issues no second request event for a queue
-  whose request event is still in the pipeline.
+* The request generator may issue a second request event for a queue whose
+  first is still in the pipeline. The second reads the entry after the first
+  has written ``req_state``, and sends the newer state or returns its credit.
+  The generator picks only for a bank whose request slot is empty.
 * An access that the core side has already started when the ring reset arrives
   completes, but raises no acknowledge (`Access handshake`_).
-* The core reset stretch of 16 cycles has two core cycles of margin, and the
-  ring reset must last at least two ring edges (`Resets`_).
-* The ring side raises a new request only after the acknowledge has fallen. The
-  model needs this only for a packet of one ring cycle, but it is kept.
-* The seen-low rule needs a request synchroniser that does not count a cleared
-  sample as low, and no access may run from held words that a reset has
-  cleared. The models keep the synchronisers sampling through their own
-  domain's reset and never clear the held words. The RTL clears both with their
-  domain's reset and covers the same cases with the two settle cycles and the
-  two confirm cycles of `Access handshake`_. The models have not been run with
-  that form.
+* With the ring side repaired, the core reset stretch must be at least 13 core
+  cycles, so 16 leaves three cycles of margin (`Resets`_). The seen-low rule,
+  the settle cycles and the wait for the acknowledge to fall each pass alone at
+  16, and are kept because they lower that minimum.
 
 The pipeline model has two banks, so it does not check the offer collector
 depth of 6, which rests on the four-bank rate argument.
-
-The request generator as built clears a queue's pending bit when it picks the
-queue. An event whose S3 finds the state changed after that pick sets the bit
-again, and the generator can then issue a second request event for the queue
-once the bank's request slot is free, even while the first is still in the
-pipeline. The second event reads the entry after the first has written
-``req_state``, so it sends the newer state or returns its credit, but this
-differs from the model's rule and is not model-checked.
 
 Counterexamples as tests
 ------------------------

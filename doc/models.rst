@@ -21,17 +21,18 @@ Runs of ``make model`` and of single models with one constant changed (Rumur 202
 =========================================== ============ ======== =====================================
 run                                         states       time     result
 =========================================== ============ ======== =====================================
-``make model``, ring_access as built        97,522       < 1 s    error: ok with a stale or cleared reply
+ring_access as frozen, confirm cycles 2     97,522       < 1 s    error: ok with a stale or cleared reply
+``make model``, ring_access                 440,990      4 s      no error
 ``make model``, table_pipeline              886,508      47 s     no error
-ring_access, ``RING_CONFIRM_CYCLES`` 3      440,990      4 s      no error
 ring_access, as above, stretch 13           not logged   5 s      no error
 ring_access, as above, stretch 12           39,221       < 1 s    error: error for a write whose effect stands
 table_pipeline, ``ENQUEUE_BUDGET_0`` 2      4,400,806    263 s    no error
 ``make model-selftest``                     9 mutants    55 s     each mutant fails as listed below
 =========================================== ============ ======== =====================================
 
-``make model`` therefore fails on the ring access model as built, which is a fault of the RTL (see
-`Counterexamples`_). The table pipeline model at its full queue 0 enqueues (2 bytes) finished in 263 s,
+``make model`` failed on the ring access model as the RTL was frozen, which was a fault of the RTL (see
+`Counterexamples`_). The ring node now confirms the acknowledge on three edges after the copy, the model's
+``RING_CONFIRM_CYCLES`` follows it, and ``make model`` passes. The table pipeline model at its full queue 0 enqueues (2 bytes) finished in 263 s,
 too close to the five-minute limit on a shared machine, so ``make model`` runs it with 1 byte. In both
 pipeline runs the cover property for a second request event of a queue whose first is still in the
 pipeline was reached (76,210 and 9,580 states).
@@ -63,7 +64,7 @@ allows.
 
 The ring side captures a packet over three ring edges, raises the request when it sees the acknowledge low
 and the core ready, copies the reply on its first edge with the acknowledge high, and answers with status 01
-after ``RING_CONFIRM_CYCLES`` (2) more edges with the acknowledge high. It answers with status 10 when it
+after ``RING_CONFIRM_CYCLES`` (3) more edges with the acknowledge high. It answers with status 10 when it
 sees ``core_ready`` low, or the acknowledge fall after the copy. The core side counts ``settle`` for two
 edges after its reset, notes every low request once settled, copies the request word when it sees the
 request and ``ring_ready`` high after a low, runs the access after ``CORE_CONFIRM_CYCLES`` (2) more edges
@@ -195,11 +196,11 @@ The plan was silent on these points. The models take the choice below, and the R
 Counterexamples
 ---------------
 
-Ring access as built
-~~~~~~~~~~~~~~~~~~~~
+Ring access as frozen
+~~~~~~~~~~~~~~~~~~~~~
 
-``make model`` fails on the ring access model with the RTL's two ring-side confirm cycles. This is a fault
-of ``voq_ring_node``: the ring side can answer a read with status 01 and data that a core reset has cleared.
+``make model`` failed on the ring access model with the frozen RTL's two ring-side confirm cycles. This was
+a fault of ``voq_ring_node``: the ring side can answer a read with status 01 and data that a core reset has cleared.
 Four threads search at once, so the states explored before the error and the trace vary from run to run.
 The trace below is from a run that stopped after 56,458 states, and the last run's trace is the same case. R1 is the ring edge that takes the first byte, and core edges are counted from the
 first edge after R1.
@@ -230,8 +231,8 @@ The ring side's three looks at the acknowledge, at R8, R9 and R10, are the first
 and R8. The first sample that must show the acknowledge low is the one of R9, which the ring side never
 waits for. With
 ``RING_CONFIRM_CYCLES`` 3 (respond when ``ring_confirm`` reaches ``SYNC_STAGES`` + 1) the model finds no
-error. Without the stale first-stage value on the acknowledge the model passes as built (372,632 states), so
-a plain RTL simulation cannot show the fault.
+error, and the RTL now has that count. Without the stale first-stage value on the acknowledge the model
+passed the frozen RTL (372,632 states), so a plain RTL simulation cannot show the fault.
 
 Reset stretch of 12
 ~~~~~~~~~~~~~~~~~~~

@@ -370,8 +370,8 @@ the acknowledge is high.
 #. On ``reg_done`` the core side stores the read data and error flag and raises
    the acknowledge.
 #. The ring side copies the reply when it sees the acknowledge, holds the
-   request for two more cycles with the acknowledge still high, then drops the
-   request and queues the response.
+   request for three more cycles with the acknowledge still high, then drops
+   the request and queues the response.
 #. The core side drops the acknowledge when it sees the request low, and the
    ring side sends the response in the first cycle in which ``ring_in_frame`` is
    low.
@@ -379,8 +379,10 @@ the acknowledge is high.
 Each synchroniser, and each held word, is cleared by its own domain's
 synchronous reset. A reset therefore clears a held word together with the
 request or acknowledge that qualifies it, and the far side sees the handshake
-signal fall two synchroniser cycles later. The two confirm cycles in steps 2
-and 4 cover that delay, so a word that a reset has cleared is never used. After
+signal fall two synchroniser cycles later, or three when the first stage
+resolves to the old value on the edge after the reset. The confirm cycles in
+steps 2 and 4 cover that delay, so a word that a reset has cleared is never
+used. After
 a core reset the core side also ignores the synchronised request for two cycles,
 until its synchroniser holds real samples, so that a cleared synchroniser cannot
 count as having seen the request low.
@@ -398,13 +400,14 @@ Ring timing
 -----------
 
 From the first byte of a request at a node's input to the first byte of its
-response at that node's output, a register access takes 17 ``ring_clk`` cycles
-when the register block answers one core cycle after ``reg_valid``. This was
-measured with the node alone at eight phases of the two clocks and did not vary.
+response at that node's output, a register access takes 18 ``ring_clk`` cycles
+when the register block answers one core cycle after ``reg_valid``. The node
+alone took 17 at eight phases of the two clocks, without variation, before
+the ring side's third confirm cycle was added, which adds exactly one.
 Each further core cycle of register latency adds about 0.28 ``ring_clk`` cycles.
 A forwarded byte takes one cycle at each of the ten register stages between
 ``ring_in`` and ``ring_out`` (input register, top node, two stages for each slice,
-output stage), so an access takes about 26 ``ring_clk`` cycles from pin to pin,
+output stage), so an access takes about 27 ``ring_clk`` cycles from pin to pin,
 whichever node it addresses. A table access adds the bank pipeline, and a fill
 takes about 262 core cycles for the whole access.
 
@@ -889,15 +892,15 @@ Findings
 
 The ring access model follows the RTL: synchronisers and held words cleared by
 their own domain's reset, the two settle cycles, and the confirm cycles of
-`Access handshake`_. It fails as built (last run of ``make model``, 97,522
-states). When a core reset clears the acknowledge and the read data in the last
-core cycle before the ring edge on which the ring side copies the reply, and
-the first synchroniser stage keeps the old acknowledge and ``core_ready`` for
-that edge, the ring side's two confirm cycles both see the stale value and it
-answers status 01 with read data 0. This is a fault of ``voq_ring_node``. The
-ring side must see the acknowledge on three more edges after the copy, as the
-core side already checks the request, and with that count the model finds no
-error (440,990 states). The table pipeline model finds no error (886,508
+`Access handshake`_. It failed on the RTL as frozen (97,522 states). When a core
+reset clears the acknowledge and the read data in the last core cycle before
+the ring edge on which the ring side copies the reply, and the first
+synchroniser stage keeps the old acknowledge and ``core_ready`` for that edge,
+the ring side's two confirm cycles both saw the stale value and it answered
+status 01 with read data 0. This was a fault of ``voq_ring_node``. The ring side
+now sees the acknowledge on three more edges after the copy, as the core side
+already checks the request, and with that count the model finds no error
+(440,990 states). The table pipeline model finds no error (886,508
 states). Each rule switched off makes its model fail, which
 ``make model-selftest`` repeats. The plan was silent on the points below, and
 the models took these decisions:

@@ -49,11 +49,9 @@ MODEL_MUTANTS := \
   table_pipeline:FAST_PATH_ONE_PER_PATH \
   table_pipeline:PICK_NEEDS_EMPTY_SLOT
 
-# Mutants start from the repaired ring handshake, so that each fails for its
-# own rule, and from the pipeline's full queue 0 enqueues, which the one-per-path
-# fast-path counterexample needs. A mutant stops at its first error, so the
-# larger pipeline stays quick.
-MODEL_SELFTEST_SED_ring_access := s/^  RING_CONFIRM_CYCLES : 2;/  RING_CONFIRM_CYCLES : 3;/
+# Pipeline mutants start from the full queue 0 enqueues, which the
+# one-per-path fast-path counterexample needs. A mutant stops at its first
+# error, so the larger pipeline stays quick.
 MODEL_SELFTEST_SED_table_pipeline := s/^  ENQUEUE_BUDGET_0 : 1;/  ENQUEUE_BUDGET_0 : 2;/
 
 model-selftest:

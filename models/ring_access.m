@@ -10,7 +10,7 @@ const
   RESET_STRETCH : 16;
   RING_RESET_EDGES : 2;
   CORE_CONFIRM_CYCLES : 2;
-  RING_CONFIRM_CYCLES : 2;
+  RING_CONFIRM_CYCLES : 3;
   SETTLE_CYCLES : 2;
 
   -- Design rules, each 1 in the design. The self-test sets each of the last

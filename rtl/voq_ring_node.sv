@@ -212,9 +212,11 @@ module voq_ring_node
                 packet_body[31:0] <= reply_data;
               end
             end
-            // Hold the request until the acknowledge has been seen for two more
-            // cycles, so a core reset during the capture above is never missed.
-            if (ring_confirm == 2'(SYNC_STAGES)) begin
+            // Hold the request until the acknowledge has been seen for three
+            // more cycles, so a core reset during the capture above is never
+            // missed, even when the first synchroniser stage resolves to the
+            // old acknowledge on the edge after the reset.
+            if (ring_confirm == 2'(SYNC_STAGES + 1)) begin
               request <= 1'b0;
               ring_state <= RING_RESPOND;
             end else begin

@@ -191,7 +191,7 @@ $(CORE_BUILD)/6_final.odb: $(CORE_BUILD)/6_final.key
 	$(call run_stage,flow/core/route.tcl,$(CORE_BUILD)/logs/5_route.log)
 	$(call draw,$(CORE_BUILD)/6_final.def,$(CORE_BUILD)/reports,$(SLICE_ABSTRACT)/voq_slice.lef,routed)
 	klayout -zz -r flow/congestion_picture.py -rd def_file=$(CORE_BUILD)/6_final.def -rd lef_file=$(SLICE_ABSTRACT)/voq_slice.lef \
-	  -rd report=$(CORE_BUILD)/reports/congestion_route.rpt -rd out_file=$(CORE_BUILD)/reports/congestion_route.png \
+	  -rd report=$(CORE_BUILD)/reports/congestion_repaired.rpt -rd out_file=$(CORE_BUILD)/reports/route_overflow.png \
 	  > $(CORE_BUILD)/logs/6_congestion.log 2>&1 || { tail -20 $(CORE_BUILD)/logs/6_congestion.log; exit 1; }
 
 $(CORE_BUILD)/5_route.odb $(CORE_BUILD)/6_final.def $(CORE_BUILD)/6_final.v $(CORE_BUILD)/6_final.spef: $(CORE_BUILD)/6_final.odb

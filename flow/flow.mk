@@ -41,6 +41,14 @@ define draw
 	  || { tail -20 $(2)/picture.log; exit 1; }
 endef
 
+# $(call write_views,SCRIPT,LOG_FOLDER): abstract and timing views, one session a corner
+define write_views
+	for corner in SS FF TT; do \
+	  CORNER=$$corner DRIVER_FREE=1 $(PNR) $(1) > $(2)/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(2)/abstract_$$corner.log; exit 1; }; \
+	done
+endef
+
 # Slice floorplan: outline, SRAMs, taps, pins and scan flops
 SLICE_FLOORPLAN_INPUTS = $(SLICE_BUILD)/1_synth.v $(SLICE_SDC) flow/slice/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
 
@@ -114,16 +122,14 @@ eco-slice:
 	@grep -E '^== |^  ' $(SLICE_BUILD)/logs/eco.log || true
 
 # Slice abstract and timing views from the routed slice, one session a corner
-SLICE_ABSTRACT_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_SDC) flow/slice/abstract.tcl $(FLOW_COMMON)
+SLICE_ABSTRACT_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_SDC) flow/slice/abstract.tcl flow/abstract.tcl \
+  $(FLOW_COMMON)
 
 $(SLICE_ABSTRACT)/abstract.key: FORCE | $(SLICE_BUILD)/6_final.odb
 	$(call content_key,$(SLICE_ABSTRACT_INPUTS),$(FLOW_THREADS))
 
 $(SLICE_ABSTRACT)/voq_slice.lef: $(SLICE_ABSTRACT)/abstract.key
-	for corner in SS FF TT; do \
-	  CORNER=$$corner DRIVER_FREE=1 $(PNR) flow/slice/abstract.tcl > $(SLICE_BUILD)/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -30 $(SLICE_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,flow/slice/abstract.tcl,$(SLICE_BUILD)/logs)
 
 $(SLICE_ABSTRACT)/voq_slice_SS.lib $(SLICE_ABSTRACT)/voq_slice_FF.lib $(SLICE_ABSTRACT)/voq_slice_TT.lib \
   $(SLICE_ABSTRACT)/voq_slice_SS.latency: $(SLICE_ABSTRACT)/voq_slice.lef
@@ -205,8 +211,22 @@ $(CORE_BUILD)/6_final.gds: $(CORE_BUILD)/gds.key
 	  -rd out_file=$(CORE_BUILD)/reports/core_small.png -rd width=600 > $(CORE_BUILD)/logs/6_picture.log 2>&1 \
 	  || { tail -20 $(CORE_BUILD)/logs/6_picture.log; exit 1; }
 
+# Core abstract and timing views from the routed core, one session a corner
+CORE_ABSTRACT := $(CORE_BUILD)/abstract
+CORE_ABSTRACT_INPUTS = $(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.spef $(CORE_SDC) $(SLICE_ABSTRACT)/voq_slice.lef \
+  $(foreach corner,SS FF TT,$(SLICE_ABSTRACT)/voq_slice_$(corner).lib) flow/core/abstract.tcl flow/abstract.tcl $(FLOW_COMMON)
+
+$(CORE_ABSTRACT)/abstract.key: FORCE | $(CORE_BUILD)/6_final.odb
+	$(call content_key,$(CORE_ABSTRACT_INPUTS),$(FLOW_THREADS))
+
+$(CORE_ABSTRACT)/voq_core.lef: $(CORE_ABSTRACT)/abstract.key
+	$(call write_views,flow/core/abstract.tcl,$(CORE_BUILD)/logs)
+
+$(foreach corner,SS FF TT,$(CORE_ABSTRACT)/voq_core_$(corner).lib $(CORE_ABSTRACT)/voq_core_$(corner).latency): \
+  $(CORE_ABSTRACT)/voq_core.lef
+
 .PHONY: floorplan-slice pdn-slice place-slice cts-slice route-slice gds-slice abstract-slice ci-place-slice
-.PHONY: floorplan-core pdn-core place-core cts-core route-core gds-core
+.PHONY: floorplan-core pdn-core place-core cts-core route-core gds-core abstract-core
 floorplan-slice: $(SLICE_BUILD)/2_floorplan.odb
 pdn-slice: $(SLICE_BUILD)/2_pdn.odb
 place-slice: $(SLICE_BUILD)/3_place.odb
@@ -221,3 +241,4 @@ place-core: $(CORE_BUILD)/3_place.odb
 cts-core: $(CORE_BUILD)/4_cts.odb
 route-core: $(CORE_BUILD)/6_final.odb
 gds-core: $(CORE_BUILD)/6_final.gds
+abstract-core: $(CORE_ABSTRACT)/voq_core.lef

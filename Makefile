@@ -157,6 +157,7 @@ bench: $(BENCH_BUILD)/bench.pass
 # Protocol models
 -include models/models.mk
 -include scripts/checks.mk
+include scripts/handoff.mk
 ifeq ($(wildcard models/models.mk),)
 .PHONY: model
 model:
@@ -214,7 +215,7 @@ ci-core: ci-slice
 
 # Full rebuild and sign-off of every level, one sign-off run at a time
 # SIGNOFF_FLAGS passes options to both runs, such as --record or -j.
-SIGNOFF_PREREQUISITES ?= $(SLICE_BUILD)/6_final.gds $(CORE_BUILD)/6_final.gds
+SIGNOFF_PREREQUISITES ?= $(SLICE_BUILD)/6_final.gds $(CORE_BUILD)/6_final.gds $(HANDOFF_VIEWS)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff

@@ -44,6 +44,15 @@ fails = "bench:run/test=workload"
 sources.VDD = [["M9", 7.000, 17.000], ["M9", 17.000, 17.000], ["M9", 47.000, 17.000], ["M9", 57.000, 17.000], ["M9", 87.000, 17.000], ["M9", 97.000, 17.000], ["M9", 127.000, 17.000], ["M9", 137.000, 17.000], ["M9", 167.000, 17.000], ["M9", 177.000, 17.000], ["M9", 207.000, 17.000], ["M9", 217.000, 17.000], ["M9", 247.000, 17.000], ["M9", 257.000, 17.000], ["M9", 7.000, 57.000], ["M9", 17.000, 57.000], ["M9", 47.000, 57.000], ["M9", 57.000, 57.000], ["M9", 87.000, 57.000], ["M9", 97.000, 57.000], ["M9", 127.000, 57.000], ["M9", 137.000, 57.000], ["M9", 167.000, 57.000], ["M9", 177.000, 57.000], ["M9", 207.000, 57.000], ["M9", 217.000, 57.000], ["M9", 247.000, 57.000], ["M9", 257.000, 57.000], ["M9", 7.000, 97.000], ["M9", 17.000, 97.000], ["M9", 47.000, 97.000], ["M9", 57.000, 97.000], ["M9", 87.000, 97.000], ["M9", 97.000, 97.000], ["M9", 127.000, 97.000], ["M9", 137.000, 97.000], ["M9", 167.000, 97.000], ["M9", 177.000, 97.000], ["M9", 207.000, 97.000], ["M9", 217.000, 97.000], ["M9", 247.000, 97.000], ["M9", 257.000, 97.000], ["M9", 7.000, 137.000], ["M9", 17.000, 137.000], ["M9", 47.000, 137.000], ["M9", 57.000, 137.000], ["M9", 87.000, 137.000], ["M9", 97.000, 137.000], ["M9", 127.000, 137.000], ["M9", 137.000, 137.000], ["M9", 167.000, 137.000], ["M9", 177.000, 137.000], ["M9", 207.000, 137.000], ["M9", 217.000, 137.000], ["M9", 247.000, 137.000], ["M9", 257.000, 137.000], ["M9", 7.000, 177.000], ["M9", 17.000, 177.000], ["M9", 47.000, 177.000], ["M9", 57.000, 177.000], ["M9", 87.000, 177.000], ["M9", 97.000, 177.000], ["M9", 127.000, 177.000], ["M9", 137.000, 177.000], ["M9", 167.000, 177.000], ["M9", 177.000, 177.000], ["M9", 207.000, 177.000], ["M9", 217.000, 177.000], ["M9", 247.000, 177.000], ["M9", 257.000, 177.000], ["M9", 7.000, 217.000], ["M9", 17.000, 217.000], ["M9", 47.000, 217.000], ["M9", 57.000, 217.000], ["M9", 87.000, 217.000], ["M9", 97.000, 217.000], ["M9", 127.000, 217.000], ["M9", 137.000, 217.000], ["M9", 167.000, 217.000], ["M9", 177.000, 217.000], ["M9", 207.000, 217.000], ["M9", 217.000, 217.000], ["M9", 247.000, 217.000], ["M9", 257.000, 217.000]]
 sources.VSS = [["M9", 22.000, 32.000], ["M9", 22.000, 42.000], ["M9", 32.000, 32.000], ["M9", 32.000, 42.000], ["M9", 62.000, 32.000], ["M9", 62.000, 42.000], ["M9", 72.000, 32.000], ["M9", 72.000, 42.000], ["M9", 102.000, 32.000], ["M9", 102.000, 42.000], ["M9", 112.000, 32.000], ["M9", 112.000, 42.000], ["M9", 142.000, 32.000], ["M9", 142.000, 42.000], ["M9", 152.000, 32.000], ["M9", 152.000, 42.000], ["M9", 182.000, 32.000], ["M9", 182.000, 42.000], ["M9", 192.000, 32.000], ["M9", 192.000, 42.000], ["M9", 222.000, 32.000], ["M9", 222.000, 42.000], ["M9", 232.000, 32.000], ["M9", 232.000, 42.000], ["M9", 262.000, 32.000], ["M9", 262.000, 42.000], ["M9", 272.000, 32.000], ["M9", 272.000, 42.000], ["M9", 22.000, 72.000], ["M9", 22.000, 82.000], ["M9", 32.000, 72.000], ["M9", 32.000, 82.000], ["M9", 62.000, 72.000], ["M9", 62.000, 82.000], ["M9", 72.000, 72.000], ["M9", 72.000, 82.000], ["M9", 102.000, 72.000], ["M9", 102.000, 82.000], ["M9", 112.000, 72.000], ["M9", 112.000, 82.000], ["M9", 142.000, 72.000], ["M9", 142.000, 82.000], ["M9", 152.000, 72.000], ["M9", 152.000, 82.000], ["M9", 182.000, 72.000], ["M9", 182.000, 82.000], ["M9", 192.000, 72.000], ["M9", 192.000, 82.000], ["M9", 222.000, 72.000], ["M9", 222.000, 82.000], ["M9", 232.000, 72.000], ["M9", 232.000, 82.000], ["M9", 262.000, 72.000], ["M9", 262.000, 82.000], ["M9", 272.000, 72.000], ["M9", 272.000, 82.000], ["M9", 22.000, 112.000], ["M9", 22.000, 122.000], ["M9", 32.000, 112.000], ["M9", 32.000, 122.000], ["M9", 62.000, 112.000], ["M9", 62.000, 122.000], ["M9", 72.000, 112.000], ["M9", 72.000, 122.000], ["M9", 102.000, 112.000], ["M9", 102.000, 122.000], ["M9", 112.000, 112.000], ["M9", 112.000, 122.000], ["M9", 142.000, 112.000], ["M9", 142.000, 122.000], ["M9", 152.000, 112.000], ["M9", 152.000, 122.000], ["M9", 182.000, 112.000], ["M9", 182.000, 122.000], ["M9", 192.000, 112.000], ["M9", 192.000, 122.000], ["M9", 222.000, 112.000], ["M9", 222.000, 122.000], ["M9", 232.000, 112.000], ["M9", 232.000, 122.000], ["M9", 262.000, 112.000], ["M9", 262.000, 122.000], ["M9", 272.000, 112.000], ["M9", 272.000, 122.000], ["M9", 22.000, 152.000], ["M9", 22.000, 162.000], ["M9", 32.000, 152.000], ["M9", 32.000, 162.000], ["M9", 62.000, 152.000], ["M9", 62.000, 162.000], ["M9", 72.000, 152.000], ["M9", 72.000, 162.000], ["M9", 102.000, 152.000], ["M9", 102.000, 162.000], ["M9", 112.000, 152.000], ["M9", 112.000, 162.000], ["M9", 142.000, 152.000], ["M9", 142.000, 162.000], ["M9", 152.000, 152.000], ["M9", 152.000, 162.000], ["M9", 182.000, 152.000], ["M9", 182.000, 162.000], ["M9", 192.000, 152.000], ["M9", 192.000, 162.000], ["M9", 222.000, 152.000], ["M9", 222.000, 162.000], ["M9", 232.000, 152.000], ["M9", 232.000, 162.000], ["M9", 262.000, 152.000], ["M9", 262.000, 162.000], ["M9", 272.000, 152.000], ["M9", 272.000, 162.000], ["M9", 22.000, 192.000], ["M9", 22.000, 202.000], ["M9", 32.000, 192.000], ["M9", 32.000, 202.000], ["M9", 62.000, 192.000], ["M9", 62.000, 202.000], ["M9", 72.000, 192.000], ["M9", 72.000, 202.000], ["M9", 102.000, 192.000], ["M9", 102.000, 202.000], ["M9", 112.000, 192.000], ["M9", 112.000, 202.000], ["M9", 142.000, 192.000], ["M9", 142.000, 202.000], ["M9", 152.000, 192.000], ["M9", 152.000, 202.000], ["M9", 182.000, 192.000], ["M9", 182.000, 202.000], ["M9", 192.000, 192.000], ["M9", 192.000, 202.000], ["M9", 222.000, 192.000], ["M9", 222.000, 202.000], ["M9", 232.000, 192.000], ["M9", 232.000, 202.000], ["M9", 262.000, 192.000], ["M9", 262.000, 202.000], ["M9", 272.000, 192.000], ["M9", 272.000, 202.000]]
 
+# Hand-off views, written by make handoff from the routed core
+[[rebuilt]]
+committed = "handoff/voq_core.lef"
+built = "build/handoff/voq_core.lef"
+
+[[rebuilt]]
+committed = "handoff/voq_core_*.lib"
+built = "build/handoff/voq_core_*.lib"
+
 # Scan is swapped in and stitched by the layout scripts
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

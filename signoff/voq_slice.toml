@@ -48,6 +48,15 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# Hand-off views, written by make handoff from the routed slice
+[[rebuilt]]
+committed = "handoff/voq_slice.lef"
+built = "build/handoff/voq_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/voq_slice_*.lib"
+built = "build/handoff/voq_slice_*.lib"
+
 # Scan is swapped in and stitched by the layout scripts
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -181,3 +181,28 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
+
+# Stated figures on the final netlists
+#
+# The bench runs on the routed core, whose slice instances are bound to the
+# routed slice, with the cell models and the SRAM model. Every register and
+# memory starts from a random value, as on silicon, and the bench judges
+# nothing before the first reset has acted. Each run must end in BENCH PASS.
+FIGURES_DIR := $(CHECKS)/figures
+FIGURE_RUNS := +test=workload;+test=latency;+test=loop
+FIGURE_SEED ?= 1
+FIGURE_SOURCES = $(CHECK_MODELS) $(FIGURES_DIR)/voq_slice.v $(FIGURES_DIR)/voq_core.v rtl/voq_pkg.sv
+FIGURE_OPTIONS := --x-initial unique --x-assign unique -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -MAKEFLAGS OPT_FAST=-O1
+
+.PHONY: netlist-figures
+netlist-figures: $(CELL_MODELS)
+	@mkdir -p $(FIGURES_DIR)
+	@for level in voq_slice voq_core; do \
+	  source=build/$$level/6_final.v; \
+	  test -f $$source || { echo "netlist figures: $$source is missing"; exit 1; }; \
+	  cmp -s $$source $(FIGURES_DIR)/$$level.v || cp $$source $(FIGURES_DIR)/$$level.v; \
+	done
+	BENCH_SOURCES='$(FIGURE_SOURCES)' BENCH_OPTIONS='$(FIGURE_OPTIONS)' BENCH_RUNS='$(FIGURE_RUNS)' \
+	  BENCH_RUN_OPTIONS='+verilator+rand+reset+2 +verilator+seed+$(FIGURE_SEED)' \
+	  tclsh scripts/bench.tcl $(BENCH_DESIGN) $(FIGURES_DIR) $(THREADS) ''

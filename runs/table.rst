@@ -34,7 +34,8 @@ The records are the slice and core routing records, the core electrical
 record, the core grid and drc record, the sign-off records of the frozen
 build, the record of the gate-level, test-mode and spine-station fixes
 (core-fixes), and the record of ``make signoff`` from a clean checkout
-(clean-signoff), and the record of the slice sized by its rows (slice-rows),
-all of 2026-12-21. "n.r." marks a figure that the run did not report. The
+(clean-signoff), the record of the slice sized by its rows (slice-rows), and
+the record of the hand-off views and the figures on the final netlists
+(handoff), which ran no layout stage, all of 2026-12-21. "n.r." marks a figure that the run did not report. The
 core's overflow of 90 and 250 gcell edges lies over the adjusted capacity
 only; no edge is short of real tracks.

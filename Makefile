@@ -231,4 +231,4 @@ signoff: $(SIGNOFF_PREREQUISITES)
 
 .PHONY: clean
 clean:
-	rm -rf $(SLICE_BUILD) $(CORE_BUILD) $(BENCH_BUILD)
+	rm -rf $(SLICE_BUILD) $(CORE_BUILD) $(BENCH_BUILD) $(HANDOFF)

@@ -1709,6 +1709,86 @@ module voq_tb;
     $display("grant_flood: every bank flooded in turn, %0d queues drained exactly", flooded.size());
   endtask
 
+  // Flood one queue with grants on both paths, one a cycle each. They merge,
+  // so the bank takes that row every second cycle and holds every other event
+  // of the row back in the cycles between. A report, a request and a table
+  // read of the same queue must still get through while the flood runs.
+  task automatic flood_own_row();
+    int queue;
+    bit flooding;
+    longint started;
+    longint taken_edge;
+    int commands_before;
+    int requests_before;
+    longint reports_before;
+    int command_delay;
+    int request_delay;
+    int idle_read;
+    int flood_read;
+    queue = queue_of(3, 1, 90);
+
+    // Time a table read of the idle slice
+    started = cycle;
+    reg_write(4, SL_TBL_CMD, 32'(queue / SLICES));
+    idle_read = int'(cycle - started);
+    table_shadow_valid[3] = 0;
+
+    flooding = 1;
+    command_delay = -1;
+    request_delay = -1;
+    flood_read = -1;
+    fork
+      begin
+        for (int i = 0; i < 600 && flooding; i++) begin
+          send_fgrant(queue, 50);
+          send_lgrant(queue, 50);
+          cycles(1);
+        end
+        flooding = 0;
+      end
+      begin
+        cycles(30);
+        commands_before = command_count[queue];
+        requests_before = request_count[queue];
+        reports_before = enq_taken_for[queue];
+        send_enqueue(queue, 1000);
+        while (enq_taken_for[queue] == reports_before)
+          @(posedge core_clk);
+        taken_edge = cycle;
+        while ((command_delay < 0 || request_delay < 0) && cycle - taken_edge <= 100) begin
+          @(posedge core_clk);
+          if (command_delay < 0 && command_count[queue] != commands_before)
+            command_delay = int'(cycle - taken_edge);
+          if (request_delay < 0 && request_count[queue] != requests_before)
+            request_delay = int'(cycle - taken_edge);
+        end
+
+        // Time a table read of the flooded queue
+        started = cycle;
+        reg_write(4, SL_TBL_CMD, 32'(queue / SLICES));
+        flood_read = flooding ? int'(cycle - started) : -1;
+        table_shadow_valid[3] = 0;
+        flooding = 0;
+      end
+    join
+    $display("grant_flood: queue %0d under a flood of its own row: command %0d and request %0d cycles after its report,",
+             queue, command_delay, request_delay);
+    $display("grant_flood: table read %0d cycles (idle %0d)", flood_read, idle_read);
+    // A waiting event is urgent after 15 counted cycles, and here its count
+    // can advance only in every second cycle
+    if (command_delay < 0 || command_delay > 60)
+      fail($sformatf("report to queue %0d under a flood of its own row gave no command within 60 cycles", queue));
+    if (request_delay < 0)
+      fail($sformatf("report to queue %0d under a flood of its own row gave no request within 100 cycles", queue));
+    if (flood_read < 0)
+      fail($sformatf("table read of queue %0d not answered while its own row was flooded", queue));
+    else if (flood_read > idle_read + 60)
+      fail($sformatf("table read of queue %0d under a flood of its own row took %0d cycles, idle %0d", queue,
+                     flood_read, idle_read));
+    wait_quiet(QUIET_CYCLES, 5000, "own row flood");
+    check_entry(queue);
+  endtask
+
   // Refill each slice while grants wait for it. Each 8-entry grant buffer
   // takes grants for 8 queues, merges a repeated grant and drops the grant
   // for a ninth queue, so every slice counts exactly one drop a path.
@@ -1874,6 +1954,7 @@ module voq_tb;
     check_entry(single);
     foreach (others[k])
       check_entry(others[k]);
+    flood_own_row();
     flood_every_bank();
     final_checks(0);
   endtask

@@ -70,6 +70,7 @@
       "+test=hazards",
       "+test=backpressure",
       "+test=shaping",
+      "+test=shaping_ports",
       "+test=grant_flood",
       "+test=errors",
       "+test=core_reset",

@@ -1659,6 +1659,242 @@ module voq_tb;
     $display("shaping: exact bucket of port 2 done");
   endtask
 
+  // Many ports of one slice shaped to rate 0
+
+  localparam int HELD_SLICE = 2;
+  localparam int OPEN_PORT = 5;
+  localparam int HELD_PHASES = 3;
+  localparam int HELD_PORTS[HELD_PHASES] = '{2, 8, 15};
+  localparam int SHAPE_ORDER[PORTS - 1] = '{3, 12, 0, 7, 9, 14, 1, 10, 2, 4, 6, 8, 11, 13, 15};
+
+  // Commands that wait when a port becomes shaped are picked within its
+  // burst, which must therefore hold 12 quanta of the default 2,048 bytes
+  localparam int HELD_BURST = 12 * 2048;
+
+  // Each slice takes a quarter of the picks while only local offers wait
+  localparam real OPEN_RATE = 0.25;
+  localparam real OPEN_RATE_LOW = 0.24;
+
+  int open_queues[$];
+  bit feeding = 0;
+
+  // Queue k of a port in the shaped slice
+  function automatic int port_queue(int port, int k);
+    return (port + PORTS * k) * SLICES + HELD_SLICE;
+  endfunction
+
+  // Keep every open queue backlogged and in credit
+  task automatic feed_open_queues();
+    int next;
+    next = 0;
+    while (feeding) begin
+      int queue;
+      queue = open_queues[next];
+      next = (next + 1) % open_queues.size();
+      if (enq_pending.size() == 0 && !enq_holding && model.queued[queue] < 24000)
+        send_enqueue(queue, 16000);
+      if (lgrant_pending.size() == 0 && model.credit[queue] < 40000)
+        send_lgrant(queue, 40000);
+      cycles(1);
+    end
+  endtask
+
+  // Commands a cycle of each slice on ports that are not shaped, from the
+  // window's start to now, and the lowest rate so far
+  function automatic real close_window(longint start, bit held[PORTS], int shaped, real worst);
+    int count[SLICES];
+    real rate[SLICES];
+    count = '{default: 0};
+    foreach (command_log[i]) begin
+      int queue;
+      queue = command_log[i].queue;
+      if (command_log[i].taken_edge < start)
+        continue;
+      if (queue % SLICES == HELD_SLICE && held[model.port[queue]])
+        continue;
+      count[queue % SLICES]++;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      rate[s] = real'(count[s]) / real'(cycle - start);
+      if (rate[s] < worst)
+        worst = rate[s];
+    end
+    $display("shaping_ports: %0d ports shaped, cycles %0d to %0d, open ports %0.4f %0.4f %0.4f %0.4f a cycle",
+             shaped, start, cycle, rate[0], rate[1], rate[2], rate[3]);
+    return worst;
+  endfunction
+
+  // Rate 0 and a burst of 12 quanta for ports that are not yet shaped
+  task automatic shape_at_rate_zero(int first, int last);
+    for (int k = first; k < last; k++) begin
+      reg_write(0, TOP_RATE + SHAPE_ORDER[k], 0);
+      reg_write(0, TOP_BURST + SHAPE_ORDER[k], HELD_BURST);
+    end
+  endtask
+
+  // Bytes of the shaped slice's commands for one port, over a window
+  function automatic longint port_bytes(int port, longint start, longint stop);
+    longint bytes;
+    bytes = 0;
+    foreach (command_log[i])
+      if (command_log[i].taken_edge >= start && command_log[i].taken_edge < stop &&
+          command_log[i].queue % SLICES == HELD_SLICE && model.port[command_log[i].queue] == port)
+        bytes += command_log[i].bytes;
+    return bytes;
+  endfunction
+
+  // Last command of the shaped slice for any of the given ports
+  function automatic longint last_port_command(bit ports[PORTS]);
+    for (int i = command_log.size() - 1; i >= 0; i--)
+      if (command_log[i].queue % SLICES == HELD_SLICE && ports[model.port[command_log[i].queue]])
+        return command_log[i].taken_edge;
+    return -1;
+  endfunction
+
+  task automatic test_shaping_ports();
+    bit held[PORTS];
+    bit fresh[PORTS];
+    longint window_start;
+    longint enabled_edge[PORTS];
+    longint silent_edge[PORTS];
+    longint lift_edge;
+    real worst;
+    int late_queues[$];
+    int shaped;
+    bring_up();
+
+    // Every queue enabled and local, the shaped slice with its port from the index
+    fill_slice(HELD_SLICE, 0, 0, 1, 1, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s == HELD_SLICE)
+        continue;
+      set_table_registers(s, 0, 0, control_word(1, 1, OPEN_PORT, 0));
+      model.fill(s, 0, 0, 1, 1, OPEN_PORT, 0, 0);
+      reg_write(s + 1, SL_TBL_FILL, 32'h1);
+    end
+
+    // Offers for a held port can wait in a source queue for the whole run
+    model.exact_window = 100000;
+
+    // Four queues of the open port in each slice
+    for (int k = 0; k < 4; k++) begin
+      open_queues.push_back(port_queue(OPEN_PORT, k));
+      for (int s = 0; s < SLICES; s++)
+        if (s != HELD_SLICE)
+          open_queues.push_back(queue_of(s, k, 10));
+    end
+    command_log.delete();
+    command_log_on = 1;
+    feeding = 1;
+    fork
+      feed_open_queues();
+    join_none
+    held = '{default: 0};
+    worst = 1.0;
+    shaped = 0;
+    cycles(200);
+    window_start = cycle;
+    $display("shaping_ports: open queues backlogged from cycle %0d", cycle);
+    shape_at_rate_zero(0, HELD_PORTS[0]);
+    cycles(100);
+    worst = close_window(window_start, held, shaped, worst);
+
+    for (int phase = 0; phase < HELD_PHASES; phase++) begin
+      logic [31:0] mask;
+      int first;
+      longint start;
+      longint silent;
+      first = shaped;
+      fresh = '{default: 0};
+      for (int k = first; k < HELD_PORTS[phase]; k++)
+        fresh[SHAPE_ORDER[k]] = 1;
+
+      // Backlog beyond the burst on the ports about to be shaped, so that
+      // they are being selected as shaping starts
+      for (int k = first; k < HELD_PORTS[phase]; k++)
+        for (int j = 0; j < 2; j++) begin
+          send_enqueue(port_queue(SHAPE_ORDER[k], j), 16000);
+          send_enqueue(port_queue(SHAPE_ORDER[k], j), 16000);
+          send_lgrant(port_queue(SHAPE_ORDER[k], j), 40000);
+        end
+      cycles(20);
+      shaped = HELD_PORTS[phase];
+      mask = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        held[p] = held[p] | fresh[p];
+        mask[p] = held[p];
+      end
+      reg_write(0, TOP_SHAPE_ENABLE, mask);
+      $display("shaping_ports: SHAPE_ENABLE %h written at cycle %0d", mask, cycle);
+      for (int k = first; k < shaped; k++)
+        enabled_edge[SHAPE_ORDER[k]] = cycle;
+
+      // Wait for the new ports to spend their burst and fall silent, while
+      // the ports of the next phase get their rate
+      start = cycle;
+      fork
+        begin
+          while (cycle - last_port_command(fresh) < 64 && cycle - start < 3000)
+            cycles(8);
+          silent = cycle;
+        end
+        if (phase + 1 < HELD_PHASES)
+          shape_at_rate_zero(shaped, HELD_PORTS[phase + 1]);
+      join
+      for (int k = first; k < shaped; k++)
+        silent_edge[SHAPE_ORDER[k]] = silent;
+      $display("shaping_ports: ports of phase %0d silent from cycle %0d", phase + 1, silent);
+
+      // Bytes and credit that arrive while a port is held
+      if (phase != 1)
+        late_queues.push_back(port_queue(SHAPE_ORDER[first], 2));
+      send_enqueue(port_queue(SHAPE_ORDER[first], 2), 3000);
+      send_lgrant(port_queue(SHAPE_ORDER[first], 2), 4000);
+      cycles(10);
+      window_start = cycle;
+      if (phase + 1 < HELD_PHASES) begin
+        cycles(400);
+        worst = close_window(window_start, held, shaped, worst);
+      end
+    end
+
+    // The held queues keep their credit and bytes
+    foreach (late_queues[k])
+      check_entry(late_queues[k]);
+    cycles(100);
+    worst = close_window(window_start, held, shaped, worst);
+    $display("FIGURE shaping_open_port_per_cycle %0.4f", worst);
+    if (worst < OPEN_RATE_LOW)
+      fail($sformatf("an open port fell to %0.4f commands a cycle, expected %0.2f", worst, OPEN_RATE));
+
+    // Within the rate bound after shaping starts, and nothing once silent
+    for (int k = 0; k < shaped; k++) begin
+      int port;
+      longint bytes;
+      longint late;
+      port = SHAPE_ORDER[k];
+      bytes = port_bytes(port, enabled_edge[port], cycle);
+      late = port_bytes(port, silent_edge[port], cycle);
+      if (bytes > HELD_BURST + 2048 || late != 0)
+        fail($sformatf("port %0d of slice %0d at rate 0 got %0d bytes after SHAPE_ENABLE, %0d of them while held",
+                       port, HELD_SLICE, bytes, late));
+    end
+
+    // Lift shaping: every held port resumes
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    lift_edge = cycle;
+    cycles(300);
+    for (int k = 0; k < shaped; k++)
+      if (port_bytes(SHAPE_ORDER[k], lift_edge, cycle) == 0)
+        fail($sformatf("port %0d of slice %0d got no command after shaping was lifted", SHAPE_ORDER[k],
+                       HELD_SLICE));
+    $display("shaping_ports: shaping lifted at cycle %0d", lift_edge);
+    feeding = 0;
+    command_log_on = 0;
+    command_log.delete();
+    final_checks(0);
+  endtask
+
   // Flood every bank in turn, fabric grants into even banks and local grants
   // into odd ones, one grant a cycle over four queues. The grants of four
   // queues merge in the 8-entry buffers, so none may be dropped. A report to
@@ -2614,6 +2850,7 @@ module voq_tb;
       "hazards": test_hazards();
       "backpressure": test_backpressure();
       "shaping": test_shaping();
+      "shaping_ports": test_shaping_ports();
       "grant_flood": test_grant_flood();
       "errors": test_errors();
       "core_reset": test_core_reset();

@@ -37,6 +37,10 @@ fails = "bench:run/test=loop"
 patch = "tests/faults/dequeue_half_rate.patch"
 fails = "bench:run/test=workload"
 
+[[fault]]
+patch = "tests/faults/shaping_hold_off.patch"
+fails = "bench:run/test=shaping_ports"
+
 # Supply feed points on the M9 mesh, at each crossing of the rail's M8 and M9
 # straps under a bump's pad, on a 40 um pitch for each rail, as written by the
 # top's power-grid stage (build/voq_core/reports/power_sources.toml)

@@ -132,7 +132,7 @@ module voq_core
   logic [SLICES-1:0][BYTES_BITS-1:0] local_bytes;
   logic [SLICES-1:0][PORT_BITS-1:0] local_port;
   logic [SLICES-1:0] local_pick;
-  logic [SLICES-1:0][PORTS-1:0] crowded;
+  logic [SLICES-1:0] shaped_waiting;
   logic [PORTS-1:0] over_rate;
   logic pick_valid;
   logic pick_path;
@@ -578,7 +578,7 @@ module voq_core
   // Source queues, one per slice and path
   for (genvar k = 0; k < SLICES; k++) begin : g_source
     logic [PORT_BITS-1:0] unused_port;
-    logic [PORTS-1:0] unused_crowded;
+    logic unused_shaped_waiting;
 
     voq_source_queue #(
       .LOCAL(1'b0)
@@ -591,13 +591,14 @@ module voq_core
       .in_bytes(foffer_bytes[k]),
       .in_port('0),
       .over_rate('0),
+      .shape_enable('0),
       .pop(fabric_pick[k]),
       .out_valid(fabric_valid[k]),
       .out_index(fabric_index[k]),
       .out_bytes(fabric_bytes[k]),
       .out_port(unused_port),
       .credit(fabric_credit[k]),
-      .crowded(unused_crowded)
+      .shaped_waiting(unused_shaped_waiting)
     );
 
     voq_source_queue #(
@@ -611,13 +612,14 @@ module voq_core
       .in_bytes(loffer_bytes[k]),
       .in_port(loffer_port[k]),
       .over_rate(over_rate),
+      .shape_enable(shape_enable),
       .pop(local_pick[k]),
       .out_valid(local_valid[k]),
       .out_index(local_index[k]),
       .out_bytes(local_bytes[k]),
       .out_port(local_port[k]),
       .credit(local_credit[k]),
-      .crowded(crowded[k])
+      .shaped_waiting(shaped_waiting[k])
     );
   end
 
@@ -655,7 +657,7 @@ module voq_core
     .charge_valid(pick_valid & (pick_path == PATH_LOCAL)),
     .charge_port(pick_port),
     .charge_bytes(pick_bytes),
-    .crowded(crowded),
+    .shaped_waiting(shaped_waiting),
     .over_rate(over_rate),
     .port_held(port_held),
     .bucket(bucket)

@@ -11,7 +11,7 @@ module voq_shaper
   input  logic charge_valid,
   input  logic [PORT_BITS-1:0] charge_port,
   input  logic [BYTES_BITS-1:0] charge_bytes,
-  input  logic [SLICES-1:0][PORTS-1:0] crowded,
+  input  logic [SLICES-1:0] shaped_waiting,
   output logic [PORTS-1:0] over_rate,
   output logic [SLICES-1:0][PORTS-1:0] port_held,
   output logic [PORTS-1:0][BUCKET_BITS-1:0] bucket
@@ -94,14 +94,17 @@ module voq_shaper
     end
   end
 
-  // Hold a slice's local offers for a port that is over rate or already
-  // has two offers waiting in that slice's source queue
+  // Hold a slice's local offers for a port that is over rate
+  // Every shaped port of a slice is also held while an offer for any shaped
+  // port waits in that slice's source queue, because offers committed before
+  // the hold reaches the slice would otherwise pile up behind a port that
+  // never refills. Ports that are not shaped are never held.
   always_ff @(posedge clk) begin
     if (reset) begin
       port_held <= '0;
     end else begin
       for (int k = 0; k < SLICES; k++) begin
-        port_held[k] <= over_rate | crowded[k];
+        port_held[k] <= over_rate | (shaped_waiting[k] ? shape_enable : '0);
       end
     end
   end

@@ -13,13 +13,14 @@ module voq_source_queue
   input  logic [BYTES_BITS-1:0] in_bytes,
   input  logic [PORT_BITS-1:0] in_port,
   input  logic [PORTS-1:0] over_rate,
+  input  logic [PORTS-1:0] shape_enable,
   input  logic pop,
   output logic out_valid,
   output logic [INDEX_BITS-1:0] out_index,
   output logic [BYTES_BITS-1:0] out_bytes,
   output logic [PORT_BITS-1:0] out_port,
   output logic credit,
-  output logic [PORTS-1:0] crowded
+  output logic shaped_waiting
 );
 
   localparam int DEPTH = SOURCE_DEPTH;
@@ -87,7 +88,7 @@ module voq_source_queue
     logic [DEPTH-1:0] candidate_select;
     logic candidate_valid;
     logic [PORT_BITS-1:0] candidate_port;
-    logic [PORTS-1:0][COUNT_BITS-1:0] port_count;
+    logic [DEPTH-1:0] slot_shaped;
 
     // Port of each slot, kept beside the offer
     for (genvar i = 0; i < DEPTH; i++) begin : g_port
@@ -205,24 +206,16 @@ module voq_source_queue
       end
     end
 
-    // Count waiting offers per port
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        port_count <= '0;
-      end else begin
-        for (int p = 0; p < PORTS; p++) begin
-          port_count[p] <= port_count[p]
-                         + COUNT_BITS'(in_valid && in_port == PORT_BITS'(p))
-                         - COUNT_BITS'(pop && candidate_port == PORT_BITS'(p));
-        end
+    // Flag a waiting or arriving offer for a shaped port
+    // A slot that is popped in this cycle still counts, which only holds the
+    // shaped ports one cycle longer.
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_shaped[i] = slot_valid[i] & shape_enable[slot_port[i]];
       end
     end
 
-    always_comb begin
-      for (int p = 0; p < PORTS; p++) begin
-        crowded[p] = port_count[p] > COUNT_BITS'(1);
-      end
-    end
+    assign shaped_waiting = (|slot_shaped) | (in_valid & shape_enable[in_port]);
 
     assign read_select = candidate_select;
     assign out_valid = candidate_valid;
@@ -255,8 +248,8 @@ module voq_source_queue
     assign read_select = read_pointer;
     assign out_valid = count != '0;
     assign out_port = '0;
-    assign crowded = '0;
-    assign unused_inputs = ^{in_port, over_rate};
+    assign shaped_waiting = 1'b0;
+    assign unused_inputs = ^{in_port, over_rate, shape_enable};
   end
 
 endmodule

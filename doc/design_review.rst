@@ -7,7 +7,7 @@ and a second review followed the first fixes. Each finding below is a case that
 the plan got wrong, with its fix and the testbench run (by its plusarg) or model
 that covers it. Findings 1 to 12 come from the first review and R2-1 to R2-5
 from the second. The fixes are part of the *Salon-VOQ specification*, and every
-one of them is built in the RTL. The residual limit of R2-2 stays open.
+one of them is built in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -143,14 +143,20 @@ one of them is built in the RTL. The residual limit of R2-2 stays open.
        12 entries hold them, and the slice's local path then stops for every
        port.
      - high
-     - The top sends ``port_held`` per slice (bucket negative, or two offers
-       for the port waiting). A held selection ends in S3 without debit or
-       offer, returns its credit and parks the queue until a held bit falls.
-       Residual limit, open: two or more ports of one slice at rate 0 at once
-       can still fill the source queue with offers committed before
-       ``port_held`` arrives. Fixed as built, residual limit open.
+     - The top sends ``port_held`` per slice. A held selection ends in S3
+       without debit or offer, returns its credit and parks the queue until a
+       held bit falls. A port is held while over rate, and every shaped port
+       of a slice is held while an offer for any shaped port waits in that
+       slice's source queue. The hold reaches S3 three cycles later, so at
+       most 9 shaped offers can wait, and 3 entries stay for unshaped ports,
+       enough for a share of one pick in 4 cycles over the 11-cycle credit
+       loop. The earlier residual limit, two ports at rate 0 filling the
+       source queue with offers committed before the hold arrived, is closed.
+       Fixed as built.
      - ``test=shaping`` (port 3 of slice 1 shaped while the other ports of the
-       slice keep their rate)
+       slice keep their rate); ``test=shaping_ports`` (2, then 8, then 15
+       ports of one slice at rate 0 in mid-traffic, the remaining port and
+       the other slices keeping a backlog)
    * - R2-3
      - Grants at one a cycle for a single queue drain at most every second
        cycle, because of the row spacing, so the grant buffer fills and drops

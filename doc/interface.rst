@@ -261,11 +261,36 @@ a shaped port gets in any window of *T* cycles at most::
 
     bucket at the start of the window + T x RATE[p] / 16 + one quantum
 
-bytes. While one port of a slice is over rate, the other ports of that slice
-keep their commands flowing. When two or more ports of one slice are shaped to a
-rate of 0 at the same time, that slice's local path can stop until a bucket
-refills or shaping is turned off. This is a stated limit of the specification
-and is not tested.
+bytes.
+
+Each slice has 12 source entries for its local commands, and a command holds
+one from its selection in the slice until it is picked. Commands for the
+shaped ports of one slice hold at most 9 of these entries at any time,
+whatever the rates and however many ports are shaped, so at least 3 stay free
+for the ports that are not shaped. To keep to this bound, a slice starts no
+new command for any of its shaped ports while a command for one of them waits
+to be picked. An entry serves at most one pick in 11 cycles. From this you can
+check that:
+
+* the ports of a slice that are not shaped keep their share of the merged
+  arbiter while any number of the slice's ports are shaped to any rate,
+  including 0, provided that share is at most one pick in 4 cycles (for
+  example, when all four slices have local commands waiting);
+* a shaped port never exceeds the rate bound above, and its commands come in
+  bursts when other shaped ports of its slice are busy.
+
+A larger share is cut to 3 picks in 11 cycles while 9 commands for shaped
+ports wait. A queue of a held port that becomes eligible is still selected
+once, and then set aside until a hold ends somewhere in its slice. That
+selection takes an entry for 4 or 5 cycles.
+
+A port shaped to a rate of 0 keeps its waiting command until shaping of that
+port is turned off or its rate is raised. Until then the other shaped ports of
+its slice get no new commands. After a port becomes shaped, the bound of 9
+holds from the first cycle in which no command for a shaped port of the slice
+waits. Commands that already wait when a port becomes shaped are picked while
+its bucket lasts, so set ``BURST[p]`` to at least 12 quanta before you shape a
+port in mid-traffic.
 
 
 Register ring

@@ -297,20 +297,77 @@ the bucket.
 Shaping is applied at the merged arbiter, not in the slices, so that a shaped
 port never costs a slice its source-queue credits or wastes its bank slots. To
 keep offers for a held port from filling a source queue, the top sends each
-slice a 16-bit ``port_held``, from a register. Bit *p* is set while port *p*
-is over rate, or while two or more offers for port *p* wait in that
-slice's local source queue. In S3 a local selection whose port is held ends
-without debit and without offer, returns its credit, and sets the queue's bit in
-the 512-bit parked mask. Parked queues are left out of the local arbiter, and the
-whole parked mask clears whenever any bit of ``port_held`` falls.
+slice a 16-bit ``port_held``, from a register. Bit *p* of slice *k* is set in
+two cases:
 
-This leaves one limit. Offers committed in the few cycles before ``port_held``
-reaches the slice still enter the source queue and wait there. With one held
-port they take a few of the 12 entries, and the other ports of the slice keep
-flowing. With two or more ports of one slice shaped to a rate of 0 at once, they
-can fill the source queue, and that slice's local path stops until a bucket
-refills or shaping is turned off. This case is open, and the testbench does not
-test it.
+* port *p* is over rate;
+* port *p* is shaped, and an offer for any shaped port waits in slice *k*'s
+  local source queue or is at its input in that cycle.
+
+A port that is not shaped is never held. In S3 a local selection whose port is
+held ends without debit and without offer, returns its credit, and sets the
+queue's bit in the 512-bit parked mask. Parked queues are left out of the local
+arbiter, and the whole parked mask clears whenever any bit of ``port_held``
+falls.
+
+Bound on waiting shaped offers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second case is needed because an offer for a port shaped to a rate of 0
+never leaves the source queue, and offers that are on their way when a hold is
+raised still arrive. Cycles below are counted from the cycle in which an offer
+for a shaped port reaches the source-queue input while no such offer waits:
+
+=====  ===============================================================
+Cycle  Action
+=====  ===============================================================
+0      offer at the source-queue input, ``port_held`` register written
+1      inbound spine station written
+2      slice input register written
+3      S3 holds every shaped port of the slice
+=====  ===============================================================
+
+Offers that leave S3 in cycle 2 or earlier still arrive. An offer that leaves
+S3 in cycle *u* reaches the source-queue input in cycle *u* + 2 at the
+earliest (collector output register, outbound station), or later when it
+waits in the collector, which passes one offer a cycle. A selection reaches S3
+1, 4 or 5 cycles after it is made, and a path makes at most one selection a
+cycle, so at most 7 - *v* offers leave S3 in cycles *v* to 2.
+
+Let *v* be the first cycle of the collector's last busy spell that includes
+cycle -3, or *v* = -2 if the collector was idle in cycle -3. Every offer that
+left S3 before *v* had arrived by cycle -1. The collector passed on one offer
+in each cycle from *v* to -3, which is -2 - *v* offers, and these too had
+arrived by cycle -1. At most (7 - *v*) - (-2 - *v*) = 9 offers therefore
+arrive from cycle 0 on, counting all that arrive before the queue next holds
+no shaped offer, because the hold stays set until then. At most 9 offers for
+shaped ports wait in a slice's local source queue at any time, however many
+of its ports are shaped and whatever their rates.
+
+The other 3 of the 12 entries stay free for ports that are not shaped. Each
+credit comes back as a new offer that can be picked 11 cycles after its pick
+(see `Latency and loop budgets`_). If the merged arbiter serves the slice's
+local path once every 4 cycles, as it does when all four slices have local
+offers waiting and the fabric path has none, a credit is picked again after
+12 cycles, and 3 credits cover every turn. With equal weights and all eight
+sources busy the path is served once every 8 cycles, and 2 credits suffice.
+Ports that are not shaped therefore keep their full share of the merged
+arbiter whenever that share is at most one pick in 4 cycles. A larger share
+is cut to 3 picks in 11 cycles while 9 offers for shaped ports wait.
+
+Offers that were committed before ``SHAPE_ENABLE[p]`` was set are not covered
+by this bound until the queue has held no shaped offer once. The source-queue
+credits limit them to 12, and they are picked within the port's burst, so a
+burst of at least 12 quanta drains them before the bucket can stop them.
+
+The rule has two costs for shaped ports. A slice sends new offers for its
+shaped ports only while none of them waits, so shaped ports of one slice are
+served in bursts. While an offer for a port at a rate of 0 waits, the other
+shaped ports of that slice get no new offers until shaping of that port is
+turned off or its rate is raised. Every fall of a held bit clears the parked
+mask, so each end of a burst lets the parked queues of shaped ports be
+selected once more, and each such selection takes a source-queue credit from
+S0 to S3.
 
 Grant buffers and merging
 -------------------------
@@ -883,6 +940,9 @@ Run                          Covers
                              toggled, ``enq_ready`` back-pressure
 ``test=shaping``             one port held over rate while the other ports of its slice keep
                              their rate, rate bound, arbiter weights
+``test=shaping_ports``       2, then 8, then 15 of a slice's 16 local ports shaped to a rate of
+                             0 in mid-traffic, while the remaining port and the other slices
+                             keep a backlog
 ``test=grant_flood``         one grant a cycle to one bank for 200 cycles, drops counted,
                              other banks and enqueues keep flowing, no drops for one queue
 ``test=errors``              single-bit and double-bit injection, 20 double-bit errors on

@@ -273,16 +273,23 @@ to be picked. An entry serves at most one pick in 11 cycles. From this you can
 check that:
 
 * the ports of a slice that are not shaped keep their share of the merged
-  arbiter while any number of the slice's ports are shaped to any rate,
-  including 0, provided that share is at most one pick in 4 cycles (for
-  example, when all four slices have local commands waiting);
+  arbiter while any number of the slice's ports are shaped to a rate of 0,
+  provided that share is at most one pick in 4 cycles (for example, when all
+  four slices have local commands waiting) and the buckets of those ports are
+  empty;
 * a shaped port never exceeds the rate bound above, and its commands come in
   bursts when other shaped ports of its slice are busy.
 
 A larger share is cut to 3 picks in 11 cycles while 9 commands for shaped
 ports wait. A queue of a held port that becomes eligible is still selected
 once, and then set aside until a hold ends somewhere in its slice. That
-selection takes an entry for 4 or 5 cycles.
+selection takes an entry for 4 or 5 cycles. Each time a hold ends, every queue
+set aside in that slice is selected once more. With many eligible queues of
+ports at a rate of 0, these selections can take most of the slice's local
+selections for several hundred cycles, so the ports that are not shaped lose
+part of their share while a shaped port of that slice with a rate above 0
+keeps starting and ending holds. No hold of a slice ends while a command for
+a port at a rate of 0 waits in it.
 
 A port shaped to a rate of 0 keeps its waiting command until shaping of that
 port is turned off or its rate is raised. Until then the other shaped ports of

@@ -367,7 +367,13 @@ shaped ports of that slice get no new offers until shaping of that port is
 turned off or its rate is raised. Every fall of a held bit clears the parked
 mask, so each end of a burst lets the parked queues of shaped ports be
 selected once more, and each such selection takes a source-queue credit from
-S0 to S3.
+selection to S3. With hundreds of eligible queues of ports at a rate of 0 this
+can take most of the slice's local selections for several hundred cycles
+after each fall, so the share above holds only while no held bit of the slice
+falls. That is the case while an offer for a port at a rate of 0 waits in the
+slice, because the second case then keeps every shaped port held. The parked
+mask would need a port per queue to clear only the queues of the port that
+was released.
 
 Grant buffers and merging
 -------------------------

@@ -38,3 +38,6 @@ build, the record of the gate-level, test-mode and spine-station fixes
 all of 2026-12-21. "n.r." marks a figure that the run did not report. The
 core's overflow of 90 and 250 gcell edges lies over the adjusted capacity
 only; no edge is short of real tracks.
+
+The shaping-hold record of 2026-12-21 covers an RTL change that was taken
+through synthesis and simulation only, so it has no row here.

@@ -275,8 +275,8 @@ check that:
 * the ports of a slice that are not shaped keep their share of the merged
   arbiter while any number of the slice's ports are shaped to a rate of 0,
   provided that share is at most one pick in 4 cycles (for example, when all
-  four slices have local commands waiting) and the buckets of those ports are
-  empty;
+  four slices have local commands waiting) and the buckets of those ports
+  have run out;
 * a shaped port never exceeds the rate bound above, and its commands come in
   bursts when other shaped ports of its slice are busy.
 

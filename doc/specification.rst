@@ -352,7 +352,8 @@ offers waiting and the fabric path has none, a credit is picked again after
 12 cycles, and 3 credits cover every turn. With equal weights and all eight
 sources busy the path is served once every 8 cycles, and 2 credits suffice.
 Ports that are not shaped therefore keep their full share of the merged
-arbiter whenever that share is at most one pick in 4 cycles. A larger share
+arbiter when that share is at most one pick in 4 cycles, subject to the
+parked queues described below. A larger share
 is cut to 3 picks in 11 cycles while 9 offers for shaped ports wait.
 
 Offers that were committed before ``SHAPE_ENABLE[p]`` was set are not covered
@@ -364,8 +365,8 @@ The rule has two costs for shaped ports. A slice sends new offers for its
 shaped ports only while none of them waits, so shaped ports of one slice are
 served in bursts. While an offer for a port at a rate of 0 waits, the other
 shaped ports of that slice get no new offers until shaping of that port is
-turned off or its rate is raised. Every fall of a held bit clears the parked
-mask, so each end of a burst lets the parked queues of shaped ports be
+turned off or its rate is raised. A third cost falls on the ports that are
+not shaped. Every fall of a held bit clears the parked mask, so each end of a burst lets the parked queues of shaped ports be
 selected once more, and each such selection takes a source-queue credit from
 selection to S3. With hundreds of eligible queues of ports at a rate of 0 this
 can take most of the slice's local selections for several hundred cycles

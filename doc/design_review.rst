@@ -152,7 +152,9 @@ one of them is built in the RTL.
        enough for a share of one pick in 4 cycles over the 11-cycle credit
        loop. The earlier residual limit, two ports at rate 0 filling the
        source queue with offers committed before the hold arrived, is closed.
-       Fixed as built.
+       Fixed as built. Each end of a hold still clears the slice's whole
+       parked mask, so a shaped port above rate 0 that keeps ending holds takes
+       selections from the ports that are not shaped (specification, Shaping).
      - ``test=shaping`` (port 3 of slice 1 shaped while the other ports of the
        slice keep their rate); ``test=shaping_ports`` (2, then 8, then 15
        ports of one slice at rate 0 in mid-traffic, the remaining port and

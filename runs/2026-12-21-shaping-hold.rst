@@ -82,3 +82,11 @@ buckets are empty. A run with ports 0 to 13 at rate 0 and port 14 at 16 bytes
 a cycle gave slice 3 only 0.070. Port 14 keeps ending holds there, each end
 clears the parked mask, and hundreds of queues of the ports at rate 0 are
 selected again. The specification states this limit.
+
+The testbench's ``shaping_ports`` run, which shapes 2, 8 and 15 ports of
+slice 2 to a rate of 0 with four queues of the open port backlogged in every
+slice, was run on fbb41ed together with the testbench that adds it, outside
+this commit. It passed, with the open port at 0.2504 commands a cycle on every
+slice at 15 ports (``FIGURE shaping_open_port_per_cycle 0.2500``), and all 12
+runs passed. With the hold patched out as in the planted fault, slice 2 fell
+to 0.1800 and the run failed.

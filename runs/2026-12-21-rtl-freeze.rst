@@ -13,8 +13,11 @@ mutant checks alone, ``--only coverage,mutants``, on the RTL of commit
 b476ab4, and in the CI check of 9a14f51). The last RTL changes before
 the freeze were driven by the first sign-off runs: bank and row by bit
 fields so that the register-level proof can read the slice, and wait counts
-held through row holds so that a flood on an event's own row cannot delay it
-past 16 cycles (the second has no directed test yet).
+held through row holds so that a flood on an event's own row cannot keep
+resetting them. The flood phase of ``test=grant_flood``, added after the
+freeze, shows that this bounds a table access and a request event, but that
+the enqueue counter stands still while its report is held back by the row,
+so a report under such a flood waited 43 cycles to its command.
 
 The routed build of the frozen RTL gives a slice of 129.60 x 103.68 um
 (13,437 um²) and a core of 279.94 x 233.28 um (65,303 um²) at 1.2:1.

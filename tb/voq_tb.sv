@@ -236,6 +236,8 @@ module voq_tb;
   int command_count[CORE_QUEUES];
   int request_count[CORE_QUEUES];
   int request_state[CORE_QUEUES];
+  int watch_queue = -1;
+  int watch_states[$];
   bit deq_waiting = 0;
   logic [27:0] deq_waiting_payload;
   bit creq_waiting = 0;
@@ -488,6 +490,8 @@ module voq_tb;
       model.request(int'(creq_queue), int'(creq_state), edge_number);
       request_count[creq_queue]++;
       request_state[creq_queue] = int'(creq_state);
+      if (int'(creq_queue) == watch_queue)
+        watch_states.push_back(int'(creq_state));
     end
     creq_waiting = creq_valid === 1'b1 && !creq_ready;
     creq_waiting_payload = {creq_queue, creq_state};
@@ -510,6 +514,9 @@ module voq_tb;
 
   // Ring edge that samples the last byte of the packet being sent
   event ring_sent;
+
+  // Each byte of that packet as it is driven onto ring_in_data
+  event ring_byte;
 
   // Skip the power-up state of ring_out until the ring reset has acted
   int ring_edges_seen = 0;
@@ -547,6 +554,7 @@ module voq_tb;
       @(negedge ring_clk);
       ring_in_frame = 1'b1;
       ring_in_data = packet[55 - 8 * i -: 8];
+      -> ring_byte;
     end
     if (!ring_abort) begin
       @(posedge ring_clk);
@@ -964,7 +972,7 @@ module voq_tb;
 
   // Reset sweeps across ring accesses, in core edges after the last byte
   localparam int CORE_CUT_OFFSETS[7] = '{0, 5, 10, 15, 20, 28, 38};
-  localparam int WRITE_CUT_NS[4] = '{10, 90, 110, 130};
+  localparam int WRITE_CUT_NS[3] = '{90, 110, 130};
   localparam int DOUBLE_RESET_LEAD = 40;
   localparam int DOUBLE_RESET_POINTS[8][2] = '{'{20, -3}, '{23, -2}, '{26, -1}, '{22, 0}, '{25, 1}, '{21, 2},
                                                '{24, 4}, '{22, 6}};
@@ -1298,6 +1306,45 @@ module voq_tb;
   endtask
 
   // Events on one queue at chosen distances, and fast paths against selections
+  // Three 1-byte reports on consecutive cycles to one queue of slice 0, with
+  // THRESH1 3 and THRESH2 4. The third report's request event follows the
+  // first while that one is still in the bank pipeline.
+  task automatic second_request_event();
+    int queue;
+    string states;
+    queue = queue_of(0, 1, 120);
+    drain_inputs();
+    reg_write(1, SL_THRESH1, 32'd3);
+    reg_write(1, SL_THRESH2, 32'd4);
+    model.thresh1[0] = 3;
+    model.thresh2[0] = 4;
+    watch_queue = queue;
+    watch_states.delete();
+    repeat (3)
+      send_enqueue(queue, 1);
+    drain_inputs();
+    cycles(60);
+    states = "";
+    foreach (watch_states[i])
+      states = {states, $sformatf(" %0d", watch_states[i])};
+    if (!(watch_states.size() == 2 && watch_states[0] == 1 && watch_states[1] == 2) &&
+        !(watch_states.size() == 1 && watch_states[0] == 2))
+      fail($sformatf("queue %0d requests carry states%s, expected 1 then 2, or 2 alone", queue, states));
+    if (watch_states.size() != 0 && watch_states[$] != model.state_of(queue))
+      fail($sformatf("queue %0d last request state %0d, model state %0d", queue, watch_states[$],
+                     model.state_of(queue)));
+    check_entry(queue);
+    $display("hazards: second request event, queue %0d requests carry states%s", queue, states);
+
+    // Restore the thresholds and empty the queue
+    watch_queue = -1;
+    reg_write(1, SL_THRESH1, 32'h1000);
+    reg_write(1, SL_THRESH2, 32'h10000);
+    model.thresh1[0] = 'h1000;
+    model.thresh2[0] = 'h10000;
+    table_write(queue, 0, 0, 1, 0, 0, 0);
+  endtask
+
   task automatic test_hazards();
     int checked[$];
     int queue;
@@ -1488,6 +1535,7 @@ module voq_tb;
     end
     $display("hazards: fast paths against selections done");
     collector_bursts();
+    second_request_event();
 
     final_checks(0);
     foreach (checked[i])
@@ -2491,7 +2539,29 @@ module voq_tb;
       check_entry(queue_of(3, 2, 100));
     end
 
-    // Reset at several points of a register write, outside the window that
+    // Reset in each ring cycle of a QUANTUM_L write's packet. The write can
+    // only run after such a reset, so status 01 must leave the new value.
+    for (int byte_index = 0; byte_index < RING_PACKET_BYTES; byte_index++) begin
+      logic [31:0] expected;
+      fork
+        ring_access(RING_OP_WRITE, 1, SL_QUANTUM_L, 32'h0123, data, status);
+        begin
+          repeat (byte_index + 1) @(ring_byte);
+          core_reset_pulse(3 * period_ns);
+        end
+      join
+      check_cut_response(status, data, $sformatf("QUANTUM_L write cut in byte %0d", byte_index));
+      wait_ready(200);
+      expected = status == int'(RING_STATUS_OK) ? 32'h0123 : 32'h0800;
+      reg_read(1, SL_QUANTUM_L, data);
+      if (data != expected)
+        fail($sformatf("QUANTUM_L %h after a reset in byte %0d of its write, status %0d", data, byte_index, status));
+      if (data != 32'h0800)
+        reg_write(1, SL_QUANTUM_L, 32'h0800);
+      $display("core_reset: QUANTUM_L write, reset in byte %0d, status %0d, QUANTUM_L %h", byte_index, status, data);
+    end
+
+    // Reset at later points of a register write, outside the window that
     // the QUANTUM_F sweep below covers
     foreach (WRITE_CUT_NS[i]) begin
       int offset;

@@ -154,6 +154,24 @@ $(BENCH_BUILD)/bench.pass: $(BENCH_BUILD)/bench.key
 .PHONY: bench
 bench: $(BENCH_BUILD)/bench.pass
 
+# Ring confirm against a late first synchroniser stage
+#
+# The case forces a flop inside slice 0's ring node, which the sign-off
+# command's bench may not do, so it runs here on the RTL alone.
+# RING_STAGE_RTL gives other RTL files, such as a copy of an older ring node.
+RING_STAGE_BUILD ?= build/ring_stage
+RING_STAGE_RTL ?= $(RTL_FILES)
+
+.PHONY: ring-stage
+ring-stage:
+	@mkdir -p $(RING_STAGE_BUILD)
+	@echo "ring stage: building in $(RING_STAGE_BUILD)"
+	@verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module ring_stage_tb -Mdir $(RING_STAGE_BUILD)/obj \
+	  $(RING_STAGE_RTL) $(SIM_MODELS) tests/ring_stage_tb.sv > $(RING_STAGE_BUILD)/build.log 2>&1 \
+	  || { grep '^%Error' $(RING_STAGE_BUILD)/build.log | head -10; exit 1; }
+	$(RING_STAGE_BUILD)/obj/Vring_stage_tb | tee $(RING_STAGE_BUILD)/run.log
+	@grep -q '^ring stage: PASS' $(RING_STAGE_BUILD)/run.log
+
 # Protocol models
 -include models/models.mk
 -include scripts/checks.mk
@@ -231,4 +249,4 @@ signoff: $(SIGNOFF_PREREQUISITES)
 
 .PHONY: clean
 clean:
-	rm -rf $(SLICE_BUILD) $(CORE_BUILD) $(BENCH_BUILD) $(HANDOFF)
+	rm -rf $(SLICE_BUILD) $(CORE_BUILD) $(BENCH_BUILD) $(RING_STAGE_BUILD) $(HANDOFF)

@@ -302,8 +302,10 @@ core cycles counted from the ring cycle in which the last byte of the packet lea
 * Read the ID register of slice 0 and pulse ``core_rst_n`` so that the node's core-side reset first acts
   in each of the four core cycles before the ring edge at which ``acknowledge_sync`` is first high. At
   that ring edge, force stage 0 of ``u_sync_to_ring`` in the slice 0 node to keep its value (2'b11) for one
-  ring cycle. The response must have status 10. As built, it has status 01 and data 0. Without the force
-  the RTL answers status 10, so the force is needed to show the fault.
+  ring cycle. The response must have status 10, or status 01 with the ID. As frozen, it has status 01 and
+  data 0. Without the force the RTL answers status 10, so the force is needed to show the fault, and the
+  case runs in a testbench of its own (``make ring-stage``), since the sign-off bench may not reach inside
+  the design.
 * Write QUANTUM_F of slice 0 with 0x0123 and pulse ``core_rst_n`` at offsets 0 to 40. The response must
   have status 01 or 10. After the slice is ready again, a read of QUANTUM_F must return 0x0800 with
   status 01, so the write never ran after the reset.
@@ -329,6 +331,6 @@ dequeue followed by an enqueue and by a grant on the same queue one, two and thr
 of one slice in banks 0 and 1 made eligible in one cycle on an idle fabric path; and a grant that arrives for
 a queue that the arbiter selects in the same cycle. The second request event becomes one more case: with
 ``creq_ready`` high, send three enqueue reports of 1 byte to one queue on consecutive cycles, with
-THRESH1 at 2 and THRESH2 at 3, so that the first request event is still in the pipeline when the third
+THRESH1 at 3 and THRESH2 at 4 (the model's thresholds), so that the first request event is still in the pipeline when the third
 report's S3 sets the pending bit again. The requests sent for the queue must carry states 1 and then 2, or
 2 alone, and no state twice in a row.

@@ -950,10 +950,40 @@ CE-5  two ``core_rst_n`` pulses, the second 0 to  ``QUANTUM_L`` reads 0x0800, or
       cycles after the second pulse               status 01
 ====  ==========================================  ========================================
 
-The ``core_reset`` run covers CE-1 in part, with a write of ``QUANTUM_L`` cut at
-seven points, and the ``ring_reset`` run cuts writes at ten points. The sweeps
-above are not yet in the testbench. The pipeline counterexamples are the cases
-of the design review's findings 1 and 3, which the ``hazards`` run covers.
+The ``core_reset`` run takes CE-1 and CE-2 at offsets 0, 5, 10, 15, 20, 28 and
+38 (2 more for the read), and CE-5 at eight pairs of gap and arrival. The
+``ring_reset`` run takes CE-3 at offsets 0, 12, 24, 40, 80, 120 and 160, and
+CE-4 at 0, 3, 6, 9 and 12. The sweeps therefore sample the ranges above
+rather than cover every offset.
+
+Three more cases come from the models' counterexamples:
+
+====  ==========================================  ========================================
+Case  Stimulus                                    Expected
+====  ==========================================  ========================================
+CE-6  read ``ID`` of slice 0, the node's core     status 10, or status 01 with
+      reset first acting 1 to 4 core cycles       0x564F5301
+      before the ring edge at which the ring
+      side first sees ``acknowledge_sync``,
+      and stage 0 of ``u_sync_to_ring`` forced
+      to 2'b11 for the ring cycle after it
+CE-7  write ``QUANTUM_L`` of slice 0 with         status 10 leaves 0x0800, status 01
+      0x0123, a ``core_rst_n`` pulse in each      leaves 0x0123 (the write can only run
+      of the 7 ring cycles of its packet          after such a reset)
+CE-8  ``THRESH1`` 3 and ``THRESH2`` 4, three      requests for the queue carry states 1
+      1-byte reports to one queue on              then 2, or 2 alone, and agree with the
+      consecutive cycles, ``creq_ready`` high     reference model
+====  ==========================================  ========================================
+
+CE-6 needs a first synchroniser stage that resolves late, which a simulation at
+the ports cannot produce, and the sign-off command's bench may not reach inside
+the design. It is therefore a testbench of its own, run with
+``make ring-stage`` on the RTL of the core alone. It runs neither in the
+sign-off command nor on a netlist. On the ring node as frozen, with two confirm
+cycles, it answers status 01 with data 0. CE-7 is part of the ``core_reset``
+run and CE-8 of the ``hazards`` run, so both run wherever the bench runs. The
+other pipeline counterexamples are the cases of the design review's findings 1
+and 3, which the ``hazards`` run covers.
 
 
 Test plan
@@ -971,26 +1001,43 @@ Run                          Covers
                              traffic on one slice and one path; prints
                              ``FIGURE dequeue_per_cycle`` and gives the activity for power
 ``test=latency``             grant to dequeue, each slice and path, no other traffic; prints
-                             ``FIGURE grant_to_dequeue_cycles``
-``test=loop``                one eligible queue; prints ``FIGURE eligibility_loop_cycles``; a
-                             queue holding one quantum gets exactly one command
-``test=hazards``             events on one queue one, two and three cycles apart, two queues
-                             eligible in one cycle on an idle path, a grant for a queue being
-                             selected, table reads and writes against traffic
+                             ``FIGURE grant_to_dequeue_cycles``; requests held by
+                             ``creq_ready`` and released
+``test=loop``                one eligible queue; prints ``FIGURE eligibility_loop_cycles``;
+                             grants against the loop; a queue holding one quantum gets
+                             exactly one command
+``test=hazards``             events on one queue one, two and three cycles apart, in every
+                             slice, two queues eligible in one cycle on an idle path, a grant
+                             for a queue being selected, fast paths against selections, offer
+                             collector bursts, table reads and writes against traffic, and a
+                             second request event of one queue (CE-8)
 ``test=backpressure``        ``creq_ready`` low for 1,000 cycles under full load, ``deq_ready``
-                             toggled, ``enq_ready`` back-pressure
+                             toggled, ``enq_ready`` back-pressure; prints
+                             ``FIGURE single_path_dequeue_per_cycle``
 ``test=shaping``             one port held over rate while the other ports of its slice keep
-                             their rate, rate bound, arbiter weights
+                             their rate, the exact bucket of one port, rate bound, arbiter
+                             weights
+``test=shaping_ports``       2, 8 and 15 ports of slice 2 shaped to rate 0, each other port
+                             of every slice kept at 0.24 commands a cycle or more, bursts
+                             bounded, every port served once shaping is lifted; prints
+                             ``FIGURE shaping_open_port_per_cycle``
 ``test=grant_flood``         one grant a cycle to one bank for 200 cycles, drops counted,
-                             other banks and enqueues keep flowing, no drops for one queue
-``test=errors``              single-bit and double-bit injection, 20 double-bit errors on
-                             selected queues, back-to-back events on a poisoned entry,
-                             disabled queues, saturation, refused writes
-``test=core_reset``          core reset alone in mid-traffic and mid-access, ports in reset,
-                             an access in the first cycle after
-``test=ring_reset``          ring reset alone in mid-traffic and mid-access, an access in the
-                             first cycle after
+                             other banks and enqueues keep flowing, no drops for one queue,
+                             the grant buffer's capacity, and a flood of one queue's own row
+                             for up to 600 cycles, under which its report reaches a command
+                             within 60 cycles and a request within 100, and a table read is
+                             answered within 60 cycles of the idle case
+``test=errors``              single-bit and double-bit injection, in every bank, 20
+                             double-bit errors on selected queues, back-to-back events on a
+                             poisoned entry, disabled queues, saturation, refused writes
+``test=core_reset``          core reset alone in mid-traffic, during a fill and during
+                             register accesses (CE-1, CE-2, CE-5, CE-7), a short pulse
+                             between two edges, ports in reset, an access in the first cycle
+                             after
+``test=ring_reset``          ring reset alone in mid-traffic and mid-access (CE-3, CE-4), an
+                             access in the first cycle after
 ``test=random``              random mix of every event and access against the reference model
+``make ring-stage``          CE-6, on the RTL only
 ring access model            handshake under both resets
 table-pipeline model         ordering and forwarding in one bank
 ===========================  ==================================================================

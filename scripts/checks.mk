@@ -176,7 +176,7 @@ check-targets:
 .PHONY: own-checks
 own-checks:
 	@failed=; \
-	for target in scan-sim xprop-sim flat-timing check-targets; do \
+	for target in scan-sim xprop-sim flat-timing check-targets ring-stage; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \

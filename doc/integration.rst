@@ -231,8 +231,8 @@ every port, scan shift                                      both        4.0 ns (
 
 The core's worst setup path at SS starts at ``creq_ready`` and ends in the
 credit request queue, at +24.8 ps in the sign-off parts of the closure record
-and +15.4 ps in their flat run, so the chip must keep ``creq_ready`` within
-its 610 ps.
+and +15.4 ps in their flat run. Of all the port budgets, that of
+``creq_ready`` leaves the core the least room.
 
 The repository's constraints find the register nearest the mean arrival with a
 procedure of the sign-off installation. The hand-off constraints
@@ -315,9 +315,13 @@ channel between the slices of a pair                        11.664 um
 The least slice budget margin is on the ``ready`` output of ``u_slice_ne``,
 which takes 249.9 ps of its 400 ps on the top's side. The slice's worst setup
 paths run from an SRAM's read data into the bank controller's poison check,
-and they are estimates. Not run on the final layouts: the testbench,
-coverage, mutants and the gate-level runs, the power grid, static IR drop,
-power, antennas, DRC and LVS.
+and they are estimates. The sign-off parts did not run the testbench,
+coverage, mutants or the gate-level runs, nor the checks of the power grid,
+static IR drop, power, antennas, DRC and LVS. Of the testbench's runs on
+netlists, only the three under `Stated figures on the final netlists`_ have
+run on the final layouts. The four-state reset check on the final netlists
+(``make xprop-sim CHECK_STAGE=6_final``) passed, with 28 control outputs
+known from cycle 50 to 500.
 
 
 Power
@@ -476,13 +480,15 @@ BENCH PASS.
 =======================================  ==========  ==========  ==========
 Figure (``make netlist-figures``)        Limit       Measured    Run time
 =======================================  ==========  ==========  ==========
-dequeue commands a cycle, sustained      at least 1  1.0000      6.8 s
-grant to dequeue command                 at most 12  11 cycles   7.4 s
-eligibility loop                         at most 6   5 cycles    8.1 s
+dequeue commands a cycle, sustained      at least 1  1.0000      5.2 s
+grant to dequeue command                 at most 12  11 cycles   5.2 s
+eligibility loop                         at most 6   5 cycles    5.0 s
 =======================================  ==========  ==========  ==========
 
-These come from the runs' FIGURE lines in ``build/checks/figures`` on the
-layouts of the *Slice sized by its rows* record, from a random start with
-seed 1, as the *Hand-off views and the figures on the final netlists* record
-gives them. They have not been measured on the final layouts. Building the
-bench on the netlists takes about 12 minutes.
+These come from the runs' FIGURE lines in ``build/checks/figures``, from
+``make netlist-figures`` on the netlists of the hand-off build of the final
+layouts, from a random start with seed 1. All three runs ended in BENCH PASS.
+The latency run measured 11 cycles for every slice and path, and the loop
+run's shortest interval between two commands for one queue was 5 cycles.
+Building the bench on the netlists took
+about 8 minutes with four threads.

@@ -350,8 +350,9 @@ VSS                                   x = 29.968 + 40 i (i = 0 to 6),           
 each rail's M9 and M8 straps beneath a pad) to
 ``build/voq_core/reports/power_sources.toml``, and the core's sign-off takes
 them as its sources. The counts above come from the power grid stage's log
-(``2_pdn.log``) in the hand-off build of the final layouts. The static IR-drop limit of 2.5% per
-rail is shared out between the levels, because their drops add.
+(``2_pdn.log``) in the hand-off build of the final layouts. The static IR-drop
+limit of 2.5% per rail is shared out between the levels, because their drops
+add.
 
 =============================  ===========  =========================  =========================
 Share of the IR-drop limit     Limit        *Slice sized by its rows*  *Core global-route
@@ -362,10 +363,10 @@ top, with the slices' current  1.5%         0.92%                      0.64%
 chip (package, bumps, RDL)     the rest     not analysed here          not analysed here
 =============================  ===========  =========================  =========================
 
-Neither figure was measured on the final layouts. The first column is the
-clean sign-off run of the *Slice sized by its rows* record, with the spine's
-M5 and M6 straps at 4.32 um. The second is the sign-off's grid and IR-drop
-checks alone on a core with the straps at 8.64 um, built on the RTL of commit
+None of these drops was measured on the final layouts. The first column is
+the clean sign-off run of the *Slice sized by its rows* record, with the
+spine's M5 and M6 straps at 4.32 um. The second is sign-off's grid and IR-drop
+checks, run alone on a core with the straps at 8.64 um, built on the RTL of commit
 b681c4d, from the *Core global-route congestion* record. The core's analysis
 takes the bumps as ideal sources, so any drop in the package and bumps falls
 outside these shares and belongs to the chip's own budget. Each SRAM is taken

@@ -4,9 +4,9 @@ source /opt/signoff/sdc.tcl
 
 # Slice port budgets
 # Both core-clock budgets are 400 ps. The top's side of a crossing needs
-# about 215 ps at SS, for a station at most 41 um of wire from the pin. Ring
-# ports take 40% of the ring period each way, and scan ports the core's 40%
-# plus about 150 ps of top-level wire.
+# about 215 ps at SS, with its station register within about 45 um of wire
+# of the pin. Ring ports take 40% of the ring period each way, and scan
+# ports the core's 40% plus about 150 ps of top-level wire.
 set slice_input_ps 400
 set slice_output_ps 400
 set ring_ps 1600

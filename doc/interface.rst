@@ -381,7 +381,7 @@ Access rules
   discarded by that node. With one access at a time none of this happens.
 * A node that takes a packet of other than 7 bytes answers it with status 10
   and does not run it.
-* A register access takes about 26 ``ring_clk`` cycles from the first byte at
+* A register access takes about 27 ``ring_clk`` cycles from the first byte at
   ``ring_in_data`` to the first byte of the response at ``ring_out_data``,
   whichever node it addresses. Table accesses and fills also wait for the slice
   (a fill about 262 ``core_clk`` cycles on an idle slice). Treat a response that

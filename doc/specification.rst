@@ -854,54 +854,56 @@ Derivation
 The budgets are derived from the distances in the routed core. The target
 ``make station-distances`` reads the core's routed layout and traces every
 slice port through repeaters to the top's register at its other end, and
-every ring input to the pin that drives it. On the layouts of the clean
-sign-off run of commit b681c4d it gave:
+every ring input to the pin that drives it. On the final layouts (the
+closure run record) it gave:
 
 ==========================  ==============  ==============  ==============  ==============
 Distance (Manhattan)        ``u_slice_sw``  ``u_slice_se``  ``u_slice_nw``  ``u_slice_ne``
 ==========================  ==============  ==============  ==============  ==============
-inputs, mean / largest      13.6 / 40.2 um  11.3 / 40.6 um  13.7 / 40.2 um  12.6 / 39.5 um
-outputs, mean / largest     13.2 / 25.8 um  9.4 / 28.0 um   16.0 / 26.6 um  9.3 / 27.3 um
-ring hop into the slice     18.0 um         139.9 um        172.1 um        139.9 um
+inputs, mean / largest      7.7 / 29.6 um   10.2 / 29.8 um  7.7 / 30.5 um   10.5 / 30.4 um
+outputs, mean / largest     12.3 / 27.6 um  16.2 / 38.2 um  11.9 / 29.3 um  16.1 / 42.4 um
+ring hop into the slice     45.3 um         141.6 um        170.3 um        141.6 um
 ==========================  ==============  ==============  ==============  ==============
 
-The largest distance is the same in all four contexts within 1.1 um, because
-each station pair is held in its region at the middle of its slice's pin edge.
-The figures below are taken at SS (0.63 V, 100 C) on LVT cells, with the
-platform's wire values (about 0.17 fF and 32 ohm per um on M4 and M5).
+The largest input distance is the same in all four contexts within 1 um,
+because each station pair is held in its region at the middle of its slice's
+pin edge. The outputs' farthest registers lie up to 42 um away. The figures
+below are taken at SS (0.63 V, 100 C) on LVT cells, with the platform's wire
+values (about 0.17 fF and 32 ohm per um on M4 and M5).
 
 ============================================================  ========
 Item                                                          Delay
 ============================================================  ========
 station flop, clock to output (DFFHQNx1, light load)          50 ps
-41 um of wire, driven by one BUFx4                            45 ps
+43 um of wire, driven by one BUFx4                            45 ps
 station flop setup                                            22 ps
 skew allowance, port registers of both levels (5% each)       110 ps
 ============================================================  ========
 
 An input then needs about 205 ps on the top's side, or about 215 ps with the 5%
 derate, and an output about 180 ps, or about 190 ps with the derate. Both are
-given 400 ps. The flat run of the same layouts (``make flat-timing``) measured
-the top's side of every crossing in each context against these budgets:
+given 400 ps. The flat run of the final layouts (``make flat-timing``, in the
+closure run record) measured the top's side of every crossing in each context
+against these budgets:
 
 =================  ==================  ==================
 Context            Inputs, top side    Outputs, top side
 =================  ==================  ==================
-``u_slice_sw``     220.6 ps            229.0 ps
-``u_slice_se``     205.2 ps            238.3 ps
-``u_slice_nw``     213.2 ps            223.8 ps
-``u_slice_ne``     190.0 ps            228.2 ps
+``u_slice_sw``     182.3 ps            214.9 ps
+``u_slice_se``     181.0 ps            222.8 ps
+``u_slice_nw``     183.9 ps            213.2 ps
+``u_slice_ne``     187.6 ps            249.9 ps
 =================  ==================  ==================
 
-The least margin is 161.7 ps, on an output of ``u_slice_se``. The outputs read
-more than the estimate because the top's side of an output also counts how
-much earlier the station flop is clocked than the slice's registers. The
-slice keeps 681 ps (1,111 ps less 400 ps and the 30 ps setup uncertainty)
-for its own path between the pin and the register next to it.
+The least margin is 150.1 ps, on the ``ready`` output of ``u_slice_ne``. The
+outputs read more than the estimate because the top's side of an output also
+counts how much earlier the station flop is clocked than the slice's
+registers. The slice keeps 681 ps (1,111 ps less 400 ps and the 30 ps setup
+uncertainty) for its own path between the pin and the register next to it.
 
 The ring runs from slice to slice at 4 ns without a register in the top, so
 each end takes 40% of the period and the wire between two slices keeps 800 ps.
-The longest hop, from ``u_slice_se`` to ``u_slice_nw``, is 172 um, or about
+The longest hop, from ``u_slice_se`` to ``u_slice_nw``, is 170 um, or about
 180 ps when repeated as above. The scan ports take the core's 40% (444 ps)
 plus about 150 ps of top-level wire to the slice pin.
 

@@ -45,11 +45,11 @@ in the top:
 
 .. code-block:: text
 
-      chain 6: core_clk, 927 flops
-      chain 7: ring_clk, 89 flops
+      chain 0: core_clk, 926 flops
+      chain 7: ring_clk, 90 flops
     ...
-      chain 38: core_clk, 863 flops
-      chain 39: ring_clk, 104 flops
+      chain 38: core_clk, 831 flops
+      chain 39: ring_clk, 109 flops
 
 The static entries now name ``u_ring_node.ring_out_frame`` and the slices'
 ``scan_out[7]`` as sources, and exactly ``scan_out[7]``, ``scan_out[15]``,
@@ -132,8 +132,10 @@ Final layouts
 Both levels were built at ``THREADS=4`` from the final sources, and signed
 off in parts before the whole run (``--only`` with slack, clocks,
 electrical, crossings, equiv, rtl, structure, size, rebuilt, placement and
-routing, each level in its own folder). Every part passed. The flat run read
-those parts' parasitics:
+routing, and at the core also goals, each level in its own folder). Every
+check passed but the core's goals, whose area goal passed while its three
+testbench goals had no figure, since the bench was not part of that run. The
+flat run read those parts' parasitics:
 
 ==========================================  ===============  ===============
 Figure                                      b681c4d          final layouts
@@ -147,4 +149,6 @@ core global-route overflow                  250              2
 slice starting utilization                  52.83%           53.32%
 ==========================================  ===============  ===============
 
-The clean sign-off run of the final commit is recorded in the section below.
+The reference model keeps each queue's credit and bytes and leaves the order
+of commands free, so the shaping hold needed no change to it. The new runs'
+own checks judge the rates, and the model judges every table read-back.

@@ -1297,6 +1297,104 @@ module voq_tb;
     $display("hazards: collector bursts done");
   endtask
 
+  // Reports and table reads behind a grant flood. Both grant interfaces
+  // flood one bank, four queues each, so the grants merge and none is
+  // dropped, but a grant waits in every cycle. A report and a table access of
+  // that bank then wait behind the grants until they are urgent, after 15
+  // counted cycles. Three reports follow each other, the last one edge later
+  // than the second, so that the waits start on both parities of the edge.
+  localparam int URGENT_WAIT = EVENT_WAIT_LIMIT - 1;
+
+  // Report to a queue that holds credit, and return the edges from the
+  // report to its command
+  task automatic timed_report(int queue, output int delay);
+    longint reports_before;
+    int commands_before;
+    longint taken_edge;
+    reports_before = enq_taken_for[queue];
+    commands_before = command_count[queue];
+    send_enqueue(queue, 100);
+    while (enq_taken_for[queue] == reports_before)
+      @(posedge core_clk);
+    taken_edge = cycle;
+    while (command_count[queue] == commands_before && cycle - taken_edge < 100)
+      @(posedge core_clk);
+    delay = command_count[queue] == commands_before ? -1 : int'(cycle - taken_edge);
+  endtask
+
+  // Read a table entry and return the core edges that the access took
+  task automatic timed_table_read(int queue, output int duration);
+    longint started;
+    started = cycle;
+    reg_write(queue % SLICES + 1, SL_TBL_CMD, 32'(queue / SLICES));
+    duration = int'(cycle - started);
+    table_shadow_valid[queue % SLICES] = 0;
+  endtask
+
+  task automatic flooded_bank_priority();
+    int report_delay[SLICES][BANKS];
+    int read_duration[SLICES][BANKS];
+    int idle_report;
+    int idle_read[SLICES];
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        send_fgrant(queue_of(s, b, 118), 1000);
+        send_fgrant(queue_of(s, b, 119), 1000);
+      end
+    drain_inputs();
+    cycles(20);
+
+    // Flood each bank in turn
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        bit flooding;
+        flooding = 1;
+        fork
+          for (int i = 0; flooding; i++) begin
+            send_fgrant(queue_of(s, b, 110 + i % 4), 8);
+            send_lgrant(queue_of(s, b, 114 + i % 4), 8);
+            cycles(1);
+          end
+          begin
+            cycles(10);
+            fork
+              for (int k = 0; k < 3; k++) begin
+                int delay;
+                cycles(k == 2 ? 1 : 0);
+                timed_report(queue_of(s, b, 118), delay);
+                if (k == 0 || delay < report_delay[s][b])
+                  report_delay[s][b] = delay;
+              end
+              timed_table_read(queue_of(s, b, 119), read_duration[s][b]);
+            join
+            flooding = 0;
+          end
+        join
+        cycles(20);
+      end
+
+    // The same report and read with the banks idle
+    timed_report(queue_of(0, 0, 119), idle_report);
+    for (int s = 0; s < SLICES; s++)
+      timed_table_read(queue_of(s, 0, 119), idle_read[s]);
+    $display("hazards: report to command %0d edges idle, table read %0d %0d %0d %0d edges idle", idle_report,
+             idle_read[0], idle_read[1], idle_read[2], idle_read[3]);
+
+    // Ring timing quantises a read to whole ring cycles, so allow 7 edges
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        $display("hazards: slice %0d bank %0d flooded: report to command %0d edges at least, table read %0d edges", s, b,
+                 report_delay[s][b], read_duration[s][b]);
+        if (report_delay[s][b] < 0 || report_delay[s][b] - idle_report < URGENT_WAIT)
+          fail($sformatf("report to slice %0d bank %0d under a grant flood: %0d edges to its command, %0d idle",
+                         s, b, report_delay[s][b], idle_report));
+        if (read_duration[s][b] - idle_read[s] < URGENT_WAIT - 7)
+          fail($sformatf("table read of slice %0d bank %0d under a grant flood took %0d edges, %0d idle", s, b,
+                         read_duration[s][b], idle_read[s]));
+      end
+    $display("hazards: reports and table reads behind grant floods done");
+  endtask
+
   // Events on one queue at chosen distances, and fast paths against selections
   task automatic test_hazards();
     int checked[$];
@@ -1304,6 +1402,7 @@ module voq_tb;
     int other;
     bring_up();
     setup_slices(ALL_FABRIC, 2048);
+    flooded_bank_priority();
     set_quantum(0, 0, 1500);
 
     // Grant after a dequeue, 1 to 8 cycles apart (credit 1000, queued 3000, quantum 1500)

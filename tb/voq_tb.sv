@@ -921,6 +921,67 @@ module voq_tb;
     $display("%s: lone queues of path %0d served", test_name, path);
   endtask
 
+  // Local sweep with one port held. Port 3 is shaped at rate 0 with no burst,
+  // so after its first pick every slice parks the queues of port 3 that it
+  // selects. Every other queue must still be served once, in round-robin
+  // order from the pointer that the lone queues left, which is in a middle
+  // group in three of the slices. Port 3's queues follow once shaping stops.
+  localparam int HELD_SWEEP_PORT = 3;
+
+  task automatic sweep_held_port();
+    int order[SLICES][$];
+    int missing;
+    reg_write(0, TOP_RATE + HELD_SWEEP_PORT, 0);
+    reg_write(0, TOP_BURST + HELD_SWEEP_PORT, 0);
+    reg_write(0, TOP_SHAPE_ENABLE, 1 << HELD_SWEEP_PORT);
+    command_log.delete();
+    command_log_on = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < SLICE_QUEUES; i++)
+        command_count[i * SLICES + s] = 0;
+      fill_slice(s, 64, 64, 1, 1, 1);
+    end
+    wait_quiet(QUIET_CYCLES, 6000, "sweep with port 3 held");
+    $display("%s: %0d commands with port %0d held, at cycle %0d", test_name, command_log.size(), HELD_SWEEP_PORT,
+             cycle);
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    wait_quiet(QUIET_CYCLES, 3000, "sweep with port 3 released");
+    command_log_on = 0;
+    reg_write(0, TOP_RATE + HELD_SWEEP_PORT, 32'h100);
+    reg_write(0, TOP_BURST + HELD_SWEEP_PORT, 32'hFFFF);
+
+    // Check the order of the open ports and one command for every queue
+    foreach (command_log[i])
+      if (model.port[command_log[i].queue] != HELD_SWEEP_PORT)
+        order[command_log[i].queue % SLICES].push_back(command_log[i].queue / SLICES);
+    for (int s = 0; s < SLICES; s++) begin
+      int descents;
+      descents = 0;
+      for (int i = 1; i < order[s].size(); i++)
+        if (order[s][i] < order[s][i - 1])
+          descents++;
+      if (descents > 1 || (descents == 1 && order[s][order[s].size() - 1] > order[s][0]))
+        fail($sformatf("sweep with port %0d held: slice %0d served its other queues out of round-robin order",
+                       HELD_SWEEP_PORT, s));
+    end
+    missing = 0;
+    for (int q = 0; q < CORE_QUEUES; q++)
+      if (command_count[q] != 1) begin
+        if (missing < 4)
+          $display("%s: queue %0d (port %0d) got %0d commands in the sweep with port %0d held", test_name, q,
+                   model.port[q], command_count[q], HELD_SWEEP_PORT);
+        missing++;
+      end
+    if (missing != 0)
+      fail($sformatf("sweep with port %0d held: %0d queues without exactly one command", HELD_SWEEP_PORT, missing));
+    command_log.delete();
+    for (int q = 0; q < CORE_QUEUES; q++) begin
+      command_count[q] = 0;
+      last_command_edge[q] = -1;
+    end
+    $display("%s: sweep with port %0d held done at cycle %0d", test_name, HELD_SWEEP_PORT, cycle);
+  endtask
+
   // Report to a queue that holds credit, and require its command within a bound
   task automatic probe_report(int queue, int length, int limit);
     longint taken_before;
@@ -1028,6 +1089,7 @@ module voq_tb;
     bring_up();
     sweep_arbiters(1);
     lone_queues(1);
+    sweep_held_port();
     check_entry(queue_of(3, 3, ROWS - 1));
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int path = 0; path < 2; path++) begin
@@ -2963,7 +3025,7 @@ module voq_tb;
   function automatic real watchdog_limit(string name);
     case (name)
       "workload": return 20000.0;
-      "latency": return 20000.0;
+      "latency": return 30000.0;
       "loop": return 20000.0;
       "hazards": return 40000.0;
       "backpressure": return 20000.0;

@@ -1195,6 +1195,45 @@ module voq_tb;
     end
   endtask
 
+  // Both paths in one bank behind short grant bursts. A fabric queue and a
+  // local queue of one bank wait while a burst of grants holds the bank, so
+  // that both arbiters select that bank on the edge after each burst. The
+  // paths must take turns there, and each queue gets exactly the commands of
+  // its bytes. The local queue is the one on the last row that the local
+  // loop pairs above left enabled.
+  task automatic bursts_on_both_paths();
+    for (int s = 0; s < SLICES; s++) begin
+      int bank;
+      int queues[2];
+      bank = (2 * s + 1) % BANKS;
+      queues[0] = queue_of(s, bank, 90);
+      queues[1] = queue_of(s, bank, ROWS - 1);
+      foreach (queues[k]) begin
+        command_count[queues[k]] = 0;
+        repeat (5)
+          send_enqueue(queues[k], 16383);
+      end
+      drain_inputs();
+      cycles(10);
+      send_fgrant(queues[0], 41000);
+      send_lgrant(queues[1], 41000);
+      send_fgrant(queues[0], 41000);
+      send_lgrant(queues[1], 41000);
+      for (int burst = 0; burst < 16; burst++) begin
+        for (int i = 0; i < 6; i++)
+          send_fgrant(queue_of(s, bank, 91 + i % 4), 10);
+        drain_inputs();
+        cycles(4);
+      end
+      wait_quiet(QUIET_CYCLES, 2000, "bursts on both paths");
+      foreach (queues[k])
+        if (command_count[queues[k]] != 40)
+          fail($sformatf("queue %0d of path %0d behind grant bursts got %0d of 40 commands", queues[k], k,
+                         command_count[queues[k]]));
+    end
+    $display("loop: both paths behind grant bursts done");
+  endtask
+
   task automatic test_loop();
     int worst;
     int queue;
@@ -1309,6 +1348,7 @@ module voq_tb;
     if (command_count[queue] != 1)
       fail($sformatf("queue %0d given one quantum got %0d commands", queue, command_count[queue]));
     $display("loop: single-quantum queues done");
+    bursts_on_both_paths();
     final_checks(3);
   endtask
 

@@ -2396,6 +2396,38 @@ module voq_tb;
     final_checks(0);
   endtask
 
+  // Request events beside uncorrectable entries. Row 36 of every bank of
+  // slice 0 is written uncorrectable, and reports to rows 37 and 100 of the
+  // same bank send a request each. A request event reads its own row alone,
+  // so no double-bit error may be counted.
+  task automatic requests_beside_poisoned_rows();
+    int requests_before[BANKS][2];
+    set_inject(0, 64'h3);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      reg_write(1, SL_INJECT_ARM, 1);
+      table_write(queue_of(0, bank, 36), 0, 0, 1, 0, 0, 0);
+      model.poisoned[queue_of(0, bank, 36)] = 1;
+      table_write(queue_of(0, bank, 37), 0, 0, 1, 0, 0, 0);
+      table_write(queue_of(0, bank, 100), 0, 0, 1, 0, 0, 0);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      requests_before[bank][0] = request_count[queue_of(0, bank, 37)];
+      requests_before[bank][1] = request_count[queue_of(0, bank, 100)];
+      send_enqueue(queue_of(0, bank, 37), 16);
+      send_enqueue(queue_of(0, bank, 100), 16);
+    end
+    drain_inputs();
+    cycles(40);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (request_count[queue_of(0, bank, 37)] != requests_before[bank][0] + 1 ||
+          request_count[queue_of(0, bank, 100)] != requests_before[bank][1] + 1)
+        fail($sformatf("reports to rows 37 and 100 of slice 0 bank %0d sent %0d and %0d requests", bank,
+                       request_count[queue_of(0, bank, 37)] - requests_before[bank][0],
+                       request_count[queue_of(0, bank, 100)] - requests_before[bank][1]));
+    reg_expect(1, SL_DBE_COUNT, 32'hFFFF, 0, "DBE_COUNT of slice 0 after requests beside uncorrectable rows");
+    $display("errors: requests beside uncorrectable rows done");
+  endtask
+
   // Injected bit per slice: credit, queued, port, a check bit
   localparam int SINGLE_BIT_POSITION[SLICES] = '{22, 29, 49, 60};
 
@@ -2581,6 +2613,7 @@ module voq_tb;
     end
     check_entry(queue_of(0, 3, 110));
     $display("errors: single-bit errors in every bank done");
+    requests_beside_poisoned_rows();
     status_expected[2] = 32'h0000_DC00;
     final_checks(3);
   endtask

@@ -108,3 +108,153 @@ The core's row was run mutant by mutant outside the sign-off command, each
 until a run failed; its survivors are 9 and 26, as above, and 101, 104 and
 108 in control. The slice's control survivors (90, 93, 95, 107 and 110) were
 not examined.
+
+Reset distribution, ring confirm and shaping hold
+-------------------------------------------------
+
+The RTL of commit 16aa9da, with a reset register per unit at both levels, a
+third ring-side confirm cycle and the shaping hold in the top, was run through
+the mutant checks of both levels with the bench of that commit
+(``signoff run ... --only mutants -j 4``). The core caught 28 of 30 and 17 of
+20 (896 s), and its survivors are the five of the last core run, so the
+change did not move its draw. The slice caught 28 of 30 and 16 of 20 (428 s),
+with six new survivors. The slice's check replaces the ``voq_slice`` module
+itself, so each of its mutants stands in all four slices.
+
+.. code-block:: text
+
+    core 9:    voq_merge_fifo.sv:72        write_valid[3] stuck at 1 in 'write_valid[i] & ~bypass[i]', slice 0 fabric offers, entry 4
+    core 26:   voq_bank_controller.sv:202  'table_wait == WAIT_FULL' inverted in table_urgent, slice 0 bank 2
+    core 101:  voq_bank_controller.sv:281  bit 3 of enqueue_wait's next value inverted, slice 0 bank 3
+    core 104:  voq_bank_controller.sv:322  '|dequeue_open' stuck at 1 in s0_load, slice 0 bank 3
+    core 108:  voq_event_buffer.sv:164     allocate[3] inverted in 'older[i][j] <= 1', slice 2 local grants
+    slice 3:   voq_request_gen.sv:43       'pending_row[BANK] == ROW' stuck at 1, queue index 147
+    slice 12:  voq_rr_arbiter.sv:68        bit 1 of '(GROUPS'(2) << pointer_group) - 1' inverted, local arbiter
+    slice 91:  voq_bank_controller.sv:299  'table_wait != WAIT_FULL' stuck at 0 in table_wait, bank 3
+    slice 94:  voq_queue_bitmap.sv:37      parked bit 432 always takes write_data when its group is clocked
+    slice 96:  voq_dequeue_select.sv:69    s3_hit[499] stuck at 0 in park_set
+    slice 108: voq_dequeue_select.sv:206   'select_bank[0] == select_bank[1]' inverted in conflict
+
+Four directed cases in the testbench catch six of them.
+
+* Core 26, core 101 and slice 91 change the bank's choice in S0, where a
+  report or a table access must wait behind grants until it has waited 15
+  cycles (*Salon-VOQ specification*, section Table pipeline). The hazards run
+  now floods each bank of every slice with both grant interfaces, four queues
+  each, so the grants merge and none is dropped. During the flood three
+  reports go to a queue with credit, the third one edge later than the second,
+  and a table read is sent to the same bank. Each report must take at least 15
+  edges longer to its command than an idle report (27 against 12), and the
+  table read at least 8 edges longer than an idle read, since the ring
+  measures it in whole ring cycles (149 to 154 against 136 or 137). Core 26
+  makes the table access urgent at once, and its read took 136 edges. Core 101
+  flips bit 3 of the wait count on every edge, so a wait that starts on one
+  parity of the edge ends after 7 cycles, and the third report took 19 edges.
+  The first version of the case had the table read on the reports' row, which
+  held one report back a cycle and put all three on the slow parity. Under
+  slice 91 the table access never becomes urgent, and its read timed out.
+* Slice 12 moves group 1 out of its place in the search after the pointer's
+  group. A sweep from the reset pointer still looks like round robin, since
+  the order 1 to 7, then 0 is a rotation. The latency run now sweeps the
+  local path again, from the pointers that the lone queues leave in groups 4,
+  7, 2 and 3, and checks the order of every slice. It fails in all four.
+* Slice 108 lets both paths commit a selection to the same bank. The bank
+  takes the local one, and the fabric path loses its credit. The loop run now
+  keeps a fabric and a local queue of one bank waiting behind 16 bursts of
+  six grants, so that both arbiters select that bank on the edge after each
+  burst. Each queue must get its 40 commands, and the fabric queue got 14
+  once the path had lost all 12 credits.
+* Slice 3 marks queue index 147 (bank 3, row 36) pending whenever any low
+  row of bank 3 sends a request, and the extra request event reads its
+  entry. The errors run now writes row 36 of every bank of slice 0
+  uncorrectable and sends requests from rows 37 and 100 of the same banks.
+  ``DBE_COUNT`` must stay 0, and it read 1.
+
+The sweep of slice 12 also shapes port 3 at a rate of 0, so that every slice
+parks its queues of port 3 during the sweep and every other queue must still
+be served exactly once. This was meant for slice 94, which it does not
+catch, for the reason below.
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+Core 9 cannot change an output. In the fabric offer collector of slice 0,
+entry 4 takes writer 3's data whenever ``position[3]`` is 4 while writer 3 is
+idle.
+
+#. ``bypass[3]`` (line 49) keeps its own ``write_valid[3]`` and is 0 when
+   writer 3 is idle, so the hit (line 72) reduces to ``position[3] == 4``.
+#. With writer 3 idle, ``ahead[3]`` (lines 35 to 41) is the number of writes
+   in the cycle, so ``position[3]`` (lines 50 to 59) is the first place after
+   the stored entries and this cycle's writes: ``head + count + ahead[3]``,
+   or one less when the storage is empty.
+#. Every offer in the collector holds a source-queue credit of its path,
+   taken at selection and returned only when the top picks the offer, and
+   a path has 12 credits (``SOURCE_DEPTH``, checked by ``no_excess`` in
+   ``voq_dequeue_select``). So ``count + ahead[3]`` is at most 12, and
+   ``position[3]`` is a free place, or, at exactly 12, the head, which line 126
+   reads on the same edge before it is overwritten and which ``head_next``
+   then frees.
+#. A free place is written by a real write (line 72, positions distinct
+   from ``position[3]``) in the same edge that ``count`` (line 97) takes it
+   in, so it is never read before a real write replaces what writer 3 left.
+
+Core 104 cannot change an output. It loads the S0 registers of slice 0 bank
+3 on every ready cycle instead of only when a source might be chosen.
+
+#. ``s0_valid`` has its own flop (line 339), which the mutant does not touch.
+#. Every term of ``s0_valid_next`` (line 333) implies a term of the original
+   ``s0_load``: an arbiter win needs ``dequeue_open`` through ``allow`` in
+   ``voq_dequeue_select``, ``choose_grant`` needs ``grant_any``,
+   ``choose_enqueue`` needs ``enqueue_valid``, ``choose_table`` needs
+   ``table_ready`` (which ``table_urgent`` includes), ``choose_request``
+   needs ``request_ready`` and ``choose_fill`` needs ``fill_ready``, all under
+   ``ready``. So whenever ``s0_valid`` is 1, both versions loaded the same S0
+   values on the edge before.
+#. Every reader of ``s0_kind``, ``s0_row``, ``s0_amount``, ``s0_path`` and
+   ``s0_table_write`` is qualified by ``s0_valid``: ``table_ready``,
+   ``request_ready`` and ``fill_ready`` (lines 173 to 183),
+   ``sram_read_enable`` (line 359), ``s0_dequeue`` (line 361),
+   ``s2_in_flight`` (line 537), the S1 registers, whose clock gate is enabled
+   by ``s0_valid``, the event buffers' row blocks and the dequeue selection's
+   ``busy``. ``sram_read_row`` reaches the SRAM, which reads only with
+   ``ren_in`` high.
+
+Core 108, slice 94 and slice 96 change only the timing of commands, in ways
+that the specification leaves free.
+
+* Core 108 makes entries 0 to 2 of slice 2's local grant buffer always older
+  than entry 3. A grant for one queue takes one entry at most, so the order
+  of each queue's grants is kept, and only the order among grants for
+  different queues of one bank changes. That order is free, and no bound is
+  given on a grant's wait in a bank that takes more grants than it can
+  issue. Within the grant-drop limit the bank issues a waiting grant every
+  cycle, so entry 3 still leaves within a few cycles.
+* Slice 94 takes ``park_set[432]`` into parked bit 432 whenever another
+  queue of its group is parked, which can only clear that bit. The queue is
+  then selected once more, its port is still held, and S3 parks it again
+  without debit or offer.
+* Slice 96 never parks queue index 499, which is then selected again every
+  loop while its port is held, each time without debit or offer.
+
+Both parked-mask mutants therefore add selections that end in S3 and hold
+a source-queue credit for four cycles each. A case that gave queue index 499
+of the shaped slice a backlog of port 3 during the shaping_ports run still
+measured 0.25 commands a cycle on the open ports, so it was not kept.
+
+==========================  ===========  ==========  ==========================
+Run                         Main draw    Control     Testbench
+==========================  ===========  ==========  ==========================
+core, RTL 16aa9da           28 of 30     17 of 20    bench of 16aa9da
+slice, RTL 16aa9da          28 of 30     16 of 20    bench of 16aa9da
+core, bench of c99ce46      29 of 30     18 of 20    floods, sweep, bursts
+slice, bench of c99ce46     30 of 30     18 of 20    floods, sweep, bursts
+==========================  ===========  ==========  ==========================
+
+The reruns took 863 s and 340 s. Their survivors are core 9, 104 and 108 and
+slice 94 and 96, as above, and each mutant that the new cases were written
+for was caught by the run named for it: core 26 and 101 and slice 91 by
+hazards, slice 12 by latency, slice 108 by loop and slice 3 by errors. With
+no mutant every run passes (``make bench THREADS=4``), and the whole bench
+took 30.5 s, against the 40 s allowed. Gate-level runs and coverage were not
+run for this change.

@@ -929,6 +929,67 @@ module voq_tb;
     $display("%s: lone queues of path %0d served", test_name, path);
   endtask
 
+  // Local sweep with one port held. Port 3 is shaped at rate 0 with no burst,
+  // so after its first pick every slice parks the queues of port 3 that it
+  // selects. Every other queue must still be served once, in round-robin
+  // order from the pointer that the lone queues left, which is in a middle
+  // group in three of the slices. Port 3's queues follow once shaping stops.
+  localparam int HELD_SWEEP_PORT = 3;
+
+  task automatic sweep_held_port();
+    int order[SLICES][$];
+    int missing;
+    reg_write(0, TOP_RATE + HELD_SWEEP_PORT, 0);
+    reg_write(0, TOP_BURST + HELD_SWEEP_PORT, 0);
+    reg_write(0, TOP_SHAPE_ENABLE, 1 << HELD_SWEEP_PORT);
+    command_log.delete();
+    command_log_on = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < SLICE_QUEUES; i++)
+        command_count[i * SLICES + s] = 0;
+      fill_slice(s, 64, 64, 1, 1, 1);
+    end
+    wait_quiet(QUIET_CYCLES, 6000, "sweep with port 3 held");
+    $display("%s: %0d commands with port %0d held, at cycle %0d", test_name, command_log.size(), HELD_SWEEP_PORT,
+             cycle);
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    wait_quiet(QUIET_CYCLES, 3000, "sweep with port 3 released");
+    command_log_on = 0;
+    reg_write(0, TOP_RATE + HELD_SWEEP_PORT, 32'h100);
+    reg_write(0, TOP_BURST + HELD_SWEEP_PORT, 32'hFFFF);
+
+    // Check the order of the open ports and one command for every queue
+    foreach (command_log[i])
+      if (model.port[command_log[i].queue] != HELD_SWEEP_PORT)
+        order[command_log[i].queue % SLICES].push_back(command_log[i].queue / SLICES);
+    for (int s = 0; s < SLICES; s++) begin
+      int descents;
+      descents = 0;
+      for (int i = 1; i < order[s].size(); i++)
+        if (order[s][i] < order[s][i - 1])
+          descents++;
+      if (descents > 1 || (descents == 1 && order[s][order[s].size() - 1] > order[s][0]))
+        fail($sformatf("sweep with port %0d held: slice %0d served its other queues out of round-robin order",
+                       HELD_SWEEP_PORT, s));
+    end
+    missing = 0;
+    for (int q = 0; q < CORE_QUEUES; q++)
+      if (command_count[q] != 1) begin
+        if (missing < 4)
+          $display("%s: queue %0d (port %0d) got %0d commands in the sweep with port %0d held", test_name, q,
+                   model.port[q], command_count[q], HELD_SWEEP_PORT);
+        missing++;
+      end
+    if (missing != 0)
+      fail($sformatf("sweep with port %0d held: %0d queues without exactly one command", HELD_SWEEP_PORT, missing));
+    command_log.delete();
+    for (int q = 0; q < CORE_QUEUES; q++) begin
+      command_count[q] = 0;
+      last_command_edge[q] = -1;
+    end
+    $display("%s: sweep with port %0d held done at cycle %0d", test_name, HELD_SWEEP_PORT, cycle);
+  endtask
+
   // Report to a queue that holds credit, and require its command within a bound
   task automatic probe_report(int queue, int length, int limit);
     longint taken_before;
@@ -1036,6 +1097,7 @@ module voq_tb;
     bring_up();
     sweep_arbiters(1);
     lone_queues(1);
+    sweep_held_port();
     check_entry(queue_of(3, 3, ROWS - 1));
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int path = 0; path < 2; path++) begin
@@ -1139,6 +1201,45 @@ module voq_tb;
                            request_count[queue] - alone_before[s][b], request_state[queue]));
         end
     end
+  endtask
+
+  // Both paths in one bank behind short grant bursts. A fabric queue and a
+  // local queue of one bank wait while a burst of grants holds the bank, so
+  // that both arbiters select that bank on the edge after each burst. The
+  // paths must take turns there, and each queue gets exactly the commands of
+  // its bytes. The local queue is the one on the last row that the local
+  // loop pairs above left enabled.
+  task automatic bursts_on_both_paths();
+    for (int s = 0; s < SLICES; s++) begin
+      int bank;
+      int queues[2];
+      bank = (2 * s + 1) % BANKS;
+      queues[0] = queue_of(s, bank, 90);
+      queues[1] = queue_of(s, bank, ROWS - 1);
+      foreach (queues[k]) begin
+        command_count[queues[k]] = 0;
+        repeat (5)
+          send_enqueue(queues[k], 16383);
+      end
+      drain_inputs();
+      cycles(10);
+      send_fgrant(queues[0], 41000);
+      send_lgrant(queues[1], 41000);
+      send_fgrant(queues[0], 41000);
+      send_lgrant(queues[1], 41000);
+      for (int burst = 0; burst < 16; burst++) begin
+        for (int i = 0; i < 6; i++)
+          send_fgrant(queue_of(s, bank, 91 + i % 4), 10);
+        drain_inputs();
+        cycles(4);
+      end
+      wait_quiet(QUIET_CYCLES, 2000, "bursts on both paths");
+      foreach (queues[k])
+        if (command_count[queues[k]] != 40)
+          fail($sformatf("queue %0d of path %0d behind grant bursts got %0d of 40 commands", queues[k], k,
+                         command_count[queues[k]]));
+    end
+    $display("loop: both paths behind grant bursts done");
   endtask
 
   task automatic test_loop();
@@ -1255,6 +1356,7 @@ module voq_tb;
     if (command_count[queue] != 1)
       fail($sformatf("queue %0d given one quantum got %0d commands", queue, command_count[queue]));
     $display("loop: single-quantum queues done");
+    bursts_on_both_paths();
     final_checks(3);
   endtask
 
@@ -1305,6 +1407,104 @@ module voq_tb;
     $display("hazards: collector bursts done");
   endtask
 
+  // Reports and table reads behind a grant flood. Both grant interfaces
+  // flood one bank, four queues each, so the grants merge and none is
+  // dropped, but a grant waits in every cycle. A report and a table access of
+  // that bank then wait behind the grants until they are urgent, after 15
+  // counted cycles. Three reports follow each other, the last one edge later
+  // than the second, so that the waits start on both parities of the edge.
+  localparam int URGENT_WAIT = EVENT_WAIT_LIMIT - 1;
+
+  // Report to a queue that holds credit, and return the edges from the
+  // report to its command
+  task automatic timed_report(int queue, output int delay);
+    longint reports_before;
+    int commands_before;
+    longint taken_edge;
+    reports_before = enq_taken_for[queue];
+    commands_before = command_count[queue];
+    send_enqueue(queue, 100);
+    while (enq_taken_for[queue] == reports_before)
+      @(posedge core_clk);
+    taken_edge = cycle;
+    while (command_count[queue] == commands_before && cycle - taken_edge < 100)
+      @(posedge core_clk);
+    delay = command_count[queue] == commands_before ? -1 : int'(cycle - taken_edge);
+  endtask
+
+  // Read a table entry and return the core edges that the access took
+  task automatic timed_table_read(int queue, output int duration);
+    longint started;
+    started = cycle;
+    reg_write(queue % SLICES + 1, SL_TBL_CMD, 32'(queue / SLICES));
+    duration = int'(cycle - started);
+    table_shadow_valid[queue % SLICES] = 0;
+  endtask
+
+  task automatic flooded_bank_priority();
+    int report_delay[SLICES][BANKS];
+    int read_duration[SLICES][BANKS];
+    int idle_report;
+    int idle_read[SLICES];
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        send_fgrant(queue_of(s, b, 118), 1000);
+        send_fgrant(queue_of(s, b, 119), 1000);
+      end
+    drain_inputs();
+    cycles(20);
+
+    // Flood each bank in turn
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        bit flooding;
+        flooding = 1;
+        fork
+          for (int i = 0; flooding; i++) begin
+            send_fgrant(queue_of(s, b, 110 + i % 4), 8);
+            send_lgrant(queue_of(s, b, 114 + i % 4), 8);
+            cycles(1);
+          end
+          begin
+            cycles(10);
+            fork
+              for (int k = 0; k < 3; k++) begin
+                int delay;
+                cycles(k == 2 ? 1 : 0);
+                timed_report(queue_of(s, b, 118), delay);
+                if (k == 0 || delay < report_delay[s][b])
+                  report_delay[s][b] = delay;
+              end
+              timed_table_read(queue_of(s, b, 119), read_duration[s][b]);
+            join
+            flooding = 0;
+          end
+        join
+        cycles(20);
+      end
+
+    // The same report and read with the banks idle
+    timed_report(queue_of(0, 0, 119), idle_report);
+    for (int s = 0; s < SLICES; s++)
+      timed_table_read(queue_of(s, 0, 119), idle_read[s]);
+    $display("hazards: report to command %0d edges idle, table read %0d %0d %0d %0d edges idle", idle_report,
+             idle_read[0], idle_read[1], idle_read[2], idle_read[3]);
+
+    // Ring timing quantises a read to whole ring cycles, so allow 7 edges
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        $display("hazards: slice %0d bank %0d flooded: report to command %0d edges at least, table read %0d edges", s, b,
+                 report_delay[s][b], read_duration[s][b]);
+        if (report_delay[s][b] < 0 || report_delay[s][b] - idle_report < URGENT_WAIT)
+          fail($sformatf("report to slice %0d bank %0d under a grant flood: %0d edges to its command, %0d idle",
+                         s, b, report_delay[s][b], idle_report));
+        if (read_duration[s][b] - idle_read[s] < URGENT_WAIT - 7)
+          fail($sformatf("table read of slice %0d bank %0d under a grant flood took %0d edges, %0d idle", s, b,
+                         read_duration[s][b], idle_read[s]));
+      end
+    $display("hazards: reports and table reads behind grant floods done");
+  endtask
+
   // Events on one queue at chosen distances, and fast paths against selections
   // Three 1-byte reports on consecutive cycles to one queue of slice 0, with
   // THRESH1 3 and THRESH2 4. The third report's request event follows the
@@ -1351,6 +1551,7 @@ module voq_tb;
     int other;
     bring_up();
     setup_slices(ALL_FABRIC, 2048);
+    flooded_bank_priority();
     set_quantum(0, 0, 1500);
 
     // Grant after a dequeue, 1 to 8 cycles apart (credit 1000, queued 3000, quantum 1500)
@@ -2243,6 +2444,38 @@ module voq_tb;
     final_checks(0);
   endtask
 
+  // Request events beside uncorrectable entries. Row 36 of every bank of
+  // slice 0 is written uncorrectable, and reports to rows 37 and 100 of the
+  // same bank send a request each. A request event reads its own row alone,
+  // so no double-bit error may be counted.
+  task automatic requests_beside_poisoned_rows();
+    int requests_before[BANKS][2];
+    set_inject(0, 64'h3);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      reg_write(1, SL_INJECT_ARM, 1);
+      table_write(queue_of(0, bank, 36), 0, 0, 1, 0, 0, 0);
+      model.poisoned[queue_of(0, bank, 36)] = 1;
+      table_write(queue_of(0, bank, 37), 0, 0, 1, 0, 0, 0);
+      table_write(queue_of(0, bank, 100), 0, 0, 1, 0, 0, 0);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      requests_before[bank][0] = request_count[queue_of(0, bank, 37)];
+      requests_before[bank][1] = request_count[queue_of(0, bank, 100)];
+      send_enqueue(queue_of(0, bank, 37), 16);
+      send_enqueue(queue_of(0, bank, 100), 16);
+    end
+    drain_inputs();
+    cycles(40);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (request_count[queue_of(0, bank, 37)] != requests_before[bank][0] + 1 ||
+          request_count[queue_of(0, bank, 100)] != requests_before[bank][1] + 1)
+        fail($sformatf("reports to rows 37 and 100 of slice 0 bank %0d sent %0d and %0d requests", bank,
+                       request_count[queue_of(0, bank, 37)] - requests_before[bank][0],
+                       request_count[queue_of(0, bank, 100)] - requests_before[bank][1]));
+    reg_expect(1, SL_DBE_COUNT, 32'hFFFF, 0, "DBE_COUNT of slice 0 after requests beside uncorrectable rows");
+    $display("errors: requests beside uncorrectable rows done");
+  endtask
+
   // Injected bit per slice: credit, queued, port, a check bit
   localparam int SINGLE_BIT_POSITION[SLICES] = '{22, 29, 49, 60};
 
@@ -2428,6 +2661,7 @@ module voq_tb;
     end
     check_entry(queue_of(0, 3, 110));
     $display("errors: single-bit errors in every bank done");
+    requests_beside_poisoned_rows();
     status_expected[2] = 32'h0000_DC00;
     final_checks(3);
   endtask
@@ -2934,7 +3168,7 @@ module voq_tb;
   function automatic real watchdog_limit(string name);
     case (name)
       "workload": return 20000.0;
-      "latency": return 20000.0;
+      "latency": return 30000.0;
       "loop": return 20000.0;
       "hazards": return 40000.0;
       "backpressure": return 20000.0;

@@ -6,8 +6,9 @@ The plan was reviewed before design work by working concrete cases through it,
 and a second review followed the first fixes. Each finding below is a case that
 the plan got wrong, with its fix and the testbench run (by its plusarg) or model
 that covers it. Findings 1 to 12 come from the first review and R2-1 to R2-5
-from the second. The fixes are part of the *Salon-VOQ specification*, and every
-one of them is built in the RTL.
+from the second. Their fixes are part of the *Salon-VOQ specification*, and
+every one of them is built in the RTL. A third review of three later changes
+follows in `Shaping hold, reset copies and ring confirm`_.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +193,110 @@ one of them is built in the RTL.
      - ``test=core_reset`` (a 1 ns pulse between two edges) and
        ``test=ring_reset`` (ring reset in mid-traffic); the four-state
        simulation after reset
+
+
+Shaping hold, reset copies and ring confirm
+===========================================
+
+This review took three changes made after the second one: the hold of every
+shaped port of a slice while an offer for any shaped port waits, the reset
+copies per unit at both levels, and the third confirm cycle of the ring side.
+The bound of 9 waiting shaped offers, the 3 credits left for ports that are
+not shaped, the latency of the reset copies behind the synchroniser and the
+18-cycle register access of a node were recounted and hold as stated. The
+findings below are not yet fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Every local port is shaped (``SHAPE_ENABLE`` 0xFFFF), ``RATE[0]`` is
+       set to 0 to pause port 0, and ports 1 to 15 keep the reset rate of 16
+       bytes a cycle. The table was filled with the port taken from the index,
+       so every port has backlogged queues in every slice. Once the bucket of
+       port 0 is spent, an offer for port 0 waits in the local source queue of
+       each slice. The second hold case then holds all 16 ports in all four
+       slices for as long as port 0 stays paused, and ports 1 to 15 get no
+       command beyond those already committed, although their buckets are
+       full. One paused port thus stops every shaped port of the core, not
+       only the shaped ports of one slice as the interface puts it.
+     - high
+     - Bound shaped offers per port. The slice keeps the local port of each
+       queue in a 512 x 4 flop table beside the local arbiter (written by
+       table writes and fills, about 2,048 flops). It counts its offers for
+       each shaped port and in total, from selection until the source credit
+       comes back with its port, and the local arbiter leaves out the queues
+       of a port that is over rate or has 2 offers counted, and of every
+       shaped port while 9 are counted. A paused port then keeps at most 2
+       entries of each slice, 2 entries still allow a port 8 picks in 11
+       cycles over four slices, and the bound needs no hold latency. The top
+       sends the shaped and over-rate bits instead of ``port_held``.
+     - open
+   * - R3-2
+     - In slice 0, port 1 is shaped to 1 byte a cycle and has 400 backlogged
+       queues, so it is over rate except for one command in about 2,050
+       cycles. Port 2 is shaped to 0xFFFF (about 4,096 bytes a cycle) and is
+       never over rate. Port 3 is not shaped. Ports 2 and 3 have one
+       backlogged queue each, and the rest of the core is idle. Each command
+       of port 2 raises the second hold case for a cycle or two, and its fall
+       clears the whole parked mask. The local arbiter then walks the 400
+       queues of port 1 again, one selection a cycle that ends held in S3,
+       and reaches the queues of ports 2 and 3 once in about 402 cycles, when
+       the next command of port 2 clears the mask again. Port 3 gets one
+       command in about 400 cycles. Before the change port 2 was never held,
+       the mask cleared once in about 2,050 cycles, and port 3 was served at
+       its 5-cycle loop for about four fifths of the time. The interface
+       calls this a loss of part of the share.
+     - high
+     - With the port table of R3-1 the local arbiter leaves out the queues of
+       held ports directly, and the parked mask and its clears go. Without
+       that table, parked queues rejoin the local arbiter after a clear at
+       most once in every 4 selections, so ports that are not shaped keep at
+       least three quarters of the slice's local selections.
+     - open
+   * - R3-3
+     - Step 2 of the access handshake gives the core side two confirm cycles
+       after it copies the address and data, the count that failed on the
+       ring side. The same section states that the far side can see a reset
+       three cycles late, and the protocol-model findings say that the core
+       side already checks the request that way. With ``core_clk`` at 600 MHz and
+       ``ring_clk`` at 250 MHz, the core side copies 3.3 to 5.0 ns after the
+       ring edge that raised the request. A ring reset that clears the
+       request and the held words on the next ring edge, just before the copy
+       edge, with the first request stage resolving to the old value, leaves
+       both confirm cycles high. The core side then runs a cleared or
+       partly cleared word, for example a ``QUANTUM_L`` write that lands on
+       ``QUANTUM_F`` or ``STATUS``. At 900 MHz against 250 MHz the copy falls
+       2.2 to 3.4 ns after the raising edge, at least 0.6 ns before the next
+       ring edge, so the plan's clocks are safe only through their ratio,
+       which the plan does not state.
+     - low
+     - Confirm the request on three core edges after the copy, as the ring
+       side does, which adds one core cycle (about 0.28 ``ring_clk`` cycles)
+       to an access, and give one count in step 2 and in the findings. Add a
+       ring reset at the core side's copy edge, with the first stage of the
+       request synchroniser forced to the old value, to the ring-stage bench.
+     - open
+   * - R3-4
+     - The reset edges are counted from asynchronous pins with no allowance
+       for the first sampling stage. When ``core_rst_n`` falls inside the
+       setup window of a ``core_clk`` edge, the first plain flop of the
+       synchroniser can take it one edge late. The top's copies are then set
+       on the 4th edge, the outputs fall on the 5th, and a command can be
+       taken on the 5th edge although the interface has ``deq_valid`` low
+       from the 4th. When ``ring_rst_n`` rises inside the recovery window of
+       a ``ring_clk`` edge, the ring's input register is freed one edge late.
+       A packet whose first byte arrives on the 16th edge then loses that
+       byte, and a node takes its last six bytes as a short packet and
+       answers with status 10 instead of serving the access.
+     - low
+     - State the outputs low from the 5th edge after ``core_rst_n`` falls and
+       the ring open from the 17th edge after ``ring_rst_n`` rises, and send
+       the testbench's first ring access after a ring reset on the 17th edge.
+     - open

@@ -365,7 +365,9 @@ The rule has two costs for shaped ports. A slice sends new offers for its
 shaped ports only while none of them waits, so shaped ports of one slice are
 served in bursts. While an offer for a port at a rate of 0 waits, the other
 shaped ports of that slice get no new offers until shaping of that port is
-turned off or its rate is raised. A third cost falls on the ports that are
+turned off or its rate is raised. A port has queues in every slice, so one
+port at a rate of 0 can stop every shaped port of the core in this way (design
+review R3-1, open). A third cost falls on the ports that are
 not shaped. Every fall of a held bit clears the parked mask, so each end of a burst lets the parked queues of shaped ports be
 selected once more, and each such selection takes a source-queue credit from
 selection to S3. With hundreds of eligible queues of ports at a rate of 0 this

@@ -295,9 +295,9 @@ A port shaped to a rate of 0 keeps its waiting command until shaping of that
 port is turned off or its rate is raised. Until then the other shaped ports of
 its slice get no new commands. A port has queues in every slice, so once its
 bucket is spent a command of it can wait in each slice, and every shaped port
-of the core then gets no new commands: to pause one port, turn off its queues
-rather than shape it to a rate of 0, where other ports are shaped. This is an
-open finding of the design review (R3-1). After a port becomes shaped, the bound of 9
+of the core then gets no new commands. Where other ports are shaped, do not
+pause a port by shaping it to a rate of 0. This is an open finding of the
+design review (R3-1). After a port becomes shaped, the bound of 9
 holds from the first cycle in which no command for a shaped port of the slice
 waits. Commands that already wait when a port becomes shaped are picked while
 its bucket lasts, so set ``BURST[p]`` to at least 12 quanta before you shape a

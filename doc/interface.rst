@@ -280,7 +280,11 @@ check that:
 * a shaped port never exceeds the rate bound above, and its commands come in
   bursts when other shaped ports of its slice are busy.
 
-A larger share is cut to 3 picks in 11 cycles while 9 commands for shaped
+The first of these does not hold in every case: with the other 15 ports of
+a slice shaped to rate 0 with a burst of one quantum before their traffic
+starts, the open port of that slice got 0.1967 commands a cycle against 0.25
+(``test=shaping_first``, an open finding of the design review, R3-5). A
+larger share is cut to 3 picks in 11 cycles while 9 commands for shaped
 ports wait. A queue of a held port that becomes eligible is still selected
 once, and then set aside until a hold ends somewhere in its slice. That
 selection takes an entry for 4 or 5 cycles. Each time a hold ends, every queue

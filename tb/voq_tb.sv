@@ -2000,6 +2000,88 @@ module voq_tb;
     return -1;
   endfunction
 
+  // Fifteen ports of one slice shaped to rate 0 with a burst of one quantum
+  // before any traffic for them, then backlogged on six queues each. Every
+  // offer for them waits from its first pick on, so the open port keeps its
+  // share only while the shaped ports' offers are bounded.
+  localparam int FIRST_QUEUES[6] = '{0, 1, 3, 4, 5, 6};
+
+  task automatic test_shaping_first();
+    bit held[PORTS];
+    logic [31:0] mask;
+    longint window_start;
+    longint lift_edge;
+    real worst;
+    bring_up();
+
+    // Every queue enabled and local, the shaped slice with its port from the index
+    fill_slice(HELD_SLICE, 0, 0, 1, 1, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s == HELD_SLICE)
+        continue;
+      set_table_registers(s, 0, 0, control_word(1, 1, OPEN_PORT, 0));
+      model.fill(s, 0, 0, 1, 1, OPEN_PORT, 0, 0);
+      reg_write(s + 1, SL_TBL_FILL, 32'h1);
+    end
+    model.exact_window = 100000;
+
+    // Shape every port but the open one before its traffic
+    mask = '0;
+    held = '{default: 0};
+    for (int k = 0; k < PORTS - 1; k++) begin
+      reg_write(0, TOP_RATE + SHAPE_ORDER[k], 0);
+      reg_write(0, TOP_BURST + SHAPE_ORDER[k], 2048);
+      mask[SHAPE_ORDER[k]] = 1;
+      held[SHAPE_ORDER[k]] = 1;
+    end
+    reg_write(0, TOP_SHAPE_ENABLE, mask);
+
+    // Backlog the open queues of every slice, then the shaped ports' queues
+    for (int k = 0; k < 4; k++) begin
+      open_queues.push_back(port_queue(OPEN_PORT, k));
+      for (int s = 0; s < SLICES; s++)
+        if (s != HELD_SLICE)
+          open_queues.push_back(queue_of(s, k, 10));
+    end
+    command_log.delete();
+    command_log_on = 1;
+    feeding = 1;
+    fork
+      feed_open_queues();
+    join_none
+    cycles(200);
+    for (int k = 0; k < PORTS - 1; k++)
+      foreach (FIRST_QUEUES[j]) begin
+        send_enqueue(port_queue(SHAPE_ORDER[k], FIRST_QUEUES[j]), 8000);
+        send_lgrant(port_queue(SHAPE_ORDER[k], FIRST_QUEUES[j]), 20000);
+      end
+    $display("shaping_first: shaped ports backlogged by cycle %0d", cycle);
+    cycles(200);
+    window_start = cycle;
+    cycles(600);
+    worst = close_window(window_start, held, PORTS - 1, 1.0);
+    $display("FIGURE shaping_first_open_port_per_cycle %0.4f", worst);
+    if (worst < OPEN_RATE_LOW)
+      fail($sformatf("an open port fell to %0.4f commands a cycle, expected %0.2f", worst, OPEN_RATE));
+    for (int k = 0; k < PORTS - 1; k++)
+      if (port_bytes(SHAPE_ORDER[k], 0, cycle) > 2 * 2048)
+        fail($sformatf("port %0d of slice %0d at rate 0 with a burst of one quantum got %0d bytes",
+                       SHAPE_ORDER[k], HELD_SLICE, port_bytes(SHAPE_ORDER[k], 0, cycle)));
+
+    // Lift shaping: every held port resumes
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    lift_edge = cycle;
+    cycles(400);
+    for (int k = 0; k < PORTS - 1; k++)
+      if (port_bytes(SHAPE_ORDER[k], lift_edge, cycle) == 0)
+        fail($sformatf("port %0d of slice %0d got no command after shaping was lifted", SHAPE_ORDER[k],
+                       HELD_SLICE));
+    feeding = 0;
+    command_log_on = 0;
+    command_log.delete();
+    final_checks(0);
+  endtask
+
   task automatic test_shaping_ports();
     bit held[PORTS];
     bit fresh[PORTS];
@@ -3155,6 +3237,7 @@ module voq_tb;
       "backpressure": test_backpressure();
       "shaping": test_shaping();
       "shaping_ports": test_shaping_ports();
+      "shaping_first": test_shaping_first();
       "grant_flood": test_grant_flood();
       "errors": test_errors();
       "core_reset": test_core_reset();

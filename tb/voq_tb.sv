@@ -2000,6 +2000,28 @@ module voq_tb;
     return -1;
   endfunction
 
+  // Every queue enabled and local, the shaped slice with its port from the index
+  task automatic fill_shaped_slices();
+    fill_slice(HELD_SLICE, 0, 0, 1, 1, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s == HELD_SLICE)
+        continue;
+      set_table_registers(s, 0, 0, control_word(1, 1, OPEN_PORT, 0));
+      model.fill(s, 0, 0, 1, 1, OPEN_PORT, 0, 0);
+      reg_write(s + 1, SL_TBL_FILL, 32'h1);
+    end
+  endtask
+
+  // Four queues of the open port in each slice
+  task automatic add_open_queues();
+    for (int k = 0; k < 4; k++) begin
+      open_queues.push_back(port_queue(OPEN_PORT, k));
+      for (int s = 0; s < SLICES; s++)
+        if (s != HELD_SLICE)
+          open_queues.push_back(queue_of(s, k, 10));
+    end
+  endtask
+
   // Fifteen ports of one slice shaped to rate 0 with a burst of one quantum
   // before any traffic for them, then backlogged on six queues each. Every
   // offer for them waits from its first pick on, so the open port keeps its
@@ -2014,15 +2036,7 @@ module voq_tb;
     real worst;
     bring_up();
 
-    // Every queue enabled and local, the shaped slice with its port from the index
-    fill_slice(HELD_SLICE, 0, 0, 1, 1, 0);
-    for (int s = 0; s < SLICES; s++) begin
-      if (s == HELD_SLICE)
-        continue;
-      set_table_registers(s, 0, 0, control_word(1, 1, OPEN_PORT, 0));
-      model.fill(s, 0, 0, 1, 1, OPEN_PORT, 0, 0);
-      reg_write(s + 1, SL_TBL_FILL, 32'h1);
-    end
+    fill_shaped_slices();
     model.exact_window = 100000;
 
     // Shape every port but the open one before its traffic
@@ -2037,12 +2051,7 @@ module voq_tb;
     reg_write(0, TOP_SHAPE_ENABLE, mask);
 
     // Backlog the open queues of every slice, then the shaped ports' queues
-    for (int k = 0; k < 4; k++) begin
-      open_queues.push_back(port_queue(OPEN_PORT, k));
-      for (int s = 0; s < SLICES; s++)
-        if (s != HELD_SLICE)
-          open_queues.push_back(queue_of(s, k, 10));
-    end
+    add_open_queues();
     command_log.delete();
     command_log_on = 1;
     feeding = 1;
@@ -2094,26 +2103,12 @@ module voq_tb;
     int shaped;
     bring_up();
 
-    // Every queue enabled and local, the shaped slice with its port from the index
-    fill_slice(HELD_SLICE, 0, 0, 1, 1, 0);
-    for (int s = 0; s < SLICES; s++) begin
-      if (s == HELD_SLICE)
-        continue;
-      set_table_registers(s, 0, 0, control_word(1, 1, OPEN_PORT, 0));
-      model.fill(s, 0, 0, 1, 1, OPEN_PORT, 0, 0);
-      reg_write(s + 1, SL_TBL_FILL, 32'h1);
-    end
+    fill_shaped_slices();
 
     // Offers for a held port can wait in a source queue for the whole run
     model.exact_window = 100000;
 
-    // Four queues of the open port in each slice
-    for (int k = 0; k < 4; k++) begin
-      open_queues.push_back(port_queue(OPEN_PORT, k));
-      for (int s = 0; s < SLICES; s++)
-        if (s != HELD_SLICE)
-          open_queues.push_back(queue_of(s, k, 10));
-    end
+    add_open_queues();
     command_log.delete();
     command_log_on = 1;
     feeding = 1;

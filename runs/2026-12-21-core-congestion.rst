@@ -64,6 +64,8 @@ grid's effect is read between the last two rows.
    :width: 500
 
 The wider strap pitch lengthens the M2 rail between feeds in the spine from
-4.32 to 8.64 um, yet the worst drop fell: the worst point of the old run was
-elsewhere, and this was not examined further. The full sign-off of the final
-layout gives the figure that counts.
+4.32 to 8.64 um. The drop of 0.64% in the last row was read on the layout of
+the RTL of b681c4d. On the final layouts sign-off reads 0.89% on VDD and 0.92%
+on VSS, with the worst points over the slices (at x = 211 um, y = 24.6 and
+208.4 um), not in the spine, so the spine's straps do not set the top's
+worst drop.

@@ -85,6 +85,43 @@ now derives the budgets once from these distances and from the flat run's
 top-side figures, and its Sizes table gives the frozen outline. The slice
 constraints keep only the figures.
 
+Shaping runs and the planted fault
+----------------------------------
+
+The sign-off command's faults check failed twice on the final layouts (a
+release run of the core, ``--out build/signoff/release-probe-core``). The
+dequeue output-stage fault no longer applied, because the dequeue queue now
+takes its own reset copy; the patch was brought to the new RTL. The fault
+that removes the shaping hold (``port_held <= over_rate``) was not caught:
+
+.. code-block:: text
+
+    fail shaping_hold_off: no item of bench:run/test=shaping_ports went from pass to fail
+    figures: ... bench_shaping_open_port_per_cycle=0.2496
+
+On the RTL of the shaping-hold branch the same fault had brought the open
+port to 0.18. The ring access's third confirm cycle and the reset copies
+came after that run, and with them the shaped ports' offers no longer fill
+the source queue in this run. Six backlogged queues for each shaped port in
+place of two did not help (0.2475 with the fault). A new run,
+``test=shaping_first``, shapes the other 15 ports of slice 2 to rate 0 with a
+burst of one quantum before their traffic starts. It fails with the fault
+(0.2183), but it also fails without it:
+
+.. code-block:: text
+
+    shaping_ports: 15 ports shaped, cycles 6415 to 7015, open ports 0.2633 0.2633 0.1967 0.2633 a cycle
+    ERROR 7801000 cycle 7015: an open port fell to 0.1967 commands a cycle, expected 0.25
+
+So the hold does not keep the open port's share in this case, which the
+interface claims. The run stays in the bench as a listed miss, with the
+gate-level and mutant checks that repeat it and the core's level check that
+follows the slice's open sign-off, and the fault stays listed as not caught.
+The design review gives the case as R3-5 (high, open); its cause was not
+analysed. The same review found R3-1 and R3-2 (high) by reading: one port at
+a rate of 0 can stop every shaped port of the core, and each end of a hold
+lets the parked queues take the slice's local selections again.
+
 Five worst setup paths
 ----------------------
 

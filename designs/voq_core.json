@@ -71,7 +71,6 @@
       "+test=backpressure",
       "+test=shaping",
       "+test=shaping_ports",
-      "+test=shaping_first",
       "+test=grant_flood",
       "+test=errors",
       "+test=core_reset",

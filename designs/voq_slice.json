@@ -99,7 +99,6 @@
       "+test=backpressure",
       "+test=shaping",
       "+test=shaping_ports",
-      "+test=shaping_first",
       "+test=grant_flood",
       "+test=errors",
       "+test=core_reset",

@@ -301,15 +301,16 @@ findings below are not yet fixed.
        the testbench's first ring access after a ring reset on the 17th edge.
      - open
    * - R3-5
-     - Found by the directed run ``test=shaping_first``, not by reading. In
+     - Found by the first phase of ``test=shaping_ports``, not by reading. In
        slice 2, ports 0 to 15 but the open port 5 are shaped to rate 0 with a
        burst of one quantum before any traffic for them, and then get a
        backlog on six queues each, while four queues of port 5 in every slice
        stay backlogged. From 200 cycles after the last backlog, the open port
-       of slice 2 gets 0.1967 commands a cycle over 600 cycles, against 0.25
-       expected and 0.2633 in the other slices. The cause was not analysed.
+       of slice 2 gets 0.2017 commands a cycle over 600 cycles, against 0.25
+       expected and 0.2617 to 0.2633 in the other slices. The run's later
+       phases, with those ports' queues still backlogged, leave it 0.0750. The cause was not analysed.
        The parked-queue selections of R3-2 and the three entries left to ports
        that are not shaped are candidates.
      - high
      - Open. The run stays in the bench as a listed miss.
-     - ``test=shaping_first`` (fails)
+     - ``test=shaping_ports``, first phase (fails)

@@ -282,8 +282,9 @@ check that:
 
 The first of these does not hold in every case: with the other 15 ports of
 a slice shaped to rate 0 with a burst of one quantum before their traffic
-starts, the open port of that slice got 0.1967 commands a cycle against 0.25
-(``test=shaping_first``, an open finding of the design review, R3-5). A
+starts, the open port of that slice got 0.2017 commands a cycle against 0.25
+(the first phase of ``test=shaping_ports``, an open finding of the design
+review, R3-5). A
 larger share is cut to 3 picks in 11 cycles while 9 commands for shaped
 ports wait. A queue of a held port that becomes eligible is still selected
 once, and then set aside until a hold ends somewhere in its slice. That

@@ -1085,9 +1085,12 @@ Run                          Covers
 ``test=shaping``             one port held over rate while the other ports of its slice keep
                              their rate, the exact bucket of one port, rate bound, arbiter
                              weights
-``test=shaping_ports``       2, 8 and 15 ports of slice 2 shaped to rate 0, each other port
-                             of every slice kept at 0.24 commands a cycle or more, bursts
-                             bounded, every port served once shaping is lifted; prints
+``test=shaping_ports``       first 15 ports of slice 2 shaped to rate 0 with a burst of one
+                             quantum before their traffic (fails, R3-5), then 2, 8 and 15
+                             ports shaped to rate 0 in mid-traffic, each other port of every
+                             slice kept at 0.24 commands a cycle or more, bursts bounded,
+                             every port served once shaping is lifted; prints
+                             ``FIGURE shaping_first_open_port_per_cycle`` and
                              ``FIGURE shaping_open_port_per_cycle``
 ``test=grant_flood``         one grant a cycle to one bank for 200 cycles, drops counted,
                              other banks and enqueues keep flowing, no drops for one queue,

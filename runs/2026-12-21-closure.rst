@@ -103,20 +103,33 @@ On the RTL of the shaping-hold branch the same fault had brought the open
 port to 0.18. The ring access's third confirm cycle and the reset copies
 came after that run, and with them the shaped ports' offers no longer fill
 the source queue in this run. Six backlogged queues for each shaped port in
-place of two did not help (0.2475 with the fault). A new run,
-``test=shaping_first``, shapes the other 15 ports of slice 2 to rate 0 with a
-burst of one quantum before their traffic starts. It fails with the fault
-(0.2183), but it also fails without it:
+place of two did not help (0.2475 with the fault). A new case shapes the
+other 15 ports of slice 2 to rate 0 with a burst of one quantum before their
+traffic starts. As a run of its own it failed with the fault (0.2183), but
+it also failed without it:
 
 .. code-block:: text
 
     shaping_ports: 15 ports shaped, cycles 6415 to 7015, open ports 0.2633 0.2633 0.1967 0.2633 a cycle
     ERROR 7801000 cycle 7015: an open port fell to 0.1967 commands a cycle, expected 0.25
 
+The sign-off bench holds at most 12 runs, so the case is now the first phase
+of ``test=shaping_ports``, which therefore fails too. In that run the first
+phase leaves the open port 0.2017 commands a cycle, and the run's later
+phases, which now start with the shaped ports' queues still backlogged,
+0.0750:
+
+.. code-block:: text
+
+    shaping_ports: 15 ports shaped, cycles 6415 to 7015, open ports 0.2617 0.2617 0.2017 0.2633 a cycle
+    shaping_ports: 8 ports shaped, cycles 12543 to 12943, open ports 0.3100 0.3100 0.0750 0.3100 a cycle
+    FIGURE shaping_open_port_per_cycle 0.0750
+
 So the hold does not keep the open port's share in this case, which the
 interface claims. The run stays in the bench as a listed miss, with the
 gate-level and mutant checks that repeat it and the core's level check that
-follows the slice's open sign-off, and the fault stays listed as not caught.
+follows the slice's open sign-off. The fault stays listed: its run now fails
+without it, and before the new phase that run did not catch it.
 The design review gives the case as R3-5 (high, open); its cause was not
 analysed. The same review found R3-1 and R3-2 (high) by reading: one port at
 a rate of 0 can stop every shaped port of the core, and each end of a hold

@@ -2028,16 +2028,12 @@ module voq_tb;
   // share only while the shaped ports' offers are bounded.
   localparam int FIRST_QUEUES[6] = '{0, 1, 3, 4, 5, 6};
 
-  task automatic test_shaping_first();
+  task automatic shape_before_traffic();
     bit held[PORTS];
     logic [31:0] mask;
     longint window_start;
     longint lift_edge;
     real worst;
-    bring_up();
-
-    fill_shaped_slices();
-    model.exact_window = 100000;
 
     // Shape every port but the open one before its traffic
     mask = '0;
@@ -2050,28 +2046,22 @@ module voq_tb;
     end
     reg_write(0, TOP_SHAPE_ENABLE, mask);
 
-    // Backlog the open queues of every slice, then the shaped ports' queues
-    add_open_queues();
-    command_log.delete();
-    command_log_on = 1;
-    feeding = 1;
-    fork
-      feed_open_queues();
-    join_none
+    // Backlog the shaped ports' queues
     cycles(200);
     for (int k = 0; k < PORTS - 1; k++)
       foreach (FIRST_QUEUES[j]) begin
         send_enqueue(port_queue(SHAPE_ORDER[k], FIRST_QUEUES[j]), 8000);
         send_lgrant(port_queue(SHAPE_ORDER[k], FIRST_QUEUES[j]), 20000);
       end
-    $display("shaping_first: shaped ports backlogged by cycle %0d", cycle);
+    $display("shaping_ports: ports shaped before their traffic, backlogged by cycle %0d", cycle);
     cycles(200);
     window_start = cycle;
     cycles(600);
     worst = close_window(window_start, held, PORTS - 1, 1.0);
     $display("FIGURE shaping_first_open_port_per_cycle %0.4f", worst);
     if (worst < OPEN_RATE_LOW)
-      fail($sformatf("an open port fell to %0.4f commands a cycle, expected %0.2f", worst, OPEN_RATE));
+      fail($sformatf("ports shaped before their traffic: an open port fell to %0.4f commands a cycle, expected %0.2f",
+                     worst, OPEN_RATE));
     for (int k = 0; k < PORTS - 1; k++)
       if (port_bytes(SHAPE_ORDER[k], 0, cycle) > 2 * 2048)
         fail($sformatf("port %0d of slice %0d at rate 0 with a burst of one quantum got %0d bytes",
@@ -2085,10 +2075,6 @@ module voq_tb;
       if (port_bytes(SHAPE_ORDER[k], lift_edge, cycle) == 0)
         fail($sformatf("port %0d of slice %0d got no command after shaping was lifted", SHAPE_ORDER[k],
                        HELD_SLICE));
-    feeding = 0;
-    command_log_on = 0;
-    command_log.delete();
-    final_checks(0);
   endtask
 
   task automatic test_shaping_ports();
@@ -2115,6 +2101,7 @@ module voq_tb;
     fork
       feed_open_queues();
     join_none
+    shape_before_traffic();
     held = '{default: 0};
     worst = 1.0;
     shaped = 0;
@@ -3232,7 +3219,6 @@ module voq_tb;
       "backpressure": test_backpressure();
       "shaping": test_shaping();
       "shaping_ports": test_shaping_ports();
-      "shaping_first": test_shaping_first();
       "grant_flood": test_grant_flood();
       "errors": test_errors();
       "core_reset": test_core_reset();

@@ -28,10 +28,11 @@ are named:
   with the project's own checks on the same layouts (flat timing, scan shift
   and targets).
 
-The whole sign-off of the final layouts has not run yet. Static IR drop and
-power have therefore not been measured on them, and those figures come from
-the clean sign-off run of the *Slice sized by its rows* record. Every figure
-from a run on older layouts says so.
+The whole sign-off of the final layouts then ran in a clean checkout of
+commit 109c50f (``make signoff``, in the closure record), on layouts byte for
+byte those of the incremental build. It gave SIGNOFF OPEN at both levels, with
+the misses listed in ``signoff/pending``, and it gives the static IR drop and
+power below. Every figure from a run on older layouts says so.
 
 
 Hand-off views
@@ -315,13 +316,12 @@ channel between the slices of a pair                        11.664 um
 The least slice budget margin is on the ``ready`` output of ``u_slice_ne``,
 which takes 249.9 ps of its 400 ps on the top's side. The slice's worst setup
 paths run from an SRAM's read data into the bank controller's poison check,
-and they are estimates. The sign-off parts did not run the testbench,
-coverage, mutants or the gate-level runs, nor the checks of the power grid,
-static IR drop, power, antennas, DRC and LVS. Of the testbench's runs on
-netlists, only the three under `Stated figures on the final netlists`_ have
-run on the final layouts. The four-state reset check on the final netlists
-(``make xprop-sim CHECK_STAGE=6_final``) passed, with 28 control outputs
-known from cycle 50 to 500.
+and they are estimates. The sign-off parts ran no testbench, gate-level,
+power, IR-drop, DRC or LVS check; the clean run of commit 109c50f ran them all,
+and every one passed but those that repeat the failing run
+``test=shaping_ports`` (listed in ``signoff/pending``). The four-state reset
+check on the final netlists (``make xprop-sim CHECK_STAGE=6_final``) passed,
+with 28 control outputs known from cycle 50 to 500.
 
 
 Power
@@ -354,25 +354,20 @@ them as its sources. The counts above come from the power grid stage's log
 limit of 2.5% per rail is shared out between the levels, because their drops
 add.
 
-=============================  ===========  =========================  =========================
-Share of the IR-drop limit     Limit        *Slice sized by its rows*  *Core global-route
-                                            (straps at 4.32 um)        congestion* (8.64 um)
-=============================  ===========  =========================  =========================
-slice                          1.0%         0.34%                      not run
-top, with the slices' current  1.5%         0.92%                      0.64%
-chip (package, bumps, RDL)     the rest     not analysed here          not analysed here
-=============================  ===========  =========================  =========================
+=============================  ===========  ====================
+Share of the IR-drop limit     Limit        Clean run of 109c50f
+=============================  ===========  ====================
+slice                          1.0%         0.34%
+top, with the slices' current  1.5%         0.92%
+chip (package, bumps, RDL)     the rest     not analysed here
+=============================  ===========  ====================
 
-None of these drops was measured on the final layouts. The first column is
-the clean sign-off run of the *Slice sized by its rows* record, with the
-spine's M5 and M6 straps at 4.32 um. The second is sign-off's grid and IR-drop
-checks, run alone on a core with the straps at 8.64 um, built on the RTL of commit
-b681c4d, from the *Core global-route congestion* record. The core's analysis
+The drops are sign-off's static analysis in the clean run of commit 109c50f. The
+top's worst points lie over the slices, not in the spine. The core's analysis
 takes the bumps as ideal sources, so any drop in the package and bumps falls
 outside these shares and belongs to the chip's own budget. Each SRAM is taken
-at 4 mW, and the core drew 171.6 mW on the testbench's workload in the clean
-sign-off run of the *Slice sized by its rows* record. Power has not been
-measured on the final layouts.
+at 4 mW. On the testbench's workload the slice drew 40.98 mW and the core
+170.4 mW, at TT in the same run.
 
 
 Scan chains

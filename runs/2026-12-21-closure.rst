@@ -202,3 +202,50 @@ slice starting utilization                  52.83%           53.32%
 The reference model keeps each queue's credit and bytes and leaves the order
 of commands free, so the shaping hold needed no change to it. The new runs'
 own checks judge the rates, and the model judges every table read-back.
+
+Clean sign-off run
+------------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS="-j 8 --record"`` ran in a clean
+clone of commit 109c50f. The flow and the hand-off views took about 4
+minutes, and every netlist, GDS and view came out byte for byte as in the
+incremental build. The run gave:
+
+.. code-block:: text
+
+    SIGNOFF OPEN voq_slice (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN voq_core (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels, faults
+    own checks: PASS
+
+Every open item is a row of ``signoff/pending``: the failing run
+``test=shaping_ports``, the checks that repeat it (coverage and mutants stop at
+it), the core's level check, which follows the slice's open verdict, and the
+planted fault that removes the shaping hold. An earlier start of the same run
+stopped on two things that the probes had not shown: the design check allows
+at most 12 bench runs, so the new case became the first phase of
+``test=shaping_ports``, and the coverage check errs on a failing run until it
+is listed.
+
+========================================  ================  ================
+Figure                                    Slice             Core
+========================================  ================  ================
+setup at SS                               +30.0 ps          +24.8 ps
+hold at SS / TT / FF                      +26.6 / +18.3 /   +30.1 / +16.4 /
+                                          +11.8 ps          +9.2 ps
+static IR drop, worst rail                0.34%             0.92%
+power on the workload (TT)                40.98 mW          170.45 mW
+cells as placed                           56,621            29,348 (own)
+die area                                  13,616 um²        65,303 um²
+========================================  ================  ================
+
+The flat run gave +15.4 ps of setup at SS and +9.2 ps of hold at FF, a least
+slice budget margin of 150.1 ps, an insertion spread of 29.7 ps and a skew of
+34.5 ps at the port registers. The SLVT share is 11.1% over all levels.
+``make netlist-figures`` on the same netlists (byte for byte those of this
+run) gave 1.0000 dequeue commands a cycle, 11 cycles from grant to dequeue
+command and an eligibility loop of 5 cycles, each run ending in BENCH PASS.
+The sign-off command's release bars were not run: they allow no open item.
+The core's global route after repair had 2 overflowed edges:
+
+.. image:: pictures/core_congestion_final.png
+   :width: 500

@@ -30,6 +30,11 @@ slice-rows, 1       slice  whole sign-off, passed   +53.5  0       +12.0     9  
 slice-rows, 1       core   whole sign-off, passed   +8.6   0       +9.1      250       0    4,677          b681c4d
 reset-distribution  slice  routed, abstract         +20.9  0       +11.9     15        0    8,431 (flow)   c775581
 reset-distribution  core   sign-off subset, passed  +35.5  0       +7.3      240       0    59,819 (flow)  c775581
+core-congestion, 1  core   routed, grid and IR      +37.9  0       +10.0     8         0    n.r.           uncommitted
+closure, parts      slice  sign-off subset, passed  +30.0  0       +11.8     0         0    7,264          a45fd60
+closure, parts      core   sign-off subset, passed  +24.8  0       +9.2      2         0    4,544          a45fd60
+closure, clean run  slice  whole sign-off, open     +30.0  0       +11.8     0         0    7,264          109c50f
+closure, clean run  core   whole sign-off, open     +24.8  0       +9.2      2         0    4,544          109c50f
 ==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
 
 The records are the slice and core routing records, the core electrical
@@ -37,9 +42,10 @@ record, the core grid and drc record, the sign-off records of the frozen
 build, the record of the gate-level, test-mode and spine-station fixes
 (core-fixes), and the record of ``make signoff`` from a clean checkout
 (clean-signoff), the record of the slice sized by its rows (slice-rows),
-the record of the reset distribution (reset-distribution), and the record of
-the hand-off views and the figures on the final netlists (handoff), which ran
-no layout stage, all of 2026-12-21. "n.r." marks a figure that the run did
+the record of the reset distribution (reset-distribution), the record of the
+hand-off views and the figures on the final netlists (handoff), which ran no
+layout stage, the core congestion record (core-congestion) and the closure
+record (closure), all of 2026-12-21. "n.r." marks a figure that the run did
 not report. The core's overflow of 90, 240 and 250 gcell edges lies over the
 adjusted capacity only; no edge is short of real tracks.
 

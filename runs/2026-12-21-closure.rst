@@ -244,8 +244,24 @@ slice budget margin of 150.1 ps, an insertion spread of 29.7 ps and a skew of
 ``make netlist-figures`` on the same netlists (byte for byte those of this
 run) gave 1.0000 dequeue commands a cycle, 11 cycles from grant to dequeue
 command and an eligibility loop of 5 cycles, each run ending in BENCH PASS.
-The sign-off command's release bars were not run: they allow no open item.
 The core's global route after repair had 2 overflowed edges:
 
 .. image:: pictures/core_congestion_final.png
    :width: 500
+
+Release runs
+------------
+
+In the same clone, with the recorded figures of this run in place (those of
+commit a861949), ``signoff run --release`` ran on each level. A release
+counts every listed item as failed, so both levels fail on exactly the items
+that ``signoff/pending`` lists, and every other check passes, the record of
+the main figures among them (19 of 19 at each level):
+
+.. code-block:: text
+
+    SIGNOFF FAIL voq_slice (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+    SIGNOFF FAIL voq_core (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, levels, faults
+
+Release 1.0 is therefore commit 109c50f with these misses listed, not signed
+off.

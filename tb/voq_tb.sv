@@ -1926,6 +1926,8 @@ module voq_tb;
 
   int open_queues[$];
   bit feeding = 0;
+  int feed_report = 16000;
+  int feed_grant = 40000;
 
   // Queue k of a port in the shaped slice
   function automatic int port_queue(int port, int k);
@@ -1940,10 +1942,10 @@ module voq_tb;
       int queue;
       queue = open_queues[next];
       next = (next + 1) % open_queues.size();
-      if (enq_pending.size() == 0 && !enq_holding && model.queued[queue] < 24000)
-        send_enqueue(queue, 16000);
-      if (lgrant_pending.size() == 0 && model.credit[queue] < 40000)
-        send_lgrant(queue, 40000);
+      if (enq_pending.size() == 0 && !enq_holding && model.queued[queue] < feed_report * 3 / 2)
+        send_enqueue(queue, feed_report);
+      if (lgrant_pending.size() == 0 && model.credit[queue] < feed_grant)
+        send_lgrant(queue, feed_grant);
       cycles(1);
     end
   endtask

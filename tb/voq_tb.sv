@@ -1868,6 +1868,10 @@ module voq_tb;
     reg_write(0, TOP_SHAPE_ENABLE, 1 << shaped_port);
     cycles(600);
     reg_expect(0, TOP_BUCKET + shaped_port, 32'h0FFF_FFFF, 512 * 16, "bucket after idle");
+
+    // Shaped ports beside a paused port
+    pause_one_shaped_port();
+    final_checks(0);
   endtask
 
   // Port 2 of slice 0 shaped at rate 0 with a 200-byte bucket, and four
@@ -2208,6 +2212,185 @@ module voq_tb;
     command_log_on = 0;
     command_log.delete();
     final_checks(0);
+  endtask
+
+  // Every local port shaped and four queues of every port backlogged in
+  // every slice. Port 0 is paused at rate 0 with offers for it waiting in
+  // every slice, and ports 1 to 15 at the reset rate ask for about half the
+  // core's output. Each of them must keep its rate in every slice, and port
+  // 0 must get nothing beyond its burst.
+  localparam int PAUSED_PORT = 0;
+  localparam int PAUSE_QUANTUM = 512;
+  localparam int PAUSE_RATE = 'h100;
+  localparam int PAUSE_BURST = 2048;
+  localparam int PAUSE_QUEUES = 4;
+  localparam int PAUSE_WINDOW = 2000;
+
+  // Dequeue command queue entries, the output register included
+  localparam int COMMAND_ENTRIES = 4;
+
+  // Queue k of a port in one slice, with the port taken from the index
+  function automatic int indexed_queue(int slice, int port, int k);
+    return (port + PORTS * k) * SLICES + slice;
+  endfunction
+
+  task automatic pause_one_shaped_port();
+    longint window_start;
+    longint window_cycles;
+    longint lift_edge;
+    longint bytes[PORTS];
+    int commands[PORTS][SLICES];
+    int resumed[SLICES];
+    longint least_bytes;
+    longint most_bytes;
+    longint floor_bytes;
+    longint paused_bytes;
+    int short_ports;
+    int worst_port;
+    int fewest;
+    int fewest_port;
+    int fewest_slice;
+    real worst;
+    int late_queue;
+
+    // Every slice local, with the port from the index
+    wait_quiet(QUIET_CYCLES, 5000, "before the paused port");
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      if (model.quantum[s][1] != PAUSE_QUANTUM)
+        set_quantum(s, 1, PAUSE_QUANTUM);
+      fill_slice(s, 0, 0, 1, 1, 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(0, TOP_RATE + p, p == PAUSED_PORT ? 0 : PAUSE_RATE);
+      reg_write(0, TOP_BURST + p, p == PAUSED_PORT ? PAUSE_QUANTUM : PAUSE_BURST);
+    end
+
+    // Commit one command on each port 0 queue with deq_ready low and port 0
+    // not yet shaped, so that offers for it wait in every slice once its
+    // bucket is spent
+    command_log.delete();
+    command_log_on = 1;
+    deq_ready_percent = 0;
+    for (int k = 0; k < PAUSE_QUEUES; k++)
+      for (int s = 0; s < SLICES; s++) begin
+        send_enqueue(indexed_queue(s, PAUSED_PORT, k), PAUSE_QUANTUM);
+        send_lgrant(indexed_queue(s, PAUSED_PORT, k), PAUSE_QUANTUM);
+      end
+    cycles(100);
+    reg_expect(0, TOP_BUCKET + PAUSED_PORT, 32'h0FFF_FFFF, PAUSE_QUANTUM * 16, "bucket of port 0 at its burst");
+    reg_write(0, TOP_SHAPE_ENABLE, 32'hFFFF);
+    deq_ready_percent = 100;
+    $display("shaping: every port shaped, port %0d at rate 0, at cycle %0d", PAUSED_PORT, cycle);
+
+    // Backlog ports 1 to 15
+    open_queues.delete();
+    for (int k = 0; k < PAUSE_QUEUES; k++)
+      for (int p = 0; p < PORTS; p++)
+        for (int s = 0; s < SLICES; s++)
+          if (p != PAUSED_PORT)
+            open_queues.push_back(indexed_queue(s, p, k));
+    feed_report = 1024;
+    feed_grant = 1536;
+    feeding = 1;
+    fork
+      feed_open_queues();
+    join_none
+    cycles(500);
+    window_start = cycle;
+    $display("shaping: %0d queues backlogged, window from cycle %0d", open_queues.size(), window_start);
+    cycles(PAUSE_WINDOW);
+
+    // Count the window's commands by port and slice
+    window_cycles = cycle - window_start;
+    bytes = '{default: 0};
+    commands = '{default: '{default: 0}};
+    foreach (command_log[i]) begin
+      int queue;
+      queue = command_log[i].queue;
+      if (command_log[i].taken_edge < window_start)
+        continue;
+      bytes[model.port[queue]] += command_log[i].bytes;
+      commands[model.port[queue]][queue % SLICES]++;
+    end
+
+    // A port served whenever its bucket allows gets its rate times the
+    // window less the change of its bucket, which starts above minus one
+    // quantum and ends at most at the burst.
+    floor_bytes = longint'(PAUSE_RATE) * window_cycles / 16 - PAUSE_BURST - PAUSE_QUANTUM;
+    least_bytes = bytes[1];
+    most_bytes = bytes[1];
+    worst_port = 1;
+    short_ports = 0;
+    fewest = commands[1][0];
+    fewest_port = 1;
+    fewest_slice = 0;
+    for (int p = 1; p < PORTS; p++) begin
+      if (bytes[p] < least_bytes) begin
+        least_bytes = bytes[p];
+        worst_port = p;
+      end
+      if (bytes[p] > most_bytes)
+        most_bytes = bytes[p];
+      if (bytes[p] < floor_bytes)
+        short_ports++;
+      for (int s = 0; s < SLICES; s++)
+        if (commands[p][s] < fewest) begin
+          fewest = commands[p][s];
+          fewest_port = p;
+          fewest_slice = s;
+        end
+    end
+    worst = real'(least_bytes) * 16.0 / (real'(PAUSE_RATE) * real'(window_cycles));
+    $display("shaping: ports 1 to 15 got %0d to %0d bytes in %0d cycles, at least %0d expected", least_bytes,
+             most_bytes, window_cycles, floor_bytes);
+    $display("shaping: fewest commands of one port in one slice %0d (port %0d, slice %0d), port %0d %0d bytes",
+             fewest, fewest_port, fewest_slice, PAUSED_PORT, bytes[PAUSED_PORT]);
+    $display("FIGURE shaping_paused_port_others_of_rate %0.4f", worst);
+    if (short_ports != 0)
+      fail($sformatf("with port %0d paused, %0d other ports below %0d bytes in %0d cycles, port %0d at %0d",
+                     PAUSED_PORT, short_ports, floor_bytes, window_cycles, worst_port, least_bytes));
+    if (fewest == 0)
+      fail($sformatf("with port %0d paused, port %0d got no command in slice %0d for %0d cycles", PAUSED_PORT,
+                     fewest_port, fewest_slice, window_cycles));
+
+    // Report and grant a port 0 queue while it is paused
+    late_queue = indexed_queue(1, PAUSED_PORT, PAUSE_QUEUES);
+    send_enqueue(late_queue, 3000);
+    send_lgrant(late_queue, 4000);
+    cycles(100);
+
+    // The command queue holds 4 commands picked before port 0 was shaped,
+    // and its bucket then allows the burst and one quantum more
+    feeding = 0;
+    paused_bytes = 0;
+    foreach (command_log[i])
+      if (model.port[command_log[i].queue] == PAUSED_PORT)
+        paused_bytes += command_log[i].bytes;
+    if (paused_bytes > (COMMAND_ENTRIES + 2) * PAUSE_QUANTUM)
+      fail($sformatf("port %0d at rate 0 with a burst of %0d bytes got %0d bytes", PAUSED_PORT, PAUSE_QUANTUM,
+                     paused_bytes));
+
+    // Lift shaping: the paused port resumes in every slice and keeps its
+    // bytes and credit. Take the edge before the write, whose response
+    // returns after the first commands.
+    lift_edge = cycle;
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    cycles(200);
+    resumed = '{default: 0};
+    foreach (command_log[i])
+      if (command_log[i].taken_edge >= lift_edge && model.port[command_log[i].queue] == PAUSED_PORT)
+        resumed[command_log[i].queue % SLICES]++;
+    for (int s = 0; s < SLICES; s++)
+      if (resumed[s] == 0)
+        fail($sformatf("port %0d got no command in slice %0d after shaping was lifted", PAUSED_PORT, s));
+    wait_quiet(QUIET_CYCLES, 10000, "paused port drained");
+    command_log_on = 0;
+    command_log.delete();
+    void'(model.check_quiet("paused port drained"));
+    check_entry(late_queue);
+    $display("shaping: paused port done at cycle %0d, %0d bytes of it before shaping was lifted", cycle,
+             paused_bytes);
   endtask
 
   // Flood every bank in turn, fabric grants into even banks and local grants
@@ -3238,7 +3421,7 @@ module voq_tb;
       "loop": return 20000.0;
       "hazards": return 40000.0;
       "backpressure": return 20000.0;
-      "shaping": return 20000.0;
+      "shaping": return 50000.0;
       "grant_flood": return 30000.0;
       "errors": return 40000.0;
       "core_reset": return 50000.0;

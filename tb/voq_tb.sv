@@ -1869,8 +1869,9 @@ module voq_tb;
     cycles(600);
     reg_expect(0, TOP_BUCKET + shaped_port, 32'h0FFF_FFFF, 512 * 16, "bucket after idle");
 
-    // Shaped ports beside a paused port
+    // Shaped ports beside a paused or slow port
     pause_one_shaped_port();
+    slow_port_beside_free_port();
     final_checks(0);
   endtask
 
@@ -2391,6 +2392,101 @@ module voq_tb;
     check_entry(late_queue);
     $display("shaping: paused port done at cycle %0d, %0d bytes of it before shaping was lifted", cycle,
              paused_bytes);
+  endtask
+
+  // Slice 0 alone. Port 1 is shaped to 1 byte a cycle and over rate on 509
+  // backlogged queues, port 2 is shaped to the largest rate and never over
+  // rate, and port 3 is not shaped, each of the last two on one backlogged
+  // queue. Port 3 must keep close to the one-queue rate of the eligibility
+  // loop, a selection in 5 cycles.
+  localparam int SLOW_PORT = 1;
+  localparam int FAST_PORT = 2;
+  localparam int FREE_PORT = 3;
+  localparam int SLOW_QUANTUM = 2048;
+  localparam int SLOW_RATE = 16;
+  localparam int FAST_RATE = 'hFFFF;
+  localparam int SLOW_WINDOW = 1000;
+  localparam real FREE_RATE_LOW = 0.15;
+
+  task automatic slow_port_beside_free_port();
+    int fast_queue;
+    int free_queue;
+    int first_commands;
+    int commands[PORTS];
+    longint spent_edge;
+    longint window_start;
+    longint window_cycles;
+    real free_rate;
+
+    // Shape ports 1 and 2, port 1 without a burst
+    wait_quiet(QUIET_CYCLES, 5000, "before the slow port");
+    if (model.quantum[0][1] != SLOW_QUANTUM)
+      set_quantum(0, 1, SLOW_QUANTUM);
+    reg_write(0, TOP_RATE + SLOW_PORT, SLOW_RATE);
+    reg_write(0, TOP_BURST + SLOW_PORT, 0);
+    reg_write(0, TOP_RATE + FAST_PORT, FAST_RATE);
+    reg_write(0, TOP_BURST + FAST_PORT, PAUSE_BURST);
+    reg_write(0, TOP_SHAPE_ENABLE, (1 << SLOW_PORT) | (1 << FAST_PORT));
+
+    // Fill slice 0 for port 1 without credit, then write the queues of ports 2 and 3
+    set_table_registers(0, 0, SLOW_QUANTUM, control_word(1, 1, SLOW_PORT, 1));
+    model.fill(0, 0, SLOW_QUANTUM, 1, 1, SLOW_PORT, 1, 0);
+    reg_write(1, SL_TBL_FILL, 32'h1);
+    fast_queue = queue_of(0, 1, 40);
+    free_queue = queue_of(0, 2, 90);
+    table_write(fast_queue, 0, 0, 1, 1, FAST_PORT, 0);
+    table_write(free_queue, 0, 0, 1, 1, FREE_PORT, 0);
+
+    // Spend the bucket of port 1 on one command, which leaves it over rate
+    // for 2,048 cycles, before any other queue of port 1 can be selected
+    command_log.delete();
+    command_log_on = 1;
+    first_commands = command_count[0];
+    send_lgrant(0, SLOW_QUANTUM);
+    while (command_count[0] == first_commands)
+      cycles(1);
+    spent_edge = cycle;
+
+    // Grant the other port 1 queues and backlog ports 2 and 3
+    for (int i = 1; i < SLICE_QUEUES; i++)
+      if (i * SLICES != fast_queue && i * SLICES != free_queue)
+        send_lgrant(i * SLICES, SLOW_QUANTUM);
+    open_queues = '{fast_queue, free_queue};
+    feed_report = 8192;
+    feed_grant = 8192;
+    feeding = 1;
+    fork
+      feed_open_queues();
+    join_none
+    while (lgrant_pending.size() > 1)
+      cycles(1);
+    cycles(200);
+    window_start = cycle;
+    $display("shaping: port %0d over rate from cycle %0d on %0d queues of slice 0, window from cycle %0d",
+             SLOW_PORT, spent_edge, SLICE_QUEUES - 3, window_start);
+    cycles(SLOW_WINDOW);
+
+    // Commands a cycle of the port that is not shaped
+    window_cycles = cycle - window_start;
+    commands = '{default: 0};
+    foreach (command_log[i])
+      if (command_log[i].taken_edge >= window_start)
+        commands[model.port[command_log[i].queue]]++;
+    free_rate = real'(commands[FREE_PORT]) / real'(window_cycles);
+    $display("shaping: in %0d cycles port %0d got %0d commands, port %0d %0d and port %0d %0d", window_cycles,
+             FREE_PORT, commands[FREE_PORT], FAST_PORT, commands[FAST_PORT], SLOW_PORT, commands[SLOW_PORT]);
+    $display("FIGURE shaping_free_port_beside_slow_port_per_cycle %0.4f", free_rate);
+    if (free_rate < FREE_RATE_LOW)
+      fail($sformatf("port %0d, not shaped, got %0.4f commands a cycle beside port %0d at 1 byte a cycle",
+                     FREE_PORT, free_rate, SLOW_PORT));
+
+    // Lift shaping and drain port 1
+    feeding = 0;
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    wait_quiet(QUIET_CYCLES, 10000, "slow port drained");
+    command_log_on = 0;
+    command_log.delete();
+    $display("shaping: slow port done at cycle %0d", cycle);
   endtask
 
   // Flood every bank in turn, fabric grants into even banks and local grants

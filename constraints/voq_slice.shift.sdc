@@ -30,7 +30,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Core clock ports, 40% of the period
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_reset enq_valid enq_index* enq_length* fgrant_* lgrant_* fcredit lcredit port_held* creq_credit scan_en test_mode scan_in*}]
+set core_inputs [get_ports {core_reset enq_valid enq_index* enq_length* fgrant_* lgrant_* fcredit lcredit lcredit_port* port_shaped* port_over_rate* creq_credit scan_en test_mode scan_in*}]
 set core_outputs [get_ports {enq_credit foffer_* loffer_* creq_valid creq_index* creq_state* ready scan_out*}]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs

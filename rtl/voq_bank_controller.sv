@@ -54,6 +54,8 @@ module voq_bank_controller
   output logic s3_eligible_local,
   output logic s3_dequeue,
   output logic s3_park,
+  output logic shaped_offer,
+  input  logic shaped_ahead,
   output logic s3_pending,
   output logic [1:0] s3_credit_return,
   output logic offer_valid,
@@ -76,7 +78,8 @@ module voq_bank_controller
   input  logic [QUEUED_BITS-1:0] threshold2,
   input  logic [QUEUED_BITS:0] threshold1_quantum [2],
   input  logic [QUEUED_BITS:0] threshold2_quantum [2],
-  input  logic [PORTS-1:0] port_held,
+  input  logic [PORTS-1:0] port_shaped,
+  input  logic [PORTS-1:0] port_blocked,
   input  entry_t table_data,
   input  logic inject_armed,
   input  logic [WORD_BITS-1:0] inject_mask,
@@ -535,7 +538,8 @@ module voq_bank_controller
   // A queue whose dequeue selection sits in S0 is in flight; no earlier
   // selection can still be open, because of the row spacing.
   assign s2_in_flight = s0_valid & (s0_kind == KIND_DEQUEUE) & (s0_row == s2_row);
-  assign fast_candidate = s2_valid & s2_active & (s2_kind == KIND_GRANT || s2_kind == KIND_ENQUEUE) & s2_eligible & ~s2_in_flight;
+  assign fast_candidate = s2_valid & s2_active & (s2_kind == KIND_GRANT || s2_kind == KIND_ENQUEUE) & s2_eligible & ~s2_in_flight
+                        & ~((s2_entry.path == PATH_LOCAL) & port_blocked[s2_entry.port]);
   assign fast_path = s2_entry.path;
 
   // ==== S3: debit, eligibility, request state, offer ====
@@ -594,7 +598,8 @@ module voq_bank_controller
   logic signed [CREDIT_BITS:0] credit_less_quantum;
   logic signed [CREDIT_BITS-1:0] credit_less_queued;
   logic offerable;
-  logic port_is_held;
+  logic port_is_shaped;
+  logic refused;
   logic take;
   logic eligible_after;
   logic [STATE_BITS-1:0] state_plain;
@@ -611,8 +616,16 @@ module voq_bank_controller
   assign credit_less_queued = s3_entry.credit - $signed(CREDIT_BITS'(s3_entry.queued[BYTES_BITS-1:0]));
 
   assign offerable = s3_valid & s3_dequeue & s3_eligible & (s3_entry.path == s3_path);
-  assign port_is_held = (s3_entry.path == PATH_LOCAL) & port_held[s3_entry.port];
-  assign take = offerable & ~port_is_held;
+  // Refuse a shaped port at its offer limit, and every shaped port after the
+  // first in this cycle, so that the slice's offer counts stay exact
+  assign port_is_shaped = (s3_entry.path == PATH_LOCAL) & port_shaped[s3_entry.port];
+  assign refused = port_is_shaped & (port_blocked[s3_entry.port] | shaped_ahead);
+  assign take = offerable & ~refused;
+  assign shaped_offer = offerable & port_is_shaped & ~port_blocked[s3_entry.port];
+
+  // Park the queue of a blocked port at every event, and release it at the
+  // first event after its port is free again
+  assign s3_park = port_is_shaped & port_blocked[s3_entry.port];
   assign eligible_after = whole_quantum & (queued_less_quantum != '0) & (credit_less_quantum > 0);
 
   // Recompute the request state
@@ -655,7 +668,6 @@ module voq_bank_controller
   // Report the outcome
   assign s3_eligible_fabric = (take ? eligible_after : s3_eligible) & (s3_entry.path == PATH_FABRIC);
   assign s3_eligible_local = (take ? eligible_after : s3_eligible) & (s3_entry.path == PATH_LOCAL);
-  assign s3_park = offerable & port_is_held;
   assign s3_pending = s3_valid & (s3_kind != KIND_REQUEST) & state_differs;
   assign s3_credit_return[0] = s3_dequeue & ~take & (s3_path == PATH_FABRIC);
   assign s3_credit_return[1] = s3_dequeue & ~take & (s3_path == PATH_LOCAL);

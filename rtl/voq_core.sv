@@ -43,7 +43,7 @@ module voq_core
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int INBOUND_CONTROL_BITS = 6 + PORTS;
+  localparam int INBOUND_CONTROL_BITS = 6 + 2 * PORTS + PORT_BITS;
   localparam int INBOUND_DATA_BITS = 1 + 3 * INDEX_BITS + LENGTH_BITS + 2 * BYTES_BITS;
   localparam int OUTBOUND_CONTROL_BITS = 5;
   localparam int OUTBOUND_DATA_BITS = 3 * INDEX_BITS + 2 * BYTES_BITS + PORT_BITS + STATE_BITS;
@@ -83,7 +83,9 @@ module voq_core
   logic [SLICES-1:0][BYTES_BITS-1:0] to_slice_lgrant_bytes;
   logic [SLICES-1:0] to_slice_fcredit;
   logic [SLICES-1:0] to_slice_lcredit;
-  logic [SLICES-1:0][PORTS-1:0] to_slice_port_held;
+  logic [SLICES-1:0][PORT_BITS-1:0] to_slice_lcredit_port;
+  logic [SLICES-1:0][PORTS-1:0] to_slice_port_shaped;
+  logic [SLICES-1:0][PORTS-1:0] to_slice_port_over_rate;
   logic [SLICES-1:0] to_slice_creq_credit;
   logic [SLICES-1:0] from_slice_enq_credit;
   logic [SLICES-1:0] from_slice_foffer_valid;
@@ -121,7 +123,7 @@ module voq_core
   logic [BYTES_BITS-1:0] lgrant_dispatch_bytes;
   logic [SLICES-1:0] fabric_credit;
   logic [SLICES-1:0] local_credit;
-  logic [SLICES-1:0][PORTS-1:0] port_held;
+  logic [SLICES-1:0][PORT_BITS-1:0] local_credit_port;
   logic [SLICES-1:0] request_credit;
   logic [SLICES-1:0] enq_credit;
   logic [SLICES-1:0] foffer_valid;
@@ -145,9 +147,10 @@ module voq_core
   logic [SLICES-1:0][INDEX_BITS-1:0] local_index;
   logic [SLICES-1:0][BYTES_BITS-1:0] local_bytes;
   logic [SLICES-1:0][PORT_BITS-1:0] local_port;
+  logic [SLICES-1:0] local_exempt;
   logic [SLICES-1:0] local_pick;
-  logic [SLICES-1:0] shaped_waiting;
   logic [PORTS-1:0] over_rate;
+  logic [PORTS-1:0] over_rate_sent;
   logic pick_valid;
   logic pick_path;
   logic [QUEUE_BITS-1:0] pick_queue;
@@ -285,8 +288,10 @@ module voq_core
       lgrant_dispatch[k],
       fabric_credit[k],
       local_credit[k],
+      local_credit_port[k],
       request_credit[k],
-      port_held[k]
+      shape_enable,
+      over_rate_sent
     };
     assign inbound_data[k] = {
       core_reset_station[k],
@@ -303,8 +308,10 @@ module voq_core
       to_slice_lgrant_valid[k],
       to_slice_fcredit[k],
       to_slice_lcredit[k],
+      to_slice_lcredit_port[k],
       to_slice_creq_credit[k],
-      to_slice_port_held[k]
+      to_slice_port_shaped[k],
+      to_slice_port_over_rate[k]
     } = inbound_control_q[k];
     assign {
       to_slice_core_reset[k],
@@ -473,7 +480,9 @@ module voq_core
     .loffer_port(from_slice_loffer_port[0]),
     .fcredit(to_slice_fcredit[0]),
     .lcredit(to_slice_lcredit[0]),
-    .port_held(to_slice_port_held[0]),
+    .lcredit_port(to_slice_lcredit_port[0]),
+    .port_shaped(to_slice_port_shaped[0]),
+    .port_over_rate(to_slice_port_over_rate[0]),
     .creq_valid(from_slice_creq_valid[0]),
     .creq_index(from_slice_creq_index[0]),
     .creq_state(from_slice_creq_state[0]),
@@ -514,7 +523,9 @@ module voq_core
     .loffer_port(from_slice_loffer_port[1]),
     .fcredit(to_slice_fcredit[1]),
     .lcredit(to_slice_lcredit[1]),
-    .port_held(to_slice_port_held[1]),
+    .lcredit_port(to_slice_lcredit_port[1]),
+    .port_shaped(to_slice_port_shaped[1]),
+    .port_over_rate(to_slice_port_over_rate[1]),
     .creq_valid(from_slice_creq_valid[1]),
     .creq_index(from_slice_creq_index[1]),
     .creq_state(from_slice_creq_state[1]),
@@ -555,7 +566,9 @@ module voq_core
     .loffer_port(from_slice_loffer_port[2]),
     .fcredit(to_slice_fcredit[2]),
     .lcredit(to_slice_lcredit[2]),
-    .port_held(to_slice_port_held[2]),
+    .lcredit_port(to_slice_lcredit_port[2]),
+    .port_shaped(to_slice_port_shaped[2]),
+    .port_over_rate(to_slice_port_over_rate[2]),
     .creq_valid(from_slice_creq_valid[2]),
     .creq_index(from_slice_creq_index[2]),
     .creq_state(from_slice_creq_state[2]),
@@ -596,7 +609,9 @@ module voq_core
     .loffer_port(from_slice_loffer_port[3]),
     .fcredit(to_slice_fcredit[3]),
     .lcredit(to_slice_lcredit[3]),
-    .port_held(to_slice_port_held[3]),
+    .lcredit_port(to_slice_lcredit_port[3]),
+    .port_shaped(to_slice_port_shaped[3]),
+    .port_over_rate(to_slice_port_over_rate[3]),
     .creq_valid(from_slice_creq_valid[3]),
     .creq_index(from_slice_creq_index[3]),
     .creq_state(from_slice_creq_state[3]),
@@ -615,7 +630,8 @@ module voq_core
   // Source queues, one per slice and path
   for (genvar k = 0; k < SLICES; k++) begin : g_source
     logic [PORT_BITS-1:0] unused_port;
-    logic unused_shaped_waiting;
+    logic [PORT_BITS-1:0] unused_credit_port;
+    logic unused_exempt;
 
     voq_source_queue #(
       .LOCAL(1'b0)
@@ -634,8 +650,9 @@ module voq_core
       .out_index(fabric_index[k]),
       .out_bytes(fabric_bytes[k]),
       .out_port(unused_port),
+      .out_exempt(unused_exempt),
       .credit(fabric_credit[k]),
-      .shaped_waiting(unused_shaped_waiting)
+      .credit_port(unused_credit_port)
     );
 
     voq_source_queue #(
@@ -655,8 +672,9 @@ module voq_core
       .out_index(local_index[k]),
       .out_bytes(local_bytes[k]),
       .out_port(local_port[k]),
+      .out_exempt(local_exempt[k]),
       .credit(local_credit[k]),
-      .shaped_waiting(shaped_waiting[k])
+      .credit_port(local_credit_port[k])
     );
   end
 
@@ -675,6 +693,7 @@ module voq_core
     .local_index(local_index),
     .local_bytes(local_bytes),
     .local_port(local_port),
+    .local_exempt(local_exempt),
     .fabric_pick(fabric_pick),
     .local_pick(local_pick),
     .pick_valid(pick_valid),
@@ -694,9 +713,8 @@ module voq_core
     .charge_valid(pick_valid & (pick_path == PATH_LOCAL)),
     .charge_port(pick_port),
     .charge_bytes(pick_bytes),
-    .shaped_waiting(shaped_waiting),
     .over_rate(over_rate),
-    .port_held(port_held),
+    .over_rate_sent(over_rate_sent),
     .bucket(bucket)
   );
 

@@ -33,21 +33,30 @@ module voq_dequeue_select
   input  logic [BANKS-1:0] s3_dequeue,
   input  logic [BANKS-1:0] s3_park,
   input  logic [1:0] s3_credit_return [BANKS],
+  input  logic [PORT_BITS-1:0] s3_port [BANKS],
+  input  logic [BANKS-1:0] local_offer,
 
-  // Source-queue credits and port hold
+  // Source-queue credits and shaped-offer limits
   input  logic [1:0] source_credit,
-  input  logic [PORTS-1:0] port_held
+  input  logic [PORT_BITS-1:0] credit_port,
+  input  logic [PORTS-1:0] port_shaped,
+  input  logic [PORTS-1:0] port_over_rate,
+  output logic [PORTS-1:0] port_blocked,
+
+  // Parked queues and their revisit
+  output logic [SLICE_QUEUES-1:0] parked,
+  output logic revisit
 );
 
   localparam int WIDTH = SLICE_QUEUES;
   localparam int GROUP = 64;
   localparam int GROUPS = WIDTH / GROUP;
   localparam int CREDIT_COUNT_BITS = $clog2(SOURCE_DEPTH + 1);
+  localparam int OFFER_COUNT_BITS = $clog2(SOURCE_DEPTH + 1);
 
   logic [WIDTH-1:0] eligible_fabric;
   logic [WIDTH-1:0] eligible_local;
   logic [WIDTH-1:0] in_flight;
-  logic [WIDTH-1:0] parked;
 
   // Decode the rows of S0 and S3
   logic [WIDTH-1:0] busy;
@@ -55,8 +64,8 @@ module voq_dequeue_select
   logic [WIDTH-1:0] s3_fabric_data;
   logic [WIDTH-1:0] s3_local_data;
   logic [WIDTH-1:0] in_flight_clear;
-  logic [WIDTH-1:0] park_set;
   logic [WIDTH-1:0] in_flight_set;
+  logic [WIDTH-1:0] s3_park_data;
 
   for (genvar i = 0; i < WIDTH; i++) begin : gen_decode
     localparam int BANK = i % BANKS;
@@ -66,7 +75,7 @@ module voq_dequeue_select
     assign s3_fabric_data[i] = s3_eligible_fabric[BANK];
     assign s3_local_data[i] = s3_eligible_local[BANK];
     assign in_flight_clear[i] = s3_hit[i] & s3_dequeue[BANK];
-    assign park_set[i] = s3_hit[i] & s3_park[BANK];
+    assign s3_park_data[i] = s3_park[BANK];
     assign in_flight_set[i] = busy[i] & s0_dequeue[BANK];
   end
 
@@ -99,35 +108,119 @@ module voq_dequeue_select
     .bits(eligible_local)
   );
 
-  // Parked mask, cleared whenever a port is released
-  logic [PORTS-1:0] port_held_previous;
-  logic port_released;
-  logic [GROUPS-1:0] park_group;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      port_held_previous <= '0;
-    end else begin
-      port_held_previous <= port_held;
-    end
-  end
-
-  assign port_released = |(port_held_previous & ~port_held);
-
-  for (genvar g = 0; g < GROUPS; g++) begin : gen_park_group
-    assign park_group[g] = |park_set[g*GROUP +: GROUP];
-  end
-
+  // Parked mask, written by every event that reaches S3
   voq_queue_bitmap #(.WIDTH(WIDTH), .GROUP(GROUP)) u_parked (
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .group_enable(park_group),
-    .write_enable(park_set),
-    .write_data(park_set),
-    .clear_all(port_released),
+    .group_enable(s3_group),
+    .write_enable(s3_hit),
+    .write_data(s3_park_data),
+    .clear_all(1'b0),
     .bits(parked)
   );
+
+  // Local offers outstanding for each port, from S3 until the source-queue
+  // credit comes back with the port
+  // The credits bound every count and their sum to SOURCE_DEPTH, so one
+  // spare bit covers the commits and the credit of one cycle.
+  logic [OFFER_COUNT_BITS-1:0] offer_count [PORTS];
+  logic [OFFER_COUNT_BITS:0] next_offers [PORTS];
+  logic [OFFER_COUNT_BITS:0] next_shaped;
+  logic [OFFER_COUNT_BITS:0] next_waiting;
+
+  always_comb begin
+    next_shaped = '0;
+    next_waiting = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      next_offers[p] = (OFFER_COUNT_BITS+1)'(offer_count[p]);
+      for (int b = 0; b < BANKS; b++) begin
+        next_offers[p] = next_offers[p] + (OFFER_COUNT_BITS+1)'(local_offer[b] && s3_port[b] == PORT_BITS'(p));
+      end
+      next_offers[p] = next_offers[p] - (OFFER_COUNT_BITS+1)'(source_credit[1] && credit_port == PORT_BITS'(p));
+      if (port_shaped[p]) begin
+        next_shaped = next_shaped + next_offers[p];
+      end
+      if (port_shaped[p] && port_over_rate[p]) begin
+        next_waiting = next_waiting + next_offers[p];
+      end
+    end
+  end
+
+  // Block a shaped port at its own limit or at the slice's shaped limit
+  // A port that is over rate is also blocked at one offer, and at none once
+  // the offers of such ports reach half the shaped limit, so that offers
+  // waiting on a spent bucket leave the other half to ports that can be
+  // picked at once.
+  logic [PORTS-1:0] next_blocked;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      next_blocked[p] = port_shaped[p] & ((next_offers[p] >= (OFFER_COUNT_BITS+1)'(SHAPED_PORT_OFFERS))
+                                        | (next_shaped >= (OFFER_COUNT_BITS+1)'(SHAPED_OFFERS))
+                                        | (port_over_rate[p] & ((next_offers[p] != '0)
+                                                                | (next_waiting >= (OFFER_COUNT_BITS+1)'(SHAPED_WAITING_OFFERS)))));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_blocked <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        offer_count[p] <= '0;
+      end
+    end else begin
+      port_blocked <= next_blocked;
+      for (int p = 0; p < PORTS; p++) begin
+        offer_count[p] <= next_offers[p][OFFER_COUNT_BITS-1:0];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_offer_check
+    offers_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      next_offers[p] <= (OFFER_COUNT_BITS+1)'(SOURCE_DEPTH));
+  end
+
+  shaped_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    next_shaped <= (OFFER_COUNT_BITS+1)'(SOURCE_DEPTH));
+
+  // Revisit every parked queue when a port with parked queues is released
+  // The release is taken from the blocked register and its copy, a cycle
+  // late, to keep the offer counts out of the path. A queue parked in the
+  // last cycle in which its port was blocked has its port flagged by then.
+  // The revisit's own events flag again the ports that are still blocked.
+  logic [PORTS-1:0] parked_ports;
+  logic [PORTS-1:0] park_now;
+  logic [PORTS-1:0] port_blocked_previous;
+  logic release_parked;
+
+  always_comb begin
+    park_now = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (s3_valid[b] && s3_park[b]) begin
+        park_now[s3_port[b]] = 1'b1;
+      end
+    end
+  end
+
+  assign release_parked = |(parked_ports & port_blocked_previous & ~port_blocked);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_blocked_previous <= '0;
+      parked_ports <= '0;
+      revisit <= 1'b0;
+    end else begin
+      port_blocked_previous <= port_blocked;
+      revisit <= release_parked;
+      if (release_parked) begin
+        parked_ports <= park_now;
+      end else begin
+        parked_ports <= parked_ports | park_now;
+      end
+    end
+  end
 
   // Candidate masks
   logic [WIDTH-1:0] open_fabric;

@@ -16,6 +16,7 @@ module voq_merged_arbiter
   input  logic [SLICES-1:0][INDEX_BITS-1:0] local_index,
   input  logic [SLICES-1:0][BYTES_BITS-1:0] local_bytes,
   input  logic [SLICES-1:0][PORT_BITS-1:0] local_port,
+  input  logic [SLICES-1:0] local_exempt,
   output logic [SLICES-1:0] fabric_pick,
   output logic [SLICES-1:0] local_pick,
   output logic pick_valid,
@@ -72,10 +73,10 @@ module voq_merged_arbiter
     return slice;
   endfunction
 
-  // Hold back local candidates whose port is over rate
+  // Hold back local candidates whose port is over rate, unless exempt
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      local_request[k] = local_valid[k] & ~over_rate[local_port[k]];
+      local_request[k] = local_valid[k] & (local_exempt[k] | ~over_rate[local_port[k]]);
     end
   end
 

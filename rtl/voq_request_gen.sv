@@ -18,7 +18,11 @@ module voq_request_gen
 
   // Request credits
   input  logic credit_in,
-  input  logic [BANKS-1:0] credit_return
+  input  logic [BANKS-1:0] credit_return,
+
+  // Parked queues to visit again
+  input  logic [SLICE_QUEUES-1:0] parked,
+  input  logic revisit
 );
 
   localparam int WIDTH = SLICE_QUEUES;
@@ -37,10 +41,12 @@ module voq_request_gen
   logic [WIDTH-1:0] pending_clear;
 
   // Pick a pending queue whose bank slot is free, while a credit is held
+  // A revisit sends a request event to every parked queue, whose S3 parks
+  // it again or releases it.
   for (genvar i = 0; i < WIDTH; i++) begin : gen_queue
     localparam int BANK = i % BANKS;
     localparam logic [ROW_BITS-1:0] ROW = ROW_BITS'(i / BANKS);
-    assign pending_set[i] = pending_valid[BANK] & (pending_row[BANK] == ROW);
+    assign pending_set[i] = (pending_valid[BANK] & (pending_row[BANK] == ROW)) | (revisit & parked[i]);
     assign pending_clear[i] = loaded[BANK] & (request_row[BANK] == ROW);
     assign candidate[i] = pending[i] & ~request_valid[BANK] & (credit_count != '0);
   end

@@ -11,15 +11,15 @@ module voq_shaper
   input  logic charge_valid,
   input  logic [PORT_BITS-1:0] charge_port,
   input  logic [BYTES_BITS-1:0] charge_bytes,
-  input  logic [SLICES-1:0] shaped_waiting,
   output logic [PORTS-1:0] over_rate,
-  output logic [SLICES-1:0][PORTS-1:0] port_held,
+  output logic [PORTS-1:0] over_rate_sent,
   output logic [PORTS-1:0][BUCKET_BITS-1:0] bucket
 );
 
   localparam int SUM_BITS = BUCKET_BITS + 1;
   localparam int WHOLE_BITS = BUCKET_BITS - 1 - BUCKET_FRACTION_BITS;
   localparam logic signed [BUCKET_BITS-1:0] BUCKET_MAX = {1'b0, {WHOLE_BITS{1'b1}}, {BUCKET_FRACTION_BITS{1'b0}}};
+  localparam logic signed [BUCKET_BITS-1:0] BUCKET_MIN = {1'b1, {(BUCKET_BITS-1){1'b0}}};
 
   logic charge_pending;
   logic [PORT_BITS-1:0] pending_port;
@@ -51,9 +51,10 @@ module voq_shaper
     end
   end
 
-  // Refill by the rate and take the charge of a shaped port. There is no lower
-  // clamp, because a shaped port is picked only while its bucket, less the
-  // charge in flight, is not negative.
+  // Refill by the rate and take the charge of a shaped port
+  // Offers exempted at the start of shaping are charged at any bucket level,
+  // so the bucket is clamped at the bottom of its range too, to avoid a wrap
+  // after many starts at a rate of 0.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic signed [SUM_BITS-1:0] sum;
@@ -66,6 +67,8 @@ module voq_shaper
       sum = SUM_BITS'(signed'(bucket[p])) + SUM_BITS'(rate[p]) - charge;
       if (sum > SUM_BITS'(signed'(limit[p]))) begin
         next_bucket[p] = limit[p];
+      end else if (sum < SUM_BITS'(signed'(BUCKET_MIN))) begin
+        next_bucket[p] = BUCKET_MIN;
       end else begin
         next_bucket[p] = sum[BUCKET_BITS-1:0];
       end
@@ -94,18 +97,12 @@ module voq_shaper
     end
   end
 
-  // Hold a slice's local offers for a port that is over rate
-  // Every shaped port of a slice is also held while an offer for any shaped
-  // port waits in that slice's source queue, because offers committed before
-  // the hold reaches the slice would otherwise pile up behind a port that
-  // never refills. Ports that are not shaped are never held.
+  // Send the over-rate flags to the slices from a register
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_held <= '0;
+      over_rate_sent <= '0;
     end else begin
-      for (int k = 0; k < SLICES; k++) begin
-        port_held[k] <= over_rate | (shaped_waiting[k] ? shape_enable : '0);
-      end
+      over_rate_sent <= over_rate;
     end
   end
 

@@ -33,7 +33,9 @@ module voq_slice
   output logic [PORT_BITS-1:0] loffer_port,
   input  logic fcredit,
   input  logic lcredit,
-  input  logic [PORTS-1:0] port_held,
+  input  logic [PORT_BITS-1:0] lcredit_port,
+  input  logic [PORTS-1:0] port_shaped,
+  input  logic [PORTS-1:0] port_over_rate,
 
   // Credit requests
   output logic creq_valid,
@@ -116,7 +118,9 @@ module voq_slice
   logic [INDEX_BITS-1:0] lgrant_index_pin;
   logic [BYTES_BITS-1:0] lgrant_bytes_pin;
   logic [1:0] source_credit_pin;
-  logic [PORTS-1:0] port_held_pin;
+  logic [PORT_BITS-1:0] credit_port_pin;
+  logic [PORTS-1:0] port_shaped_pin;
+  logic [PORTS-1:0] port_over_rate_pin;
   logic creq_credit_pin;
   logic [7:0] ring_in_data_pin;
   logic ring_in_frame_pin;
@@ -127,14 +131,18 @@ module voq_slice
       fgrant_valid_pin <= 1'b0;
       lgrant_valid_pin <= 1'b0;
       source_credit_pin <= '0;
-      port_held_pin <= '0;
+      credit_port_pin <= '0;
+      port_shaped_pin <= '0;
+      port_over_rate_pin <= '0;
       creq_credit_pin <= 1'b0;
     end else begin
       enq_valid_pin <= enq_valid;
       fgrant_valid_pin <= fgrant_valid;
       lgrant_valid_pin <= lgrant_valid;
       source_credit_pin <= {lcredit, fcredit};
-      port_held_pin <= port_held;
+      credit_port_pin <= lcredit_port;
+      port_shaped_pin <= port_shaped;
+      port_over_rate_pin <= port_over_rate;
       creq_credit_pin <= creq_credit;
     end
   end
@@ -381,12 +389,18 @@ module voq_slice
   logic [BANKS-1:0] s3_eligible_local;
   logic [BANKS-1:0] s3_dequeue;
   logic [BANKS-1:0] s3_park;
+  logic [BANKS-1:0] shaped_offer;
+  logic [SLICE_QUEUES-1:0] parked;
+  logic revisit;
+  logic [BANKS-1:0] shaped_ahead;
+  logic [PORTS-1:0] port_blocked;
   logic [BANKS-1:0] s3_pending;
   logic [1:0] s3_credit_return [BANKS];
   logic [BANKS-1:0] offer_valid;
   logic [BANKS-1:0] offer_path;
   logic [BYTES_BITS-1:0] offer_bytes [BANKS];
   logic [PORT_BITS-1:0] offer_port [BANKS];
+  logic [BANKS-1:0] offer_write [2];
   logic [BANKS-1:0] request_send;
   logic [STATE_BITS-1:0] request_state [BANKS];
   logic [BANKS-1:0] request_credit_return;
@@ -445,6 +459,8 @@ module voq_slice
       .s3_eligible_local(s3_eligible_local[b]),
       .s3_dequeue(s3_dequeue[b]),
       .s3_park(s3_park[b]),
+      .shaped_offer(shaped_offer[b]),
+      .shaped_ahead(shaped_ahead[b]),
       .s3_pending(s3_pending[b]),
       .s3_credit_return(s3_credit_return[b]),
       .offer_valid(offer_valid[b]),
@@ -463,7 +479,8 @@ module voq_slice
       .threshold2(threshold2),
       .threshold1_quantum(threshold1_quantum),
       .threshold2_quantum(threshold2_quantum),
-      .port_held(port_held_pin),
+      .port_shaped(port_shaped_pin),
+      .port_blocked(port_blocked),
       .table_data(table_data),
       .inject_armed(inject_armed),
       .inject_mask(inject_mask),
@@ -493,6 +510,16 @@ module voq_slice
     );
 
     assign uncorrectable_index[b] = INDEX_BITS'(32'(uncorrectable_row) * BANKS + b);
+  end
+
+  // Let the lowest bank commit the cycle's one offer for a shaped port
+  always_comb begin
+    logic ahead;
+    ahead = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      shaped_ahead[b] = ahead;
+      ahead = ahead | shaped_offer[b];
+    end
   end
 
   // Collect the table access result
@@ -544,8 +571,15 @@ module voq_slice
     .s3_dequeue(s3_dequeue),
     .s3_park(s3_park),
     .s3_credit_return(s3_credit_return),
+    .s3_port(offer_port),
+    .local_offer(offer_write[1]),
     .source_credit(source_credit_pin),
-    .port_held(port_held_pin)
+    .credit_port(credit_port_pin),
+    .port_shaped(port_shaped_pin),
+    .port_over_rate(port_over_rate_pin),
+    .port_blocked(port_blocked),
+    .parked(parked),
+    .revisit(revisit)
   );
 
   // ==== Request generator ====
@@ -560,13 +594,14 @@ module voq_slice
     .request_row(request_row),
     .request_issue(request_issue),
     .credit_in(creq_credit_pin),
-    .credit_return(request_credit_return)
+    .credit_return(request_credit_return),
+    .parked(parked),
+    .revisit(revisit)
   );
 
   // ==== Offer and request collectors ====
 
   logic [OFFER_BITS-1:0] offer_data [BANKS];
-  logic [BANKS-1:0] offer_write [2];
   logic [OFFER_BITS-1:0] offer_out [2];
   logic [REQUEST_BITS-1:0] request_data [BANKS];
   logic [REQUEST_BITS-1:0] request_out;

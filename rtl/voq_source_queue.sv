@@ -19,8 +19,9 @@ module voq_source_queue
   output logic [INDEX_BITS-1:0] out_index,
   output logic [BYTES_BITS-1:0] out_bytes,
   output logic [PORT_BITS-1:0] out_port,
+  output logic out_exempt,
   output logic credit,
-  output logic shaped_waiting
+  output logic [PORT_BITS-1:0] credit_port
 );
 
   localparam int DEPTH = SOURCE_DEPTH;
@@ -77,6 +78,7 @@ module voq_source_queue
     logic [DEPTH-1:0] free_select;
     wire [DEPTH-1:0][DEPTH-1:0] older;
     logic [DEPTH-1:0] slot_eligible;
+    logic [DEPTH-1:0] slot_exempt;
     logic in_eligible;
     logic [DEPTH-1:0] keep_select;
     logic [DEPTH-1:0] next_select;
@@ -88,7 +90,9 @@ module voq_source_queue
     logic [DEPTH-1:0] candidate_select;
     logic candidate_valid;
     logic [PORT_BITS-1:0] candidate_port;
-    logic [DEPTH-1:0] slot_shaped;
+    logic candidate_exempt;
+    logic keep_exempt;
+    logic next_exempt;
 
     // Port of each slot, kept beside the offer
     for (genvar i = 0; i < DEPTH; i++) begin : g_port
@@ -143,10 +147,55 @@ module voq_source_queue
       end
     end
 
-    // Mark valid slots whose port is under rate
+    // Hold the waiting offers of shaped ports to the slice's limits
+    // The slice limits the offers that it commits for a shaped port, but the
+    // offers that it committed before it saw the port shaped can be more.
+    // Each cycle the youngest slot beyond the limits is made exempt from the
+    // bucket, so that ports that are not shaped always keep the rest of the
+    // queue. The youngest is taken because the excess comes from the offers
+    // of ports whose shaping has just started.
+    logic [DEPTH-1:0] slot_waiting;
+    logic [DEPTH-1:0] slot_over;
+    logic [DEPTH-1:0] exempt_select;
+    logic [COUNT_BITS-1:0] waiting_count;
+
+    always_comb begin
+      waiting_count = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_waiting[i] = slot_valid[i] & ~slot_exempt[i] & shape_enable[slot_port[i]];
+        waiting_count = waiting_count + COUNT_BITS'(slot_waiting[i]);
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        logic [COUNT_BITS-1:0] port_count;
+        port_count = '0;
+        for (int j = 0; j < DEPTH; j++) begin
+          port_count = port_count + COUNT_BITS'(slot_waiting[j] && slot_port[j] == slot_port[i]);
+        end
+        slot_over[i] = slot_waiting[i] & ((port_count > COUNT_BITS'(SHAPED_PORT_OFFERS))
+                                        | (waiting_count > COUNT_BITS'(SHAPED_OFFERS)));
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        logic younger_over;
+        younger_over = 1'b0;
+        for (int j = 0; j < DEPTH; j++) begin
+          younger_over = younger_over | (slot_over[j] & older[i][j]);
+        end
+        exempt_select[i] = slot_over[i] & ~younger_over;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_exempt <= '0;
+      end else begin
+        slot_exempt <= (slot_exempt & ~write_select) | exempt_select;
+      end
+    end
+
+    // Mark valid slots whose port is under rate or that are exempt
     always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
-        slot_eligible[i] = slot_valid[i] & ~over_rate[slot_port[i]];
+        slot_eligible[i] = slot_valid[i] & (slot_exempt[i] | ~over_rate[slot_port[i]]);
       end
       in_eligible = in_valid & ~over_rate[in_port];
     end
@@ -160,6 +209,7 @@ module voq_source_queue
       logic [DEPTH-1:0] pop_select;
       logic pop_in;
       logic [PORT_BITS-1:0] pop_port;
+      logic pop_exempt;
 
       pop_eligible = slot_eligible & ~candidate_select;
       keep_select = '0;
@@ -179,14 +229,19 @@ module voq_source_queue
 
       keep_port = keep_in ? in_port : '0;
       pop_port = pop_in ? in_port : '0;
+      keep_exempt = 1'b0;
+      pop_exempt = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
         keep_port = keep_port | (keep_select[i] ? slot_port[i] : '0);
         pop_port = pop_port | (pop_select[i] ? slot_port[i] : '0);
+        keep_exempt = keep_exempt | (keep_select[i] & slot_exempt[i]);
+        pop_exempt = pop_exempt | (pop_select[i] & slot_exempt[i]);
       end
 
       next_select = pop ? pop_select : keep_select;
       next_in = pop ? pop_in : keep_in;
       next_port = pop ? pop_port : keep_port;
+      next_exempt = pop ? pop_exempt : keep_exempt;
     end
 
     assign popped = pop ? candidate_select : '0;
@@ -198,28 +253,29 @@ module voq_source_queue
         candidate_select <= '0;
         candidate_valid <= 1'b0;
         candidate_port <= '0;
+        candidate_exempt <= 1'b0;
       end else begin
         slot_valid <= (slot_valid & ~popped) | write_select;
         candidate_select <= next_select | (next_in ? free_select : '0);
         candidate_valid <= |next_select | next_in;
         candidate_port <= next_port;
+        candidate_exempt <= next_exempt;
       end
     end
 
-    // Flag a waiting or arriving offer for a shaped port
-    // A slot that is popped in this cycle still counts, which only holds the
-    // shaped ports one cycle longer.
-    always_comb begin
-      for (int i = 0; i < DEPTH; i++) begin
-        slot_shaped[i] = slot_valid[i] & shape_enable[slot_port[i]];
+    // Return the freed offer's port with its credit
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credit_port <= '0;
+      end else if (pop) begin
+        credit_port <= candidate_port;
       end
     end
-
-    assign shaped_waiting = (|slot_shaped) | (in_valid & shape_enable[in_port]);
 
     assign read_select = candidate_select;
     assign out_valid = candidate_valid;
     assign out_port = candidate_port;
+    assign out_exempt = candidate_exempt;
   end else begin : g_fabric
     logic [DEPTH-1:0] write_pointer;
     logic [DEPTH-1:0] read_pointer;
@@ -248,7 +304,8 @@ module voq_source_queue
     assign read_select = read_pointer;
     assign out_valid = count != '0;
     assign out_port = '0;
-    assign shaped_waiting = 1'b0;
+    assign out_exempt = 1'b0;
+    assign credit_port = '0;
     assign unused_inputs = ^{in_port, over_rate, shape_enable};
   end
 

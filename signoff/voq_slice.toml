@@ -20,7 +20,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 # Slice port budgets, derived from the floorplan in the slice constraints
 [[timing.port]]
-name = ["core_reset", "enq_valid", "enq_index*", "enq_length*", "fgrant_*", "lgrant_*", "fcredit", "lcredit", "port_held*", "creq_credit", "enq_credit", "foffer_*", "loffer_*", "creq_valid", "creq_index*", "creq_state*", "ready"]
+name = ["core_reset", "enq_valid", "enq_index*", "enq_length*", "fgrant_*", "lgrant_*", "fcredit", "lcredit", "lcredit_port*", "port_shaped*", "port_over_rate*", "creq_credit", "enq_credit", "foffer_*", "loffer_*", "creq_valid", "creq_index*", "creq_state*", "ready"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]

@@ -126,8 +126,8 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 
 # Place the pins
 # All signal pins lie on the spine edge (north). Offers, source-queue credits,
-# grants, held ports and core_clk take the middle, nearest the merged arbiter.
-set middle_ports [get_ports {core_clk foffer_* loffer_* fcredit lcredit fgrant_* lgrant_* port_held*}]
+# grants, shaping flags and core_clk take the middle, nearest the merged arbiter.
+set middle_ports [get_ports {core_clk foffer_* loffer_* fcredit lcredit lcredit_port* fgrant_* lgrant_* port_shaped* port_over_rate*}]
 set middle_count [llength $middle_ports]
 set pin_pitch [expr {4 * 0.048}]
 set middle_span [expr {$middle_count * $pin_pitch}]

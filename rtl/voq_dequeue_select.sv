@@ -271,11 +271,37 @@ module voq_dequeue_select
   logic [INDEX_BITS-1:0] select_index [2];
   logic [1:0] commit;
 
+  // Start a path with an urgent bank after the last selection of its first
+  // urgent bank. The urgent banks of a path that is short of credits take
+  // turns, and from the shared pointer each lap would skip the same queues
+  // of every bank. The start leaves out whether the bank is open, which is
+  // late, so it can name a bank that is held this cycle. A selection from the
+  // shared pointer moves every bank's start with it, so that the order stays
+  // ascending where no queue was skipped.
+  logic [INDEX_BITS-1:0] bank_last [2][BANKS];
+  logic [1:0] start_valid;
+  logic [INDEX_BITS-1:0] start_index [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      start_valid[p] = 1'b0;
+      start_index[p] = '0;
+      for (int b = BANKS - 1; b >= 0; b--) begin
+        if (dequeue_urgent[b][p]) begin
+          start_valid[p] = 1'b1;
+          start_index[p] = bank_last[p][b];
+        end
+      end
+    end
+  end
+
   voq_rr_arbiter #(.WIDTH(WIDTH), .GROUP(GROUP)) u_arbiter_fabric (
     .clk(clk),
     .reset(reset),
     .request(request_fabric),
     .advance(commit[0]),
+    .start_valid(start_valid[0]),
+    .start_index(start_index[0]),
     .grant_valid(select_valid[0]),
     .grant_index(select_index[0])
   );
@@ -285,6 +311,8 @@ module voq_dequeue_select
     .reset(reset),
     .request(request_local),
     .advance(commit[1]),
+    .start_valid(start_valid[1]),
+    .start_index(start_index[1]),
     .grant_valid(select_valid[1]),
     .grant_index(select_index[1])
   );
@@ -312,6 +340,18 @@ module voq_dequeue_select
     for (int b = 0; b < BANKS; b++) begin
       dequeue_win[b][0] = commit[0] & (select_bank[0] == BANK_BITS'(b));
       dequeue_win[b][1] = commit[1] & (select_bank[1] == BANK_BITS'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (reset) begin
+          bank_last[p][b] <= INDEX_BITS'(WIDTH - 1);
+        end else if (commit[p] && (!start_valid[p] || select_bank[p] == BANK_BITS'(b))) begin
+          bank_last[p][b] <= select_index[p];
+        end
+      end
     end
   end
 

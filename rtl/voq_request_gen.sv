@@ -56,6 +56,8 @@ module voq_request_gen
     .reset(reset),
     .request(candidate),
     .advance(pick_valid),
+    .start_valid(1'b0),
+    .start_index('0),
     .grant_valid(pick_valid),
     .grant_index(pick_index)
   );

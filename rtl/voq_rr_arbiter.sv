@@ -9,6 +9,8 @@ module voq_rr_arbiter #(
   input  logic reset,
   input  logic [WIDTH-1:0] request,
   input  logic advance,
+  input  logic start_valid,
+  input  logic [INDEX_BITS-1:0] start_index,
   output logic grant_valid,
   output logic [INDEX_BITS-1:0] grant_index
 );
@@ -34,8 +36,12 @@ module voq_rr_arbiter #(
   logic [GROUP_BITS-1:0] wrap_group;
   logic [GROUP_BITS-1:0] chosen_group;
 
-  assign pointer_group = pointer[INDEX_BITS-1:OFFSET_BITS];
-  assign pointer_offset = pointer[OFFSET_BITS-1:0];
+  // Search from the given start instead of the pointer when asked
+  logic [INDEX_BITS-1:0] search_start;
+
+  assign search_start = start_valid ? start_index : pointer;
+  assign pointer_group = search_start[INDEX_BITS-1:OFFSET_BITS];
+  assign pointer_offset = search_start[OFFSET_BITS-1:0];
 
   // Find the first request of every group
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group

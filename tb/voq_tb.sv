@@ -2030,14 +2030,16 @@ module voq_tb;
   endtask
 
   // Fifteen ports of one slice shaped to rate 0 with a burst of one quantum
-  // before any traffic for them, then backlogged on six queues each. Every
-  // offer for them waits from its first pick on, so the open port keeps its
-  // share only while the shaped ports' offers are bounded.
+  // before any traffic for them, then backlogged on six queues each. Once
+  // their burst is spent every offer for them waits, so the open port keeps
+  // its share only while the shaped ports' offers are bounded.
   localparam int FIRST_QUEUES[6] = '{0, 1, 3, 4, 5, 6};
 
   task automatic shape_before_traffic();
     bit held[PORTS];
     logic [31:0] mask;
+    longint silent_start;
+    longint held_bytes;
     longint window_start;
     longint lift_edge;
     real worst;
@@ -2061,10 +2063,21 @@ module voq_tb;
         send_lgrant(port_queue(SHAPE_ORDER[k], FIRST_QUEUES[j]), 20000);
       end
     $display("shaping_ports: ports shaped before their traffic, backlogged by cycle %0d", cycle);
+
+    // Let the shaped ports spend their burst and fall silent, as in the
+    // phases below, so that the window holds no command of theirs
+    silent_start = cycle;
+    while ((last_port_command(held) < 0 || cycle - last_port_command(held) < 64) && cycle - silent_start < 3000)
+      cycles(8);
+    $display("shaping_ports: shaped ports silent from cycle %0d", cycle);
     cycles(200);
     window_start = cycle;
     cycles(600);
     worst = close_window(window_start, held, PORTS - 1, 1.0);
+    held_bytes = 0;
+    for (int k = 0; k < PORTS - 1; k++)
+      held_bytes += port_bytes(SHAPE_ORDER[k], window_start, cycle);
+    $display("shaping_ports: %0d bytes of the shaped ports in the window", held_bytes);
     $display("FIGURE shaping_first_open_port_per_cycle %0.4f", worst);
     if (worst < OPEN_RATE_LOW)
       fail($sformatf("ports shaped before their traffic: an open port fell to %0.4f commands a cycle, expected %0.2f",

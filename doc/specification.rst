@@ -53,7 +53,9 @@ Unit                        Work
 ``voq_sram_2p``             one per bank, wrapper of the 128 x 64 two-port SRAM
 event buffers               enqueue buffer, fabric and local grant buffers (8 entries)
 eligibility bitmaps         512-bit fabric and local bitmaps, in flops
-in-flight and parked masks  512 bits each, in flops
+in-flight mask              512 bits, in flops
+port table                  local port of each queue, 512 x 4 bits, in flops
+offer counts                one 4-bit count of outstanding offers per local port
 ``voq_rr_arbiter``          one per path, one selection a cycle
 offer collectors            one ``voq_merge_fifo`` per path, output is the offer port
 ``voq_request_gen``         pending-request bitmap and request events
@@ -151,30 +153,34 @@ Selection and the fast path
 ---------------------------
 
 Each path's arbiter selects at most one queue a cycle from
-``eligible & ~in_flight`` (and ``~parked`` on the local path). It selects only
-while the path holds a source-queue credit and while the queue's bank takes the
-selection in that cycle's S0. Selection sets the queue's in-flight bit and takes
-a credit. S3 writes the new eligibility and clears the in-flight bit, so the
-arbiter never selects a queue on stale eligibility.
+``eligible & ~in_flight``, and the local arbiter also leaves out the queues of
+blocked ports (see `Shaping`_). It selects only while the path holds a source-queue credit
+and while the queue's bank takes the selection in that cycle's S0. Selection
+sets the queue's in-flight bit and takes a credit. S3 writes the new
+eligibility and clears the in-flight bit, so the arbiter never selects a queue
+on stale eligibility.
 
 The fast path is decided in S2 of a grant or an enqueue report. The event
 qualifies when it leaves its queue eligible, the queue is not in flight (S0
 holds no dequeue selection of the same row) and the queue's path holds a
-source-queue credit. Per path, only the lowest-numbered bank with a candidate
-can take it, and only when that path's arbiter commits no selection in the same
-cycle. The queue is then taken at once, with the in-flight bit and a credit as
-for any selection, and S3 debits it in the same pass. A path therefore makes at
-most one selection a cycle, and the fast path and the arbiter never take the
-same queue. A candidate that is not taken stays eligible and waits for its
-arbiter. The grant-to-dequeue latency rests on the fast path.
+source-queue credit. A local queue whose port is blocked does not qualify. Per
+path, only the lowest-numbered bank with a candidate can take it, and only when
+that path's arbiter commits no selection in the same cycle. The queue is then
+taken at once, with the in-flight bit and a credit as for any selection, and S3
+debits it in the same pass. A path therefore makes at most one selection a
+cycle, and the fast path and the arbiter never take the same queue. A candidate
+that is not taken stays eligible and waits for its arbiter. The
+grant-to-dequeue latency rests on the fast path.
 
 Offers and source-queue credits
 -------------------------------
 
 S3 turns each dequeue into an offer (index, bytes, port, path) for the top. An
 offer is committed, so it is already debited and is never withdrawn. A selection
-that ends without an offer (a disabled queue, an uncorrectable entry, or a held
-port) returns its credit in S3.
+that ends without an offer (a disabled queue, an uncorrectable entry, or a
+selection for a shaped port that S3 refuses) returns its credit in S3. Every
+local credit that the top returns carries the port of the offer whose pick
+freed the entry (``lcredit_port``), and fabric credits carry no port.
 
 Several banks can finish an offer in one cycle, because a selection reaches S3
 after 1 cycle (fast path), 4 cycles, or 5 cycles (held one cycle for row spacing).
@@ -253,9 +259,10 @@ west input            grant input registers, enqueue skid queue of 4 entries wit
                       check
 spine stations        one register stage at each slice pair, in each direction
 source queues         8 buffers of 12 committed offers (4 slices x 2 paths), credits
-                      back to the slices
+                      back to the slices, local credits with their port
 merged arbiter        picks one of the 8 sources a cycle
-shaping buckets       one token bucket per local port (16), ``port_held`` per slice
+shaping buckets       one token bucket per local port (16), ``port_shaped`` to the
+                      slices
 output queues         dequeue command queue and credit request queue, 4 entries each
                       including the output register
 request merge         round robin over the four slices into the request queue
@@ -294,89 +301,90 @@ shaped and its bucket is negative, and also in the cycle after a pick for it
 when that charge exceeds the bucket, because the charge has not yet reached
 the bucket.
 
-Shaping is applied at the merged arbiter, not in the slices, so that a shaped
-port never costs a slice its source-queue credits or wastes its bank slots. To
-keep offers for a held port from filling a source queue, the top sends each
-slice a 16-bit ``port_held``, from a register. Bit *p* of slice *k* is set in
-two cases:
+The rate is applied at the merged arbiter, not in the slices, so that a shaped
+port never costs a slice its source-queue credits or wastes its bank slots.
+The offers of a port that is over rate wait in the source queue instead, and
+an offer for a port shaped to a rate of 0 never leaves it. To keep such offers
+from filling a source queue, each slice limits the offers that its shaped
+ports may have outstanding. The slice does not see the rates. The top sends
+it ``port_shaped``, a copy of ``SHAPE_ENABLE`` that passes through a register
+in the top, the inbound spine station and the slice's pin register, so a write
+of ``SHAPE_ENABLE`` reaches the slice's logic 3 cycles after the register
+changes.
 
-* port *p* is over rate;
-* port *p* is shaped, and an offer for any shaped port waits in slice *k*'s
-  local source queue or is at its input in that cycle.
+Each slice counts, for each of the 16 local ports, the offers that it has
+outstanding. An offer is counted from its commit in S3 until its source-queue
+credit comes back with its port on ``lcredit_port``, so a count runs from 0 to
+12. Every port is counted, shaped or not, so that a port that becomes shaped
+carries its real count. The shaped total is the sum of the counts of the
+shaped ports. A shaped port is blocked while its own count is at least
+``SHAPED_PORT_OFFERS`` (3) or the shaped total is at least ``SHAPED_OFFERS``
+(8). A port that is not shaped is never blocked. The blocked vector is a
+register computed from the next cycle's counts, so it is exact in every cycle.
 
-A port that is not shaped is never held. In S3 a local selection whose port is
-held ends without debit and without offer, returns its credit, and sets the
-queue's bit in the 512-bit parked mask. Parked queues are left out of the local
-arbiter, and the whole parked mask clears whenever any bit of ``port_held``
-falls.
+The slice keeps the local port of each of its 512 queues in a port table of
+flops (4 x 512 bits). S3 writes the entry's port into the table for every
+event, so table writes and fills change it, and after a core reset every queue
+has port 0. The local arbiter leaves out the queues whose port is blocked,
+through a mask taken from the port table and the blocked vector, and the fast
+path is not taken for such a queue.
+
+A selection reaches S3 up to 5 cycles after it is made, and its port can become
+blocked meanwhile, so S3 makes the exact check. A local selection for a shaped
+port commits an offer only if its port is not blocked and no lower-numbered
+bank commits an offer for a shaped port in the same cycle. Otherwise it ends
+without debit and without offer and returns its source-queue credit, and the
+queue stays eligible. At most one offer for a shaped port is therefore
+committed per slice and cycle, and the counts never pass a limit by two
+commits in one cycle. Selections for ports that are not shaped are never
+refused.
 
 Bound on waiting shaped offers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The second case is needed because an offer for a port shaped to a rate of 0
-never leaves the source queue, and offers that are on their way when a hold is
-raised still arrive. Cycles below are counted from the cycle in which an offer
-for a shaped port reaches the source-queue input while no such offer waits:
+At most 8 offers for shaped ports are outstanding in a slice at any time, and
+at most 3 for any one shaped port, whatever the rates and however many ports
+are shaped. Because S3 checks the counts of its own cycle, no offer passes the
+check on stale counts, and the bound needs no argument about latency.
 
-=====  ===============================================================
-Cycle  Action
-=====  ===============================================================
-0      offer at the source-queue input, ``port_held`` register written
-1      inbound spine station written
-2      slice input register written
-3      S3 holds every shaped port of the slice
-=====  ===============================================================
+Offers that were committed before ``SHAPE_ENABLE[p]`` was set are the
+exception. They count for port *p*, which stays blocked until they drain, but
+they can exceed both limits. The source-queue credits limit them to 12 in each
+slice, and they are picked within the port's burst, so a burst of at least 48
+quanta (12 in each of the four slices) drains them before the bucket can stop
+them.
 
-Offers that leave S3 in cycle 2 or earlier still arrive. An offer that leaves
-S3 in cycle *u* reaches the source-queue input in cycle *u* + 2 at the
-earliest (collector output register, outbound station), or later when it
-waits in the collector, which passes one offer a cycle. A selection reaches S3
-1, 4 or 5 cycles after it is made, and a path makes at most one selection a
-cycle, so at most 7 - *v* offers leave S3 in cycles *v* to 2.
+The other 4 of the 12 entries stay for ports that are not shaped. Each credit
+comes back as a new offer that can be picked 11 cycles after its pick (see
+`Latency and loop budgets`_). If the merged arbiter serves the slice's local
+path once every 3 cycles, a credit is picked again after 12 cycles, and 4
+credits cover every turn. A slice gets one pick in 4 cycles when all four
+slices have local offers waiting and the fabric path has none, and one in 8
+with equal weights and all eight sources busy. Ports that are not shaped
+therefore keep their full share of the merged arbiter when that share is at
+most one pick in 3 cycles. A larger share is cut to 4 picks in 11 cycles while
+8 offers for shaped ports are outstanding.
 
-Let *v* be the first cycle of the collector's last busy spell that includes
-cycle -3, or *v* = -2 if the collector was idle in cycle -3. Every offer that
-left S3 before *v* had arrived by cycle -1. The collector passed on one offer
-in each cycle from *v* to -3, which is -2 - *v* offers, and these too had
-arrived by cycle -1. At most (7 - *v*) - (-2 - *v*) = 9 offers therefore
-arrive from cycle 0 on, counting all that arrive before the queue next holds
-no shaped offer, because the hold stays set until then. At most 9 offers for
-shaped ports wait in a slice's local source queue at any time, however many
-of its ports are shaped and whatever their rates.
+A selection for a shaped port holds a credit before S3 counts it, and one that
+S3 refuses holds it for 1 to 5 cycles without an offer. The local arbiter
+leaves a port out from the cycle after it is blocked, so refused selections
+come only from the few cycles before that and from two shaped selections that
+reach S3 together. While they last they can hold credits that the bound leaves
+to the ports that are not shaped.
 
-The other 3 of the 12 entries stay free for ports that are not shaped. Each
-credit comes back as a new offer that can be picked 11 cycles after its pick
-(see `Latency and loop budgets`_). If the merged arbiter serves the slice's
-local path once every 4 cycles, as it does when all four slices have local
-offers waiting and the fabric path has none, a credit is picked again after
-12 cycles, and 3 credits cover every turn. With equal weights and all eight
-sources busy the path is served once every 8 cycles, and 2 credits suffice.
-Ports that are not shaped therefore keep their full share of the merged
-arbiter when that share is at most one pick in 4 cycles, subject to the
-parked queues described below. A larger share
-is cut to 3 picks in 11 cycles while 9 offers for shaped ports wait.
+The limits have these costs:
 
-Offers that were committed before ``SHAPE_ENABLE[p]`` was set are not covered
-by this bound until the queue has held no shaped offer once. The source-queue
-credits limit them to 12, and they are picked within the port's burst, so a
-burst of at least 12 quanta drains them before the bucket can stop them.
-
-The rule has two costs for shaped ports. A slice sends new offers for its
-shaped ports only while none of them waits, so shaped ports of one slice are
-served in bursts. While an offer for a port at a rate of 0 waits, the other
-shaped ports of that slice get no new offers until shaping of that port is
-turned off or its rate is raised. A port has queues in every slice, so one
-port at a rate of 0 can stop every shaped port of the core in this way (design
-review R3-1, open). A third cost falls on the ports that are
-not shaped. Every fall of a held bit clears the parked mask, so each end of a burst lets the parked queues of shaped ports be
-selected once more, and each such selection takes a source-queue credit from
-selection to S3. With hundreds of eligible queues of ports at a rate of 0 this
-can take most of the slice's local selections for several hundred cycles
-after each fall, so the share above holds only while no held bit of the slice
-falls. That is the case while an offer for a port at a rate of 0 waits in the
-slice, because the second case then keeps every shaped port held. The parked
-mask would need a port per queue to clear only the queues of the port that
-was released.
+* A shaped port that is not over rate can have 3 offers outstanding in each
+  slice, which allows it about 3 picks in 11 cycles from each slice. That is
+  about 1.09 a cycle when its queues are spread over all four slices, and
+  about 0.27 a cycle when they sit in one slice. The shaped ports of one slice
+  together get about 8 picks in 11 cycles.
+* A port shaped to a rate of 0 keeps at most 3 entries of each slice, and the
+  other shaped ports of that slice share the rest of the 8. Three ports at a
+  rate of 0 with offers outstanding in one slice take all 8, and the other
+  shaped ports of that slice then get no new offers until one of the three is
+  raised or no longer shaped. Ports that are not shaped keep their 4 entries.
+* Each slice holds 2,048 flops of port table and sixteen 4-bit counts.
 
 Grant buffers and merging
 -------------------------
@@ -723,9 +731,9 @@ pins by port name. Pitches are those of ASAP7's M4 and M5 (48 nm) and M3 (36 nm)
 ==============================  =======  ====================================================
 Edge                            Pins     Placement
 ==============================  =======  ====================================================
-slice, spine edge               209      M5 on every 2nd track, 12 um clear of each corner,
+slice, spine edge               213      M5 on every 2nd track, 12 um clear of each corner,
                                          M3 added only where M5 is full; offers, source
-                                         credits, grants, ``port_held`` and ``core_clk``
+                                         credits, grants, ``port_shaped`` and ``core_clk``
                                          in the middle on every 4th track; scan at the
                                          west end
 core, west                      187      spine's west end, on M4 (M6 added only where the
@@ -734,9 +742,9 @@ core, west                      187      spine's west end, on M4 (M6 added only 
 core, east                      45       spine's east end, on M4
 ==============================  =======  ====================================================
 
-A slice's 209 signal pins are: enqueue 25, grants 52, offers 60, source credits
-2, ``port_held`` 16, requests 13, ``ready`` 1, ring 18, scan 18, clocks 2 and
-resets 2.
+A slice's 213 signal pins are: enqueue 25, grants 52, offers 60, source credits
+6 (``fcredit``, ``lcredit`` and ``lcredit_port``), ``port_shaped`` 16, requests
+13, ``ready`` 1, ring 18, scan 18, clocks 2 and resets 2.
 
 
 Clocking
@@ -790,11 +798,13 @@ Scan
 Scan is full scan with ``SDFHx1`` flops, inserted and stitched by the project's
 own scripts on the placed database. Chains stay within one clock domain, hold at
 most about 1,000 flops each, and never end on the first stage of a
-synchroniser. The core has 40 chains: 8 in each slice and 8 in the top. A slice
-holds an estimated 5,700 flops (2,560 in its five 512-bit bitmaps and masks,
-about 1,500 in the bank pipelines and the rest in buffers, collectors and
-registers), so its chains hold about 700 flops each. At least one chain of each
-slice and of the top serves ``ring_clk``.
+synchroniser. The core has 40 chains: 8 in each slice and 8 in the top. In the
+final layouts (the *Closure at the locked outline* run record) the seven
+``core_clk`` chains of a slice hold 926 to 929 flops. The port table and the
+offer counts add about 2,100 flops to a slice and remove a 512-bit mask of the
+earlier design, which brings these chains to about 1,160 flops each, above the
+rule of about 1,000. At least one chain of each slice and of the top serves
+``ring_clk``.
 
 Exactly one chain of each level serves ``ring_clk``, on the highest scan pair
 of that level (chain 7 of a slice, which is core chain 8 *s* + 7 for slice
@@ -827,7 +837,9 @@ The SRAM has only a typical timing view, so its arcs carry a 10% derate and
 every figure that rests on it is an estimate. Its read data come 218 ps after
 the clock, or 240 ps with the derate, and the S1 path (read, correction and
 forwarding) is estimated at about 0.8 ns of the 1.08 ns left after uncertainty.
-The 512-bit round-robin arbiter is estimated at 0.8 to 0.9 ns. S3 once held the
+The 512-bit round-robin arbiter is estimated at 0.8 to 0.9 ns. That estimate
+leaves out the mask of blocked ports on the local path, a 16-to-1 selection of
+the blocked vector by each queue's port in the port table. S3 once held the
 size, debit, request check, encode and write setup, about 1.1 ns at SS on LVT,
 so the encode and the SRAM write were moved to S4.
 
@@ -919,8 +931,8 @@ slice's mean arrival, the top adds hold delay on its own side of the wire.
 Ports                                              Clock       Input max    Output max
 =================================================  ==========  ===========  ============
 enqueue and grant inputs, ``fcredit``,             core_clk    400 ps
-``lcredit``, ``creq_credit``, ``port_held``,
-``core_reset``
+``lcredit``, ``lcredit_port``, ``creq_credit``,
+``port_shaped``, ``core_reset``
 offers, ``enq_credit``, requests, ``ready``        core_clk                 400 ps
 ``scan_en``, ``scan_in``                           core_clk    600 ps
 ``scan_out``                                       core_clk                 600 ps

@@ -264,49 +264,46 @@ a shaped port gets in any window of *T* cycles at most::
 bytes.
 
 Each slice has 12 source entries for its local commands, and a command holds
-one from its selection in the slice until it is picked. Commands for the
-shaped ports of one slice hold at most 9 of these entries at any time,
-whatever the rates and however many ports are shaped, so at least 3 stay free
-for the ports that are not shaped. To keep to this bound, a slice starts no
-new command for any of its shaped ports while a command for one of them waits
-to be picked. An entry serves at most one pick in 11 cycles. From this you can
-check that:
+one from its selection in the slice until it is picked. An entry serves about
+one pick in 11 cycles, the length of this credit loop. Each slice limits the
+commands for shaped ports that it has sized and that are not yet picked: at
+most 3 for any one shaped port and at most 8 for all its shaped ports
+together, whatever the rates and however many ports are shaped. At least 4 entries therefore stay for the ports
+that are not shaped. A write of ``SHAPE_ENABLE`` takes effect in the slices 3
+cycles after the register changes. From this you can check that:
 
 * the ports of a slice that are not shaped keep their share of the merged
   arbiter while any number of the slice's ports are shaped to a rate of 0,
-  provided that share is at most one pick in 4 cycles (for example, when all
-  four slices have local commands waiting) and the buckets of those ports
-  have run out;
-* a shaped port never exceeds the rate bound above, and its commands come in
-  bursts when other shaped ports of its slice are busy.
+  provided that share is at most one pick in 3 cycles (a slice gets one pick in
+  4 cycles when all four slices have local commands waiting) and the buckets of
+  the shaped ports have run out;
+* a shaped port never exceeds the rate bound above.
 
-The first of these does not hold in every case: with the other 15 ports of
-a slice shaped to rate 0 with a burst of one quantum before their traffic
-starts, the open port of that slice got 0.2017 commands a cycle against 0.25
-(the first phase of ``test=shaping_ports``, an open finding of the design
-review, R3-5). A
-larger share is cut to 3 picks in 11 cycles while 9 commands for shaped
-ports wait. A queue of a held port that becomes eligible is still selected
-once, and then set aside until a hold ends somewhere in its slice. That
-selection takes an entry for 4 or 5 cycles. Each time a hold ends, every queue
-set aside in that slice is selected once more. With many eligible queues of
-ports at a rate of 0, these selections can take most of the slice's local
-selections for several hundred cycles, so the ports that are not shaped lose
-part of their share while a shaped port of that slice with a rate above 0
-keeps starting and ending holds. No hold of a slice ends while a command for
-a port at a rate of 0 waits in it.
+A share larger than one pick in 3 cycles is cut to 4 picks in 11 cycles while 8
+commands for shaped ports wait in the slice. A slice can still select a queue
+of a shaped port in the few cycles before the port reaches its limit. It then
+drops the selection before sizing it, and the queue stays eligible. Such a
+selection holds an entry for up to 5 cycles.
 
-A port shaped to a rate of 0 keeps its waiting command until shaping of that
-port is turned off or its rate is raised. Until then the other shaped ports of
-its slice get no new commands. A port has queues in every slice, so once its
-bucket is spent a command of it can wait in each slice, and every shaped port
-of the core then gets no new commands. Where other ports are shaped, do not
-pause a port by shaping it to a rate of 0. This is an open finding of the
-design review (R3-1). After a port becomes shaped, the bound of 9
-holds from the first cycle in which no command for a shaped port of the slice
-waits. Commands that already wait when a port becomes shaped are picked while
-its bucket lasts, so set ``BURST[p]`` to at least 12 quanta before you shape a
-port in mid-traffic.
+The limits also cost the shaped ports some throughput. A shaped port that is
+not over rate gets at most about 3 picks in 11 cycles from each slice, which is
+about 1.09 commands a cycle when its queues are spread over all four slices but
+about 0.27 when they all sit in one slice. The shaped ports of one slice
+together get at most about 8 picks in 11 cycles. A port shaped to a rate of 0
+keeps up to 3 entries of each slice until its rate is raised or shaping of it
+is turned off, and the other shaped ports of the slice share the rest of the 8.
+You can therefore pause one port by shaping it to a rate of 0. With two ports
+at a rate of 0, the other shaped ports of a slice share 2 entries. Three or
+more ports at a rate of 0 with commands waiting in one slice take all 8, and
+the other shaped ports of that slice then get no new commands until one of
+those ports is raised or no longer shaped. A port that is not shaped is never
+limited itself.
+
+Commands that a slice sized for port *p* before ``SHAPE_ENABLE[p]`` took
+effect are not held to the limits, up to 12 in each slice. The port gets no new
+commands in that slice until they are picked, and they are picked while its
+bucket lasts. Set ``BURST[p]`` to at least 48 quanta (12 entries in each of the
+four slices) before you shape a port in mid-traffic, so that they drain.
 
 
 Register ring

@@ -144,18 +144,13 @@ follows in `Shaping hold, reset copies and ring confirm`_.
        12 entries hold them, and the slice's local path then stops for every
        port.
      - high
-     - The top sends ``port_held`` per slice. A held selection ends in S3
-       without debit or offer, returns its credit and parks the queue until a
-       held bit falls. A port is held while over rate, and every shaped port
-       of a slice is held while an offer for any shaped port waits in that
-       slice's source queue. The hold reaches S3 three cycles later, so at
-       most 9 shaped offers can wait, and 3 entries stay for unshaped ports,
-       enough for a share of one pick in 4 cycles over the 11-cycle credit
-       loop. The earlier residual limit, two ports at rate 0 filling the
-       source queue with offers committed before the hold arrived, is closed.
-       Fixed as built. Each end of a hold still clears the slice's whole
-       parked mask, so a shaped port above rate 0 that keeps ending holds takes
-       selections from the ports that are not shaped (specification, Shaping).
+     - Each slice counts its outstanding offers per port and commits no
+       offer for a shaped port that has 3 outstanding, or while its shaped
+       ports have 8 outstanding in all, so at most 8 offers for shaped ports
+       wait and 4 entries stay for ports that are not shaped (R3-1). Fixed as
+       built. This replaces the fix first built, in which the top held every
+       shaped port of a slice while an offer for any of them waited there,
+       and S3 parked the queues of held ports until a hold ended.
      - ``test=shaping`` (port 3 of slice 1 shaped while the other ports of the
        slice keep their rate); ``test=shaping_ports`` (2, then 8, then 15
        ports of one slice at rate 0 in mid-traffic, the remaining port and
@@ -203,8 +198,10 @@ shaped port of a slice while an offer for any shaped port waits, the reset
 copies per unit at both levels, and the third confirm cycle of the ring side.
 The bound of 9 waiting shaped offers, the 3 credits left for ports that are
 not shaped, the latency of the reset copies behind the synchroniser and the
-18-cycle register access of a node were recounted and hold as stated. The
-findings below are not yet fixed.
+18-cycle register access of a node were recounted and hold as stated.
+R3-1, R3-2 and R3-5 are fixed by limits on the offers of shaped ports in each
+slice, which replace the hold (*Salon-VOQ specification*, section Shaping).
+R3-3 and R3-4 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -227,17 +224,23 @@ findings below are not yet fixed.
        full. One paused port thus stops every shaped port of the core, not
        only the shaped ports of one slice as the interface puts it.
      - high
-     - Bound shaped offers per port. The slice keeps the local port of each
-       queue in a 512 x 4 flop table beside the local arbiter (written by
-       table writes and fills, about 2,048 flops). It counts its offers for
-       each shaped port and in total, from selection until the source credit
-       comes back with its port, and the local arbiter leaves out the queues
-       of a port that is over rate or has 2 offers counted, and of every
-       shaped port while 9 are counted. A paused port then keeps at most 2
-       entries of each slice, 2 entries still allow a port 8 picks in 11
-       cycles over four slices, and the bound needs no hold latency. The top
-       sends the shaped and over-rate bits instead of ``port_held``.
-     - open
+     - Each slice counts its outstanding offers for every port, from the
+       commit in S3 until the local credit comes back with its port
+       (``lcredit_port``). A shaped port is blocked while it has 3 offers
+       counted or the shaped ports have 8 in all. The local arbiter leaves
+       out the queues of blocked ports through a port table of 512 x 4 flops,
+       and S3 refuses a selection whose port is blocked and commits at most
+       one offer for a shaped port a cycle. The top sends ``port_shaped``
+       instead of ``port_held``, and over rate stays at the top. A paused
+       port keeps at most 3 entries of each slice, and the other shaped ports
+       share the rest of the 8. The limits are 3 and 8 rather than the 2 and
+       9 first proposed. With 2 a shaped port would get only 2 picks in 11
+       cycles from each slice, and three picks of one port in a row within
+       one bucket could not come from one slice. A total of 9 would leave 3
+       entries to the ports that are not shaped, as the hold did when the
+       open port of R3-5 got 0.2017 commands a cycle against 0.25. Fixed as
+       built.
+     - ``test=shaping_ports`` (every port shaped, port 0 at a rate of 0)
    * - R3-2
      - In slice 0, port 1 is shaped to 1 byte a cycle and has 400 backlogged
        queues, so it is over rate except for one command in about 2,050
@@ -255,11 +258,13 @@ findings below are not yet fixed.
        calls this a loss of part of the share.
      - high
      - With the port table of R3-1 the local arbiter leaves out the queues of
-       held ports directly, and the parked mask and its clears go. Without
-       that table, parked queues rejoin the local arbiter after a clear at
-       most once in every 4 selections, so ports that are not shaped keep at
-       least three quarters of the slice's local selections.
-     - open
+       blocked ports directly, and the parked mask and its clears are
+       removed. Only selections made in the few cycles before a port becomes
+       blocked can reach S3 while it is blocked, and S3 refuses them, so no
+       release lets hundreds of queues be selected again. Fixed as built.
+     - ``test=shaping_ports`` (port 1 shaped to 1 byte a cycle with hundreds
+       of backlogged queues, beside a shaped port at full rate and a port
+       that is not shaped)
    * - R3-3
      - Step 2 of the access handshake gives the core side two confirm cycles
        after it copies the address and data, the count that failed on the
@@ -312,5 +317,8 @@ findings below are not yet fixed.
        The parked-queue selections of R3-2 and the three entries left to ports
        that are not shaped are candidates.
      - high
-     - Open. The run stays in the bench as a listed miss.
-     - ``test=shaping_ports``, first phase (fails)
+     - Both candidates are removed by the fixes of R3-1 and R3-2. The parked
+       mask is gone, and 4 entries stay for ports that are not shaped, enough
+       for a share of one pick in 3 cycles over the 11-cycle credit loop. The
+       cause of the 0.2017 was not isolated further. Fixed as built.
+     - ``test=shaping_ports``, first phase

@@ -16,7 +16,10 @@ rows* record (commit b681c4d), they register each reset once for each unit at
 both levels, hold every shaped port of a slice while a shaped offer waits,
 confirm each ring access on one more ring cycle, end each ring-clock scan
 chain on a fixed register, and space the top's M5 and M6 straps in the spine
-at 8.64 um. Both outlines are unchanged.
+at 8.64 um. Both outlines are unchanged. In the RTL, limits on the offers of
+shaped ports in each slice (*Salon-VOQ specification*, section Shaping) have
+since replaced the hold of every shaped port. These layouts do not have them,
+and no layout with them has been built.
 
 Every figure below names the run that gave it. Two runs on the final layouts
 are named:

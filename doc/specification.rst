@@ -53,9 +53,9 @@ Unit                        Work
 ``voq_sram_2p``             one per bank, wrapper of the 128 x 64 two-port SRAM
 event buffers               enqueue buffer, fabric and local grant buffers (8 entries)
 eligibility bitmaps         512-bit fabric and local bitmaps, in flops
-in-flight mask              512 bits, in flops
-port table                  local port of each queue, 512 x 4 bits, in flops
-offer counts                one 4-bit count of outstanding offers per local port
+in-flight and parked masks  512 bits each, in flops
+offer limits                a 4-bit count of outstanding offers, a blocked bit and a
+                            parked flag per local port
 ``voq_rr_arbiter``          one per path, one selection a cycle
 offer collectors            one ``voq_merge_fifo`` per path, output is the offer port
 ``voq_request_gen``         pending-request bitmap and request events
@@ -153,12 +153,11 @@ Selection and the fast path
 ---------------------------
 
 Each path's arbiter selects at most one queue a cycle from
-``eligible & ~in_flight``, and the local arbiter also leaves out the queues of
-blocked ports (see `Shaping`_). It selects only while the path holds a source-queue credit
-and while the queue's bank takes the selection in that cycle's S0. Selection
-sets the queue's in-flight bit and takes a credit. S3 writes the new
-eligibility and clears the in-flight bit, so the arbiter never selects a queue
-on stale eligibility.
+``eligible & ~in_flight`` (and ``~parked`` on the local path, see `Shaping`_).
+It selects only while the path holds a source-queue credit and while the
+queue's bank takes the selection in that cycle's S0. Selection sets the queue's
+in-flight bit and takes a credit. S3 writes the new eligibility and clears the
+in-flight bit, so the arbiter never selects a queue on stale eligibility.
 
 The fast path is decided in S2 of a grant or an enqueue report. The event
 qualifies when it leaves its queue eligible, the queue is not in flight (S0
@@ -202,7 +201,8 @@ request credit toward the top, and issues a request event into the queue's bank
 at the lowest priority. The request event reads the entry, sends (queue, state)
 if the state still differs, writes ``req_state`` and clears the bit. Requests for
 one queue therefore merge, none is lost, and the state sent is the latest. A
-disabled queue sends none.
+disabled queue sends none. The same bitmap also carries the revisits of parked
+queues (see `Parked queues`_).
 
 Request events of several banks can also finish in one cycle. Each takes a
 request credit when it is issued, so the request collector needs exactly
@@ -261,8 +261,8 @@ spine stations        one register stage at each slice pair, in each direction
 source queues         8 buffers of 12 committed offers (4 slices x 2 paths), credits
                       back to the slices, local credits with their port
 merged arbiter        picks one of the 8 sources a cycle
-shaping buckets       one token bucket per local port (16), ``port_shaped`` to the
-                      slices
+shaping buckets       one token bucket per local port (16), ``port_shaped`` and
+                      ``port_over_rate`` to the slices
 output queues         dequeue command queue and credit request queue, 4 entries each
                       including the output register
 request merge         round robin over the four slices into the request queue
@@ -301,43 +301,80 @@ shaped and its bucket is negative, and also in the cycle after a pick for it
 when that charge exceeds the bucket, because the charge has not yet reached
 the bucket.
 
-The rate is applied at the merged arbiter, not in the slices, so that a shaped
-port never costs a slice its source-queue credits or wastes its bank slots.
-The offers of a port that is over rate wait in the source queue instead, and
-an offer for a port shaped to a rate of 0 never leaves it. To keep such offers
-from filling a source queue, each slice limits the offers that its shaped
-ports may have outstanding. The slice does not see the rates. The top sends
-it ``port_shaped``, a copy of ``SHAPE_ENABLE`` that passes through a register
-in the top, the inbound spine station and the slice's pin register, so a write
-of ``SHAPE_ENABLE`` reaches the slice's logic 3 cycles after the register
-changes.
+The rate is applied at the merged arbiter, not in the slices. The offers of a
+port that is over rate wait in the source queue, and an offer for a port
+shaped to a rate of 0 never leaves it. To keep such offers from filling a
+source queue, each slice limits the offers that its shaped ports may have
+outstanding. The top sends every slice these inputs for it:
+
+=====================  ====  ==============================================================
+Input                  Bits  Meaning
+=====================  ====  ==============================================================
+``port_shaped``        16    copy of ``SHAPE_ENABLE``
+``port_over_rate``     16    over-rate flags of the merged arbiter
+``lcredit_port``       4     port of the offer whose pick freed the entry, with each
+                             local source-queue credit (``lcredit``)
+=====================  ====  ==============================================================
+
+``port_shaped`` and ``port_over_rate`` come from registers in the top and pass
+through the inbound spine station and the slice's pin register. A write of
+``SHAPE_ENABLE`` takes effect in the slice 3 cycles after the register
+changes, and an over-rate flag reaches the slice 3 to 4 cycles after the pick
+that spent the bucket.
+
+Offer counts and blocked ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each slice counts, for each of the 16 local ports, the offers that it has
 outstanding. An offer is counted from its commit in S3 until its source-queue
 credit comes back with its port on ``lcredit_port``, so a count runs from 0 to
 12. Every port is counted, shaped or not, so that a port that becomes shaped
 carries its real count. The shaped total is the sum of the counts of the
-shaped ports. A shaped port is blocked while its own count is at least
-``SHAPED_PORT_OFFERS`` (3) or the shaped total is at least ``SHAPED_OFFERS``
-(8). A port that is not shaped is never blocked. The blocked vector is a
-register computed from the next cycle's counts, so it is exact in every cycle.
+shaped ports. A shaped port is blocked while any of these holds:
 
-The slice keeps the local port of each of its 512 queues in a port table of
-flops (4 x 512 bits). S3 writes the entry's port into the table for every
-event, so table writes and fills change it, and after a core reset every queue
-has port 0. The local arbiter leaves out the queues whose port is blocked,
-through a mask taken from the port table and the blocked vector, and the fast
-path is not taken for such a queue.
+#. its own count is at least ``SHAPED_PORT_OFFERS`` (3);
+#. the shaped total is at least ``SHAPED_OFFERS`` (8);
+#. it is over rate and its count is at least 1.
+
+A port that is not shaped is never blocked. The blocked vector is a register
+computed from the next cycle's counts, so it is exact in every cycle. The
+third rule keeps a port that is over rate, for example one shaped to a rate of
+0, to one waiting offer, which the merged arbiter picks as soon as the bucket
+allows. Offers committed before the over-rate flag reached the slice can add to
+it, up to the limit of 3.
 
 A selection reaches S3 up to 5 cycles after it is made, and its port can become
 blocked meanwhile, so S3 makes the exact check. A local selection for a shaped
 port commits an offer only if its port is not blocked and no lower-numbered
 bank commits an offer for a shaped port in the same cycle. Otherwise it ends
-without debit and without offer and returns its source-queue credit, and the
-queue stays eligible. At most one offer for a shaped port is therefore
-committed per slice and cycle, and the counts never pass a limit by two
-commits in one cycle. Selections for ports that are not shaped are never
-refused.
+without debit and without offer and returns its source-queue credit. At most
+one offer for a shaped port is therefore committed per slice and cycle, and the
+counts never pass a limit by two commits in one cycle. Selections for ports
+that are not shaped are never refused.
+
+Parked queues
+^^^^^^^^^^^^^
+
+The 512-bit parked mask keeps the queues of blocked ports out of the local
+arbiter. Every event that reaches S3 writes the queue's bit, as it writes the
+eligibility bitmaps. The bit is set when the entry is on the local path and its
+port is shaped and blocked, and cleared otherwise. A refused selection
+therefore parks its queue, a grant or an enqueue report for a queue of a
+blocked port parks it, and any event for a parked queue whose port is free
+releases it. Nothing clears the whole mask.
+
+Parked queues are released by a revisit. The slice keeps a flag for each port,
+set when one of the port's queues is parked. When a port whose flag is set
+stops being blocked, the slice clears the flags and sets the bit of every
+parked queue, whatever its port, in the pending-request bitmap, so that each
+parked queue gets a request event (see `Credit requests`_). The request
+event's S3 parks the queue again, which sets its port's flag again, or releases
+it, and it sends a credit request only if the request state differs, as any
+request event does. A queue parked in the cycle in which its port stops being
+blocked counts for that port too, so every parked queue is visited at least
+once after its port is released. The revisit uses request-event slots and
+request credits, never local selections or source-queue credits, so the local
+arbiter never walks parked queues.
 
 Bound on waiting shaped offers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -347,12 +384,13 @@ at most 3 for any one shaped port, whatever the rates and however many ports
 are shaped. Because S3 checks the counts of its own cycle, no offer passes the
 check on stale counts, and the bound needs no argument about latency.
 
-Offers that were committed before ``SHAPE_ENABLE[p]`` was set are the
-exception. They count for port *p*, which stays blocked until they drain, but
-they can exceed both limits. The source-queue credits limit them to 12 in each
-slice, and they are picked within the port's burst, so a burst of at least 48
-quanta (12 in each of the four slices) drains them before the bucket can stop
-them.
+Offers that were committed before a write of ``SHAPE_ENABLE[p]`` took effect
+are the exception. They count for port *p*, which stays blocked until they
+drain, but they can exceed both limits. The source-queue credits limit them to
+12 in each slice. The bucket of a port that is not shaped stays at its burst,
+so they are all picked before the bucket can stop them when ``BURST[p]`` is at
+least 48 times the largest ``QUANTUM_L`` (12 offers in each of the four
+slices).
 
 The other 4 of the 12 entries stay for ports that are not shaped. Each credit
 comes back as a new offer that can be picked 11 cycles after its pick (see
@@ -366,9 +404,9 @@ most one pick in 3 cycles. A larger share is cut to 4 picks in 11 cycles while
 8 offers for shaped ports are outstanding.
 
 A selection for a shaped port holds a credit before S3 counts it, and one that
-S3 refuses holds it for 1 to 5 cycles without an offer. The local arbiter
-leaves a port out from the cycle after it is blocked, so refused selections
-come only from the few cycles before that and from two shaped selections that
+S3 refuses holds it for 1 to 5 cycles without an offer. Refused selections
+come from queues of a blocked port that are not yet parked, each selected at
+most once until it is released again, and from two shaped selections that
 reach S3 together. While they last they can hold credits that the bound leaves
 to the ports that are not shaped.
 
@@ -379,12 +417,27 @@ The limits have these costs:
   about 1.09 a cycle when its queues are spread over all four slices, and
   about 0.27 a cycle when they sit in one slice. The shaped ports of one slice
   together get about 8 picks in 11 cycles.
-* A port shaped to a rate of 0 keeps at most 3 entries of each slice, and the
-  other shaped ports of that slice share the rest of the 8. Three ports at a
-  rate of 0 with offers outstanding in one slice take all 8, and the other
-  shaped ports of that slice then get no new offers until one of the three is
-  raised or no longer shaped. Ports that are not shaped keep their 4 entries.
-* Each slice holds 2,048 flops of port table and sixteen 4-bit counts.
+* A port that is over rate, or shaped to a rate of 0, normally keeps one entry
+  of each slice and never more than 3, so one paused port does not stop the
+  other shaped ports. Enough paused ports can still fill the 8 entries of a
+  slice (three, or eight with one offer each), and the other shaped ports of
+  that slice then get no new offers until one of the paused ports is raised or
+  no longer shaped. Ports that are not shaped keep their 4 entries.
+* Revisits share the request generator with credit requests. While shaped
+  ports with parked queues keep being released, for example rate-limited ports
+  with many backlogged queues, a credit request of the slice can wait behind up
+  to one request event for each parked queue, which is up to 512.
+* The parked queues of a released port wait for their revisit. A rate-limited
+  port therefore resumes a few to a few hundred cycles after its bucket
+  refills, depending on how many queues of the slice are parked. The parked
+  queues of a port released from its limit of 3 or from the shaped total wait
+  in the same way.
+* A revisit needs request credits. While the slice holds none, for example
+  while ``creq_ready`` is low and credit requests back up, parked queues stay
+  parked until requests flow again or an event for the queue releases it.
+* Each slice holds 64 flops of counts, 16 for the blocked vector, 16 port
+  flags and 36 pin flops for the inputs above, and the inbound spine stations
+  carry the same 36 bits.
 
 Grant buffers and merging
 -------------------------
@@ -731,20 +784,21 @@ pins by port name. Pitches are those of ASAP7's M4 and M5 (48 nm) and M3 (36 nm)
 ==============================  =======  ====================================================
 Edge                            Pins     Placement
 ==============================  =======  ====================================================
-slice, spine edge               213      M5 on every 2nd track, 12 um clear of each corner,
+slice, spine edge               229      M5 on every 2nd track, 12 um clear of each corner,
                                          M3 added only where M5 is full; offers, source
-                                         credits, grants, ``port_shaped`` and ``core_clk``
-                                         in the middle on every 4th track; scan at the
-                                         west end
+                                         credits, grants, ``port_shaped``,
+                                         ``port_over_rate`` and ``core_clk`` in the middle
+                                         on every 4th track; scan at the west end
 core, west                      187      spine's west end, on M4 (M6 added only where the
                                          end is too short); clocks, resets, enqueue reports,
                                          grants, ring and scan
 core, east                      45       spine's east end, on M4
 ==============================  =======  ====================================================
 
-A slice's 213 signal pins are: enqueue 25, grants 52, offers 60, source credits
-6 (``fcredit``, ``lcredit`` and ``lcredit_port``), ``port_shaped`` 16, requests
-13, ``ready`` 1, ring 18, scan 18, clocks 2 and resets 2.
+A slice's 229 signal pins are: enqueue 25, grants 52, offers 60, source credits
+6 (``fcredit``, ``lcredit`` and ``lcredit_port``), ``port_shaped`` 16,
+``port_over_rate`` 16, requests 13, ``ready`` 1, ring 18, scan 18, clocks 2 and
+resets 2. The 151 pins in the middle of the edge take 29 um on every 4th track.
 
 
 Clocking
@@ -798,13 +852,13 @@ Scan
 Scan is full scan with ``SDFHx1`` flops, inserted and stitched by the project's
 own scripts on the placed database. Chains stay within one clock domain, hold at
 most about 1,000 flops each, and never end on the first stage of a
-synchroniser. The core has 40 chains: 8 in each slice and 8 in the top. In the
-final layouts (the *Closure at the locked outline* run record) the seven
-``core_clk`` chains of a slice hold 926 to 929 flops. The port table and the
-offer counts add about 2,100 flops to a slice and remove a 512-bit mask of the
-earlier design, which brings these chains to about 1,160 flops each, above the
-rule of about 1,000. At least one chain of each slice and of the top serves
-``ring_clk``.
+synchroniser. The core has 40 chains: 8 in each slice and 8 in the top. A
+slice keeps 2,560 of its flops in its five 512-bit bitmaps and masks (fabric
+and local eligibility, in flight, parked and pending requests). In the final
+layouts (the *Closure at the locked outline* run record) the seven
+``core_clk`` chains of a slice hold 926 to 929 flops. The shaped-offer limits
+add about 100 flops to a slice. At least one chain of each slice and of the
+top serves ``ring_clk``.
 
 Exactly one chain of each level serves ``ring_clk``, on the highest scan pair
 of that level (chain 7 of a slice, which is core chain 8 *s* + 7 for slice
@@ -837,11 +891,11 @@ The SRAM has only a typical timing view, so its arcs carry a 10% derate and
 every figure that rests on it is an estimate. Its read data come 218 ps after
 the clock, or 240 ps with the derate, and the S1 path (read, correction and
 forwarding) is estimated at about 0.8 ns of the 1.08 ns left after uncertainty.
-The 512-bit round-robin arbiter is estimated at 0.8 to 0.9 ns. That estimate
-leaves out the mask of blocked ports on the local path, a 16-to-1 selection of
-the blocked vector by each queue's port in the port table. S3 once held the
+The 512-bit round-robin arbiter is estimated at 0.8 to 0.9 ns. S3 once held the
 size, debit, request check, encode and write setup, about 1.1 ns at SS on LVT,
-so the encode and the SRAM write were moved to S4.
+so the encode and the SRAM write were moved to S4. These estimates leave out
+the shaped-offer limits, whose blocked vector is computed in the cycle of S3
+from that cycle's local offers, through the sum of the shaped counts.
 
 
 Slice port budgets
@@ -932,7 +986,8 @@ Ports                                              Clock       Input max    Outp
 =================================================  ==========  ===========  ============
 enqueue and grant inputs, ``fcredit``,             core_clk    400 ps
 ``lcredit``, ``lcredit_port``, ``creq_credit``,
-``port_shaped``, ``core_reset``
+``port_shaped``, ``port_over_rate``,
+``core_reset``
 offers, ``enq_credit``, requests, ``ready``        core_clk                 400 ps
 ``scan_en``, ``scan_in``                           core_clk    600 ps
 ``scan_out``                                       core_clk                 600 ps
@@ -1096,9 +1151,13 @@ Run                          Covers
                              ``FIGURE single_path_dequeue_per_cycle``
 ``test=shaping``             one port held over rate while the other ports of its slice keep
                              their rate, the exact bucket of one port, rate bound, arbiter
-                             weights
+                             weights, every port shaped with port 0 paused at rate 0 (R3-1),
+                             a port that is not shaped beside a port at 1 byte a cycle with
+                             hundreds of parked queues in slice 0 (R3-2); prints
+                             ``FIGURE shaping_paused_port_others_of_rate`` and
+                             ``FIGURE shaping_free_port_beside_slow_port_per_cycle``
 ``test=shaping_ports``       first 15 ports of slice 2 shaped to rate 0 with a burst of one
-                             quantum before their traffic (fails, R3-5), then 2, 8 and 15
+                             quantum before their traffic (R3-5), then 2, 8 and 15
                              ports shaped to rate 0 in mid-traffic, each other port of every
                              slice kept at 0.24 commands a cycle or more, bursts bounded,
                              every port served once shaping is lifted; prints

@@ -266,11 +266,19 @@ bytes.
 Each slice has 12 source entries for its local commands, and a command holds
 one from its selection in the slice until it is picked. An entry serves about
 one pick in 11 cycles, the length of this credit loop. Each slice limits the
-commands for shaped ports that it has sized and that are not yet picked: at
-most 3 for any one shaped port and at most 8 for all its shaped ports
-together, whatever the rates and however many ports are shaped. At least 4 entries therefore stay for the ports
-that are not shaped. A write of ``SHAPE_ENABLE`` takes effect in the slices 3
-cycles after the register changes. From this you can check that:
+commands for shaped ports that it has sized and that are not yet picked,
+whatever the rates and however many ports are shaped:
+
+* at most 3 for any one shaped port;
+* at most 8 for all its shaped ports together;
+* while a shaped port is over rate, no new command for it while one of its
+  commands waits. Commands sized before the slice sees the port over rate, 3
+  to 4 cycles after the pick that spent the bucket, can add to that one, up to
+  the limit of 3.
+
+At least 4 entries therefore stay for the ports that are not shaped. A write of
+``SHAPE_ENABLE`` takes effect in the slices 3 cycles after the register
+changes. From this you can check that:
 
 * the ports of a slice that are not shaped keep their share of the merged
   arbiter while any number of the slice's ports are shaped to a rate of 0,
@@ -280,30 +288,54 @@ cycles after the register changes. From this you can check that:
 * a shaped port never exceeds the rate bound above.
 
 A share larger than one pick in 3 cycles is cut to 4 picks in 11 cycles while 8
-commands for shaped ports wait in the slice. A slice can still select a queue
-of a shaped port in the few cycles before the port reaches its limit. It then
-drops the selection before sizing it, and the queue stays eligible. Such a
-selection holds an entry for up to 5 cycles.
+commands for shaped ports wait in the slice.
 
-The limits also cost the shaped ports some throughput. A shaped port that is
-not over rate gets at most about 3 picks in 11 cycles from each slice, which is
-about 1.09 commands a cycle when its queues are spread over all four slices but
-about 0.27 when they all sit in one slice. The shaped ports of one slice
-together get at most about 8 picks in 11 cycles. A port shaped to a rate of 0
-keeps up to 3 entries of each slice until its rate is raised or shaping of it
-is turned off, and the other shaped ports of the slice share the rest of the 8.
-You can therefore pause one port by shaping it to a rate of 0. With two ports
-at a rate of 0, the other shaped ports of a slice share 2 entries. Three or
-more ports at a rate of 0 with commands waiting in one slice take all 8, and
-the other shaped ports of that slice then get no new commands until one of
-those ports is raised or no longer shaped. A port that is not shaped is never
-limited itself.
+While a shaped port is at one of its limits, its slice sets its queues aside.
+A set-aside queue gets no command, whatever its credit and bytes, until its
+port is below its limits again and the slice has visited the queue. Each time
+a port with set-aside queues comes back below its limits, the slice visits
+every set-aside queue once, through the request events that also send the
+credit requests, and sends a credit request for a queue only if its request
+state has changed. A report or a grant for a set-aside queue whose port is
+below its limits releases it at once. A slice can still select a queue of a
+shaped port in the few cycles before it is set aside. It then drops the
+selection before sizing it, and the queue is set aside. Such a selection holds
+an entry for up to 5 cycles.
+
+The limits have these costs, which you can see at the ports:
+
+* A shaped port that is not over rate gets at most about 3 picks in 11 cycles
+  from each slice, which is about 1.09 commands a cycle when its queues are
+  spread over all four slices but about 0.27 when they all sit in one slice.
+  The shaped ports of one slice together get at most about 8 picks in 11
+  cycles.
+* A port shaped to a rate of 0 normally keeps one entry of each slice, and
+  never more than 3, until its rate is raised or shaping of it is turned off.
+  You can therefore pause a port by shaping it to a rate of 0. Enough paused
+  ports with commands waiting in one slice (three, or eight with one command
+  each) take all 8 entries, and the other shaped ports of that slice then get
+  no new commands until one of the paused ports is raised or no longer shaped.
+  A port that is not shaped is never limited itself.
+* A credit request can wait behind up to one visit for each set-aside queue of
+  its slice, which is up to 512. This happens while shaped ports with
+  set-aside queues keep coming back below their limits, for example
+  rate-limited ports with many backlogged queues.
+* A rate-limited port resumes a few to a few hundred cycles after its bucket
+  refills, depending on how many queues of its slice are set aside, because
+  its set-aside queues wait for their visit.
+* Visits need the credit requests to flow. While ``creq_ready`` is low and the
+  requests have backed up into a slice, its set-aside queues stay set aside
+  until requests flow again or a report or grant for the queue arrives.
 
 Commands that a slice sized for port *p* before ``SHAPE_ENABLE[p]`` took
-effect are not held to the limits, up to 12 in each slice. The port gets no new
-commands in that slice until they are picked, and they are picked while its
-bucket lasts. Set ``BURST[p]`` to at least 48 quanta (12 entries in each of the
-four slices) before you shape a port in mid-traffic, so that they drain.
+effect are not held to the limits, up to 12 in each slice. They count toward
+both limits, so the port, and every shaped port of the slice while 8 or more
+of them wait, gets no new commands in that slice until enough of them are
+picked. They are picked while the bucket lasts, and the bucket is at its burst
+when shaping starts. Set ``BURST[p]`` to at least 48 times the largest
+``QUANTUM_L`` (12 commands in each of the four slices) before you shape a port
+in mid-traffic, so that they drain. A port that you pause this way sends those
+commands before it stops.
 
 
 Register ring
@@ -643,7 +675,19 @@ events that arrive within a few cycles of each other is free.
        order. If that state equals ``req_state``, nothing is sent.
    * - ``creq_ready`` low for a long time
      - Requests merge per queue and none is lost. Dequeues continue at the full
-       rate.
+       rate, except that queues set aside for a shaped port wait until
+       requests flow again or a report or grant for them arrives (see
+       `Arbitration and shaping`_).
+   * - Credit request against the visits of set-aside queues
+     - Both are request events of the slice, taken round robin over its
+       queues. The request can wait behind up to one visit for each set-aside
+       queue of its slice, is never lost and carries the latest state.
+   * - Report or grant for a queue of a shaped port at one of its limits
+     - Applied. The queue gets no command until its port is below its limits
+       and the queue has been visited or has had another report or grant.
+   * - ``SHAPE_ENABLE`` write against traffic
+     - Takes effect in the slices 3 cycles after the register changes. Commands
+       sized before that are not held to the limits of a newly shaped port.
    * - ``deq_ready`` low
      - Offers wait inside the core. Once their buffers are full, queues stay
        eligible but are not dequeued. No command is lost.

@@ -145,12 +145,14 @@ follows in `Shaping hold, reset copies and ring confirm`_.
        port.
      - high
      - Each slice counts its outstanding offers per port and commits no
-       offer for a shaped port that has 3 outstanding, or while its shaped
-       ports have 8 outstanding in all, so at most 8 offers for shaped ports
-       wait and 4 entries stay for ports that are not shaped (R3-1). Fixed as
-       built. This replaces the fix first built, in which the top held every
-       shaped port of a slice while an offer for any of them waited there,
-       and S3 parked the queues of held ports until a hold ended.
+       offer for a shaped port that has 3 outstanding, or 1 while it is over
+       rate, or while its shaped ports have 8 outstanding in all, so at most 8
+       offers for shaped ports wait and 4 entries stay for ports that are not
+       shaped (R3-1). Queues of a blocked port are parked and are revisited
+       by request events once a port is released (R3-2). Fixed as built. This
+       replaces the fix first built, in which the top held every shaped port
+       of a slice while an offer for any of them waited there, and the end of
+       any hold cleared the whole parked mask.
      - ``test=shaping`` (port 3 of slice 1 shaped while the other ports of the
        slice keep their rate); ``test=shaping_ports`` (2, then 8, then 15
        ports of one slice at rate 0 in mid-traffic, the remaining port and
@@ -200,8 +202,9 @@ The bound of 9 waiting shaped offers, the 3 credits left for ports that are
 not shaped, the latency of the reset copies behind the synchroniser and the
 18-cycle register access of a node were recounted and hold as stated.
 R3-1, R3-2 and R3-5 are fixed by limits on the offers of shaped ports in each
-slice, which replace the hold (*Salon-VOQ specification*, section Shaping).
-R3-3 and R3-4 are still open.
+slice and by revisiting parked queues through request events, which replace
+the hold (*Salon-VOQ specification*, section Shaping). R3-3 and R3-4 are still
+open.
 
 .. list-table::
    :header-rows: 1
@@ -227,20 +230,25 @@ R3-3 and R3-4 are still open.
      - Each slice counts its outstanding offers for every port, from the
        commit in S3 until the local credit comes back with its port
        (``lcredit_port``). A shaped port is blocked while it has 3 offers
-       counted or the shaped ports have 8 in all. The local arbiter leaves
-       out the queues of blocked ports through a port table of 512 x 4 flops,
-       and S3 refuses a selection whose port is blocked and commits at most
-       one offer for a shaped port a cycle. The top sends ``port_shaped``
-       instead of ``port_held``, and over rate stays at the top. A paused
-       port keeps at most 3 entries of each slice, and the other shaped ports
-       share the rest of the 8. The limits are 3 and 8 rather than the 2 and
-       9 first proposed. With 2 a shaped port would get only 2 picks in 11
-       cycles from each slice, and three picks of one port in a row within
-       one bucket could not come from one slice. A total of 9 would leave 3
-       entries to the ports that are not shaped, as the hold did when the
-       open port of R3-5 got 0.2017 commands a cycle against 0.25. Fixed as
-       built.
-     - ``test=shaping_ports`` (every port shaped, port 0 at a rate of 0)
+       counted, while the shaped ports have 8 in all, or while it is over
+       rate with 1 counted. S3 refuses a selection whose port is blocked and
+       commits at most one offer for a shaped port a cycle. The top sends
+       ``port_shaped``, ``port_over_rate`` and ``lcredit_port`` instead of
+       ``port_held``. A paused port normally keeps one entry of each slice and
+       never more than 3, and the other shaped ports share the rest of the 8.
+       The limits are 3 and 8 rather than the 2 and 9 first proposed. With 2
+       a shaped port would get only 2 picks in 11 cycles from each slice, and
+       three picks of one port in a row within one bucket could not come from
+       one slice. A total of 9 would leave 3 entries to the ports that are not
+       shaped, as the hold did when the open port of R3-5 got 0.2017 commands
+       a cycle against 0.25. The proposal blocked a port as soon as it was
+       over rate. Blocking it only once it has an offer counted keeps that
+       offer ready for the pick when its bucket refills. The proposed port
+       table was not built. Its 2,048 flops would add about a third to the
+       flops of a slice, and at the locked outline that takes the slice's
+       starting utilization far above the specification's 53%. The
+       parked mask stays instead (R3-2). Fixed as built.
+     - ``test=shaping`` (every port shaped, port 0 paused at a rate of 0)
    * - R3-2
      - In slice 0, port 1 is shaped to 1 byte a cycle and has 400 backlogged
        queues, so it is over rate except for one command in about 2,050
@@ -257,13 +265,20 @@ R3-3 and R3-4 are still open.
        its 5-cycle loop for about four fifths of the time. The interface
        calls this a loss of part of the share.
      - high
-     - With the port table of R3-1 the local arbiter leaves out the queues of
-       blocked ports directly, and the parked mask and its clears are
-       removed. Only selections made in the few cycles before a port becomes
-       blocked can reach S3 while it is blocked, and S3 refuses them, so no
-       release lets hundreds of queues be selected again. Fixed as built.
-     - ``test=shaping_ports`` (port 1 shaped to 1 byte a cycle with hundreds
-       of backlogged queues, beside a shaped port at full rate and a port
+     - The parked mask is no longer cleared as a whole. Every event in S3
+       parks its queue while the queue's port is blocked and releases it
+       otherwise, so a queue of port 1 is parked by its grant or by one
+       refused selection. When a port with parked queues is released, every
+       parked queue gets a request event, whose S3 parks it again or releases
+       it. This revisit takes request-event slots, never local selections or
+       source-queue credits, so the local arbiter never walks parked queues
+       and the selections of port 3 are not spent on port 1. The cost moves
+       to the request generator. Credit requests of the slice can wait behind
+       up to one request event for each parked queue, and released queues
+       wait for their revisit (*Salon-VOQ specification*, section Shaping).
+       Fixed as built.
+     - ``test=shaping`` (port 1 shaped to 1 byte a cycle with hundreds of
+       parked queues in slice 0, beside a shaped port at full rate and a port
        that is not shaped)
    * - R3-3
      - Step 2 of the access handshake gives the core side two confirm cycles
@@ -317,8 +332,10 @@ R3-3 and R3-4 are still open.
        The parked-queue selections of R3-2 and the three entries left to ports
        that are not shaped are candidates.
      - high
-     - Both candidates are removed by the fixes of R3-1 and R3-2. The parked
-       mask is gone, and 4 entries stay for ports that are not shaped, enough
-       for a share of one pick in 3 cycles over the 11-cycle credit loop. The
-       cause of the 0.2017 was not isolated further. Fixed as built.
+     - Both candidates are removed by the fixes of R3-1 and R3-2. Four entries
+       stay for ports that are not shaped, enough for a share of one pick in
+       3 cycles over the 11-cycle credit loop. Parked queues are revisited by
+       request events instead of local selections, so a queue of a blocked
+       port takes at most one refused selection until its port is released.
+       The cause of the 0.2017 was not isolated further. Fixed as built.
      - ``test=shaping_ports``, first phase

@@ -17,9 +17,10 @@ both levels, hold every shaped port of a slice while a shaped offer waits,
 confirm each ring access on one more ring cycle, end each ring-clock scan
 chain on a fixed register, and space the top's M5 and M6 straps in the spine
 at 8.64 um. Both outlines are unchanged. In the RTL, limits on the offers of
-shaped ports in each slice (*Salon-VOQ specification*, section Shaping) have
-since replaced the hold of every shaped port. These layouts do not have them,
-and no layout with them has been built.
+shaped ports in each slice, with parked queues revisited by request events
+(*Salon-VOQ specification*, section Shaping), have since replaced the hold of
+every shaped port and given the slice 20 more signal pins. These layouts do
+not have the limits, and no layout with them has been built.
 
 Every figure below names the run that gave it. Two runs on the final layouts
 are named:

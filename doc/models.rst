@@ -156,17 +156,19 @@ block, so the model does not tell a refused access from a served one.
 The pipeline model has two banks instead of four, so it does not check the collector depth of 6 that the
 four-bank rate argument gives; with two banks no collector ever stores more than one offer. It has two
 request credits instead of ``REQ_CREDITS`` (4). It leaves out ring table accesses and fills, SEC-DED
-errors and the poisoned-entry path, disabled queues, the offer limits of shaped ports and the selections
-that S3 refuses for them, saturation, the grant and enqueue buffers and their aging, and the order in
-which S0 chooses its sources (any order is allowed, which covers the plan's). The row spacing is modelled
-as a hold of S0 behind S1, not as the hold of a waiting source before S0 that the RTL has. Both keep two
-events on one row at least two cycles apart. The top takes every offer one cycle after it arrives, so the
-model does not check the length of the credit loop. A run with grants and enqueues of up to 3 bytes and
-totals of 3 on queue 0 did not finish within five minutes, and with two request credits the run with 2
-bytes of enqueues on queue 0 took 263 s, so ``make model`` gives queue 0 one byte of enqueues. That run
-still reaches a second request event for a queue whose first is in the pipeline, but it loses the
-sequences in which queue 0 is dequeued twice. The one-per-path fast-path counterexample needs those
-sequences, so ``make model-selftest`` runs the pipeline mutants with 2 bytes.
+errors and the poisoned-entry path, disabled queues, the offer limits of shaped ports with the selections
+that S3 refuses for them, the parked mask and its revisit by request events, saturation, the grant and
+enqueue buffers and their aging, and the order in which S0 chooses its sources (any order is allowed,
+which covers the plan's). It therefore does not check that every parked queue is visited again once its
+port is released. The row spacing is modelled as a hold of S0 behind S1, not as the hold of a waiting
+source before S0 that the RTL has. Both keep two events on one row at least two cycles apart. The top
+takes every offer one cycle after it arrives, so the model does not check the length of the credit loop.
+A run with grants and enqueues of up to 3 bytes and totals of 3 on queue 0 did not finish within five
+minutes, and with two request credits the run with 2 bytes of enqueues on queue 0 took 263 s, so
+``make model`` gives queue 0 one byte of enqueues. That run still reaches a second request event for a
+queue whose first is in the pipeline, but it loses the sequences in which queue 0 is dequeued twice. The
+one-per-path fast-path counterexample needs those sequences, so ``make model-selftest`` runs the pipeline
+mutants with 2 bytes.
 
 Decisions
 ---------

@@ -798,7 +798,8 @@ core, east                      45       spine's east end, on M4
 A slice's 229 signal pins are: enqueue 25, grants 52, offers 60, source credits
 6 (``fcredit``, ``lcredit`` and ``lcredit_port``), ``port_shaped`` 16,
 ``port_over_rate`` 16, requests 13, ``ready`` 1, ring 18, scan 18, clocks 2 and
-resets 2. The 151 pins in the middle of the edge take 29 um on every 4th track.
+resets 2. The 151 pins in the middle of the edge span about 29 um on every 4th
+track.
 
 
 Clocking

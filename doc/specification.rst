@@ -329,8 +329,12 @@ Each slice counts, for each of the 16 local ports, the offers that it has
 outstanding. An offer is counted from its commit in S3 until its source-queue
 credit comes back with its port on ``lcredit_port``, so a count runs from 0 to
 12. Every port is counted, shaped or not, so that a port that becomes shaped
-carries its real count. The shaped total is the sum of the counts of the
-shaped ports. A shaped port is blocked while any of these holds:
+carries its real count. The next counts, and the shaped total formed from them,
+are one bit wider than the counts, so that the commits and the credit of one
+cycle cannot wrap them. The credits bound each of them to 12, which the
+assertions ``offers_in_range`` and ``shaped_in_range`` check in simulation. The
+shaped total is the sum of the counts of the shaped ports. A shaped port is
+blocked while any of these holds:
 
 #. its own count is at least ``SHAPED_PORT_OFFERS`` (3);
 #. the shaped total is at least ``SHAPED_OFFERS`` (8);
@@ -364,17 +368,22 @@ blocked port parks it, and any event for a parked queue whose port is free
 releases it. Nothing clears the whole mask.
 
 Parked queues are released by a revisit. The slice keeps a flag for each port,
-set when one of the port's queues is parked. When a port whose flag is set
-stops being blocked, the slice clears the flags and sets the bit of every
-parked queue, whatever its port, in the pending-request bitmap, so that each
-parked queue gets a request event (see `Credit requests`_). The request
-event's S3 parks the queue again, which sets its port's flag again, or releases
-it, and it sends a credit request only if the request state differs, as any
-request event does. A queue parked in the cycle in which its port stops being
-blocked counts for that port too, so every parked queue is visited at least
-once after its port is released. The revisit uses request-event slots and
-request credits, never local selections or source-queue credits, so the local
-arbiter never walks parked queues.
+set when one of the port's queues is parked. The release is taken from
+registers alone, to keep the offer counts out of its path. The slice keeps a
+copy of the blocked vector from the cycle before, and a port counts as released
+in the first cycle in which its blocked bit is clear and its copy is set. When
+a port whose flag is set is released, the slice sets the revisit register,
+which in the next cycle sets the bit of every parked queue, whatever its port,
+in the pending-request bitmap, so that each parked queue gets a request event
+(see `Credit requests`_). In the cycle of a release the flags are replaced by
+that cycle's parks, and in every other cycle they collect the parks. A queue
+parked in the last cycle in which its port was blocked has flagged the port by
+the time the release is seen, so every parked queue is visited at least once
+after its port is released. The request event's S3 parks the queue again, which
+flags its port again, or releases it, and it sends a credit request only if the
+request state differs, as any request event does. The revisit uses
+request-event slots and request credits, never local selections or source-queue
+credits, so the local arbiter never walks parked queues.
 
 Bound on waiting shaped offers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -435,9 +444,10 @@ The limits have these costs:
 * A revisit needs request credits. While the slice holds none, for example
   while ``creq_ready`` is low and credit requests back up, parked queues stay
   parked until requests flow again or an event for the queue releases it.
-* Each slice holds 64 flops of counts, 16 for the blocked vector, 16 port
-  flags and 36 pin flops for the inputs above, and the inbound spine stations
-  carry the same 36 bits.
+* Each slice holds 64 flops of counts, 16 for the blocked vector, 16 for its
+  copy from the cycle before, 16 port flags, the revisit register and 36 pin
+  flops for the inputs above, and the inbound spine stations carry the same 36
+  bits.
 
 Grant buffers and merging
 -------------------------
@@ -858,7 +868,7 @@ slice keeps 2,560 of its flops in its five 512-bit bitmaps and masks (fabric
 and local eligibility, in flight, parked and pending requests). In the final
 layouts (the *Closure at the locked outline* run record) the seven
 ``core_clk`` chains of a slice hold 926 to 929 flops. The shaped-offer limits
-add about 100 flops to a slice. At least one chain of each slice and of the
+add about 120 flops to a slice. At least one chain of each slice and of the
 top serves ``ring_clk``.
 
 Exactly one chain of each level serves ``ring_clk``, on the highest scan pair

@@ -278,17 +278,17 @@ reports still in flight.
 Merged arbiter
 --------------
 
-From each source queue the arbiter takes the oldest offer whose port is not
-over rate. Fabric offers are never held. It then picks one of the eight
-candidates by a weighted round robin of local against fabric, and round robin
-over the slices within a path. The paths take turns, a local turn of up to the
-local weight in picks and a fabric turn of up to the fabric weight (both in
-``ARB_WEIGHT``), and local has the first turn after a reset. When the path whose
-turn it is has nothing to offer, it gives its turn to the other path, and that
-pick counts as the first of the other path's turn. The end of a turn is decided
-from registers alone, to keep the pick to one cycle. It picks only when the
-dequeue output queue has room, and each pick frees a source-queue entry and
-sends a credit back to its slice.
+From each local source queue the arbiter takes the oldest offer whose port is
+not over rate or which is exempt (see `Start of shaping`_). Fabric offers are
+never held. It then picks one of the eight candidates by a weighted round robin
+of local against fabric, and round robin over the slices within a path. The
+paths take turns, a local turn of up to the local weight in picks and a fabric
+turn of up to the fabric weight (both in ``ARB_WEIGHT``), and local has the
+first turn after a reset. When the path whose turn it is has nothing to offer,
+it gives its turn to the other path, and that pick counts as the first of the
+other path's turn. The end of a turn is decided from registers alone, to keep
+the pick to one cycle. It picks only when the dequeue output queue has room,
+and each pick frees a source-queue entry and sends a credit back to its slice.
 
 Shaping
 -------
@@ -296,16 +296,24 @@ Shaping
 Each local port has a token bucket in units of 1/16 byte, refilled each cycle
 by its rate up to its burst. A bucket is charged by the command's bytes one
 cycle after the pick, and only while its port is shaped, so the bucket of a
-port that is not shaped stays at its burst. A port is over rate while it is
-shaped and its bucket is negative, and also in the cycle after a pick for it
-when that charge exceeds the bucket, because the charge has not yet reached
-the bucket.
+port that is not shaped is never charged and only refills. A port is over rate
+while it is shaped and its bucket is negative, and also in the cycle after a
+pick for it when that charge exceeds the bucket, because the charge has not
+yet reached the bucket.
+
+The bucket is a signed 28-bit value with 4 fraction bits. Its next value is
+clamped to the burst from above and to ``BUCKET_MIN`` from below, the most
+negative value of that range (0x8000000, or -8,388,608 bytes). The lower clamp
+is needed because exempt offers (see `Start of shaping`_) are charged at any
+bucket level, and repeated starts of a port at a rate of 0 would otherwise
+wrap its bucket to a large positive value. Debt below ``BUCKET_MIN`` is lost.
 
 The rate is applied at the merged arbiter, not in the slices. The offers of a
-port that is over rate wait in the source queue, and an offer for a port
-shaped to a rate of 0 never leaves it. To keep such offers from filling a
-source queue, each slice limits the offers that its shaped ports may have
-outstanding. The top sends every slice these inputs for it:
+port that is over rate wait in the source queue, and an offer for a port shaped
+to a rate of 0 leaves it only while the bucket lasts or when it is exempt. To
+keep such offers from filling a source queue, each slice limits the offers that
+its shaped ports may have outstanding. The top sends every slice these inputs
+for it:
 
 =====================  ====  ==============================================================
 Input                  Bits  Meaning
@@ -385,24 +393,74 @@ request state differs, as any request event does. The revisit uses
 request-event slots and request credits, never local selections or source-queue
 credits, so the local arbiter never walks parked queues.
 
+Start of shaping
+^^^^^^^^^^^^^^^^
+
+Offers that a slice committed for a port while the port was not shaped passed
+no limit. Once the port is shaped they would wait for its bucket like any other
+offer, and a port whose bucket is already negative, for example one shaped
+earlier at a rate of 0 whose bucket never refilled, would keep them for as
+long as it stays shaped. They can take all 12 entries of a slice's local
+source queue, and the other ports of that slice then lose the local path. The
+top therefore exempts them from the bucket.
+
+The top keeps a copy of ``SHAPE_ENABLE`` from the cycle before, and shaping of
+port *p* starts in the cycle *c* in which ``SHAPE_ENABLE[p]`` is set and its
+copy is clear. In that cycle each local source queue marks as exempt every
+offer for *p* that it holds, and an offer for *p* that it takes in the same
+cycle, with a flag per entry. An exempt offer is eligible at the merged arbiter
+whatever its port's bucket, and its pick charges the bucket as usual, since the
+port is now shaped. Offers that reach the source queue after cycle *c* are not
+exempt. The slice counts exempt offers as it counts every offer, so they
+count toward the limits until they are picked.
+
+Offers that are between S3 and the source queue in cycle *c* are not exempt.
+An offer committed in S3 in cycle *t* is in the offer port register in *t* + 1
+and in the outbound spine station in *t* + 2, where the source queue takes it
+(see `Latency and loop budgets`_), or later if it waits in the offer
+collector. ``SHAPE_ENABLE`` reaches the slice's pin register in cycle *c* + 2,
+where S3 first treats *p* as shaped, and the blocked vector counts *p* as
+shaped from *c* + 3. The offers that pass neither the exemption nor the limits
+are therefore these:
+
+* the offers for *p* committed up to cycle *c* + 1 that have not reached the
+  source queue by cycle *c*, which are those committed in cycles *c* - 1 to
+  *c* + 1 and those still waiting in the collector;
+* one offer committed in cycle *c* + 2, for *p* or another shaped port, which
+  S3 checks against a blocked vector computed without *p* among the shaped
+  ports. S3 commits at most one offer for a shaped port a cycle, so there is
+  at most one.
+
+A path makes at most one selection a cycle, and a selection reaches S3 1, 4 or
+5 cycles after it is made. Let the collector, its output register included,
+have been empty last in cycle *a*, at or before *c*. The offers committed from
+cycle *a* to *c* + 1 then come from the selections of cycles *a* - 5 to *c*,
+which are at most *c* - *a* + 6. From cycle *a* + 1 on, the collector passes
+one offer a cycle toward the top, so at least *c* - *a* - 1 of them have
+reached the source queue by cycle *c*. At most 7 offers of the first kind
+remain, whatever their ports, and at most 8 offers of a slice escape both the
+exemption and the limits at one start, however many ports start in that cycle.
+They count toward the limits like any other offer.
+
 Bound on waiting shaped offers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-At most 8 offers for shaped ports are outstanding in a slice at any time, and
-at most 3 for any one shaped port, whatever the rates and however many ports
-are shaped. Because S3 checks the counts of its own cycle, no offer passes the
-check on stale counts, and the bound needs no argument about latency.
+The offers that pass the limits are at most 8 for the shaped ports of a slice
+at any time, and at most 3 for any one shaped port, whatever the rates and
+however many ports are shaped. Because S3 checks the counts of its own cycle,
+no offer passes the check on stale counts, and the bound needs no argument
+about latency. Exempt offers and the offers that escaped at a start are
+counted as well, so they only lower what the limits let pass.
 
-Offers that were committed before a write of ``SHAPE_ENABLE[p]`` took effect
-are the exception. They count for port *p*, which stays blocked until they
-drain, but they can exceed both limits. The source-queue credits limit them to
-12 in each slice. The bucket of a port that is not shaped stays at its burst,
-so they are all picked before the bucket can stop them when ``BURST[p]`` is at
-least 48 times the largest ``QUANTUM_L`` (12 offers in each of the four
-slices).
+Exempt offers never wait for a bucket. The offers that wait for a bucket in a
+slice are therefore at most the 8 that the limits let pass, plus those that
+escaped at starts of shaping and are not yet picked, and never more than the
+12 entries. For one shaped port they are at most 3, or the number that escaped
+at its own start if that is larger, which is at most 8.
 
-The other 4 of the 12 entries stay for ports that are not shaped. Each credit
-comes back as a new offer that can be picked 11 cycles after its pick (see
+The other 4 of the 12 entries stay for ports that are not shaped, apart from
+those that the offers of a start hold until they are picked. Each credit comes
+back as a new offer that can be picked 11 cycles after its pick (see
 `Latency and loop budgets`_). If the merged arbiter serves the slice's local
 path once every 3 cycles, a credit is picked again after 12 cycles, and 4
 credits cover every turn. A slice gets one pick in 4 cycles when all four
@@ -427,11 +485,23 @@ The limits have these costs:
   about 0.27 a cycle when they sit in one slice. The shaped ports of one slice
   together get about 8 picks in 11 cycles.
 * A port that is over rate, or shaped to a rate of 0, normally keeps one entry
-  of each slice and never more than 3, so one paused port does not stop the
-  other shaped ports. Enough paused ports can still fill the 8 entries of a
-  slice (three, or eight with one offer each), and the other shaped ports of
-  that slice then get no new offers until one of the paused ports is raised or
-  no longer shaped. Ports that are not shaped keep their 4 entries.
+  of each slice and never more than 3, apart from the offers that escaped at
+  its start, so one paused port does not stop the other shaped ports. Enough
+  paused ports can still fill the 8 entries of a slice (three, or eight with
+  one offer each), and the other shaped ports of that slice then get no new
+  offers until one of the paused ports is raised or no longer shaped. Ports
+  that are not shaped keep their 4 entries, except while offers of a start hold
+  them (see below).
+* At each start of shaping a port can get up to 12 offers from each slice, 48
+  in all, beyond its bucket, which are its exempt offers. Its bucket then
+  carries that debt, down to ``BUCKET_MIN`` at most, and the port stays over
+  rate until its rate repays it.
+* The offers that escape at a start wait for their bucket. A port started with
+  a spent bucket at a rate of 0 keeps them, up to 8 in a slice, until its rate
+  is raised or it is no longer shaped. Together with the offers of other
+  paused ports they can take all 12 entries of the slice's local source queue,
+  and the ports that are not shaped then lose the local path of that slice
+  until one of the paused ports is raised or no longer shaped.
 * Revisits share the request generator with credit requests. While shaped
   ports with parked queues keep being released, for example rate-limited ports
   with many backlogged queues, a credit request of the slice can wait behind up
@@ -447,7 +517,9 @@ The limits have these costs:
 * Each slice holds 64 flops of counts, 16 for the blocked vector, 16 for its
   copy from the cycle before, 16 port flags, the revisit register and 36 pin
   flops for the inputs above, and the inbound spine stations carry the same 36
-  bits.
+  bits. The top holds 16 flops for the over-rate flags that it sends and 16
+  for its copy of ``SHAPE_ENABLE``, and each local source queue holds 12
+  exempt flags and one for its candidate.
 
 Grant buffers and merging
 -------------------------

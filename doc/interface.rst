@@ -252,14 +252,17 @@ while an offer waits. Within a path it serves the slices round robin.
 A local port *p* is shaped while ``SHAPE_ENABLE[p]`` is set. Its token bucket
 (in 1/16 byte) is refilled every cycle by ``RATE[p]`` up to ``BURST[p]``, and
 charged by the command's bytes one cycle after the pick, only while the port is
-shaped. The bucket of a port that is not shaped refills to ``BURST[p]`` and
-stays there. Port *p* is over rate while it is shaped and its bucket, less a
-charge not yet applied, is negative. A local command for a port that is over
-rate is not picked, but waits. Fabric commands are never held by shaping.
-Because a command is picked only while its bucket covers the charges before it,
-a shaped port gets in any window of *T* cycles at most::
+shaped. The bucket of a port that is not shaped is never charged and refills by
+``RATE[p]`` up to ``BURST[p]``. No bucket falls below the lowest value of
+``BUCKET[p]`` (see `Top registers (hop 0)`_). Port *p* is over rate while it is
+shaped and its bucket, less a charge not yet applied, is negative. A local
+command for a port that is over rate is not picked, but waits, unless it is
+exempt (see below). Fabric commands are never held by shaping. Because a
+command that is not exempt is picked only while its bucket covers the charges
+before it, a shaped port gets in any window of *T* cycles at most::
 
     bucket at the start of the window + T x RATE[p] / 16 + one quantum
+        + bytes of its exempt commands picked in the window
 
 bytes.
 
@@ -276,7 +279,8 @@ whatever the rates and however many ports are shaped:
   to 4 cycles after the pick that spent the bucket, can add to that one, up to
   the limit of 3.
 
-At least 4 entries therefore stay for the ports that are not shaped. A write of
+At least 4 entries therefore stay for the ports that are not shaped, apart
+from the commands of a start of shaping (see below). A write of
 ``SHAPE_ENABLE`` takes effect in the slices 3 cycles after the register
 changes. From this you can check that:
 
@@ -310,12 +314,13 @@ The limits have these costs, which you can see at the ports:
   The shaped ports of one slice together get at most about 8 picks in 11
   cycles.
 * A port shaped to a rate of 0 normally keeps one entry of each slice, and
-  never more than 3, until its rate is raised or shaping of it is turned off.
-  You can therefore pause a port by shaping it to a rate of 0. Enough paused
-  ports with commands waiting in one slice (three, or eight with one command
-  each) take all 8 entries, and the other shaped ports of that slice then get
-  no new commands until one of the paused ports is raised or no longer shaped.
-  A port that is not shaped is never limited itself.
+  never more than 3 apart from the commands of a start of shaping, until its
+  rate is raised or shaping of it is turned off. You can therefore pause a port
+  by shaping it to a rate of 0. Enough paused ports with commands waiting in
+  one slice (three, or eight with one command each) take all 8 entries, and the
+  other shaped ports of that slice then get no new commands until one of the
+  paused ports is raised or no longer shaped. A port that is not shaped is
+  never limited itself.
 * A credit request can wait behind up to one visit for each set-aside queue of
   its slice, which is up to 512. This happens while shaped ports with
   set-aside queues keep coming back below their limits, for example
@@ -327,15 +332,24 @@ The limits have these costs, which you can see at the ports:
   requests have backed up into a slice, its set-aside queues stay set aside
   until requests flow again or a report or grant for the queue arrives.
 
-Commands that a slice sized for port *p* before ``SHAPE_ENABLE[p]`` took
-effect are not held to the limits, up to 12 in each slice. They count toward
-both limits, so the port, and every shaped port of the slice while 8 or more
-of them wait, gets no new commands in that slice until enough of them are
-picked. They are picked while the bucket lasts, and the bucket is at its burst
-when shaping starts. Set ``BURST[p]`` to at least 48 times the largest
-``QUANTUM_L`` (12 commands in each of the four slices) before you shape a port
-in mid-traffic, so that they drain. A port that you pause this way sends those
-commands before it stops.
+When ``SHAPE_ENABLE[p]`` is set, the local commands for *p* that have already
+reached the top, up to 12 from each slice, become exempt. They are picked
+whatever the bucket, and each is charged to it, so at each start of shaping a
+port can get up to 48 commands beyond its bucket. The bucket then carries that
+debt, and the port stays over rate until ``RATE[p]`` repays it. A port whose
+bucket is already negative, for example one that was shaped before at a rate of
+0, therefore sends these commands when it is shaped again and stops after them,
+and they hold their entries only until the merged arbiter picks them. Exempt
+commands count toward the limits until they are picked.
+
+Commands for *p* that reach the top after the register is set are not exempt.
+Those among them that the slice sized before it saw the port shaped, at most 8
+in each slice for all the ports that one write starts, are not held to the
+limits either, but count toward them. They wait for the bucket. While they
+wait, a slice can exceed the limits by them and leave fewer than 4 entries to
+the ports that are not shaped, so the first check above holds only once they
+have been picked. A port that you shape at a rate of 0 while its bucket is
+spent keeps them until you raise its rate or stop shaping it.
 
 
 Register ring
@@ -477,12 +491,15 @@ Address           Name          Access             Reset       Fields
 ================  ============  =================  ==========  =============================================================
 
 A write to ``ARB_WEIGHT`` in which either weight is 0 is refused as a whole and
-sets ``STATUS[9]``. A bucket is reset to its burst size (the reset value
-shown is that of the reset ``BURST``), and ``BURST`` values above ``0x7FFFFF``
-act as ``0x7FFFFF``, the largest bucket. ``BUCKET[p]`` reads the bucket in bits
-``[27:0]`` with the upper bits 0. The bucket of a port that is not shaped is
-never charged and reads its burst. ``DEQ_COUNT`` and ``CREQ_COUNT`` count a
-transfer 2 cycles after it is taken at the port.
+sets ``STATUS[9]``. A bucket is reset to its burst size (the reset value shown
+is that of the reset ``BURST``), and ``BURST`` values above ``0x7FFFFF`` act as
+``0x7FFFFF``, the largest bucket. ``BUCKET[p]`` reads the bucket in bits
+``[27:0]`` with the upper bits 0. Its lowest value is ``0x8000000`` (-8,388,608
+bytes). The bucket stops there and a charge beyond it is lost, so the exempt
+commands of repeated starts of shaping at a rate of 0 never wrap it. The bucket
+of a port that is not shaped reads its burst, unless shaping left it negative
+and ``RATE[p]`` has not yet refilled it. ``DEQ_COUNT`` and ``CREQ_COUNT`` count
+a transfer 2 cycles after it is taken at the port.
 
 
 Slice registers (hops 1 to 4)
@@ -687,7 +704,10 @@ events that arrive within a few cycles of each other is free.
        and the queue has been visited or has had another report or grant.
    * - ``SHAPE_ENABLE`` write against traffic
      - Takes effect in the slices 3 cycles after the register changes. Commands
-       sized before that are not held to the limits of a newly shaped port.
+       for a newly shaped port that have reached the top are exempt from its
+       bucket. Up to 8 in each slice that were sized before the slices saw the
+       write are not exempt and not held to the limits (see `Arbitration and
+       shaping`_).
    * - ``deq_ready`` low
      - Offers wait inside the core. Once their buffers are full, queues stay
        eligible but are not dequeued. No command is lost.

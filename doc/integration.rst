@@ -19,8 +19,10 @@ chain on a fixed register, and space the top's M5 and M6 straps in the spine
 at 8.64 um. Both outlines are unchanged. In the RTL, limits on the offers of
 shaped ports in each slice, with parked queues revisited by request events
 (*Salon-VOQ specification*, section Shaping), have since replaced the hold of
-every shaped port and given the slice 20 more signal pins. These layouts do
-not have the limits, and no layout with them has been built.
+every shaped port and given the slice 20 more signal pins. The top now also
+exempts from the bucket the offers that it holds when shaping of their port
+starts, and clamps each bucket at its most negative value. These layouts have
+none of these changes, and no layout with them has been built.
 
 Every figure below names the run that gave it. Two runs on the final layouts
 are named:

@@ -163,6 +163,9 @@ which covers the plan's). It therefore does not check that every parked queue is
 port is released. The row spacing is modelled as a hold of S0 behind S1, not as the hold of a waiting
 source before S0 that the RTL has. Both keep two events on one row at least two cycles apart. The top
 takes every offer one cycle after it arrives, so the model does not check the length of the credit loop.
+Neither model has the top's merged arbiter or shaping buckets, so both leave out the exemption of the offers
+that a source queue holds when shaping of their port starts, and the lower clamp of the bucket. The
+testbench's reference model does not model shaping either.
 A run with grants and enqueues of up to 3 bytes and totals of 3 on queue 0 did not finish within five
 minutes, and with two request credits the run with 2 bytes of enqueues on queue 0 took 263 s, so
 ``make model`` gives queue 0 one byte of enqueues. That run still reaches a second request event for a

@@ -144,19 +144,32 @@ follows in `Shaping hold, reset copies and ring confirm`_.
        12 entries hold them, and the slice's local path then stops for every
        port.
      - high
-     - Each slice counts its outstanding offers per port and commits no
-       offer for a shaped port that has 3 outstanding, or 1 while it is over
-       rate, or while its shaped ports have 8 outstanding in all, so at most 8
-       offers for shaped ports wait and 4 entries stay for ports that are not
-       shaped (R3-1). Queues of a blocked port are parked and are revisited
-       by request events once a port is released (R3-2). Fixed as built. This
-       replaces the fix first built, in which the top held every shaped port
-       of a slice while an offer for any of them waited there, and the end of
-       any hold cleared the whole parked mask.
+     - Each slice counts its outstanding offers per port and commits no offer
+       for a shaped port that has 3 outstanding, or 1 while it is over rate, or
+       while its shaped ports have 8 outstanding in all, so at most 8 offers
+       for shaped ports pass the limits and 4 entries stay for ports that are
+       not shaped (R3-1). Queues of a blocked port are parked and are revisited
+       by request events once a port is released (R3-2). This replaces the fix
+       first built, in which the top held every shaped port of a slice while an
+       offer for any of them waited there, and the end of any hold cleared the
+       whole parked mask. The limits left the offers committed before shaping
+       of their port takes effect. A port shaped again with a spent bucket at a
+       rate of 0 kept them, and in ``test=shaping_ports``, at the phases of 8
+       and 15 shaped ports, the open port of slice 2 fell to 0.0775 commands a
+       cycle with 11 of the 12 entries held. The offers that a source queue
+       holds when ``SHAPE_ENABLE`` rises are now exempt from the bucket and
+       charged to it, and the bucket is clamped at its most negative value.
+       With the exemption the open port keeps 0.2500
+       (``FIGURE shaping_open_port_per_cycle``, ``test=shaping_ports``). At
+       most 8 offers of a slice, committed before the slice sees the start and
+       not yet in the source queue, escape both the exemption and the limits,
+       and they count toward the limits. Fixed as built by the limits and the
+       exemption.
      - ``test=shaping`` (port 3 of slice 1 shaped while the other ports of the
        slice keep their rate); ``test=shaping_ports`` (2, then 8, then 15
-       ports of one slice at rate 0 in mid-traffic, the remaining port and
-       the other slices keeping a backlog)
+       ports of one slice at rate 0 in mid-traffic, shaped again with the
+       buckets that the first phase spent, the remaining port and the other
+       slices keeping a backlog)
    * - R2-3
      - Grants at one a cycle for a single queue drain at most every second
        cycle, because of the row spacing, so the grant buffer fills and drops

@@ -344,8 +344,8 @@ commands count toward the limits until they are picked.
 
 Commands for *p* that reach the top after the register is set are not exempt.
 Those among them that the slice sized before it saw the port shaped, at most 8
-in each slice for all the ports that one write starts, are not held to the
-limits either, but count toward them. They wait for the bucket. While they
+in each slice at one write whatever the number of ports that it starts, are
+not held to the limits either, but count toward them. They wait for the bucket. While they
 wait, a slice can exceed the limits by them and leave fewer than 4 entries to
 the ports that are not shaped, so the first check above holds only once they
 have been picked. A port that you shape at a rate of 0 while its bucket is

@@ -337,16 +337,19 @@ Each slice counts, for each of the 16 local ports, the offers that it has
 outstanding. An offer is counted from its commit in S3 until its source-queue
 credit comes back with its port on ``lcredit_port``, so a count runs from 0 to
 12. Every port is counted, shaped or not, so that a port that becomes shaped
-carries its real count. The next counts, and the shaped total formed from them,
+carries its real count. The shaped total is the sum of the counts of the
+shaped ports, and the waiting total is the sum of the counts of the shaped
+ports that are over rate. The next counts, and both totals formed from them,
 are one bit wider than the counts, so that the commits and the credit of one
 cycle cannot wrap them. The credits bound each of them to 12, which the
-assertions ``offers_in_range`` and ``shaped_in_range`` check in simulation. The
-shaped total is the sum of the counts of the shaped ports. A shaped port is
-blocked while any of these holds:
+assertions ``offers_in_range`` and ``shaped_in_range`` check in simulation. A
+shaped port is blocked while any of these holds:
 
 #. its own count is at least ``SHAPED_PORT_OFFERS`` (3);
 #. the shaped total is at least ``SHAPED_OFFERS`` (8);
-#. it is over rate and its count is at least 1.
+#. it is over rate and its count is at least 1;
+#. it is over rate and the waiting total is at least
+   ``SHAPED_WAITING_OFFERS`` (4).
 
 A port that is not shaped is never blocked. The blocked vector is a register
 computed from the next cycle's counts, so it is exact in every cycle. The
@@ -354,6 +357,17 @@ third rule keeps a port that is over rate, for example one shaped to a rate of
 0, to one waiting offer, which the merged arbiter picks as soon as the bucket
 allows. Offers committed before the over-rate flag reached the slice can add to
 it, up to the limit of 3.
+
+The fourth rule lets the offers that wait on a spent bucket take at most half
+of the 8 entries of the shaped ports, so that the other half goes to ports
+whose offers can be picked at once. A bucket serves its port in all four
+slices, and without the rule the ports that were over rate held the free
+entries of every slice while they waited for their buckets. In
+``test=shaping``, with every port shaped, port 0 paused at a rate of 0 with 3
+offers waiting in each slice and ports 1 to 15 at the reset rate, the worst of
+ports 1 to 15 got 0.896 of its rate on the RTL before the rule, against the
+run's floor of 0.92, and gets 0.9920 with it
+(``FIGURE shaping_paused_port_others_of_rate``).
 
 A selection reaches S3 up to 5 cycles after it is made, and its port can become
 blocked meanwhile, so S3 makes the exact check. A local selection for a shaped
@@ -486,12 +500,17 @@ The limits have these costs:
   together get about 8 picks in 11 cycles.
 * A port that is over rate, or shaped to a rate of 0, normally keeps one entry
   of each slice and never more than 3, apart from the offers that escaped at
-  its start, so one paused port does not stop the other shaped ports. Enough
-  paused ports can still fill the 8 entries of a slice (three, or eight with
-  one offer each), and the other shaped ports of that slice then get no new
-  offers until one of the paused ports is raised or no longer shaped. Ports
-  that are not shaped keep their 4 entries, except while offers of a start hold
-  them (see below).
+  its start, so one paused port does not stop the other shaped ports. Paused
+  ports get new offers only while the waiting total is below 4, but the offers
+  committed before the slice saw them over rate, up to 3 for each port, can
+  still fill the 8 entries of a slice. The other shaped ports of that slice
+  then get no new offers until one of the paused ports is raised or no longer
+  shaped. Ports that are not shaped keep their 4 entries, except while offers
+  of a start hold them (see below).
+* While the waiting total is 4 or more, a port that goes over rate with no
+  offer counted gets none, and its queues are parked at their next event. When
+  its bucket refills it has no offer ready, and it may have to wait for the
+  revisit of its parked queues before its next command.
 * At each start of shaping a port can get up to 12 offers from each slice, 48
   in all, beyond its bucket, which are its exempt offers. Its bucket then
   carries that debt, down to ``BUCKET_MIN`` at most, and the port stays over

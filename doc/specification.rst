@@ -259,7 +259,8 @@ west input            grant input registers, enqueue skid queue of 4 entries wit
                       check
 spine stations        one register stage at each slice pair, in each direction
 source queues         8 buffers of 12 committed offers (4 slices x 2 paths), credits
-                      back to the slices, local credits with their port
+                      back to the slices, local credits with their port, waiting
+                      offers of the local ones held to the shaped-offer limits
 merged arbiter        picks one of the 8 sources a cycle
 shaping buckets       one token bucket per local port (16), ``port_shaped`` and
                       ``port_over_rate`` to the slices
@@ -279,16 +280,17 @@ Merged arbiter
 --------------
 
 From each local source queue the arbiter takes the oldest offer whose port is
-not over rate or which is exempt (see `Start of shaping`_). Fabric offers are
-never held. It then picks one of the eight candidates by a weighted round robin
-of local against fabric, and round robin over the slices within a path. The
-paths take turns, a local turn of up to the local weight in picks and a fabric
-turn of up to the fabric weight (both in ``ARB_WEIGHT``), and local has the
-first turn after a reset. When the path whose turn it is has nothing to offer,
-it gives its turn to the other path, and that pick counts as the first of the
-other path's turn. The end of a turn is decided from registers alone, to keep
-the pick to one cycle. It picks only when the dequeue output queue has room,
-and each pick frees a source-queue entry and sends a credit back to its slice.
+not over rate or which is exempt (see `Waiting-offer limits in the source
+queue`_). Fabric offers are never held. It then picks one of the eight
+candidates by a weighted round robin of local against fabric, and round robin
+over the slices within a path. The paths take turns, a local turn of up to the
+local weight in picks and a fabric turn of up to the fabric weight (both in
+``ARB_WEIGHT``), and local has the first turn after a reset. When the path
+whose turn it is has nothing to offer, it gives its turn to the other path, and
+that pick counts as the first of the other path's turn. The end of a turn is
+decided from registers alone, to keep the pick to one cycle. It picks only when
+the dequeue output queue has room, and each pick frees a source-queue entry and
+sends a credit back to its slice.
 
 Shaping
 -------
@@ -304,16 +306,18 @@ yet reached the bucket.
 The bucket is a signed 28-bit value with 4 fraction bits. Its next value is
 clamped to the burst from above and to ``BUCKET_MIN`` from below, the most
 negative value of that range (0x8000000, or -8,388,608 bytes). The lower clamp
-is needed because exempt offers (see `Start of shaping`_) are charged at any
-bucket level, and repeated starts of a port at a rate of 0 would otherwise
-wrap its bucket to a large positive value. Debt below ``BUCKET_MIN`` is lost.
+is needed because exempt offers (see `Waiting-offer limits in the source
+queue`_) are charged at any bucket level, and those of repeated starts of a
+port at a rate of 0 would otherwise wrap its bucket to a large positive value.
+Debt below ``BUCKET_MIN`` is lost.
 
 The rate is applied at the merged arbiter, not in the slices. The offers of a
 port that is over rate wait in the source queue, and an offer for a port shaped
 to a rate of 0 leaves it only while the bucket lasts or when it is exempt. To
 keep such offers from filling a source queue, each slice limits the offers that
-its shaped ports may have outstanding. The top sends every slice these inputs
-for it:
+its shaped ports may have outstanding, and each local source queue holds the
+offers that wait there to the same limits. The top sends every slice these
+inputs for it:
 
 =====================  ====  ==============================================================
 Input                  Bits  Meaning
@@ -407,89 +411,77 @@ request state differs, as any request event does. The revisit uses
 request-event slots and request credits, never local selections or source-queue
 credits, so the local arbiter never walks parked queues.
 
-Start of shaping
-^^^^^^^^^^^^^^^^
+Waiting-offer limits in the source queue
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Offers that a slice committed for a port while the port was not shaped passed
-no limit. Once the port is shaped they would wait for its bucket like any other
-offer, and a port whose bucket is already negative, for example one shaped
-earlier at a rate of 0 whose bucket never refilled, would keep them for as
-long as it stays shaped. They can take all 12 entries of a slice's local
-source queue, and the other ports of that slice then lose the local path. The
-top therefore exempts them from the bucket.
+The slice counts an offer against the limits only once it sees the offer's port
+shaped. Offers that it committed for a port before then passed no limit, and
+once the port is shaped they wait for its bucket like any other. A port whose
+bucket is already spent, for example one shaped earlier at a rate of 0, would
+keep them for as long as it stays shaped, and they can take all 12 entries of
+a slice's local source queue. Each local source queue therefore holds the
+offers that wait for a bucket to the slice's limits itself.
 
-The top keeps a copy of ``SHAPE_ENABLE`` from the cycle before, and shaping of
-port *p* starts in the cycle *c* in which ``SHAPE_ENABLE[p]`` is set and its
-copy is clear. In that cycle each local source queue marks as exempt every
-offer for *p* that it holds, and an offer for *p* that it takes in the same
-cycle, with a flag per entry. An exempt offer is eligible at the merged arbiter
-whatever its port's bucket, and its pick charges the bucket as usual, since the
-port is now shaped. Offers that reach the source queue after cycle *c* are not
-exempt. The slice counts exempt offers as it counts every offer, so they
-count toward the limits until they are picked.
+A local source queue takes ``SHAPE_ENABLE`` straight from the top register,
+so it sees a write 3 cycles before the slices do. An entry is waiting when it holds an offer that is not exempt and whose
+port is shaped. Each cycle the source queue counts its waiting entries, in all
+and for each port. A waiting entry is over the limits when its port has more
+than ``SHAPED_PORT_OFFERS`` (3) waiting entries, or when more than
+``SHAPED_OFFERS`` (8) entries are waiting in all. The youngest entry that is
+over, in the source queue's age order, is made exempt at the next edge, one
+entry a cycle. Its exempt flag is cleared when the entry is written again.
 
-Offers that are between S3 and the source queue in cycle *c* are not exempt.
-An offer committed in S3 in cycle *t* is in the offer port register in *t* + 1
-and in the outbound spine station in *t* + 2, where the source queue takes it
-(see `Latency and loop budgets`_), or later if it waits in the offer
-collector. ``SHAPE_ENABLE`` reaches the slice's pin register in cycle *c* + 2,
-where S3 first treats *p* as shaped, and the blocked vector counts *p* as
-shaped from *c* + 3. The offers that pass neither the exemption nor the limits
-are therefore these:
+An exempt offer is eligible at the merged arbiter whatever its port's bucket,
+since a local candidate is taken when it is exempt or its port is not over
+rate, and its pick charges the bucket as usual. The youngest is taken because
+the excess comes from the offers of ports whose shaping has just started,
+which the slice committed while it did not yet count them against the limits.
+While more than 8 entries wait, every waiting entry is over, so the youngest
+can also belong to another shaped port of the slice, whose bucket then takes
+the charge. The slice counts exempt offers as it counts every offer, so they
+count toward its limits until they are picked.
 
-* the offers for *p* committed up to cycle *c* + 1 that have not reached the
-  source queue by cycle *c*, which are those committed in cycles *c* - 1 to
-  *c* + 1 and those still waiting in the collector;
-* one offer committed in cycle *c* + 2, for *p* or another shaped port, which
-  S3 checks against a blocked vector computed without *p* among the shaped
-  ports. S3 commits at most one offer for a shaped port a cycle, so there is
-  at most one.
-
-A path makes at most one selection a cycle, and a selection reaches S3 1, 4 or
-5 cycles after it is made. Let the collector, its output register included,
-have been empty last in cycle *a*, at or before *c*. The offers committed from
-cycle *a* to *c* + 1 then come from the selections of cycles *a* - 5 to *c*,
-which are at most *c* - *a* + 6. From cycle *a* + 1 on, the collector passes
-one offer a cycle toward the top, so at least *c* - *a* - 1 of them have
-reached the source queue by cycle *c*. At most 7 offers of the first kind
-remain, whatever their ports, and at most 8 offers of a slice escape both the
-exemption and the limits at one start, however many ports start in that cycle.
-They count toward the limits like any other offer.
+``test=shaping_ports`` shaped 8 and then 15 ports of slice 2 at a rate of 0
+again after an earlier phase had spent their buckets. Before the source queues
+held their waiting offers to the limits, the open port of slice 2 got 0.0775
+commands a cycle, with 11 of the 12 entries held. With the limits in the source
+queue it gets 0.2500 (``FIGURE shaping_open_port_per_cycle``).
 
 Bound on waiting shaped offers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The offers that pass the limits are at most 8 for the shaped ports of a slice
-at any time, and at most 3 for any one shaped port, whatever the rates and
-however many ports are shaped. Because S3 checks the counts of its own cycle,
-no offer passes the check on stale counts, and the bound needs no argument
-about latency. Exempt offers and the offers that escaped at a start are
-counted as well, so they only lower what the limits let pass.
+Two bounds hold together. The slice's limits let at most 8 offers for its
+shaped ports be outstanding, and at most 3 for any one shaped port, whatever
+the rates and however many ports are shaped, apart from the offers that it
+committed before it saw their port shaped. Because S3 checks the counts of its
+own cycle, no offer passes the check on stale counts, and this bound needs no
+argument about latency.
 
-Exempt offers never wait for a bucket. The offers that wait for a bucket in a
-slice are therefore at most the 8 that the limits let pass, plus those that
-escaped at starts of shaping and are not yet picked, and never more than the
-12 entries. For one shaped port they are at most 3, or the number that escaped
-at its own start if that is larger, which is at most 8.
+Each local source queue holds at most 8 waiting offers for shaped ports, and at
+most 3 for any one port, whatever the slice committed before shaping took
+effect. The source queue enforces this itself. An excess offer stays waiting
+until it is exempt, which takes one cycle for each offer over the limits.
+Exempt offers never wait for a bucket.
 
-The other 4 of the 12 entries stay for ports that are not shaped, apart from
-those that the offers of a start hold until they are picked. Each credit comes
-back as a new offer that can be picked 11 cycles after its pick (see
-`Latency and loop budgets`_). If the merged arbiter serves the slice's local
-path once every 3 cycles, a credit is picked again after 12 cycles, and 4
-credits cover every turn. A slice gets one pick in 4 cycles when all four
-slices have local offers waiting and the fabric path has none, and one in 8
-with equal weights and all eight sources busy. Ports that are not shaped
-therefore keep their full share of the merged arbiter when that share is at
-most one pick in 3 cycles. A larger share is cut to 4 picks in 11 cycles while
-8 offers for shaped ports are outstanding.
+At most 8 of the 12 entries of a local source queue therefore hold offers that
+wait for a bucket, and the other 4 or more hold offers that can be picked at
+once or are free. Each credit comes back as a new offer that can be picked 11
+cycles after its pick (see `Latency and loop budgets`_). If the merged arbiter
+serves the slice's local path once every 3 cycles, a credit is picked again
+after 12 cycles, and 4 credits cover every turn. A slice gets one pick in 4
+cycles when all four slices have local offers waiting and the fabric path has
+none, and one in 8 with equal weights and all eight sources busy. Ports that
+are not shaped therefore keep their full share of the merged arbiter when that
+share is at most one pick in 3 cycles. A larger share is cut to 4 picks in 11
+cycles while 8 offers for shaped ports are outstanding.
 
 A selection for a shaped port holds a credit before S3 counts it, and one that
 S3 refuses holds it for 1 to 5 cycles without an offer. Refused selections
 come from queues of a blocked port that are not yet parked, each selected at
 most once until it is released again, and from two shaped selections that
 reach S3 together. While they last they can hold credits that the bound leaves
-to the ports that are not shaped.
+to the ports that are not shaped. Exempt offers also hold their entries until
+the merged arbiter reaches them.
 
 The limits have these costs:
 
@@ -499,28 +491,21 @@ The limits have these costs:
   about 0.27 a cycle when they sit in one slice. The shaped ports of one slice
   together get about 8 picks in 11 cycles.
 * A port that is over rate, or shaped to a rate of 0, normally keeps one entry
-  of each slice and never more than 3, apart from the offers that escaped at
-  its start, so one paused port does not stop the other shaped ports. Paused
-  ports get new offers only while the waiting total is below 4, but the offers
-  committed before the slice saw them over rate, up to 3 for each port, can
-  still fill the 8 entries of a slice. The other shaped ports of that slice
-  then get no new offers until one of the paused ports is raised or no longer
-  shaped. Ports that are not shaped keep their 4 entries, except while offers
-  of a start hold them (see below).
+  of each slice and never more than 3, so one paused port does not stop the
+  other shaped ports. Paused ports get new offers only while the waiting total
+  is below 4, but the offers committed before the slice saw them over rate, up
+  to 3 for each port, can still fill the 8 entries of a slice. The other shaped
+  ports of that slice then get no new offers until one of the paused ports is
+  raised or no longer shaped. Ports that are not shaped keep their 4 entries.
 * While the waiting total is 4 or more, a port that goes over rate with no
   offer counted gets none, and its queues are parked at their next event. When
   its bucket refills it has no offer ready, and it may have to wait for the
   revisit of its parked queues before its next command.
-* At each start of shaping a port can get up to 12 offers from each slice, 48
-  in all, beyond its bucket, which are its exempt offers. Its bucket then
-  carries that debt, down to ``BUCKET_MIN`` at most, and the port stays over
-  rate until its rate repays it.
-* The offers that escape at a start wait for their bucket. A port started with
-  a spent bucket at a rate of 0 keeps them, up to 8 in a slice, until its rate
-  is raised or it is no longer shaped. Together with the offers of other
-  paused ports they can take all 12 entries of the slice's local source queue,
-  and the ports that are not shaped then lose the local path of that slice
-  until one of the paused ports is raised or no longer shaped.
+* When shaping starts on ports that have offers beyond the limits, the exempt
+  offers are picked beyond their buckets, up to 12 in each slice, the slice's
+  source-queue credits. The buckets then carry that debt, down to
+  ``BUCKET_MIN`` at most, and the ports stay over rate until their rates repay
+  it.
 * Revisits share the request generator with credit requests. While shaped
   ports with parked queues keep being released, for example rate-limited ports
   with many backlogged queues, a credit request of the slice can wait behind up
@@ -535,10 +520,10 @@ The limits have these costs:
   parked until requests flow again or an event for the queue releases it.
 * Each slice holds 64 flops of counts, 16 for the blocked vector, 16 for its
   copy from the cycle before, 16 port flags, the revisit register and 36 pin
-  flops for the inputs above, and the inbound spine stations carry the same 36
-  bits. The top holds 16 flops for the over-rate flags that it sends and 16
-  for its copy of ``SHAPE_ENABLE``, and each local source queue holds 12
-  exempt flags and one for its candidate.
+  flops for the inputs above, 149 in all, and the inbound spine stations carry
+  the same 36 bits. The top holds 16 flops for the over-rate flags that it
+  sends, and each local source queue holds 12 exempt flags, one for its
+  candidate and 4 for the port that it returns with a credit.
 
 Grant buffers and merging
 -------------------------
@@ -959,8 +944,8 @@ slice keeps 2,560 of its flops in its five 512-bit bitmaps and masks (fabric
 and local eligibility, in flight, parked and pending requests). In the final
 layouts (the *Closure at the locked outline* run record) the seven
 ``core_clk`` chains of a slice hold 926 to 929 flops. The shaped-offer limits
-add about 120 flops to a slice. At least one chain of each slice and of the
-top serves ``ring_clk``.
+take 149 flops of a slice, 117 more than the shaping hold of those layouts. At
+least one chain of each slice and of the top serves ``ring_clk``.
 
 Exactly one chain of each level serves ``ring_clk``, on the highest scan pair
 of that level (chain 7 of a slice, which is core chain 8 *s* + 7 for slice

@@ -56,7 +56,8 @@ eligibility bitmaps         512-bit fabric and local bitmaps, in flops
 in-flight and parked masks  512 bits each, in flops
 offer limits                a 4-bit count of outstanding offers, a blocked bit and a
                             parked flag per local port
-``voq_rr_arbiter``          one per path, one selection a cycle
+``voq_rr_arbiter``          one per path, one selection a cycle, with a start kept
+                            for each bank
 offer collectors            one ``voq_merge_fifo`` per path, output is the offer port
 ``voq_request_gen``         pending-request bitmap and request events
 request collector           ``voq_merge_fifo`` into the request port
@@ -158,6 +159,30 @@ It selects only while the path holds a source-queue credit and while the
 queue's bank takes the selection in that cycle's S0. Selection sets the queue's
 in-flight bit and takes a credit. S3 writes the new eligibility and clears the
 in-flight bit, so the arbiter never selects a queue on stale eligibility.
+
+Each arbiter is a round robin over the 512 queues that searches upward from
+its last selection, its shared pointer. A bank is urgent for a path while the
+path's dequeue wait counter of that bank is full and the path holds a
+source-queue credit (``dequeue_urgent``, item 2 of the S0 order in
+`Table pipeline`_), and while an urgent bank is open to it, a path selects
+only in its urgent banks. Each path also keeps, for each bank, the index of
+its last selection in that bank (``bank_last``). While any bank of the path is
+urgent, its arbiter searches from the last selection of the lowest-numbered
+urgent bank instead of from the shared pointer. A selection made from the
+shared pointer moves every bank's start to it, so the order stays ascending
+where no queue was skipped, and one made from a bank's start moves that bank's
+start only. The start leaves out whether the bank is open, which is known late
+in the cycle, so it can name a bank that is held in that cycle.
+
+The start per bank is needed because a path that is short of source-queue
+credits has its banks become urgent in turn, and is held to the urgent bank of
+the moment. From the shared pointer each lap then skipped the same queues of
+every bank. In ``test=shaping_ports``, after shaping was lifted, the local path
+of slice 2 got one credit every 4 cycles, its urgent bank went 2, 3, 1, 0 in
+turn, and the queues of ports 1, 4, 6, 7, 9, 12, 14 and 15 got no command for
+300 cycles. With a start per bank every port resumed, and the arbiter sweeps
+of ``test=latency`` still see ascending order. The starts take 72 flops in a
+slice (2 paths x 4 banks x 9 bits).
 
 The fast path is decided in S2 of a grant or an enqueue report. The event
 qualifies when it leaves its queue eligible, the queue is not in flight (S0
@@ -944,8 +969,9 @@ slice keeps 2,560 of its flops in its five 512-bit bitmaps and masks (fabric
 and local eligibility, in flight, parked and pending requests). In the final
 layouts (the *Closure at the locked outline* run record) the seven
 ``core_clk`` chains of a slice hold 926 to 929 flops. The shaped-offer limits
-take 149 flops of a slice, 117 more than the shaping hold of those layouts. At
-least one chain of each slice and of the top serves ``ring_clk``.
+take 149 flops of a slice, 117 more than the shaping hold of those layouts,
+and the arbiters' start per bank 72, which those layouts do not have either.
+At least one chain of each slice and of the top serves ``ring_clk``.
 
 Exactly one chain of each level serves ``ring_clk``, on the highest scan pair
 of that level (chain 7 of a slice, which is core chain 8 *s* + 7 for slice

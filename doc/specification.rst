@@ -209,12 +209,13 @@ freed the entry (``lcredit_port``), and fabric credits carry no port.
 Several banks can finish an offer in one cycle, because a selection reaches S3
 after 1 cycle (fast path), 4 cycles, or 5 cycles (held one cycle for row spacing).
 At most one selection a cycle is made per path, so at most 3 offers of one path
-reach S3 together, and at most *W* + 5 in any *W* cycles. Each path therefore
-has an offer collector, a ``voq_merge_fifo`` with one write port per bank,
-written in bank order, read once a cycle, with a registered output that is the
-slice's offer port and a bypass when empty, so that it adds no latency. Its 6
-entries never overflow, because the top never refuses an offer (the source-queue
-credit was taken at selection).
+reach S3 together, and at most *W* + 4 in any *W* cycles, since those come from
+the selections of *W* + 4 cycles. Each path therefore has an offer collector, a
+``voq_merge_fifo`` with one write port per bank, written in bank order, read
+once a cycle, with a registered output that is the slice's offer port and a
+bypass when empty, so that it adds no latency. It has ``SOURCE_DEPTH`` (12)
+entries and never overflows, because every offer in it holds one of its path's
+12 source-queue credits, taken at selection.
 
 Credit requests
 ---------------
@@ -1166,8 +1167,8 @@ the models took these decisions:
   the settle cycles and the wait for the acknowledge to fall each pass alone at
   16, and are kept because they lower that minimum.
 
-The pipeline model has two banks, so it does not check the offer collector
-depth of 6, which rests on the four-bank rate argument.
+The pipeline model has two banks, so it does not check the offer collectors
+of four banks, whose 12 entries rest on the source-queue credits.
 
 Counterexamples as tests
 ------------------------

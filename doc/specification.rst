@@ -1271,10 +1271,12 @@ Run                          Covers
                              ``FIGURE shaping_paused_port_others_of_rate`` and
                              ``FIGURE shaping_free_port_beside_slow_port_per_cycle``
 ``test=shaping_ports``       first 15 ports of slice 2 shaped to rate 0 with a burst of one
-                             quantum before their traffic (R3-5), then 2, 8 and 15
-                             ports shaped to rate 0 in mid-traffic, each other port of every
-                             slice kept at 0.24 commands a cycle or more, bursts bounded,
-                             every port served once shaping is lifted; prints
+                             quantum before their traffic (R3-5), measured over 600 cycles
+                             from 200 cycles after those ports fall silent (no command for
+                             64 cycles), then 2, 8 and 15 ports shaped to rate 0 in
+                             mid-traffic, each other port of every slice kept at 0.24
+                             commands a cycle or more, bursts bounded, every port served
+                             once shaping is lifted; prints
                              ``FIGURE shaping_first_open_port_per_cycle`` and
                              ``FIGURE shaping_open_port_per_cycle``
 ``test=grant_flood``         one grant a cycle to one bank for 200 cycles, drops counted,

@@ -275,14 +275,17 @@ whatever the rates and however many ports are shaped:
 * at most 3 for any one shaped port;
 * at most 8 for all its shaped ports together;
 * while a shaped port is over rate, no new command for it while one of its
-  commands waits. Commands sized before the slice sees the port over rate, 3
-  to 4 cycles after the pick that spent the bucket, can add to that one, up to
-  the limit of 3.
+  commands waits, or while the commands of the slice's shaped ports that are
+  over rate number 4 or more. Commands sized before the slice sees the port
+  over rate, 3 to 4 cycles after the pick that spent the bucket, can add to
+  these, up to the first two limits.
 
-At least 4 entries therefore stay for the ports that are not shaped, apart
-from the commands of a start of shaping (see below). A write of
-``SHAPE_ENABLE`` takes effect in the slices 3 cycles after the register
-changes. From this you can check that:
+A write of ``SHAPE_ENABLE`` takes effect in the slices 3 cycles after the
+register changes. Commands that a slice sized for a port before then are not
+held to the limits by the slice, but the top holds the commands in each
+slice's 12 entries to the same limits (see below). Once the top has had a
+cycle for each command beyond them, at most 8 of the 12 entries hold commands
+that wait for a bucket. From this you can check that:
 
 * the ports of a slice that are not shaped keep their share of the merged
   arbiter while any number of the slice's ports are shaped to a rate of 0,
@@ -314,13 +317,16 @@ The limits have these costs, which you can see at the ports:
   The shaped ports of one slice together get at most about 8 picks in 11
   cycles.
 * A port shaped to a rate of 0 normally keeps one entry of each slice, and
-  never more than 3 apart from the commands of a start of shaping, until its
-  rate is raised or shaping of it is turned off. You can therefore pause a port
-  by shaping it to a rate of 0. Enough paused ports with commands waiting in
-  one slice (three, or eight with one command each) take all 8 entries, and the
-  other shaped ports of that slice then get no new commands until one of the
-  paused ports is raised or no longer shaped. A port that is not shaped is
-  never limited itself.
+  never more than 3, until its rate is raised or shaping of it is turned off.
+  You can therefore pause a port by shaping it to a rate of 0. Paused ports get
+  new commands only while fewer than 4 commands of over-rate ports wait in the
+  slice, but the commands sized before the slice saw them over rate, up to 3
+  for each port, can still take all 8 entries. The other shaped ports of that
+  slice then get no new commands until one of the paused ports is raised or no
+  longer shaped. A port that is not shaped is never limited itself.
+* A port that goes over rate while 4 or more commands of over-rate ports wait
+  in its slice has none waiting there. When its bucket refills, its next
+  command from that slice can wait for the visit of its set-aside queues.
 * A credit request can wait behind up to one visit for each set-aside queue of
   its slice, which is up to 512. This happens while shaped ports with
   set-aside queues keep coming back below their limits, for example
@@ -332,24 +338,19 @@ The limits have these costs, which you can see at the ports:
   requests have backed up into a slice, its set-aside queues stay set aside
   until requests flow again or a report or grant for the queue arrives.
 
-When ``SHAPE_ENABLE[p]`` is set, the local commands for *p* that have already
-reached the top, up to 12 from each slice, become exempt. They are picked
-whatever the bucket, and each is charged to it, so at each start of shaping a
-port can get up to 48 commands beyond its bucket. The bucket then carries that
-debt, and the port stays over rate until ``RATE[p]`` repays it. A port whose
-bucket is already negative, for example one that was shaped before at a rate of
-0, therefore sends these commands when it is shaped again and stops after them,
-and they hold their entries only until the merged arbiter picks them. Exempt
-commands count toward the limits until they are picked.
-
-Commands for *p* that reach the top after the register is set are not exempt.
-Those among them that the slice sized before it saw the port shaped, at most 8
-in each slice at one write whatever the number of ports that it starts, are
-not held to the limits either, but count toward them. They wait for the bucket. While they
-wait, a slice can exceed the limits by them and leave fewer than 4 entries to
-the ports that are not shaped, so the first check above holds only once they
-have been picked. A port that you shape at a rate of 0 while its bucket is
-spent keeps them until you raise its rate or stop shaping it.
+The top holds the commands of shaped ports in each slice's 12 entries to the
+same limits as the slices, so that what a slice sized before it saw a port
+shaped cannot fill them. The top sees a write of ``SHAPE_ENABLE`` at once. Of
+the commands for shaped ports in a slice's entries, those that are not exempt
+are at most 3 for one port and at most 8 in all. A command beyond either limit becomes
+exempt, the youngest first and one a cycle. An exempt command is picked whatever its
+port's bucket and is charged to it. When you shape a port that already has
+commands waiting, it can therefore get up to 12 commands from each slice
+beyond its bucket. The bucket then carries that debt, and the port stays over
+rate until ``RATE[p]`` repays it. While more than 8 commands of shaped ports
+wait in a slice's entries, the youngest of them is exempt whatever its port,
+so the charge can fall on another shaped port of that slice. Exempt commands
+count toward the limits of their slice until they are picked.
 
 
 Register ring
@@ -703,11 +704,10 @@ events that arrive within a few cycles of each other is free.
      - Applied. The queue gets no command until its port is below its limits
        and the queue has been visited or has had another report or grant.
    * - ``SHAPE_ENABLE`` write against traffic
-     - Takes effect in the slices 3 cycles after the register changes. Commands
-       for a newly shaped port that have reached the top are exempt from its
-       bucket. Up to 8 in each slice that were sized before the slices saw the
-       write are not exempt and not held to the limits (see `Arbitration and
-       shaping`_).
+     - Takes effect in the slices 3 cycles after the register changes and in
+       the top at once. Waiting commands of shaped ports beyond the limits
+       become exempt from their bucket, the youngest first and one a cycle
+       (see `Arbitration and shaping`_).
    * - ``deq_ready`` low
      - Offers wait inside the core. Once their buffers are full, queues stay
        eligible but are not dequeued. No command is lost.

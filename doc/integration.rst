@@ -19,10 +19,14 @@ chain on a fixed register, and space the top's M5 and M6 straps in the spine
 at 8.64 um. Both outlines are unchanged. In the RTL, limits on the offers of
 shaped ports in each slice, with parked queues revisited by request events
 (*Salon-VOQ specification*, section Shaping), have since replaced the hold of
-every shaped port and given the slice 20 more signal pins. The top now also
-exempts from the bucket the offers that it holds when shaping of their port
-starts, and clamps each bucket at its most negative value. These layouts have
-none of these changes, and no layout with them has been built.
+every shaped port and given the slice 20 more signal pins. A slice also blocks
+a port over rate while its over-rate ports have 4 offers outstanding, and each
+path's arbiter searches from the last selection of an urgent bank (section
+Selection and the fast path). The top holds
+the waiting offers of shaped ports in each local source queue to the same
+limits, exempting the excess from the bucket, and clamps each bucket at its
+most negative value. These layouts have none of these changes, and no layout
+with them has been built.
 
 Every figure below names the run that gave it. Two runs on the final layouts
 are named:

@@ -153,19 +153,23 @@ edges instead of the 15 or more that ``voq_reset_sync`` gives, and the host may 
 after it, both of which only widen what the model explores. ``reg_error`` is never set by the register
 block, so the model does not tell a refused access from a served one.
 
-The pipeline model has two banks instead of four, so it does not check the collector depth of 6 that the
-four-bank rate argument gives; with two banks no collector ever stores more than one offer. It has two
-request credits instead of ``REQ_CREDITS`` (4). It leaves out ring table accesses and fills, SEC-DED
-errors and the poisoned-entry path, disabled queues, the offer limits of shaped ports with the selections
-that S3 refuses for them, the parked mask and its revisit by request events, saturation, the grant and
-enqueue buffers and their aging, and the order in which S0 chooses its sources (any order is allowed,
-which covers the plan's). It therefore does not check that every parked queue is visited again once its
-port is released. The row spacing is modelled as a hold of S0 behind S1, not as the hold of a waiting
-source before S0 that the RTL has. Both keep two events on one row at least two cycles apart. The top
-takes every offer one cycle after it arrives, so the model does not check the length of the credit loop.
-Neither model has the top's merged arbiter or shaping buckets, so both leave out the exemption of the offers
-that a source queue holds when shaping of their port starts, and the lower clamp of the bucket. The
-testbench's reference model does not model shaping either.
+The pipeline model has two banks instead of four, so it does not check the offer collectors of four banks,
+whose 12 entries rest on the source-queue credits; with two banks no collector ever stores more than one
+offer. It has two request credits instead of ``REQ_CREDITS`` (4). It leaves out ring table accesses and
+fills, SEC-DED errors and the poisoned-entry path, disabled queues, the offer limits of shaped ports,
+including the one on the offers of ports over rate, with the selections that S3 refuses for them, the
+parked mask and its revisit by request events, saturation, the grant and enqueue buffers and their
+aging, and the order in which S0 chooses its sources (any order is allowed, which covers the plan's). It
+therefore does not check that every parked queue is visited again once its port is released. The row
+spacing is modelled as a hold of S0 behind S1, not as the hold of a waiting source before S0 that the RTL
+has. Both keep two events on one row at least two cycles apart. The top takes every offer one cycle after
+it arrives, so the model does not check the length of the credit loop. The model's arbiter may select any
+eligible queue that is not in flight, which covers the start that each path's arbiter keeps for each bank
+and every other search order, but nothing in the model checks that every queue is served in turn. Neither
+model has the merged arbiter or the shaping buckets, and the pipeline model's top holds no offer back, so
+both leave out the waiting-offer limits of the local source queues with the exemption of the excess from
+the bucket, and the lower clamp of the bucket. The testbench's reference model does not model shaping
+either.
 A run with grants and enqueues of up to 3 bytes and totals of 3 on queue 0 did not finish within five
 minutes, and with two request credits the run with 2 bytes of enqueues on queue 0 took 263 s, so
 ``make model`` gives queue 0 one byte of enqueues. That run still reaches a second request event for a

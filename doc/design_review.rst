@@ -131,10 +131,11 @@ follows in `Shaping hold, reset copies and ring confirm`_.
        single offer register keeps only one, so two debited offers are lost.
        Request events of several banks collide the same way.
      - high
-     - A collector FIFO per path with one write port per bank (6 entries, at
-       most *W* + 5 offers in *W* cycles), and a request collector of
-       ``REQ_CREDITS`` entries. Both bypass when empty, and the slice asserts
-       in simulation that neither overflows. Fixed as built.
+     - A collector FIFO per path with one write port per bank (12 entries, one
+       for each source-queue credit of the path, and at most *W* + 4 offers in
+       *W* cycles), and a request collector of ``REQ_CREDITS`` entries. Both
+       bypass when empty, and the slice asserts in simulation that neither
+       overflows. Fixed as built.
      - ``test=hazards`` (fast paths in banks 1 to 3 while selections of bank 0
        are in flight, two a cycle); ``test=random``; the collectors' assertions
        in every run
@@ -146,25 +147,25 @@ follows in `Shaping hold, reset copies and ring confirm`_.
      - high
      - Each slice counts its outstanding offers per port and commits no offer
        for a shaped port that has 3 outstanding, or 1 while it is over rate, or
-       while its shaped ports have 8 outstanding in all, so at most 8 offers
-       for shaped ports pass the limits and 4 entries stay for ports that are
-       not shaped (R3-1). Queues of a blocked port are parked and are revisited
-       by request events once a port is released (R3-2). This replaces the fix
-       first built, in which the top held every shaped port of a slice while an
-       offer for any of them waited there, and the end of any hold cleared the
-       whole parked mask. The limits left the offers committed before shaping
-       of their port takes effect. A port shaped again with a spent bucket at a
-       rate of 0 kept them, and in ``test=shaping_ports``, at the phases of 8
-       and 15 shaped ports, the open port of slice 2 fell to 0.0775 commands a
-       cycle with 11 of the 12 entries held. The offers that a source queue
-       holds when ``SHAPE_ENABLE`` rises are now exempt from the bucket and
-       charged to it, and the bucket is clamped at its most negative value.
-       With the exemption the open port keeps 0.2500
-       (``FIGURE shaping_open_port_per_cycle``, ``test=shaping_ports``). At
-       most 8 offers of a slice, committed before the slice sees the start and
-       not yet in the source queue, escape both the exemption and the limits,
-       and they count toward the limits. Fixed as built by the limits and the
-       exemption.
+       while its shaped ports have 8 outstanding in all, or while it is over
+       rate and its over-rate ports have 4 (R3-1). Queues of a blocked port are
+       parked and are revisited by request events once a port is released
+       (R3-2). This replaces the fix first built, in which the top held every
+       shaped port of a slice while an offer for any of them waited there, and
+       the end of any hold cleared the whole parked mask. The limits left the
+       offers committed before the slice saw their port shaped. A port shaped
+       again with a spent bucket at a rate of 0 kept them, and in
+       ``test=shaping_ports``, at the phases of 8 and 15 shaped ports, the open
+       port of slice 2 fell to 0.0775 commands a cycle with 11 of the 12
+       entries held. Each local source queue now holds its waiting offers of
+       shaped ports to the same limits, 3 for a port and 8 in all, and makes
+       the youngest beyond them exempt from the bucket, one a cycle. An exempt
+       pick is charged to the bucket, which is clamped at its most negative
+       value. At most 8 entries of a local source queue then wait for a
+       bucket, whatever was committed before shaping took effect, and the open
+       port keeps 0.2500 (``FIGURE shaping_open_port_per_cycle``,
+       ``test=shaping_ports``). Fixed as built by the limits and the
+       source-queue exemption.
      - ``test=shaping`` (port 3 of slice 1 shaped while the other ports of the
        slice keep their rate); ``test=shaping_ports`` (2, then 8, then 15
        ports of one slice at rate 0 in mid-traffic, shaped again with the
@@ -216,8 +217,10 @@ not shaped, the latency of the reset copies behind the synchroniser and the
 18-cycle register access of a node were recounted and hold as stated.
 R3-1, R3-2 and R3-5 are fixed by limits on the offers of shaped ports in each
 slice and by revisiting parked queues through request events, which replace
-the hold (*Salon-VOQ specification*, section Shaping). R3-3 and R3-4 are still
-open.
+the hold (*Salon-VOQ specification*, section Shaping). R3-6 was found later by
+the testbench and is fixed by a start per bank in the dequeue arbiters
+(*Salon-VOQ specification*, section Selection and the fast path). R3-3 and
+R3-4 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +246,9 @@ open.
      - Each slice counts its outstanding offers for every port, from the
        commit in S3 until the local credit comes back with its port
        (``lcredit_port``). A shaped port is blocked while it has 3 offers
-       counted, while the shaped ports have 8 in all, or while it is over
-       rate with 1 counted. S3 refuses a selection whose port is blocked and
+       counted, while the shaped ports have 8 in all, while it is over rate
+       with 1 counted, or while it is over rate and the over-rate ports have 4
+       counted in all. S3 refuses a selection whose port is blocked and
        commits at most one offer for a shaped port a cycle. The top sends
        ``port_shaped``, ``port_over_rate`` and ``lcredit_port`` instead of
        ``port_held``. A paused port normally keeps one entry of each slice and
@@ -260,7 +264,13 @@ open.
        table was not built. Its 2,048 flops would add about a third to the
        flops of a slice, and at the locked outline that takes the slice's
        starting utilization far above the specification's 53%. The
-       parked mask stays instead (R3-2). Fixed as built.
+       parked mask stays instead (R3-2). The over-rate total of 4 came later,
+       so that offers waiting on a spent bucket take at most half of the 8
+       entries. Without it, ports over rate held the free entries of every
+       slice while they waited for their buckets, and the worst of ports 1 to
+       15 got 0.896 of its rate against the run's floor of 0.92. With it the
+       worst gets 0.9920 (``FIGURE shaping_paused_port_others_of_rate``,
+       ``test=shaping``). Fixed as built.
      - ``test=shaping`` (every port shaped, port 0 paused at a rate of 0)
    * - R3-2
      - In slice 0, port 1 is shaped to 1 byte a cycle and has 400 backlogged
@@ -350,5 +360,26 @@ open.
        3 cycles over the 11-cycle credit loop. Parked queues are revisited by
        request events instead of local selections, so a queue of a blocked
        port takes at most one refused selection until its port is released.
-       The cause of the 0.2017 was not isolated further. Fixed as built.
+       The cause of the 0.2017 was not isolated further. The phase now
+       measures over 600 cycles from 200 cycles after the shaped ports fall
+       silent (no command for 64 cycles), as the later phases do. Its fixed
+       window from 200 cycles after the backlog counted the shaped ports' own
+       burst commands, which the slice must let through, against the open port
+       (0.2333 on the RTL as built). Fixed as built.
      - ``test=shaping_ports``, first phase
+   * - R3-6
+     - Found by ``test=shaping_ports`` after shaping was lifted, not by
+       reading. The local path of slice 2 got one source-queue credit every 4
+       cycles, so its banks became urgent in turn (2, 3, 1, 0) and the path was
+       held to the urgent bank. Its arbiter searched from the shared pointer,
+       each lap skipped the same queues of every bank, and the queues of ports
+       1, 4, 6, 7, 9, 12, 14 and 15 got no command for 300 cycles.
+     - high
+     - Each path keeps the last selection of each bank and, while a bank of
+       the path is urgent, searches from that of the lowest-numbered urgent
+       bank. A selection from the shared pointer moves every bank's start to
+       it, and one from a bank's start moves that start only. Every port
+       resumed, and the arbiter sweeps of ``test=latency`` still see ascending
+       order. The starts take 72 flops in a slice. Fixed as built.
+     - ``test=shaping_ports`` (every port served once shaping is lifted);
+       ``test=latency``

@@ -388,11 +388,11 @@ third rule keeps a port that is over rate, for example one shaped to a rate of
 allows. Offers committed before the over-rate flag reached the slice can add to
 it, up to the limit of 3.
 
-The fourth rule lets the offers that wait on a spent bucket take at most half
-of the 8 entries of the shaped ports, so that the other half goes to ports
-whose offers can be picked at once. A bucket serves its port in all four
-slices, and without the rule the ports that were over rate held the free
-entries of every slice while they waited for their buckets. In
+The fourth rule gives a port over rate no new offer once the offers that wait
+on spent buckets take half of the 8 entries of the shaped ports, so that the
+other half goes to ports whose offers can be picked at once. A bucket serves
+its port in all four slices, and without the rule the ports that were over rate
+held the free entries of every slice while they waited for their buckets. In
 ``test=shaping``, with every port shaped, port 0 paused at a rate of 0 with 3
 offers waiting in each slice and ports 1 to 15 at the reset rate, the worst of
 ports 1 to 15 got 0.896 of its rate on the RTL before the rule, against the
@@ -440,22 +440,23 @@ credits, so the local arbiter never walks parked queues.
 Waiting-offer limits in the source queue
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The slice counts an offer against the limits only once it sees the offer's port
-shaped. Offers that it committed for a port before then passed no limit, and
-once the port is shaped they wait for its bucket like any other. A port whose
-bucket is already spent, for example one shaped earlier at a rate of 0, would
-keep them for as long as it stays shaped, and they can take all 12 entries of
-a slice's local source queue. Each local source queue therefore holds the
-offers that wait for a bucket to the slice's limits itself.
+The slice applies the limits to a port only once it sees the port shaped.
+Offers that it committed for the port before then passed no limit, and once the
+port is shaped they wait for its bucket like any other. A port whose bucket is
+already spent, for example one shaped earlier at a rate of 0, would keep them
+for as long as it stays shaped, and they can take all 12 entries of a slice's
+local source queue. Each local source queue therefore holds the offers that
+wait for a bucket to the slice's limits itself.
 
-A local source queue takes ``SHAPE_ENABLE`` straight from the top register,
-so it sees a write 3 cycles before the slices do. An entry is waiting when it holds an offer that is not exempt and whose
-port is shaped. Each cycle the source queue counts its waiting entries, in all
-and for each port. A waiting entry is over the limits when its port has more
-than ``SHAPED_PORT_OFFERS`` (3) waiting entries, or when more than
-``SHAPED_OFFERS`` (8) entries are waiting in all. The youngest entry that is
-over, in the source queue's age order, is made exempt at the next edge, one
-entry a cycle. Its exempt flag is cleared when the entry is written again.
+A local source queue takes ``SHAPE_ENABLE`` straight from the top register, so
+it sees a write 3 cycles before the slices do. An entry is waiting when it
+holds an offer that is not exempt and whose port is shaped. Each cycle the
+source queue counts its waiting entries, in all and for each port. A waiting
+entry is over the limits when its port has more than ``SHAPED_PORT_OFFERS`` (3)
+waiting entries, or when more than ``SHAPED_OFFERS`` (8) entries are waiting in
+all. The youngest entry that is over, in the source queue's age order, is made
+exempt at the next edge, one entry a cycle. Its exempt flag is cleared when the
+entry is written again.
 
 An exempt offer is eligible at the merged arbiter whatever its port's bucket,
 since a local candidate is taken when it is exempt or its port is not over

@@ -252,61 +252,105 @@ while an offer waits. Within a path it serves the slices round robin.
 A local port *p* is shaped while ``SHAPE_ENABLE[p]`` is set. Its token bucket
 (in 1/16 byte) is refilled every cycle by ``RATE[p]`` up to ``BURST[p]``, and
 charged by the command's bytes one cycle after the pick, only while the port is
-shaped. The bucket of a port that is not shaped refills to ``BURST[p]`` and
-stays there. Port *p* is over rate while it is shaped and its bucket, less a
-charge not yet applied, is negative. A local command for a port that is over
-rate is not picked, but waits. Fabric commands are never held by shaping.
-Because a command is picked only while its bucket covers the charges before it,
-a shaped port gets in any window of *T* cycles at most::
+shaped. The bucket of a port that is not shaped is never charged and refills by
+``RATE[p]`` up to ``BURST[p]``. No bucket falls below the lowest value of
+``BUCKET[p]`` (see `Top registers (hop 0)`_). Port *p* is over rate while it is
+shaped and its bucket, less a charge not yet applied, is negative. A local
+command for a port that is over rate is not picked, but waits, unless it is
+exempt (see below). Fabric commands are never held by shaping. Because a
+command that is not exempt is picked only while its bucket covers the charges
+before it, a shaped port gets in any window of *T* cycles at most::
 
     bucket at the start of the window + T x RATE[p] / 16 + one quantum
+        + bytes of its exempt commands picked in the window
 
 bytes.
 
 Each slice has 12 source entries for its local commands, and a command holds
-one from its selection in the slice until it is picked. Commands for the
-shaped ports of one slice hold at most 9 of these entries at any time,
-whatever the rates and however many ports are shaped, so at least 3 stay free
-for the ports that are not shaped. To keep to this bound, a slice starts no
-new command for any of its shaped ports while a command for one of them waits
-to be picked. An entry serves at most one pick in 11 cycles. From this you can
-check that:
+one from its selection in the slice until it is picked. An entry serves about
+one pick in 11 cycles, the length of this credit loop. Each slice limits the
+commands for shaped ports that it has sized and that are not yet picked,
+whatever the rates and however many ports are shaped:
+
+* at most 3 for any one shaped port;
+* at most 8 for all its shaped ports together;
+* while a shaped port is over rate, no new command for it while one of its
+  commands waits, or while the commands of the slice's shaped ports that are
+  over rate number 4 or more. Commands sized before the slice sees the port
+  over rate, 3 to 4 cycles after the pick that spent the bucket, can add to
+  these, up to the first two limits.
+
+A write of ``SHAPE_ENABLE`` takes effect in the slices 3 cycles after the
+register changes. Commands that a slice sized for a port before then are not
+held to the limits by the slice, but the top holds the commands in each
+slice's 12 entries to the same limits (see below). Once the top has had a
+cycle for each command beyond them, at most 8 of the 12 entries hold commands
+that wait for a bucket. From this you can check that:
 
 * the ports of a slice that are not shaped keep their share of the merged
   arbiter while any number of the slice's ports are shaped to a rate of 0,
-  provided that share is at most one pick in 4 cycles (for example, when all
-  four slices have local commands waiting) and the buckets of those ports
-  have run out;
-* a shaped port never exceeds the rate bound above, and its commands come in
-  bursts when other shaped ports of its slice are busy.
+  provided that share is at most one pick in 3 cycles (a slice gets one pick in
+  4 cycles when all four slices have local commands waiting) and the buckets of
+  the shaped ports have run out;
+* a shaped port never exceeds the rate bound above.
 
-The first of these does not hold in every case: with the other 15 ports of
-a slice shaped to rate 0 with a burst of one quantum before their traffic
-starts, the open port of that slice got 0.2017 commands a cycle against 0.25
-(the first phase of ``test=shaping_ports``, an open finding of the design
-review, R3-5). A
-larger share is cut to 3 picks in 11 cycles while 9 commands for shaped
-ports wait. A queue of a held port that becomes eligible is still selected
-once, and then set aside until a hold ends somewhere in its slice. That
-selection takes an entry for 4 or 5 cycles. Each time a hold ends, every queue
-set aside in that slice is selected once more. With many eligible queues of
-ports at a rate of 0, these selections can take most of the slice's local
-selections for several hundred cycles, so the ports that are not shaped lose
-part of their share while a shaped port of that slice with a rate above 0
-keeps starting and ending holds. No hold of a slice ends while a command for
-a port at a rate of 0 waits in it.
+A share larger than one pick in 3 cycles is cut to 4 picks in 11 cycles while 8
+commands for shaped ports wait in the slice.
 
-A port shaped to a rate of 0 keeps its waiting command until shaping of that
-port is turned off or its rate is raised. Until then the other shaped ports of
-its slice get no new commands. A port has queues in every slice, so once its
-bucket is spent a command of it can wait in each slice, and every shaped port
-of the core then gets no new commands. Where other ports are shaped, do not
-pause a port by shaping it to a rate of 0. This is an open finding of the
-design review (R3-1). After a port becomes shaped, the bound of 9
-holds from the first cycle in which no command for a shaped port of the slice
-waits. Commands that already wait when a port becomes shaped are picked while
-its bucket lasts, so set ``BURST[p]`` to at least 12 quanta before you shape a
-port in mid-traffic.
+While a shaped port is at one of its limits, its slice sets its queues aside.
+A set-aside queue gets no command, whatever its credit and bytes, until its
+port is below its limits again and the slice has visited the queue. Each time
+a port with set-aside queues comes back below its limits, the slice visits
+every set-aside queue once, through the request events that also send the
+credit requests, and sends a credit request for a queue only if its request
+state has changed. A report or a grant for a set-aside queue whose port is
+below its limits releases it at once. A slice can still select a queue of a
+shaped port in the few cycles before it is set aside. It then drops the
+selection before sizing it, and the queue is set aside. Such a selection holds
+an entry for up to 5 cycles.
+
+The limits have these costs, which you can see at the ports:
+
+* A shaped port that is not over rate gets at most about 3 picks in 11 cycles
+  from each slice, which is about 1.09 commands a cycle when its queues are
+  spread over all four slices but about 0.27 when they all sit in one slice.
+  The shaped ports of one slice together get at most about 8 picks in 11
+  cycles.
+* A port shaped to a rate of 0 normally keeps one entry of each slice, and
+  never more than 3, until its rate is raised or shaping of it is turned off.
+  You can therefore pause a port by shaping it to a rate of 0. Paused ports get
+  new commands only while fewer than 4 commands of over-rate ports wait in the
+  slice, but the commands sized before the slice saw them over rate, up to 3
+  for each port, can still take all 8 entries. The other shaped ports of that
+  slice then get no new commands until one of the paused ports is raised or no
+  longer shaped. A port that is not shaped is never limited itself.
+* A port that goes over rate while 4 or more commands of over-rate ports wait
+  in its slice has none waiting there. When its bucket refills, its next
+  command from that slice can wait for the visit of its set-aside queues.
+* A credit request can wait behind up to one visit for each set-aside queue of
+  its slice, which is up to 512. This happens while shaped ports with
+  set-aside queues keep coming back below their limits, for example
+  rate-limited ports with many backlogged queues.
+* A rate-limited port resumes a few to a few hundred cycles after its bucket
+  refills, depending on how many queues of its slice are set aside, because
+  its set-aside queues wait for their visit.
+* Visits need the credit requests to flow. While ``creq_ready`` is low and the
+  requests have backed up into a slice, its set-aside queues stay set aside
+  until requests flow again or a report or grant for the queue arrives.
+
+The top holds the commands of shaped ports in each slice's 12 entries to the
+same limits as the slices, so that what a slice sized before it saw a port
+shaped cannot fill them. The top sees a write of ``SHAPE_ENABLE`` at once. Of
+the commands for shaped ports in a slice's entries, those that are not exempt
+are at most 3 for one port and at most 8 in all. A command beyond either limit becomes
+exempt, the youngest first and one a cycle. An exempt command is picked whatever its
+port's bucket and is charged to it. When you shape a port that already has
+commands waiting, it can therefore get up to 12 commands from each slice
+beyond its bucket. The bucket then carries that debt, and the port stays over
+rate until ``RATE[p]`` repays it. While more than 8 commands of shaped ports
+wait in a slice's entries, the youngest of them is exempt whatever its port,
+so the charge can fall on another shaped port of that slice. Exempt commands
+count toward the limits of their slice until they are picked.
 
 
 Register ring
@@ -448,12 +492,15 @@ Address           Name          Access             Reset       Fields
 ================  ============  =================  ==========  =============================================================
 
 A write to ``ARB_WEIGHT`` in which either weight is 0 is refused as a whole and
-sets ``STATUS[9]``. A bucket is reset to its burst size (the reset value
-shown is that of the reset ``BURST``), and ``BURST`` values above ``0x7FFFFF``
-act as ``0x7FFFFF``, the largest bucket. ``BUCKET[p]`` reads the bucket in bits
-``[27:0]`` with the upper bits 0. The bucket of a port that is not shaped is
-never charged and reads its burst. ``DEQ_COUNT`` and ``CREQ_COUNT`` count a
-transfer 2 cycles after it is taken at the port.
+sets ``STATUS[9]``. A bucket is reset to its burst size (the reset value shown
+is that of the reset ``BURST``), and ``BURST`` values above ``0x7FFFFF`` act as
+``0x7FFFFF``, the largest bucket. ``BUCKET[p]`` reads the bucket in bits
+``[27:0]`` with the upper bits 0. Its lowest value is ``0x8000000`` (-8,388,608
+bytes). The bucket stops there and a charge beyond it is lost, so the exempt
+commands of repeated starts of shaping at a rate of 0 never wrap it. The bucket
+of a port that is not shaped reads its burst, unless shaping left it negative
+and ``RATE[p]`` has not yet refilled it. ``DEQ_COUNT`` and ``CREQ_COUNT`` count
+a transfer 2 cycles after it is taken at the port.
 
 
 Slice registers (hops 1 to 4)
@@ -646,7 +693,21 @@ events that arrive within a few cycles of each other is free.
        order. If that state equals ``req_state``, nothing is sent.
    * - ``creq_ready`` low for a long time
      - Requests merge per queue and none is lost. Dequeues continue at the full
-       rate.
+       rate, except that queues set aside for a shaped port wait until
+       requests flow again or a report or grant for them arrives (see
+       `Arbitration and shaping`_).
+   * - Credit request against the visits of set-aside queues
+     - Both are request events of the slice, taken round robin over its
+       queues. The request can wait behind up to one visit for each set-aside
+       queue of its slice, is never lost and carries the latest state.
+   * - Report or grant for a queue of a shaped port at one of its limits
+     - Applied. The queue gets no command until its port is below its limits
+       and the queue has been visited or has had another report or grant.
+   * - ``SHAPE_ENABLE`` write against traffic
+     - Takes effect in the slices 3 cycles after the register changes and in
+       the top at once. Waiting commands of shaped ports beyond the limits
+       become exempt from their bucket, the youngest first and one a cycle
+       (see `Arbitration and shaping`_).
    * - ``deq_ready`` low
      - Offers wait inside the core. Once their buffers are full, queues stay
        eligible but are not dequeued. No command is lost.

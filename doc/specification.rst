@@ -54,7 +54,10 @@ Unit                        Work
 event buffers               enqueue buffer, fabric and local grant buffers (8 entries)
 eligibility bitmaps         512-bit fabric and local bitmaps, in flops
 in-flight and parked masks  512 bits each, in flops
-``voq_rr_arbiter``          one per path, one selection a cycle
+offer limits                a 4-bit count of outstanding offers, a blocked bit and a
+                            parked flag per local port
+``voq_rr_arbiter``          one per path, one selection a cycle, with a start kept
+                            for each bank
 offer collectors            one ``voq_merge_fifo`` per path, output is the offer port
 ``voq_request_gen``         pending-request bitmap and request events
 request collector           ``voq_merge_fifo`` into the request port
@@ -151,40 +154,68 @@ Selection and the fast path
 ---------------------------
 
 Each path's arbiter selects at most one queue a cycle from
-``eligible & ~in_flight`` (and ``~parked`` on the local path). It selects only
-while the path holds a source-queue credit and while the queue's bank takes the
-selection in that cycle's S0. Selection sets the queue's in-flight bit and takes
-a credit. S3 writes the new eligibility and clears the in-flight bit, so the
-arbiter never selects a queue on stale eligibility.
+``eligible & ~in_flight`` (and ``~parked`` on the local path, see `Shaping`_).
+It selects only while the path holds a source-queue credit and while the
+queue's bank takes the selection in that cycle's S0. Selection sets the queue's
+in-flight bit and takes a credit. S3 writes the new eligibility and clears the
+in-flight bit, so the arbiter never selects a queue on stale eligibility.
+
+Each arbiter is a round robin over the 512 queues that searches upward from
+its last selection, its shared pointer. A bank is urgent for a path while the
+path's dequeue wait counter of that bank is full and the path holds a
+source-queue credit (``dequeue_urgent``, item 2 of the S0 order in
+`Table pipeline`_), and while an urgent bank is open to it, a path selects
+only in its urgent banks. Each path also keeps, for each bank, the index of
+its last selection in that bank (``bank_last``). While any bank of the path is
+urgent, its arbiter searches from the last selection of the lowest-numbered
+urgent bank instead of from the shared pointer. A selection made from the
+shared pointer moves every bank's start to it, so the order stays ascending
+where no queue was skipped, and one made from a bank's start moves that bank's
+start only. The start leaves out whether the bank is open, which is known late
+in the cycle, so it can name a bank that is held in that cycle.
+
+The start per bank is needed because a path that is short of source-queue
+credits has its banks become urgent in turn, and is held to the urgent bank of
+the moment. From the shared pointer each lap then skipped the same queues of
+every bank. In ``test=shaping_ports``, after shaping was lifted, the local path
+of slice 2 got one credit every 4 cycles, its urgent bank went 2, 3, 1, 0 in
+turn, and the queues of ports 1, 4, 6, 7, 9, 12, 14 and 15 got no command for
+300 cycles. With a start per bank every port resumed, and the arbiter sweeps
+of ``test=latency`` still see ascending order. The starts take 72 flops in a
+slice (2 paths x 4 banks x 9 bits).
 
 The fast path is decided in S2 of a grant or an enqueue report. The event
 qualifies when it leaves its queue eligible, the queue is not in flight (S0
 holds no dequeue selection of the same row) and the queue's path holds a
-source-queue credit. Per path, only the lowest-numbered bank with a candidate
-can take it, and only when that path's arbiter commits no selection in the same
-cycle. The queue is then taken at once, with the in-flight bit and a credit as
-for any selection, and S3 debits it in the same pass. A path therefore makes at
-most one selection a cycle, and the fast path and the arbiter never take the
-same queue. A candidate that is not taken stays eligible and waits for its
-arbiter. The grant-to-dequeue latency rests on the fast path.
+source-queue credit. A local queue whose port is blocked does not qualify. Per
+path, only the lowest-numbered bank with a candidate can take it, and only when
+that path's arbiter commits no selection in the same cycle. The queue is then
+taken at once, with the in-flight bit and a credit as for any selection, and S3
+debits it in the same pass. A path therefore makes at most one selection a
+cycle, and the fast path and the arbiter never take the same queue. A candidate
+that is not taken stays eligible and waits for its arbiter. The
+grant-to-dequeue latency rests on the fast path.
 
 Offers and source-queue credits
 -------------------------------
 
 S3 turns each dequeue into an offer (index, bytes, port, path) for the top. An
 offer is committed, so it is already debited and is never withdrawn. A selection
-that ends without an offer (a disabled queue, an uncorrectable entry, or a held
-port) returns its credit in S3.
+that ends without an offer (a disabled queue, an uncorrectable entry, or a
+selection for a shaped port that S3 refuses) returns its credit in S3. Every
+local credit that the top returns carries the port of the offer whose pick
+freed the entry (``lcredit_port``), and fabric credits carry no port.
 
 Several banks can finish an offer in one cycle, because a selection reaches S3
 after 1 cycle (fast path), 4 cycles, or 5 cycles (held one cycle for row spacing).
 At most one selection a cycle is made per path, so at most 3 offers of one path
-reach S3 together, and at most *W* + 5 in any *W* cycles. Each path therefore
-has an offer collector, a ``voq_merge_fifo`` with one write port per bank,
-written in bank order, read once a cycle, with a registered output that is the
-slice's offer port and a bypass when empty, so that it adds no latency. Its 6
-entries never overflow, because the top never refuses an offer (the source-queue
-credit was taken at selection).
+reach S3 together, and at most *W* + 4 in any *W* cycles, since those come from
+the selections of *W* + 4 cycles. Each path therefore has an offer collector, a
+``voq_merge_fifo`` with one write port per bank, written in bank order, read
+once a cycle, with a registered output that is the slice's offer port and a
+bypass when empty, so that it adds no latency. It has ``SOURCE_DEPTH`` (12)
+entries and never overflows, because every offer in it holds one of its path's
+12 source-queue credits, taken at selection.
 
 Credit requests
 ---------------
@@ -196,7 +227,8 @@ request credit toward the top, and issues a request event into the queue's bank
 at the lowest priority. The request event reads the entry, sends (queue, state)
 if the state still differs, writes ``req_state`` and clears the bit. Requests for
 one queue therefore merge, none is lost, and the state sent is the latest. A
-disabled queue sends none.
+disabled queue sends none. The same bitmap also carries the revisits of parked
+queues (see `Parked queues`_).
 
 Request events of several banks can also finish in one cycle. Each takes a
 request credit when it is issued, so the request collector needs exactly
@@ -253,9 +285,11 @@ west input            grant input registers, enqueue skid queue of 4 entries wit
                       check
 spine stations        one register stage at each slice pair, in each direction
 source queues         8 buffers of 12 committed offers (4 slices x 2 paths), credits
-                      back to the slices
+                      back to the slices, local credits with their port, waiting
+                      offers of the local ones held to the shaped-offer limits
 merged arbiter        picks one of the 8 sources a cycle
-shaping buckets       one token bucket per local port (16), ``port_held`` per slice
+shaping buckets       one token bucket per local port (16), ``port_shaped`` and
+                      ``port_over_rate`` to the slices
 output queues         dequeue command queue and credit request queue, 4 entries each
                       including the output register
 request merge         round robin over the four slices into the request queue
@@ -271,16 +305,17 @@ reports still in flight.
 Merged arbiter
 --------------
 
-From each source queue the arbiter takes the oldest offer whose port is not
-over rate. Fabric offers are never held. It then picks one of the eight
+From each local source queue the arbiter takes the oldest offer whose port is
+not over rate or which is exempt (see `Waiting-offer limits in the source
+queue`_). Fabric offers are never held. It then picks one of the eight
 candidates by a weighted round robin of local against fabric, and round robin
 over the slices within a path. The paths take turns, a local turn of up to the
 local weight in picks and a fabric turn of up to the fabric weight (both in
-``ARB_WEIGHT``), and local has the first turn after a reset. When the path whose
-turn it is has nothing to offer, it gives its turn to the other path, and that
-pick counts as the first of the other path's turn. The end of a turn is decided
-from registers alone, to keep the pick to one cycle. It picks only when the
-dequeue output queue has room, and each pick frees a source-queue entry and
+``ARB_WEIGHT``), and local has the first turn after a reset. When the path
+whose turn it is has nothing to offer, it gives its turn to the other path, and
+that pick counts as the first of the other path's turn. The end of a turn is
+decided from registers alone, to keep the pick to one cycle. It picks only when
+the dequeue output queue has room, and each pick frees a source-queue entry and
 sends a credit back to its slice.
 
 Shaping
@@ -289,94 +324,233 @@ Shaping
 Each local port has a token bucket in units of 1/16 byte, refilled each cycle
 by its rate up to its burst. A bucket is charged by the command's bytes one
 cycle after the pick, and only while its port is shaped, so the bucket of a
-port that is not shaped stays at its burst. A port is over rate while it is
-shaped and its bucket is negative, and also in the cycle after a pick for it
-when that charge exceeds the bucket, because the charge has not yet reached
-the bucket.
+port that is not shaped is never charged and only refills. A port is over rate
+while it is shaped and its bucket is negative, and also in the cycle after a
+pick for it when that charge exceeds the bucket, because the charge has not
+yet reached the bucket.
 
-Shaping is applied at the merged arbiter, not in the slices, so that a shaped
-port never costs a slice its source-queue credits or wastes its bank slots. To
-keep offers for a held port from filling a source queue, the top sends each
-slice a 16-bit ``port_held``, from a register. Bit *p* of slice *k* is set in
-two cases:
+The bucket is a signed 28-bit value with 4 fraction bits. Its next value is
+clamped to the burst from above and to ``BUCKET_MIN`` from below, the most
+negative value of that range (0x8000000, or -8,388,608 bytes). The lower clamp
+is needed because exempt offers (see `Waiting-offer limits in the source
+queue`_) are charged at any bucket level, and those of repeated starts of a
+port at a rate of 0 would otherwise wrap its bucket to a large positive value.
+Debt below ``BUCKET_MIN`` is lost.
 
-* port *p* is over rate;
-* port *p* is shaped, and an offer for any shaped port waits in slice *k*'s
-  local source queue or is at its input in that cycle.
+The rate is applied at the merged arbiter, not in the slices. The offers of a
+port that is over rate wait in the source queue, and an offer for a port shaped
+to a rate of 0 leaves it only while the bucket lasts or when it is exempt. To
+keep such offers from filling a source queue, each slice limits the offers that
+its shaped ports may have outstanding, and each local source queue holds the
+offers that wait there to the same limits. The top sends every slice these
+inputs for it:
 
-A port that is not shaped is never held. In S3 a local selection whose port is
-held ends without debit and without offer, returns its credit, and sets the
-queue's bit in the 512-bit parked mask. Parked queues are left out of the local
-arbiter, and the whole parked mask clears whenever any bit of ``port_held``
-falls.
+=====================  ====  ==============================================================
+Input                  Bits  Meaning
+=====================  ====  ==============================================================
+``port_shaped``        16    copy of ``SHAPE_ENABLE``
+``port_over_rate``     16    over-rate flags of the merged arbiter
+``lcredit_port``       4     port of the offer whose pick freed the entry, with each
+                             local source-queue credit (``lcredit``)
+=====================  ====  ==============================================================
+
+``port_shaped`` and ``port_over_rate`` come from registers in the top and pass
+through the inbound spine station and the slice's pin register. A write of
+``SHAPE_ENABLE`` takes effect in the slice 3 cycles after the register
+changes, and an over-rate flag reaches the slice 3 to 4 cycles after the pick
+that spent the bucket.
+
+Offer counts and blocked ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each slice counts, for each of the 16 local ports, the offers that it has
+outstanding. An offer is counted from its commit in S3 until its source-queue
+credit comes back with its port on ``lcredit_port``, so a count runs from 0 to
+12. Every port is counted, shaped or not, so that a port that becomes shaped
+carries its real count. The shaped total is the sum of the counts of the
+shaped ports, and the waiting total is the sum of the counts of the shaped
+ports that are over rate. The next counts, and both totals formed from them,
+are one bit wider than the counts, so that the commits and the credit of one
+cycle cannot wrap them. The credits bound each of them to 12, which the
+assertions ``offers_in_range`` and ``shaped_in_range`` check in simulation. A
+shaped port is blocked while any of these holds:
+
+#. its own count is at least ``SHAPED_PORT_OFFERS`` (3);
+#. the shaped total is at least ``SHAPED_OFFERS`` (8);
+#. it is over rate and its count is at least 1;
+#. it is over rate and the waiting total is at least
+   ``SHAPED_WAITING_OFFERS`` (4).
+
+A port that is not shaped is never blocked. The blocked vector is a register
+computed from the next cycle's counts, so it is exact in every cycle. The
+third rule keeps a port that is over rate, for example one shaped to a rate of
+0, to one waiting offer, which the merged arbiter picks as soon as the bucket
+allows. Offers committed before the over-rate flag reached the slice can add to
+it, up to the limit of 3.
+
+The fourth rule gives a port over rate no new offer once the offers that wait
+on spent buckets take half of the 8 entries of the shaped ports, so that the
+other half goes to ports whose offers can be picked at once. A bucket serves
+its port in all four slices, and without the rule the ports that were over rate
+held the free entries of every slice while they waited for their buckets. In
+``test=shaping``, with every port shaped, port 0 paused at a rate of 0 with 3
+offers waiting in each slice and ports 1 to 15 at the reset rate, the worst of
+ports 1 to 15 got 0.896 of its rate on the RTL before the rule, against the
+run's floor of 0.92, and gets 0.9920 with it
+(``FIGURE shaping_paused_port_others_of_rate``).
+
+A selection reaches S3 up to 5 cycles after it is made, and its port can become
+blocked meanwhile, so S3 makes the exact check. A local selection for a shaped
+port commits an offer only if its port is not blocked and no lower-numbered
+bank commits an offer for a shaped port in the same cycle. Otherwise it ends
+without debit and without offer and returns its source-queue credit. At most
+one offer for a shaped port is therefore committed per slice and cycle, and the
+counts never pass a limit by two commits in one cycle. Selections for ports
+that are not shaped are never refused.
+
+Parked queues
+^^^^^^^^^^^^^
+
+The 512-bit parked mask keeps the queues of blocked ports out of the local
+arbiter. Every event that reaches S3 writes the queue's bit, as it writes the
+eligibility bitmaps. The bit is set when the entry is on the local path and its
+port is shaped and blocked, and cleared otherwise. A refused selection
+therefore parks its queue, a grant or an enqueue report for a queue of a
+blocked port parks it, and any event for a parked queue whose port is free
+releases it. Nothing clears the whole mask.
+
+Parked queues are released by a revisit. The slice keeps a flag for each port,
+set when one of the port's queues is parked. The release is taken from
+registers alone, to keep the offer counts out of its path. The slice keeps a
+copy of the blocked vector from the cycle before, and a port counts as released
+in the first cycle in which its blocked bit is clear and its copy is set. When
+a port whose flag is set is released, the slice sets the revisit register,
+which in the next cycle sets the bit of every parked queue, whatever its port,
+in the pending-request bitmap, so that each parked queue gets a request event
+(see `Credit requests`_). In the cycle of a release the flags are replaced by
+that cycle's parks, and in every other cycle they collect the parks. A queue
+parked in the last cycle in which its port was blocked has flagged the port by
+the time the release is seen, so every parked queue is visited at least once
+after its port is released. The request event's S3 parks the queue again, which
+flags its port again, or releases it, and it sends a credit request only if the
+request state differs, as any request event does. The revisit uses
+request-event slots and request credits, never local selections or source-queue
+credits, so the local arbiter never walks parked queues.
+
+Waiting-offer limits in the source queue
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The slice applies the limits to a port only once it sees the port shaped.
+Offers that it committed for the port before then passed no limit, and once the
+port is shaped they wait for its bucket like any other. A port whose bucket is
+already spent, for example one shaped earlier at a rate of 0, would keep them
+for as long as it stays shaped, and they can take all 12 entries of a slice's
+local source queue. Each local source queue therefore holds the offers that
+wait for a bucket to the slice's limits itself.
+
+A local source queue takes ``SHAPE_ENABLE`` straight from the top register, so
+it sees a write 3 cycles before the slices do. An entry is waiting when it
+holds an offer that is not exempt and whose port is shaped. Each cycle the
+source queue counts its waiting entries, in all and for each port. A waiting
+entry is over the limits when its port has more than ``SHAPED_PORT_OFFERS`` (3)
+waiting entries, or when more than ``SHAPED_OFFERS`` (8) entries are waiting in
+all. The youngest entry that is over, in the source queue's age order, is made
+exempt at the next edge, one entry a cycle. Its exempt flag is cleared when the
+entry is written again.
+
+An exempt offer is eligible at the merged arbiter whatever its port's bucket,
+since a local candidate is taken when it is exempt or its port is not over
+rate, and its pick charges the bucket as usual. The youngest is taken because
+the excess comes from the offers of ports whose shaping has just started,
+which the slice committed while it did not yet count them against the limits.
+While more than 8 entries wait, every waiting entry is over, so the youngest
+can also belong to another shaped port of the slice, whose bucket then takes
+the charge. The slice counts exempt offers as it counts every offer, so they
+count toward its limits until they are picked.
+
+``test=shaping_ports`` shaped 8 and then 15 ports of slice 2 at a rate of 0
+again after an earlier phase had spent their buckets. Before the source queues
+held their waiting offers to the limits, the open port of slice 2 got 0.0775
+commands a cycle, with 11 of the 12 entries held. With the limits in the source
+queue it gets 0.2500 (``FIGURE shaping_open_port_per_cycle``).
 
 Bound on waiting shaped offers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The second case is needed because an offer for a port shaped to a rate of 0
-never leaves the source queue, and offers that are on their way when a hold is
-raised still arrive. Cycles below are counted from the cycle in which an offer
-for a shaped port reaches the source-queue input while no such offer waits:
+Two bounds hold together. The slice's limits let at most 8 offers for its
+shaped ports be outstanding, and at most 3 for any one shaped port, whatever
+the rates and however many ports are shaped, apart from the offers that it
+committed before it saw their port shaped. Because S3 checks the counts of its
+own cycle, no offer passes the check on stale counts, and this bound needs no
+argument about latency.
 
-=====  ===============================================================
-Cycle  Action
-=====  ===============================================================
-0      offer at the source-queue input, ``port_held`` register written
-1      inbound spine station written
-2      slice input register written
-3      S3 holds every shaped port of the slice
-=====  ===============================================================
+Each local source queue holds at most 8 waiting offers for shaped ports, and at
+most 3 for any one port, whatever the slice committed before shaping took
+effect. The source queue enforces this itself. An excess offer stays waiting
+until it is exempt, which takes one cycle for each offer over the limits.
+Exempt offers never wait for a bucket.
 
-Offers that leave S3 in cycle 2 or earlier still arrive. An offer that leaves
-S3 in cycle *u* reaches the source-queue input in cycle *u* + 2 at the
-earliest (collector output register, outbound station), or later when it
-waits in the collector, which passes one offer a cycle. A selection reaches S3
-1, 4 or 5 cycles after it is made, and a path makes at most one selection a
-cycle, so at most 7 - *v* offers leave S3 in cycles *v* to 2.
+At most 8 of the 12 entries of a local source queue therefore hold offers that
+wait for a bucket, and the other 4 or more hold offers that can be picked at
+once or are free. Each credit comes back as a new offer that can be picked 11
+cycles after its pick (see `Latency and loop budgets`_). If the merged arbiter
+serves the slice's local path once every 3 cycles, a credit is picked again
+after 12 cycles, and 4 credits cover every turn. A slice gets one pick in 4
+cycles when all four slices have local offers waiting and the fabric path has
+none, and one in 8 with equal weights and all eight sources busy. Ports that
+are not shaped therefore keep their full share of the merged arbiter when that
+share is at most one pick in 3 cycles. A larger share is cut to 4 picks in 11
+cycles while 8 offers for shaped ports are outstanding.
 
-Let *v* be the first cycle of the collector's last busy spell that includes
-cycle -3, or *v* = -2 if the collector was idle in cycle -3. Every offer that
-left S3 before *v* had arrived by cycle -1. The collector passed on one offer
-in each cycle from *v* to -3, which is -2 - *v* offers, and these too had
-arrived by cycle -1. At most (7 - *v*) - (-2 - *v*) = 9 offers therefore
-arrive from cycle 0 on, counting all that arrive before the queue next holds
-no shaped offer, because the hold stays set until then. At most 9 offers for
-shaped ports wait in a slice's local source queue at any time, however many
-of its ports are shaped and whatever their rates.
+A selection for a shaped port holds a credit before S3 counts it, and one that
+S3 refuses holds it for 1 to 5 cycles without an offer. Refused selections
+come from queues of a blocked port that are not yet parked, each selected at
+most once until it is released again, and from two shaped selections that
+reach S3 together. While they last they can hold credits that the bound leaves
+to the ports that are not shaped. Exempt offers also hold their entries until
+the merged arbiter reaches them.
 
-The other 3 of the 12 entries stay free for ports that are not shaped. Each
-credit comes back as a new offer that can be picked 11 cycles after its pick
-(see `Latency and loop budgets`_). If the merged arbiter serves the slice's
-local path once every 4 cycles, as it does when all four slices have local
-offers waiting and the fabric path has none, a credit is picked again after
-12 cycles, and 3 credits cover every turn. With equal weights and all eight
-sources busy the path is served once every 8 cycles, and 2 credits suffice.
-Ports that are not shaped therefore keep their full share of the merged
-arbiter when that share is at most one pick in 4 cycles, subject to the
-parked queues described below. A larger share
-is cut to 3 picks in 11 cycles while 9 offers for shaped ports wait.
+The limits have these costs:
 
-Offers that were committed before ``SHAPE_ENABLE[p]`` was set are not covered
-by this bound until the queue has held no shaped offer once. The source-queue
-credits limit them to 12, and they are picked within the port's burst, so a
-burst of at least 12 quanta drains them before the bucket can stop them.
-
-The rule has two costs for shaped ports. A slice sends new offers for its
-shaped ports only while none of them waits, so shaped ports of one slice are
-served in bursts. While an offer for a port at a rate of 0 waits, the other
-shaped ports of that slice get no new offers until shaping of that port is
-turned off or its rate is raised. A port has queues in every slice, so one
-port at a rate of 0 can stop every shaped port of the core in this way (design
-review R3-1, open). A third cost falls on the ports that are
-not shaped. Every fall of a held bit clears the parked mask, so each end of a burst lets the parked queues of shaped ports be
-selected once more, and each such selection takes a source-queue credit from
-selection to S3. With hundreds of eligible queues of ports at a rate of 0 this
-can take most of the slice's local selections for several hundred cycles
-after each fall, so the share above holds only while no held bit of the slice
-falls. That is the case while an offer for a port at a rate of 0 waits in the
-slice, because the second case then keeps every shaped port held. The parked
-mask would need a port per queue to clear only the queues of the port that
-was released.
+* A shaped port that is not over rate can have 3 offers outstanding in each
+  slice, which allows it about 3 picks in 11 cycles from each slice. That is
+  about 1.09 a cycle when its queues are spread over all four slices, and
+  about 0.27 a cycle when they sit in one slice. The shaped ports of one slice
+  together get about 8 picks in 11 cycles.
+* A port that is over rate, or shaped to a rate of 0, normally keeps one entry
+  of each slice and never more than 3, so one paused port does not stop the
+  other shaped ports. Paused ports get new offers only while the waiting total
+  is below 4, but the offers committed before the slice saw them over rate, up
+  to 3 for each port, can still fill the 8 entries of a slice. The other shaped
+  ports of that slice then get no new offers until one of the paused ports is
+  raised or no longer shaped. Ports that are not shaped keep their 4 entries.
+* While the waiting total is 4 or more, a port that goes over rate with no
+  offer counted gets none, and its queues are parked at their next event. When
+  its bucket refills it has no offer ready, and it may have to wait for the
+  revisit of its parked queues before its next command.
+* When shaping starts on ports that have offers beyond the limits, the exempt
+  offers are picked beyond their buckets, up to 12 in each slice, the slice's
+  source-queue credits. The buckets then carry that debt, down to
+  ``BUCKET_MIN`` at most, and the ports stay over rate until their rates repay
+  it.
+* Revisits share the request generator with credit requests. While shaped
+  ports with parked queues keep being released, for example rate-limited ports
+  with many backlogged queues, a credit request of the slice can wait behind up
+  to one request event for each parked queue, which is up to 512.
+* The parked queues of a released port wait for their revisit. A rate-limited
+  port therefore resumes a few to a few hundred cycles after its bucket
+  refills, depending on how many queues of the slice are parked. The parked
+  queues of a port released from its limit of 3 or from the shaped total wait
+  in the same way.
+* A revisit needs request credits. While the slice holds none, for example
+  while ``creq_ready`` is low and credit requests back up, parked queues stay
+  parked until requests flow again or an event for the queue releases it.
+* Each slice holds 64 flops of counts, 16 for the blocked vector, 16 for its
+  copy from the cycle before, 16 port flags, the revisit register and 36 pin
+  flops for the inputs above, 149 in all, and the inbound spine stations carry
+  the same 36 bits. The top holds 16 flops for the over-rate flags that it
+  sends, and each local source queue holds 12 exempt flags, one for its
+  candidate and 4 for the port that it returns with a credit.
 
 Grant buffers and merging
 -------------------------
@@ -723,20 +897,22 @@ pins by port name. Pitches are those of ASAP7's M4 and M5 (48 nm) and M3 (36 nm)
 ==============================  =======  ====================================================
 Edge                            Pins     Placement
 ==============================  =======  ====================================================
-slice, spine edge               209      M5 on every 2nd track, 12 um clear of each corner,
+slice, spine edge               229      M5 on every 2nd track, 12 um clear of each corner,
                                          M3 added only where M5 is full; offers, source
-                                         credits, grants, ``port_held`` and ``core_clk``
-                                         in the middle on every 4th track; scan at the
-                                         west end
+                                         credits, grants, ``port_shaped``,
+                                         ``port_over_rate`` and ``core_clk`` in the middle
+                                         on every 4th track; scan at the west end
 core, west                      187      spine's west end, on M4 (M6 added only where the
                                          end is too short); clocks, resets, enqueue reports,
                                          grants, ring and scan
 core, east                      45       spine's east end, on M4
 ==============================  =======  ====================================================
 
-A slice's 209 signal pins are: enqueue 25, grants 52, offers 60, source credits
-2, ``port_held`` 16, requests 13, ``ready`` 1, ring 18, scan 18, clocks 2 and
-resets 2.
+A slice's 229 signal pins are: enqueue 25, grants 52, offers 60, source credits
+6 (``fcredit``, ``lcredit`` and ``lcredit_port``), ``port_shaped`` 16,
+``port_over_rate`` 16, requests 13, ``ready`` 1, ring 18, scan 18, clocks 2 and
+resets 2. The 151 pins in the middle of the edge span about 29 um on every 4th
+track.
 
 
 Clocking
@@ -790,11 +966,14 @@ Scan
 Scan is full scan with ``SDFHx1`` flops, inserted and stitched by the project's
 own scripts on the placed database. Chains stay within one clock domain, hold at
 most about 1,000 flops each, and never end on the first stage of a
-synchroniser. The core has 40 chains: 8 in each slice and 8 in the top. A slice
-holds an estimated 5,700 flops (2,560 in its five 512-bit bitmaps and masks,
-about 1,500 in the bank pipelines and the rest in buffers, collectors and
-registers), so its chains hold about 700 flops each. At least one chain of each
-slice and of the top serves ``ring_clk``.
+synchroniser. The core has 40 chains: 8 in each slice and 8 in the top. A
+slice keeps 2,560 of its flops in its five 512-bit bitmaps and masks (fabric
+and local eligibility, in flight, parked and pending requests). In the final
+layouts (the *Closure at the locked outline* run record) the seven
+``core_clk`` chains of a slice hold 926 to 929 flops. The shaped-offer limits
+take 149 flops of a slice, 117 more than the shaping hold of those layouts,
+and the arbiters' start per bank 72, which those layouts do not have either.
+At least one chain of each slice and of the top serves ``ring_clk``.
 
 Exactly one chain of each level serves ``ring_clk``, on the highest scan pair
 of that level (chain 7 of a slice, which is core chain 8 *s* + 7 for slice
@@ -829,7 +1008,9 @@ the clock, or 240 ps with the derate, and the S1 path (read, correction and
 forwarding) is estimated at about 0.8 ns of the 1.08 ns left after uncertainty.
 The 512-bit round-robin arbiter is estimated at 0.8 to 0.9 ns. S3 once held the
 size, debit, request check, encode and write setup, about 1.1 ns at SS on LVT,
-so the encode and the SRAM write were moved to S4.
+so the encode and the SRAM write were moved to S4. These estimates leave out
+the shaped-offer limits, whose blocked vector is computed in the cycle of S3
+from that cycle's local offers, through the sum of the shaped counts.
 
 
 Slice port budgets
@@ -919,7 +1100,8 @@ slice's mean arrival, the top adds hold delay on its own side of the wire.
 Ports                                              Clock       Input max    Output max
 =================================================  ==========  ===========  ============
 enqueue and grant inputs, ``fcredit``,             core_clk    400 ps
-``lcredit``, ``creq_credit``, ``port_held``,
+``lcredit``, ``lcredit_port``, ``creq_credit``,
+``port_shaped``, ``port_over_rate``,
 ``core_reset``
 offers, ``enq_credit``, requests, ``ready``        core_clk                 400 ps
 ``scan_en``, ``scan_in``                           core_clk    600 ps
@@ -986,8 +1168,8 @@ the models took these decisions:
   the settle cycles and the wait for the acknowledge to fall each pass alone at
   16, and are kept because they lower that minimum.
 
-The pipeline model has two banks, so it does not check the offer collector
-depth of 6, which rests on the four-bank rate argument.
+The pipeline model has two banks, so it does not check the offer collectors
+of four banks, whose 12 entries rest on the source-queue credits.
 
 Counterexamples as tests
 ------------------------
@@ -1084,12 +1266,18 @@ Run                          Covers
                              ``FIGURE single_path_dequeue_per_cycle``
 ``test=shaping``             one port held over rate while the other ports of its slice keep
                              their rate, the exact bucket of one port, rate bound, arbiter
-                             weights
+                             weights, every port shaped with port 0 paused at rate 0 (R3-1),
+                             a port that is not shaped beside a port at 1 byte a cycle with
+                             hundreds of parked queues in slice 0 (R3-2); prints
+                             ``FIGURE shaping_paused_port_others_of_rate`` and
+                             ``FIGURE shaping_free_port_beside_slow_port_per_cycle``
 ``test=shaping_ports``       first 15 ports of slice 2 shaped to rate 0 with a burst of one
-                             quantum before their traffic (fails, R3-5), then 2, 8 and 15
-                             ports shaped to rate 0 in mid-traffic, each other port of every
-                             slice kept at 0.24 commands a cycle or more, bursts bounded,
-                             every port served once shaping is lifted; prints
+                             quantum before their traffic (R3-5), measured over 600 cycles
+                             from 200 cycles after those ports fall silent (no command for
+                             64 cycles), then 2, 8 and 15 ports shaped to rate 0 in
+                             mid-traffic, each other port of every slice kept at 0.24
+                             commands a cycle or more, bursts bounded, every port served
+                             once shaping is lifted; prints
                              ``FIGURE shaping_first_open_port_per_cycle`` and
                              ``FIGURE shaping_open_port_per_cycle``
 ``test=grant_flood``         one grant a cycle to one bank for 200 cycles, drops counted,

@@ -49,12 +49,15 @@ puts "targets: [dict get $counts L] LVT, [dict get $counts R] RVT and [dict get 
 set share [expr {100.0 * [dict get $counts SL] / max(1, $cells)}]
 figure slvt_share_pct [format %.1f $share] "at most 35" [expr {$cells > 0 && $share <= 35.0}]
 
-# Check the slice's starting utilization
-# The outline is sized from the synthesized netlist and the SRAMs at 53%.
-# It moves in steps of a row and a site, about 0.2 points, so it must come
-# within half a point. The placed figure, with scan flops and repair
-# buffers, is reported beside it.
+# Check the slice's outline and report its utilization
+# The outline was sized from the synthesized netlist and the SRAMs at 53% of
+# the rows at RTL freeze, where that figure was met, and is frozen since.
+# Later changes to the cell area are absorbed inside it, so the outline must
+# be exactly the frozen one and the utilization is reported as it results.
 if {$level eq "slice"} {
+    set die [$block getDieArea]
+    set outline [format "%.3fx%.3f" [um [$die dx]] [um [$die dy]]]
+    figure slice_outline_um $outline "131.328x103.680" [expr {$outline eq "131.328x103.680"}]
     set core [$block getCoreArea]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set db [ord::get_db]
@@ -77,10 +80,10 @@ if {$level eq "slice"} {
         }
     }
     if {$synthesized == 0.0} {
-        figure slice_utilization_pct none "53 +/- 0.5" 0
+        figure slice_utilization_pct none "reported, 53 at freeze" 0
     } else {
         set utilization [expr {100.0 * $synthesized / $core_area}]
-        figure slice_utilization_pct [format %.2f $utilization] "53 +/- 0.5" [expr {abs($utilization - 53.0) <= 0.5}]
+        figure slice_utilization_pct [format %.2f $utilization] "reported, 53 at freeze" 1
     }
     puts [format "targets: placed utilization %.1f%% (%.0f of %.0f um2)" [expr {100.0 * $placed / $core_area}] $placed $core_area]
 }

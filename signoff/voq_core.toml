@@ -38,7 +38,11 @@ patch = "tests/faults/dequeue_half_rate.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
-patch = "tests/faults/shaping_hold_off.patch"
+patch = "tests/faults/waiting_total_off.patch"
+fails = "bench:run/test=shaping"
+
+[[fault]]
+patch = "tests/faults/waiting_offers_unlimited.patch"
 fails = "bench:run/test=shaping_ports"
 
 # Supply feed points on the M9 mesh, at each crossing of the rail's M8 and M9

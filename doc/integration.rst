@@ -10,52 +10,49 @@ signal pin on its west and east edges and its supply on an M8 and M9 mesh that
 the chip's bumps feed from above. What the core does at its ports is given in
 the *Salon-VOQ interface*.
 
-These notes describe the final layouts, those of the *Closure at the locked
-outline* run record. Compared with the layouts of the *Slice sized by its
-rows* record (commit b681c4d), they register each reset once for each unit at
-both levels, hold every shaped port of a slice while a shaped offer waits,
-confirm each ring access on one more ring cycle, end each ring-clock scan
-chain on a fixed register, and space the top's M5 and M6 straps in the spine
-at 8.64 um. Both outlines are unchanged. In the RTL, limits on the offers of
-shaped ports in each slice, with parked queues revisited by request events
-(*Salon-VOQ specification*, section Shaping), have since replaced the hold of
-every shaped port and given the slice 20 more signal pins. A slice also blocks
-a port over rate while its over-rate ports have 4 offers outstanding, and each
-path's arbiter searches from the last selection of an urgent bank (section
-Selection and the fast path). The top holds
-the waiting offers of shaped ports in each local source queue to the same
-limits, exempting the excess from the bucket, and clamps each bucket at its
-most negative value. These layouts have none of these changes, and no layout
-with them has been built.
+These notes describe the final layouts, those of the *Shaped-offer limits*
+run record (commit dfb7701). Compared with the layouts of the *Closure at the
+locked outline* record (commit 109c50f), each slice limits the offers of its
+shaped ports in place of holding every shaped port, and revisits parked
+queues by request events (*Salon-VOQ specification*, section Shaping). A slice
+also blocks a port over rate while its over-rate ports have 4 offers
+outstanding, and an urgent path's arbiter starts its search from the last
+selection of its urgent bank (section Selection and the fast path). The top
+holds the waiting offers of shaped ports in each local source queue to the
+same limits, exempting the excess from the bucket, and clamps each bucket at
+its most negative value. The slice's inputs ``lcredit_port[3:0]``,
+``port_shaped[15:0]`` and ``port_over_rate[15:0]`` replace
+``port_held[15:0]``, which gives it 229 signal pins in place of 209. Both
+outlines are unchanged, so the slice's rows start fuller than the 53.32% of
+RTL freeze. The core keeps its 232 signal pins in the same band, and 158 of
+them have moved within it.
 
-Every figure below names the run that gave it. Two runs on the final layouts
-are named:
-
-* The hand-off build of the final layouts is ``make handoff`` on those
-  layouts, which wrote ``build/handoff/``.
-* The sign-off parts of the closure record are the sign-off command run on
-  the final layouts in parts (``--only``), each level on its own, together
-  with the project's own checks on the same layouts (flat timing, scan shift
-  and targets).
-
-The whole sign-off of the final layouts then ran in a clean checkout of
-commit 109c50f (``make signoff``, in the closure record), on layouts byte for
-byte those of the incremental build. It gave SIGNOFF OPEN at both levels, with
-the misses listed in ``signoff/pending``, and it gives the static IR drop and
-power below. Every figure from a run on older layouts says so.
+Every figure below names the run that gave it. The clean run of commit
+dfb7701 is ``make signoff`` in a clean clone of that commit. It rebuilt both
+levels from synthesis to GDS with their abstracts, wrote the LEF and Liberty
+views to ``build/handoff/``, ran the sign-off command on each level and then
+the project's own checks (scan shift, four-state reset check, flat timing,
+targets and the ring synchroniser-stage bench). It gave SIGNOFF PASS at both
+levels, every own check passed, and ``signoff/pending`` is empty. The
+figures on the final netlists come from ``make netlist-figures``, run
+afterwards in the same clone on the netlists of that run. Every figure from a
+run on older layouts says so.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the routed layouts into
+``make handoff`` builds the 25 files below from the routed layouts into
 ``build/handoff/``, running the layout stages and the abstracts first where
 they are out of date. The abstracts and timing views are also kept in the
 repository under ``handoff/``, and sign-off holds those copies equal to the
 ones just built. ``make handoff-update`` copies newly built views there. The
-hand-off build of the final layouts wrote the 25 files below, and the
-``rebuilt`` check of the sign-off parts of the closure record found the
-copies in ``handoff/`` equal to them at both levels.
+clean run of commit dfb7701 built only the eight LEF and Liberty views, which
+``make signoff`` needs, and the ``rebuilt`` check of its sign-off found the
+copies in ``handoff/`` equal to them at both levels. The full ``make
+handoff``, all 25 files, ran afterwards on the incremental build of the same
+commit, whose layouts, GDS files and netlists are byte for byte those of the
+clean run; its LEF and Liberty views equal the copies in ``handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -133,21 +130,22 @@ are on M4, on the west and east edges within the spine, in the band from
 104.8 to 128.5 um above the south edge. Nothing crosses the north or south
 edge. Within the band the pin placer chose the order by wire length, so the
 groups below interleave. Take the order from the LEF. The table gives the pin
-centres in ``voq_core.lef`` of the hand-off build of the final layouts.
+centres in ``voq_core.lef`` as the clean run of commit dfb7701 built it, which
+equals the copy in ``handoff/``.
 
 ==================================================  ====  =====  ============================
 Pins                                                Edge  Layer  Centres (um from south edge)
 ==================================================  ====  =====  ============================
-``core_clk``                                        west  M4     116.7
-``ring_clk``                                        west  M4     112.4
-``core_rst_n``, ``ring_rst_n``                      west  M4     115.5 to 116.2
-``enq_*``                                           west  M4     120.9 to 124.2
+``core_clk``                                        west  M4     116.2
+``ring_clk``                                        west  M4     114.4
+``core_rst_n``, ``ring_rst_n``                      west  M4     121.4 to 121.6
+``enq_*``                                           west  M4     108.1 to 120.0
 ``fgrant_*``, ``lgrant_*``                          west  M4     107.9 to 125.4
-``ring_in_*``                                       west  M4     110.3 to 111.7
-``ring_out_*``                                      west  M4     123.5 to 124.9
+``ring_in_*``                                       west  M4     110.3 to 111.3
+``ring_out_*``                                      west  M4     123.6 to 124.8
 ``scan_*``, ``test_mode``                           west  M4     104.8 to 128.5
-``deq_*``                                           east  M4     112.9 to 119.3
-``creq_*``                                          east  M4     116.3 to 122.7
+``deq_*``                                           east  M4     116.5 to 120.2
+``creq_*``                                          east  M4     107.0 to 112.0
 ==================================================  ====  =====  ============================
 
 The 187 west and 45 east pins sit at least two M4 tracks (96 nm) apart. The
@@ -166,22 +164,23 @@ of it, as the timing views count it.
 ==============================  ==========  ==========  ==========
 Mean arrival (ps)               SS          TT          FF
 ==============================  ==========  ==========  ==========
-``core_clk``, top's registers   380.6       287.4       234.8
-``ring_clk``, top's registers   233.3       178.9       148.4
-``core_clk``, inside a slice    208.8       159.0       130.9
-``ring_clk``, inside a slice    46.3        35.3        29.2
+``core_clk``, top's registers   349.1       262.8       214.0
+``ring_clk``, top's registers   222.9       170.3       140.8
+``core_clk``, inside a slice    178.7       134.6       110.5
+``ring_clk``, inside a slice    47.5        36.1        29.9
 ==============================  ==========  ==========  ==========
 
 The core figures come from ``voq_core_SS.latency`` and its TT and FF
-companions in the hand-off build of the final layouts, and the slice figures,
-which count from the slice's own clock pin, from ``voq_slice_SS.latency`` and
-its companions.
+companions as the abstract stage of the clean run of commit dfb7701 wrote
+them, and ``make handoff`` copies them unchanged. The slice figures, which
+count from the slice's own clock pin, come from ``voq_slice_SS.latency`` and
+its companions in the same run.
 
 The slices' registers are balanced against the top's by the core's clock
-tree. In the flat run of the sign-off parts of the closure record, with the
-BUFx4 driver of the constraints at the clock pin, the registers on port paths
-of both levels were clocked between 433.6 and 463.3 ps at SS, with at most
-34.5 ps of skew across a crossing.
+tree. In the flat timing of the clean run of commit dfb7701, with the BUFx4
+driver of the constraints at the clock pin, the registers on port paths of
+both levels were clocked between 385.1 and 406.1 ps at SS, with at most
+10.9 ps of skew across a crossing.
 
 ``core_clk`` runs at 900 MHz (1.111 ns) in the functional mode and
 ``ring_clk`` at 250 MHz (4.0 ns), asynchronous to it. In scan shift both run at
@@ -240,10 +239,14 @@ Ports                                                       Clock       External
 every port, scan shift                                      both        4.0 ns (40%)
 ==========================================================  ==========  ==================
 
-The core's worst setup path at SS starts at ``creq_ready`` and ends in the
-credit request queue, at +24.8 ps in the sign-off parts of the closure record
-and +15.4 ps in their flat run. Of all the port budgets, that of
-``creq_ready`` leaves the core the least room.
+In the clean run of commit dfb7701 the core's worst setup path at SS lies
+inside the top, from the shaper's pending bytes to the candidate register of a
+local source queue, at +37.6 ps. Of the port paths, ``scan_en`` into
+``u_slice_se`` (+42.6 ps) and ``scan_out[8]`` (+44.6 ps) come closest, on the
+444 ps external delay of the scan ports in the functional mode. Of the
+functional interfaces, ``creq_ready`` leaves the core the least room, at
++52.6 ps into the credit request queue. The worst setup path of the flat run
+ends at ``scan_out[8]``, at +20.8 ps.
 
 The repository's constraints find the register nearest the mean arrival with a
 procedure of the sign-off installation. The hand-off constraints
@@ -254,22 +257,33 @@ them, and SS is taken otherwise. An input adds the late arrival to its maximum
 delay and the early one to its minimum, and an output takes the early one off
 its maximum and the late one off its minimum.
 
-=====================  =================  =================  =================
-Arrival, early / late  SS (ps)            TT (ps)            FF (ps)
-=====================  =================  =================  =================
-``core_clk``           369.2 / 427.9      278.0 / 320.4      224.4 / 261.3
-``ring_clk``           234.6 / 269.7      177.9 / 204.2      146.4 / 167.3
-=====================  =================  =================  =================
+``make handoff`` measures these arrivals into
+``build/handoff/arrivals/voq_core_SS.latency`` and its companions, with the
+port drivers in place, in the functional mode and on the flow's own
+parasitics. On the layouts of dfb7701 (``make handoff`` on the incremental
+build) it took ``u_regs.burst[166]`` for ``core_clk`` and
+``u_ring_node.packet_body[15]`` for ``ring_clk`` at SS:
 
-These come from ``build/handoff/arrivals/voq_core_SS.latency`` and its
-companions in the hand-off build of the final layouts, measured with the port
-drivers in place, in the functional mode and on the flow's own parasitics.
-The register nearest the mean on those parasitics can differ from the one that
-sign-off picks on its own extraction. At SS the hand-off build took
-``u_inbound_sw.control_q[11]`` for ``core_clk``, and the sign-off parts of the
-closure record took ``u_inbound_se.data_q[29]``, at a mean arrival of
-402.5 ps. The sign-off parts gave the same mean arrival in both modes at every
-corner, because the case analysis of scan shift changes no clock path.
+=====================  ==============  ==============  ==============
+Early / late (ps)      SS              TT              FF
+=====================  ==============  ==============  ==============
+``core_clk``           339.6 / 394.3   254.3 / 294.5   205.0 / 239.0
+``ring_clk``           223.9 / 258.1   169.4 / 194.6   138.7 / 159.0
+=====================  ==============  ==============  ==============
+
+In the clean run, sign-off's own constraints took the mean arrivals below,
+with the port drivers in place and on sign-off's own extraction. At SS they
+referred ``core_clk`` to ``u_regs.creq_count[2]``, and on the flow's
+parasitics ``make handoff`` can pick another register. Sign-off gave the same
+arrivals in both modes at every corner, because the case analysis of scan
+shift changes no clock path.
+
+=====================  ==========  ==========  ==========
+Sign-off arrival (ps)  SS          TT          FF
+=====================  ==========  ==========  ==========
+``core_clk``           369.8       277.4       224.9
+``ring_clk``           245.8       186.4       152.9
+=====================  ==========  ==========  ==========
 
 The hand-off constraints have been compared with the sign-off constraints only
 on the layouts of the *Slice sized by its rows* record, in the *Hand-off views
@@ -279,9 +293,9 @@ each clock agreed within 1.4 ps at SS. The worst output paths came out 16 to
 the clock path that the launching register shares with the reference
 register, and a number cannot. ``scan_out[24]`` read -13.0 ps of setup slack
 at SS in the functional mode under the hand-off constraints, against +3.0 ps
-under the sign-off constraints. On the final layouts the sign-off parts of the
-closure record give ``scan_out[24]`` +49.8 ps under the sign-off constraints,
-and the comparison has not been repeated.
+under the sign-off constraints. On the final layouts the clean run of commit
+dfb7701 gives ``scan_out[24]`` +50.8 ps under the sign-off constraints, and
+the comparison has not been repeated.
 
 Paths that a clock-crossing bound (``set_max_delay -ignore_clock_latency``)
 covers take the arrival inside the port delay, which that bound does not
@@ -296,42 +310,42 @@ installation, on the layouts of the *Slice sized by its rows* record.
 Timing and checks of the final layouts
 ======================================
 
-The sign-off parts of the closure record ran the checks size, equiv, rtl,
-structure, crossings, placement, routing, slack, clocks, electrical and
-rebuilt at each level. Every one of them passed. The core's part also ran the
-goals check, which passed on the core's area (65,303 um² against at most
-65,304 um²) and reported an error on the three testbench figures, because the
-testbench was not among the parts. The flat run read the parasitics of these
-parts, and every figure in the table comes from them.
+The clean run of commit dfb7701 ran every check of the sign-off command at
+both levels, and all of them passed, 28 at the slice and 31 at the core. The
+checks frozen, antenna and record did not apply at either level, because the
+configurations freeze nothing, the kit has no antenna rules and the figures
+are only written. Nor did levels, goals and faults apply at the slice. The
+core's goals check passed on the core's area (65,303 um² against at most
+65,304 um²) and on the three testbench figures. The flat timing read the
+parasitics of sign-off's own extraction at both levels.
 
 ==========================================  ==============  ==============  ==============
 Figure                                      Slice           Core            Flat
 ==========================================  ==============  ==============  ==============
-setup at SS, functional                     +30.0 ps        +24.8 ps        +15.4 ps
-setup at SS, scan shift                     +5,614.2 ps     +5,382.8 ps     +5,382.6 ps
-hold at SS, both modes                      +26.6 ps        +30.1 ps        +26.6 ps
-hold at TT, both modes                      +18.3 ps        +16.4 ps        not run
-hold at FF, both modes                      +11.8 ps        +9.2 ps         +9.2 ps
-slice budgets, least margin                                                 150.1 ps
+setup at SS, functional                     +32.4 ps        +37.6 ps        +20.8 ps
+setup at SS, scan shift                     +5,599.4 ps     +5,377.6 ps     +5,353.8 ps
+hold at SS, both modes                      +30.3 ps        +27.6 ps        +27.6 ps
+hold at TT, both modes                      +18.6 ps        +17.4 ps        not run
+hold at FF, both modes                      +11.3 ps        +10.2 ps        +10.3 ps
+slice budgets, least margin                                                 175.5 ps
 router violations                           0               0
 crossing check items passed                 7 of 7          9 of 9
 slew, capacitance and fanout items passed   13 of 13        13 of 13
-placed cells                                56,621          29,348 (own)
-SLVT share of cells                         11.8%           5.1% (own)
-starting utilization of the slice's rows    53.32%
+placed cells                                59,373          33,126 (own)
+SLVT share of cells                         10.4%           7.3% (own)      10.0% (all)
+starting utilization of the slice's rows    55.93%
 core width to height                                        1.2000
 channel between the slices of a pair                        11.664 um
 ==========================================  ==============  ==============  ==============
 
-The least slice budget margin is on the ``ready`` output of ``u_slice_ne``,
-which takes 249.9 ps of its 400 ps on the top's side. The slice's worst setup
-paths run from an SRAM's read data into the bank controller's poison check,
-and they are estimates. The sign-off parts ran no testbench, gate-level,
-power, IR-drop, DRC or LVS check; the clean run of commit 109c50f ran them all,
-and every one passed but those that repeat the failing run
-``test=shaping_ports`` (listed in ``signoff/pending``). The four-state reset
-check on the final netlists (``make xprop-sim CHECK_STAGE=6_final``) passed,
-with 28 control outputs known from cycle 50 to 500.
+The least slice budget margin is on the ``lgrant_index[3]`` input of
+``u_slice_nw``, whose path on the top's side takes 224.5 ps of its 400 ps.
+The slice's worst setup paths run from an SRAM's read data into the bank
+controller's poison check, and they are estimates. Sign-off's DRC deck ran on
+a sample of windows, 36 of the slice's 154 and 135 of the core's 672. The
+four-state reset check on the final netlists
+(``make xprop-sim CHECK_STAGE=6_final``) passed in the same run, with 28
+control outputs known from cycle 50 to 500.
 
 
 Power
@@ -360,24 +374,26 @@ VSS                                   x = 29.968 + 40 i (i = 0 to 6),           
 each rail's M9 and M8 straps beneath a pad) to
 ``build/voq_core/reports/power_sources.toml``, and the core's sign-off takes
 them as its sources. The counts above come from the power grid stage's log
-(``2_pdn.log``) in the hand-off build of the final layouts. The static IR-drop
+(``2_pdn.log``) in the clean run of commit dfb7701. The static IR-drop
 limit of 2.5% per rail is shared out between the levels, because their drops
 add.
 
 =============================  ===========  ====================
-Share of the IR-drop limit     Limit        Clean run of 109c50f
+Share of the IR-drop limit     Limit        Clean run of dfb7701
 =============================  ===========  ====================
 slice                          1.0%         0.34%
 top, with the slices' current  1.5%         0.92%
 chip (package, bumps, RDL)     the rest     not analysed here
 =============================  ===========  ====================
 
-The drops are sign-off's static analysis in the clean run of commit 109c50f. The
-top's worst points lie over the slices, not in the spine. The core's analysis
-takes the bumps as ideal sources, so any drop in the package and bumps falls
-outside these shares and belongs to the chip's own budget. Each SRAM is taken
-at 4 mW. On the testbench's workload the slice drew 40.98 mW and the core
-170.4 mW, at TT in the same run.
+The drops are sign-off's static analysis in the clean run of commit dfb7701,
+the worse of the two rails at each level. The top's worst points lie over the
+slices (``u_slice_ne`` for VDD, ``u_slice_se`` for VSS), not in the spine.
+The core's analysis takes the bumps as ideal sources, so any drop in the
+package and bumps falls outside these shares and belongs to the chip's own
+budget. Each SRAM is taken at 4 mW. On the testbench's workload the slice
+drew 41.18 mW and the core 171.4 mW with its four slices, at TT in the same
+run.
 
 
 Scan chains
@@ -397,18 +413,17 @@ inverted output.
 ==============================  ==========  ==========  ==========  ==========
 Chains                          Clock       Flops       Level       Inverting
 ==============================  ==========  ==========  ==========  ==========
-``8k``                          core_clk    926         slice *k*   no
-``8k+1`` to ``8k+6``            core_clk    929 each    slice *k*   yes
+``8k``                          core_clk    953         slice *k*   yes
+``8k+1`` to ``8k+6``            core_clk    956 each    slice *k*   no
 ``8k+7``                        ring_clk    90          slice *k*   no
-32 to 37                        core_clk    833 each    top         yes
-38                              core_clk    831         top         yes
+32 to 38                        core_clk    847 each    top         yes
 39                              ring_clk    109         top         yes
 ==============================  ==========  ==========  ==========  ==========
 
 The lengths come from the chain trace of ``make scan-sim CHECK_STAGE=6_final``
-in the sign-off parts of the closure record, which found all 32,298 scan flops
-on the 40 chains and shifted a pattern through every chain. The longest chain
-takes 929 shift cycles, or 9.29 us at 100 MHz.
+in the clean run of commit dfb7701, which found all 33,154 scan flops on the
+40 chains and shifted a pattern through every chain. The longest chain takes
+956 shift cycles, or 9.56 us at 100 MHz.
 
 
 Register ring
@@ -486,15 +501,15 @@ BENCH PASS.
 =======================================  ==========  ==========  ==========
 Figure (``make netlist-figures``)        Limit       Measured    Run time
 =======================================  ==========  ==========  ==========
-dequeue commands a cycle, sustained      at least 1  1.0000      5.2 s
-grant to dequeue command                 at most 12  11 cycles   5.2 s
-eligibility loop                         at most 6   5 cycles    5.0 s
+dequeue commands a cycle, sustained      at least 1  1.0000      4.6 s
+grant to dequeue command                 at most 12  11 cycles   6.3 s
+eligibility loop                         at most 6   5 cycles    6.2 s
 =======================================  ==========  ==========  ==========
 
 These come from the runs' FIGURE lines in ``build/checks/figures``, from
-``make netlist-figures`` on the netlists of the hand-off build of the final
-layouts, from a random start with seed 1. All three runs ended in BENCH PASS.
-The latency run measured 11 cycles for every slice and path, and the loop
-run's shortest interval between two commands for one queue was 5 cycles.
-Building the bench on the netlists took
-about 8 minutes with four threads.
+``make netlist-figures`` in the clone of the clean run of commit dfb7701, on
+that run's final netlists, from a random start with seed 1. All three runs
+ended in BENCH PASS. The latency run measured 11 cycles for every slice and
+path, and the loop run's shortest interval between two commands for one
+queue was 5 cycles. Building the bench on the netlists took about 11 minutes
+with four threads.

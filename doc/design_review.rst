@@ -380,6 +380,9 @@ R3-4 are still open.
        bank. A selection from the shared pointer moves every bank's start to
        it, and one from a bank's start moves that start only. Every port
        resumed, and the arbiter sweeps of ``test=latency`` still see ascending
-       order. The starts take 72 flops in a slice. Fixed as built.
+       order. The starts take 72 flops in a slice. Fixed as built, but not
+       tested: the over-rate waiting limit, added after this fix, changed the
+       traffic after shaping is lifted, and every run now passes with the
+       start tied off (mutants 26 and 107 of the slice's sign-off survive).
      - ``test=shaping_ports`` (every port served once shaping is lifted);
-       ``test=latency``
+       ``test=latency``; neither needs the fix

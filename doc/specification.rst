@@ -180,9 +180,11 @@ the moment. From the shared pointer each lap then skipped the same queues of
 every bank. In ``test=shaping_ports``, after shaping was lifted, the local path
 of slice 2 got one credit every 4 cycles, its urgent bank went 2, 3, 1, 0 in
 turn, and the queues of ports 1, 4, 6, 7, 9, 12, 14 and 15 got no command for
-300 cycles. With a start per bank every port resumed, and the arbiter sweeps
-of ``test=latency`` still see ascending order. The starts take 72 flops in a
-slice (2 paths x 4 banks x 9 bits).
+300 cycles, on the RTL before the fourth blocking rule of `Shaping`_. With a
+start per bank every port resumed, and the arbiter sweeps of ``test=latency``
+still see ascending order. With the fourth rule the lock no longer arises in
+that run, and no run of the testbench now needs the start per bank. The starts
+take 72 flops in a slice (2 paths x 4 banks x 9 bits).
 
 The fast path is decided in S2 of a grant or an enqueue report. The event
 qualifies when it leaves its queue eligible, the queue is not in flight (S0
@@ -881,6 +883,10 @@ spine height                     233.28 - 2 x 103.68                         25.
 channel between a pair           limit 12 um, on the 0.432 um grid           11.664 um
 margins at the spine's ends      (279.936 - 2 x 131.328 - 12) / 2            2.64 um
 ===============================  ==========================================  ===============
+
+The shaped-offer limits (see `Shaping`_) came after the freeze and add cells
+to the slice, so its rows start at 55.93% in the same outline (own target
+check in the clean sign-off run of commit dfb7701).
 
 With a slice only as high as two SRAMs (77.76 um) the slice would be about 180
 um wide, and a 1.2:1 core would then need a spine about 150 um high, mostly

@@ -2,34 +2,42 @@ name,figure,value
 voq_core,bench_dequeue_per_cycle,1
 voq_core,bench_eligibility_loop_cycles,5
 voq_core,bench_grant_to_dequeue_cycles,11
+voq_core,bench_shaping_first_open_port_per_cycle,0.25
+voq_core,bench_shaping_free_port_beside_slow_port_per_cycle,0.2
+voq_core,bench_shaping_open_port_per_cycle,0.2496
+voq_core,bench_shaping_paused_port_others_of_rate,0.992
 voq_core,bench_single_path_dequeue_per_cycle,1
-voq_core,cell_area_um2,4544.13
+voq_core,cell_area_um2,4967.42
 voq_core,core_area_um2,6651.28
 voq_core,die_area_um2,65303.5
 voq_core,excepted_endpoints,751
 voq_core,exceptions,16
-voq_core,hold_slack_ns,0.009179
+voq_core,hold_slack_ns,0.010233
 voq_core,max_delays_ns,13.111
 voq_core,period_ns,1.111
-voq_core,power_mw,170.447
-voq_core,setup_slack_ns,0.024752
-voq_core,synth_cells,20843
-voq_core,timed_endpoints,31299
-voq_core,wire_length_um,234308
+voq_core,power_mw,171.392
+voq_core,setup_slack_ns,0.037566
+voq_core,synth_cells,24552
+voq_core,timed_endpoints,31959
+voq_core,wire_length_um,251923
 voq_slice,bench_dequeue_per_cycle,1
 voq_slice,bench_eligibility_loop_cycles,5
 voq_slice,bench_grant_to_dequeue_cycles,11
+voq_slice,bench_shaping_first_open_port_per_cycle,0.25
+voq_slice,bench_shaping_free_port_beside_slow_port_per_cycle,0.2
+voq_slice,bench_shaping_open_port_per_cycle,0.2496
+voq_slice,bench_shaping_paused_port_others_of_rate,0.992
 voq_slice,bench_single_path_dequeue_per_cycle,1
-voq_slice,cell_area_um2,7264.18
+voq_slice,cell_area_um2,7601.06
 voq_slice,core_area_um2,13474.3
 voq_slice,die_area_um2,13616.1
 voq_slice,excepted_endpoints,536
 voq_slice,exceptions,11
-voq_slice,hold_slack_ns,0.011757
+voq_slice,hold_slack_ns,0.011307
 voq_slice,max_delays_ns,11.111
 voq_slice,period_ns,1.111
-voq_slice,power_mw,40.9793
-voq_slice,setup_slack_ns,0.029969
-voq_slice,synth_cells,48157
-voq_slice,timed_endpoints,34120
-voq_slice,wire_length_um,399045
+voq_slice,power_mw,41.1793
+voq_slice,setup_slack_ns,0.032398
+voq_slice,synth_cells,51033
+voq_slice,timed_endpoints,35065
+voq_slice,wire_length_um,426280

@@ -35,6 +35,8 @@ closure, parts      slice  sign-off subset, passed  +30.0  0       +11.8     0  
 closure, parts      core   sign-off subset, passed  +24.8  0       +9.2      2         0    4,544          a45fd60
 closure, clean run  slice  whole sign-off, open     +30.0  0       +11.8     0         0    7,264          109c50f
 closure, clean run  core   whole sign-off, open     +24.8  0       +9.2      2         0    4,544          109c50f
+shaping-limits      slice  whole sign-off, passed   +32.4  0       +11.3     7         0    7,601          dfb7701
+shaping-limits      core   whole sign-off, passed   +37.6  0       +10.2     155       0    4,967          dfb7701
 ==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
 
 The records are the slice and core routing records, the core electrical
@@ -45,9 +47,10 @@ build, the record of the gate-level, test-mode and spine-station fixes
 the record of the reset distribution (reset-distribution), the record of the
 hand-off views and the figures on the final netlists (handoff), which ran no
 layout stage, the core congestion record (core-congestion) and the closure
-record (closure), all of 2026-12-21. "n.r." marks a figure that the run did
-not report. The core's overflow of 90, 240 and 250 gcell edges lies over the
-adjusted capacity only; no edge is short of real tracks.
+record (closure), all of 2026-12-21, and the record of the shaped-offer
+limits (shaping-limits) of 2026-12-22. "n.r." marks a figure that the run did
+not report. The core's overflow of 90, 155, 240 and 250 gcell edges lies over
+the adjusted capacity only; no edge is short of real tracks.
 
 The shaping-hold record of 2026-12-21 covers an RTL change that was taken
 through synthesis and simulation only, so it has no row here.

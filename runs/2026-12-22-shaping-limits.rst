@@ -180,8 +180,19 @@ synchroniser by one stage, which a simulation can tell only by one
 and the in-flight masks take its group's write data on every written cycle,
 for queue indices 432 and 59.
 
-Other runs and what was not run
--------------------------------
+Other runs
+----------
+
+The release runs of the sign-off command ran afterwards in the same checkout,
+each level with its own output folder, and pass at both levels:
+
+.. code-block:: text
+
+    SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    SIGNOFF PASS voq_core: 32 passed; not applicable: frozen, antenna
+
+``make ci``, the README's test command, passed in a clean clone of commit
+2a408a4, which adds only records and documents to dfb7701.
 
 ``make model`` passed both protocol models on dfb7701 (ring access in 4 s,
 table pipeline with 886,508 states in 40 s). The models leave the shaping

@@ -1346,3 +1346,9 @@ that RTL (see `Sizes`_) are held by both floorplan scripts, and the core's
 joined the sign-off limits as a goal: its area may not exceed 65,304 um².
 Later changes fit inside these outlines, and the run records give the
 utilization that results.
+
+The slice's rows must still start at 53% of their area or less. Because the
+outline is sized in whole sites, the target holds within the step of one site
+column of the rows (0.054 um of 131.3 um less the row margins), so the bound
+is 53% times (1 + 0.054 / the rows' width), 53.02% on the frozen outline,
+or 7,144 um² of cells and SRAMs on its 13,474 um² of rows.

@@ -49,17 +49,18 @@ puts "targets: [dict get $counts L] LVT, [dict get $counts R] RVT and [dict get 
 set share [expr {100.0 * [dict get $counts SL] / max(1, $cells)}]
 figure slvt_share_pct [format %.1f $share] "at most 35" [expr {$cells > 0 && $share <= 35.0}]
 
-# Check the slice's outline and report its utilization
-# The outline was sized from the synthesized netlist and the SRAMs at 53% of
-# the rows at RTL freeze, where that figure was met, and is frozen since.
-# Later changes to the cell area are absorbed inside it, so the outline must
-# be exactly the frozen one and the utilization is reported as it results.
+# Check the slice's outline and its starting utilization
+# The outline was sized in whole sites from the synthesized netlist and the
+# SRAMs at 53% of the rows, and is frozen since. The rows start at 53% or
+# less, within the step that one site column of the rows makes.
 if {$level eq "slice"} {
     set die [$block getDieArea]
     set outline [format "%.3fx%.3f" [um [$die dx]] [um [$die dy]]]
     figure slice_outline_um $outline "131.328x103.680" [expr {$outline eq "131.328x103.680"}]
     set core [$block getCoreArea]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set bound [expr {53.0 * (1.0 + $site_width / [um [$core dx]])}]
     set db [ord::get_db]
     set synthesized 0.0
     set in [open $::env(SYNTH_NETLIST)]
@@ -79,11 +80,13 @@ if {$level eq "slice"} {
             set placed [expr {$placed + [master_area $master]}]
         }
     }
+    set limit [format "at most %.2f" $bound]
     if {$synthesized == 0.0} {
-        figure slice_utilization_pct none "reported, 53 at freeze" 0
+        figure slice_utilization_pct none $limit 0
     } else {
         set utilization [expr {100.0 * $synthesized / $core_area}]
-        figure slice_utilization_pct [format %.2f $utilization] "reported, 53 at freeze" 1
+        figure slice_utilization_pct [format %.2f $utilization] $limit [expr {$utilization <= $bound}]
+        puts [format "targets: synthesized area %.1f um2, %.1f um2 at the bound" $synthesized [expr {$bound * $core_area / 100.0}]]
     }
     puts [format "targets: placed utilization %.1f%% (%.0f of %.0f um2)" [expr {100.0 * $placed / $core_area}] $placed $core_area]
 }

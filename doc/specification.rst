@@ -607,7 +607,7 @@ the acknowledge is high.
 #. The ring side raises the request once it sees the acknowledge low and the
    core domain out of reset.
 #. The core side takes the request only if it has seen it low since its own
-   reset and since the access before. It copies the address and data, waits two
+   reset and since the access before. It copies the address and data, waits three
    more cycles with the request still high, and then pulses ``reg_valid``.
 #. On ``reg_done`` the core side stores the read data and error flag and raises
    the acknowledge.

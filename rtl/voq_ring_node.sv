@@ -323,12 +323,13 @@ module voq_ring_node
           end
         end
 
-        // Run the access only once the request has stayed up past the capture,
-        // because a ring reset clears the held address and data with it.
+        // Run the access only once the request has stayed up for three edges
+        // past the capture, because a ring reset clears the held address and
+        // data with it and the first stage can take the old request once more.
         CORE_CONFIRM: begin
           if (!ring_present) begin
             core_state <= CORE_IDLE;
-          end else if (core_confirm == 2'(SYNC_STAGES)) begin
+          end else if (core_confirm == 2'(SYNC_STAGES + 1)) begin
             reg_valid <= 1'b1;
             core_state <= CORE_RUN;
           end else begin

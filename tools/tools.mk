@@ -7,9 +7,15 @@ SYNTH := gatesyn
 SYNTH_EFFORT ?= medium
 SYNTH_VTS ?= LVT
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL*
+
+# The slice maps off-critical logic to the fractional drive strengths, so that
+# its rows start at the specification's utilization. Layout repair still adds
+# none of them.
+SYNTH_EFFORT_voq_slice ?= high
+SYNTH_DONT_USE_voq_slice := DFFHQx4_* DFFLQx4_* SDF* DHL* DLL*
 SYNTH_LEFS = $(TECH_LEF) $(foreach vt,$(SYNTH_VTS),$(CELL_LEF_$(vt))) $(SRAM_LEF)
 SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),$(call ss_libraries,$(vt)))
-SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VTS) $(SYNTH_DONT_USE)
+SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VTS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT_voq_slice) $(SYNTH_DONT_USE_voq_slice)
 
 # $(call synthesize,TOP,FILES,SDC,FOLDER,BLACKBOXES,MACRO_LIBS)
 define synthesize
@@ -17,8 +23,8 @@ define synthesize
 	@echo "synthesis of $(1) in $(4)"
 	@SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOX='$(5)' \
 	SYNTH_MACRO_LIBS='$(6)' SYNTH_INCLUDE='$(RTL_INCLUDE)' \
-	SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(or $(SYNTH_DONT_USE_$(1)),$(SYNTH_DONT_USE))' \
+	SYNTH_EFFORT='$(or $(SYNTH_EFFORT_$(1)),$(SYNTH_EFFORT))' SYNTH_THREADS='$(THREADS)' \
 	SYNTH_OUT='$(4)/1_synth.v.tmp' SYNTH_REPORTS='$(4)/synth_reports' SYNTH_HINTS='$(4)/hints' \
 	$(SYNTH) --run-record $(4)/synth_record.json tools/synth.tcl > $(4)/synth.log 2>&1 \
 	  || { tail -30 $(4)/synth.log; exit 1; }

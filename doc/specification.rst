@@ -1352,3 +1352,11 @@ outline is sized in whole sites, the target holds within the step of one site
 column of the rows (0.054 um of 131.3 um less the row margins), so the bound
 is 53% times (1 + 0.054 / the rows' width), 53.02% on the frozen outline,
 or 7,144 um² of cells and SRAMs on its 13,474 um² of rows.
+
+The shaped-offer limits took the slice's synthesized area to 7,535 um², or
+55.93% of the rows. The slice is now synthesized at high effort with the
+kit's narrow and fractional drive strengths allowed, so that logic off the
+critical paths takes the smallest cells, while layout repair still adds none
+of them. Its rows then start at 49.23% (6,633 um²), and the routed slice is
+393 um² smaller than before, with more setup margin at SS (*Slice area
+recovery* run record).

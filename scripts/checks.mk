@@ -172,6 +172,15 @@ check-targets:
 	tclsh scripts/targets_summary.tcl $(TARGETS_DIR)/slice.txt $(TARGETS_DIR)/core.txt $(FLAT_DIR)/func_SS.rpt || failed=1; \
 	exit $$failed
 
+# Synthesized area of the slice by unit and by cell class
+.PHONY: area-report
+area-report:
+	@mkdir -p $(TARGETS_DIR)
+	@test -f $(SLICE_BUILD)/1_synth.v || { echo "area: $(SLICE_BUILD)/1_synth.v is missing"; exit 1; }
+	NETLIST=$(SLICE_BUILD)/1_synth.v TOP=voq_slice $(PNR) scripts/area_report.tcl > $(TARGETS_DIR)/area.log 2>&1 \
+	  || { tail -20 $(TARGETS_DIR)/area.log; exit 1; }
+	@sed -n '/^area report:/,$$p' $(TARGETS_DIR)/area.log | grep -v '^\[' | tee $(TARGETS_DIR)/area.rpt
+
 # Every positive check, each run even when another fails
 .PHONY: own-checks
 own-checks:

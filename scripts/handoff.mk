@@ -14,7 +14,7 @@ HANDOFF_FILES = $(HANDOFF_VIEWS) \
   $(HANDOFF)/voq_core.v $(HANDOFF)/voq_slice.v \
   $(foreach level,voq_core voq_slice,$(foreach corner,SS FF,$(HANDOFF)/$(level)_$(corner).spef)) \
   $(foreach level,voq_core voq_slice,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).latency)) \
-  $(HANDOFF)/voq_core.func.sdc $(HANDOFF)/voq_core.shift.sdc $(HANDOFF)/voq_slice.func.sdc
+  $(foreach level,voq_core voq_slice,$(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc)
 
 # $(call stamp_view,SOURCE,TARGET,COMMENT_START,COMMENT_END)
 # The first line of a written view names the program and version that wrote
@@ -71,30 +71,46 @@ $(HANDOFF)/voq_slice_SS.spef $(HANDOFF)/voq_slice_FF.spef: $(SLICE_BUILD)/6_fina
 	cp $< $@
 
 # Clock arrivals for the stand-alone constraints, one session a corner
+# $(call measure_arrivals,LEVEL,BUILD,SDC,EXTRA_LEFS,EXTRA_LIBS), where each
+# extra Liberty name holds %s for the corner.
 HANDOFF_ARRIVALS := $(HANDOFF)/arrivals
-HANDOFF_ARRIVAL_INPUTS = $(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.spef $(CORE_SDC) $(SLICE_ABSTRACT)/voq_slice.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_ABSTRACT)/voq_slice_$(corner).lib) scripts/handoff_arrival.tcl $(FLOW_COMMON)
 
-$(HANDOFF_ARRIVALS)/arrivals.key: FORCE | $(CORE_BUILD)/6_final.odb $(SLICE_ABSTRACT)/voq_slice.lef
-	$(call content_key,$(HANDOFF_ARRIVAL_INPUTS),)
-
-$(HANDOFF_ARRIVALS)/voq_core_SS.latency: $(HANDOFF_ARRIVALS)/arrivals.key
+define measure_arrivals
+	@mkdir -p $(HANDOFF_ARRIVALS)
 	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner ARRIVAL_FILE=$(HANDOFF_ARRIVALS)/voq_core_$$corner.latency \
-	    $(PNR) scripts/handoff_arrival.tcl > $(HANDOFF_ARRIVALS)/$$corner.log 2>&1 \
-	    || { tail -30 $(HANDOFF_ARRIVALS)/$$corner.log; exit 1; }; \
-	  grep 'early' $(HANDOFF_ARRIVALS)/$$corner.log; \
+	  CORNER=$$corner LEVEL=$(1) DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=$(3) \
+	    EXTRA_LEFS='$(4)' EXTRA_LIBS='$(5)' ARRIVAL_FILE=$(HANDOFF_ARRIVALS)/$(1)_$$corner.latency \
+	    $(PNR) scripts/handoff_arrival.tcl > $(HANDOFF_ARRIVALS)/$(1)_$$corner.log 2>&1 \
+	    || { tail -30 $(HANDOFF_ARRIVALS)/$(1)_$$corner.log; exit 1; }; \
+	  grep 'early' $(HANDOFF_ARRIVALS)/$(1)_$$corner.log; \
 	done
+endef
+
+CORE_ARRIVAL_INPUTS = $(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.spef $(CORE_SDC) $(SLICE_ABSTRACT)/voq_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_ABSTRACT)/voq_slice_$(corner).lib) scripts/handoff_arrival.tcl $(FLOW_COMMON)
+SLICE_ARRIVAL_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_SDC) scripts/handoff_arrival.tcl \
+  $(FLOW_COMMON)
+
+$(HANDOFF_ARRIVALS)/voq_core.key: FORCE | $(CORE_BUILD)/6_final.odb $(SLICE_ABSTRACT)/voq_slice.lef
+	$(call content_key,$(CORE_ARRIVAL_INPUTS),)
+
+$(HANDOFF_ARRIVALS)/voq_slice.key: FORCE | $(SLICE_BUILD)/6_final.odb
+	$(call content_key,$(SLICE_ARRIVAL_INPUTS),)
+
+$(HANDOFF_ARRIVALS)/voq_core_SS.latency: $(HANDOFF_ARRIVALS)/voq_core.key
+	$(call measure_arrivals,voq_core,$(CORE_BUILD),$(CORE_SDC),$(SLICE_ABSTRACT)/voq_slice.lef,$(SLICE_ABSTRACT)/voq_slice_%s.lib)
+
+$(HANDOFF_ARRIVALS)/voq_slice_SS.latency: $(HANDOFF_ARRIVALS)/voq_slice.key
+	$(call measure_arrivals,voq_slice,$(SLICE_BUILD),$(SLICE_SDC),,)
 
 # Constraints for the chip
-# The core's constraints of both modes stand alone. The slice budgets are
-# handed over as the top set them.
+# Both levels' constraints of both modes stand alone, with the arrivals of
+# their own routed layout in place of the sign-off procedure.
 $(HANDOFF)/voq_core.%.sdc: constraints/voq_core.%.sdc $(HANDOFF_ARRIVALS)/voq_core_SS.latency scripts/handoff_sdc.tcl
 	tclsh scripts/handoff_sdc.tcl $< $(HANDOFF_ARRIVALS) $@
 
-$(HANDOFF)/voq_slice.func.sdc: $(SLICE_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/voq_slice.%.sdc: constraints/voq_slice.%.sdc $(HANDOFF_ARRIVALS)/voq_slice_SS.latency scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl $< $(HANDOFF_ARRIVALS) $@
 
 .PHONY: handoff handoff-update
 handoff: $(HANDOFF_FILES)
@@ -104,3 +120,62 @@ handoff: $(HANDOFF_FILES)
 handoff-update: $(HANDOFF_VIEWS)
 	@mkdir -p handoff
 	cp $(HANDOFF_VIEWS) handoff/
+
+# Port slack of the hand-off views under both sets of constraints
+# Each level is timed from its hand-off netlist and parasitics, the core
+# with its slices as their timing views, at SS and FF in both modes, once
+# under the sign-off constraints and once under the hand-off constraints.
+# The target fails when a port misses the hand-off constraints. The files in
+# build/handoff are not prerequisites, so that no layout stage starts here.
+HANDOFF_TIMING := build/handoff-timing
+HANDOFF_TIMING_INPUTS = $(foreach level,voq_core voq_slice,$(HANDOFF)/$(level).v \
+  $(HANDOFF)/$(level)_SS.spef $(HANDOFF)/$(level)_FF.spef $(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc) \
+  $(HANDOFF)/voq_slice.lef $(HANDOFF)/voq_slice_SS.lib $(HANDOFF)/voq_slice_FF.lib
+
+# The sign-off constraints are timed in OpenROAD, the timer of the sign-off
+# command, because the router's timer reads the reference pin of an output
+# delay differently. It takes the reference register's early arrival in
+# setup and credits the clock path shared with the launching register, where
+# OpenROAD takes the late arrival and no credit.
+SIGNOFF_TIMER = openroad -no_splash -threads $(THREADS) -exit
+
+# $(call time_handoff,LEVEL,MODE,CORNER,SET,SDC,FOLDER), in shell words
+define time_handoff
+	if [ $(1) = voq_core ]; then lefs=$(HANDOFF)/voq_slice.lef; libs=$(HANDOFF)/voq_slice_%s.lib; else lefs=; libs=; fi; \
+	if [ $(4) = signoff ]; then timer='$(SIGNOFF_TIMER)'; else timer='$(PNR)'; fi; \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) SET=$(4) SDC=$(5) NETLIST=$(HANDOFF)/$(1).v SPEF=$(HANDOFF)/$(1)_$(3).spef \
+	  EXTRA_LEFS="$$lefs" EXTRA_LIBS="$$libs" TABLE=$(6)/$(1).$(2).$(3).$(4).tsv REPORT=$(6)/$(1).$(2).$(3).$(4).rpt \
+	  $$timer scripts/handoff_timing.tcl > $(6)/$(1).$(2).$(3).$(4).log 2>&1
+endef
+
+.PHONY: handoff-timing handoff-timing-tight
+handoff-timing:
+	@for file in $(HANDOFF_TIMING_INPUTS); do \
+	  test -f $$file || { echo "handoff timing: $$file is missing, run make handoff"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_TIMING)
+	@rm -f $(HANDOFF_TIMING)/*.tsv
+	@failed=0; \
+	for level in voq_core voq_slice; do \
+	  for mode in func shift; do \
+	    for corner in SS FF; do \
+	      for set in signoff handoff; do \
+	        sdc=constraints/$$level.$$mode.sdc; \
+	        if [ $$set = handoff ]; then sdc=$(HANDOFF)/$$level.$$mode.sdc; fi; \
+	        $(call time_handoff,$${level},$${mode},$${corner},$${set},$${sdc},$(HANDOFF_TIMING)) || failed=1; \
+	        grep '^handoff timing: ' $(HANDOFF_TIMING)/$$level.$$mode.$$corner.$$set.log \
+	          || { tail -20 $(HANDOFF_TIMING)/$$level.$$mode.$$corner.$$set.log; failed=1; }; \
+	      done; \
+	    done; \
+	  done; \
+	done; \
+	tclsh scripts/handoff_slack_table.tcl $(HANDOFF_TIMING) || failed=1; \
+	exit $$failed
+
+# The slice's hand-off constraints with the offer budget tightened, which
+# must fail
+handoff-timing-tight:
+	@mkdir -p $(HANDOFF_TIMING)/tight
+	cat $(HANDOFF)/voq_slice.func.sdc tests/cases/handoff_budget_tight.sdc > $(HANDOFF_TIMING)/tight/voq_slice.func.sdc
+	@$(call time_handoff,voq_slice,func,SS,handoff,$(HANDOFF_TIMING)/tight/voq_slice.func.sdc,$(HANDOFF_TIMING)/tight) \
+	  || { grep '^handoff timing: ' $(HANDOFF_TIMING)/tight/voq_slice.func.SS.handoff.log; exit 1; }

@@ -1,29 +1,29 @@
-# Clock arrivals of the routed core
+# Clock arrivals of a routed level
 
 source [file dirname [info script]]/../flow/platform.tcl
 set_thread_count $::env(FLOW_THREADS)
 set corner $::env(CORNER)
-set slice_abstract $::env(SLICE_BUILD)/abstract
+set level $::env(LEVEL)
+set extra_libs [lmap pattern $::env(EXTRA_LIBS) { format $pattern $corner }]
 
-# Read the routed core at one corner
+# Read the routed level at one corner
 # The constraints are read whole, port drivers included, as the sign-off
-# command and the chip read them, because the clock port's driver moves
-# every arrival.
-step "read routed core at $corner"
+# command and the level above read them, because the clock port's driver
+# moves every arrival.
+step "read routed $level at $corner"
 if {[info exists ::env(DRIVER_FREE)]} {
   error "the arrivals are measured with the port drivers: unset DRIVER_FREE"
 }
-read_platform $corner [list $slice_abstract/voq_slice.lef] [list $slice_abstract/voq_slice_$corner.lib]
-read_db $::env(CORE_BUILD)/6_final.odb
+read_platform $corner $::env(EXTRA_LEFS) $extra_libs
+read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(CORE_SDC)
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CORE_BUILD)/6_final.spef
+read_spef $::env(SPEF)
 
 # Write the early and late arrival at each clock's reference register
 # The sign-off constraints count the port delays from the register whose
-# arrival lies nearest the mean, and time them against its early or late
-# arrival as the check needs, so both are written.
+# arrival lies nearest the mean, so both of its arrivals are written.
 set channel [open $::env(ARRIVAL_FILE) w]
 foreach clock {core_clk ring_clk} {
   set pin [lindex [at_mean_arrival $clock] 3]
@@ -35,6 +35,6 @@ foreach clock {core_clk ring_clk} {
     error "no rising arrival of $clock at [get_full_name $pin]: $text"
   }
   puts $channel [list $clock $early $late [get_full_name $pin]]
-  puts [format "  %s early %.1f late %.1f ps at %s, %s" $clock $early $late $corner [get_full_name $pin]]
+  puts [format "  %s %s early %.1f late %.1f ps at %s, %s" $level $clock $early $late $corner [get_full_name $pin]]
 }
 close $channel

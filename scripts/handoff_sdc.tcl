@@ -26,11 +26,14 @@ proc arrival_table {} {
     lappend lines "# Clock arrival at the registers (ps)"
     lappend lines "#"
     lappend lines "# Each port budget counts from the clock's arrival at the register nearest"
-    lappend lines "# the mean, early and late, as the routed core gives it at each corner."
-    lappend lines "# Inputs add the late arrival to the maximum delay and the early one to the"
-    lappend lines "# minimum, and outputs take the early one off the maximum and the late one"
-    lappend lines "# off the minimum. Set VOQ_CORNER to SS, TT or FF in the environment before"
-    lappend lines "# reading this file; SS is taken otherwise."
+    lappend lines "# the mean, as the routed layout gives it at each corner. The register"
+    lappend lines "# outside shares no clock path with that register, so each check takes the"
+    lappend lines "# arrival that is worse for it. Inputs add the late arrival to the maximum"
+    lappend lines "# delay and the early one to the minimum. Outputs take the early one off the"
+    lappend lines "# maximum and the late one off the minimum."
+    lappend lines "#"
+    lappend lines "# Set VOQ_CORNER to SS, TT or FF in the environment before reading this"
+    lappend lines "# file, or SS is taken."
     lappend lines "set voq_corner SS"
     lappend lines "if {\[info exists ::env(VOQ_CORNER)\]} {"
     lappend lines "    set voq_corner \$::env(VOQ_CORNER)"
@@ -80,7 +83,7 @@ if {$replaced != 1} {
 
 # Stop on any trace of the procedure that is left
 foreach line $out_lines {
-    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/} $line]} {
+    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/|^\s*source\s} $line]} {
         error "$source_file: still needs the arrival procedure: $line"
     }
 }

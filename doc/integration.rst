@@ -42,7 +42,7 @@ run on older layouts says so.
 Hand-off views
 ==============
 
-``make handoff`` builds the 25 files below from the routed layouts into
+``make handoff`` builds the 26 files below from the routed layouts into
 ``build/handoff/``, running the layout stages and the abstracts first where
 they are out of date. The abstracts and timing views are also kept in the
 repository under ``handoff/``, and sign-off holds those copies equal to the
@@ -50,9 +50,11 @@ ones just built. ``make handoff-update`` copies newly built views there. The
 clean run of commit dfb7701 built only the eight LEF and Liberty views, which
 ``make signoff`` needs, and the ``rebuilt`` check of its sign-off found the
 copies in ``handoff/`` equal to them at both levels. The full ``make
-handoff``, all 25 files, ran afterwards on the incremental build of the same
+handoff``, then 25 files, ran afterwards on the incremental build of the same
 commit, whose layouts, GDS files and netlists are byte for byte those of the
-clean run; its LEF and Liberty views equal the copies in ``handoff/``.
+clean run; its LEF and Liberty views equal the copies in ``handoff/``. The
+slice's constraints of scan shift were added to the hand-off later (see
+`Port budgets`_).
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +94,8 @@ clean run; its LEF and Liberty views equal the copies in ``handoff/``.
    * - core constraints, functional and scan shift
      - ``voq_core.func.sdc``, ``voq_core.shift.sdc``
      - no
-   * - slice budgets as the top set them
-     - ``voq_slice.func.sdc``
+   * - slice budgets as the top set them, functional and scan shift
+     - ``voq_slice.func.sdc``, ``voq_slice.shift.sdc``
      - no
 
 Each timing view is written in a session that holds its own corner alone, from
@@ -111,10 +113,6 @@ has one set of extraction rules, so the slow and the fast parasitics of a
 level are the same extraction, the one that the flow made after routing. It
 takes the vias as the technology LEF gives them, without resistance, where the
 sign-off command's own extraction adds a resistance to each via.
-
-The slice budgets (``voq_slice.func.sdc``) are a copy of the slice's own
-functional constraints. Unlike the core's hand-off constraints, they still
-find their reference register with a procedure of the sign-off installation.
 
 The SRAM of the kit has no layout, so its cells stay empty in both GDS files,
 and its timing view is typical only. Every timing figure on a path through an
@@ -249,34 +247,42 @@ functional interfaces, ``creq_ready`` leaves the core the least room, at
 ends at ``scan_out[8]``, at +20.8 ps.
 
 The repository's constraints find the register nearest the mean arrival with a
-procedure of the sign-off installation. The hand-off constraints
-(``voq_core.func.sdc``, ``voq_core.shift.sdc``) need no such procedure. They
-carry that register's early and late arrival at each corner as numbers. Set
-``VOQ_CORNER`` to ``SS``, ``TT`` or ``FF`` in the environment before you read
-them, and SS is taken otherwise. An input adds the late arrival to its maximum
-delay and the early one to its minimum, and an output takes the early one off
-its maximum and the late one off its minimum.
+procedure of the sign-off installation. The hand-off constraints of both
+levels and both modes (``voq_core.func.sdc``, ``voq_core.shift.sdc``,
+``voq_slice.func.sdc`` and ``voq_slice.shift.sdc``) need no such procedure and
+source no other file. They carry that register's early and late arrival at
+each corner as numbers. Set ``VOQ_CORNER`` to ``SS``, ``TT`` or ``FF`` in the
+environment before you read them, and SS is taken otherwise. An input adds
+the late arrival to its maximum delay and the early one to its minimum, and
+an output takes the early one off its maximum and the late one off its
+minimum.
 
-``make handoff`` measures these arrivals into
-``build/handoff/arrivals/voq_core_SS.latency`` and its companions, with the
-port drivers in place, in the functional mode and on the flow's own
-parasitics. On the layouts of dfb7701 (``make handoff`` on the incremental
-build) it took ``u_regs.burst[166]`` for ``core_clk`` and
-``u_ring_node.packet_body[15]`` for ``ring_clk`` at SS:
+``make handoff`` measures these arrivals on each level's own routed layout
+and parasitics, one session a corner, with the port drivers in place and in
+the functional mode, into ``build/handoff/arrivals/voq_core_SS.latency``,
+``voq_slice_SS.latency`` and their companions. The slice's arrivals count
+from its own clock pin. On the layouts of dfb7701 (``make handoff`` at commit
+a746ec3 on the incremental build of commit 48270ae, whose layout sources are
+those of dfb7701) it took these arrivals:
 
 =====================  ==============  ==============  ==============
 Early / late (ps)      SS              TT              FF
 =====================  ==============  ==============  ==============
-``core_clk``           339.6 / 394.3   254.3 / 294.5   205.0 / 239.0
-``ring_clk``           223.9 / 258.1   169.4 / 194.6   138.7 / 159.0
+core, ``core_clk``     339.6 / 394.3   254.3 / 294.5   205.0 / 239.0
+core, ``ring_clk``     223.9 / 258.1   169.4 / 194.6   138.7 / 159.0
+slice, ``core_clk``    181.3 / 218.1   134.4 / 160.2   108.6 / 128.8
+slice, ``ring_clk``    50.7 / 61.5     38.1 / 46.0     31.2 / 37.3
 =====================  ==============  ==============  ==============
+
+At SS the core's reference registers were ``u_regs.burst[166]`` and
+``u_ring_node.packet_body[15]``, and the slice's
+``u_select.u_parked.gen_group[5].group_bits[40]`` and
+``u_ring_node.packet_body[15]``.
 
 In the clean run, sign-off's own constraints took the mean arrivals below,
 with the port drivers in place and on sign-off's own extraction. At SS they
 referred ``core_clk`` to ``u_regs.creq_count[2]``, and on the flow's
-parasitics ``make handoff`` can pick another register. Sign-off gave the same
-arrivals in both modes at every corner, because the case analysis of scan
-shift changes no clock path.
+parasitics ``make handoff`` can pick another register.
 
 =====================  ==========  ==========  ==========
 Sign-off arrival (ps)  SS          TT          FF
@@ -285,26 +291,123 @@ Sign-off arrival (ps)  SS          TT          FF
 ``ring_clk``           245.8       186.4       152.9
 =====================  ==========  ==========  ==========
 
-The hand-off constraints have been compared with the sign-off constraints only
-on the layouts of the *Slice sized by its rows* record, in the *Hand-off views
-and the figures on the final netlists* record. There the worst input paths of
-each clock agreed within 1.4 ps at SS. The worst output paths came out 16 to
-31 ps tighter, because the sign-off constraints also remove the pessimism of
-the clock path that the launching register shares with the reference
-register, and a number cannot. ``scan_out[24]`` read -13.0 ps of setup slack
-at SS in the functional mode under the hand-off constraints, against +3.0 ps
-under the sign-off constraints. On the final layouts the clean run of commit
-dfb7701 gives ``scan_out[24]`` +50.8 ps under the sign-off constraints, and
-the comparison has not been repeated.
+Outputs against sign-off
+------------------------
+
+The hand-off constraints give the chip stricter output budgets than the
+sign-off constraints, and you must time the core against the hand-off ones.
+Each port delay of the sign-off constraints names the reference register as
+its reference pin. OpenROAD, the timer of the sign-off command, times an
+output against that register's clock arrival on the same side as the
+launching register, the late arrival in setup and the early one in hold, with
+no pessimism between the two. An output is then allowed to arrive as if the
+register outside were clocked exactly with the core's latest register. The
+hand-off constraints take the early arrival in setup and the late one in
+hold, so each output budget is stricter by the reference register's spread
+between its early and late arrival. That spread is 54.7 ps at SS and 34.0 ps
+at FF on the core's ``core_clk``, 34.2 and 20.2 ps on its ``ring_clk``, and
+36.8 and 20.2 ps on the slice's ``core_clk``. Inputs take the same side in
+both sets, and in the functional mode they agree within 0.5 ps, apart from
+``deq_ready``, which has up to 3.0 ps more setup slack under sign-off at FF,
+and the reset bounds.
+
+The stricter budget is what the chip needs. The register that captures a
+core output is clocked from the chip's own tree, which shares no buffer with
+the core's tree below ``core_clk``. The chip times that path through the
+core's timing view, with the core's late insertion on the launch and its own
+register's early arrival on the capture, and the hand-off constraints state
+exactly this. The same holds for a slice output and the station register in
+the top. The sign-off constraints are left as they are.
+
+The router's timer reads the reference pin in a third way. It takes the early
+arrival in setup and then credits the clock path that the launching register
+shares with the reference register. That credit is 15.8 ps for an output
+launched in a slice, which shares only the top's clock trunk with the
+reference register, and up to 54.3 ps for a register of the top. The earlier
+comparison found the outputs 16 to 31 ps tighter, which fits that credit and
+not sign-off's reading. ``make handoff-timing`` therefore times the sign-off
+constraints in OpenROAD.
+
+In scan shift the sign-off procedure in OpenROAD picks its reference
+register among arrivals that differ slightly from the functional mode's,
+while the hand-off constraints take the functional arrivals in both modes.
+At FF the slice's mean arrival moves by 4.6 ps, so the slice's inputs in scan
+shift have up to 3.6 ps more hold slack under the hand-off constraints than
+under sign-off, and the core's up to 2.7 ps less.
+
+Slack at the ports
+------------------
+
+``make handoff-timing`` times both levels from the hand-off netlists and
+parasitics, at SS and FF in both modes, under both sets of constraints. The
+core's slices are instances of the slice's timing view of the same corner,
+as the core's sign-off and the chip see them. The target fails when a port
+misses the hand-off constraints. The tables give the worst slack of each
+interface in the run at commit a746ec3 (``make handoff handoff-timing`` on
+the incremental build of commit 48270ae). Setup is worst at SS and hold at
+FF everywhere. In scan shift every port has at least 5,330 ps of setup slack
+at the core and 5,589 ps at the slice under either set.
+
+===================  ===========  ===========  ===========  ===========  ===========  ===========
+Core (ps)            Setup, func               Hold, func                Hold, shift
+-------------------  ------------------------  ------------------------  ------------------------
+Interface            Sign-off     Hand-off     Sign-off     Hand-off     Sign-off     Hand-off
+===================  ===========  ===========  ===========  ===========  ===========  ===========
+enqueue reports      271.5        271.4        31.8         31.8         34.5         31.8
+fabric grants        271.9        271.9        33.2         33.2         35.8         33.2
+local grants         273.1        273.0        31.7         31.7         34.3         31.7
+dequeue commands     101.2        46.7         31.8         31.8         34.5         31.8
+credit requests      48.2         48.1         25.4         24.7         28.0         24.7
+register ring        1,738.1      1,738.0      20.1         20.1         20.1         20.1
+scan                 43.5         -2.7         18.4         18.3         21.0         18.3
+resets               980.5        975.5        not timed    not timed    not timed    not timed
+===================  ===========  ===========  ===========  ===========  ===========  ===========
+
+===================  ===========  ===========  ===========  ===========  ===========  ===========
+Slice (ps)           Setup, func               Hold, func                Hold, shift
+-------------------  ------------------------  ------------------------  ------------------------
+Interface            Sign-off     Hand-off     Sign-off     Hand-off     Sign-off     Hand-off
+===================  ===========  ===========  ===========  ===========  ===========  ===========
+enqueue reports      473.6        445.8        21.0         21.1         17.4         21.1
+fabric grants        334.6        334.8        17.3         17.3         13.7         17.3
+local grants         348.1        348.4        21.3         21.4         17.7         21.4
+source credits       493.8        494.1        21.3         21.2         17.7         21.2
+shaping              472.0        472.3        17.2         17.2         13.6         17.2
+offers               476.4        439.2        45.1         24.9         48.7         24.9
+credit requests      491.1        476.4        20.5         20.5         16.9         20.5
+ready                417.9        380.8        104.6        84.5         108.2        84.5
+register ring        2,217.7      2,206.9      11.9         11.9         11.9         11.9
+scan                 78.5         78.8         15.2         15.2         11.6         15.2
+resets               300.8        300.9        11.6         11.7         11.6         11.7
+===================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The reset inputs of the core are bounded by ``set_max_delay
+-ignore_clock_latency`` in both sets, and the 5.0 ps between the two columns
+comes from the timers, the router's for the hand-off set and OpenROAD for
+sign-off.
+
+Every port meets the hand-off constraints except ``scan_out[8]``, which
+misses by 2.7 ps at SS in the functional mode. Its path starts at the last
+flop of chain 0 in ``u_slice_se``
+(``u_fabric_grants.gen_entry[5].entry_amount[3]``), leaves the slice through
+``scan_out[0]`` 435.4 ps after the slice's clock pin, and crosses the spine
+to the west edge through ``wire9155``, five repeaters and ``output4190``,
+arriving 979.3 ps after the clock edge against 976.6 ps required. Sign-off's
+constraints give it +52.0 ps. Timed flat, with the slices' own netlist and
+parasitics, it meets the hand-off constraints by 1.3 ps. The budget of the
+scan ports in the functional mode is not relaxed here, and this miss stands
+until the layout gains the time. ``scan_out`` carries data only in scan
+shift, where the same port has more than 5 ns of slack.
 
 Paths that a clock-crossing bound (``set_max_delay -ignore_clock_latency``)
 covers take the arrival inside the port delay, which that bound does not
 ignore. In the functional mode this loosens the bound on the ring-clock scan
 chain ends (``scan_out[7]``, ``scan_out[15]``, ``scan_out[23]``,
-``scan_out[31]`` and ``scan_out[39]``) by the early arrival, which is harmless
-because ``scan_out`` carries data only in scan shift. Both hand-off files were
-read in a plain timer session at FF with no procedure of the sign-off
-installation, on the layouts of the *Slice sized by its rows* record.
+``scan_out[31]`` and ``scan_out[39]``) by the early arrival, and that of the
+slice's ``scan_out[7]`` by the slice's, which is harmless because ``scan_out``
+carries data only in scan shift. The core's functional file was also timed in
+OpenROAD at SS in the same way, and it gave the slack of the router's timer
+within 0.1 ps on every interface except the resets.
 
 
 Timing and checks of the final layouts

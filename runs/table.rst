@@ -53,4 +53,5 @@ not report. The core's overflow of 90, 155, 240 and 250 gcell edges lies over
 the adjusted capacity only; no edge is short of real tracks.
 
 The shaping-hold record of 2026-12-21 covers an RTL change that was taken
-through synthesis and simulation only, so it has no row here.
+through synthesis and simulation only, so it has no row here. Nor has the record of the stand-alone hand-off constraints
+(handoff-constraints) of 2026-12-22, which ran no layout stage.

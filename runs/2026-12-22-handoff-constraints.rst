@@ -127,3 +127,26 @@ OpenROAD's sign-off procedure picks a reference whose arrival differs by up
 to 4.6 ps, which leaves the slice's inputs up to 3.6 ps more hold slack under
 the hand-off constraints than under sign-off. The TT constraints were built
 but not timed. The whole sign-off did not run, since no layout changed.
+
+On the layouts of the slice area recovery
+-----------------------------------------
+
+``make handoff handoff-timing`` ran again on the layouts of commit 9ed8e4d
+(slice synthesized with the fractional drives, core rebuilt on its views),
+with this record's scripts. Every port of both levels meets the hand-off
+constraints, and ``scan_out[8]`` no longer misses. The worst setup slack at SS
+and hold slack at FF of the core in the functional mode, sign-off / hand-off,
+in ps:
+
+.. code-block:: text
+
+    handoff slack: voq_core   func   credit requests        114.4 SS     114.3 SS      22.7 FF      22.3 FF  creq_ready, creq_ready
+    handoff slack: voq_core   func   dequeue commands       179.6 SS     166.2 SS      24.0 FF      23.6 FF  deq_queue[0], deq_ready
+    handoff slack: voq_core   func   enqueue reports        296.8 SS     233.4 SS      11.1 FF      10.7 FF  enq_ready, enq_queue[2]
+    handoff slack: voq_core   func   scan                    84.5 SS      38.2 SS      13.0 FF      12.6 FF  scan_out[24], scan_in[33]
+    handoff slack: PASS, every port meets the hand-off constraints
+
+The slice's worst hand-off setup slack is +78.5 ps (scan, functional mode)
+and its worst hand-off hold slack +16.3 ps (register ring). These figures
+still rest on the flow's parasitics. The release run record gives them again
+on the release commit.

@@ -16,23 +16,29 @@ rule at a time and passes only when every such model fails, so it shows that eac
 Results
 -------
 
-Runs of ``make model`` and of single models with one constant changed (Rumur 2025.02.02, four threads):
+Runs of ``make model`` and of single models with one constant changed (Rumur 2025.02.02). The rows of
+``make model``, of the stretch and of ``make model-selftest`` are from commit a7dcbcd, with four threads
+for ``make model`` and two for the others:
 
 =========================================== ============ ======== =====================================
 run                                         states       time     result
 =========================================== ============ ======== =====================================
 ring_access as frozen, confirm cycles 2     97,522       < 1 s    error: ok with a stale or cleared reply
-``make model``, ring_access                 440,990      4 s      no error
-``make model``, table_pipeline              886,508      47 s     no error
-ring_access, as above, stretch 13           not logged   5 s      no error
-ring_access, as above, stretch 12           39,221       < 1 s    error: error for a write whose effect stands
+``make model``, ring_access                 445,490      4 s      no error
+``make model``, table_pipeline              886,508      44 s     no error
+ring_access, as above, stretch 12           478,915      6 s      no error
+ring_access, as above, stretch 11           37,563       1 s      error: error for a write whose effect stands
 table_pipeline, ``ENQUEUE_BUDGET_0`` 2      4,400,806    263 s    no error
-``make model-selftest``                     9 mutants    55 s     each mutant fails as listed below
+``make model-selftest``                     9 mutants    57 s     each mutant fails as listed below
 =========================================== ============ ======== =====================================
 
 ``make model`` failed on the ring access model as the RTL was frozen, which was a fault of the RTL (see
 `Counterexamples`_). The ring node now confirms the acknowledge on three edges after the copy, the model's
-``RING_CONFIRM_CYCLES`` follows it, and ``make model`` passes. The table pipeline model at its full queue 0 enqueues (2 bytes) finished in 263 s,
+``RING_CONFIRM_CYCLES`` follows it, and ``make model`` passes. Commit a7dcbcd also raised the core side's
+count to three edges after its copy (``CORE_CONFIRM_CYCLES`` 3, design review R3-3), which added 4,500
+states to the ring access model and lowered the stretch that it needs by one core cycle.
+
+The table pipeline model at its full queue 0 enqueues (2 bytes) finished in 263 s,
 too close to the five-minute limit on a shared machine, so ``make model`` runs it with 1 byte. In both
 pipeline runs the cover property for a second request event of a queue whose first is still in the
 pipeline was reached (76,210 and 9,580 states).
@@ -67,7 +73,7 @@ and the core ready, copies the reply on its first edge with the acknowledge high
 after ``RING_CONFIRM_CYCLES`` (3) more edges with the acknowledge high. It answers with status 10 when it
 sees ``core_ready`` low, or the acknowledge fall after the copy. The core side counts ``settle`` for two
 edges after its reset, notes every low request once settled, copies the request word when it sees the
-request and ``ring_ready`` high after a low, runs the access after ``CORE_CONFIRM_CYCLES`` (2) more edges
+request and ``ring_ready`` high after a low, runs the access after ``CORE_CONFIRM_CYCLES`` (3) more edges
 with both still high, and on ``reg_done``, which may come after any number of edges, raises the
 acknowledge unless the request fell meanwhile.
 
@@ -183,12 +189,12 @@ Decisions
 The plan was silent on these points. The models take the choice below, and the RTL must follow it.
 
 * The ring side must see the acknowledge high on three more edges after the one on which it copies the
-  reply, not two (``RING_CONFIRM_CYCLES`` 3). The core side already checks the request three times after
-  its copy, and the model passes with both at that count.
+  reply, not two (``RING_CONFIRM_CYCLES`` 3). The core side sees the request high on three more edges
+  after its copy (``CORE_CONFIRM_CYCLES`` 3), and the model passes with both at that count.
 * The core reset must outlast the time that the ring side needs to see ``core_ready`` fall and drop its
-  request, plus the request synchroniser's delay back into the core domain. With the ring side repaired the
-  model passes with ``RESET_STRETCH`` of 13 and fails with 12, so 16 has a margin of three core cycles.
-  Without the seen-low rule or the two settle cycles, it needs 14.
+  request, plus the request synchroniser's delay back into the core domain. With both counts at three the
+  model passes with ``RESET_STRETCH`` of 12 and fails with 11, so 16 has a margin of four core cycles.
+  Without the seen-low rule or the two settle cycles, it needs 13.
 * The seen-low rule, the two settle cycles and the ring side's wait for the acknowledge to fall each pass
   alone at a stretch of 16. They are kept because they narrow the stretch that the handshake needs.
 * An access that the core side has already started when the ring reset arrives (a table access in the
@@ -244,10 +250,10 @@ waits for. With
 error, and the RTL now has that count. Without the stale first-stage value on the acknowledge the model
 passed the frozen RTL (372,632 states), so a plain RTL simulation cannot show the fault.
 
-Reset stretch of 12
+Reset stretch of 11
 ~~~~~~~~~~~~~~~~~~~
 
-With the ring side repaired and ``RESET_STRETCH`` 12, the model fails with "error for a write whose effect
+With both confirm counts at three and ``RESET_STRETCH`` 11, the model fails with "error for a write whose effect
 stands". The core resets during the capture of a write, and the first stage of ``core_ready`` into the ring
 keeps its old value once, so the ring side raises the request before it has seen the reset. The
 core side leaves reset, sees the request low and then high, and copies it. The ring side then sees

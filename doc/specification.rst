@@ -687,9 +687,9 @@ The stretch must outlast the time that the ring side needs to see the core
 reset and drop its request, plus the request synchroniser's delay back into the
 core domain. Otherwise a second core reset that starts as the first one ends
 lets the core side take a request that the ring side has already answered with
-status 10. The ring access model, with the ring side's confirm repaired (see
-`Findings`_), passes with a stretch of 13 core cycles and fails with 12, so the
-stretch of 16 leaves three core cycles of margin. The
+status 10. The ring access model, with three confirm cycles on each side (see
+`Findings`_), passes with a stretch of 12 core cycles and fails with 11, so the
+stretch of 16 leaves four core cycles of margin. The
 ring reset must reach the ring nodes for at least two ring edges, so that the
 core side sees it, and its stretch of 11 cycles gives more than that.
 
@@ -1154,10 +1154,10 @@ the ring edge on which the ring side copies the reply, and the first
 synchroniser stage keeps the old acknowledge and ``core_ready`` for that edge,
 the ring side's two confirm cycles both saw the stale value and it answered
 status 01 with read data 0. This was a fault of ``voq_ring_node``. The ring side
-now sees the acknowledge on three more edges after the copy, as the core side
-already checks the request, and with that count the model finds no error
-(440,990 states). The table pipeline model finds no error (886,508
-states). Each rule switched off makes its model fail, which
+now sees the acknowledge on three more edges after the copy, and the core side
+sees the request on three more edges after its own copy (design review R3-3).
+With both counts the model finds no error (445,490 states, ``make model`` on
+commit a7dcbcd). The table pipeline model finds no error (886,508 states). Each rule switched off makes its model fail, which
 ``make model-selftest`` repeats. The plan was silent on the points below, and
 the models took these decisions:
 
@@ -1169,8 +1169,8 @@ the models took these decisions:
   The generator picks only for a bank whose request slot is empty.
 * An access that the core side has already started when the ring reset arrives
   completes, but raises no acknowledge (`Access handshake`_).
-* With the ring side repaired, the core reset stretch must be at least 13 core
-  cycles, so 16 leaves three cycles of margin (`Resets`_). The seen-low rule,
+* With three confirm cycles on each side, the core reset stretch must be at
+  least 12 core cycles, so 16 leaves four cycles of margin (`Resets`_). The seen-low rule,
   the settle cycles and the wait for the acknowledge to fall each pass alone at
   16, and are kept because they lower that minimum.
 

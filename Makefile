@@ -156,7 +156,7 @@ bench: $(BENCH_BUILD)/bench.pass
 
 # Ring confirm against a late first synchroniser stage
 #
-# The case forces a flop inside slice 0's ring node, which the sign-off
+# Both cases force a synchroniser stage inside slice 0's ring node, which the sign-off
 # command's bench may not do, so it runs here on the RTL alone.
 # RING_STAGE_RTL gives other RTL files, such as a copy of an older ring node.
 RING_STAGE_BUILD ?= build/ring_stage

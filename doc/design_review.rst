@@ -90,9 +90,9 @@ follows in `Shaping hold, reset copies and ring confirm`_.
        The ring side answers with an error on a core reset and raises a new
        request only after the acknowledge falls. The core side drops an access
        not yet run on a ring reset, and takes a request only after seeing it
-       low once. As built, each side checks the handshake signal again two
-       cycles after it copies a held word, and the core side ignores its
-       synchroniser for two cycles after its reset.
+       low once. As built, each side checks the handshake signal again on
+       three edges after it copies a held word, and the core side ignores
+       its synchroniser for two cycles after its reset.
      - ring access model; ``test=core_reset``; ``test=ring_reset``
    * - 9
      - Fabric grants at one a cycle, all to one bank, took every slot of that
@@ -320,12 +320,21 @@ R3-4 are still open.
        ring edge, so the plan's clocks are safe only through their ratio,
        which the plan does not state.
      - low
-     - Confirm the request on three core edges after the copy, as the ring
-       side does, which adds one core cycle (about 0.28 ``ring_clk`` cycles)
-       to an access, and give one count in step 2 and in the findings. Add a
-       ring reset at the core side's copy edge, with the first stage of the
-       request synchroniser forced to the old value, to the ring-stage bench.
-     - open
+     - The core side confirms the request on three core edges after the
+       copy (commit a7dcbcd), and step 2 and the findings give that count.
+       The ring-stage bench puts a ring reset within one core period of the
+       copy edge, at 900 MHz and at 600 MHz, forces the request's first
+       stage to the old value for the next core edge, and checks every
+       access that the node runs against the word sent. It passes on the RTL
+       before the change too, with the reset 0.006 ns before the copy edge at
+       600 MHz. The core side copied in its idle state and then checked the
+       request on three edges (two confirm cycles and the edge of
+       ``reg_valid``), so a stale first-stage sample after the copy was always
+       followed by a fresh one. The ring side, which copies in the state that
+       counts, had only one. The change adds one sample of margin and one
+       core cycle to every access, and makes the access time of
+       27 ``ring_clk`` cycles the same at every phase of the two clocks.
+     - ``make ring-stage`` (ring reset at the copy edge, both clocks)
    * - R3-4
      - The reset edges are counted from asynchronous pins with no allowance
        for the first sampling stage. When ``core_rst_n`` falls inside the

@@ -1302,7 +1302,8 @@ Run                          Covers
 ``test=ring_reset``          ring reset alone in mid-traffic and mid-access (CE-3, CE-4), an
                              access in the first cycle after
 ``test=random``              random mix of every event and access against the reference model
-``make ring-stage``          CE-6, on the RTL only
+``make ring-stage``          CE-6 and a ring reset at the core side's copy edge (R3-3), on the
+                             RTL only
 ring access model            handshake under both resets
 table-pipeline model         ordering and forwarding in one bank
 ===========================  ==================================================================

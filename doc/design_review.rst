@@ -220,7 +220,8 @@ slice and by revisiting parked queues through request events, which replace
 the hold (*Salon-VOQ specification*, section Shaping). R3-6 was found later by
 the testbench and is fixed by a start per bank in the dequeue arbiters
 (*Salon-VOQ specification*, section Selection and the fast path). R3-3 and
-R3-4 are still open.
+R3-4 are closed by the changes and tests in their rows. The case of R3-3 did
+not arise in the RTL before its change, which the row explains.
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +349,13 @@ R3-4 are still open.
        byte, and a node takes its last six bytes as a short packet and
        answers with status 10 instead of serving the access.
      - low
-     - State the outputs low from the 5th edge after ``core_rst_n`` falls and
-       the ring open from the 17th edge after ``ring_rst_n`` rises, and send
-       the testbench's first ring access after a ring reset on the 17th edge.
-     - open
+     - The *Salon-VOQ interface* (section Resets) gives the outputs low from
+       the 5th edge after ``core_rst_n`` falls and the ring open from the 17th
+       edge after ``ring_rst_n`` rises, and the specification says why. The
+       testbench judges the outputs from the 5th edge and sends its first
+       ring access after every ring reset on the 17th edge.
+     - ``test=core_reset``; ``test=ring_reset`` (first access after each ring
+       reset)
    * - R3-5
      - Found by the first phase of ``test=shaping_ports``, not by reading. In
        slice 2, ports 0 to 15 but the open port 5 are shaped to rate 0 with a
@@ -389,9 +393,11 @@ R3-4 are still open.
        bank. A selection from the shared pointer moves every bank's start to
        it, and one from a bank's start moves that start only. Every port
        resumed, and the arbiter sweeps of ``test=latency`` still see ascending
-       order. The starts take 72 flops in a slice. Fixed as built, but not
-       tested: the over-rate waiting limit, added after this fix, changed the
-       traffic after shaping is lifted, and every run now passes with the
-       start tied off (mutants 26 and 107 of the slice's sign-off survive).
-     - ``test=shaping_ports`` (every port served once shaping is lifted);
-       ``test=latency``; neither needs the fix
+       order. The starts take 72 flops in a slice. Fixed as built. The
+       over-rate waiting limit, added after this fix, changed the traffic
+       after shaping is lifted, so that run no longer needs it, and the lock
+       is now built directly: every slice's path is short of credits, and
+       each bank holds five backlogged queues, on low rows in banks 0 and 2
+       and on high rows in banks 1 and 3.
+     - ``test=latency`` and ``test=loop`` (urgent banks in turn on each
+       path, every queue served within 140 cycles)

@@ -204,13 +204,13 @@ Input            Requirement
 ===============  ==================================================================
 
 Keep both clocks running during either reset. Each reset can be applied alone.
-A core reset lasts at least 16 ``core_clk`` cycles inside the core.
-``enq_ready``, ``deq_valid`` and ``creq_valid`` are low from the 4th
-``core_clk`` edge after ``core_rst_n`` falls, and the core is ready at most 200
-cycles after ``core_rst_n`` rises, from the first edge at which ``enq_ready``
-is high. The ring takes packets from the 16th ``ring_clk`` edge after
-``ring_rst_n`` rises. What the ports do meanwhile is given in the *Salon-VOQ
-interface*, section Resets.
+A core reset lasts at least 16 ``core_clk`` cycles inside the core, and the
+core is ready at most 200 cycles after ``core_rst_n`` rises, from the first
+edge at which ``enq_ready`` is high. The edge from which the outputs are low
+after ``core_rst_n`` falls, the edge from which the ring takes packets after
+``ring_rst_n`` rises, and what the ports do meanwhile are given in the
+*Salon-VOQ interface*, section Resets. Both edges allow for a first
+synchroniser flop that takes the pin one edge late.
 
 Each reset pin feeds one synchroniser, and the top registers its output once
 for each unit, and each slice once more for each of its units (*Salon-VOQ
@@ -439,12 +439,11 @@ addresses and the access rules are given in the *Salon-VOQ interface*, section
 Register ring. How the chip joins the rings of its four cores is left to the
 chip, since the hop field addresses the nodes of one core alone.
 
-A register access takes about 27 ``ring_clk`` cycles from the first byte at
-``ring_in_data`` to the first byte of its response at ``ring_out_data``,
-whichever node it addresses. This includes the third cycle in which the ring
-side confirms the core side's acknowledge (*Salon-VOQ specification*, section
-Ring timing). Table accesses and fills also wait for the slice's bank
-pipeline.
+A register access takes a fixed number of ``ring_clk`` cycles from pin to pin,
+whichever node it addresses and at every phase of the two clocks. The figure
+is given in the *Salon-VOQ interface*, section Access rules, and derived in the
+*Salon-VOQ specification*, section Ring timing. Table accesses and fills also
+wait for the slice's bank pipeline.
 
 
 SRAMs

@@ -434,9 +434,12 @@ Access rules
   discarded by that node. With one access at a time none of this happens.
 * A node that takes a packet of other than 7 bytes answers it with status 10
   and does not run it.
-* A register access takes about 27 ``ring_clk`` cycles from the first byte at
-  ``ring_in_data`` to the first byte of the response at ``ring_out_data``,
-  whichever node it addresses. Table accesses and fills also wait for the slice
+* A register access takes exactly 27 ``ring_clk`` cycles, from the edge that
+  takes its first byte at ``ring_in_data`` to the edge that drives the first
+  byte of its response onto ``ring_out_data``, whichever node it addresses.
+  This holds at every phase of the two clocks. Only the first access after a
+  reset can take longer, because an access that a ring reset abandoned, such
+  as a fill, may still run in the core domain. Table accesses and fills also wait for the slice
   (a fill about 262 ``core_clk`` cycles on an idle slice). Treat a response that
   has not arrived 1,000 ``ring_clk`` cycles after the last byte was sent as a
   failure.
@@ -606,7 +609,8 @@ Core reset
 ----------
 
 Any low pulse on ``core_rst_n`` resets the core domain for at least 16
-``core_clk`` cycles. From the 4th edge after ``core_rst_n`` falls:
+``core_clk`` cycles. From the 5th edge after ``core_rst_n`` falls (the 4th
+unless ``core_rst_n`` falls inside the setup window of an edge):
 
 * ``enq_ready``, ``deq_valid`` and ``creq_valid`` are low;
 * grants are ignored;
@@ -641,7 +645,7 @@ and a write in it may or may not have taken effect. A packet that was leaving
 If the core side had already started the access (for example a table access
 or a fill), it completes in the core domain, but no response comes for it.
 
-The ring takes packets whose first byte arrives on the 16th ``ring_clk`` edge
+The ring takes packets whose first byte arrives on the 17th ``ring_clk`` edge
 after ``ring_rst_n`` rises or later, and the first such access is served. Do not
 send during a ring reset or before that edge. A packet that starts earlier and
 is cut by that boundary may be taken for a new packet from its remaining bytes,

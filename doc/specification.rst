@@ -183,8 +183,14 @@ turn, and the queues of ports 1, 4, 6, 7, 9, 12, 14 and 15 got no command for
 300 cycles, on the RTL before the fourth blocking rule of `Shaping`_. With a
 start per bank every port resumed, and the arbiter sweeps of ``test=latency``
 still see ascending order. With the fourth rule the lock no longer arises in
-that run, and no run of the testbench now needs the start per bank. The starts
-take 72 flops in a slice (2 paths x 4 banks x 9 bits).
+that run. The urgent banks take turns when every slice's path is backlogged
+and short of credits, and the lock then needs only queues placed so that a
+search from the shared pointer wraps in every turn. ``test=latency`` (local
+path) and ``test=loop`` (fabric path) build that case directly, with five
+queues in each bank of every slice, on low rows in banks 0 and 2 and on high
+rows in banks 1 and 3. Every queue must get its first command within
+140 cycles of the last grant. The starts take 72 flops
+in a slice (2 paths x 4 banks x 9 bits).
 
 The fast path is decided in S2 of a grant or an enqueue report. The event
 qualifies when it leaves its queue eligible, the queue is not in flight (S0
@@ -641,23 +647,41 @@ never run twice, and no acknowledge is ever taken for a later access. The
 Ring timing
 -----------
 
-From the first byte of a request at a node's input to the first byte of its
-response at that node's output, a register access takes 18 ``ring_clk`` cycles
-when the register block answers one core cycle after ``reg_valid``. The node
-alone took 17 at eight phases of the two clocks, without variation, before
-the ring side's third confirm cycle was added, which adds exactly one.
-Each further core cycle of register latency adds about 0.28 ``ring_clk`` cycles.
-A forwarded byte takes one cycle at each of the ten register stages between
-``ring_in`` and ``ring_out`` (input register, top node, two stages for each slice,
-output stage), so an access takes about 27 ``ring_clk`` cycles from pin to pin,
-whichever node it addresses. A table access adds the bank pipeline, and a fill
+A register access follows the steps of `Access handshake`_. Count the ring
+edges of the addressed node from the one that takes the first byte of the
+packet (edge 0). The last byte is taken on edge 6, the ring side enters its
+request state on edge 7 and raises the request on edge 8. The core side's
+first synchroniser stage takes the request on the first core edge after
+edge 8, which is 0 to 1.11 ns later. Counting from that core edge, the request
+is seen on the next one, the word is copied on the 2nd, the three confirm
+cycles end with ``reg_valid`` on the 6th, the register block answers on the
+7th and the acknowledge rises on the 8th. The acknowledge therefore rises
+8.9 to 10.0 ns after edge 8, between edges 10 and 11 at every phase of the two
+clocks. The ring side's first stage takes it on edge 11, the ring side sees
+it and copies the reply on edge 13, confirms it on edges 14 to 16 and drops
+the request on edge 16, and the node drives the first byte of its response on
+edge 17. A register block that answered one core cycle later would still give
+edge 17.
+
+Every other register stage between ``ring_in`` and ``ring_out`` adds one cycle.
+These are the input register, the top node unless it is addressed, the two
+stages of each slice but the node of the addressed one, and the output stage,
+ten in all for any node. A register access therefore takes 17 + 10 = 27
+``ring_clk`` cycles from pin to pin, the figure that the *Salon-VOQ interface*
+gives. Before the core side's third confirm cycle (design review R3-3), the
+acknowledge rose 7.8 to 8.9 ns after edge 8, so an access took 26 or 27 cycles
+depending on the phase. A table access adds the bank pipeline, and a fill
 takes about 262 core cycles for the whole access.
 
 The ring is reset by ``ring_rst_n`` through ``voq_reset_sync``, which stretches
 the ring reset by 11 ``ring_clk`` cycles after its four synchroniser stages, so
 every ring register sees it for more than two edges. The slices take it one
 stage later through their pin register. The top's input register takes its
-first byte on the 16th ``ring_clk`` edge after ``ring_rst_n`` rises.
+first byte on the 16th ``ring_clk`` edge after ``ring_rst_n`` rises. When
+``ring_rst_n`` rises inside the recovery window of an edge, the synchroniser's
+first flop can release one edge late and the input register takes its first
+byte on the 17th edge, so the *Salon-VOQ interface* opens the ring from that
+edge.
 
 
 Resets
@@ -754,7 +778,10 @@ The top's copies are set on the 3rd ``core_clk`` edge after ``core_rst_n``
 falls, so ``enq_ready``, ``deq_valid`` and ``creq_valid`` fall on the 4th. The
 spine stations and the payload bit follow one edge later and the slices' copies
 one edge after that. Release takes the same steps, so the slices leave reset
-two cycles after the top.
+two cycles after the top. When ``core_rst_n`` falls inside the setup window of
+an edge, the first plain flop of the synchroniser can take it one edge late,
+and each of these steps comes one edge later, so the *Salon-VOQ interface*
+gives the 5th edge.
 
 
 Latency and loop budgets
@@ -1248,7 +1275,9 @@ Test plan
 The testbench is written from the *Salon-VOQ interface* and checks every
 command and request against a reference model. Each run is selected by its
 plusarg and fails itself when a limit is missed, so the same runs check the
-final netlist.
+final netlist. Every run also times each register access that follows an
+answered access with no reset since, against the access time that the
+interface gives.
 
 ===========================  ==================================================================
 Run                          Covers
@@ -1258,10 +1287,13 @@ Run                          Covers
                              ``FIGURE dequeue_per_cycle`` and gives the activity for power
 ``test=latency``             grant to dequeue, each slice and path, no other traffic; prints
                              ``FIGURE grant_to_dequeue_cycles``; requests held by
-                             ``creq_ready`` and released
+                             ``creq_ready`` and released; a queue of an open port beside a
+                             parked queue of its 64-queue group; the local path's urgent
+                             banks in turn
 ``test=loop``                one eligible queue; prints ``FIGURE eligibility_loop_cycles``;
                              grants against the loop; a queue holding one quantum gets
-                             exactly one command
+                             exactly one command; two queues of one 64-queue group looping
+                             side by side; the fabric path's urgent banks in turn
 ``test=hazards``             events on one queue one, two and three cycles apart, in every
                              slice, two queues eligible in one cycle on an idle path, a grant
                              for a queue being selected, fast paths against selections, offer
@@ -1274,7 +1306,8 @@ Run                          Covers
                              their rate, the exact bucket of one port, rate bound, arbiter
                              weights, every port shaped with port 0 paused at rate 0 (R3-1),
                              a port that is not shaped beside a port at 1 byte a cycle with
-                             hundreds of parked queues in slice 0 (R3-2); prints
+                             hundreds of parked queues in slice 0 (R3-2), the shaped total
+                             of a slice with four shaped ports that are not over rate; prints
                              ``FIGURE shaping_paused_port_others_of_rate`` and
                              ``FIGURE shaping_free_port_beside_slow_port_per_cycle``
 ``test=shaping_ports``       first 15 ports of slice 2 shaped to rate 0 with a burst of one

@@ -42,6 +42,8 @@ module voq_tb;
   localparam logic [31:0] SLICE_ID_VALUE = 32'h564F5301;
 
   localparam int RING_TIMEOUT = 1000;
+  localparam int RING_OPEN_EDGE = 17;
+  localparam int RING_REGISTER_CYCLES = 27;
   localparam int STATUS_TIMEOUT = -1;
   localparam int STATUS_MALFORMED = -2;
   localparam int STATUS_ABORTED = -3;
@@ -350,7 +352,7 @@ module voq_tb;
     end
   endfunction
 
-  // Core reset tracking: 1 pin low before the 4th edge, 2 in reset, 3 initialising
+  // Core reset tracking: 1 pin low before the 5th edge, 2 in reset, 3 initialising
   // Outputs before the first reset has acted come from the power-up state and
   // are not judged.
   int reset_phase = 1;
@@ -374,7 +376,7 @@ module voq_tb;
       reset_seen_low = 1;
       $display("%s: enq_ready low %0d edges after core_rst_n fell", test_name, cycle - reset_fall_cycle);
     end
-    if (reset_phase == 1 && cycle >= reset_fall_cycle + 4) begin
+    if (reset_phase == 1 && cycle >= reset_fall_cycle + 5) begin
       reset_phase = 2;
       reset_acted = 1;
       model.reset();
@@ -509,6 +511,16 @@ module voq_tb;
 
   packet_t ring_received[$];
   bit ring_abort = 0;
+
+  // Register accesses are timed only from the second access after any reset
+  // falls, since an access abandoned by a ring reset can hold the node's
+  // core side
+  int reset_falls = 0;
+  bit ring_settled = 0;
+  int ring_timed = 0;
+
+  always @(negedge core_rst_n or negedge ring_rst_n)
+    reset_falls++;
   int ring_count = 0;
   logic [55:0] ring_bytes;
 
@@ -521,10 +533,20 @@ module voq_tb;
   // Skip the power-up state of ring_out until the ring reset has acted
   int ring_edges_seen = 0;
 
+  // Rising edges of ring_clk so far, and the one that drove the first byte of
+  // the last packet at ring_out
+  longint ring_edge = 0;
+  longint response_edge = 0;
+
+  always @(posedge ring_clk)
+    ring_edge <= ring_edge + 1;
+
   always @(negedge ring_clk) begin
     if (ring_edges_seen < 6)
       ring_edges_seen++;
     if (ring_out_frame === 1'b1 && ring_edges_seen >= 6) begin
+      if (ring_count == 0)
+        response_edge = ring_edge;
       if (ring_count < RING_PACKET_BYTES)
         ring_bytes[55 - 8 * ring_count -: 8] = ring_out_data;
       ring_count++;
@@ -540,7 +562,12 @@ module voq_tb;
                              input logic [31:0] write_data, output logic [31:0] read_data,
                              output int status);
     logic [55:0] packet;
+    longint first_edge;
+    int falls_before;
+    bit timed;
     packet = {op, 2'b00, 4'(hop), 16'(address), write_data};
+    falls_before = reset_falls;
+    timed = ring_settled && core_ready && !(hop != 0 && (address == SL_TBL_CMD || address == SL_TBL_FILL));
 
     // Report a response that arrived with no access outstanding, since it
     // is a repeated or stale one
@@ -554,6 +581,8 @@ module voq_tb;
       @(negedge ring_clk);
       ring_in_frame = 1'b1;
       ring_in_data = packet[55 - 8 * i -: 8];
+      if (i == 0)
+        first_edge = ring_edge + 1;
       -> ring_byte;
     end
     if (!ring_abort) begin
@@ -586,6 +615,20 @@ module voq_tb;
           status = STATUS_MALFORMED;
         end
       end
+    end
+
+    // Time a register access that no reset met, from the edge that takes its
+    // first byte at ring_in to the edge that drives its response at ring_out
+    if (reset_falls != falls_before || status != int'(RING_STATUS_OK)) begin
+      ring_settled = 0;
+    end else begin
+      if (timed) begin
+        ring_timed++;
+        if (response_edge - first_edge != RING_REGISTER_CYCLES)
+          fail($sformatf("ring: access to hop %0d address %h took %0d ring cycles, expected %0d", hop, address,
+                         response_edge - first_edge, RING_REGISTER_CYCLES));
+      end
+      ring_settled = 1;
     end
   endtask
 
@@ -834,8 +877,8 @@ module voq_tb;
       check_entry(queue);
       checked++;
     end
-    $display("%s: %0d commands, %0d requests, %0d reports, %0d entries compared", test_name, deq_taken,
-             creq_taken, enq_taken, checked);
+    $display("%s: %0d commands, %0d requests, %0d reports, %0d entries compared, %0d register accesses timed",
+             test_name, deq_taken, creq_taken, enq_taken, checked, ring_timed);
   endtask
 
   function automatic void pool_all(ref int pool[$], input int low, input int high);
@@ -1091,6 +1134,152 @@ module voq_tb;
     final_checks(3);
   endtask
 
+  // Urgent banks in turn. Every slice has five queues in each bank on one
+  // path, each with six quanta, and the other path is idle, so each slice's
+  // path gets one pick, and so one source-queue credit, every 4 cycles. Its
+  // banks then become urgent in turn, and each urgent bank is searched from
+  // its own last selection. Banks 0 and 2 hold their queues on low rows and
+  // banks 1 and 3 on high rows, so that a search from the shared pointer
+  // would wrap in every turn and find the same queue of each bank again.
+  localparam int TURN_QUEUES = 5;
+  localparam int TURN_QUANTA = 6;
+  localparam int TURN_ROWS[BANKS] = '{20, 112, 26, 118};
+
+  // Each queue is reached within five turns of its bank, 16 cycles apart
+  localparam int TURN_FIRST_LIMIT = 140;
+
+  task automatic urgent_banks_in_turn(bit path);
+    longint granted_edge;
+    int latest;
+    int latest_queue;
+    int slow;
+    wait_quiet(QUIET_CYCLES, 5000, "before the urgent banks");
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < TURN_QUEUES; k++) begin
+          int queue;
+          queue = queue_of(s, b, TURN_ROWS[b] + k);
+          command_count[queue] = 0;
+          last_command_edge[queue] = -1;
+          send_enqueue(queue, TURN_QUANTA * model.quantum[s][path]);
+        end
+    drain_inputs();
+    cycles(12);
+    for (int k = 0; k < TURN_QUEUES; k++)
+      for (int b = 0; b < BANKS; b++)
+        for (int s = 0; s < SLICES; s++) begin
+          int queue;
+          queue = queue_of(s, b, TURN_ROWS[b] + k);
+          if (s % 2 == 0)
+            send_fgrant(queue, TURN_QUANTA * model.quantum[s][path]);
+          else
+            send_lgrant(queue, TURN_QUANTA * model.quantum[s][path]);
+        end
+    drain_inputs();
+    granted_edge = cycle;
+
+    // Every queue's first command, from the last grant
+    command_log.delete();
+    command_log_on = 1;
+    cycles(TURN_FIRST_LIMIT + 20);
+    command_log_on = 0;
+    latest = 0;
+    latest_queue = -1;
+    slow = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < TURN_QUEUES; k++) begin
+          int queue;
+          int first;
+          queue = queue_of(s, b, TURN_ROWS[b] + k);
+          first = -1;
+          foreach (command_log[i])
+            if (command_log[i].queue == queue && first < 0)
+              first = int'(command_log[i].taken_edge - granted_edge);
+          if (first < 0 && command_count[queue] == 0)
+            first = TURN_FIRST_LIMIT + 20;
+          if (first > latest) begin
+            latest = first;
+            latest_queue = queue;
+          end
+          if (first > TURN_FIRST_LIMIT)
+            slow++;
+        end
+    command_log.delete();
+    $display("%s: urgent banks in turn on path %0d, the last queue (%0d) first served %0d cycles after the grants",
+             test_name, path, latest_queue, latest);
+    if (slow != 0)
+      fail($sformatf("urgent banks in turn on path %0d: %0d queues without a command %0d cycles after their grants",
+                     path, slow, TURN_FIRST_LIMIT));
+    wait_quiet(QUIET_CYCLES, 5000, "urgent banks drained");
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < TURN_QUEUES; k++)
+          if (command_count[queue_of(s, b, TURN_ROWS[b] + k)] != TURN_QUANTA)
+            fail($sformatf("urgent banks in turn: queue %0d got %0d of %0d commands", queue_of(s, b, TURN_ROWS[b] + k),
+                           command_count[queue_of(s, b, TURN_ROWS[b] + k)], TURN_QUANTA));
+  endtask
+
+  // A queue of an open port beside a parked queue of its 64-queue group. In
+  // slice 0, port 4 is shaped at rate 0 with no burst and keeps one offer
+  // waiting, so it stays blocked. With deq_ready low every local credit is
+  // held, queue index 432 (port 0) becomes eligible without being selected,
+  // and an event for queue index 404 of port 4 in the same group parks 404.
+  // Once deq_ready returns, 432 must get its commands while port 4 stays
+  // blocked, since nothing would revisit it if it had been parked too.
+  localparam int NEIGHBOUR_PORT = 4;
+
+  task automatic parked_neighbour();
+    int open_queue;
+    int spent_queue;
+    int parked_queue;
+    int filler;
+    int quantum;
+    open_queue = queue_of(0, 0, 108);
+    spent_queue = queue_of(0, 0, 9);
+    parked_queue = queue_of(0, 0, 101);
+    filler = queue_of(0, 1, 16);
+    quantum = model.quantum[0][1];
+    wait_quiet(QUIET_CYCLES, 5000, "before the parked neighbour");
+    reg_write(0, TOP_RATE + NEIGHBOUR_PORT, 0);
+    reg_write(0, TOP_BURST + NEIGHBOUR_PORT, 0);
+    reg_write(0, TOP_SHAPE_ENABLE, 1 << NEIGHBOUR_PORT);
+
+    // Spend the bucket of port 4 on one command and leave its next offer waiting
+    command_count[open_queue] = 0;
+    command_count[spent_queue] = 0;
+    send_enqueue(spent_queue, 3 * quantum);
+    send_lgrant(spent_queue, 3 * quantum);
+    cycles(60);
+    if (command_count[spent_queue] != 1)
+      fail($sformatf("queue %0d of port %0d at rate 0 got %0d commands, expected 1", spent_queue, NEIGHBOUR_PORT,
+                     command_count[spent_queue]));
+
+    // Hold every local credit of slice 0 with offers of an open port
+    deq_ready_percent = 0;
+    repeat (4)
+      send_enqueue(filler, 4 * quantum);
+    send_lgrant(filler, 16 * quantum);
+    cycles(120);
+    send_enqueue(open_queue, 3 * quantum);
+    send_lgrant(open_queue, 3 * quantum);
+    cycles(20);
+    send_lgrant(parked_queue, 100);
+    cycles(20);
+    deq_ready_percent = 100;
+    cycles(150);
+    if (command_count[open_queue] != 3)
+      fail($sformatf("queue %0d got %0d of 3 commands after a queue of its group was parked", open_queue,
+                     command_count[open_queue]));
+
+    // Lift shaping, which releases the parked queues
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    reg_write(0, TOP_RATE + NEIGHBOUR_PORT, 32'h100);
+    reg_write(0, TOP_BURST + NEIGHBOUR_PORT, 32'hFFFF);
+    wait_quiet(QUIET_CYCLES, 5000, "parked neighbour");
+    $display("%s: open queue beside a parked queue of its group done at cycle %0d", test_name, cycle);
+  endtask
+
   task automatic test_latency();
     int worst;
     worst = 0;
@@ -1098,6 +1287,8 @@ module voq_tb;
     sweep_arbiters(1);
     lone_queues(1);
     sweep_held_port();
+    parked_neighbour();
+    urgent_banks_in_turn(1);
     check_entry(queue_of(3, 3, ROWS - 1));
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int path = 0; path < 2; path++) begin
@@ -1242,6 +1433,55 @@ module voq_tb;
     $display("loop: both paths behind grant bursts done");
   endtask
 
+  // Two queues of one 64-queue group of the in-flight mask, in banks 3 and 0,
+  // loop side by side on the fabric path in every slice, so that each one's
+  // in-flight bit is held while the other's is written in the same group
+  function automatic int group_pair(int slice, int k);
+    return k == 0 ? queue_of(slice, 3, 14) : queue_of(slice, 0, 15);
+  endfunction
+
+  task automatic group_pairs();
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 2; k++) begin
+        command_count[group_pair(s, k)] = 0;
+        send_enqueue(group_pair(s, k), 8192);
+        send_enqueue(group_pair(s, k), 8192);
+      end
+    drain_inputs();
+    cycles(12);
+    command_log.delete();
+    command_log_on = 1;
+
+    // One slice at a time, so that every offer is picked at once
+    for (int s = 0; s < SLICES; s++) begin
+      send_fgrant(group_pair(s, 0), 16384);
+      send_lgrant(group_pair(s, 1), 16384);
+      cycles(60);
+    end
+    command_log_on = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 2; k++) begin
+        int queue;
+        longint previous;
+        int shortest;
+        queue = group_pair(s, k);
+        previous = -1;
+        shortest = 1000;
+        foreach (command_log[i]) begin
+          if (command_log[i].queue != queue)
+            continue;
+          if (previous >= 0 && command_log[i].taken_edge - previous < shortest)
+            shortest = int'(command_log[i].taken_edge - previous);
+          previous = command_log[i].taken_edge;
+        end
+        if (command_count[queue] != 8 || shortest < 5)
+          fail($sformatf("queue %0d looping beside a queue of its group: %0d of 8 commands, shortest interval %0d cycles",
+                         queue, command_count[queue], shortest));
+      end
+    command_log.delete();
+    $display("loop: pairs in one group of the in-flight mask done");
+  endtask
+
   task automatic test_loop();
     int worst;
     int queue;
@@ -1357,6 +1597,8 @@ module voq_tb;
       fail($sformatf("queue %0d given one quantum got %0d commands", queue, command_count[queue]));
     $display("loop: single-quantum queues done");
     bursts_on_both_paths();
+    group_pairs();
+    urgent_banks_in_turn(0);
     final_checks(3);
   endtask
 
@@ -1872,6 +2114,7 @@ module voq_tb;
     // Shaped ports beside a paused or slow port
     pause_one_shaped_port();
     slow_port_beside_free_port();
+    shaped_total_limit();
     final_checks(0);
   endtask
 
@@ -2405,6 +2648,82 @@ module voq_tb;
     check_entry(late_queue);
     $display("shaping: paused port done at cycle %0d, %0d bytes of it before shaping was lifted", cycle,
              paused_bytes);
+  endtask
+
+  // Offers of shaped ports against the slice's shaped total. Ports 8 to 11
+  // of slice 1 are shaped at the largest rate and burst, so they are never
+  // over rate, and have three backlogged queues each. Port 12 is not shaped
+  // and has one backlogged queue. With deq_ready low every local credit of
+  // the slice is held, the command queue holds four commands, and the
+  // slice's 12 source entries may hold at most 8 offers of shaped ports,
+  // although the ports' own limits of 3 would allow 12. No port is over
+  // rate, so the source queue picks in age order and makes no offer exempt
+  // early, and the 12 commands after the first four show those entries.
+  localparam int TOTAL_SLICE = 1;
+  localparam int TOTAL_PORTS[4] = '{8, 9, 10, 11};
+  localparam int TOTAL_OPEN_PORT = 12;
+
+  task automatic shaped_total_limit();
+    int quantum;
+    int shaped_queues[$];
+    int open_queue;
+    int slice_commands;
+    int shaped_seen;
+    logic [31:0] mask;
+    wait_quiet(QUIET_CYCLES, 5000, "before the shaped total");
+    quantum = model.quantum[TOTAL_SLICE][1];
+    mask = '0;
+    foreach (TOTAL_PORTS[k]) begin
+      reg_write(0, TOP_RATE + TOTAL_PORTS[k], 32'hFFFF);
+      reg_write(0, TOP_BURST + TOTAL_PORTS[k], 32'h7F_FFFF);
+      mask[TOTAL_PORTS[k]] = 1;
+      for (int j = 0; j < 3; j++)
+        shaped_queues.push_back(indexed_queue(TOTAL_SLICE, TOTAL_PORTS[k], j));
+    end
+    open_queue = indexed_queue(TOTAL_SLICE, TOTAL_OPEN_PORT, 3);
+    reg_write(0, TOP_SHAPE_ENABLE, mask);
+
+    // Commit offers with deq_ready low until every credit is held
+    deq_ready_percent = 0;
+    foreach (shaped_queues[k]) begin
+      send_enqueue(shaped_queues[k], 8 * quantum);
+      send_lgrant(shaped_queues[k], 8 * quantum);
+    end
+    send_enqueue(open_queue, 8 * quantum);
+    send_lgrant(open_queue, 8 * quantum);
+    drain_inputs();
+    cycles(150);
+
+    // The four commands of the command queue, then the 12 source entries
+    command_log.delete();
+    command_log_on = 1;
+    deq_ready_percent = 100;
+    cycles(40);
+    command_log_on = 0;
+    slice_commands = 0;
+    shaped_seen = 0;
+    foreach (command_log[i]) begin
+      if (command_log[i].queue % SLICES != TOTAL_SLICE)
+        continue;
+      slice_commands++;
+      if (slice_commands > COMMAND_ENTRIES && slice_commands <= COMMAND_ENTRIES + SOURCE_DEPTH &&
+          model.port[command_log[i].queue] != TOTAL_OPEN_PORT)
+        shaped_seen++;
+    end
+    command_log.delete();
+    $display("shaping: %0d of the %0d offers held in slice %0d's local source queue were for shaped ports",
+             shaped_seen, SOURCE_DEPTH, TOTAL_SLICE);
+    if (slice_commands < COMMAND_ENTRIES + SOURCE_DEPTH)
+      fail($sformatf("slice %0d gave %0d commands after deq_ready returned, expected %0d or more", TOTAL_SLICE,
+                     slice_commands, COMMAND_ENTRIES + SOURCE_DEPTH));
+    if (shaped_seen > SHAPED_OFFERS)
+      fail($sformatf("slice %0d held %0d offers of shaped ports in its local source queue, above %0d", TOTAL_SLICE,
+                     shaped_seen, SHAPED_OFFERS));
+
+    // Stop shaping and drain
+    reg_write(0, TOP_SHAPE_ENABLE, 0);
+    wait_quiet(QUIET_CYCLES, 10000, "shaped total drained");
+    $display("shaping: shaped total done at cycle %0d", cycle);
   endtask
 
   // Slice 0 alone. Port 1 is shaped to 1 byte a cycle and over rate on 509
@@ -3267,8 +3586,8 @@ module voq_tb;
     #1.1ns;
     ring_rst_n = 1'b1;
     $display("%s: ring reset released at cycle %0d", test_name, cycle);
-    // The 16th rising edge after the release takes the next first byte
-    repeat (15) @(posedge ring_clk);
+    // Send the next first byte on the 17th rising edge after the release
+    repeat (RING_OPEN_EDGE - 1) @(posedge ring_clk);
     ring_received.delete();
     ring_count = 0;
     ring_abort = 0;
@@ -3280,7 +3599,7 @@ module voq_tb;
     ring_rst_n = 1'b0;
     #(width_ns * 1ns);
     ring_rst_n = 1'b1;
-    repeat (15) @(posedge ring_clk);
+    repeat (RING_OPEN_EDGE - 1) @(posedge ring_clk);
     ring_received.delete();
     ring_count = 0;
     ring_abort = 0;

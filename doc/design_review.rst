@@ -90,9 +90,9 @@ follows in `Shaping hold, reset copies and ring confirm`_.
        The ring side answers with an error on a core reset and raises a new
        request only after the acknowledge falls. The core side drops an access
        not yet run on a ring reset, and takes a request only after seeing it
-       low once. As built, each side checks the handshake signal again two
-       cycles after it copies a held word, and the core side ignores its
-       synchroniser for two cycles after its reset.
+       low once. As built, each side checks the handshake signal again on
+       three edges after it copies a held word, and the core side ignores
+       its synchroniser for two cycles after its reset.
      - ring access model; ``test=core_reset``; ``test=ring_reset``
    * - 9
      - Fabric grants at one a cycle, all to one bank, took every slot of that
@@ -220,7 +220,8 @@ slice and by revisiting parked queues through request events, which replace
 the hold (*Salon-VOQ specification*, section Shaping). R3-6 was found later by
 the testbench and is fixed by a start per bank in the dequeue arbiters
 (*Salon-VOQ specification*, section Selection and the fast path). R3-3 and
-R3-4 are still open.
+R3-4 are closed by the changes and tests in their rows. The case of R3-3 did
+not arise in the RTL before its change, which the row explains.
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +321,21 @@ R3-4 are still open.
        ring edge, so the plan's clocks are safe only through their ratio,
        which the plan does not state.
      - low
-     - Confirm the request on three core edges after the copy, as the ring
-       side does, which adds one core cycle (about 0.28 ``ring_clk`` cycles)
-       to an access, and give one count in step 2 and in the findings. Add a
-       ring reset at the core side's copy edge, with the first stage of the
-       request synchroniser forced to the old value, to the ring-stage bench.
-     - open
+     - The core side confirms the request on three core edges after the
+       copy (commit a7dcbcd), and step 2 and the findings give that count.
+       The ring-stage bench puts a ring reset within one core period of the
+       copy edge, at 900 MHz and at 600 MHz, forces the request's first
+       stage to the old value for the next core edge, and checks every
+       access that the node runs against the word sent. It passes on the RTL
+       before the change too, with the reset 0.006 ns before the copy edge at
+       600 MHz. The core side copied in its idle state and then checked the
+       request on three edges (two confirm cycles and the edge of
+       ``reg_valid``), so a stale first-stage sample after the copy was always
+       followed by a fresh one. The ring side, which copies in the state that
+       counts, had only one. The change adds one sample of margin and one
+       core cycle to every access, and makes the access time of
+       27 ``ring_clk`` cycles the same at every phase of the two clocks.
+     - ``make ring-stage`` (ring reset at the copy edge, both clocks)
    * - R3-4
      - The reset edges are counted from asynchronous pins with no allowance
        for the first sampling stage. When ``core_rst_n`` falls inside the
@@ -339,10 +349,13 @@ R3-4 are still open.
        byte, and a node takes its last six bytes as a short packet and
        answers with status 10 instead of serving the access.
      - low
-     - State the outputs low from the 5th edge after ``core_rst_n`` falls and
-       the ring open from the 17th edge after ``ring_rst_n`` rises, and send
-       the testbench's first ring access after a ring reset on the 17th edge.
-     - open
+     - The *Salon-VOQ interface* (section Resets) gives the outputs low from
+       the 5th edge after ``core_rst_n`` falls and the ring open from the 17th
+       edge after ``ring_rst_n`` rises, and the specification says why. The
+       testbench judges the outputs from the 5th edge and sends its first
+       ring access after every ring reset on the 17th edge.
+     - ``test=core_reset``; ``test=ring_reset`` (first access after each ring
+       reset)
    * - R3-5
      - Found by the first phase of ``test=shaping_ports``, not by reading. In
        slice 2, ports 0 to 15 but the open port 5 are shaped to rate 0 with a
@@ -380,9 +393,11 @@ R3-4 are still open.
        bank. A selection from the shared pointer moves every bank's start to
        it, and one from a bank's start moves that start only. Every port
        resumed, and the arbiter sweeps of ``test=latency`` still see ascending
-       order. The starts take 72 flops in a slice. Fixed as built, but not
-       tested: the over-rate waiting limit, added after this fix, changed the
-       traffic after shaping is lifted, and every run now passes with the
-       start tied off (mutants 26 and 107 of the slice's sign-off survive).
-     - ``test=shaping_ports`` (every port served once shaping is lifted);
-       ``test=latency``; neither needs the fix
+       order. The starts take 72 flops in a slice. Fixed as built. The
+       over-rate waiting limit, added after this fix, changed the traffic
+       after shaping is lifted, so that run no longer needs it, and the lock
+       is now built directly: every slice's path is short of credits, and
+       each bank holds five backlogged queues, on low rows in banks 0 and 2
+       and on high rows in banks 1 and 3.
+     - ``test=latency`` and ``test=loop`` (urgent banks in turn on each
+       path, every queue served within 140 cycles)

@@ -10,32 +10,33 @@ signal pin on its west and east edges and its supply on an M8 and M9 mesh that
 the chip's bumps feed from above. What the core does at its ports is given in
 the *Salon-VOQ interface*.
 
-These notes describe the final layouts, those of the *Shaped-offer limits*
-run record (commit dfb7701). Compared with the layouts of the *Closure at the
-locked outline* record (commit 109c50f), each slice limits the offers of its
-shaped ports in place of holding every shaped port, and revisits parked
-queues by request events (*Salon-VOQ specification*, section Shaping). A slice
-also blocks a port over rate while its over-rate ports have 4 offers
-outstanding, and an urgent path's arbiter starts its search from the last
-selection of its urgent bank (section Selection and the fast path). The top
-holds the waiting offers of shaped ports in each local source queue to the
-same limits, exempting the excess from the bucket, and clamps each bucket at
-its most negative value. The slice's inputs ``lcredit_port[3:0]``,
-``port_shaped[15:0]`` and ``port_over_rate[15:0]`` replace
-``port_held[15:0]``, which gives it 229 signal pins in place of 209. Both
-outlines are unchanged, so the slice's rows start fuller than the 53.32% of
-RTL freeze. The core keeps its 232 signal pins in the same band, and 158 of
-them have moved within it.
+These notes describe the final layouts, those of the *Slice area recovery*
+run record, whose sources are those of commit 27c9e60. Compared with the
+layouts of the *Shaped-offer limits* record (commit dfb7701), the slice is
+synthesized at high effort and may use the kit's narrow and fractional drive
+strengths, so its rows start at 49.23% in place of 55.93%, below the 53% of
+the specification. The only change of the RTL is in the ring node, whose core
+side now confirms a request on three ``core_clk`` edges in place of two
+(*Salon-VOQ specification*, section Access handshake). The constraints, both
+outlines and the core's synthesis settings are unchanged. The slice keeps its
+229 signal pins and the core its 232 in the same band, but both levels were
+rebuilt, so 228 of the slice's pins and 164 of the core's have moved.
 
 Every figure below names the run that gave it. The clean run of commit
-dfb7701 is ``make signoff`` in a clean clone of that commit. It rebuilt both
+27c9e60 is ``make signoff`` in a clean clone of that commit. It rebuilt both
 levels from synthesis to GDS with their abstracts, wrote the LEF and Liberty
 views to ``build/handoff/``, ran the sign-off command on each level and then
 the project's own checks (scan shift, four-state reset check, flat timing,
-targets and the ring synchroniser-stage bench). It gave SIGNOFF PASS at both
+targets and the ring synchroniser-stage bench). Its layouts, GDS files,
+netlists and parasitics are byte for byte those of the incremental build that
+the hand-off and the figures on the final netlists were taken from. It did
+not give SIGNOFF PASS. The slice fails the record check, because the recorded
+figures are still those of dfb7701, and the core fails only because the slice
+does (see `Timing and checks of the final layouts`_), so ``make signoff``
+ended in an error. Every other check of the sign-off command passed at both
 levels, every own check passed, and ``signoff/pending`` is empty. The
-figures on the final netlists come from ``make netlist-figures``, run
-afterwards in the same clone on the netlists of that run. Every figure from a
+figures on the final netlists come from ``make netlist-figures`` at commit
+27c9e60, run on the netlists of the incremental build. Every figure from a
 run on older layouts says so.
 
 
@@ -47,14 +48,14 @@ Hand-off views
 they are out of date. The abstracts and timing views are also kept in the
 repository under ``handoff/``, and sign-off holds those copies equal to the
 ones just built. ``make handoff-update`` copies newly built views there. The
-clean run of commit dfb7701 built only the eight LEF and Liberty views, which
+clean run of commit 27c9e60 built only the eight LEF and Liberty views, which
 ``make signoff`` needs, and the ``rebuilt`` check of its sign-off found the
 copies in ``handoff/`` equal to them at both levels. The full ``make
-handoff``, then 25 files, ran afterwards on the incremental build of the same
-commit, whose layouts, GDS files and netlists are byte for byte those of the
-clean run; its LEF and Liberty views equal the copies in ``handoff/``. The
-slice's constraints of scan shift were added to the hand-off later (see
-`Port budgets`_).
+handoff`` ran on the incremental build at commit 4b97f68, whose sources differ
+from those of 27c9e60 only in the copies in ``handoff/`` and a run record.
+The layouts, GDS files, netlists and parasitics of that build are byte for
+byte those of the clean run, and its LEF and Liberty views equal the copies
+in ``handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -128,22 +129,22 @@ are on M4, on the west and east edges within the spine, in the band from
 104.8 to 128.5 um above the south edge. Nothing crosses the north or south
 edge. Within the band the pin placer chose the order by wire length, so the
 groups below interleave. Take the order from the LEF. The table gives the pin
-centres in ``voq_core.lef`` as the clean run of commit dfb7701 built it, which
+centres in ``voq_core.lef`` as the clean run of commit 27c9e60 built it, which
 equals the copy in ``handoff/``.
 
 ==================================================  ====  =====  ============================
 Pins                                                Edge  Layer  Centres (um from south edge)
 ==================================================  ====  =====  ============================
-``core_clk``                                        west  M4     116.2
-``ring_clk``                                        west  M4     114.4
-``core_rst_n``, ``ring_rst_n``                      west  M4     121.4 to 121.6
-``enq_*``                                           west  M4     108.1 to 120.0
-``fgrant_*``, ``lgrant_*``                          west  M4     107.9 to 125.4
-``ring_in_*``                                       west  M4     110.3 to 111.3
-``ring_out_*``                                      west  M4     123.6 to 124.8
+``core_clk``                                        west  M4     116.8
+``ring_clk``                                        west  M4     112.5
+``core_rst_n``, ``ring_rst_n``                      west  M4     115.5 to 116.4
+``enq_*``                                           west  M4     118.3 to 124.4
+``fgrant_*``, ``lgrant_*``                          west  M4     107.9 to 124.5
+``ring_in_*``                                       west  M4     109.1 to 110.4
+``ring_out_*``                                      west  M4     124.6 to 125.4
 ``scan_*``, ``test_mode``                           west  M4     104.8 to 128.5
-``deq_*``                                           east  M4     116.5 to 120.2
-``creq_*``                                          east  M4     107.0 to 112.0
+``deq_*``                                           east  M4     109.7 to 116.0
+``creq_*``                                          east  M4     114.2 to 119.3
 ==================================================  ====  =====  ============================
 
 The 187 west and 45 east pins sit at least two M4 tracks (96 nm) apart. The
@@ -162,23 +163,23 @@ of it, as the timing views count it.
 ==============================  ==========  ==========  ==========
 Mean arrival (ps)               SS          TT          FF
 ==============================  ==========  ==========  ==========
-``core_clk``, top's registers   349.1       262.8       214.0
-``ring_clk``, top's registers   222.9       170.3       140.8
-``core_clk``, inside a slice    178.7       134.6       110.5
-``ring_clk``, inside a slice    47.5        36.1        29.9
+``core_clk``, top's registers   379.0       287.8       236.5
+``ring_clk``, top's registers   219.8       168.9       140.3
+``core_clk``, inside a slice    204.0       154.4       126.7
+``ring_clk``, inside a slice    53.7        41.8        35.1
 ==============================  ==========  ==========  ==========
 
 The core figures come from ``voq_core_SS.latency`` and its TT and FF
-companions as the abstract stage of the clean run of commit dfb7701 wrote
+companions as the abstract stage of the clean run of commit 27c9e60 wrote
 them, and ``make handoff`` copies them unchanged. The slice figures, which
 count from the slice's own clock pin, come from ``voq_slice_SS.latency`` and
 its companions in the same run.
 
 The slices' registers are balanced against the top's by the core's clock
-tree. In the flat timing of the clean run of commit dfb7701, with the BUFx4
+tree. In the flat timing of the clean run of commit 27c9e60, with the BUFx4
 driver of the constraints at the clock pin, the registers on port paths of
-both levels were clocked between 385.1 and 406.1 ps at SS, with at most
-10.9 ps of skew across a crossing.
+both levels were clocked between 425.8 and 451.7 ps at SS, with at most
+19.0 ps of skew across a crossing.
 
 ``core_clk`` runs at 900 MHz (1.111 ns) in the functional mode and
 ``ring_clk`` at 250 MHz (4.0 ns), asynchronous to it. In scan shift both run at
@@ -237,14 +238,15 @@ Ports                                                       Clock       External
 every port, scan shift                                      both        4.0 ns (40%)
 ==========================================================  ==========  ==================
 
-In the clean run of commit dfb7701 the core's worst setup path at SS lies
+In the clean run of commit 27c9e60 the core's worst setup path at SS lies
 inside the top, from the shaper's pending bytes to the candidate register of a
-local source queue, at +37.6 ps. Of the port paths, ``scan_en`` into
-``u_slice_se`` (+42.6 ps) and ``scan_out[8]`` (+44.6 ps) come closest, on the
+local source queue, at +55.3 ps. Of the port paths, ``scan_en`` into
+``u_slice_ne`` (+85.4 ps) and ``scan_out[24]`` (+96.8 ps) come closest, on the
 444 ps external delay of the scan ports in the functional mode. Of the
 functional interfaces, ``creq_ready`` leaves the core the least room, at
-+52.6 ps into the credit request queue. The worst setup path of the flat run
-ends at ``scan_out[8]``, at +20.8 ps.
++117.6 ps into the credit request queue. The worst setup path of the flat run
+lies inside ``u_slice_ne``, at +47.7 ps (see `Timing and checks of the final
+layouts`_).
 
 The repository's constraints find the register nearest the mean arrival with a
 procedure of the sign-off installation. The hand-off constraints of both
@@ -261,34 +263,35 @@ minimum.
 and parasitics, one session a corner, with the port drivers in place and in
 the functional mode, into ``build/handoff/arrivals/voq_core_SS.latency``,
 ``voq_slice_SS.latency`` and their companions. The slice's arrivals count
-from its own clock pin. On the layouts of dfb7701 (``make handoff`` at commit
-a746ec3 on the incremental build of commit 48270ae, whose layout sources are
-those of dfb7701) it took these arrivals:
+from its own clock pin. ``make handoff`` at commit 4b97f68, on the
+incremental build whose layouts equal those of the clean run of commit
+27c9e60, took these arrivals:
 
 =====================  ==============  ==============  ==============
 Early / late (ps)      SS              TT              FF
 =====================  ==============  ==============  ==============
-core, ``core_clk``     339.6 / 394.3   254.3 / 294.5   205.0 / 239.0
-core, ``ring_clk``     223.9 / 258.1   169.4 / 194.6   138.7 / 159.0
-slice, ``core_clk``    181.3 / 218.1   134.4 / 160.2   108.6 / 128.8
-slice, ``ring_clk``    50.7 / 61.5     38.1 / 46.0     31.2 / 37.3
+core, ``core_clk``     366.8 / 430.3   277.8 / 322.9   227.7 / 262.7
+core, ``ring_clk``     221.6 / 255.3   168.2 / 193.6   138.3 / 158.7
+slice, ``core_clk``    209.6 / 246.2   154.7 / 182.8   124.5 / 146.8
+slice, ``ring_clk``    67.9 / 79.6     50.3 / 58.7     40.4 / 46.9
 =====================  ==============  ==============  ==============
 
-At SS the core's reference registers were ``u_regs.burst[166]`` and
-``u_ring_node.packet_body[15]``, and the slice's
-``u_select.u_parked.gen_group[5].group_bits[40]`` and
-``u_ring_node.packet_body[15]``.
+At SS the core's reference registers were
+``g_source[2].u_fabric.g_slot[4].offer[22]`` and
+``u_ring_reset_sync.count[3]``, and the slice's
+``u_local_offers.out_data[2]`` and ``u_ring_node.frame_previous``.
 
-In the clean run, sign-off's own constraints took the mean arrivals below,
-with the port drivers in place and on sign-off's own extraction. At SS they
-referred ``core_clk`` to ``u_regs.creq_count[2]``, and on the flow's
+In the clean run of commit 27c9e60, sign-off's own constraints of the core
+took the mean arrivals below, with the port drivers in place and on
+sign-off's own extraction. At SS they referred ``core_clk`` to
+``g_source[2].u_fabric.g_fabric.write_pointer[1]``, and on the flow's
 parasitics ``make handoff`` can pick another register.
 
 =====================  ==========  ==========  ==========
 Sign-off arrival (ps)  SS          TT          FF
 =====================  ==========  ==========  ==========
-``core_clk``           369.8       277.4       224.9
-``ring_clk``           245.8       186.4       152.9
+``core_clk``           402.0       303.8       248.5
+``ring_clk``           241.6       184.0       151.5
 =====================  ==========  ==========  ==========
 
 Outputs against sign-off
@@ -304,12 +307,12 @@ no pessimism between the two. An output is then allowed to arrive as if the
 register outside were clocked exactly with the core's latest register. The
 hand-off constraints take the early arrival in setup and the late one in
 hold, so each output budget is stricter by the reference register's spread
-between its early and late arrival. That spread is 54.7 ps at SS and 34.0 ps
-at FF on the core's ``core_clk``, 34.2 and 20.2 ps on its ``ring_clk``, and
-36.8 and 20.2 ps on the slice's ``core_clk``. Inputs take the same side in
-both sets, and in the functional mode they agree within 0.5 ps, apart from
-``deq_ready``, which has up to 3.0 ps more setup slack under sign-off at FF,
-and the reset bounds.
+between its early and late arrival. That spread is 63.5 ps at SS and 35.0 ps
+at FF on the core's ``core_clk``, 33.7 and 20.4 ps on its ``ring_clk``, and
+36.6 and 22.2 ps on the slice's ``core_clk``. Inputs take the same side in
+both sets, and in the functional mode they agree within 1.5 ps, apart from
+``deq_ready`` and ``creq_ready``, which have up to 5.8 ps more hold slack
+under sign-off at SS, and the reset bounds.
 
 The stricter budget is what the chip needs. The register that captures a
 core output is clocked from the chip's own tree, which shares no buffer with
@@ -321,19 +324,21 @@ the top. The sign-off constraints are left as they are.
 
 The router's timer reads the reference pin in a third way. It takes the early
 arrival in setup and then credits the clock path that the launching register
-shares with the reference register. That credit is 15.8 ps for an output
-launched in a slice, which shares only the top's clock trunk with the
-reference register, and up to 54.3 ps for a register of the top. The earlier
-comparison found the outputs 16 to 31 ps tighter, which fits that credit and
-not sign-off's reading. ``make handoff-timing`` therefore times the sign-off
-constraints in OpenROAD.
+shares with the reference register. On the layouts of dfb7701 (*Stand-alone
+hand-off constraints of both levels* run record) that credit was 15.8 ps for
+an output launched in a slice, which shares only the top's clock trunk with
+the reference register, and up to 54.3 ps for a register of the top. An
+earlier comparison in the router's timer had found the outputs 16 to 31 ps
+tighter, which fits that credit and not sign-off's reading. ``make
+handoff-timing`` therefore times the sign-off constraints in OpenROAD.
 
 In scan shift the sign-off procedure in OpenROAD picks its reference
 register among arrivals that differ slightly from the functional mode's,
 while the hand-off constraints take the functional arrivals in both modes.
-At FF the slice's mean arrival moves by 4.6 ps, so the slice's inputs in scan
-shift have up to 3.6 ps more hold slack under the hand-off constraints than
-under sign-off, and the core's up to 2.7 ps less.
+In scan shift at SS the core's ``core_clk`` inputs therefore have up to 4.5 ps
+less hold slack under the hand-off constraints than under sign-off (10.0 ps
+for ``deq_ready`` and ``creq_ready``). At FF, where hold is worst, the inputs
+of both levels agree within 1.8 ps in scan shift.
 
 Slack at the ports
 ------------------
@@ -343,24 +348,26 @@ parasitics, at SS and FF in both modes, under both sets of constraints. The
 core's slices are instances of the slice's timing view of the same corner,
 as the core's sign-off and the chip see them. The target fails when a port
 misses the hand-off constraints. The tables give the worst slack of each
-interface in the run at commit a746ec3 (``make handoff handoff-timing`` on
-the incremental build of commit 48270ae). Setup is worst at SS and hold at
-FF everywhere. In scan shift every port has at least 5,330 ps of setup slack
-at the core and 5,589 ps at the slice under either set.
+interface from ``make handoff-timing`` at commit 27c9e60, on the hand-off
+views that ``make handoff`` built at commit 4b97f68 (see `Hand-off views`_).
+The run of ``make handoff handoff-timing`` at commit 4b97f68 gave the same
+slack on every line. Setup is worst at SS and hold at FF everywhere. In scan
+shift every port has at least 5,371 ps of setup slack at the core and
+5,571 ps at the slice under either set.
 
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 Core (ps)            Setup, func               Hold, func                Hold, shift
 -------------------  ------------------------  ------------------------  ------------------------
 Interface            Sign-off     Hand-off     Sign-off     Hand-off     Sign-off     Hand-off
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
-enqueue reports      271.5        271.4        31.8         31.8         34.5         31.8
-fabric grants        271.9        271.9        33.2         33.2         35.8         33.2
-local grants         273.1        273.0        31.7         31.7         34.3         31.7
-dequeue commands     101.2        46.7         31.8         31.8         34.5         31.8
-credit requests      48.2         48.1         25.4         24.7         28.0         24.7
-register ring        1,738.1      1,738.0      20.1         20.1         20.1         20.1
-scan                 43.5         -2.7         18.4         18.3         21.0         18.3
-resets               980.5        975.5        not timed    not timed    not timed    not timed
+enqueue reports      296.8        233.4        11.1         10.7         11.0         10.7
+fabric grants        302.1        302.0        11.5         11.1         11.4         11.1
+local grants         285.7        285.6        11.5         11.1         11.4         11.1
+dequeue commands     179.6        166.2        24.0         23.6         23.9         23.6
+credit requests      114.4        114.3        22.7         22.3         22.6         22.3
+register ring        1,746.8      1,713.1      19.3         19.3         19.3         19.3
+scan                 84.5         38.2         13.0         12.6         13.1         12.6
+resets               984.2        979.0        not timed    not timed    not timed    not timed
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
@@ -368,36 +375,27 @@ Slice (ps)           Setup, func               Hold, func                Hold, s
 -------------------  ------------------------  ------------------------  ------------------------
 Interface            Sign-off     Hand-off     Sign-off     Hand-off     Sign-off     Hand-off
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
-enqueue reports      473.6        445.8        21.0         21.1         17.4         21.1
-fabric grants        334.6        334.8        17.3         17.3         13.7         17.3
-local grants         348.1        348.4        21.3         21.4         17.7         21.4
-source credits       493.8        494.1        21.3         21.2         17.7         21.2
-shaping              472.0        472.3        17.2         17.2         13.6         17.2
-offers               476.4        439.2        45.1         24.9         48.7         24.9
-credit requests      491.1        476.4        20.5         20.5         16.9         20.5
-ready                417.9        380.8        104.6        84.5         108.2        84.5
-register ring        2,217.7      2,206.9      11.9         11.9         11.9         11.9
-scan                 78.5         78.8         15.2         15.2         11.6         15.2
-resets               300.8        300.9        11.6         11.7         11.6         11.7
+enqueue reports      422.4        422.7        19.8         18.5         20.1         18.5
+fabric grants        456.0        456.3        20.2         18.8         20.5         18.8
+local grants         365.4        365.8        20.8         19.3         21.1         19.3
+source credits       467.0        467.3        19.7         18.3         20.0         18.3
+shaping              452.7        453.0        19.8         18.3         20.1         18.3
+offers               469.3        432.2        56.2         35.3         55.8         35.3
+credit requests      475.5        451.7        25.6         24.1         25.9         24.1
+ready                365.9        328.9        118.9        98.0         118.6        98.0
+register ring        2,176.9      2,165.2      16.3         16.3         16.3         16.3
+scan                 78.1         78.5         20.0         18.6         20.3         18.6
+resets               281.9        282.4        19.0         19.1         19.0         19.1
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The reset inputs of the core are bounded by ``set_max_delay
--ignore_clock_latency`` in both sets, and the 5.0 ps between the two columns
+-ignore_clock_latency`` in both sets, and the 5.2 ps between the two columns
 comes from the timers, the router's for the hand-off set and OpenROAD for
 sign-off.
 
-Every port meets the hand-off constraints except ``scan_out[8]``, which
-misses by 2.7 ps at SS in the functional mode. Its path starts at the last
-flop of chain 0 in ``u_slice_se``
-(``u_fabric_grants.gen_entry[5].entry_amount[3]``), leaves the slice through
-``scan_out[0]`` 435.4 ps after the slice's clock pin, and crosses the spine
-to the west edge through ``wire9155``, five repeaters and ``output4190``,
-arriving 979.3 ps after the clock edge against 976.6 ps required. Sign-off's
-constraints give it +52.0 ps. Timed flat, with the slices' own netlist and
-parasitics, it meets the hand-off constraints by 1.3 ps. The budget of the
-scan ports in the functional mode is not relaxed here, and this miss stands
-until the layout gains the time. ``scan_out`` carries data only in scan
-shift, where the same port has more than 5 ns of slack.
+Every port of both levels meets the hand-off constraints. ``scan_out[8]``,
+which missed them by 2.7 ps at SS in the functional mode on the layouts of
+dfb7701, now meets them by 52.7 ps.
 
 Paths that a clock-crossing bound (``set_max_delay -ignore_clock_latency``)
 covers take the arrival inside the port delay, which that bound does not
@@ -405,50 +403,64 @@ ignore. In the functional mode this loosens the bound on the ring-clock scan
 chain ends (``scan_out[7]``, ``scan_out[15]``, ``scan_out[23]``,
 ``scan_out[31]`` and ``scan_out[39]``) by the early arrival, and that of the
 slice's ``scan_out[7]`` by the slice's, which is harmless because ``scan_out``
-carries data only in scan shift. The core's functional file was also timed in
-OpenROAD at SS in the same way, and it gave the slack of the router's timer
-within 0.1 ps on every interface except the resets.
+carries data only in scan shift. On the layouts of dfb7701 the core's
+functional file was also timed in OpenROAD at SS in the same way, and it gave
+the slack of the router's timer within 0.1 ps on every interface except the
+resets. That comparison has not been repeated on these layouts.
 
 
 Timing and checks of the final layouts
 ======================================
 
-The clean run of commit dfb7701 ran every check of the sign-off command at
-both levels, and all of them passed, 28 at the slice and 31 at the core. The
-checks frozen, antenna and record did not apply at either level, because the
-configurations freeze nothing, the kit has no antenna rules and the figures
-are only written. Nor did levels, goals and faults apply at the slice. The
-core's goals check passed on the core's area (65,303 um² against at most
+The clean run of commit 27c9e60 ran every check of the sign-off command at
+both levels. At the slice 28 checks passed and the record check failed, so its
+verdict is SIGNOFF FAIL. The record check compares the run's main figures with
+those recorded in ``runs/signoff.csv``, which still holds the figures of the
+clean run of dfb7701, and three of the slice's are more than 2% off:
+
+.. code-block:: text
+
+    fail cell_area_um2: 7208.6, recorded as 7601.1 (within 152)
+    fail synth_cells: 49848, recorded as 51033 (within 1.02e+03)
+    fail wire_length_um: 4.3633e+05, recorded as 4.2628e+05 (within 8.53e+03)
+
+At the core 31 checks passed, record included, and the levels check failed
+because it reads the slice's verdict, so the core's verdict is SIGNOFF FAIL
+too. No other check failed at either level. The checks frozen and antenna did
+not apply at either level, because the configurations freeze nothing and the
+kit has no antenna rules. Nor did levels, goals and faults apply at the slice.
+The core's goals check passed on the core's area (65,303 um² against at most
 65,304 um²) and on the three testbench figures. The flat timing read the
 parasitics of sign-off's own extraction at both levels.
 
 ==========================================  ==============  ==============  ==============
 Figure                                      Slice           Core            Flat
 ==========================================  ==============  ==============  ==============
-setup at SS, functional                     +32.4 ps        +37.6 ps        +20.8 ps
-setup at SS, scan shift                     +5,599.4 ps     +5,377.6 ps     +5,353.8 ps
-hold at SS, both modes                      +30.3 ps        +27.6 ps        +27.6 ps
-hold at TT, both modes                      +18.6 ps        +17.4 ps        not run
-hold at FF, both modes                      +11.3 ps        +10.2 ps        +10.3 ps
-slice budgets, least margin                                                 175.5 ps
+setup at SS, functional                     +48.1 ps        +55.3 ps        +47.7 ps
+setup at SS, scan shift                     +5,578.0 ps     +5,429.8 ps     +5,397.1 ps
+hold at SS, both modes                      +22.5 ps        +31.9 ps        +29.6 ps
+hold at TT, both modes                      +19.2 ps        +18.8 ps        not run
+hold at FF, both modes                      +11.8 ps        +9.6 ps         +10.4 ps
+slice budgets, least margin                                                 177.3 ps
 router violations                           0               0
 crossing check items passed                 7 of 7          9 of 9
 slew, capacitance and fanout items passed   13 of 13        13 of 13
-placed cells                                59,373          33,126 (own)
-SLVT share of cells                         10.4%           7.3% (own)      10.0% (all)
-starting utilization of the slice's rows    55.93%
+placed cells                                59,974          33,215 (own)
+SLVT share of cells                         15.8%           11.6% (own)     15.3% (all)
+starting utilization of the slice's rows    49.23%
 core width to height                                        1.2000
 channel between the slices of a pair                        11.664 um
 ==========================================  ==============  ==============  ==============
 
-The least slice budget margin is on the ``lgrant_index[3]`` input of
-``u_slice_nw``, whose path on the top's side takes 224.5 ps of its 400 ps.
-The slice's worst setup paths run from an SRAM's read data into the bank
-controller's poison check, and they are estimates. Sign-off's DRC deck ran on
-a sample of windows, 36 of the slice's 154 and 135 of the core's 672. The
-four-state reset check on the final netlists
-(``make xprop-sim CHECK_STAGE=6_final``) passed in the same run, with 28
-control outputs known from cycle 50 to 500.
+The least slice budget margin is on the ``loffer_bytes[0]`` output of
+``u_slice_sw``, whose path on the top's side takes 222.7 ps of its 400 ps.
+The slice's worst setup paths run from the row register of a bank
+controller's first stage to the enqueue return registers (``enqueue_returns``
+and ``enq_credit``), and none of them passes through an SRAM. The worst setup path of the flat run is the same path in
+``u_slice_ne``. Sign-off's DRC deck ran on a sample of windows, 36 of the
+slice's 154 and 135 of the core's 672. The four-state reset check on the
+final netlists (``make xprop-sim CHECK_STAGE=6_final``) passed in the same
+run, with 28 control outputs known from cycle 50 to 500.
 
 
 Power
@@ -477,25 +489,25 @@ VSS                                   x = 29.968 + 40 i (i = 0 to 6),           
 each rail's M9 and M8 straps beneath a pad) to
 ``build/voq_core/reports/power_sources.toml``, and the core's sign-off takes
 them as its sources. The counts above come from the power grid stage's log
-(``2_pdn.log``) in the clean run of commit dfb7701. The static IR-drop
+(``2_pdn.log``) in the clean run of commit 27c9e60. The static IR-drop
 limit of 2.5% per rail is shared out between the levels, because their drops
 add.
 
 =============================  ===========  ====================
-Share of the IR-drop limit     Limit        Clean run of dfb7701
+Share of the IR-drop limit     Limit        Clean run of 27c9e60
 =============================  ===========  ====================
-slice                          1.0%         0.34%
-top, with the slices' current  1.5%         0.92%
+slice                          1.0%         0.33%
+top, with the slices' current  1.5%         0.93%
 chip (package, bumps, RDL)     the rest     not analysed here
 =============================  ===========  ====================
 
-The drops are sign-off's static analysis in the clean run of commit dfb7701,
+The drops are sign-off's static analysis in the clean run of commit 27c9e60,
 the worse of the two rails at each level. The top's worst points lie over the
 slices (``u_slice_ne`` for VDD, ``u_slice_se`` for VSS), not in the spine.
 The core's analysis takes the bumps as ideal sources, so any drop in the
 package and bumps falls outside these shares and belongs to the chip's own
 budget. Each SRAM is taken at 4 mW. On the testbench's workload the slice
-drew 41.18 mW and the core 171.4 mW with its four slices, at TT in the same
+drew 41.32 mW and the core 171.9 mW with its four slices, at TT in the same
 run.
 
 
@@ -524,7 +536,7 @@ Chains                          Clock       Flops       Level       Inverting
 ==============================  ==========  ==========  ==========  ==========
 
 The lengths come from the chain trace of ``make scan-sim CHECK_STAGE=6_final``
-in the clean run of commit dfb7701, which found all 33,154 scan flops on the
+in the clean run of commit 27c9e60, which found all 33,154 scan flops on the
 40 chains and shifted a pattern through every chain. The longest chain takes
 956 shift cycles, or 9.56 us at 100 MHz.
 
@@ -604,15 +616,15 @@ BENCH PASS.
 =======================================  ==========  ==========  ==========
 Figure (``make netlist-figures``)        Limit       Measured    Run time
 =======================================  ==========  ==========  ==========
-dequeue commands a cycle, sustained      at least 1  1.0000      4.6 s
+dequeue commands a cycle, sustained      at least 1  1.0000      3.6 s
 grant to dequeue command                 at most 12  11 cycles   6.3 s
-eligibility loop                         at most 6   5 cycles    6.2 s
+eligibility loop                         at most 6   5 cycles    5.7 s
 =======================================  ==========  ==========  ==========
 
-These come from the runs' FIGURE lines in ``build/checks/figures``, from
-``make netlist-figures`` in the clone of the clean run of commit dfb7701, on
-that run's final netlists, from a random start with seed 1. All three runs
-ended in BENCH PASS. The latency run measured 11 cycles for every slice and
-path, and the loop run's shortest interval between two commands for one
-queue was 5 cycles. Building the bench on the netlists took about 11 minutes
+These come from the runs' FIGURE lines, from ``make netlist-figures`` at
+commit 27c9e60 on the final netlists of the incremental build, which are byte
+for byte those of the clean run, from a random start with seed 1. All three
+runs ended in BENCH PASS. The latency run measured 11 cycles for every slice
+and path, and the loop run's shortest interval between two commands for one
+queue was 5 cycles. Building the bench on the netlists took about 12 minutes
 with four threads.

@@ -23,20 +23,17 @@ outlines and the core's synthesis settings are unchanged. The slice keeps its
 rebuilt, so 228 of the slice's pins and 164 of the core's have moved.
 
 Every figure below names the run that gave it. The clean run of commit
-27c9e60 is ``make signoff`` in a clean clone of that commit. It rebuilt both
-levels from synthesis to GDS with their abstracts, wrote the LEF and Liberty
-views to ``build/handoff/``, ran the sign-off command on each level and then
-the project's own checks (scan shift, four-state reset check, flat timing,
-targets and the ring synchroniser-stage bench). Its layouts, GDS files,
-netlists and parasitics are byte for byte those of the incremental build that
-the hand-off and the figures on the final netlists were taken from. It did
-not give SIGNOFF PASS. The slice fails the record check, because the recorded
-figures are still those of dfb7701, and the core fails only because the slice
-does (see `Timing and checks of the final layouts`_), so ``make signoff``
-ended in an error. Every other check of the sign-off command passed at both
-levels, every own check passed, and ``signoff/pending`` is empty. The
-figures on the final netlists come from ``make netlist-figures`` at commit
-27c9e60, run on the netlists of the incremental build. Every figure from a
+4c96756 (release 1.1) is ``make signoff`` in a clean clone of that commit. It
+rebuilt both levels from synthesis to GDS with their abstracts, wrote the LEF
+and Liberty views to ``build/handoff/``, ran the sign-off command on each
+level and then the project's own checks (scan shift, four-state reset check,
+flat timing, targets and the ring synchroniser-stage bench). It gave SIGNOFF
+PASS at both levels, every own check passed, and ``signoff/pending`` is
+empty. Its layouts, GDS files, netlists and parasitics are byte for byte
+those of an earlier clean run of commit 27c9e60, which differs from 4c96756
+only in the testbench and documents, and of the incremental build that the
+hand-off was taken from. The figures on the final netlists come from ``make
+netlist-figures`` in the same clone after the sign-off. Every figure from a
 run on older layouts says so.
 
 
@@ -48,7 +45,7 @@ Hand-off views
 they are out of date. The abstracts and timing views are also kept in the
 repository under ``handoff/``, and sign-off holds those copies equal to the
 ones just built. ``make handoff-update`` copies newly built views there. The
-clean run of commit 27c9e60 built only the eight LEF and Liberty views, which
+clean run of commit 4c96756 built only the eight LEF and Liberty views, which
 ``make signoff`` needs, and the ``rebuilt`` check of its sign-off found the
 copies in ``handoff/`` equal to them at both levels. The full ``make
 handoff`` ran on the incremental build at commit 4b97f68, whose sources differ
@@ -129,7 +126,7 @@ are on M4, on the west and east edges within the spine, in the band from
 104.8 to 128.5 um above the south edge. Nothing crosses the north or south
 edge. Within the band the pin placer chose the order by wire length, so the
 groups below interleave. Take the order from the LEF. The table gives the pin
-centres in ``voq_core.lef`` as the clean run of commit 27c9e60 built it, which
+centres in ``voq_core.lef`` as the clean run of commit 4c96756 built it, which
 equals the copy in ``handoff/``.
 
 ==================================================  ====  =====  ============================
@@ -170,13 +167,13 @@ Mean arrival (ps)               SS          TT          FF
 ==============================  ==========  ==========  ==========
 
 The core figures come from ``voq_core_SS.latency`` and its TT and FF
-companions as the abstract stage of the clean run of commit 27c9e60 wrote
+companions as the abstract stage of the clean run of commit 4c96756 wrote
 them, and ``make handoff`` copies them unchanged. The slice figures, which
 count from the slice's own clock pin, come from ``voq_slice_SS.latency`` and
 its companions in the same run.
 
 The slices' registers are balanced against the top's by the core's clock
-tree. In the flat timing of the clean run of commit 27c9e60, with the BUFx4
+tree. In the flat timing of the clean run of commit 4c96756, with the BUFx4
 driver of the constraints at the clock pin, the registers on port paths of
 both levels were clocked between 425.8 and 451.7 ps at SS, with at most
 19.0 ps of skew across a crossing.
@@ -238,7 +235,7 @@ Ports                                                       Clock       External
 every port, scan shift                                      both        4.0 ns (40%)
 ==========================================================  ==========  ==================
 
-In the clean run of commit 27c9e60 the core's worst setup path at SS lies
+In the clean run of commit 4c96756 the core's worst setup path at SS lies
 inside the top, from the shaper's pending bytes to the candidate register of a
 local source queue, at +55.3 ps. Of the port paths, ``scan_en`` into
 ``u_slice_ne`` (+85.4 ps) and ``scan_out[24]`` (+96.8 ps) come closest, on the
@@ -281,7 +278,7 @@ At SS the core's reference registers were
 ``u_ring_reset_sync.count[3]``, and the slice's
 ``u_local_offers.out_data[2]`` and ``u_ring_node.frame_previous``.
 
-In the clean run of commit 27c9e60, sign-off's own constraints of the core
+In the clean run of commit 4c96756, sign-off's own constraints of the core
 took the mean arrivals below, with the port drivers in place and on
 sign-off's own extraction. At SS they referred ``core_clk`` to
 ``g_source[2].u_fabric.g_fabric.write_pointer[1]``, and on the flow's
@@ -412,21 +409,15 @@ resets. That comparison has not been repeated on these layouts.
 Timing and checks of the final layouts
 ======================================
 
-The clean run of commit 27c9e60 ran every check of the sign-off command at
-both levels. At the slice 28 checks passed and the record check failed, so its
-verdict is SIGNOFF FAIL. The record check compares the run's main figures with
-those recorded in ``runs/signoff.csv``, which still holds the figures of the
-clean run of dfb7701, and three of the slice's are more than 2% off:
+The clean run of commit 4c96756 ran every check of the sign-off command at
+both levels with ``--record``, and all of them passed, 28 at the slice and 31
+at the core. The earlier clean run of commit 27c9e60, on the same layouts but
+without ``--record``, failed only the slice's record check, because
+``runs/signoff.csv`` still held the figures of dfb7701 (cell area 7,208.6
+against 7,601.1 um² recorded), and the core's levels check, which reads the
+slice's verdict.
 
-.. code-block:: text
-
-    fail cell_area_um2: 7208.6, recorded as 7601.1 (within 152)
-    fail synth_cells: 49848, recorded as 51033 (within 1.02e+03)
-    fail wire_length_um: 4.3633e+05, recorded as 4.2628e+05 (within 8.53e+03)
-
-At the core 31 checks passed, record included, and the levels check failed
-because it reads the slice's verdict, so the core's verdict is SIGNOFF FAIL
-too. No other check failed at either level. The checks frozen and antenna did
+The checks frozen and antenna did
 not apply at either level, because the configurations freeze nothing and the
 kit has no antenna rules. Nor did levels, goals and faults apply at the slice.
 The core's goals check passed on the core's area (65,303 um² against at most
@@ -489,19 +480,19 @@ VSS                                   x = 29.968 + 40 i (i = 0 to 6),           
 each rail's M9 and M8 straps beneath a pad) to
 ``build/voq_core/reports/power_sources.toml``, and the core's sign-off takes
 them as its sources. The counts above come from the power grid stage's log
-(``2_pdn.log``) in the clean run of commit 27c9e60. The static IR-drop
+(``2_pdn.log``) in the clean run of commit 4c96756. The static IR-drop
 limit of 2.5% per rail is shared out between the levels, because their drops
 add.
 
 =============================  ===========  ====================
-Share of the IR-drop limit     Limit        Clean run of 27c9e60
+Share of the IR-drop limit     Limit        Clean run of 4c96756
 =============================  ===========  ====================
 slice                          1.0%         0.33%
 top, with the slices' current  1.5%         0.93%
 chip (package, bumps, RDL)     the rest     not analysed here
 =============================  ===========  ====================
 
-The drops are sign-off's static analysis in the clean run of commit 27c9e60,
+The drops are sign-off's static analysis in the clean run of commit 4c96756,
 the worse of the two rails at each level. The top's worst points lie over the
 slices (``u_slice_ne`` for VDD, ``u_slice_se`` for VSS), not in the spine.
 The core's analysis takes the bumps as ideal sources, so any drop in the
@@ -536,7 +527,7 @@ Chains                          Clock       Flops       Level       Inverting
 ==============================  ==========  ==========  ==========  ==========
 
 The lengths come from the chain trace of ``make scan-sim CHECK_STAGE=6_final``
-in the clean run of commit 27c9e60, which found all 33,154 scan flops on the
+in the clean run of commit 4c96756, which found all 33,154 scan flops on the
 40 chains and shifted a pattern through every chain. The longest chain takes
 956 shift cycles, or 9.56 us at 100 MHz.
 

@@ -39,6 +39,8 @@ shaping-limits      slice  whole sign-off, passed   +32.4  0       +11.3     7  
 shaping-limits      core   whole sign-off, passed   +37.6  0       +10.2     155       0    4,967          dfb7701
 slice-area, 1       slice  routed, flow report      +32.7  0       +12.0     n.r.      0    8,451 (flow)   uncommitted
 slice-area, 2       slice  sign-off subset, passed  +48.1  0       +11.8     1         0    7,209          f9dd4f8
+release-1.1         slice  whole sign-off, passed   +48.1  0       +11.8     1         0    7,209          4c96756
+release-1.1         core   whole sign-off, passed   +55.3  0       +9.6      26        0    4,999          4c96756
 ==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
 
 The records are the slice and core routing records, the core electrical
@@ -50,8 +52,8 @@ the record of the reset distribution (reset-distribution), the record of the
 hand-off views and the figures on the final netlists (handoff), which ran no
 layout stage, the core congestion record (core-congestion) and the closure
 record (closure), all of 2026-12-21, and the record of the shaped-offer
-limits (shaping-limits) and the slice area recovery (slice-area) of
-2026-12-22. "n.r." marks a figure that the run did
+limits (shaping-limits), the slice area recovery (slice-area) and release
+1.1 (release-1.1) of 2026-12-22. "n.r." marks a figure that the run did
 not report. The core's overflow of 90, 155, 240 and 250 gcell edges lies over
 the adjusted capacity only; no edge is short of real tracks.
 

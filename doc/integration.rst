@@ -48,11 +48,7 @@ ones just built. ``make handoff-update`` copies newly built views there. The
 clean run of commit 4c96756 built only the eight LEF and Liberty views, which
 ``make signoff`` needs, and the ``rebuilt`` check of its sign-off found the
 copies in ``handoff/`` equal to them at both levels. The full ``make
-handoff`` ran on the incremental build at commit 4b97f68, whose sources differ
-from those of 27c9e60 only in the copies in ``handoff/`` and a run record.
-The layouts, GDS files, netlists and parasitics of that build are byte for
-byte those of the clean run, and its LEF and Liberty views equal the copies
-in ``handoff/``.
+handoff`` then ran in the same clone and wrote all 26 files.
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +256,9 @@ minimum.
 and parasitics, one session a corner, with the port drivers in place and in
 the functional mode, into ``build/handoff/arrivals/voq_core_SS.latency``,
 ``voq_slice_SS.latency`` and their companions. The slice's arrivals count
-from its own clock pin. ``make handoff`` at commit 4b97f68, on the
-incremental build whose layouts equal those of the clean run of commit
-27c9e60, took these arrivals:
+from its own clock pin. ``make handoff`` in the clean clone of commit
+4c96756, after its sign-off, took these arrivals, the same as on the
+incremental build at commit 4b97f68:
 
 =====================  ==============  ==============  ==============
 Early / late (ps)      SS              TT              FF
@@ -345,10 +341,9 @@ parasitics, at SS and FF in both modes, under both sets of constraints. The
 core's slices are instances of the slice's timing view of the same corner,
 as the core's sign-off and the chip see them. The target fails when a port
 misses the hand-off constraints. The tables give the worst slack of each
-interface from ``make handoff-timing`` at commit 27c9e60, on the hand-off
-views that ``make handoff`` built at commit 4b97f68 (see `Hand-off views`_).
-The run of ``make handoff handoff-timing`` at commit 4b97f68 gave the same
-slack on every line. Setup is worst at SS and hold at FF everywhere. In scan
+interface from ``make handoff handoff-timing`` in the clean clone of commit
+4c96756 after its sign-off. The same run on the incremental build at commit
+4b97f68 gave the same slack on every line. Setup is worst at SS and hold at FF everywhere. In scan
 shift every port has at least 5,371 ps of setup slack at the core and
 5,571 ps at the slice under either set.
 
@@ -611,9 +606,9 @@ grant to dequeue command                 at most 12  11 cycles   6.3 s
 eligibility loop                         at most 6   5 cycles    5.7 s
 =======================================  ==========  ==========  ==========
 
-These come from the runs' FIGURE lines, from ``make netlist-figures`` at
-commit 27c9e60 on the final netlists of the incremental build, which are byte
-for byte those of the clean run, from a random start with seed 1. All three
+These come from the runs' FIGURE lines, from ``make netlist-figures`` in the
+clean clone of commit 4c96756 after its sign-off, on the final netlists of
+that run, from a random start with seed 1. All three
 runs ended in BENCH PASS. The latency run measured 11 cycles for every slice
 and path, and the loop run's shortest interval between two commands for one
 queue was 5 cycles. Building the bench on the netlists took about 12 minutes

@@ -60,6 +60,36 @@ argues statement by statement. The pictures of both routed levels in
 Release runs
 ============
 
-Not recorded yet: ``signoff run --release`` at both levels, ``make handoff``,
-``make handoff-timing`` and ``make netlist-figures`` in the same clone, and
-``make ci`` in a clean clone of the same commit.
+In the same clone, after ``make signoff``:
+
+.. code-block:: text
+
+    signoff run signoff/voq_slice.toml --release -j 8
+    SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    signoff run signoff/voq_core.toml --release -j 8
+    SIGNOFF PASS voq_core: 32 passed; not applicable: frozen, antenna
+
+    make handoff handoff-timing
+    handoff: 26 files in build/handoff
+    handoff slack: PASS, every port meets the hand-off constraints
+
+    make netlist-figures
+      FIGURE dequeue_per_cycle 1.0000
+      FIGURE grant_to_dequeue_cycles 11
+      FIGURE eligibility_loop_cycles 5
+    bench: PASS (3 runs)
+
+The release runs checked the recorded figures and passed the record check
+at both levels. The hand-off arrivals and every line of the port-slack table
+equal those of the incremental build at commit 4b97f68 (integration notes,
+section Port budgets). ``.ci/run`` passed in another clean clone of commit
+4c96756, with an empty ``HOME``, in 838 s, while the slice's release run was
+going.
+
+Not run
+=======
+
+The hand-off slack was not taken on sign-off's own extraction, and the TT
+hand-off constraints were built but not timed. ``make model`` was run on
+commit a7dcbcd (*Slice survivors, reset edges and the copy edge*), not in this
+clone.

@@ -1381,11 +1381,16 @@ joined the sign-off limits as a goal: its area may not exceed 65,304 um².
 Later changes fit inside these outlines, and the run records give the
 utilization that results.
 
-The slice's rows must still start at 53% of their area or less. Because the
-outline is sized in whole sites, the target holds within the step of one site
-column of the rows (0.054 um of 131.3 um less the row margins), so the bound
-is 53% times (1 + 0.054 / the rows' width), 53.02% on the frozen outline,
-or 7,144 um² of cells and SRAMs on its 13,474 um² of rows.
+The slice's rows must start at 53% of their area. The width of the outline
+is solved from that area and rounded up to a grid of 0.432 um, the least
+common multiple of the site width (0.054 um) and the M5 track pitch (0.048
+um), so that every spine-edge pin stays on a track. The height moves on its
+own grid of 2.16 um, but it is chosen from the core's shape and not from the
+area. One step of the width therefore moves the utilization by 53% times
+0.432 um over the rows' width, and the target holds within that step on
+either side of 53%. On the outline of 131.328 um that is 52.83% to 53.17%,
+or 7,118 to 7,165 um² of cells and SRAMs on 13,474 um² of rows. The own
+target check applies this window to the slice's synthesized netlist.
 
 The shaped-offer limits took the slice's synthesized area to 7,535 um², or
 55.93% of the rows. The slice is now synthesized at high effort with the

@@ -50,17 +50,19 @@ set share [expr {100.0 * [dict get $counts SL] / max(1, $cells)}]
 figure slvt_share_pct [format %.1f $share] "at most 35" [expr {$cells > 0 && $share <= 35.0}]
 
 # Check the slice's outline and its starting utilization
-# The outline was sized in whole sites from the synthesized netlist and the
-# SRAMs at 53% of the rows, and is frozen since. The rows start at 53% or
-# less, within the step that one site column of the rows makes.
+# The outline is sized from the synthesized cells and SRAMs at 53% of the
+# rows. Its width is solved from that area and rounded up to the 0.432 um
+# grid, so the rows start within 53% times one grid step over the rows'
+# width of the target, on either side.
 if {$level eq "slice"} {
     set die [$block getDieArea]
     set outline [format "%.3fx%.3f" [um [$die dx]] [um [$die dy]]]
     figure slice_outline_um $outline "131.328x103.680" [expr {$outline eq "131.328x103.680"}]
     set core [$block getCoreArea]
-    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-    set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
-    set bound [expr {53.0 * (1.0 + $site_width / [um [$core dx]])}]
+    set rows_width [um [$core dx]]
+    set core_area [expr {$rows_width * [um [$core dy]]}]
+    set width_step 0.432
+    set window [expr {53.0 * $width_step / $rows_width}]
     set db [ord::get_db]
     set synthesized 0.0
     set in [open $::env(SYNTH_NETLIST)]
@@ -80,13 +82,14 @@ if {$level eq "slice"} {
             set placed [expr {$placed + [master_area $master]}]
         }
     }
-    set limit [format "at most %.2f" $bound]
+    set limit [format "%.2f to %.2f" [expr {53.0 - $window}] [expr {53.0 + $window}]]
     if {$synthesized == 0.0} {
         figure slice_utilization_pct none $limit 0
     } else {
         set utilization [expr {100.0 * $synthesized / $core_area}]
-        figure slice_utilization_pct [format %.2f $utilization] $limit [expr {$utilization <= $bound}]
-        puts [format "targets: synthesized area %.1f um2, %.1f um2 at the bound" $synthesized [expr {$bound * $core_area / 100.0}]]
+        figure slice_utilization_pct [format %.2f $utilization] $limit [expr {abs($utilization - 53.0) <= $window}]
+        puts [format "targets: synthesized area %.1f um2, %.1f to %.1f um2 within the window" $synthesized \
+            [expr {(53.0 - $window) * $core_area / 100.0}] [expr {(53.0 + $window) * $core_area / 100.0}]]
     }
     puts [format "targets: placed utilization %.1f%% (%.0f of %.0f um2)" [expr {100.0 * $placed / $core_area}] $placed $core_area]
 }

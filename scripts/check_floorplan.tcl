@@ -39,8 +39,10 @@ foreach inst [$block getInsts] {
 # Check utilization
 #
 # The outline is sized for 53% from the synthesized netlist. Scan twins add
-# about 4 points and the repair of placement 1 to 2, so a placed slice must
-# read between 50% and 62%.
+# about 4 points, and the repair of placement 5 to 7 on a netlist mapped to
+# the fractional drives, which repair upsizes (49.2% to 59.1% on the 1.1
+# outline, 52.9% to 63.0% on the 1.2 outline). A placed slice must read
+# between 56% and 66%.
 if {$level eq "slice"} {
     set used 0.0
     foreach inst [concat $cells $macros] {
@@ -49,8 +51,8 @@ if {$level eq "slice"} {
     }
     set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
     puts [format "check: utilization %.1f%%" [expr {100 * $utilization}]]
-    if {$utilization < 0.50 || $utilization > 0.62} {
-        fail [format "utilization %.1f%% lies outside 50%% to 62%%" [expr {100 * $utilization}]]
+    if {$utilization < 0.56 || $utilization > 0.66} {
+        fail [format "utilization %.1f%% lies outside 56%% to 66%%" [expr {100 * $utilization}]]
     }
 }
 

@@ -33,36 +33,53 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set macro_area [expr {4 * $sram_width * $sram_height}]
 
 # Size the outline
-# The height holds two stacked SRAMs, their gap and a band of rows of at
-# least 8 um. Where the area would make the slice so wide that four slices
-# around the planned spine (20 um) and a 12 um channel could not form the
-# core's 1.2:1 outline, the band grows: such a slice is 1.2 H + 6 um wide.
-# The height is rounded to 2.16 um, the least common step of the rows
-# (0.27 um) and the M4 tracks (0.048 um), so that every SRAM pin stays on a
-# track. The width follows from the starting utilization of the rows, which
-# leave two rows clear at the south and north edges for the outer rails.
+# The core is 1.2 times as wide as high and holds two pairs of slices around
+# a spine, which carries the top's own cells at half of its area, so the
+# core's shape fixes the slice's. For each slice height on its grid, the
+# width follows from the rows' area at 53%, and the core from the slice
+# pair, the least channel and the spine, as the core's floorplan derives
+# it. The height that gives the smallest core is taken.
+# The height steps by 2.16 um, the least common step of the rows (0.27 um)
+# and the M4 tracks (0.048 um), so that every SRAM pin stays on a track. The
+# width steps by 0.432 um, that of the sites (0.054 um) and the M5 tracks.
+# The rows leave two rows clear at the south and north edges for the outer
+# rails. The top's own area is that of its synthesis in release 1.1.
 set utilization 0.53
 set core_space [expr {2 * $row_height}]
 set sram_gap 2.16
 set least_band 8.0
-set planned_spine 20.0
-set channel 12.0
+set top_area 3695.7
+set spine_utilization 0.50
+set least_channel 2.16
+set aspect 1.2
 set height_step 2.16
 set width_step 0.432
-set area [expr {($cell_area + $macro_area) / $utilization}]
-set offset [expr {0.6 * $planned_spine - $channel / 2}]
-set shaped_height [expr {(sqrt($offset * $offset + 4.8 * $area) - $offset) / 2.4}]
+set rows_area [expr {($cell_area + $macro_area) / $utilization}]
+set spine_area [expr {$top_area / $spine_utilization}]
 set least_height [expr {2 * $sram_height + $sram_gap + $least_band}]
-set height [expr {$height_step * ceil(max($least_height, $shaped_height) / $height_step)}]
-set width [expr {$area / ($height - 2 * $core_space)}]
-puts [format "derived outline %.3f x %.3f um" [expr {$width_step * ceil($width / $width_step)}] $height]
+set best_core 0.0
+for {set steps [expr {int(ceil($least_height / $height_step))}]} {$steps * $height_step <= 2 * $least_height} {incr steps} {
+  set try_height [expr {$steps * $height_step}]
+  set try_width [expr {$width_step * ceil($rows_area / ($try_height - 2 * $core_space) / $width_step)}]
+  set term [expr {2 * $aspect * $try_height}]
+  set core_width [expr {max(2 * $try_width + $least_channel, ($term + sqrt($term * $term + 4 * $aspect * $spine_area)) / 2)}]
+  set core_height [expr {$height_step * ceil($core_width / $aspect / $height_step)}]
+  set core_area [expr {$aspect * $core_height * $core_height}]
+  if {$best_core == 0.0 || $core_area < $best_core - 1.0} {
+    set best_core $core_area
+    set width $try_width
+    set height $try_height
+  }
+}
+puts [format "derived outline %.3f x %.3f um, %.2f%% of the rows, core of %.0f um2" $width $height \
+  [expr {100 * ($cell_area + $macro_area) / ($width * ($height - 2 * $core_space))}] $best_core]
 
-# Hold the outline frozen at RTL freeze
-# The derivation above gave this outline on the frozen RTL. Later changes to
-# the cell area are absorbed inside it.
-set width 131.328
-set height 103.68
-puts [format "frozen outline %.3f x %.3f um, %.2f%% of the rows" $width $height \
+# Hold the outline of release 1.2
+# The derivation above gave this outline on the netlist of release 1.1.
+# Later changes to the cell area are absorbed inside it.
+set width 130.464
+set height 97.2
+puts [format "held outline %.3f x %.3f um, %.2f%% of the rows" $width $height \
   [expr {100 * ($cell_area + $macro_area) / ($width * ($height - 2 * $core_space))}]]
 
 # Choose the pin layers, and widen the outline if the spine edge is full

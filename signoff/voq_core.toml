@@ -24,6 +24,12 @@ lef = "build/voq_slice/abstract/voq_slice.lef"
 gds = "build/voq_slice/6_final.gds"
 lib = { slow = "build/voq_slice/abstract/voq_slice_SS.lib", typical = "build/voq_slice/abstract/voq_slice_TT.lib", fast = "build/voq_slice/abstract/voq_slice_FF.lib" }
 
+# Core outline of release 1.2: four slices with their rows at 53%, the
+# spine at 50% for the top's own cells, 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 59397.0
+
 # Faults that the testbench's bounds must catch
 [[fault]]
 patch = "tests/faults/dequeue_output_stages.patch"
@@ -47,10 +53,11 @@ fails = "bench:run/test=shaping_ports"
 
 # Supply feed points on the M9 mesh, at each crossing of the rail's M8 and M9
 # straps under a bump's pad, on a 40 um pitch for each rail, as written by the
-# top's power-grid stage (build/voq_core/reports/power_sources.toml)
+# top's power-grid stage (build/voq_core/reports/power_sources.toml), which
+# generates them from the outline and the straps
 [power]
-sources.VDD = [["M9", 7.000, 17.000], ["M9", 17.000, 17.000], ["M9", 47.000, 17.000], ["M9", 57.000, 17.000], ["M9", 87.000, 17.000], ["M9", 97.000, 17.000], ["M9", 127.000, 17.000], ["M9", 137.000, 17.000], ["M9", 167.000, 17.000], ["M9", 177.000, 17.000], ["M9", 207.000, 17.000], ["M9", 217.000, 17.000], ["M9", 247.000, 17.000], ["M9", 257.000, 17.000], ["M9", 7.000, 57.000], ["M9", 17.000, 57.000], ["M9", 47.000, 57.000], ["M9", 57.000, 57.000], ["M9", 87.000, 57.000], ["M9", 97.000, 57.000], ["M9", 127.000, 57.000], ["M9", 137.000, 57.000], ["M9", 167.000, 57.000], ["M9", 177.000, 57.000], ["M9", 207.000, 57.000], ["M9", 217.000, 57.000], ["M9", 247.000, 57.000], ["M9", 257.000, 57.000], ["M9", 7.000, 97.000], ["M9", 17.000, 97.000], ["M9", 47.000, 97.000], ["M9", 57.000, 97.000], ["M9", 87.000, 97.000], ["M9", 97.000, 97.000], ["M9", 127.000, 97.000], ["M9", 137.000, 97.000], ["M9", 167.000, 97.000], ["M9", 177.000, 97.000], ["M9", 207.000, 97.000], ["M9", 217.000, 97.000], ["M9", 247.000, 97.000], ["M9", 257.000, 97.000], ["M9", 7.000, 137.000], ["M9", 17.000, 137.000], ["M9", 47.000, 137.000], ["M9", 57.000, 137.000], ["M9", 87.000, 137.000], ["M9", 97.000, 137.000], ["M9", 127.000, 137.000], ["M9", 137.000, 137.000], ["M9", 167.000, 137.000], ["M9", 177.000, 137.000], ["M9", 207.000, 137.000], ["M9", 217.000, 137.000], ["M9", 247.000, 137.000], ["M9", 257.000, 137.000], ["M9", 7.000, 177.000], ["M9", 17.000, 177.000], ["M9", 47.000, 177.000], ["M9", 57.000, 177.000], ["M9", 87.000, 177.000], ["M9", 97.000, 177.000], ["M9", 127.000, 177.000], ["M9", 137.000, 177.000], ["M9", 167.000, 177.000], ["M9", 177.000, 177.000], ["M9", 207.000, 177.000], ["M9", 217.000, 177.000], ["M9", 247.000, 177.000], ["M9", 257.000, 177.000], ["M9", 7.000, 217.000], ["M9", 17.000, 217.000], ["M9", 47.000, 217.000], ["M9", 57.000, 217.000], ["M9", 87.000, 217.000], ["M9", 97.000, 217.000], ["M9", 127.000, 217.000], ["M9", 137.000, 217.000], ["M9", 167.000, 217.000], ["M9", 177.000, 217.000], ["M9", 207.000, 217.000], ["M9", 217.000, 217.000], ["M9", 247.000, 217.000], ["M9", 257.000, 217.000]]
-sources.VSS = [["M9", 22.000, 32.000], ["M9", 22.000, 42.000], ["M9", 32.000, 32.000], ["M9", 32.000, 42.000], ["M9", 62.000, 32.000], ["M9", 62.000, 42.000], ["M9", 72.000, 32.000], ["M9", 72.000, 42.000], ["M9", 102.000, 32.000], ["M9", 102.000, 42.000], ["M9", 112.000, 32.000], ["M9", 112.000, 42.000], ["M9", 142.000, 32.000], ["M9", 142.000, 42.000], ["M9", 152.000, 32.000], ["M9", 152.000, 42.000], ["M9", 182.000, 32.000], ["M9", 182.000, 42.000], ["M9", 192.000, 32.000], ["M9", 192.000, 42.000], ["M9", 222.000, 32.000], ["M9", 222.000, 42.000], ["M9", 232.000, 32.000], ["M9", 232.000, 42.000], ["M9", 262.000, 32.000], ["M9", 262.000, 42.000], ["M9", 272.000, 32.000], ["M9", 272.000, 42.000], ["M9", 22.000, 72.000], ["M9", 22.000, 82.000], ["M9", 32.000, 72.000], ["M9", 32.000, 82.000], ["M9", 62.000, 72.000], ["M9", 62.000, 82.000], ["M9", 72.000, 72.000], ["M9", 72.000, 82.000], ["M9", 102.000, 72.000], ["M9", 102.000, 82.000], ["M9", 112.000, 72.000], ["M9", 112.000, 82.000], ["M9", 142.000, 72.000], ["M9", 142.000, 82.000], ["M9", 152.000, 72.000], ["M9", 152.000, 82.000], ["M9", 182.000, 72.000], ["M9", 182.000, 82.000], ["M9", 192.000, 72.000], ["M9", 192.000, 82.000], ["M9", 222.000, 72.000], ["M9", 222.000, 82.000], ["M9", 232.000, 72.000], ["M9", 232.000, 82.000], ["M9", 262.000, 72.000], ["M9", 262.000, 82.000], ["M9", 272.000, 72.000], ["M9", 272.000, 82.000], ["M9", 22.000, 112.000], ["M9", 22.000, 122.000], ["M9", 32.000, 112.000], ["M9", 32.000, 122.000], ["M9", 62.000, 112.000], ["M9", 62.000, 122.000], ["M9", 72.000, 112.000], ["M9", 72.000, 122.000], ["M9", 102.000, 112.000], ["M9", 102.000, 122.000], ["M9", 112.000, 112.000], ["M9", 112.000, 122.000], ["M9", 142.000, 112.000], ["M9", 142.000, 122.000], ["M9", 152.000, 112.000], ["M9", 152.000, 122.000], ["M9", 182.000, 112.000], ["M9", 182.000, 122.000], ["M9", 192.000, 112.000], ["M9", 192.000, 122.000], ["M9", 222.000, 112.000], ["M9", 222.000, 122.000], ["M9", 232.000, 112.000], ["M9", 232.000, 122.000], ["M9", 262.000, 112.000], ["M9", 262.000, 122.000], ["M9", 272.000, 112.000], ["M9", 272.000, 122.000], ["M9", 22.000, 152.000], ["M9", 22.000, 162.000], ["M9", 32.000, 152.000], ["M9", 32.000, 162.000], ["M9", 62.000, 152.000], ["M9", 62.000, 162.000], ["M9", 72.000, 152.000], ["M9", 72.000, 162.000], ["M9", 102.000, 152.000], ["M9", 102.000, 162.000], ["M9", 112.000, 152.000], ["M9", 112.000, 162.000], ["M9", 142.000, 152.000], ["M9", 142.000, 162.000], ["M9", 152.000, 152.000], ["M9", 152.000, 162.000], ["M9", 182.000, 152.000], ["M9", 182.000, 162.000], ["M9", 192.000, 152.000], ["M9", 192.000, 162.000], ["M9", 222.000, 152.000], ["M9", 222.000, 162.000], ["M9", 232.000, 152.000], ["M9", 232.000, 162.000], ["M9", 262.000, 152.000], ["M9", 262.000, 162.000], ["M9", 272.000, 152.000], ["M9", 272.000, 162.000], ["M9", 22.000, 192.000], ["M9", 22.000, 202.000], ["M9", 32.000, 192.000], ["M9", 32.000, 202.000], ["M9", 62.000, 192.000], ["M9", 62.000, 202.000], ["M9", 72.000, 192.000], ["M9", 72.000, 202.000], ["M9", 102.000, 192.000], ["M9", 102.000, 202.000], ["M9", 112.000, 192.000], ["M9", 112.000, 202.000], ["M9", 142.000, 192.000], ["M9", 142.000, 202.000], ["M9", 152.000, 192.000], ["M9", 152.000, 202.000], ["M9", 182.000, 192.000], ["M9", 182.000, 202.000], ["M9", 192.000, 192.000], ["M9", 192.000, 202.000], ["M9", 222.000, 192.000], ["M9", 222.000, 202.000], ["M9", 232.000, 192.000], ["M9", 232.000, 202.000], ["M9", 262.000, 192.000], ["M9", 262.000, 202.000], ["M9", 272.000, 192.000], ["M9", 272.000, 202.000]]
+sources.VDD = [["M9", 10.988, 8.740], ["M9", 10.988, 18.740], ["M9", 20.988, 8.740], ["M9", 20.988, 18.740], ["M9", 50.988, 8.740], ["M9", 50.988, 18.740], ["M9", 60.988, 8.740], ["M9", 60.988, 18.740], ["M9", 90.988, 8.740], ["M9", 90.988, 18.740], ["M9", 100.988, 8.740], ["M9", 100.988, 18.740], ["M9", 130.988, 8.740], ["M9", 130.988, 18.740], ["M9", 140.988, 8.740], ["M9", 140.988, 18.740], ["M9", 170.988, 8.740], ["M9", 170.988, 18.740], ["M9", 180.988, 8.740], ["M9", 180.988, 18.740], ["M9", 210.988, 8.740], ["M9", 210.988, 18.740], ["M9", 220.988, 8.740], ["M9", 220.988, 18.740], ["M9", 250.988, 8.740], ["M9", 250.988, 18.740], ["M9", 260.988, 8.740], ["M9", 260.988, 18.740], ["M9", 10.988, 48.740], ["M9", 10.988, 58.740], ["M9", 20.988, 48.740], ["M9", 20.988, 58.740], ["M9", 50.988, 48.740], ["M9", 50.988, 58.740], ["M9", 60.988, 48.740], ["M9", 60.988, 58.740], ["M9", 90.988, 48.740], ["M9", 90.988, 58.740], ["M9", 100.988, 48.740], ["M9", 100.988, 58.740], ["M9", 130.988, 48.740], ["M9", 130.988, 58.740], ["M9", 140.988, 48.740], ["M9", 140.988, 58.740], ["M9", 170.988, 48.740], ["M9", 170.988, 58.740], ["M9", 180.988, 48.740], ["M9", 180.988, 58.740], ["M9", 210.988, 48.740], ["M9", 210.988, 58.740], ["M9", 220.988, 48.740], ["M9", 220.988, 58.740], ["M9", 250.988, 48.740], ["M9", 250.988, 58.740], ["M9", 260.988, 48.740], ["M9", 260.988, 58.740], ["M9", 10.988, 88.740], ["M9", 10.988, 98.740], ["M9", 20.988, 88.740], ["M9", 20.988, 98.740], ["M9", 50.988, 88.740], ["M9", 50.988, 98.740], ["M9", 60.988, 88.740], ["M9", 60.988, 98.740], ["M9", 90.988, 88.740], ["M9", 90.988, 98.740], ["M9", 100.988, 88.740], ["M9", 100.988, 98.740], ["M9", 130.988, 88.740], ["M9", 130.988, 98.740], ["M9", 140.988, 88.740], ["M9", 140.988, 98.740], ["M9", 170.988, 88.740], ["M9", 170.988, 98.740], ["M9", 180.988, 88.740], ["M9", 180.988, 98.740], ["M9", 210.988, 88.740], ["M9", 210.988, 98.740], ["M9", 220.988, 88.740], ["M9", 220.988, 98.740], ["M9", 250.988, 88.740], ["M9", 250.988, 98.740], ["M9", 260.988, 88.740], ["M9", 260.988, 98.740], ["M9", 10.988, 128.740], ["M9", 10.988, 138.740], ["M9", 20.988, 128.740], ["M9", 20.988, 138.740], ["M9", 50.988, 128.740], ["M9", 50.988, 138.740], ["M9", 60.988, 128.740], ["M9", 60.988, 138.740], ["M9", 90.988, 128.740], ["M9", 90.988, 138.740], ["M9", 100.988, 128.740], ["M9", 100.988, 138.740], ["M9", 130.988, 128.740], ["M9", 130.988, 138.740], ["M9", 140.988, 128.740], ["M9", 140.988, 138.740], ["M9", 170.988, 128.740], ["M9", 170.988, 138.740], ["M9", 180.988, 128.740], ["M9", 180.988, 138.740], ["M9", 210.988, 128.740], ["M9", 210.988, 138.740], ["M9", 220.988, 128.740], ["M9", 220.988, 138.740], ["M9", 250.988, 128.740], ["M9", 250.988, 138.740], ["M9", 260.988, 128.740], ["M9", 260.988, 138.740], ["M9", 10.988, 168.740], ["M9", 10.988, 178.740], ["M9", 20.988, 168.740], ["M9", 20.988, 178.740], ["M9", 50.988, 168.740], ["M9", 50.988, 178.740], ["M9", 60.988, 168.740], ["M9", 60.988, 178.740], ["M9", 90.988, 168.740], ["M9", 90.988, 178.740], ["M9", 100.988, 168.740], ["M9", 100.988, 178.740], ["M9", 130.988, 168.740], ["M9", 130.988, 178.740], ["M9", 140.988, 168.740], ["M9", 140.988, 178.740], ["M9", 170.988, 168.740], ["M9", 170.988, 178.740], ["M9", 180.988, 168.740], ["M9", 180.988, 178.740], ["M9", 210.988, 168.740], ["M9", 210.988, 178.740], ["M9", 220.988, 168.740], ["M9", 220.988, 178.740], ["M9", 250.988, 168.740], ["M9", 250.988, 178.740], ["M9", 260.988, 168.740], ["M9", 260.988, 178.740], ["M9", 10.988, 208.740], ["M9", 10.988, 218.740], ["M9", 20.988, 208.740], ["M9", 20.988, 218.740], ["M9", 50.988, 208.740], ["M9", 50.988, 218.740], ["M9", 60.988, 208.740], ["M9", 60.988, 218.740], ["M9", 90.988, 208.740], ["M9", 90.988, 218.740], ["M9", 100.988, 208.740], ["M9", 100.988, 218.740], ["M9", 130.988, 208.740], ["M9", 130.988, 218.740], ["M9", 140.988, 208.740], ["M9", 140.988, 218.740], ["M9", 170.988, 208.740], ["M9", 170.988, 218.740], ["M9", 180.988, 208.740], ["M9", 180.988, 218.740], ["M9", 210.988, 208.740], ["M9", 210.988, 218.740], ["M9", 220.988, 208.740], ["M9", 220.988, 218.740], ["M9", 250.988, 208.740], ["M9", 250.988, 218.740], ["M9", 260.988, 208.740], ["M9", 260.988, 218.740]]
+sources.VSS = [["M9", 25.988, 23.740], ["M9", 25.988, 33.740], ["M9", 35.988, 23.740], ["M9", 35.988, 33.740], ["M9", 65.988, 23.740], ["M9", 65.988, 33.740], ["M9", 75.988, 23.740], ["M9", 75.988, 33.740], ["M9", 105.988, 23.740], ["M9", 105.988, 33.740], ["M9", 115.988, 23.740], ["M9", 115.988, 33.740], ["M9", 145.988, 23.740], ["M9", 145.988, 33.740], ["M9", 155.988, 23.740], ["M9", 155.988, 33.740], ["M9", 185.988, 23.740], ["M9", 185.988, 33.740], ["M9", 195.988, 23.740], ["M9", 195.988, 33.740], ["M9", 225.988, 23.740], ["M9", 225.988, 33.740], ["M9", 235.988, 23.740], ["M9", 235.988, 33.740], ["M9", 25.988, 63.740], ["M9", 25.988, 73.740], ["M9", 35.988, 63.740], ["M9", 35.988, 73.740], ["M9", 65.988, 63.740], ["M9", 65.988, 73.740], ["M9", 75.988, 63.740], ["M9", 75.988, 73.740], ["M9", 105.988, 63.740], ["M9", 105.988, 73.740], ["M9", 115.988, 63.740], ["M9", 115.988, 73.740], ["M9", 145.988, 63.740], ["M9", 145.988, 73.740], ["M9", 155.988, 63.740], ["M9", 155.988, 73.740], ["M9", 185.988, 63.740], ["M9", 185.988, 73.740], ["M9", 195.988, 63.740], ["M9", 195.988, 73.740], ["M9", 225.988, 63.740], ["M9", 225.988, 73.740], ["M9", 235.988, 63.740], ["M9", 235.988, 73.740], ["M9", 25.988, 103.740], ["M9", 25.988, 113.740], ["M9", 35.988, 103.740], ["M9", 35.988, 113.740], ["M9", 65.988, 103.740], ["M9", 65.988, 113.740], ["M9", 75.988, 103.740], ["M9", 75.988, 113.740], ["M9", 105.988, 103.740], ["M9", 105.988, 113.740], ["M9", 115.988, 103.740], ["M9", 115.988, 113.740], ["M9", 145.988, 103.740], ["M9", 145.988, 113.740], ["M9", 155.988, 103.740], ["M9", 155.988, 113.740], ["M9", 185.988, 103.740], ["M9", 185.988, 113.740], ["M9", 195.988, 103.740], ["M9", 195.988, 113.740], ["M9", 225.988, 103.740], ["M9", 225.988, 113.740], ["M9", 235.988, 103.740], ["M9", 235.988, 113.740], ["M9", 25.988, 143.740], ["M9", 25.988, 153.740], ["M9", 35.988, 143.740], ["M9", 35.988, 153.740], ["M9", 65.988, 143.740], ["M9", 65.988, 153.740], ["M9", 75.988, 143.740], ["M9", 75.988, 153.740], ["M9", 105.988, 143.740], ["M9", 105.988, 153.740], ["M9", 115.988, 143.740], ["M9", 115.988, 153.740], ["M9", 145.988, 143.740], ["M9", 145.988, 153.740], ["M9", 155.988, 143.740], ["M9", 155.988, 153.740], ["M9", 185.988, 143.740], ["M9", 185.988, 153.740], ["M9", 195.988, 143.740], ["M9", 195.988, 153.740], ["M9", 225.988, 143.740], ["M9", 225.988, 153.740], ["M9", 235.988, 143.740], ["M9", 235.988, 153.740], ["M9", 25.988, 183.740], ["M9", 25.988, 193.740], ["M9", 35.988, 183.740], ["M9", 35.988, 193.740], ["M9", 65.988, 183.740], ["M9", 65.988, 193.740], ["M9", 75.988, 183.740], ["M9", 75.988, 193.740], ["M9", 105.988, 183.740], ["M9", 105.988, 193.740], ["M9", 115.988, 183.740], ["M9", 115.988, 193.740], ["M9", 145.988, 183.740], ["M9", 145.988, 193.740], ["M9", 155.988, 183.740], ["M9", 155.988, 193.740], ["M9", 185.988, 183.740], ["M9", 185.988, 193.740], ["M9", 195.988, 183.740], ["M9", 195.988, 193.740], ["M9", 225.988, 183.740], ["M9", 225.988, 193.740], ["M9", 235.988, 183.740], ["M9", 235.988, 193.740]]
 
 # Hand-off views, written by make handoff from the routed core
 [[rebuilt]]

@@ -12,7 +12,7 @@ HANDOFF_VIEWS = $(foreach level,voq_core voq_slice,$(HANDOFF)/$(level).lef \
 HANDOFF_FILES = $(HANDOFF_VIEWS) \
   $(HANDOFF)/voq_core.gds $(HANDOFF)/voq_slice.gds \
   $(HANDOFF)/voq_core.v $(HANDOFF)/voq_slice.v \
-  $(foreach level,voq_core voq_slice,$(foreach corner,SS FF,$(HANDOFF)/$(level)_$(corner).spef)) \
+  $(foreach level,voq_core voq_slice,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef)) \
   $(foreach level,voq_core voq_slice,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).latency)) \
   $(foreach level,voq_core voq_slice,$(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc)
 
@@ -52,8 +52,11 @@ $(HANDOFF)/voq_core_%.latency: $(CORE_ABSTRACT)/voq_core.lef
 
 # Layouts, netlists and parasitics
 # The core's GDS already holds the four slices, merged when it was written.
-# The kit has one set of extraction rules, so the slow and the fast
-# parasitics are the same extraction.
+# The parasitics are those that the last sign-off run of each level
+# extracted, one file a corner, so that hand-off timing and the chip read
+# the same wires as sign-off, via resistance included.
+SIGNOFF_PARASITICS = build/signoff/$(1)/parasitics
+
 $(HANDOFF)/%.gds: build/%/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -62,15 +65,20 @@ $(HANDOFF)/%.v: build/%/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/voq_core_SS.spef $(HANDOFF)/voq_core_FF.spef: $(CORE_BUILD)/6_final.spef
+$(HANDOFF)/voq_core_%.spef: $(call SIGNOFF_PARASITICS,voq_core)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/voq_slice_SS.spef $(HANDOFF)/voq_slice_FF.spef: $(SLICE_BUILD)/6_final.spef
+$(HANDOFF)/voq_slice_%.spef: $(call SIGNOFF_PARASITICS,voq_slice)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
+
+build/signoff/%.spef:
+	@echo "handoff: $@ is missing, run the level's sign-off first"
+	@exit 1
 
 # Clock arrivals for the stand-alone constraints, one session a corner
+# Each corner is timed on the sign-off run's parasitics of that corner.
 # $(call measure_arrivals,LEVEL,BUILD,SDC,EXTRA_LEFS,EXTRA_LIBS), where each
 # extra Liberty name holds %s for the corner.
 HANDOFF_ARRIVALS := $(HANDOFF)/arrivals
@@ -78,7 +86,7 @@ HANDOFF_ARRIVALS := $(HANDOFF)/arrivals
 define measure_arrivals
 	@mkdir -p $(HANDOFF_ARRIVALS)
 	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner LEVEL=$(1) DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=$(3) \
+	  CORNER=$$corner LEVEL=$(1) DATABASE=$(2)/6_final.odb SPEF=$(call SIGNOFF_PARASITICS,$(1))/$$corner.spef SDC=$(3) \
 	    EXTRA_LEFS='$(4)' EXTRA_LIBS='$(5)' ARRIVAL_FILE=$(HANDOFF_ARRIVALS)/$(1)_$$corner.latency \
 	    $(PNR) scripts/handoff_arrival.tcl > $(HANDOFF_ARRIVALS)/$(1)_$$corner.log 2>&1 \
 	    || { tail -30 $(HANDOFF_ARRIVALS)/$(1)_$$corner.log; exit 1; }; \
@@ -86,15 +94,18 @@ define measure_arrivals
 	done
 endef
 
-CORE_ARRIVAL_INPUTS = $(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.spef $(CORE_SDC) $(SLICE_ABSTRACT)/voq_slice.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_ABSTRACT)/voq_slice_$(corner).lib) scripts/handoff_arrival.tcl $(FLOW_COMMON)
-SLICE_ARRIVAL_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_SDC) scripts/handoff_arrival.tcl \
-  $(FLOW_COMMON)
+CORE_ARRIVAL_INPUTS = $(CORE_BUILD)/6_final.odb $(CORE_SDC) $(SLICE_ABSTRACT)/voq_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_ABSTRACT)/voq_slice_$(corner).lib $(HANDOFF)/voq_core_$(corner).spef) \
+  scripts/handoff_arrival.tcl $(FLOW_COMMON)
+SLICE_ARRIVAL_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_SDC) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/voq_slice_$(corner).spef) scripts/handoff_arrival.tcl $(FLOW_COMMON)
 
-$(HANDOFF_ARRIVALS)/voq_core.key: FORCE | $(CORE_BUILD)/6_final.odb $(SLICE_ABSTRACT)/voq_slice.lef
+$(HANDOFF_ARRIVALS)/voq_core.key: FORCE | $(CORE_BUILD)/6_final.odb $(SLICE_ABSTRACT)/voq_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/voq_core_$(corner).spef)
 	$(call content_key,$(CORE_ARRIVAL_INPUTS),)
 
-$(HANDOFF_ARRIVALS)/voq_slice.key: FORCE | $(SLICE_BUILD)/6_final.odb
+$(HANDOFF_ARRIVALS)/voq_slice.key: FORCE | $(SLICE_BUILD)/6_final.odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/voq_slice_$(corner).spef)
 	$(call content_key,$(SLICE_ARRIVAL_INPUTS),)
 
 $(HANDOFF_ARRIVALS)/voq_core_SS.latency: $(HANDOFF_ARRIVALS)/voq_core.key
@@ -123,14 +134,14 @@ handoff-update: $(HANDOFF_VIEWS)
 
 # Port slack of the hand-off views under both sets of constraints
 # Each level is timed from its hand-off netlist and parasitics, the core
-# with its slices as their timing views, at SS and FF in both modes, once
+# with its slices as their timing views, at SS, TT and FF in both modes, once
 # under the sign-off constraints and once under the hand-off constraints.
 # The target fails when a port misses the hand-off constraints. The files in
 # build/handoff are not prerequisites, so that no layout stage starts here.
 HANDOFF_TIMING := build/handoff-timing
 HANDOFF_TIMING_INPUTS = $(foreach level,voq_core voq_slice,$(HANDOFF)/$(level).v \
-  $(HANDOFF)/$(level)_SS.spef $(HANDOFF)/$(level)_FF.spef $(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc) \
-  $(HANDOFF)/voq_slice.lef $(HANDOFF)/voq_slice_SS.lib $(HANDOFF)/voq_slice_FF.lib
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef) $(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc) \
+  $(HANDOFF)/voq_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/voq_slice_$(corner).lib)
 
 # The sign-off constraints are timed in OpenROAD, the timer of the sign-off
 # command, because the router's timer reads the reference pin of an output
@@ -158,7 +169,7 @@ handoff-timing:
 	@failed=0; \
 	for level in voq_core voq_slice; do \
 	  for mode in func shift; do \
-	    for corner in SS FF; do \
+	    for corner in $(HANDOFF_CORNERS); do \
 	      for set in signoff handoff; do \
 	        sdc=constraints/$$level.$$mode.sdc; \
 	        if [ $$set = handoff ]; then sdc=$(HANDOFF)/$$level.$$mode.sdc; fi; \

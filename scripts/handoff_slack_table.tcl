@@ -48,7 +48,7 @@ dict for {level modes} $timed {
     }
 }
 
-# Print the worst slack of each interface, SS and FF together
+# Print the worst slack of each interface, every corner together
 proc cell {entry} {
     if {$entry eq ""} {
         return "-"

@@ -5,11 +5,15 @@ source /opt/signoff/sdc.tcl
 # Slice port budgets
 # Both core-clock budgets are 400 ps. The top's side of a crossing needs
 # about 215 ps at SS, with its station register within about 45 um of wire
-# of the pin. Ring ports take 40% of the ring period each way, and scan
-# ports the core's 40% plus about 150 ps of top-level wire.
+# of the pin. The ring runs from slice to slice with no register between, so
+# each slice keeps 40% of the ring period inside and its ring ports have 60%
+# outside, which leaves the wire 20%. The ring reset comes from a register
+# of the top and has 40%. Scan ports take the core's 40% plus about 150 ps
+# of top-level wire.
 set slice_input_ps 400
 set slice_output_ps 400
-set ring_ps 1600
+set ring_ps 2400
+set ring_reset_ps 1600
 set scan_ps 600
 
 # Clocks
@@ -58,9 +62,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Ring clock interface
 set ring_outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_reset ring_in_*}]
+set ring_inputs [get_ports ring_in_*]
 set_input_delay {*}$ring_outside -max $ring_ps $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_input_delay {*}$ring_outside -max $ring_reset_ps [get_ports ring_reset]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_reset]
 set_output_delay {*}$ring_outside -max $ring_ps [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 

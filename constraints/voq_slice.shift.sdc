@@ -28,21 +28,33 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Core clock ports, 40% of the period
-set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_reset enq_valid enq_index* enq_length* fgrant_* lgrant_* fcredit lcredit lcredit_port* port_shaped* port_over_rate* creq_credit scan_en test_mode scan_in*}]
-set core_outputs [get_ports {enq_credit foffer_* loffer_* creq_valid creq_index* creq_state* ready scan_out*}]
-set_input_delay {*}$core_outside -max 4000 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 4000 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+# Port budgets
+# Ports behind a register of the top have 40% of the period outside. The
+# scan and ring ports run straight to another slice or to a core port,
+# which has 40% of its own, so they have 60% outside and leave the wire 20%.
+set top_ps 4000
+set straight_ps 6000
 
-# Ring clock ports, 40% of the period
+# Core clock ports
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {core_reset enq_valid enq_index* enq_length* fgrant_* lgrant_* fcredit lcredit lcredit_port* port_shaped* port_over_rate* creq_credit test_mode}]
+set core_outputs [get_ports {enq_credit foffer_* loffer_* creq_valid creq_index* creq_state* ready}]
+set_input_delay {*}$core_outside -max $top_ps $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $top_ps $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$core_outside -max $straight_ps [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_outside -max $straight_ps [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Ring clock ports
 set ring_outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_reset ring_in_*}]
-set_input_delay {*}$ring_outside -max 4000 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
-set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
+set_input_delay {*}$ring_outside -max $top_ps [get_ports ring_reset]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_reset]
+set_input_delay {*}$ring_outside -max $straight_ps [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max $straight_ps [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # Clock domain crossings

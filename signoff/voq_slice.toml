@@ -26,16 +26,27 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
-name = ["ring_reset", "ring_in_*", "ring_out_*"]
+name = ["ring_reset"]
 modes = ["func"]
 input_ns = [0.0, 1.6]
-output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["*"]

@@ -8,7 +8,8 @@ the plan got wrong, with its fix and the testbench run (by its plusarg) or model
 that covers it. Findings 1 to 12 come from the first review and R2-1 to R2-5
 from the second. Their fixes are part of the *Salon-VOQ specification*, and
 every one of them is built in the RTL. A third review of three later changes
-follows in `Shaping hold, reset copies and ring confirm`_.
+follows in `Shaping hold, reset copies and ring confirm`_, and a fourth, of
+the outlines of release 1.2, in `Outlines of release 1.2`_.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +402,71 @@ not arise in the RTL before its change, which the row explains.
        and on high rows in banks 1 and 3.
      - ``test=latency`` and ``test=loop`` (urgent banks in turn on each
        path, every queue served within 140 cycles)
+
+
+Outlines of release 1.2
+=======================
+
+This review took the outlines derived again for release 1.2 (*Salon-VOQ
+specification*, sections Sizes and Outline at RTL freeze), with the phase of
+the core's M8 and M9 straps to the bump grid, and was given the requirements
+and the specification alone. The slice's area and window, the height sweep,
+the grids, the 1.2:1 ratio, the spine's share for the top's cells, the pin
+counts on both levels' edges, the station budgets, the latency and loop
+tables, the four clock branches, the IR-drop shares and the feed points
+under every pad in R0 and MX were recomputed and hold as stated. The three
+findings below lie in the slice's port budgets and in the figures of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The ring's slice budgets put 1,600 ps outside each ring port, so each
+       slice may take 2,400 ps of the 4 ns period inside. On the hop from
+       ``u_slice_se`` to ``u_slice_nw`` (about 170 um, 180 ps) two slices at
+       their budgets need 2,400 + 180 + 2,400 = 4,980 ps of the 3,970 ps
+       left after uncertainty. In scan shift every slice port had 4,000 ps
+       outside, so a ring or scan path through two slices, or a slice and a
+       core port, could take 6,000 + 6,000 ps of 10 ns.
+     - medium
+     - Each ring port has 2,400 ps outside the slice in the functional mode,
+       so the slice keeps 40% of the period and the wire 800 ps. The ring and
+       scan ports have 6,000 ps outside in scan shift. Synthesis gave the
+       same netlist under the new constraints.
+     - the slice's sign-off (sdc, slack) on the new budgets; ``make
+       flat-timing``, which times every hop whole in all four contexts
+   * - R4-2
+     - The slice's ``scan_out`` budget of 600 ps leaves the top 156 ps after
+       the core's 444 ps, but the wires from the east slices' scan pins run
+       about 150 um to the core's west edge. In the flat run of release 1.2
+       the top's side of ``scan_out[24]`` took 376 ps from the pin of
+       ``u_slice_ne``. The path holds only because the slice uses about
+       200 ps less than its budget.
+     - medium
+     - None. The core's scan ports are held to 40% of the period by the
+       specification's limits, so no split of that path leaves both sides
+       their part in the functional mode, where ``scan_out`` carries no data.
+       The path is timed whole instead, and in scan shift the new 6,000 ps
+       leave the top 2,000 ps.
+     - ``make flat-timing``: +16.9 ps at SS in the functional mode, the
+       least setup margin of the flat run of release 1.2
+   * - R4-3
+     - The specification gave release 1.1 margins of 2.64 um at the spine's
+       ends, but 2 x 131.328 + 11.664 + 2 x 2.64 = 279.6 um, not the core's
+       279.936 um, and 2.64 um is off the 0.432 um grid, so slices placed at
+       it would stand half an M5 track off the top's tracks.
+     - low
+     - The floorplan puts the west slices at the nearest grid point to their
+       margin and the east slices at the grid point below a 12 um channel, so
+       the 1.1 layout had margins of 2.592 and 3.024 um. The specification
+       now gives these, and the rounded channels of the neighbouring heights.
+       The 1.2 outline has no margins.
+     - own floorplan check (channel at most 12 um); the core's floorplan
+       log

@@ -883,43 +883,89 @@ Sizes
 The plan estimated a slice of 24,000 cells at an average of 0.125 um² a cell.
 The first synthesis (see `First synthesis`_) gave about twice that, so the
 outline is derived from the synthesized cell area rather than from the plan's
-count. Both floorplan scripts derive the outline as below and print it, and
-then hold the sizes that the derivation gave on the frozen RTL (see `Outline
-at RTL freeze`_), so that a later change of cell area moves the utilization
-and not the outline. Utilization here is the area of cells and macros over
-the area of the slice's rows, which leave two rows clear at its south and
-north edges. Area figures are those of the frozen RTL's synthesis, as the
-floorplan stages of the clean sign-off run of commit b681c4d printed them.
+count. Utilization here is the area of cells and macros over the area of the
+slice's rows, which leave two rows clear at its south and north edges for
+the outer rails.
 
-===============================  ==========================================  ===============
-Quantity                         Derivation                                  Frozen outline
-===============================  ==========================================  ===============
-slice cell area                  synthesis, SRAMs left out                   5,995 um²
-slice SRAM area                  4 x 8.36 um x 33.6 um                       1,124 um²
-slice row area at 53%            (5,995 + 1,124) / 0.53                      13,431 um²
-slice height                     four slices, a spine of about 20 um and a   103.68 um
-                                 12 um channel forming a 1.2:1 core, in
-                                 steps of 2.16 um
-slice width                      13,431 / (103.68 - 2 x 0.54), rounded up    131.328 um
-                                 to 0.432 um
-top cell area (own)              synthesis                                   3,403 um²
-core width *W*                   *W* = 1.2 (2 x 103.68 + 2 x 3,403 / *W*),   279.936 um
-                                 the spine at 50%, rounded to the grid
-core height                      *W* / 1.2, in steps of 2.16 um              233.28 um
-spine height                     233.28 - 2 x 103.68                         25.92 um
-channel between a pair           limit 12 um, on the 0.432 um grid           11.664 um
-margins at the spine's ends      (279.936 - 2 x 131.328 - 12) / 2            2.64 um
-===============================  ==========================================  ===============
+The core's shape fixes the slice's. Four slices stand in two pairs around the
+spine, so a slice of width *w* and height *h*, a channel *c* and a spine *s*
+make a core of (2 *w* + *c*) x (2 *h* + *s*), and at 1.2:1 the slice must be
+*w* = 1.2 *h* + (1.2 *s* - *c*) / 2 wide. The spine holds the top's own cells
+at 50% of its area across the whole width, which sets *s*. The slice's width
+follows from its rows at 53% for each height, and the core from the slices.
+Both dimensions move on grids: the height of a slice and of the core on 2.16
+um, the least common step of the rows (0.27 um) and the M4 tracks (0.048 um),
+so that every SRAM pin stays on a track, and the width on 0.432 um, that of
+the sites (0.054 um) and the M5 tracks. A core height step therefore moves its
+width by 2.592 um, and the core area jumps between neighbouring slice heights.
 
-The shaped-offer limits (see `Shaping`_) came after the freeze and add cells
-to the slice, so its rows start at 55.93% in the same outline (own target
-check in the clean sign-off run of commit dfb7701).
+The slice's floorplan script tries every slice height on its grid, from the
+least that holds two stacked SRAMs, their gap and a band of 8 um of rows
+(77.76 um), and keeps the one whose core is smallest. The core's floorplan
+script derives the core from the slices in the same way. Both print the
+derivation and then hold the outline that it gave for release 1.2, so that a
+later change of cell area moves the utilization and not the outline. The
+areas are those of the netlists of release 1.1, from which release 1.2 was
+derived without a change of the RTL, as the floorplan stages of the build of
+commit 1d1bb5e printed them.
 
-With a slice only as high as two SRAMs (77.76 um) the slice would be about 180
-um wide, and a 1.2:1 core would then need a spine about 150 um high, mostly
-empty. The slice is therefore made taller, and its two SRAM columns sit in the
-corners on the spine edge, so that the bank controllers lie next to the slice's
-pins.
+===============================  ==============================================  ==============
+Quantity                         Derivation                                      Release 1.2
+===============================  ==============================================  ==============
+slice cell area                  synthesis, SRAMs left out                       5,510 um²
+slice SRAM area                  4 x 8.36 um x 33.6 um                           1,124 um²
+slice row area at 53%            (5,510 + 1,124) / 0.53                          12,516 um²
+top cell area (own)              synthesis                                       3,696 um²
+spine area at 50%                3,696 / 0.5                                     7,391 um²
+slice height *h*                 the height on the 2.16 um grid whose core is    97.2 um
+                                 smallest, from the table below
+slice width *w*                  12,516 / (97.2 - 2 x 0.54), rounded up to the   130.464 um
+                                 0.432 um grid
+core width *W*                   *W* = 1.2 (2 x 97.2 + 7,391 / *W*), at least    266.976 um
+                                 2 *w* + 2.16, on the grid
+core height                      *W* / 1.2, in steps of 2.16 um                  222.48 um
+spine height                     222.48 - 2 x 97.2                               28.08 um
+channel between a pair           266.976 - 2 x 130.464, at most 12 um            6.048 um
+margins at the spine's ends      what the core's width leaves beyond the         0
+                                 slices and the channel
+===============================  ==============================================  ==============
+
+The slice heights next to the one taken give these outlines. Where the core
+is wider than the slices and a 12 um channel, the rest goes to margins at
+the spine's ends, and where the spine is higher than its cells need, the
+rest of it stays empty. The west slices stand at the nearest grid point to
+their margin and the east slices at the grid point below a 12 um channel, so
+that every slice origin lies on the 0.432 um grid and the channel never
+exceeds its limit.
+
+============  ============  ======================  ==========  ========  ==========
+Slice height  Slice width   Core                    Core area   Spine     Channel
+============  ============  ======================  ==========  ========  ==========
+95.04 um      133.488 um    269.568 x 224.64 um     60,556 um²  34.56 um  2.592 um
+97.2 um       130.464 um    266.976 x 222.48 um     59,397 um²  28.08 um  6.048 um
+99.36 um      127.44 um     272.16 x 226.8 um       61,726 um²  28.08 um  11.664 um
+101.52 um     124.848 um    277.344 x 231.12 um     64,100 um²  28.08 um  11.664 um
+============  ============  ======================  ==========  ========  ==========
+
+A height of 97.2 um is the only one at which the core has neither margins
+at the spine's ends nor a spine higher than its cells need. It also suits the
+data flow. The crossings that bound the latency and the eligibility loop run
+from the middle of each slice's spine edge to the merged arbiter at the
+centre of the core, *w* / 2 + *c* / 2 = 68.3 um along the spine (71.5 um on
+the outline of release 1.1). The farthest row lies 96.7 um from the pin edge,
+6.5 um nearer than before, and the SRAM columns still stand in the corners on
+the spine edge with a band of 27.84 um of rows beyond them. With a slice only
+as high as two SRAMs (77.76 um) the slice would be about 163 um wide, and a
+1.2:1 core would then need a spine of about 118 um, mostly empty.
+
+The outline of release 1.1 was the one held since RTL freeze (see `Outline at
+RTL freeze`_). It was derived from the frozen RTL's synthesis (slice cells
+5,995 um², top cells 3,403 um²) with a planned spine of 20 um and a 12 um
+channel: a slice of 131.328 x 103.68 um and a core of 279.936 x 233.28 um
+(65,303 um²), with a spine of 25.92 um, a channel of 11.664 um and margins of
+2.592 um and 3.024 um at the spine's west and east ends. After the slice's area recovery its rows started
+at 49.23% there. The outline of release 1.2 takes 9.0% less core area and
+6.9% less slice area.
 
 Pins
 ----
@@ -984,6 +1030,14 @@ to the M2 rails of each row, and those stacks block the spine's horizontal
 tracks on M2 and M4, which carry all of the top's east-west wiring. At the
 plan's 4.32 um the stacks left the centre of the spine, under the source
 queues and the merged arbiter, short of horizontal tracks in global routing.
+
+The bumps of each rail stand on a 40 um grid, the VSS grid shifted by half a
+pitch both ways, and both grids are centred on the core, so that the plan is
+the same in R0 and MX. The M8 and M9 straps of the two rails alternate 5 um
+apart on a 10 um pitch, and their offset is taken from the bump grid, so that
+the centre of every pad lies 2.5 um from a strap of each rail and the 16 um
+pad covers two straps of its own rail in each direction, or four feed points. With the straps at a fixed
+offset, the centred grid of the 1.2 outline left each VSS pad a single point.
 
 The static IR-drop limit of 2.5% per rail is shared out between the levels,
 because their drops add: 1.0% inside a slice and 1.5% in the top. At 0.63 V that
@@ -1117,11 +1171,23 @@ counts how much earlier the station flop is clocked than the slice's
 registers. The slice keeps 681 ps (1,111 ps less 400 ps and the 30 ps setup
 uncertainty) for its own path between the pin and the register next to it.
 
-The ring runs from slice to slice at 4 ns without a register in the top, so
-each end takes 40% of the period and the wire between two slices keeps 800 ps.
-The longest hop, from ``u_slice_se`` to ``u_slice_nw``, is 170 um, or about
-180 ps when repeated as above. The scan ports take the core's 40% (444 ps)
-plus about 150 ps of top-level wire to the slice pin.
+The ring runs from slice to slice at 4 ns without a register in the top.
+Each slice keeps 40% of the period between its ring pins and its registers,
+so each ring port has 60% (2,400 ps) outside the slice, and the wire between
+two slices keeps the remaining 800 ps. The longest hop, from ``u_slice_se``
+to ``u_slice_nw``, is 167 um, or about 175 ps when repeated as above. In scan
+shift the ring and scan ports also run straight from one slice to the next or
+to a core port, so they take 60% of the 10 ns period outside the slice, and
+every other port 40%.
+
+The scan ports take the core's 40% (444 ps) plus about 150 ps of top-level
+wire to the slice pin. That holds for the west slices, but the ``scan_out``
+wires of the east slices run about 150 um to the core's west edge, and in
+the flat run of release 1.2 the top's side of ``scan_out[24]`` took 376 ps
+from the pin of ``u_slice_ne`` to the core's port. The core's scan ports are
+held to 40% of the period, so no split of that path leaves both sides their
+part. Each slice meets its 600 ps with about 200 ps to spare, and the flat
+timing times these paths whole in all four contexts (design review R4-2).
 
 Budgets
 -------
@@ -1139,9 +1205,11 @@ enqueue and grant inputs, ``fcredit``,             core_clk    400 ps
 offers, ``enq_credit``, requests, ``ready``        core_clk                 400 ps
 ``scan_en``, ``scan_in``                           core_clk    600 ps
 ``scan_out``                                       core_clk                 600 ps
-``ring_in_*``, ``ring_reset``                      ring_clk    1,600 ps
-``ring_out_*``                                     ring_clk                 1,600 ps
-every port, scan shift (10 ns)                     both        4,000 ps     4,000 ps
+``ring_reset``                                     ring_clk    1,600 ps
+``ring_in_*``                                      ring_clk    2,400 ps
+``ring_out_*``                                     ring_clk                 2,400 ps
+ring and scan ports, scan shift (10 ns)            both        6,000 ps     6,000 ps
+every other port, scan shift (10 ns)               both        4,000 ps     4,000 ps
 =================================================  ==========  ===========  ============
 
 ``test_mode`` is held at 0 in the functional mode, and ``scan_en`` and
@@ -1375,11 +1443,19 @@ SRAMs.
 Outline at RTL freeze
 ---------------------
 
-The RTL was frozen at commit 9a14f51. The outlines that the derivation gave on
-that RTL (see `Sizes`_) are held by both floorplan scripts, and the core's
+The RTL was frozen at commit 9a14f51. The outlines that the derivation then
+gave were held by both floorplan scripts through release 1.1, and the core's
 joined the sign-off limits as a goal: its area may not exceed 65,304 um².
-Later changes fit inside these outlines, and the run records give the
-utilization that results.
+The shaped-offer limits later took the slice's synthesized area to 7,535 um²,
+or 55.93% of those rows. The slice is now synthesized at high effort with
+the kit's narrow and fractional drive strengths allowed, so that logic off
+the critical paths takes the smallest cells, while layout repair still adds
+none of them. Its rows then started at 49.23% (6,633 um²), with about 7% of
+every slice's rows empty (*Slice area recovery* run record).
+
+Release 1.2 derives both outlines again from the same netlists (see
+`Sizes`_), with no change of the RTL. The core's area of 59,397 um² is a goal
+of the project's own core configuration, within the locked one.
 
 The slice's rows must start at 53% of their area. The width of the outline
 is solved from that area and rounded up to a grid of 0.432 um, the least
@@ -1388,14 +1464,8 @@ um), so that every spine-edge pin stays on a track. The height moves on its
 own grid of 2.16 um, but it is chosen from the core's shape and not from the
 area. One step of the width therefore moves the utilization by 53% times
 0.432 um over the rows' width, and the target holds within that step on
-either side of 53%. On the outline of 131.328 um that is 52.83% to 53.17%,
-or 7,118 to 7,165 um² of cells and SRAMs on 13,474 um² of rows. The own
-target check applies this window to the slice's synthesized netlist.
-
-The shaped-offer limits took the slice's synthesized area to 7,535 um², or
-55.93% of the rows. The slice is now synthesized at high effort with the
-kit's narrow and fractional drive strengths allowed, so that logic off the
-critical paths takes the smallest cells, while layout repair still adds none
-of them. Its rows then start at 49.23% (6,633 um²), and the routed slice is
-393 um² smaller than before, with more setup margin at SS (*Slice area
-recovery* run record).
+either side of 53%. On the outline of release 1.2 (130.464 um wide) that is
+52.82% to 53.18%, or 6,624 to 6,668 um² of cells and SRAMs on 12,540 um² of
+rows, and the rows start at 52.90%. On the outline of release 1.1 it was
+52.83% to 53.17%, which 49.23% missed. The own target check applies this
+window to the slice's synthesized netlist.

@@ -446,7 +446,7 @@ findings below lie in the slice's port budgets and in the figures of release
      - The slice's ``scan_out`` budget of 600 ps leaves the top 156 ps after
        the core's 444 ps, but the wires from the east slices' scan pins run
        about 150 um to the core's west edge. In the flat run of release 1.2
-       the top's side of ``scan_out[24]`` took 376 ps from the pin of
+       the top's side of ``scan_out[24]`` took 412 ps from the pin of
        ``u_slice_ne``. The path holds only because the slice uses about
        200 ps less than its budget.
      - medium
@@ -455,7 +455,7 @@ findings below lie in the slice's port budgets and in the figures of release
        their part in the functional mode, where ``scan_out`` carries no data.
        The path is timed whole instead, and in scan shift the new 6,000 ps
        leave the top 2,000 ps.
-     - ``make flat-timing``: +16.9 ps at SS in the functional mode, the
+     - ``make flat-timing``: +15.9 ps at SS in the functional mode, the
        least setup margin of the flat run of release 1.2
    * - R4-3
      - The specification gave release 1.1 margins of 2.64 um at the spine's

@@ -962,10 +962,10 @@ The outline of release 1.1 was the one held since RTL freeze (see `Outline at
 RTL freeze`_). It was derived from the frozen RTL's synthesis (slice cells
 5,995 um², top cells 3,403 um²) with a planned spine of 20 um and a 12 um
 channel: a slice of 131.328 x 103.68 um and a core of 279.936 x 233.28 um
-(65,303 um²), with a spine of 25.92 um, a channel of 11.664 um and margins of
-2.592 um and 3.024 um at the spine's west and east ends. After the slice's area recovery its rows started
-at 49.23% there. The outline of release 1.2 takes 9.0% less core area and
-6.9% less slice area.
+(65,303 um²), with a spine of 25.92 um, a channel of 11.664 um and margins
+of 2.592 um and 3.024 um at the spine's west and east ends. After the slice's
+area recovery its rows started at 49.23% there. The outline of release 1.2
+takes 9.0% less core area and 6.9% less slice area.
 
 Pins
 ----
@@ -1124,22 +1124,23 @@ Derivation
 The budgets are derived from the distances in the routed core. The target
 ``make station-distances`` reads the core's routed layout and traces every
 slice port through repeaters to the top's register at its other end, and
-every ring input to the pin that drives it. On the final layouts (the
-closure run record) it gave:
+every ring input to the pin that drives it. On the layouts of release 1.2
+(the incremental build of commit e217dea, which the clean run of that commit
+rebuilt byte for byte) it gave:
 
 ==========================  ==============  ==============  ==============  ==============
 Distance (Manhattan)        ``u_slice_sw``  ``u_slice_se``  ``u_slice_nw``  ``u_slice_ne``
 ==========================  ==============  ==============  ==============  ==============
-inputs, mean / largest      7.7 / 29.6 um   10.2 / 29.8 um  7.7 / 30.5 um   10.5 / 30.4 um
-outputs, mean / largest     12.3 / 27.6 um  16.2 / 38.2 um  11.9 / 29.3 um  16.1 / 42.4 um
-ring hop into the slice     45.3 um         141.6 um        170.3 um        141.6 um
+inputs, mean / largest      10.7 / 41.3 um  11.4 / 41.4 um  10.8 / 39.9 um  11.4 / 40.6 um
+outputs, mean / largest     12.6 / 31.2 um  9.1 / 29.4 um   10.2 / 29.8 um  8.8 / 30.2 um
+ring hop into the slice     9.1 um          134.7 um        166.5 um        134.7 um
 ==========================  ==============  ==============  ==============  ==============
 
-The largest input distance is the same in all four contexts within 1 um,
+The largest input distance is the same in all four contexts within 1.5 um,
 because each station pair is held in its region at the middle of its slice's
-pin edge. The outputs' farthest registers lie up to 42 um away. The figures
-below are taken at SS (0.63 V, 100 C) on LVT cells, with the platform's wire
-values (about 0.17 fF and 32 ohm per um on M4 and M5).
+pin edge, and the outputs' farthest registers lie up to 31 um away. The
+figures below are taken at SS (0.63 V, 100 C) on LVT cells, with the
+platform's wire values (about 0.17 fF and 32 ohm per um on M4 and M5).
 
 ============================================================  ========
 Item                                                          Delay
@@ -1152,42 +1153,45 @@ skew allowance, port registers of both levels (5% each)       110 ps
 
 An input then needs about 205 ps on the top's side, or about 215 ps with the 5%
 derate, and an output about 180 ps, or about 190 ps with the derate. Both are
-given 400 ps. The flat run of the final layouts (``make flat-timing``, in the
-closure run record) measured the top's side of every crossing in each context
-against these budgets:
+given 400 ps. The flat run of the same layouts (``make flat-timing`` on
+sign-off's extraction) measured the top's side of every crossing in each
+context against these budgets:
 
 =================  ==================  ==================
 Context            Inputs, top side    Outputs, top side
 =================  ==================  ==================
-``u_slice_sw``     182.3 ps            214.9 ps
-``u_slice_se``     181.0 ps            222.8 ps
-``u_slice_nw``     183.9 ps            213.2 ps
-``u_slice_ne``     187.6 ps            249.9 ps
+``u_slice_sw``     202.6 ps            216.2 ps
+``u_slice_se``     200.5 ps            210.5 ps
+``u_slice_nw``     196.9 ps            217.3 ps
+``u_slice_ne``     212.4 ps            208.5 ps
 =================  ==================  ==================
 
-The least margin is 150.1 ps, on the ``ready`` output of ``u_slice_ne``. The
-outputs read more than the estimate because the top's side of an output also
-counts how much earlier the station flop is clocked than the slice's
-registers. The slice keeps 681 ps (1,111 ps less 400 ps and the 30 ps setup
-uncertainty) for its own path between the pin and the register next to it.
+The least margin is 182.7 ps, on the ``loffer_bytes[9]`` output of
+``u_slice_nw`` (150.1 ps on the ``ready`` output of ``u_slice_ne`` in the
+closure run record). The top's side of an output also counts how much
+earlier the station flop is clocked than the slice's registers. The slice
+keeps 681 ps (1,111 ps less 400 ps and the 30 ps setup uncertainty) for its
+own path between the pin and the register next to it.
 
 The ring runs from slice to slice at 4 ns without a register in the top.
 Each slice keeps 40% of the period between its ring pins and its registers,
 so each ring port has 60% (2,400 ps) outside the slice, and the wire between
 two slices keeps the remaining 800 ps. The longest hop, from ``u_slice_se``
-to ``u_slice_nw``, is 167 um, or about 175 ps when repeated as above. In scan
+to ``u_slice_nw``, is 166.5 um, or about 175 ps when repeated as above. In scan
 shift the ring and scan ports also run straight from one slice to the next or
 to a core port, so they take 60% of the 10 ns period outside the slice, and
 every other port 40%.
 
 The scan ports take the core's 40% (444 ps) plus about 150 ps of top-level
 wire to the slice pin. That holds for the west slices, but the ``scan_out``
-wires of the east slices run about 150 um to the core's west edge, and in
-the flat run of release 1.2 the top's side of ``scan_out[24]`` took 376 ps
-from the pin of ``u_slice_ne`` to the core's port. The core's scan ports are
-held to 40% of the period, so no split of that path leaves both sides their
-part. Each slice meets its 600 ps with about 200 ps to spare, and the flat
-timing times these paths whole in all four contexts (design review R4-2).
+wires of the east slices run about 150 um to the core's west edge. In the
+flat run above the top's side of ``scan_out[24]`` took 412 ps from the pin
+of ``u_slice_ne`` to the core's port, and the slice's side 173 ps from the
+clock of the chain's last register. The core's scan ports are held to 40% of
+the period, so no split of that path leaves both sides their part. Each
+slice meets its 600 ps with about 200 ps to spare, and the flat timing times
+these paths whole in all four contexts, at +15.9 ps at SS (design review
+R4-2).
 
 Budgets
 -------

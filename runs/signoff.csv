@@ -7,19 +7,19 @@ voq_core,bench_shaping_free_port_beside_slow_port_per_cycle,0.2
 voq_core,bench_shaping_open_port_per_cycle,0.2498
 voq_core,bench_shaping_paused_port_others_of_rate,0.992
 voq_core,bench_single_path_dequeue_per_cycle,1
-voq_core,cell_area_um2,4999.48
-voq_core,core_area_um2,6651.28
-voq_core,die_area_um2,65303.5
+voq_core,cell_area_um2,5021.64
+voq_core,core_area_um2,6920.02
+voq_core,die_area_um2,59396.8
 voq_core,excepted_endpoints,751
 voq_core,exceptions,16
-voq_core,hold_slack_ns,0.009633
+voq_core,hold_slack_ns,0.009318
 voq_core,max_delays_ns,13.111
 voq_core,period_ns,1.111
-voq_core,power_mw,171.909
-voq_core,setup_slack_ns,0.055267
-voq_core,synth_cells,24524
+voq_core,power_mw,172.028
+voq_core,setup_slack_ns,0.041586
+voq_core,synth_cells,24505
 voq_core,timed_endpoints,31959
-voq_core,wire_length_um,250669
+voq_core,wire_length_um,245694
 voq_slice,bench_dequeue_per_cycle,1
 voq_slice,bench_eligibility_loop_cycles,5
 voq_slice,bench_grant_to_dequeue_cycles,11
@@ -28,16 +28,16 @@ voq_slice,bench_shaping_free_port_beside_slow_port_per_cycle,0.2
 voq_slice,bench_shaping_open_port_per_cycle,0.2498
 voq_slice,bench_shaping_paused_port_others_of_rate,0.992
 voq_slice,bench_single_path_dequeue_per_cycle,1
-voq_slice,cell_area_um2,7208.6
-voq_slice,core_area_um2,13474.3
-voq_slice,die_area_um2,13616.1
+voq_slice,cell_area_um2,7306.48
+voq_slice,core_area_um2,12540.2
+voq_slice,die_area_um2,12681.1
 voq_slice,excepted_endpoints,536
 voq_slice,exceptions,11
-voq_slice,hold_slack_ns,0.011805
+voq_slice,hold_slack_ns,0.010988
 voq_slice,max_delays_ns,11.111
 voq_slice,period_ns,1.111
-voq_slice,power_mw,41.3163
-voq_slice,setup_slack_ns,0.048099
+voq_slice,power_mw,41.2076
+voq_slice,setup_slack_ns,0.048628
 voq_slice,synth_cells,49848
 voq_slice,timed_endpoints,35065
-voq_slice,wire_length_um,436327
+voq_slice,wire_length_um,410016

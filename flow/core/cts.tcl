@@ -188,9 +188,28 @@ report_clock_trees $build/reports cts_tree
 report_placed_timing $build/reports cts_before_repair
 report_corner_slack
 
+# Repair the scan outputs as the chip will time them
+# The constraints refer each output to a register's clock arrival, which the
+# timer takes late in setup, while the chip times an output against that
+# register's early arrival, as the hand-off constraints state. The scan
+# outputs of the east slices cross the whole spine to the west edge and had
+# the least room under the hand-off reading, so repair takes their budget
+# tighter by the register's spread of arrival. The constraints are read again
+# after the repair.
+set reference [lindex $core_outside [expr {[lsearch $core_outside -reference_pin] + 1}]]
+with_output_to_variable text {report_arrival -scene SS -digits 6 $reference}
+set head "(core_clk ^) r "
+scan [string range $text [expr {[string first $head $text] + [string length $head]}] end] %f:%f early late
+set spread [expr {$late - $early}]
+set_output_delay {*}$core_outside -max [expr {444 + $spread}] [get_ports scan_out*]
+puts [format "  scan outputs repaired at %.1f ps, the reference register's spread %.1f ps" [expr {444 + $spread}] $spread]
+
 # Repair setup at SS and hold at SS and FF
 step "setup repair"
 repair_timing -setup -setup_margin 10 -skip_last_gasp
+read_sdc $::env(CORE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Repair slew and capacitance after setup repair
 # Setup repair can move a slice output's only load far from its pin, as on

@@ -446,17 +446,19 @@ findings below lie in the slice's port budgets and in the figures of release
      - The slice's ``scan_out`` budget of 600 ps leaves the top 156 ps after
        the core's 444 ps, but the wires from the east slices' scan pins run
        about 150 um to the core's west edge. In the flat run of release 1.2
-       the top's side of ``scan_out[24]`` took 412 ps from the pin of
-       ``u_slice_ne``. The path holds only because the slice uses about
+       the top's side of ``scan_out[8]`` took 395 ps from the pin of
+       ``u_slice_se``. The path holds only because the slice uses about
        200 ps less than its budget.
      - medium
      - None. The core's scan ports are held to 40% of the period by the
        specification's limits, so no split of that path leaves both sides
        their part in the functional mode, where ``scan_out`` carries no data.
-       The path is timed whole instead, and in scan shift the new 6,000 ps
-       leave the top 2,000 ps.
-     - ``make flat-timing``: +15.9 ps at SS in the functional mode, the
-       least setup margin of the flat run of release 1.2
+       The path is timed whole instead, the core repairs these outputs
+       against the hand-off reading of their budget, and in scan shift the
+       new 6,000 ps leave the top 2,000 ps.
+     - ``make flat-timing``: +32.4 ps at SS in the functional mode, the
+       least setup margin of the flat run of release 1.2; ``make
+       handoff-timing``
    * - R4-3
      - The specification gave release 1.1 margins of 2.64 um at the spine's
        ends, but 2 x 131.328 + 11.664 + 2 x 2.64 = 279.6 um, not the core's

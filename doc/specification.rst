@@ -1125,8 +1125,7 @@ The budgets are derived from the distances in the routed core. The target
 ``make station-distances`` reads the core's routed layout and traces every
 slice port through repeaters to the top's register at its other end, and
 every ring input to the pin that drives it. On the layouts of release 1.2
-(the incremental build of commit e217dea, which the clean run of that commit
-rebuilt byte for byte) it gave:
+(the incremental build of commit a947ede) it gave:
 
 ==========================  ==============  ==============  ==============  ==============
 Distance (Manhattan)        ``u_slice_sw``  ``u_slice_se``  ``u_slice_nw``  ``u_slice_ne``
@@ -1160,14 +1159,14 @@ context against these budgets:
 =================  ==================  ==================
 Context            Inputs, top side    Outputs, top side
 =================  ==================  ==================
-``u_slice_sw``     202.6 ps            216.2 ps
-``u_slice_se``     200.5 ps            210.5 ps
-``u_slice_nw``     196.9 ps            217.3 ps
-``u_slice_ne``     212.4 ps            208.5 ps
+``u_slice_sw``     199.1 ps            232.3 ps
+``u_slice_se``     205.2 ps            209.5 ps
+``u_slice_nw``     191.3 ps            226.6 ps
+``u_slice_ne``     209.1 ps            210.8 ps
 =================  ==================  ==================
 
-The least margin is 182.7 ps, on the ``loffer_bytes[9]`` output of
-``u_slice_nw`` (150.1 ps on the ``ready`` output of ``u_slice_ne`` in the
+The least margin is 167.7 ps, on the ``loffer_bytes[15]`` output of
+``u_slice_sw`` (150.1 ps on the ``ready`` output of ``u_slice_ne`` in the
 closure run record). The top's side of an output also counts how much
 earlier the station flop is clocked than the slice's registers. The slice
 keeps 681 ps (1,111 ps less 400 ps and the 30 ps setup uncertainty) for its
@@ -1185,13 +1184,14 @@ every other port 40%.
 The scan ports take the core's 40% (444 ps) plus about 150 ps of top-level
 wire to the slice pin. That holds for the west slices, but the ``scan_out``
 wires of the east slices run about 150 um to the core's west edge. In the
-flat run above the top's side of ``scan_out[24]`` took 412 ps from the pin
-of ``u_slice_ne`` to the core's port, and the slice's side 173 ps from the
+flat run above the top's side of ``scan_out[8]`` took 395 ps from the pin of
+``u_slice_se`` to the core's port, and the slice's side 173 ps from the
 clock of the chain's last register. The core's scan ports are held to 40% of
 the period, so no split of that path leaves both sides their part. Each
-slice meets its 600 ps with about 200 ps to spare, and the flat timing times
-these paths whole in all four contexts, at +15.9 ps at SS (design review
-R4-2).
+slice meets its 600 ps with about 200 ps to spare, the core's clock-tree
+stage repairs the scan outputs against the hand-off reading of their budget,
+and the flat timing times these paths whole in all four contexts, at
++32.4 ps at SS (design review R4-2).
 
 Budgets
 -------

@@ -153,6 +153,50 @@ No target is missed, so no further attempt was made. The path carries data
 only in scan shift, and design review R4-2 gives why no budget split can
 cover it.
 
+Hand-off miss on the scan outputs
+=================================
+
+``make handoff handoff-timing`` in a clean clone of commit 9a81ea5, after a
+clean ``make signoff`` that passed at both levels, timed the hand-off views
+at SS, TT and FF on sign-off's parasitics and failed on one port:
+
+.. code-block:: text
+
+    handoff timing: miss scan_out[24] setup -4.9 ps
+    handoff slack: voq_core   func   scan   41.6 SS   -4.9 SS   16.8 FF   16.7 FF  scan_out[24], scan_in[20]
+    handoff slack: FAIL voq_core func SS scan_out[24] setup misses by 4.9 ps
+
+Sign-off's constraints refer each output to a register's clock arrival,
+which the timer takes late in setup, while the hand-off constraints give the
+chip that register's early arrival, 57.3 ps earlier at SS. The scan outputs
+of the east slices cross the whole spine, and repair, which saw +53.4 ps on
+``scan_out[24]``, had left their wires at x2 and x3 buffers. The core's
+clock-tree stage now repairs the scan outputs with their budget tightened by
+that spread and reads the constraints again afterwards (commit 47a0d57).
+Only the core changed. The slice's sign-off, in its release run on the same
+slice, and every other port were unaffected.
+
+=========================================  ======================  ======================
+Core, before and after                     9a81ea5 (clean run)     a947ede (incremental)
+=========================================  ======================  ======================
+core setup SS / hold FF, sign-off          +41.6 / +9.3 ps         +50.2 / +9.2 ps
+flat setup SS / hold FF                    +15.9 / +9.3 ps         +32.4 / +9.2 ps
+scan ports, hand-off setup at SS           -4.9 ps                 +13.9 ps
+slice budgets, least margin                182.7 ps                167.7 ps
+core cell area, wire length                5,022 um², 245,694 um   5,050 um², 246,731 um
+core overflow after routing                16 gcell edges          17 gcell edges
+SLVT share, top / all levels               5.4% / 7.6%             3.9% / 7.4%
+cells placed, top / core                   33,300 / 274,696        33,656 / 275,052
+=========================================  ======================  ======================
+
+The core's whole sign-off on the incremental build with ``--record`` gave
+SIGNOFF PASS with 31 checks (the record check not compared), reading the
+slice's release run of the same slice for its levels check, and ``make
+own-checks CHECK_STAGE=6_final`` passed. The least budget margin moved to
+the ``loffer_bytes[15]`` output of ``u_slice_sw``, because the repair moved
+station cells. The release run of the new commit is in the *Release 1.2*
+run record.
+
 Not done
 ========
 

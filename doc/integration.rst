@@ -5,50 +5,63 @@ Salon-VOQ integration notes
 The chip holds four Salon-VOQ cores. Each core (``voq_core``) is a hard block
 that contains four placed instances of the hardened slice ``voq_slice``, so you
 place the assembled core and never the slices alone. The core is a rectangle
-of 279.936 x 233.28 um (1.2:1), the size fixed at RTL freeze, with every
-signal pin on its west and east edges and its supply on an M8 and M9 mesh that
-the chip's bumps feed from above. What the core does at its ports is given in
-the *Salon-VOQ interface*.
+of 266.976 x 222.48 um (1.2:1), with every signal pin on its west and east
+edges and its supply on an M8 and M9 mesh that the chip's bumps feed from
+above. What the core does at its ports is given in the *Salon-VOQ
+interface*.
 
-These notes describe the final layouts, those of the *Slice area recovery*
-run record, whose sources are those of commit 27c9e60. Compared with the
-layouts of the *Shaped-offer limits* record (commit dfb7701), the slice is
-synthesized at high effort and may use the kit's narrow and fractional drive
-strengths, so its rows start at 49.23% in place of 55.93%, below the 53% of
-the specification. The only change of the RTL is in the ring node, whose core
-side now confirms a request on three ``core_clk`` edges in place of two
-(*Salon-VOQ specification*, section Access handshake). The constraints, both
-outlines and the core's synthesis settings are unchanged. The slice keeps its
-229 signal pins and the core its 232 in the same band, but both levels were
-rebuilt, so 228 of the slice's pins and 164 of the core's have moved.
+These notes describe the layouts of release 1.2, commit 632bae2, whose
+records are in the commits that follow it. Release
+1.2 derives both outlines again from the netlists of release 1.1, with no
+change of the RTL or of the core's constraints (*Salon-VOQ specification*,
+section Sizes). Every figure below names the run that gave it. The release
+run is ``make signoff`` in a clean clone of the release commit. It rebuilt
+both levels from synthesis to GDS with their abstracts, wrote the LEF and
+Liberty views to ``build/handoff/``, ran the sign-off command on each level
+and then the project's own checks, and its layouts, GDS files, netlists and
+timing views are byte for byte those of the incremental build that the
+hand-off views in ``handoff/`` were taken from. ``make handoff handoff-timing`` ran in the same clone after the sign-off.
 
-Every figure below names the run that gave it. The clean run of commit
-4c96756 (release 1.1) is ``make signoff`` in a clean clone of that commit. It
-rebuilt both levels from synthesis to GDS with their abstracts, wrote the LEF
-and Liberty views to ``build/handoff/``, ran the sign-off command on each
-level and then the project's own checks (scan shift, four-state reset check,
-flat timing, targets and the ring synchroniser-stage bench). It gave SIGNOFF
-PASS at both levels, every own check passed, and ``signoff/pending`` is
-empty. Its layouts, GDS files, netlists and parasitics are byte for byte
-those of an earlier clean run of commit 27c9e60, which differs from 4c96756
-only in the testbench and documents, and of the incremental build that the
-hand-off was taken from. The figures on the final netlists come from ``make
-netlist-figures`` in the same clone after the sign-off. Every figure from a
-run on older layouts says so.
+
+Changes from release 1.1
+========================
+
+Release 1.1 is commit 4c96756. A chip top built around its core must change
+the following.
+
+* The outline shrinks from 279.936 x 233.28 um to 266.976 x 222.48 um, 9.0%
+  less area, and stays 1.2:1. Take the new size from ``voq_core.lef``.
+* Every signal pin keeps its name, edge and layer (M4 on the west and east
+  edges), but all of them move, within a band from 98.3 to 124.1 um above the
+  south edge in place of 104.8 to 128.5 um (see `Outline and pins`_).
+* The supply pins are the M8 and M9 straps of the new outline. Their pitch
+  and width are unchanged, but their offset now follows the bump grid, which
+  is centred on the new outline: 42 VDD and 30 VSS bumps in place of 42 and
+  35 (see `Power`_).
+* The hand-off parasitics are now those of the sign-off command's own
+  extraction, with via resistance, one file a corner (SS, TT and FF), and the
+  hand-off constraints take their clock arrivals from them.
+* The timing views and hand-off constraints are new. The port budgets and
+  modes are unchanged.
+
+The slice's own ring budgets changed inside the core (*Salon-VOQ
+specification*, section Slice port budgets), which you do not see at the
+core's ports.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds the 26 files below from the routed layouts into
+``make handoff`` builds the 28 files below from the routed layouts into
 ``build/handoff/``, running the layout stages and the abstracts first where
-they are out of date. The abstracts and timing views are also kept in the
-repository under ``handoff/``, and sign-off holds those copies equal to the
-ones just built. ``make handoff-update`` copies newly built views there. The
-clean run of commit 4c96756 built only the eight LEF and Liberty views, which
-``make signoff`` needs, and the ``rebuilt`` check of its sign-off found the
-copies in ``handoff/`` equal to them at both levels. The full ``make
-handoff`` then ran in the same clone and wrote all 26 files.
+they are out of date, and takes the parasitics from the last sign-off run of
+each level, so it runs after ``make signoff``. The abstracts and timing views
+are also kept in the repository under ``handoff/``, and sign-off holds those
+copies equal to the ones just built. ``make handoff-update`` copies newly
+built views there. The release run built the eight LEF and Liberty views,
+which ``make signoff`` needs, and the ``rebuilt`` check of its sign-off found
+the copies in ``handoff/`` equal to them at both levels. The full ``make
+handoff`` then ran in the same clone and wrote all 28 files.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +94,9 @@ handoff`` then ran in the same clone and wrote all 26 files.
    * - final netlists
      - ``voq_core.v``, ``voq_slice.v``
      - no
-   * - parasitics, slow (maximum RC) and fast (minimum RC)
-     - ``voq_core_SS.spef``, ``voq_core_FF.spef``, ``voq_slice_SS.spef``,
-       ``voq_slice_FF.spef``
+   * - parasitics, slow (maximum RC), typical and fast (minimum RC)
+     - ``voq_core_SS.spef``, ``voq_core_TT.spef``, ``voq_core_FF.spef``,
+       ``voq_slice_SS.spef`` and so on
      - no
    * - core constraints, functional and scan shift
      - ``voq_core.func.sdc``, ``voq_core.shift.sdc``
@@ -102,11 +115,10 @@ same corner.
 
 The core's netlist and parasitics hold the top's own logic with the slices as
 instances. For flat timing of the assembled core, read the slice's netlist and
-parasitics once for each of the four instances (``read_spef -path``). The kit
-has one set of extraction rules, so the slow and the fast parasitics of a
-level are the same extraction, the one that the flow made after routing. It
-takes the vias as the technology LEF gives them, without resistance, where the
-sign-off command's own extraction adds a resistance to each via.
+parasitics once for each of the four instances (``read_spef -path``). The
+parasitics are the sign-off command's own extraction of each level, which
+adds a resistance to each via. The kit has one set of extraction rules, so
+the three corners' files of a level hold the same extraction.
 
 The SRAM of the kit has no layout, so its cells stay empty in both GDS files,
 and its timing view is typical only. Every timing figure on a path through an
@@ -119,25 +131,25 @@ Outline and pins
 The abstract closes every layer from M1 to M9 over the whole outline, so the
 chip routes around the core and reaches it only at its pins. The signal pins
 are on M4, on the west and east edges within the spine, in the band from
-104.8 to 128.5 um above the south edge. Nothing crosses the north or south
+98.3 to 124.1 um above the south edge. Nothing crosses the north or south
 edge. Within the band the pin placer chose the order by wire length, so the
 groups below interleave. Take the order from the LEF. The table gives the pin
-centres in ``voq_core.lef`` as the clean run of commit 4c96756 built it, which
-equals the copy in ``handoff/``.
+centres in ``voq_core.lef`` as the release run built it, which equals the
+copy in ``handoff/``.
 
 ==================================================  ====  =====  ============================
 Pins                                                Edge  Layer  Centres (um from south edge)
 ==================================================  ====  =====  ============================
-``core_clk``                                        west  M4     116.8
-``ring_clk``                                        west  M4     112.5
-``core_rst_n``, ``ring_rst_n``                      west  M4     115.5 to 116.4
-``enq_*``                                           west  M4     118.3 to 124.4
-``fgrant_*``, ``lgrant_*``                          west  M4     107.9 to 124.5
-``ring_in_*``                                       west  M4     109.1 to 110.4
-``ring_out_*``                                      west  M4     124.6 to 125.4
-``scan_*``, ``test_mode``                           west  M4     104.8 to 128.5
-``deq_*``                                           east  M4     109.7 to 116.0
-``creq_*``                                          east  M4     114.2 to 119.3
+``core_clk``                                        west  M4     111.6
+``ring_clk``                                        west  M4     105.3
+``core_rst_n``, ``ring_rst_n``                      west  M4     110.7 to 111.1
+``enq_*``                                           west  M4     113.2 to 120.0
+``fgrant_*``, ``lgrant_*``                          west  M4     101.4 to 120.2
+``ring_in_*``                                       west  M4     102.3 to 103.6
+``ring_out_*``                                      west  M4     120.3 to 121.1
+``scan_*``, ``test_mode``                           west  M4     98.3 to 124.1
+``deq_*``                                           east  M4     107.2 to 113.3
+``creq_*``                                          east  M4     108.2 to 112.7
 ==================================================  ====  =====  ============================
 
 The 187 west and 45 east pins sit at least two M4 tracks (96 nm) apart. The
@@ -156,23 +168,23 @@ of it, as the timing views count it.
 ==============================  ==========  ==========  ==========
 Mean arrival (ps)               SS          TT          FF
 ==============================  ==========  ==========  ==========
-``core_clk``, top's registers   379.0       287.8       236.5
-``ring_clk``, top's registers   219.8       168.9       140.3
-``core_clk``, inside a slice    204.0       154.4       126.7
-``ring_clk``, inside a slice    53.7        41.8        35.1
+``core_clk``, top's registers   363.0       273.5       223.1
+``ring_clk``, top's registers   245.1       186.9       154.0
+``core_clk``, inside a slice    184.7       139.1       113.7
+``ring_clk``, inside a slice    71.5        54.9        45.7
 ==============================  ==========  ==========  ==========
 
 The core figures come from ``voq_core_SS.latency`` and its TT and FF
-companions as the abstract stage of the clean run of commit 4c96756 wrote
-them, and ``make handoff`` copies them unchanged. The slice figures, which
-count from the slice's own clock pin, come from ``voq_slice_SS.latency`` and
-its companions in the same run.
+companions as the abstract stage of the release run wrote them, and ``make
+handoff`` copies them unchanged. The slice figures, which count from the
+slice's own clock pin, come from ``voq_slice_SS.latency`` and its companions
+in the same run.
 
 The slices' registers are balanced against the top's by the core's clock
-tree. In the flat timing of the clean run of commit 4c96756, with the BUFx4
-driver of the constraints at the clock pin, the registers on port paths of
-both levels were clocked between 425.8 and 451.7 ps at SS, with at most
-19.0 ps of skew across a crossing.
+tree. In the flat timing of the release run, with the BUFx4 driver of the
+constraints at the clock pin, the registers on port paths of both levels
+were clocked between 397.4 and 428.1 ps at SS, with at most 15.7 ps of skew
+across a crossing.
 
 ``core_clk`` runs at 900 MHz (1.111 ns) in the functional mode and
 ``ring_clk`` at 250 MHz (4.0 ns), asynchronous to it. In scan shift both run at
@@ -231,15 +243,13 @@ Ports                                                       Clock       External
 every port, scan shift                                      both        4.0 ns (40%)
 ==========================================================  ==========  ==================
 
-In the clean run of commit 4c96756 the core's worst setup path at SS lies
-inside the top, from the shaper's pending bytes to the candidate register of a
-local source queue, at +55.3 ps. Of the port paths, ``scan_en`` into
-``u_slice_ne`` (+85.4 ps) and ``scan_out[24]`` (+96.8 ps) come closest, on the
-444 ps external delay of the scan ports in the functional mode. Of the
-functional interfaces, ``creq_ready`` leaves the core the least room, at
-+117.6 ps into the credit request queue. The worst setup path of the flat run
-lies inside ``u_slice_ne``, at +47.7 ps (see `Timing and checks of the final
-layouts`_).
+In the release run the core's worst setup path at SS lies inside the top,
+from the ring node's register address to a counter of the register block,
+at +50.2 ps, and of the port paths ``scan_out[8]`` from ``u_slice_se`` comes
+closest, at +71.4 ps on the 444 ps external delay of the scan ports in the
+functional mode. The worst setup path of the flat run is that ``scan_out[8]``
+path, timed through the slice, at +32.4 ps (see `Timing and checks of the
+final layouts`_).
 
 The repository's constraints find the register nearest the mean arrival with a
 procedure of the sign-off installation. The hand-off constraints of both
@@ -253,39 +263,28 @@ an output takes the early one off its maximum and the late one off its
 minimum.
 
 ``make handoff`` measures these arrivals on each level's own routed layout
-and parasitics, one session a corner, with the port drivers in place and in
-the functional mode, into ``build/handoff/arrivals/voq_core_SS.latency``,
-``voq_slice_SS.latency`` and their companions. The slice's arrivals count
-from its own clock pin. ``make handoff`` in the clean clone of commit
-4c96756, after its sign-off, took these arrivals, the same as on the
-incremental build at commit 4b97f68:
+and on the parasitics of its last sign-off run, one session a corner, with
+the port drivers in place and in the functional mode, into
+``build/handoff/arrivals/voq_core_SS.latency``, ``voq_slice_SS.latency`` and
+their companions. The slice's arrivals count from its own clock pin. ``make
+handoff`` in the release clone, after its sign-off, took these arrivals:
 
 =====================  ==============  ==============  ==============
 Early / late (ps)      SS              TT              FF
 =====================  ==============  ==============  ==============
-core, ``core_clk``     366.8 / 430.3   277.8 / 322.9   227.7 / 262.7
-core, ``ring_clk``     221.6 / 255.3   168.2 / 193.6   138.3 / 158.7
-slice, ``core_clk``    209.6 / 246.2   154.7 / 182.8   124.5 / 146.8
-slice, ``ring_clk``    67.9 / 79.6     50.3 / 58.7     40.4 / 46.9
+core, ``core_clk``     355.8 / 413.1   267.8 / 309.4   217.3 / 251.6
+core, ``ring_clk``     249.4 / 286.0   189.7 / 217.5   155.5 / 177.9
+slice, ``core_clk``    184.9 / 222.4   138.4 / 163.8   111.4 / 132.3
+slice, ``ring_clk``    84.9 / 98.6     63.0 / 72.9     50.8 / 58.8
 =====================  ==============  ==============  ==============
 
-At SS the core's reference registers were
-``g_source[2].u_fabric.g_slot[4].offer[22]`` and
-``u_ring_reset_sync.count[3]``, and the slice's
-``u_local_offers.out_data[2]`` and ``u_ring_node.frame_previous``.
-
-In the clean run of commit 4c96756, sign-off's own constraints of the core
-took the mean arrivals below, with the port drivers in place and on
-sign-off's own extraction. At SS they referred ``core_clk`` to
-``g_source[2].u_fabric.g_fabric.write_pointer[1]``, and on the flow's
-parasitics ``make handoff`` can pick another register.
-
-=====================  ==========  ==========  ==========
-Sign-off arrival (ps)  SS          TT          FF
-=====================  ==========  ==========  ==========
-``core_clk``           402.0       303.8       248.5
-``ring_clk``           241.6       184.0       151.5
-=====================  ==========  ==========  ==========
+At SS the core's reference registers were ``u_regs.burst[18]`` and
+``u_ring_node.packet_body[42]``, and the slice's
+``u_fabric_offers.gen_entry[11].entry[7]`` and
+``u_ring_node.response_status[0]``. Sign-off's own constraints, in their
+session, referred the core's ``core_clk`` at SS to ``u_shaper.bucket[303]``.
+The mean arrivals that sign-off's constraints took were not tabulated for
+these layouts.
 
 Outputs against sign-off
 ------------------------
@@ -300,12 +299,11 @@ no pessimism between the two. An output is then allowed to arrive as if the
 register outside were clocked exactly with the core's latest register. The
 hand-off constraints take the early arrival in setup and the late one in
 hold, so each output budget is stricter by the reference register's spread
-between its early and late arrival. That spread is 63.5 ps at SS and 35.0 ps
-at FF on the core's ``core_clk``, 33.7 and 20.4 ps on its ``ring_clk``, and
-36.6 and 22.2 ps on the slice's ``core_clk``. Inputs take the same side in
-both sets, and in the functional mode they agree within 1.5 ps, apart from
-``deq_ready`` and ``creq_ready``, which have up to 5.8 ps more hold slack
-under sign-off at SS, and the reset bounds.
+between its early and late arrival. That spread is 57.3 ps at SS and 34.3 ps
+at FF on the core's ``core_clk``, 36.6 and 22.4 ps on its ``ring_clk``, and
+37.5 and 20.9 ps on the slice's ``core_clk``. Inputs take the same side in
+both sets. The core's scan outputs are repaired against the stricter
+reading (*Outlines of release 1.2* run record).
 
 The stricter budget is what the chip needs. The register that captures a
 core output is clocked from the chip's own tree, which shares no buffer with
@@ -327,39 +325,35 @@ handoff-timing`` therefore times the sign-off constraints in OpenROAD.
 
 In scan shift the sign-off procedure in OpenROAD picks its reference
 register among arrivals that differ slightly from the functional mode's,
-while the hand-off constraints take the functional arrivals in both modes.
-In scan shift at SS the core's ``core_clk`` inputs therefore have up to 4.5 ps
-less hold slack under the hand-off constraints than under sign-off (10.0 ps
-for ``deq_ready`` and ``creq_ready``). At FF, where hold is worst, the inputs
-of both levels agree within 1.8 ps in scan shift.
+while the hand-off constraints take the functional arrivals in both modes,
+so the two sets can differ by a few ps on the inputs in scan shift.
 
 Slack at the ports
 ------------------
 
 ``make handoff-timing`` times both levels from the hand-off netlists and
-parasitics, at SS and FF in both modes, under both sets of constraints. The
-core's slices are instances of the slice's timing view of the same corner,
-as the core's sign-off and the chip see them. The target fails when a port
-misses the hand-off constraints. The tables give the worst slack of each
-interface from ``make handoff handoff-timing`` in the clean clone of commit
-4c96756 after its sign-off. The same run on the incremental build at commit
-4b97f68 gave the same slack on every line. Setup is worst at SS and hold at FF everywhere. In scan
-shift every port has at least 5,371 ps of setup slack at the core and
-5,571 ps at the slice under either set.
+parasitics, at SS, TT and FF in both modes, under both sets of constraints.
+The core's slices are instances of the slice's timing view of the same
+corner, as the core's sign-off and the chip see them. The target fails when
+a port misses the hand-off constraints. The tables give the worst slack of
+each interface from ``make handoff handoff-timing`` in the release clone
+after its sign-off. Setup is worst at SS and hold at FF everywhere, and TT is
+never the worst. In scan shift every port has at least 5,346 ps of setup
+slack at the core and 3,688 ps at the slice under either set.
 
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 Core (ps)            Setup, func               Hold, func                Hold, shift
 -------------------  ------------------------  ------------------------  ------------------------
 Interface            Sign-off     Hand-off     Sign-off     Hand-off     Sign-off     Hand-off
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
-enqueue reports      296.8        233.4        11.1         10.7         11.0         10.7
-fabric grants        302.1        302.0        11.5         11.1         11.4         11.1
-local grants         285.7        285.6        11.5         11.1         11.4         11.1
-dequeue commands     179.6        166.2        24.0         23.6         23.9         23.6
-credit requests      114.4        114.3        22.7         22.3         22.6         22.3
-register ring        1,746.8      1,713.1      19.3         19.3         19.3         19.3
-scan                 84.5         38.2         13.0         12.6         13.1         12.6
-resets               984.2        979.0        not timed    not timed    not timed    not timed
+enqueue reports      266.2        266.3        33.4         32.9         35.3         32.9
+fabric grants        261.2        261.3        34.8         34.4         36.7         34.4
+local grants         261.1        261.2        33.4         32.9         35.3         32.9
+dequeue commands     154.9        147.1        26.7         26.2         28.6         26.2
+credit requests      59.0         59.1         25.6         19.6         27.4         19.6
+register ring        1,748.0      1,711.4      16.3         16.3         16.3         16.3
+scan                 60.6         13.9         16.1         15.6         18.0         15.6
+resets               979.3        974.7        not timed    not timed    not timed    not timed
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
@@ -367,27 +361,28 @@ Slice (ps)           Setup, func               Hold, func                Hold, s
 -------------------  ------------------------  ------------------------  ------------------------
 Interface            Sign-off     Hand-off     Sign-off     Hand-off     Sign-off     Hand-off
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
-enqueue reports      422.4        422.7        19.8         18.5         20.1         18.5
-fabric grants        456.0        456.3        20.2         18.8         20.5         18.8
-local grants         365.4        365.8        20.8         19.3         21.1         19.3
-source credits       467.0        467.3        19.7         18.3         20.0         18.3
-shaping              452.7        453.0        19.8         18.3         20.1         18.3
-offers               469.3        432.2        56.2         35.3         55.8         35.3
-credit requests      475.5        451.7        25.6         24.1         25.9         24.1
-ready                365.9        328.9        118.9        98.0         118.6        98.0
-register ring        2,176.9      2,165.2      16.3         16.3         16.3         16.3
-scan                 78.1         78.5         20.0         18.6         20.3         18.6
-resets               281.9        282.4        19.0         19.1         19.0         19.1
+enqueue reports      378.9        341.9        20.5         20.2         21.7         20.2
+fabric grants        413.9        413.3        22.2         21.9         23.4         21.9
+local grants         455.8        455.3        21.3         21.0         22.5         21.0
+source credits       475.5        475.0        26.1         25.8         27.3         25.8
+shaping              466.6        466.1        17.2         16.9         18.5         16.9
+offers               496.7        459.7        57.4         36.9         56.2         36.9
+credit requests      486.6        449.6        27.3         27.0         28.5         27.0
+ready                496.0        459.1        71.1         50.4         69.8         50.4
+register ring        1,419.3      1,405.5      11.0         11.0         11.0         11.0
+scan                 87.8         87.1         20.6         20.4         23.7         20.4
+resets               408.1        407.6        14.7         14.7         14.7         14.7
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The reset inputs of the core are bounded by ``set_max_delay
--ignore_clock_latency`` in both sets, and the 5.2 ps between the two columns
+-ignore_clock_latency`` in both sets, and the 4.6 ps between the two columns
 comes from the timers, the router's for the hand-off set and OpenROAD for
 sign-off.
 
-Every port of both levels meets the hand-off constraints. ``scan_out[8]``,
-which missed them by 2.7 ps at SS in the functional mode on the layouts of
-dfb7701, now meets them by 52.7 ps.
+Every port of both levels meets the hand-off constraints. In the clean run
+of commit 9a81ea5, before the core's scan outputs were repaired against the
+hand-off reading, ``scan_out[24]`` missed them by 4.9 ps at SS in the
+functional mode. The scan ports now meet them by 13.9 ps.
 
 Paths that a clock-crossing bound (``set_max_delay -ignore_clock_latency``)
 covers take the arrival inside the port delay, which that bound does not
@@ -404,49 +399,45 @@ resets. That comparison has not been repeated on these layouts.
 Timing and checks of the final layouts
 ======================================
 
-The clean run of commit 4c96756 ran every check of the sign-off command at
-both levels with ``--record``, and all of them passed, 28 at the slice and 31
-at the core. The earlier clean run of commit 27c9e60, on the same layouts but
-without ``--record``, failed only the slice's record check, because
-``runs/signoff.csv`` still held the figures of dfb7701 (cell area 7,208.6
-against 7,601.1 um² recorded), and the core's levels check, which reads the
-slice's verdict.
-
-The checks frozen and antenna did
-not apply at either level, because the configurations freeze nothing and the
-kit has no antenna rules. Nor did levels, goals and faults apply at the slice.
-The core's goals check passed on the core's area (65,303 um² against at most
-65,304 um²) and on the three testbench figures. The flat timing read the
-parasitics of sign-off's own extraction at both levels.
+The release run ran every check of the sign-off command at both levels, and
+all of them passed, 28 at the slice and 31 at the core. The checks frozen
+and antenna did not apply at either level, because the configurations
+freeze nothing and the kit has no antenna rules. Nor did levels, goals and
+faults apply at the slice. The core's goals check passed on the core's area
+(59,397 um² against at most 65,304 um² in the locked limits and 59,397 um²
+in the core's own configuration) and on the three testbench figures. The
+flat timing read the parasitics of sign-off's own extraction at both levels.
 
 ==========================================  ==============  ==============  ==============
 Figure                                      Slice           Core            Flat
 ==========================================  ==============  ==============  ==============
-setup at SS, functional                     +48.1 ps        +55.3 ps        +47.7 ps
-setup at SS, scan shift                     +5,578.0 ps     +5,429.8 ps     +5,397.1 ps
-hold at SS, both modes                      +22.5 ps        +31.9 ps        +29.6 ps
-hold at TT, both modes                      +19.2 ps        +18.8 ps        not run
-hold at FF, both modes                      +11.8 ps        +9.6 ps         +10.4 ps
-slice budgets, least margin                                                 177.3 ps
+setup at SS, functional                     +48.6 ps        +50.2 ps        +32.4 ps
+setup at SS, scan shift                     +3,725.5 ps     +5,404.4 ps     +5,365.4 ps
+hold at SS, both modes                      +31.7 ps        +28.3 ps        +28.3 ps
+hold at TT, both modes                      +19.5 ps        +15.8 ps        not run
+hold at FF, both modes                      +11.0 ps        +9.2 ps         +9.2 ps
+slice budgets, least margin                                                 167.7 ps
 router violations                           0               0
 crossing check items passed                 7 of 7          9 of 9
 slew, capacitance and fanout items passed   13 of 13        13 of 13
-placed cells                                59,974          33,215 (own)
-SLVT share of cells                         15.8%           11.6% (own)     15.3% (all)
-starting utilization of the slice's rows    49.23%
+placed cells                                60,349          33,656 (own)
+SLVT share of cells                         7.9%            3.9% (own)      7.4% (all)
+starting utilization of the slice's rows    52.90%
 core width to height                                        1.2000
-channel between the slices of a pair                        11.664 um
+channel between the slices of a pair                        6.048 um
 ==========================================  ==============  ==============  ==============
 
-The least slice budget margin is on the ``loffer_bytes[0]`` output of
-``u_slice_sw``, whose path on the top's side takes 222.7 ps of its 400 ps.
-The slice's worst setup paths run from the row register of a bank
-controller's first stage to the enqueue return registers (``enqueue_returns``
-and ``enq_credit``), and none of them passes through an SRAM. The worst setup path of the flat run is the same path in
-``u_slice_ne``. Sign-off's DRC deck ran on a sample of windows, 36 of the
-slice's 154 and 135 of the core's 672. The four-state reset check on the
-final netlists (``make xprop-sim CHECK_STAGE=6_final``) passed in the same
-run, with 28 control outputs known from cycle 50 to 500.
+The least slice budget margin is on the ``loffer_bytes[15]`` output of
+``u_slice_sw``, whose path on the top's side takes 232.3 ps of its 400 ps.
+The slice's worst setup path runs from an entry of the enqueue buffer to the
+enqueue return registers, and none of its worst paths passes through an
+SRAM. The worst setup path of the flat run runs from the last register of
+the west chain of ``u_slice_se`` to ``scan_out[8]``, which carries data only
+in scan shift (*Salon-VOQ design review*, R4-2). The scan shift setup of the
+slice is smaller than in release 1.1 because its ring and scan ports now
+have 6,000 ps outside in scan shift. The four-state reset check on the final
+netlists (``make xprop-sim CHECK_STAGE=6_final``) passed in the same run,
+with 28 control outputs known from cycle 50 to 500.
 
 
 Power
@@ -459,42 +450,44 @@ pitch of its M7 straps, which keeps the via stacks down to the rails off most
 of the spine's horizontal tracks. The chip top connects bumps straight onto
 the M9 straps. Each rail has its bumps on a 40 um grid, the VSS grid shifted
 by half a pitch in both directions from the VDD grid, both centred on the
-core together. Each bump's 16 um pad feeds the M9 straps of its own rail
-beneath it.
+core together. The M8 and M9 straps start at the offset that puts the centre
+of every pad 2.5 um from a strap of each rail, so each bump's 16 um pad
+covers two M9 straps of its own rail, and the point under it where each
+crosses two M8 straps of that rail.
 
 ====================================  ========================================  =====  =====
 Bumps                                 Centres, um from the core's origin        Count  Feeds
 ====================================  ========================================  =====  =====
-VDD                                   x = 9.968 + 40 i (i = 0 to 6),            42     84
-                                      y = 16.64 + 40 j (j = 0 to 5)
-VSS                                   x = 29.968 + 40 i (i = 0 to 6),           35     140
-                                      y = 36.64 + 40 j (j = 0 to 4)
+VDD                                   x = 13.488 + 40 i (i = 0 to 6),           42     168
+                                      y = 11.24 + 40 j (j = 0 to 5)
+VSS                                   x = 33.488 + 40 i (i = 0 to 5),           30     120
+                                      y = 31.24 + 40 j (j = 0 to 4)
 ====================================  ========================================  =====  =====
 
 ``make pdn-core`` writes the feed points under these pads (the crossings of
 each rail's M9 and M8 straps beneath a pad) to
 ``build/voq_core/reports/power_sources.toml``, and the core's sign-off takes
-them as its sources. The counts above come from the power grid stage's log
-(``2_pdn.log``) in the clean run of commit 4c96756. The static IR-drop
-limit of 2.5% per rail is shared out between the levels, because their drops
-add.
+them as its sources. The stage stops if a pad has fewer than four. The counts
+above come from the power grid stage's log (``2_pdn.log``) in the release
+run. The static IR-drop limit of 2.5% per rail is shared out between the
+levels, because their drops add.
 
-=============================  ===========  ====================
-Share of the IR-drop limit     Limit        Clean run of 4c96756
-=============================  ===========  ====================
-slice                          1.0%         0.33%
-top, with the slices' current  1.5%         0.93%
-chip (package, bumps, RDL)     the rest     not analysed here
-=============================  ===========  ====================
+=============================  ===========  ===========  ===========
+Share of the IR-drop limit     Limit        Release 1.1  Release 1.2
+=============================  ===========  ===========  ===========
+slice                          1.0%         0.33%        0.36%
+top, with the slices' current  1.5%         0.93%        1.10%
+chip (package, bumps, RDL)     the rest     not analysed not analysed
+=============================  ===========  ===========  ===========
 
-The drops are sign-off's static analysis in the clean run of commit 4c96756,
-the worse of the two rails at each level. The top's worst points lie over the
-slices (``u_slice_ne`` for VDD, ``u_slice_se`` for VSS), not in the spine.
-The core's analysis takes the bumps as ideal sources, so any drop in the
-package and bumps falls outside these shares and belongs to the chip's own
-budget. Each SRAM is taken at 4 mW. On the testbench's workload the slice
-drew 41.32 mW and the core 171.9 mW with its four slices, at TT in the same
-run.
+The drops are sign-off's static analysis in each release's run, the worse
+of the two rails at each level. In release 1.2 the top's worst points lie
+over the slices (``u_slice_sw`` for VDD at 0.90%, ``u_slice_nw`` for VSS),
+not in the spine, and the slice's at its SRAMs. The core's analysis takes
+the bumps as ideal sources, so any drop in the package and bumps falls
+outside these shares and belongs to the chip's own budget. Each SRAM is
+taken at 4 mW. On the testbench's workload the slice drew 41.2 mW and the
+core 172.0 mW with its four slices, at TT in the release run.
 
 
 Scan chains
@@ -522,7 +515,7 @@ Chains                          Clock       Flops       Level       Inverting
 ==============================  ==========  ==========  ==========  ==========
 
 The lengths come from the chain trace of ``make scan-sim CHECK_STAGE=6_final``
-in the clean run of commit 4c96756, which found all 33,154 scan flops on the
+in the release run, which found all 33,154 scan flops on the
 40 chains and shifted a pattern through every chain. The longest chain takes
 956 shift cycles, or 9.56 us at 100 MHz.
 
@@ -601,15 +594,16 @@ BENCH PASS.
 =======================================  ==========  ==========  ==========
 Figure (``make netlist-figures``)        Limit       Measured    Run time
 =======================================  ==========  ==========  ==========
-dequeue commands a cycle, sustained      at least 1  1.0000      3.6 s
-grant to dequeue command                 at most 12  11 cycles   6.3 s
-eligibility loop                         at most 6   5 cycles    5.7 s
+dequeue commands a cycle, sustained      at least 1  1.0000      3.3 s
+grant to dequeue command                 at most 12  11 cycles   6.7 s
+eligibility loop                         at most 6   5 cycles    4.8 s
 =======================================  ==========  ==========  ==========
 
-These come from the runs' FIGURE lines, from ``make netlist-figures`` in the
-clean clone of commit 4c96756 after its sign-off, on the final netlists of
-that run, from a random start with seed 1. All three
-runs ended in BENCH PASS. The latency run measured 11 cycles for every slice
-and path, and the loop run's shortest interval between two commands for one
-queue was 5 cycles. Building the bench on the netlists took about 12 minutes
-with four threads.
+These come from the runs' FIGURE lines, from ``make netlist-figures`` on the
+incremental build of commit 9a81ea5, whose slice is that of release 1.2 and
+whose core differs from it only in the repair of the scan outputs, from a
+random start with seed 1. All three runs ended in BENCH PASS. The latency
+run measured 11 cycles for every slice and path, and the loop run's shortest
+interval between two commands for one queue was 5 cycles. Building the bench
+on the netlists took about 11 minutes with four threads. The same run on
+the release netlists had not finished when these notes were written.

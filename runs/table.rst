@@ -46,6 +46,8 @@ outlines-1.2, 1     core   whole sign-off, passed   +42.3  0       +4.5      14 
 outlines-1.2, 2     slice  whole sign-off, passed   +48.6  0       +11.0     0         0    7,306          e217dea
 outlines-1.2, 2     core   whole sign-off, passed   +41.6  0       +9.3      16        0    5,022          e217dea
 outlines-1.2, 3     core   whole sign-off, passed   +50.2  0       +9.2      17        0    5,050          a947ede
+release-1.2         slice  whole sign-off, passed   +48.6  0       +11.0     0         0    7,306          632bae2
+release-1.2         core   whole sign-off, passed   +50.2  0       +9.2      17        0    5,050          632bae2
 ==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
 
 The records are the slice and core routing records, the core electrical
@@ -59,7 +61,7 @@ layout stage, the core congestion record (core-congestion) and the closure
 record (closure), all of 2026-12-21, and the record of the shaped-offer
 limits (shaping-limits), the slice area recovery (slice-area) and release
 1.1 (release-1.1) of 2026-12-22, and the record of the outlines of release
-1.2 (outlines-1.2) of 2026-12-23. Its first row is the incremental build of
+1.2 (outlines-1.2) and of release 1.2 (release-1.2) of 2026-12-23. Its first row is the incremental build of
 the first 1.2 outline, its second the clean run of the layouts after the
 slice's ring budgets changed, and its third the core after its scan outputs
 were repaired against the hand-off reading. "n.r." marks a figure that the run did

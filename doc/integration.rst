@@ -20,7 +20,8 @@ both levels from synthesis to GDS with their abstracts, wrote the LEF and
 Liberty views to ``build/handoff/``, ran the sign-off command on each level
 and then the project's own checks, and its layouts, GDS files, netlists and
 timing views are byte for byte those of the incremental build that the
-hand-off views in ``handoff/`` were taken from. ``make handoff handoff-timing`` ran in the same clone after the sign-off.
+hand-off views in ``handoff/`` were taken from. ``make handoff handoff-timing`` and ``make netlist-figures`` ran in the
+same clone after the sign-off.
 
 
 Changes from release 1.1
@@ -594,16 +595,14 @@ BENCH PASS.
 =======================================  ==========  ==========  ==========
 Figure (``make netlist-figures``)        Limit       Measured    Run time
 =======================================  ==========  ==========  ==========
-dequeue commands a cycle, sustained      at least 1  1.0000      3.3 s
-grant to dequeue command                 at most 12  11 cycles   6.7 s
-eligibility loop                         at most 6   5 cycles    4.8 s
+dequeue commands a cycle, sustained      at least 1  1.0000      3.4 s
+grant to dequeue command                 at most 12  11 cycles   5.9 s
+eligibility loop                         at most 6   5 cycles    5.1 s
 =======================================  ==========  ==========  ==========
 
-These come from the runs' FIGURE lines, from ``make netlist-figures`` on the
-incremental build of commit 9a81ea5, whose slice is that of release 1.2 and
-whose core differs from it only in the repair of the scan outputs, from a
+These come from the runs' FIGURE lines, from ``make netlist-figures`` in the
+release clone after its sign-off, on the final netlists of that run, from a
 random start with seed 1. All three runs ended in BENCH PASS. The latency
 run measured 11 cycles for every slice and path, and the loop run's shortest
 interval between two commands for one queue was 5 cycles. Building the bench
-on the netlists took about 11 minutes with four threads. The same run on
-the release netlists had not finished when these notes were written.
+on the netlists took about 14 minutes with two threads.

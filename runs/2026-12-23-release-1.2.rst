@@ -78,9 +78,14 @@ In the same clone, after ``make signoff``:
     signoff run signoff/voq_slice.toml --release -j 8
     SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, levels, goals, faults
 
-The core's release run (``signoff run signoff/voq_core.toml --release``) and
-``make netlist-figures`` were still running in that clone when this record
-was committed, and are not part of it.
+    make netlist-figures
+      FIGURE dequeue_per_cycle 1.0000
+      FIGURE grant_to_dequeue_cycles 11
+      FIGURE eligibility_loop_cycles 5
+    bench: PASS (3 runs)
+
+The core's release run (``signoff run signoff/voq_core.toml --release``) was
+still running in that clone when this record was committed.
 
 ``make handoff`` took the hand-off parasitics of all three corners from the
 sign-off run's own extraction, and ``make handoff-timing`` timed both levels

@@ -52,21 +52,22 @@ release-1.2         core   whole sign-off, passed   +50.2  0       +9.2      17 
 
 The records are the slice and core routing records, the core electrical
 record, the core grid and drc record, the sign-off records of the frozen
-build, the record of the gate-level, test-mode and spine-station fixes
-(core-fixes), and the record of ``make signoff`` from a clean checkout
-(clean-signoff), the record of the slice sized by its rows (slice-rows),
-the record of the reset distribution (reset-distribution), the record of the
-hand-off views and the figures on the final netlists (handoff), which ran no
-layout stage, the core congestion record (core-congestion) and the closure
-record (closure), all of 2026-12-21, and the record of the shaped-offer
-limits (shaping-limits), the slice area recovery (slice-area) and release
-1.1 (release-1.1) of 2026-12-22, and the record of the outlines of release
-1.2 (outlines-1.2) and of release 1.2 (release-1.2) of 2026-12-23. Its first row is the incremental build of
-the first 1.2 outline, its second the clean run of the layouts after the
-slice's ring budgets changed, and its third the core after its scan outputs
-were repaired against the hand-off reading. "n.r." marks a figure that the run did
-not report. The core's overflow of 90, 155, 240 and 250 gcell edges lies over
-the adjusted capacity only; no edge is short of real tracks.
+build, the record of the gate-level, test-mode and spine-station fixes (core-
+fixes), and the record of ``make signoff`` from a clean checkout (clean-
+signoff), the record of the slice sized by its rows (slice-rows), the record
+of the reset distribution (reset-distribution), the record of the hand-off
+views and the figures on the final netlists (handoff), which ran no layout
+stage, the core congestion record (core-congestion) and the closure record
+(closure), all of 2026-12-21, and the record of the shaped-offer limits
+(shaping-limits), the slice area recovery (slice-area) and release 1.1
+(release-1.1) of 2026-12-22, and the record of the outlines of release 1.2
+(outlines-1.2) and of release 1.2 (release-1.2) of 2026-12-23. Its first row
+is the incremental build of the first 1.2 outline, its second the clean run of
+the layouts after the slice's ring budgets changed, and its third the core
+after its scan outputs were repaired against the hand-off reading. "n.r."
+marks a figure that the run did not report. The core's overflow of 90, 155,
+240 and 250 gcell edges lies over the adjusted capacity only; no edge is short
+of real tracks.
 
 The shaping-hold record of 2026-12-21 covers an RTL change that was taken
 through synthesis and simulation only, so it has no row here. Nor has the record of the stand-alone hand-off constraints

@@ -77,6 +77,8 @@ In the same clone, after ``make signoff``:
 
     signoff run signoff/voq_slice.toml --release -j 8
     SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    signoff run signoff/voq_core.toml --release -j 8
+    SIGNOFF PASS voq_core: 32 passed; not applicable: frozen, antenna
 
     make netlist-figures
       FIGURE dequeue_per_cycle 1.0000
@@ -84,8 +86,8 @@ In the same clone, after ``make signoff``:
       FIGURE eligibility_loop_cycles 5
     bench: PASS (3 runs)
 
-The core's release run (``signoff run signoff/voq_core.toml --release``) was
-still running in that clone when this record was committed.
+Both release runs compared the recorded figures and passed the record
+check.
 
 ``make handoff`` took the hand-off parasitics of all three corners from the
 sign-off run's own extraction, and ``make handoff-timing`` timed both levels

@@ -106,8 +106,21 @@ Continuous integration
 signing off the slice. It proved the slice's placed netlist equal to the RTL and passed
 the early checks of both levels.
 
+Protocol models
+===============
+
+``make model`` was not part of the release runs, since no protocol or RTL
+changed. It ran afterwards on commit b5c8f3c, whose models and RTL are those
+of 632bae2, and both models passed:
+
+.. code-block:: text
+
+    445490 states, 2484103 rules fired in 4s.
+    model: ring_access passed in 4 s
+    886508 states, 1517080 rules fired in 41s.
+    model: table_pipeline passed in 41 s
+
 Not run
 =======
 
-``make model`` was not run, since no protocol or RTL changed. The mean
-arrivals that sign-off's own constraints take were not tabulated.
+The mean arrivals that sign-off's own constraints take were not tabulated.

@@ -249,6 +249,71 @@ turn it is has no offer waiting, it gives its turn to the other path, and that
 pick counts as the first of the other path's turn, so the arbiter never idles
 while an offer waits. Within a path it serves the slices round robin.
 
+An offer is the command that a slice presents to the arbiter on one path. A
+slice chooses its local offer a cycle ahead from the commands in its source
+entries. When the presented command becomes held by its port's bucket, when a
+held port's bucket covers it again, or when a command becomes exempt (see
+below), the slice presents its next local command one cycle later, and in that
+cycle it has no local offer although a command waits. Each such change costs
+the local path at most one cycle of that slice.
+
+While one weight is 0, the other path has strict priority. The path of weight 0
+gets a pick only in a cycle in which the other path has no offer, and the
+arbiter still makes one pick in every cycle in which an offer is presented and
+the output queue has room. Under local priority the fabric path can therefore
+take the single cycles described above in which a slice presents no local
+offer. A local command that waits for its port's bucket is never presented, so
+under local priority the fabric path also gets every cycle in which all local
+commands are held by shaping. Within each path the slices are still served
+round robin.
+
+A write of ``ARB_WEIGHT`` is used from the first pick after the register
+changes. A write that enters strict priority applies it from that pick, also
+when it sets the weight of the path in turn to 0, whose turn then ends at once.
+Local and fabric turns are not kept while one weight is 0. After a write that
+leaves both weights nonzero, the turn in progress ends once its picks reach its
+path's new weight, or after its next pick if they already have. A write that
+leaves strict priority therefore starts with a turn of either path, of 1 to
+that path's new weight picks, and the turns after it follow the weights. The
+path of that first turn is free.
+
+Each priority keeps some of the guarantees below and loses others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Guarantee
+     - Weighted turns
+     - Local priority (*F* = 0)
+     - Fabric priority (*L* = 0)
+   * - One pick a cycle while an offer is presented, the latency bounds and
+       the eligibility loop (`Errors and limits`_)
+     - hold
+     - hold
+     - hold
+   * - A shaped port never exceeds the rate bound below
+     - holds
+     - holds
+     - holds
+   * - The limits on commands of shaped ports in each slice
+     - hold
+     - hold
+     - hold
+   * - Ports that are not shaped keep their share of the local picks
+     - holds
+     - holds
+     - holds, of the local picks that the fabric path leaves
+   * - Each path gets picks while its offers wait
+     - holds
+     - fabric waits as long as local offers are presented
+     - local waits as long as fabric offers are presented
+
+Under fabric priority a local command can therefore wait for as long as fabric
+offers keep arriving, and a shaped port's bucket refills meanwhile up to
+``BURST[p]``. Its rate bound still holds, because the bucket at the start of any
+window is at most ``BURST[p]``.
+
 A local port *p* is shaped while ``SHAPE_ENABLE[p]`` is set. Its token bucket
 (in 1/16 byte) is refilled every cycle by ``RATE[p]`` up to ``BURST[p]``, and
 charged by the command's bytes one cycle after the pick, only while the port is
@@ -290,7 +355,8 @@ that wait for a bucket. From this you can check that:
 * the ports of a slice that are not shaped keep their share of the merged
   arbiter while any number of the slice's ports are shaped to a rate of 0,
   provided that share is at most one pick in 3 cycles (a slice gets one pick in
-  4 cycles when all four slices have local commands waiting) and the buckets of
+  4 cycles when all four slices have local commands waiting and the fabric path
+  has none) and the buckets of
   the shaped ports have run out;
 * a shaped port never exceeds the rate bound above.
 
@@ -462,7 +528,7 @@ W1C                  writing 1 to a bit clears it; writing 0 leaves it
 WO                   write only; reads return 0
 ===================  ==============================================================
 
-A write that a register refuses (a quantum or weight of 0) leaves the register
+A write that a register refuses (a quantum of 0, or 0 in both arbiter weights) leaves the register
 unchanged, sets its status flag and is answered with status 01. Only an
 unmapped address gives status 10 in the top node. A write is answered with its
 own data echoed.
@@ -479,7 +545,7 @@ Top registers (hop 0)
 ================  ============  =================  ==========  =============================================================
 Address           Name          Access             Reset       Fields
 ================  ============  =================  ==========  =============================================================
-0x0000            ID            RO                 0x564F5101
+0x0000            ID            RO                 0x564F5102
 0x0001            ARB_WEIGHT    RW                 0x00000101  ``[7:0]`` local weight, ``[15:8]`` fabric weight
 0x0002            STATUS        RO, W1C            0           ``[0]`` core ready (RO), ``[8]`` out-of-range event seen,
                                                                ``[9]`` weight write refused, ``[10]`` grant ignored while
@@ -494,8 +560,9 @@ Address           Name          Access             Reset       Fields
 0x0120 + *p*      BUCKET[p]     RO                 0x000FFFF0  ``[27:0]`` bucket, signed, 4 fraction bits
 ================  ============  =================  ==========  =============================================================
 
-A write to ``ARB_WEIGHT`` in which either weight is 0 is refused as a whole and
-sets ``STATUS[9]``. A bucket is reset to its burst size (the reset value shown
+A write to ``ARB_WEIGHT`` in which exactly one weight is 0 is taken and gives
+the other path strict priority (see `Arbitration and shaping`_). A write in
+which both weights are 0 is refused as a whole and sets ``STATUS[9]``. A bucket is reset to its burst size (the reset value shown
 is that of the reset ``BURST``), and ``BURST`` values above ``0x7FFFFF`` act as
 ``0x7FFFFF``, the largest bucket. ``BUCKET[p]`` reads the bucket in bits
 ``[27:0]`` with the upper bits 0. Its lowest value is ``0x8000000`` (-8,388,608
@@ -743,9 +810,18 @@ events that arrive within a few cycles of each other is free.
    * - Write of 0 to a quantum
      - Refused. The register keeps its value, ``STATUS[14]`` is set and the
        response has status 01. No command ever carries 0 bytes.
-   * - Write of 0 to an arbiter weight
+   * - Write of 0 to one arbiter weight
+     - Taken. The other path has strict priority from the first pick after
+       the register changes (see `Arbitration and shaping`_).
+   * - Write of 0 to both arbiter weights
      - Refused as a whole. ``ARB_WEIGHT`` keeps its value and the top
        ``STATUS[9]`` is set.
+   * - ``ARB_WEIGHT`` write against traffic
+     - Used from the first pick after the register changes. A write that sets
+       the weight of the path in turn to 0 ends that turn at once. Otherwise
+       the turn in progress ends at its path's new weight, or after its next
+       pick if it has reached it. The path of the first turn after a write
+       that leaves strict priority is free.
    * - Event for an out-of-range queue (BANKS below 4)
      - The report is taken or the grant accepted, then dropped at the top,
        counted in ``RANGE_DROPS`` and flagged in the top ``STATUS[8]``.
@@ -825,3 +901,13 @@ final netlist:
    * - grant drops
      - none
      - No ``GDROP_COUNT`` within the grant-drop limit above.
+
+
+Revisions
+=========
+
+This document describes revision 2 of the top, whose ``ID`` reads 0x564F5102.
+The slices are the same in both revisions and their ``ID`` reads 0x564F5301.
+Revision 1 (``ID`` 0x564F5101) differs only in ``ARB_WEIGHT``. It refused a
+write in which either weight was 0 and set ``STATUS[9]`` for it, so it had no
+strict priority and always served the paths in weighted turns.

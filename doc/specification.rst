@@ -313,9 +313,11 @@ reports still in flight.
 Merged arbiter
 --------------
 
-From each local source queue the arbiter takes the oldest offer whose port is
-not over rate or which is exempt (see `Waiting-offer limits in the source
-queue`_). Fabric offers are never held. It then picks one of the eight
+Each local source queue presents its oldest offer whose port is not over rate
+or which is exempt (see `Waiting-offer limits in the source queue`_). It
+chooses that offer a cycle ahead, from the previous cycle's over-rate and
+exempt flags, so a change of either leaves its slice without a local offer for
+one cycle. Fabric offers are never held. The arbiter then picks one of the eight
 candidates by a weighted round robin of local against fabric, and round robin
 over the slices within a path. The paths take turns, a local turn of up to the
 local weight in picks and a fabric turn of up to the fabric weight (both in
@@ -325,6 +327,17 @@ that pick counts as the first of the other path's turn. The end of a turn is
 decided from registers alone, to keep the pick to one cycle. It picks only when
 the dequeue output queue has room, and each pick frees a source-queue entry and
 sends a credit back to its slice.
+
+While one weight is 0 the other path has strict priority. Every reader of the
+turn register reads the turn in force instead: local while the fabric weight
+is 0, fabric while the local weight is 0, and the register otherwise. The pick,
+the end of a turn and the next turn therefore agree on the path. The turn in
+force is decoded from the weight registers and the turn register alone, so the
+offers' paths to the pick keep their length. While one weight is 0 the turn
+register and the count of picks in the turn still change but decide nothing. A
+pick of the path of weight 0 clears the count, as a pick of a path whose weight
+is 1 does. Revision 1 of the top refused a weight of 0 and had no strict
+priority.
 
 Shaping
 -------

@@ -8,8 +8,9 @@ the plan got wrong, with its fix and the testbench run (by its plusarg) or model
 that covers it. Findings 1 to 12 come from the first review and R2-1 to R2-5
 from the second. Their fixes are part of the *Salon-VOQ specification*, and
 every one of them is built in the RTL. A third review of three later changes
-follows in `Shaping hold, reset copies and ring confirm`_, and a fourth, of
-the outlines of release 1.2, in `Outlines of release 1.2`_.
+follows in `Shaping hold, reset copies and ring confirm`_, a fourth, of the
+outlines of release 1.2, in `Outlines of release 1.2`_, and a fifth, of core
+revision 2, in `Strict priority of core revision 2`_.
 
 .. list-table::
    :header-rows: 1
@@ -472,3 +473,77 @@ findings below lie in the slice's port budgets and in the figures of release
        The 1.2 outline has no margins.
      - own floorplan check (channel at most 12 um); the core's floorplan
        log
+
+
+Strict priority of core revision 2
+==================================
+
+This review took the change of core revision 2 before it was built: the
+requirements, the *Salon-VOQ interface* and *Salon-VOQ specification* as
+changed, and the RTL patch. Its cases were run on the arbiter, the shaper and
+the eight source queues of the patched RTL alone, in a harness of the
+reviewer's own, including random runs of 200,000 cycles with random weight
+writes. The register block, weighted order, the counter limits, the shaping
+bounds and the resets were found sound. All six findings are faults of the
+documents or of a comment, and R5-1 also holds for revision 1. The fixes are
+in the documents and the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - With *F* = 0, port 0 shaped at rate 0 and a burst of 1 byte, and slice
+       0 holding local commands for ports 0, 0 and 5, the picks were local
+       (port 0), fabric, local (port 5). The slice chooses its local offer a
+       cycle ahead, so when the first pick spent the bucket it presented
+       nothing for a cycle while the port 5 command waited. With no fabric
+       offers the same cycle is idle. The interface said that the arbiter
+       never idles while an offer waits.
+     - high
+     - The interface and the specification now define an offer as the
+       command presented, and give the cycle without a local offer after
+       each change of over-rate or exempt state. The RTL is unchanged, since
+       a next-cycle choice would lengthen the pick.
+     - ``test=errors +priority``
+   * - R5-2
+     - Written during a fabric turn, 0x00000003 (fabric weight 0) gave the
+       next pick to local, where the interface's rule for the turn in
+       progress promised the fabric path one more pick.
+     - medium
+     - The interface says that a write that sets the weight of the path in
+       turn to 0 ends that turn at once, and limits the rule for the turn in
+       progress to writes that leave both weights nonzero.
+     - ``test=errors +priority``
+   * - R5-3
+     - The interface's register access rules still listed a weight of 0 as
+       refused.
+     - medium
+     - They now say 0 in both arbiter weights.
+     - ``test=errors`` (refused writes)
+   * - R5-4
+     - The specification described only weighted turns and its test plan had
+       no case for strict priority, the refusal of two weights of 0 or the
+       new ``ID``.
+     - medium
+     - The specification's merged arbiter describes the turn in force, and
+       its test plan lists the run.
+     - ``test=errors +priority``
+   * - R5-5
+     - The interface's example of one pick in 4 cycles for a slice holds only
+       when the fabric path has no offers.
+     - low
+     - The example now says so.
+     - none (wording)
+   * - R5-6
+     - The RTL comment on the refusal read as if any two weights of 0 were
+       refused.
+     - low
+     - The comment says a write with both weights 0.
+     - none (wording)
+

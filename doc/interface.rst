@@ -511,6 +511,8 @@ Access rules
   failure.
 * Treat a response with status 10 as a failed access that may have run once,
   and repeat a read or check the register after a write.
+* A write to a top register has taken effect in the core domain before the
+  first byte of its response leaves ``ring_out_data``.
 
 Register access rules
 ---------------------
@@ -908,6 +910,6 @@ Revisions
 
 This document describes revision 2 of the top, whose ``ID`` reads 0x564F5102.
 The slices are the same in both revisions and their ``ID`` reads 0x564F5301.
-Revision 1 (``ID`` 0x564F5101) differs only in ``ARB_WEIGHT``. It refused a
-write in which either weight was 0 and set ``STATUS[9]`` for it, so it had no
-strict priority and always served the paths in weighted turns.
+Revision 1 (``ID`` 0x564F5101) differs from it in ``ARB_WEIGHT`` alone. It
+refused a write in which either weight was 0 and set ``STATUS[9]`` for it, so
+it had no strict priority and always served the paths in weighted turns.

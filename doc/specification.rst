@@ -1413,6 +1413,10 @@ Run                          Covers
 ``test=errors``              single-bit and double-bit injection, in every bank, 20
                              double-bit errors on selected queues, back-to-back events on a
                              poisoned entry, disabled queues, saturation, refused writes
+``test=errors +priority``    revision 2 only: the run above, then strict priority each way
+                             with both paths backlogged, entering and leaving it in
+                             mid-traffic, a weight write of one 0 taken and of two refused,
+                             and the ``ID`` read
 ``test=core_reset``          core reset alone in mid-traffic, during a fill and during
                              register accesses (CE-1, CE-2, CE-5, CE-7), a short pulse
                              between two edges, ports in reset, an access in the first cycle
@@ -1486,3 +1490,53 @@ either side of 53%. On the outline of release 1.2 (130.464 um wide) that is
 rows, and the rows start at 52.90%. On the outline of release 1.1 it was
 52.83% to 53.17%, which 49.23% missed. The own target check applies this
 window to the slice's synthesized netlist.
+
+
+Core revision 2 ECO
+===================
+
+Revision 2 of the top (release 1.3) is made as a functional ECO on the routed
+core of release 1.2, so that the slices, the clock tree and every placed cell
+of that core stay where they are. The frozen design builds as before from
+``rtl/``, ``tb/`` and the layout scripts. ``eco/rev2-rtl.patch`` and
+``eco/rev2-tb.patch`` are applied to a copy of ``rtl/`` and ``tb/`` in
+``build/voq_core_eco/source``, and the copy is synthesized like the core, as
+the reference of the ECO's equivalence check.
+
+The ECO script finds every object it changes by the RTL's register names.
+Each register's QN carries its bit inverted.
+
+=============================  ====================================================
+Change                         Netlist edit
+=============================  ====================================================
+turn in force                  one OA21 on ``u_arbiter.turn_local``'s QN, fed by
+                               the zero decodes of both weights, takes every
+                               reader of that QN except the scan path to the next
+                               flop
+weight write with one 0        the write decode from the ring node's address,
+                               write, valid and data registers, gated by the
+                               registers' reset, loads the 16 weight registers
+                               and keeps ``status_sticky[1]`` through a gate pair
+                               in front of each D pin
+``ID`` 0x564F5102              a read decode of address 0 clears ``reg_rdata[0]``
+                               and sets ``reg_rdata[1]`` at their D pins
+=============================  ====================================================
+
+From the change the ECO was estimated at 61 logic cells and about 20 repair
+buffers, and at 61 new nets and 72 nets that gain or lose a pin. Its own
+goals allow twice that: 160 cells added, 270 nets rerouted, and no start cell
+moved, resized or removed. The stages are:
+
+#. ``5_eco_place``: the edits, each new cell placed at its register or at
+   the drivers of its inputs, legalized with every start cell locked, and
+   timing repaired with every start cell and untouched net held. Fill is
+   taken out first and put back where no new cell covers it.
+#. ``5_eco_route``: every untouched net is held as fixed special wiring,
+   except those with wires on M1 or M2 within 0.3 um of a new cell, and the
+   touched nets are routed. The held nets then get their own wires back.
+#. ``6_final``: the antenna check, the final views and extraction.
+
+The ECO's sign-off configuration holds the locked core limits, a frozen
+table whose start is the routed core of release 1.2 (ports, pins, pin order,
+outline, clock tree and placement kept), the goals above, and a planted fault
+in which the local path of weight 0 is picked while fabric offers wait.

@@ -5,10 +5,11 @@
 # routing exists, then 6_final).
 
 CHECK_STAGE ?= 3_place
-CHECKS := build/checks
+CHECKS ?= build/checks
+OWN_CORE_BUILD ?= $(CORE_BUILD)
 CHECK_DIR := $(CHECKS)/$(CHECK_STAGE)
 CHECK_SLICE_DEF := $(SLICE_BUILD)/$(CHECK_STAGE).def
-CHECK_CORE_DEF := $(CORE_BUILD)/$(CHECK_STAGE).def
+CHECK_CORE_DEF := $(OWN_CORE_BUILD)/$(CHECK_STAGE).def
 CHECK_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(call ss_libraries,$(vt)))
 CHECK_ABSTRACT_LEF := $(SLICE_BUILD)/abstract/voq_slice.lef
 CHECK_ABSTRACT_LIB := $(SLICE_BUILD)/abstract/voq_slice_SS.lib
@@ -21,8 +22,8 @@ CHECK_MODELS = $(CELL_MODELS) rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakereg
 # prerequisites, so that no check starts a layout stage.
 define copy_netlists
 	@mkdir -p $(CHECK_DIR)
-	@for level in voq_slice voq_core; do \
-	  source=build/$$level/$(CHECK_STAGE).v; \
+	@for pair in voq_slice:$(SLICE_BUILD) voq_core:$(OWN_CORE_BUILD); do \
+	  level=$${pair%%:*}; source=$${pair#*:}/$(CHECK_STAGE).v; \
 	  test -f $$source || { echo "checks: $$source is missing"; exit 1; }; \
 	  cmp -s $$source $(CHECK_DIR)/$$level.v || cp $$source $(CHECK_DIR)/$$level.v; \
 	done
@@ -217,11 +218,25 @@ FIGURE_OPTIONS := --x-initial unique --x-assign unique -Wno-lint -Wno-style -Wno
 .PHONY: netlist-figures
 netlist-figures: $(CELL_MODELS)
 	@mkdir -p $(FIGURES_DIR)
-	@for level in voq_slice voq_core; do \
-	  source=build/$$level/6_final.v; \
+	@for pair in voq_slice:$(SLICE_BUILD) voq_core:$(OWN_CORE_BUILD); do \
+	  level=$${pair%%:*}; source=$${pair#*:}/6_final.v; \
 	  test -f $$source || { echo "netlist figures: $$source is missing"; exit 1; }; \
 	  cmp -s $$source $(FIGURES_DIR)/$$level.v || cp $$source $(FIGURES_DIR)/$$level.v; \
 	done
 	BENCH_SOURCES='$(FIGURE_SOURCES)' BENCH_OPTIONS='$(FIGURE_OPTIONS)' BENCH_RUNS='$(FIGURE_RUNS)' \
 	  BENCH_RUN_OPTIONS='+verilator+rand+reset+2 +verilator+seed+$(FIGURE_SEED)' \
 	  tclsh scripts/bench.tcl $(BENCH_DESIGN) $(FIGURES_DIR) $(THREADS) ''
+
+# Own checks of core revision 2
+# The same checks run on the ECO core with the release 1.2 slice, in a
+# folder of their own, on the parasitics of the ECO's sign-off run and on the
+# patched RTL. The bench for the stated figures is the patched one.
+ECO_CHECKS = CHECKS=build/checks-eco OWN_CORE_BUILD=$(ECO_BUILD) CORE_SPEF_DIR=build/signoff/voq_core_eco/parasitics \
+  RING_STAGE_RTL='$(ECO_RTL_FILES)' RING_STAGE_BUILD=$(ECO_BUILD)/ring_stage BENCH_DESIGN=designs/voq_core_eco.json
+
+.PHONY: own-checks-eco netlist-figures-eco
+own-checks-eco: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final $(ECO_CHECKS)
+
+netlist-figures-eco: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory netlist-figures $(ECO_CHECKS)

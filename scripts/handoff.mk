@@ -6,6 +6,12 @@
 # copies equal to the ones built here.
 
 HANDOFF := build/handoff
+
+# The core is handed off in its released revision, revision 2, which the ECO
+# makes from the routed core of release 1.2.
+HANDOFF_CORE_BUILD := $(ECO_BUILD)
+HANDOFF_CORE_ABSTRACT := $(ECO_ABSTRACT)
+HANDOFF_CORE_SIGNOFF := voq_core_eco
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS = $(foreach level,voq_core voq_slice,$(HANDOFF)/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib))
@@ -32,23 +38,23 @@ endef
 $(HANDOFF)/voq_slice.lef: $(SLICE_ABSTRACT)/voq_slice.lef
 	$(call stamp_view,$<,$@,#,)
 
-$(HANDOFF)/voq_core.lef: $(CORE_ABSTRACT)/voq_core.lef
+$(HANDOFF)/voq_core.lef: $(HANDOFF_CORE_ABSTRACT)/voq_core.lef
 	$(call stamp_view,$<,$@,#,)
 
 $(HANDOFF)/voq_slice_%.lib: $(SLICE_ABSTRACT)/voq_slice.lef
 	$(call stamp_view,$(SLICE_ABSTRACT)/voq_slice_$*.lib,$@,/*,*/)
 
-$(HANDOFF)/voq_core_%.lib: $(CORE_ABSTRACT)/voq_core.lef
-	$(call stamp_view,$(CORE_ABSTRACT)/voq_core_$*.lib,$@,/*,*/)
+$(HANDOFF)/voq_core_%.lib: $(HANDOFF_CORE_ABSTRACT)/voq_core.lef
+	$(call stamp_view,$(HANDOFF_CORE_ABSTRACT)/voq_core_$*.lib,$@,/*,*/)
 
 # Mean clock arrivals that go with the timing views
 $(HANDOFF)/voq_slice_%.latency: $(SLICE_ABSTRACT)/voq_slice.lef
 	@mkdir -p $(@D)
 	cp $(SLICE_ABSTRACT)/voq_slice_$*.latency $@
 
-$(HANDOFF)/voq_core_%.latency: $(CORE_ABSTRACT)/voq_core.lef
+$(HANDOFF)/voq_core_%.latency: $(HANDOFF_CORE_ABSTRACT)/voq_core.lef
 	@mkdir -p $(@D)
-	cp $(CORE_ABSTRACT)/voq_core_$*.latency $@
+	cp $(HANDOFF_CORE_ABSTRACT)/voq_core_$*.latency $@
 
 # Layouts, netlists and parasitics
 # The core's GDS already holds the four slices, merged when it was written.
@@ -57,15 +63,23 @@ $(HANDOFF)/voq_core_%.latency: $(CORE_ABSTRACT)/voq_core.lef
 # the same wires as sign-off, via resistance included.
 SIGNOFF_PARASITICS = build/signoff/$(1)/parasitics
 
-$(HANDOFF)/%.gds: build/%/6_final.gds
+$(HANDOFF)/voq_core.gds: $(HANDOFF_CORE_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.v: build/%/6_final.v
+$(HANDOFF)/voq_slice.gds: $(SLICE_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/voq_core_%.spef: $(call SIGNOFF_PARASITICS,voq_core)/%.spef
+$(HANDOFF)/voq_core.v: $(HANDOFF_CORE_BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/voq_slice.v: $(SLICE_BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/voq_core_%.spef: $(call SIGNOFF_PARASITICS,$(HANDOFF_CORE_SIGNOFF))/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -86,7 +100,7 @@ HANDOFF_ARRIVALS := $(HANDOFF)/arrivals
 define measure_arrivals
 	@mkdir -p $(HANDOFF_ARRIVALS)
 	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner LEVEL=$(1) DATABASE=$(2)/6_final.odb SPEF=$(call SIGNOFF_PARASITICS,$(1))/$$corner.spef SDC=$(3) \
+	  CORNER=$$corner LEVEL=$(1) DATABASE=$(2)/6_final.odb SPEF=$(HANDOFF)/$(1)_$$corner.spef SDC=$(3) \
 	    EXTRA_LEFS='$(4)' EXTRA_LIBS='$(5)' ARRIVAL_FILE=$(HANDOFF_ARRIVALS)/$(1)_$$corner.latency \
 	    $(PNR) scripts/handoff_arrival.tcl > $(HANDOFF_ARRIVALS)/$(1)_$$corner.log 2>&1 \
 	    || { tail -30 $(HANDOFF_ARRIVALS)/$(1)_$$corner.log; exit 1; }; \
@@ -94,13 +108,13 @@ define measure_arrivals
 	done
 endef
 
-CORE_ARRIVAL_INPUTS = $(CORE_BUILD)/6_final.odb $(CORE_SDC) $(SLICE_ABSTRACT)/voq_slice.lef \
+CORE_ARRIVAL_INPUTS = $(HANDOFF_CORE_BUILD)/6_final.odb $(CORE_SDC) $(SLICE_ABSTRACT)/voq_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_ABSTRACT)/voq_slice_$(corner).lib $(HANDOFF)/voq_core_$(corner).spef) \
   scripts/handoff_arrival.tcl $(FLOW_COMMON)
 SLICE_ARRIVAL_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_SDC) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/voq_slice_$(corner).spef) scripts/handoff_arrival.tcl $(FLOW_COMMON)
 
-$(HANDOFF_ARRIVALS)/voq_core.key: FORCE | $(CORE_BUILD)/6_final.odb $(SLICE_ABSTRACT)/voq_slice.lef \
+$(HANDOFF_ARRIVALS)/voq_core.key: FORCE | $(HANDOFF_CORE_BUILD)/6_final.odb $(SLICE_ABSTRACT)/voq_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/voq_core_$(corner).spef)
 	$(call content_key,$(CORE_ARRIVAL_INPUTS),)
 
@@ -109,7 +123,7 @@ $(HANDOFF_ARRIVALS)/voq_slice.key: FORCE | $(SLICE_BUILD)/6_final.odb \
 	$(call content_key,$(SLICE_ARRIVAL_INPUTS),)
 
 $(HANDOFF_ARRIVALS)/voq_core_SS.latency: $(HANDOFF_ARRIVALS)/voq_core.key
-	$(call measure_arrivals,voq_core,$(CORE_BUILD),$(CORE_SDC),$(SLICE_ABSTRACT)/voq_slice.lef,$(SLICE_ABSTRACT)/voq_slice_%s.lib)
+	$(call measure_arrivals,voq_core,$(HANDOFF_CORE_BUILD),$(CORE_SDC),$(SLICE_ABSTRACT)/voq_slice.lef,$(SLICE_ABSTRACT)/voq_slice_%s.lib)
 
 $(HANDOFF_ARRIVALS)/voq_slice_SS.latency: $(HANDOFF_ARRIVALS)/voq_slice.key
 	$(call measure_arrivals,voq_slice,$(SLICE_BUILD),$(SLICE_SDC),,)

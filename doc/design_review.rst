@@ -510,7 +510,10 @@ in the documents and the patch.
        command presented, and give the cycle without a local offer after
        each change of over-rate or exempt state. The RTL is unchanged, since
        a next-cycle choice would lengthen the pick.
-     - ``test=errors +priority``
+     - ``test=errors +priority``: under local priority, every local command
+       held by shaping gives the fabric path every edge, and lifting shaping
+       gives the local path every edge again. The single cycle itself is not
+       timed at the ports.
    * - R5-2
      - Written during a fabric turn, 0x00000003 (fabric weight 0) gave the
        next pick to local, where the interface's rule for the turn in
@@ -519,7 +522,9 @@ in the documents and the patch.
      - The interface says that a write that sets the weight of the path in
        turn to 0 ends that turn at once, and limits the rule for the turn in
        progress to writes that leave both weights nonzero.
-     - ``test=errors +priority``
+     - the review's cases on the arbiter alone. The testbench judges each
+       priority only from the write's response on, because the ports do not
+       show the edge at which the register changes.
    * - R5-3
      - The interface's register access rules still listed a weight of 0 as
        refused.

@@ -1,5 +1,5 @@
 diff --git a/tb/voq_tb.sv b/tb/voq_tb.sv
-index 0b99eb4..71be254 100644
+index 0b99eb4..295f2b6 100644
 --- a/tb/voq_tb.sv
 +++ b/tb/voq_tb.sv
 @@ -38,7 +38,7 @@ module voq_tb;
@@ -43,7 +43,7 @@ index 0b99eb4..71be254 100644
  
      // Out-of-range queue numbers
      if (CORE_QUEUES < (1 << QUEUE_BITS)) begin
-@@ -3821,6 +3827,335 @@ module voq_tb;
+@@ -3821,6 +3827,424 @@ module voq_tb;
      final_checks(3);
    endtask
  
@@ -308,6 +308,94 @@ index 0b99eb4..71be254 100644
 +      fail($sformatf("%s: the path ran out of offers, so the window proves nothing", label));
 +  endtask
 +
++  // Local commands held by shaping under local priority
++  localparam int SHAPED_CYCLES = 100;
++
++  // Every command in the 12 source entries of each slice when SHAPE_ENABLE
++  // changes can still be picked, as an exempt command or on the last cover of
++  // a bucket of 0, one an edge at most. The fabric window therefore opens
++  // SLICES x 12 edges after the response, plus OUT_QUEUE_DEPTH for commands
++  // still in the output queue. What a slice sizes before it sees the write (3
++  // cycles) and the over-rate state (3 to 4 cycles more) is covered by the
++  // 25 cycles or more that the response takes after the register changes.
++  localparam int SHAPED_SETTLE = SLICES * SOURCE_DEPTH + OUT_QUEUE_DEPTH;
++
++  // Shape every port of the fed local queues to a rate of 0 under local
++  // priority, require a fabric command on every edge once their buckets have
++  // run out, then lift shaping and require the local path on every edge again
++  task automatic shape_local_path();
++    logic [PORTS-1:0] ports;
++    int count[2];
++    int idle;
++    int spread[2];
++    int bad_turns;
++    longint shape_first;
++    longint response_edge;
++    longint last_local;
++
++    // Collect the ports of the local queues
++    ports = '0;
++    for (int s = 0; s < SLICES; s++)
++      for (int k = 0; k < PRIORITY_QUEUES; k++)
++        ports[model.port[priority_queue[s][1][k]]] = 1'b1;
++
++    // Empty their buckets, then shape them
++    for (int port = 0; port < PORTS; port++)
++      if (ports[port]) begin
++        reg_write(0, TOP_RATE + port, 0);
++        reg_write(0, TOP_BURST + port, 0);
++      end
++    write_first = cycle + 1;
++    shape_first = write_first;
++    reg_write(0, TOP_SHAPE_ENABLE, 32'(ports));
++    response_edge = cycle + 1;
++    cycles(SHAPED_SETTLE);
++
++    // Judge the fabric path alone
++    window_first = cycle + 1;
++    cycles(SHAPED_CYCLES);
++    measure_window(window_first, cycle, count, idle, spread, bad_turns);
++    last_local = write_first - 1;
++    foreach (command_log[i])
++      if (command_log[i].taken_edge >= write_first && command_log[i].taken_edge < window_first &&
++          command_log[i].path == 1'b1)
++        last_local = command_log[i].taken_edge;
++    $display("priority: local ports %h shaped to 0, %0d fabric and %0d local commands in %0d edges", ports,
++             count[0], count[1], cycle + 1 - window_first);
++    $display("priority: the last local command came %0d edges into the write of %0d edges", last_local + 1 - write_first,
++             response_edge - write_first);
++    if (count[1] != 0 || idle != 0)
++      fail($sformatf("shaped local ports: %0d local commands and %0d edges without a command", count[1], idle));
++    if (spread[0] > 1)
++      fail($sformatf("shaped local ports: fabric commands spread unevenly over the slices (by %0d)", spread[0]));
++    if (!path_backlogged(0) || !path_backlogged(1))
++      fail("shaped local ports: a path ran out of offers, so the window proves nothing");
++
++    // Lift shaping. A slice presents its next local command one cycle after
++    // the change, so the fabric path can take that cycle, but its command
++    // reaches the port within OUT_QUEUE_DEPTH edges, long before the
++    // response. The window therefore opens at the response, as after a weight
++    // write. RATE and BURST are restored inside the window, because they hold
++    // no command of a port that is not shaped.
++    write_first = cycle + 1;
++    reg_write(0, TOP_SHAPE_ENABLE, 0);
++    window_first = cycle + 1;
++    for (int port = 0; port < PORTS; port++)
++      if (ports[port]) begin
++        reg_write(0, TOP_RATE + port, 32'h100);
++        reg_write(0, TOP_BURST + port, 32'hFFFF);
++      end
++    judge_window("shaping lifted under fabric weight 0");
++
++    // Require a command on every edge from the shaping write on, changes of
++    // shaping included, because fabric offers wait throughout
++    measure_window(shape_first, cycle, count, idle, spread, bad_turns);
++    $display("priority: %0d local and %0d fabric commands in %0d edges from the shaping write on", count[1], count[0],
++             cycle + 1 - shape_first);
++    if (idle != 0)
++      fail($sformatf("shaped local ports: %0d edges without a command from the shaping write on", idle));
++  endtask
++
 +  task automatic test_priority();
 +    $display("priority: start at cycle %0d", cycle);
 +    wait_quiet(QUIET_CYCLES, 20000, "before the priority cases");
@@ -354,6 +442,7 @@ index 0b99eb4..71be254 100644
 +    set_weights(3, 0);
 +    cycles(100);
 +    judge_window("fabric weight 0 after weighted turns");
++    shape_local_path();
 +    set_weights(3, 1);
 +    cycles(120);
 +    judge_window("after local priority");
@@ -379,7 +468,7 @@ index 0b99eb4..71be254 100644
    // Run selection
  
    task automatic run_selected();
-@@ -3870,6 +4205,8 @@ module voq_tb;
+@@ -3870,6 +4294,8 @@ module voq_tb;
      forget_table_registers();
      $display("%s: start, core period %0.3f ns", test_name, period_ns);
      run_selected();
@@ -388,7 +477,7 @@ index 0b99eb4..71be254 100644
      finish_run();
    end
  
-@@ -3877,6 +4214,8 @@ module voq_tb;
+@@ -3877,6 +4303,8 @@ module voq_tb;
      real limit_ns;
      #1ps;
      limit_ns = watchdog_limit(test_name);

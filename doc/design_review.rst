@@ -9,8 +9,8 @@ that covers it. Findings 1 to 12 come from the first review and R2-1 to R2-5
 from the second. Their fixes are part of the *Salon-VOQ specification*, and
 every one of them is built in the RTL. A third review of three later changes
 follows in `Shaping hold, reset copies and ring confirm`_, a fourth, of the
-outlines of release 1.2, in `Outlines of release 1.2`_, and a fifth, of core
-revision 2, in `Strict priority of core revision 2`_.
+outlines of release 1.2, in `Outlines of release 1.2`_, and a fifth and sixth,
+of core revision 2, in `Strict priority of core revision 2`_.
 
 .. list-table::
    :header-rows: 1
@@ -551,4 +551,47 @@ in the documents and the patch.
      - low
      - The comment says a write with both weights 0.
      - none (wording)
+
+A second reviewer took a later change of the patch before it was built: the
+turn register now takes the turn in force in every cycle in which it is not
+toggled, which the ECO's netlist edit gives and the first version did not
+hold. Random runs of the arbiter alone, 80 million cycles with writes entering
+and leaving strict priority and resets, found no fault of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The reviewer ran the errors run with an early testbench patch that
+       still expected a weight of 0 to be refused and had no strict-priority
+       cases, and it failed.
+     - high
+     - None in the design. The delivered testbench patch holds the cases and
+       passes, and the planted fault fails it.
+     - ``test=errors +priority``; the ECO's faults check
+   * - R6-2
+     - Weights 4 and 4, a write of 0x00000004 in a local turn: the row for
+       weight writes against traffic let the local turn end at its weight,
+       which suggests a fabric turn after it, but local gets every pick.
+     - low
+     - The row now says that a write that sets one weight to 0 gives the
+       other path every pick, and limits the rule for the turn in progress to
+       writes that leave both weights nonzero.
+     - ``test=errors +priority`` (3 : 0 after weighted turns)
+   * - R6-3
+     - After local priority, 0x00C70002 and then 0x00000404 with no pick
+       between: the first local turn ended after 1 pick, because the picks
+       counted under strict priority carry over.
+     - low
+     - The interface says that a turn's picks count from its start, before a
+       write and under strict priority too. The first turn still has 1 to
+       its path's new weight picks.
+     - the reviewer's run of the arbiter alone; not at the ports, which can't
+       place two writes with no pick between them
 

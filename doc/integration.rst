@@ -10,22 +10,41 @@ edges and its supply on an M8 and M9 mesh that the chip's bumps feed from
 above. What the core does at its ports is given in the *Salon-VOQ
 interface*.
 
-These notes describe the layouts of release 1.2, commit 632bae2, whose
-records are in the commits that follow it. Release
-1.2 derives both outlines again from the netlists of release 1.1, with no
-change of the RTL or of the core's constraints (*Salon-VOQ specification*,
-section Sizes). Every figure below names the run that gave it. The release
-run is ``make signoff`` in a clean clone of the release commit. It rebuilt
-both levels from synthesis to GDS with their abstracts, wrote the LEF and
-Liberty views to ``build/handoff/``, ran the sign-off command on each level
-and then the project's own checks, and its layouts, GDS files, netlists and
-timing views are byte for byte those of the incremental build that the
-hand-off views in ``handoff/`` were taken from. ``make handoff handoff-timing`` and ``make netlist-figures`` ran in the
-same clone after the sign-off.
+These notes describe release 1.3, whose core is revision 2 (``ID``
+0x564F5102). Revision 2 is a functional ECO on the routed core of release
+1.2, commit 632bae2, and the slices are those of release 1.2 (*Salon-VOQ
+specification*, section Core revision 2 ECO). Every figure below names the
+run that gave it. The release run is ``make signoff`` in a clean clone of the
+release commit. It rebuilt both levels and both core revisions from
+synthesis to GDS with their abstracts, wrote the LEF and Liberty views to
+``build/handoff/``, ran the sign-off command on the slice and on each core
+revision and then the project's own checks on each. ``make handoff
+handoff-timing`` and ``make netlist-figures`` ran in the same clone after the
+sign-off, on revision 2.
 
 
-Changes from release 1.1
+Changes from release 1.2
 ========================
+
+Release 1.2 is commit 632bae2. For the chip top, release 1.3 changes the
+following.
+
+* Software: an ``ARB_WEIGHT`` write with exactly one weight of 0 is now
+  taken, and gives the other path strict priority. A write with both weights
+  0 is still refused and sets ``STATUS[9]``. The top's ``ID`` reads
+  0x564F5102 (*Salon-VOQ interface*, sections Arbitration and shaping, Top
+  registers and Revisions). Software that wrote a weight of 0 to test the
+  refusal must now write 0 to both.
+* The core's LEF is byte for byte that of release 1.2: outline, pins,
+  layers and supply straps are unchanged, so the chip's floorplan and power
+  grid stand as they are.
+* The core's Liberty, netlist, parasitics, GDS and hand-off constraints are
+  those of revision 2. The port budgets and modes are unchanged, and the
+  port slack moved by a few picoseconds at most (see `Slack at the ports`_).
+
+
+Changes from release 1.1 to 1.2
+===============================
 
 Release 1.1 is commit 4c96756. A chip top built around its core must change
 the following.
@@ -169,8 +188,8 @@ of it, as the timing views count it.
 ==============================  ==========  ==========  ==========
 Mean arrival (ps)               SS          TT          FF
 ==============================  ==========  ==========  ==========
-``core_clk``, top's registers   363.0       273.5       223.1
-``ring_clk``, top's registers   245.1       186.9       154.0
+``core_clk``, top's registers   367.1       276.3       225.3
+``ring_clk``, top's registers   250.1       191.0       157.2
 ``core_clk``, inside a slice    184.7       139.1       113.7
 ``ring_clk``, inside a slice    71.5        54.9        45.7
 ==============================  ==========  ==========  ==========
@@ -179,12 +198,14 @@ The core figures come from ``voq_core_SS.latency`` and its TT and FF
 companions as the abstract stage of the release run wrote them, and ``make
 handoff`` copies them unchanged. The slice figures, which count from the
 slice's own clock pin, come from ``voq_slice_SS.latency`` and its companions
-in the same run.
+in the same run. Revision 2's core figures are 2 to 5 ps later than release
+1.2's (363.0, 273.5 and 223.1 ps for ``core_clk``), although the ECO held
+every clock net and buffer. The cause was not looked into.
 
 The slices' registers are balanced against the top's by the core's clock
 tree. In the flat timing of the release run, with the BUFx4 driver of the
 constraints at the clock pin, the registers on port paths of both levels
-were clocked between 397.4 and 428.1 ps at SS, with at most 15.7 ps of skew
+were clocked between 398.6 and 428.1 ps at SS, with at most 17.4 ps of skew
 across a crossing.
 
 ``core_clk`` runs at 900 MHz (1.111 ns) in the functional mode and
@@ -337,9 +358,9 @@ parasitics, at SS, TT and FF in both modes, under both sets of constraints.
 The core's slices are instances of the slice's timing view of the same
 corner, as the core's sign-off and the chip see them. The target fails when
 a port misses the hand-off constraints. The tables give the worst slack of
-each interface from ``make handoff handoff-timing`` in the release clone
-after its sign-off. Setup is worst at SS and hold at FF everywhere, and TT is
-never the worst. In scan shift every port has at least 5,346 ps of setup
+each interface from ``make handoff handoff-timing`` in the release clone of
+release 1.3 after its sign-off, the core's for revision 2. Setup is worst at SS and hold at FF everywhere, and TT is
+never the worst. In scan shift every port has at least 5,349 ps of setup
 slack at the core and 3,688 ps at the slice under either set.
 
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
@@ -347,13 +368,13 @@ Core (ps)            Setup, func               Hold, func                Hold, s
 -------------------  ------------------------  ------------------------  ------------------------
 Interface            Sign-off     Hand-off     Sign-off     Hand-off     Sign-off     Hand-off
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
-enqueue reports      266.2        266.3        33.4         32.9         35.3         32.9
-fabric grants        261.2        261.3        34.8         34.4         36.7         34.4
-local grants         261.1        261.2        33.4         32.9         35.3         32.9
-dequeue commands     154.9        147.1        26.7         26.2         28.6         26.2
-credit requests      59.0         59.1         25.6         19.6         27.4         19.6
-register ring        1,748.0      1,711.4      16.3         16.3         16.3         16.3
-scan                 60.6         13.9         16.1         15.6         18.0         15.6
+enqueue reports      266.9        267.5        31.5         31.8         34.1         31.8
+fabric grants        261.9        262.4        33.0         33.3         35.6         33.3
+local grants         261.8        262.4        31.6         31.8         34.2         31.8
+dequeue commands     152.9        145.5        27.6         27.8         30.2         27.8
+credit requests      57.1         57.5         26.5         19.1         29.1         19.1
+register ring        1,748.0      1,710.9      16.0         16.0         16.0         16.0
+scan                 54.9         16.4         18.3         18.5         20.9         18.5
 resets               979.3        974.7        not timed    not timed    not timed    not timed
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 
@@ -383,7 +404,7 @@ sign-off.
 Every port of both levels meets the hand-off constraints. In the clean run
 of commit 9a81ea5, before the core's scan outputs were repaired against the
 hand-off reading, ``scan_out[24]`` missed them by 4.9 ps at SS in the
-functional mode. The scan ports now meet them by 13.9 ps.
+functional mode. The scan ports of revision 2 meet them by 16.4 ps.
 
 Paths that a clock-crossing bound (``set_max_delay -ignore_clock_latency``)
 covers take the arrival inside the port delay, which that bound does not
@@ -400,11 +421,12 @@ resets. That comparison has not been repeated on these layouts.
 Timing and checks of the final layouts
 ======================================
 
-The release run ran every check of the sign-off command at both levels, and
-all of them passed, 28 at the slice and 31 at the core. The checks frozen
-and antenna did not apply at either level, because the configurations
-freeze nothing and the kit has no antenna rules. Nor did levels, goals and
-faults apply at the slice. The core's goals check passed on the core's area
+The release run ran every check of the sign-off command on the slice and on
+both core revisions, and all of them passed, 28 at the slice, 30 at the core
+of release 1.2 and 32 at revision 2. Antenna did not apply, because the kit
+has no antenna rules, nor record, because the run wrote the figures. Frozen
+applied to revision 2 alone, and levels, goals and faults did not apply at
+the slice. The figures below are those of revision 2. The core's goals check passed on the core's area
 (59,397 um² against at most 65,304 um² in the locked limits and 59,397 um²
 in the core's own configuration) and on the three testbench figures. The
 flat timing read the parasitics of sign-off's own extraction at both levels.
@@ -412,16 +434,16 @@ flat timing read the parasitics of sign-off's own extraction at both levels.
 ==========================================  ==============  ==============  ==============
 Figure                                      Slice           Core            Flat
 ==========================================  ==============  ==============  ==============
-setup at SS, functional                     +48.6 ps        +50.2 ps        +32.4 ps
-setup at SS, scan shift                     +3,725.5 ps     +5,404.4 ps     +5,365.4 ps
+setup at SS, functional                     +48.6 ps        +45.4 ps        +31.3 ps
+setup at SS, scan shift                     +3,725.5 ps     +5,407.7 ps     +5,364.3 ps
 hold at SS, both modes                      +31.7 ps        +28.3 ps        +28.3 ps
 hold at TT, both modes                      +19.5 ps        +15.8 ps        not run
 hold at FF, both modes                      +11.0 ps        +9.2 ps         +9.2 ps
-slice budgets, least margin                                                 167.7 ps
+slice budgets, least margin                                                 172.8 ps
 router violations                           0               0
 crossing check items passed                 7 of 7          9 of 9
 slew, capacitance and fanout items passed   13 of 13        13 of 13
-placed cells                                60,349          33,656 (own)
+placed cells                                60,349          33,741 (own)
 SLVT share of cells                         7.9%            3.9% (own)      7.4% (all)
 starting utilization of the slice's rows    52.90%
 core width to height                                        1.2000
@@ -429,7 +451,7 @@ channel between the slices of a pair                        6.048 um
 ==========================================  ==============  ==============  ==============
 
 The least slice budget margin is on the ``loffer_bytes[15]`` output of
-``u_slice_sw``, whose path on the top's side takes 232.3 ps of its 400 ps.
+``u_slice_sw``, whose path on the top's side takes 227.2 ps of its 400 ps.
 The slice's worst setup path runs from an entry of the enqueue buffer to the
 enqueue return registers, and none of its worst paths passes through an
 SRAM. The worst setup path of the flat run runs from the last register of

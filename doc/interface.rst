@@ -272,7 +272,9 @@ changes. A write that enters strict priority applies it from that pick, also
 when it sets the weight of the path in turn to 0, whose turn then ends at once.
 Local and fabric turns are not kept while one weight is 0. After a write that
 leaves both weights nonzero, the turn in progress ends once its picks reach its
-path's new weight, or after its next pick if they already have. A write that
+path's new weight, or after its next pick if they already have. Its picks
+count from the start of the turn, before the write too, and picks made under
+strict priority can count toward it. A write that
 leaves strict priority therefore starts with a turn of either path, of 1 to
 that path's new weight picks, and the turns after it follow the weights. The
 path of that first turn is free.
@@ -820,10 +822,11 @@ events that arrive within a few cycles of each other is free.
        ``STATUS[9]`` is set.
    * - ``ARB_WEIGHT`` write against traffic
      - Used from the first pick after the register changes. A write that sets
-       the weight of the path in turn to 0 ends that turn at once. Otherwise
-       the turn in progress ends at its path's new weight, or after its next
-       pick if it has reached it. The path of the first turn after a write
-       that leaves strict priority is free.
+       one weight to 0 gives the other path every pick from then on, and ends
+       a turn of the path of weight 0 at once. A write that leaves both
+       weights nonzero ends the turn in progress at its path's new weight, or
+       after its next pick if it has reached it. The path of the first turn
+       after a write that leaves strict priority is free.
    * - Event for an out-of-range queue (BANKS below 4)
      - The report is taken or the grant accepted, then dropped at the top,
        counted in ``RANGE_DROPS`` and flagged in the top ``STATUS[8]``.

@@ -20,6 +20,27 @@ voq_core,setup_slack_ns,0.050209
 voq_core,synth_cells,24505
 voq_core,timed_endpoints,31959
 voq_core,wire_length_um,246731
+voq_core_eco,bench_dequeue_per_cycle,1
+voq_core_eco,bench_eligibility_loop_cycles,5
+voq_core_eco,bench_grant_to_dequeue_cycles,11
+voq_core_eco,bench_shaping_first_open_port_per_cycle,0.25
+voq_core_eco,bench_shaping_free_port_beside_slow_port_per_cycle,0.2
+voq_core_eco,bench_shaping_open_port_per_cycle,0.2498
+voq_core_eco,bench_shaping_paused_port_others_of_rate,0.992
+voq_core_eco,bench_single_path_dequeue_per_cycle,1
+voq_core_eco,cell_area_um2,5057.63
+voq_core_eco,core_area_um2,6920.02
+voq_core_eco,die_area_um2,59396.8
+voq_core_eco,excepted_endpoints,751
+voq_core_eco,exceptions,16
+voq_core_eco,hold_slack_ns,0.009223
+voq_core_eco,max_delays_ns,13.111
+voq_core_eco,period_ns,1.111
+voq_core_eco,power_mw,172.038
+voq_core_eco,setup_slack_ns,0.045412
+voq_core_eco,synth_cells,24459
+voq_core_eco,timed_endpoints,31959
+voq_core_eco,wire_length_um,248140
 voq_slice,bench_dequeue_per_cycle,1
 voq_slice,bench_eligibility_loop_cycles,5
 voq_slice,bench_grant_to_dequeue_cycles,11

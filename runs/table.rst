@@ -48,6 +48,9 @@ outlines-1.2, 2     core   whole sign-off, passed   +41.6  0       +9.3      16 
 outlines-1.2, 3     core   whole sign-off, passed   +50.2  0       +9.2      17        0    5,050          a947ede
 release-1.2         slice  whole sign-off, passed   +48.6  0       +11.0     0         0    7,306          632bae2
 release-1.2         core   whole sign-off, passed   +50.2  0       +9.2      17        0    5,050          632bae2
+eco-rev2, 1         core   routed ECO, flow report  +33.2  0       +10.0     0         0    n.r.           uncommitted
+eco-rev2, 2         core   routed ECO, flow report  +35.4  0       +10.0     0         0    n.r.           uncommitted
+eco-rev2, 3         core   sign-off subset, passed  +45.4  0       +9.2      0         0    5,058          uncommitted
 ==================  =====  =======================  =====  ======  ========  ========  ===  =============  ===========
 
 The records are the slice and core routing records, the core electrical
@@ -61,7 +64,11 @@ stage, the core congestion record (core-congestion) and the closure record
 (closure), all of 2026-12-21, and the record of the shaped-offer limits
 (shaping-limits), the slice area recovery (slice-area) and release 1.1
 (release-1.1) of 2026-12-22, and the record of the outlines of release 1.2
-(outlines-1.2) and of release 1.2 (release-1.2) of 2026-12-23. Its first row
+(outlines-1.2) and of release 1.2 (release-1.2) of 2026-12-23, and the
+record of the core revision 2 ECO (eco-rev2). Its first row is the ECO with
+the router free on the whole core, its second with the untouched wires held,
+and its third the ECO as released, whose overflow is that of the ECO's own
+global route. Its first row
 is the incremental build of the first 1.2 outline, its second the clean run of
 the layouts after the slice's ring budgets changed, and its third the core
 after its scan outputs were repaired against the hand-off reading. "n.r."

@@ -617,14 +617,15 @@ BENCH PASS.
 =======================================  ==========  ==========  ==========
 Figure (``make netlist-figures``)        Limit       Measured    Run time
 =======================================  ==========  ==========  ==========
-dequeue commands a cycle, sustained      at least 1  1.0000      3.4 s
-grant to dequeue command                 at most 12  11 cycles   5.9 s
-eligibility loop                         at most 6   5 cycles    5.1 s
+dequeue commands a cycle, sustained      at least 1  1.0000      3.5 s
+grant to dequeue command                 at most 12  11 cycles   6.8 s
+eligibility loop                         at most 6   5 cycles    5.0 s
 =======================================  ==========  ==========  ==========
 
-These come from the runs' FIGURE lines, from ``make netlist-figures`` in the
-release clone after its sign-off, on the final netlists of that run, from a
+These come from the runs' FIGURE lines, from ``make netlist-figures-eco`` in
+the release clone of release 1.3 after its sign-off, on the final netlists of
+revision 2 and the slice, from a
 random start with seed 1. All three runs ended in BENCH PASS. The latency
 run measured 11 cycles for every slice and path, and the loop run's shortest
 interval between two commands for one queue was 5 cycles. Building the bench
-on the netlists took about 14 minutes with two threads.
+on the netlists took about 13 minutes with three threads.

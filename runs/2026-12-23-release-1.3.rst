@@ -68,9 +68,30 @@ Release runs
 
 In the same clone, after the sign-off:
 
-* ``signoff run signoff/voq_core_eco.toml --release`` and ``signoff run
-  signoff/voq_slice.toml --release``: see the results below.
-* ``make handoff handoff-timing`` and ``make netlist-figures-eco``: see below.
+* ``signoff run signoff/voq_core_eco.toml --release`` (11:44 to 12:17) and
+  ``signoff run signoff/voq_slice.toml --release`` (11:44 to 12:10) gave
+  SIGNOFF PASS. Their record checks compared every figure with the
+  ``runs/signoff.csv`` that the sign-off had just written, which is the
+  committed one.
+
+  .. code-block:: text
+
+      PASS  record       23 of 23 items passed, 0 s
+      SIGNOFF PASS voq_core_eco: 33 passed; not applicable: antenna
+      PASS  record       23 of 23 items passed, 0 s
+      SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+
+* ``make handoff handoff-timing`` passed: every port of the slice and of
+  revision 2 meets the hand-off constraints at SS, TT and FF in both modes
+  (``handoff slack: PASS, every port meets the hand-off constraints``). The
+  core's least functional setup slack is 16.4 ps on ``scan_out[8]`` under the
+  hand-off set, and its least hold slack 16.0 ps on the ring.
+* ``make netlist-figures-eco`` on the final netlists of revision 2 with the
+  slice: 1.0000 dequeue commands a cycle, 11 cycles from grant to dequeue
+  and a 5-cycle loop, all three runs ending in BENCH PASS (bench built in
+  808 s).
+* ``make ci`` in another clean clone was not run before landing. CI runs it
+  on landing.
 
 ``make handoff`` was called with ``THREADS=3``. The layout stages' keys hold
 the thread count, so every layout stage of both levels and the ECO ran again

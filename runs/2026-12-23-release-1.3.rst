@@ -90,8 +90,8 @@ In the same clone, after the sign-off:
   slice: 1.0000 dequeue commands a cycle, 11 cycles from grant to dequeue
   and a 5-cycle loop, all three runs ending in BENCH PASS (bench built in
   808 s).
-* ``make ci`` in another clean clone was not run before landing. CI runs it
-  on landing.
+* ``.ci/run`` (``make ci``) passed in another clean clone of commit e8c0c0b
+  with no HOME set, in 15 min 10 s, the ECO's bench run among its steps.
 
 ``make handoff`` was called with ``THREADS=3``. The layout stages' keys hold
 the thread count, so every layout stage of both levels and the ECO ran again

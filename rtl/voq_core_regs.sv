@@ -40,7 +40,7 @@ module voq_core_regs
   localparam logic [11:0] PAGE_BURST = 12'h011;
   localparam logic [11:0] PAGE_BUCKET = 12'h012;
 
-  localparam logic [31:0] CORE_ID = 32'h564F_5101;
+  localparam logic [31:0] CORE_ID = 32'h564F_5102;
   localparam logic [WEIGHT_BITS-1:0] WEIGHT_RESET = WEIGHT_BITS'(1);
   localparam logic [RATE_BITS-1:0] RATE_RESET = RATE_BITS'(16'h0100);
   localparam logic [BURST_BITS-1:0] BURST_RESET = BURST_BITS'(24'h00_FFFF);
@@ -127,9 +127,9 @@ module voq_core_regs
     end
   end
 
-  // Arbiter weights, where a weight of 0 is refused
+  // Arbiter weights, refusing a write with both weights 0
   assign weight_write = write & (reg_address == ADDRESS_ARB_WEIGHT);
-  assign weight_refused = weight_write & ((reg_wdata[7:0] == '0) | (reg_wdata[15:8] == '0));
+  assign weight_refused = weight_write & (reg_wdata[7:0] == '0) & (reg_wdata[15:8] == '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin

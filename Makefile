@@ -105,9 +105,6 @@ floorplan-slice place-slice abstract-slice floorplan-core place-core:
 	@echo "$@: flow/flow.mk is missing"; exit 1
 endif
 
-# Core revision 2, an ECO on the routed core of release 1.2
-include flow/eco.mk
-
 # Equivalence of the slice netlist against the RTL
 #
 # CI proves the netlist of its global placement, which holds the scan
@@ -222,10 +219,9 @@ ci: ci-bench ci-slice ci-core
 # slice's; the slice's own configuration runs the same bench in place.
 CI_SIGNOFF_CORES ?= 8
 
-ci-bench: $(ECO_SOURCE)/patched
+ci-bench:
 	signoff run $(SIGNOFF_CORE) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-core
 	signoff run $(SIGNOFF_SLICE) --only lock,design,bench -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-slice
-	signoff run $(SIGNOFF_ECO) --only lock,design,bench -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-eco
 
 ci-slice:
 	$(MAKE) ci-place-slice place-slice
@@ -237,24 +233,20 @@ ci-core: ci-slice
 
 # Full rebuild and sign-off of every level, one sign-off run at a time
 # SIGNOFF_FLAGS passes options to both runs, such as --record or -j.
-SIGNOFF_PREREQUISITES ?= $(SLICE_BUILD)/6_final.gds $(CORE_BUILD)/6_final.gds $(ECO_SOURCE)/patched $(ECO_BUILD)/1_synth.v \
-  $(ECO_BUILD)/6_final.gds $(HANDOFF_VIEWS)
+SIGNOFF_PREREQUISITES ?= $(SLICE_BUILD)/6_final.gds $(CORE_BUILD)/6_final.gds $(HANDOFF_VIEWS)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-# The slice is signed off first, since the cores' levels checks read its run.
-# Both core revisions follow, release 1.2's and the ECO's. Every step runs,
-# and the target fails at the end if any of them failed.
+# The slice is signed off first, since the core's levels checks read its run.
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: $(SIGNOFF_PREREQUISITES)
 	$(MAKE) check-floorplan-slice check-floorplan-core
 	status=0; \
 	signoff run $(SIGNOFF_SLICE) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CORE) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECK_STAGE=6_final || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 .PHONY: clean
 clean:
-	rm -rf $(SLICE_BUILD) $(CORE_BUILD) $(ECO_BUILD) $(BENCH_BUILD) $(RING_STAGE_BUILD) $(HANDOFF)
+	rm -rf $(SLICE_BUILD) $(CORE_BUILD) $(BENCH_BUILD) $(RING_STAGE_BUILD) $(HANDOFF)

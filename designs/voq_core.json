@@ -72,7 +72,7 @@
       "+test=shaping",
       "+test=shaping_ports",
       "+test=grant_flood",
-      "+test=errors",
+      "+test=errors +priority",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=random +seed=1"

@@ -1,5 +1,10 @@
 # Core revision 2: functional ECO on the routed core of release 1.2
 #
+# The Makefile no longer includes this file, since rtl/ and tb/ now hold
+# revision 2 and the core is laid out from them. It builds, with the ECO
+# stages in flow/core, the patches in eco/ and signoff/voq_core_eco.toml, at
+# the commit of release 1.3's build named in the README.
+#
 # The frozen RTL, testbench and layout scripts build release 1.2 as before.
 # The patches in eco/ are applied to a copy of rtl/ and tb/ in the build
 # folder, the copy is synthesized for the equivalence check, and the ECO

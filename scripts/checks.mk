@@ -226,17 +226,3 @@ netlist-figures: $(CELL_MODELS)
 	BENCH_SOURCES='$(FIGURE_SOURCES)' BENCH_OPTIONS='$(FIGURE_OPTIONS)' BENCH_RUNS='$(FIGURE_RUNS)' \
 	  BENCH_RUN_OPTIONS='+verilator+rand+reset+2 +verilator+seed+$(FIGURE_SEED)' \
 	  tclsh scripts/bench.tcl $(BENCH_DESIGN) $(FIGURES_DIR) $(THREADS) ''
-
-# Own checks of core revision 2
-# The same checks run on the ECO core with the release 1.2 slice, in a
-# folder of their own, on the parasitics of the ECO's sign-off run and on the
-# patched RTL. The bench for the stated figures is the patched one.
-ECO_CHECKS = CHECKS=build/checks-eco OWN_CORE_BUILD=$(ECO_BUILD) CORE_SPEF_DIR=build/signoff/voq_core_eco/parasitics \
-  RING_STAGE_RTL='$(ECO_RTL_FILES)' RING_STAGE_BUILD=$(ECO_BUILD)/ring_stage BENCH_DESIGN=designs/voq_core_eco.json
-
-.PHONY: own-checks-eco netlist-figures-eco
-own-checks-eco: $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final $(ECO_CHECKS)
-
-netlist-figures-eco: $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory netlist-figures $(ECO_CHECKS)

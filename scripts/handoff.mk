@@ -7,11 +7,9 @@
 
 HANDOFF := build/handoff
 
-# The core is handed off in its released revision, revision 2, which the ECO
-# makes from the routed core of release 1.2.
-HANDOFF_CORE_BUILD := $(ECO_BUILD)
-HANDOFF_CORE_ABSTRACT := $(ECO_ABSTRACT)
-HANDOFF_CORE_SIGNOFF := voq_core_eco
+HANDOFF_CORE_BUILD := $(CORE_BUILD)
+HANDOFF_CORE_ABSTRACT := $(CORE_ABSTRACT)
+HANDOFF_CORE_SIGNOFF := voq_core
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS = $(foreach level,voq_core voq_slice,$(HANDOFF)/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib))

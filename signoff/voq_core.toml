@@ -26,3 +26,16 @@ fails = "bench:run/test=shaping"
 [[fault]]
 patch = "tests/faults/waiting_offers_unlimited.patch"
 fails = "bench:run/test=shaping_ports"
+
+[[fault]]
+patch = "tests/faults/zero_weight_picked.patch"
+fails = "bench:run/test=errors,priority"
+
+# Hand-off views of the core, written by make handoff
+[[rebuilt]]
+committed = "handoff/voq_core.lef"
+built = "build/handoff/voq_core.lef"
+
+[[rebuilt]]
+committed = "handoff/voq_core_*.lib"
+built = "build/handoff/voq_core_*.lib"

@@ -1,3 +1,6 @@
+# Core revision 2 as the ECO on release 1.2's routed core. It runs at release
+# 1.3's build commit, with flow/eco.mk, which the Makefile no longer includes.
+
 include = ["signoff/voq_core.limits.toml", "signoff/voq_core.common.toml"]
 design = "designs/voq_core_eco.json"
 

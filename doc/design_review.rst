@@ -257,16 +257,18 @@ not arise in the RTL before its change, which the row explains.
        ``port_held``. A paused port normally keeps one entry of each slice and
        never more than 3, and the other shaped ports share the rest of the 8.
        The limits are 3 and 8 rather than the 2 and 9 first proposed. With 2
-       a shaped port would get only 2 picks in 11 cycles from each slice, and
-       three picks of one port in a row within one bucket could not come from
-       one slice. A total of 9 would leave 3 entries to the ports that are not
-       shaped, as the hold did when the open port of R3-5 got 0.2017 commands
-       a cycle against 0.25. The proposal blocked a port as soon as it was
-       over rate. Blocking it only once it has an offer counted keeps that
-       offer ready for the pick when its bucket refills. The proposed port
-       table was not built. Its 2,048 flops would add about a third to the
-       flops of a slice, and at the locked outline that takes the slice's
-       starting utilization far above the specification's 53%. The
+       a shaped port would get fewer picks from each slice, and three picks of
+       one port in a row within one bucket could not come from one slice. That
+       was first put at 2 picks in 11 cycles, counting an offer for the whole
+       credit loop. An offer counts only until its credit is back in the
+       slice, so that figure was too low. A total of 9 would leave 3 entries
+       to the ports that are not shaped, as the hold did when the open port
+       of R3-5 got 0.2017 commands a cycle against 0.25. The proposal blocked a
+       port as soon as it was over rate. Blocking it only once it has an offer
+       counted keeps that offer ready for the pick when its bucket refills. The
+       proposed port table was not built. Its 2,048 flops would add about a
+       third to the flops of a slice, and at the locked outline that takes the
+       slice's starting utilization far above the specification's 53%. The
        parked mask stays instead (R3-2). The over-rate total of 4 came later,
        so that offers waiting on a spent bucket take at most half of the 8
        entries. Without it, ports over rate held the free entries of every

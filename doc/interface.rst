@@ -224,13 +224,16 @@ Whenever an event leaves a queue in a state that differs from its ``req_state``,
 a request is scheduled for the queue. When the request is issued, the state is
 computed again from the latest entry. If it still differs, the core sends
 (queue, state) and stores the state in ``req_state``. Otherwise nothing is sent.
-From this you can check that:
+A threshold write sends no request by itself. A queue's next event, a report of
+length 0 included, sends its state under the new thresholds. From this you can
+check that:
 
 * two consecutive requests for one queue never carry the same state, unless a
   table write changed ``req_state`` between them;
 * once traffic stops and ``creq_ready`` is high, the last request sent for each
   queue carries its current state (or the queue's ``req_state`` already
-  matched it, and nothing was sent);
+  matched it, and nothing was sent), unless a threshold was written after the
+  queue's last event;
 * a disabled queue sends no requests.
 
 After a reset no requests are sent, because every entry holds
@@ -336,8 +339,8 @@ bytes.
 Each slice has 12 source entries for its local commands, and a command holds
 one from its selection in the slice until it is picked. An entry serves about
 one pick in 11 cycles, the length of this credit loop. Each slice limits the
-commands for shaped ports that it has sized and that are not yet picked,
-whatever the rates and however many ports are shaped:
+commands for shaped ports that it has sized and whose entries' credits have not
+yet returned to it, whatever the rates and however many ports are shaped:
 
 * at most 3 for any one shaped port;
 * at most 8 for all its shaped ports together;
@@ -379,11 +382,12 @@ an entry for up to 5 cycles.
 
 The limits have these costs, which you can see at the ports:
 
-* A shaped port that is not over rate gets at most about 3 picks in 11 cycles
-  from each slice, which is about 1.09 commands a cycle when its queues are
-  spread over all four slices but about 0.27 when they all sit in one slice.
-  The shaped ports of one slice together get at most about 8 picks in 11
-  cycles.
+* Because the limits count a command only until its entry's credit returns
+  to the slice, not for the whole 11-cycle loop, the limit of 8 seldom holds
+  back shaped ports that are within their rate. Several such ports of one
+  slice can take every local pick of it. The limit of 3 can still hold a
+  single such port with many backlogged queues below what it would get if it
+  were not shaped.
 * A port shaped to a rate of 0 normally keeps one entry of each slice, and
   never more than 3, until its rate is raised or shaping of it is turned off.
   You can therefore pause a port by shaping it to a rate of 0. Paused ports get
@@ -484,7 +488,7 @@ A response with status 01 means that the access was done. A response with status
   fill still running in that slice (see `Table access`_);
 * the packet reached its node while the node was busy with another access.
 
-A response with status 10 carries 0 in data bytes 3 to 6.
+A node that answers an access with status 10 sends 0 in data bytes 3 to 6.
 
 A packet that returns with status 00 was taken by no node (its hop was 5 or
 more when sent, and comes back decreased by 5).
@@ -497,7 +501,8 @@ Access rules
 * A node is busy from the first byte of a packet that it takes until the last
   byte of its response. A packet for a busy node (status 00, hop 0 on arrival)
   is passed on with status 10, so that no later node takes it, and comes back
-  as a failed access. Packets for other hops are still passed on, with the hop
+  as a failed access. A packet that a busy node passes on with status 10 keeps
+  its data bytes. Packets for other hops are still passed on, with the hop
   decreased. A packet that arrives while a node is sending its own response is
   discarded by that node. With one access at a time none of this happens.
 * A node that takes a packet of other than 7 bytes answers it with status 10
@@ -640,10 +645,11 @@ To read an entry, write ``TBL_CMD`` with bit 9 clear and the index, then read
 the three table registers. They hold the entry as it was after every earlier
 event on that queue. A single-bit error is shown corrected. ``TBL_CONTROL[8]``
 is set if the entry was uncorrectable, and the other fields then hold the stored
-bits uncorrected. A table read changes nothing in the entry and is never
-dropped. Table reads, table writes and fills count a single-bit or double-bit
-error that they find in the old entry like any other event (``SBE_COUNT``, or
-``DBE_COUNT`` and ``DBE_QUEUE``), and never count in ``DROP_COUNT``.
+bits uncorrected. A table read writes a corrected entry back with a good code
+and changes none of its fields. It is never dropped. Table reads, table writes
+and fills count a single-bit or double-bit error that they find in the old
+entry like any other event (``SBE_COUNT``, or ``DBE_COUNT`` and
+``DBE_QUEUE``), and never count in ``DROP_COUNT``.
 
 ``TBL_FILL`` with bit 0 set writes the entry held in the three table registers to
 every queue of the slice, one row per bank and cycle. The slice answers when
@@ -673,7 +679,8 @@ Resets
 
 Each domain has its own reset. ``core_rst_n`` and ``ring_rst_n`` are asserted
 asynchronously, and their release is synchronised inside the core. Keep both
-clocks running during either reset. The core domain holds the scheduler and
+clocks running during either reset. ``ring_clk`` can stop while no access is in
+flight and neither reset is asserted. The core domain holds the scheduler and
 every register, and the ring domain holds the ring nodes' packet logic.
 
 Core reset
@@ -835,9 +842,10 @@ events that arrive within a few cycles of each other is free.
        ``STATUS[15]``. The entry is unchanged. A selection that finds its queue
        disabled by a table write ends without a command.
    * - Credit or queued reaching its limit
-     - The field saturates at 8,388,607 (credit) or 16,777,215 (queued). Each
-       saturating event is counted in ``SAT_COUNT`` and flagged in
-       ``STATUS[10]`` or ``STATUS[11]``.
+     - The field saturates at 8,388,607 (credit) or 16,777,215 (queued). An
+       event is counted in ``SAT_COUNT`` and flagged in ``STATUS[10]`` or
+       ``STATUS[11]`` only when its result is clipped. One that reaches the
+       limit exactly is not.
    * - Single-bit error in an entry
      - Corrected and counted in ``SBE_COUNT`` (``STATUS[12]``). The event goes
        on with the corrected entry and writes it back with a good code.

@@ -521,7 +521,7 @@ cycles when all four slices have local offers waiting and the fabric path has
 none, and one in 8 with equal weights and all eight sources busy. Ports that
 are not shaped therefore keep their full share of the merged arbiter when that
 share is at most one pick in 3 cycles. A larger share is cut to 4 picks in 11
-cycles while 8 offers for shaped ports are outstanding.
+cycles while 8 offers for shaped ports wait for their buckets.
 
 A selection for a shaped port holds a credit before S3 counts it, and one that
 S3 refuses holds it for 1 to 5 cycles without an offer. Refused selections
@@ -533,11 +533,12 @@ the merged arbiter reaches them.
 
 The limits have these costs:
 
-* A shaped port that is not over rate can have 3 offers outstanding in each
-  slice, which allows it about 3 picks in 11 cycles from each slice. That is
-  about 1.09 a cycle when its queues are spread over all four slices, and
-  about 0.27 a cycle when they sit in one slice. The shaped ports of one slice
-  together get about 8 picks in 11 cycles.
+* An offer counts toward the limits only from its commit until its credit is
+  back in the slice, not for the whole 11-cycle credit loop, so the limit of 8
+  seldom holds back shaped ports that are within their rate. Several such
+  ports of one slice can take every local pick of it. The limit of 3 can still
+  hold a single such port with many backlogged queues below what it would get
+  if it were not shaped.
 * A port that is over rate, or shaped to a rate of 0, normally keeps one entry
   of each slice and never more than 3, so one paused port does not stop the
   other shaped ports. Paused ports get new offers only while the waiting total
@@ -609,9 +610,9 @@ A packet for a busy node is passed on with status 10, so that no later node
 takes it with hop 0, and the host sees it come back as a failed access. Packets
 for other hops are still passed on with the hop decreased while the node is
 busy. A packet that arrives while the node sends its own response is discarded.
-Only the first byte of a packet is ever changed. A packet that the node takes
-and that is not 7 bytes long, or has op 00 or 11, is answered with status 10 at
-once and never reaches the core domain.
+A node that passes a packet on changes only its first byte. A packet that the
+node takes and that is not 7 bytes long, or has op 00 or 11, is answered with
+status 10 at once and never reaches the core domain.
 
 Access handshake
 ----------------

@@ -49,12 +49,33 @@ set request_outputs [get_ports {creq_valid creq_queue* creq_state*}]
 set_output_delay {*}$core_outside -max 610 $request_outputs
 set_output_delay {*}$core_outside -min 0 $request_outputs
 
-# Scan ports
-set scan_inputs [get_ports {scan_en scan_in*}]
+# Scan chains by clock
+# The stitching puts the one ring-clock chain of each level on its highest
+# scan pair: chain 7 of each slice (core chains 7, 15, 23 and 31) and chain
+# 39 of the top. Each chain's ports are timed on its own clock, at 40% of
+# its period.
+set ring_chains {7 15 23 31 39}
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+    if {$chain in $ring_chains} {
+        lappend ring_scan_in "scan_in\[$chain\]"
+        lappend ring_scan_out "scan_out\[$chain\]"
+    } else {
+        lappend core_scan_in "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
+
+# Core clock scan ports
+set scan_inputs [get_ports [concat scan_en $core_scan_in]]
+set scan_outputs [get_ports $core_scan_out]
 set_input_delay {*}$core_outside -max 444 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 444 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 444 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # Register ring
 set ring_outside [at_mean_arrival ring_clk]
@@ -62,6 +83,12 @@ set_input_delay {*}$ring_outside -max 2000 [get_ports ring_in_*]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# Ring clock scan ports
+set_input_delay {*}$ring_outside -max 1600 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_outside -max 1600 [get_ports $ring_scan_out]
+set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_out]
 
 # Asynchronous resets
 #
@@ -77,7 +104,9 @@ set_false_path -hold -from $reset_inputs
 # address, data and reply words it qualifies are held steady until the far
 # side has seen the request. Bound every ring-to-core and core-to-ring path to
 # one core period, clock latency aside, so that the words settle before the
-# synchronised request. Hold is not checked across the two clocks.
+# synchronised request. Hold is not checked across the two clocks. No
+# scan_in or scan_out port is among these paths, because each is timed on the
+# clock of its own chain.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1111
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1111
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
@@ -87,6 +116,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 #
 # scan_en is timed against core_clk but also reaches the ring-clock scan
 # flops of the top and the slices. It only changes when the tester enters or
-# leaves shift, many cycles before any clock edge that uses it, so bound that
-# crossing by half a ring period instead of one core period.
+# leaves shift, many cycles away from any clock edge that uses it, so bound
+# that crossing by half a ring period instead of one core period, and leave
+# its hold unchecked like the other crossings.
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] 2000

@@ -28,10 +28,29 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# Scan chains by clock
+# The stitching puts the one ring-clock chain of each level on its highest
+# scan pair: chain 7 of each slice (core chains 7, 15, 23 and 31) and chain
+# 39 of the top. Each chain's ports are timed on its own clock.
+set ring_chains {7 15 23 31 39}
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+    if {$chain in $ring_chains} {
+        lappend ring_scan_in "scan_in\[$chain\]"
+        lappend ring_scan_out "scan_out\[$chain\]"
+    } else {
+        lappend core_scan_in "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
+
 # Core clock ports, 40% of the period
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {enq_valid enq_queue* enq_length* fgrant_* lgrant_* deq_ready creq_ready scan_en test_mode scan_in*}]
-set core_outputs [get_ports {enq_ready deq_valid deq_queue* deq_bytes* deq_path creq_valid creq_queue* creq_state* scan_out*}]
+set core_inputs [get_ports [concat {enq_valid enq_queue* enq_length* fgrant_* lgrant_* deq_ready creq_ready scan_en test_mode} $core_scan_in]]
+set core_outputs [get_ports [concat {enq_ready deq_valid deq_queue* deq_bytes* deq_path creq_valid creq_queue* creq_state*} $core_scan_out]]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
@@ -39,10 +58,12 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Ring clock ports, 40% of the period
 set ring_outside [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_outside -max 4000 [get_ports ring_in_*]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
-set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
-set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+set ring_inputs [get_ports [concat ring_in_* $ring_scan_in]]
+set ring_outputs [get_ports [concat ring_out_* $ring_scan_out]]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Resets
 #
@@ -55,9 +76,9 @@ set_false_path -hold -from $reset_inputs
 
 # Clock domain crossings
 #
-# Chains stay within one clock, so only the ring node's handshake crosses.
-# Bound it to one period, clock latency aside, and leave hold unchecked
-# across the two clocks.
+# Chains stay within one clock and each chain's scan ports are timed on that
+# clock, so only the ring node's handshake crosses. Bound it to one period,
+# clock latency aside, and leave hold unchecked across the two clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 10000
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 10000
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

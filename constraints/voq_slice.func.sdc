@@ -9,7 +9,8 @@ source /opt/signoff/sdc.tcl
 # each slice keeps 40% of the ring period inside and its ring ports have 60%
 # outside, which leaves the wire 20%. The ring reset comes from a register
 # of the top and has 40%. Scan ports take the core's 40% plus about 150 ps
-# of top-level wire.
+# of top-level wire. The ring-clock chain's ports run straight to a core
+# port with 40% of the ring period, so they take the ring ports' 60%.
 set slice_input_ps 400
 set slice_output_ps 400
 set ring_ps 2400
@@ -53,22 +54,26 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $slice_output_ps $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# Scan ports
-set scan_inputs [get_ports {scan_en scan_in*}]
+# Core clock scan ports
+# The stitching puts the one ring-clock chain on the highest scan pair, so
+# scan_in[7] and scan_out[7] are timed with the ring clock interface below.
+set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max $scan_ps $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max $scan_ps [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $scan_ps $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
-# Ring clock interface
+# Ring clock interface and the ring-clock chain's scan ports
 set ring_outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports ring_in_*]
+set ring_inputs [get_ports {ring_in_* scan_in[7]}]
+set ring_outputs [get_ports {ring_out_* scan_out[7]}]
 set_input_delay {*}$ring_outside -max $ring_ps $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_input_delay {*}$ring_outside -max $ring_reset_ps [get_ports ring_reset]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_reset]
-set_output_delay {*}$ring_outside -max $ring_ps [get_ports ring_out_*]
-set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -max $ring_ps $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Clock domain crossings
 #
@@ -77,6 +82,12 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # side has seen the request. Bound every ring-to-core and core-to-ring path to
 # one core period, clock latency aside, so that the words settle before the
 # synchronised request. Hold is not checked across the two clocks.
+#
+# The only other crossing is scan_en, timed on core_clk, into the SE pins of
+# the ring-clock scan flops. It changes only when the tester enters or leaves
+# shift, many cycles away from any clock edge that uses it, so it takes the
+# same bound and no hold check. Every scan_in and scan_out port is timed on
+# the clock of its own chain and keeps its hold check.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1111
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1111
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

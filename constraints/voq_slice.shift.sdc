@@ -43,25 +43,33 @@ set_input_delay {*}$core_outside -max $top_ps $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $top_ps $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
-set_input_delay {*}$core_outside -max $straight_ps [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_outside -max $straight_ps [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Core clock scan ports
+# The stitching puts the one ring-clock chain on the highest scan pair, so
+# scan_in[7] and scan_out[7] are timed with the ring clock ports below.
+set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max $straight_ps $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max $straight_ps $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # Ring clock ports
 set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_* scan_in[7]}]
+set ring_outputs [get_ports {ring_out_* scan_out[7]}]
 set_input_delay {*}$ring_outside -max $top_ps [get_ports ring_reset]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_reset]
-set_input_delay {*}$ring_outside -max $straight_ps [get_ports ring_in_*]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
-set_output_delay {*}$ring_outside -max $straight_ps [get_ports ring_out_*]
-set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+set_input_delay {*}$ring_outside -max $straight_ps $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max $straight_ps $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Clock domain crossings
 #
-# Chains stay within one clock, so only the ring node's handshake crosses.
-# Bound it to one period, clock latency aside, and leave hold unchecked
-# across the two clocks.
+# Chains stay within one clock and each chain's scan ports are timed on that
+# clock, so only the ring node's handshake crosses. Bound it to one period,
+# clock latency aside, and leave hold unchecked across the two clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 10000
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 10000
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

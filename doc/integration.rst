@@ -262,8 +262,14 @@ Ports                                                       Clock       External
 ``creq_*`` (``creq_ready`` too)                             core_clk    610 ps
 ``ring_in_*``, ``ring_out_*``                               ring_clk    2.0 ns
 ``scan_en``, ``scan_in``, ``scan_out``, functional mode     core_clk    444 ps (40%)
+ring-clock chains' scan ports, functional mode              ring_clk    1.6 ns (40%)
 every port, scan shift                                      both        4.0 ns (40%)
 ==========================================================  ==========  ==================
+
+Bits 7, 15, 23, 31 and 39 of ``scan_in`` and ``scan_out`` belong to the chains
+that shift on ``ring_clk`` (see `Scan chains`_). They are timed against
+``ring_clk`` in both modes, and ``scan_en`` and every other scan port against
+``core_clk``.
 
 In the release run the core's worst setup path at SS lies inside the top,
 from the ring node's register address to a counter of the register block,
@@ -408,11 +414,9 @@ functional mode. The scan ports of revision 2 meet them by 16.4 ps.
 
 Paths that a clock-crossing bound (``set_max_delay -ignore_clock_latency``)
 covers take the arrival inside the port delay, which that bound does not
-ignore. In the functional mode this loosens the bound on the ring-clock scan
-chain ends (``scan_out[7]``, ``scan_out[15]``, ``scan_out[23]``,
-``scan_out[31]`` and ``scan_out[39]``) by the early arrival, and that of the
-slice's ``scan_out[7]`` by the slice's, which is harmless because ``scan_out``
-carries data only in scan shift. On the layouts of dfb7701 the core's
+ignore. Of the ports only ``scan_en`` has such paths, into the ring-clock scan
+flops in the functional mode, where the arrival of ``core_clk`` makes its
+bound stricter. On the layouts of dfb7701 the core's
 functional file was also timed in OpenROAD at SS in the same way, and it gave
 the slack of the router's timer within 0.1 ps on every interface except the
 resets. That comparison has not been repeated on these layouts.
@@ -521,8 +525,9 @@ The core has 40 scan chains, stitched by location after placement. Bits
 ``[39:32]`` to the top. Every chain stays within one clock, and the chains of
 a clock shift together on that clock. Exactly one chain of each level serves
 ``ring_clk``, on that level's highest scan pair, and it always ends on the
-ring node's output frame register (``u_ring_node.ring_out_frame``). In scan
-shift hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 100 MHz,
+ring node's output frame register (``u_ring_node.ring_out_frame``). The scan
+ports of every chain are timed against the chain's own clock. In scan shift
+hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 100 MHz,
 and in the functional mode hold both at 0. Chains marked as inverting deliver
 the complement of what entered them, because the kit's scan flop has only an
 inverted output.

@@ -58,22 +58,24 @@ scan_out          out    40               scan chain outputs
 ================  =====  =====  ========  ==================================================
 
 Scan chain bits ``[8k+7:8k]`` belong to slice *k* (k = 0 to 3), and bits
-``[39:32]`` are the top's own chains. Keep ``scan_en`` and ``test_mode`` low in
-every functional test. In the RTL ``scan_out`` is tied low, because the chains
-are stitched in the layout.
+``[39:32]`` are the top's own chains. Chains 7, 15, 23, 31 and 39 shift on
+``ring_clk`` and the others on ``core_clk``, and each chain's ``scan_in`` and
+``scan_out`` bits are timed against its own clock. Keep ``scan_en`` and
+``test_mode`` low in every functional test. In the RTL ``scan_out`` is tied
+low, because the chains are stitched in the layout.
 
 Port timing (mode ``func``, budgets outside the core):
 
-===========================================  ==================================
+===========================================  =====================================
 Ports                                        External delay
-===========================================  ==================================
+===========================================  =====================================
 ``enq_*``, ``fgrant_*``, ``lgrant_*``        500 ps (``enq_ready`` too)
 ``deq_*``                                    440 ps (``deq_ready`` too)
 ``creq_*``                                   610 ps (``creq_ready`` too)
 ``ring_*``                                   2.0 ns
-``scan_*`` in ``func``                       40% of the period
+``scan_*`` in ``func``                       40% of the period of the port's clock
 every port in scan shift (10 ns)             40% of the period
-===========================================  ==================================
+===========================================  =====================================
 
 Every minimum delay is 0. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
 outputs are loaded with 10 fF.

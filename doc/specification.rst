@@ -1079,8 +1079,9 @@ Exactly one chain of each level serves ``ring_clk``, on the highest scan pair
 of that level (chain 7 of a slice, which is core chain 8 *s* + 7 for slice
 *s*, and core chain 39 in the top). It always ends on the ring node's output
 frame register (``u_ring_node.ring_out_frame``), whatever the placement. The
-crossing from that register to ``scan_out`` carries data only in scan shift,
-and the sign-off configurations name exactly these ends.
+constraints time the ``scan_in`` and ``scan_out`` ports of every chain on the
+chain's own clock, in both modes, so a chain's ports keep their hold checks
+and no chain crosses between the clocks at its ends.
 
 
 Timing targets
@@ -1192,7 +1193,10 @@ two slices keeps the remaining 800 ps. The longest hop, from ``u_slice_se``
 to ``u_slice_nw``, is 166.5 um, or about 175 ps when repeated as above. In scan
 shift the ring and scan ports also run straight from one slice to the next or
 to a core port, so they take 60% of the 10 ns period outside the slice, and
-every other port 40%.
+every other port 40%. For the same reason the ports of the ring-clock chain
+(``scan_in[7]`` and ``scan_out[7]``) take the ring ports' 60% (2,400 ps) in
+the functional mode too, since the core port at their other end has 40% of
+the ring period outside.
 
 The scan ports take the core's 40% (444 ps) plus about 150 ps of top-level
 wire to the slice pin. That holds for the west slices, but the ``scan_out``
@@ -1220,21 +1224,23 @@ enqueue and grant inputs, ``fcredit``,             core_clk    400 ps
 ``port_shaped``, ``port_over_rate``,
 ``core_reset``
 offers, ``enq_credit``, requests, ``ready``        core_clk                 400 ps
-``scan_en``, ``scan_in``                           core_clk    600 ps
-``scan_out``                                       core_clk                 600 ps
+``scan_en``, ``scan_in[6:0]``                      core_clk    600 ps
+``scan_out[6:0]``                                  core_clk                 600 ps
 ``ring_reset``                                     ring_clk    1,600 ps
-``ring_in_*``                                      ring_clk    2,400 ps
-``ring_out_*``                                     ring_clk                 2,400 ps
+``ring_in_*``, ``scan_in[7]``                      ring_clk    2,400 ps
+``ring_out_*``, ``scan_out[7]``                    ring_clk                 2,400 ps
 ring and scan ports, scan shift (10 ns)            both        6,000 ps     6,000 ps
 every other port, scan shift (10 ns)               both        4,000 ps     4,000 ps
 =================================================  ==========  ===========  ============
 
 ``test_mode`` is held at 0 in the functional mode, and ``scan_en`` and
 ``test_mode`` at 1 in scan shift. Inside the slice every path between
-``ring_clk`` and ``core_clk`` is the ring node's handshake. These paths are
-bounded to one period of the mode's core clock, clock latency aside, so that
-the held words settle before the synchronised request, and hold is not checked
-across the two clocks.
+``ring_clk`` and ``core_clk`` is the ring node's handshake, except in the
+functional mode the paths from ``scan_en`` to the ring-clock scan flops. These
+paths are bounded to one period of the mode's core clock, clock latency aside,
+so that the held words settle before the synchronised request, and hold is not
+checked across the two clocks. ``scan_en`` changes only when the tester
+enters or leaves shift, many cycles away from any clock edge that uses it.
 
 
 Protocol models

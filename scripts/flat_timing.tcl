@@ -154,10 +154,12 @@ proc read_budgets {sdc} {
 }
 
 # Return the budget of one slice port, the last pattern that matches
+# A bus bit such as scan_in[7] is named exactly, and its brackets would read
+# as a set of characters in a pattern.
 proc port_budget {budgets direction port} {
     set found ""
     foreach {kind pattern value} $budgets {
-        if {$kind eq $direction && [string match $pattern $port]} {
+        if {$kind eq $direction && ($pattern eq $port || [string match $pattern $port])} {
             set found $value
         }
     }

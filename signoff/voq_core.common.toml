@@ -76,10 +76,3 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.release_stage", "u_ring_reset_sync.clocked_stage"]
 reason = "the ring reset asserts asynchronously and is released and re-timed by two flop pairs"
-
-# Ends of the ring-clock scan chains
-[[crossing]]
-scheme = "static"
-from = ["u_ring_node.ring_out_frame", "u_slice_*.scan_out[7]"]
-to = ["scan_out[7]", "scan_out[15]", "scan_out[23]", "scan_out[31]", "scan_out[39]"]
-reason = "each ring-clock scan chain ends, by construction of the stitching, on its ring node's output frame register, and leaves on the highest scan output of its level (slice chain 7, top chain 39), which carries data only in scan shift"

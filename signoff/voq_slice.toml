@@ -100,12 +100,6 @@ from = ["u_ring_node.reply_error", "u_ring_node.reply_data"]
 to = ["u_ring_node.packet_body", "u_ring_node.response_status"]
 reason = "the reply is held from before the acknowledge rises until the request falls, and the ring side captures it on the synchronised acknowledge"
 
-[[crossing]]
-scheme = "static"
-from = ["u_ring_node.ring_out_frame"]
-to = ["scan_out[7]"]
-reason = "the ring-clock scan chain ends, by construction of the stitching, on the ring node's output frame register and leaves on scan_out[7], which carries data only in scan shift"
-
 # Event buffers' age matrices
 [[retimed]]
 registers = ["u_fabric_grants.*", "u_local_grants.*", "u_enqueues.*"]

@@ -148,6 +148,46 @@ flat-timing:
 	done; \
 	exit $$failed
 
+# Hold checks on the ring-clock scan ports
+#
+# Each level's layout at CHECK_STAGE is timed through the scan ports of its
+# ring-clock chain in both modes, once under the present constraints (after)
+# and once under those of SCAN_HOLD_BEFORE, read from git (before). The
+# layout's own extracted SPEF is read where the stage has one. The target
+# fails when a port has no hold check on ring_clk under the present
+# constraints.
+SCAN_HOLD_BEFORE ?= 2094455
+SCAN_HOLD_LEVELS ?= voq_slice voq_core
+SCAN_HOLD_DIR := $(CHECK_DIR)/scan_hold
+
+.PHONY: scan-port-hold
+scan-port-hold:
+	@mkdir -p $(SCAN_HOLD_DIR)/before
+	@failed=0; \
+	for level in $(SCAN_HOLD_LEVELS); do \
+	  case $$level in \
+	    voq_slice) build=$(SLICE_BUILD); chains="7"; lefs=; libs=;; \
+	    voq_core) build=$(OWN_CORE_BUILD); chains="7 15 23 31 39"; \
+	      lefs=$(CHECK_ABSTRACT_LEF); libs=$(SLICE_ABSTRACT)/voq_slice_%s.lib;; \
+	  esac; \
+	  database=$$build/$(CHECK_STAGE).odb; spef=$$build/$(CHECK_STAGE).spef; \
+	  test -f $$database || { echo "scan port hold: $$database is missing"; failed=1; continue; }; \
+	  test -f $$spef || spef=; \
+	  for mode in func shift; do \
+	    git show $(SCAN_HOLD_BEFORE):constraints/$$level.$$mode.sdc > $(SCAN_HOLD_DIR)/before/$$level.$$mode.sdc || { failed=1; continue; }; \
+	    for set in before after; do \
+	      sdc=constraints/$$level.$$mode.sdc; \
+	      if [ $$set = before ]; then sdc=$(SCAN_HOLD_DIR)/before/$$level.$$mode.sdc; fi; \
+	      name=$(SCAN_HOLD_DIR)/$$level.$$mode.$$set; \
+	      LEVEL=$$level MODE=$$mode SET=$$set SDC=$$sdc CHAINS="$$chains" DATABASE=$$database SPEF=$$spef \
+	        EXTRA_LEFS="$$lefs" EXTRA_LIBS="$$libs" CLOCKS=$(FLAT_CLOCKS) REPORT=$$name.rpt \
+	        $(PNR) scripts/scan_port_hold.tcl > $$name.log 2>&1 || failed=1; \
+	      grep '^scan port hold: ' $$name.log || { tail -20 $$name.log; failed=1; }; \
+	    done; \
+	  done; \
+	done; \
+	exit $$failed
+
 # Targets that the sign-off command does not measure
 #
 # Each level's DEF gives its threshold-voltage mix, and the slice's also its

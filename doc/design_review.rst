@@ -351,8 +351,9 @@ not arise in the RTL before its change, which the row explains.
        byte, and a node takes its last six bytes as a short packet and
        answers with status 10 instead of serving the access.
      - low
-     - The *Salon-VOQ interface* (section Resets) gives the outputs low from
-       the 5th edge after ``core_rst_n`` falls and the ring open from the 17th
+     - The *Salon-VOQ interface* (section Resets) gives the last edge with a
+       transfer at each output after ``core_rst_n`` falls, for a fall both
+       outside and inside the setup window, and the ring open from the 17th
        edge after ``ring_rst_n`` rises, and the specification says why. The
        testbench judges the outputs from the 5th edge and sends its first
        ring access after every ring reset on the 17th edge.

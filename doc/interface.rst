@@ -680,10 +680,25 @@ Core reset
 ----------
 
 Any low pulse on ``core_rst_n`` resets the core domain for at least 16
-``core_clk`` cycles. From the 5th edge after ``core_rst_n`` falls (the 4th
-unless ``core_rst_n`` falls inside the setup window of an edge):
+``core_clk`` cycles. Edges are counted here from the first rising edge of
+``core_clk`` after ``core_rst_n`` falls, which is the 1st. When ``core_rst_n``
+falls inside the setup window of that edge, the core can take the fall one edge
+late, and every edge number below is then one higher (given in parentheses).
 
-* ``enq_ready``, ``deq_valid`` and ``creq_valid`` are low;
+The handshakes stop as in the table below. On every later edge the output is
+sampled low until the core is ready again. A command or request taken on its
+last edge has left the core and is not sent again.
+
+==============  ==========================
+Output          Last edge with a transfer
+==============  ==========================
+``enq_ready``   3rd (4th)
+``deq_valid``   4th (5th)
+``creq_valid``  4th (5th)
+==============  ==========================
+
+From the 4th edge (5th):
+
 * grants are ignored;
 * every queue entry, count, bucket and register returns to its reset value
   once the reset ends, and reports, grants, commands and requests that were

@@ -788,13 +788,17 @@ Register                        Clock  Drives
 ==============================  =====  ====================================================
 
 The top's copies are set on the 3rd ``core_clk`` edge after ``core_rst_n``
-falls, so ``enq_ready``, ``deq_valid`` and ``creq_valid`` fall on the 4th. The
-spine stations and the payload bit follow one edge later and the slices' copies
-one edge after that. Release takes the same steps, so the slices leave reset
-two cycles after the top. When ``core_rst_n`` falls inside the setup window of
-an edge, the first plain flop of the synchroniser can take it one edge late,
-and each of these steps comes one edge later, so the *Salon-VOQ interface*
-gives the 5th edge.
+falls, so ``deq_valid`` and ``creq_valid`` fall on the 4th. The spine stations
+and the payload bit follow one edge later and the slices' copies one edge after
+that. Release takes the same steps, so the slices leave reset two cycles after
+the top. ``enq_ready`` is held low by the copies' input
+(``datapath_reset_next``) as well as by ``datapath_reset_west``, so it falls on
+the 3rd edge, one edge before the west input's capture register and skid queue
+take their reset, and rises only after they leave it. No report is then taken
+on an edge that clears them. When ``core_rst_n`` falls inside the setup window
+of an edge, the first plain flop of the synchroniser can take it one edge late,
+and each of these steps comes one edge later. The *Salon-VOQ interface*
+(section Core reset) gives the last edge with a transfer at each port.
 
 
 Latency and loop budgets

@@ -229,8 +229,8 @@ module voq_core
 
   // Hold the top's datapath in reset until every slice has initialised its
   // table. The copies take the core reset's next value directly, so that
-  // enq_ready, deq_valid and creq_valid fall on the 4th edge after core_rst_n
-  // falls.
+  // deq_valid and creq_valid fall on the 4th edge after core_rst_n falls.
+  // enq_ready takes the next value too and falls on the 3rd.
   assign datapath_reset_next = core_reset_next | ~&slice_ready;
 
   always_ff @(posedge core_clk) begin
@@ -254,6 +254,7 @@ module voq_core
   voq_west_input u_west_input (
     .clk(core_clk),
     .reset(datapath_reset_west),
+    .reset_next(datapath_reset_next),
     .test_enable(test_enable),
     .enq_valid(enq_valid),
     .enq_ready(enq_ready),

@@ -5,6 +5,7 @@ module voq_west_input
 (
   input  logic clk,
   input  logic reset,
+  input  logic reset_next,
   input  logic test_enable,
 
   input  logic enq_valid,
@@ -182,8 +183,11 @@ module voq_west_input
                     + (SKID_COUNT_BITS + 2)'(enq_ready)
                     + (SKID_COUNT_BITS + 2)'(1);
 
+  // Lower enq_ready on reset_next, an edge ahead of the rest of the unit,
+  // so that no report is taken on the edge at which enq_valid_q and the skid
+  // queue clear.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | reset_next) begin
       enq_ready <= 1'b0;
     end else begin
       enq_ready <= skid_claim <= (SKID_COUNT_BITS + 2)'(SKID_DEPTH);

@@ -806,6 +806,7 @@ module voq_core
     .ring_reset(ring_reset_node),
     .core_clk(core_clk),
     .core_reset(core_reset_node),
+    .ready(~datapath_reset_status),
     .ring_in_data(ring_in_data_q),
     .ring_in_frame(ring_in_frame_q),
     .ring_out_data(ring_data[0]),

@@ -7,6 +7,7 @@ module voq_ring_node
   input  logic ring_reset,
   input  logic core_clk,
   input  logic core_reset,
+  input  logic ready,
 
   input  logic [7:0] ring_in_data,
   input  logic ring_in_frame,
@@ -70,6 +71,10 @@ module voq_ring_node
   logic [1:0] from_core;
   logic acknowledge_sync;
   logic core_ready_sync;
+  logic [SYNC_STAGES-1:0] ring_settle;
+  logic ring_settled;
+  logic core_not_ready;
+  logic not_ready_seen;
 
   voq_sync #(.WIDTH(2), .STAGES(SYNC_STAGES)) u_sync_to_ring (
     .clk(ring_clk),
@@ -80,6 +85,19 @@ module voq_ring_node
 
   assign acknowledge_sync = from_core[1];
   assign core_ready_sync = from_core[0];
+
+  // Ignore the synchronised ready for two cycles after a ring reset, so that a
+  // cleared synchroniser does not fail the first access
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      ring_settle <= '0;
+    end else begin
+      ring_settle <= {ring_settle[SYNC_STAGES-2:0], 1'b1};
+    end
+  end
+
+  assign ring_settled = ring_settle[SYNC_STAGES-1];
+  assign core_not_ready = ring_settled & ~core_ready_sync;
 
   // Decode the first byte of a packet
   assign packet_start = ring_in_frame & ~frame_previous;
@@ -160,6 +178,7 @@ module voq_ring_node
       overlong <= 1'b0;
       response_status <= RING_STATUS_NONE;
       ring_confirm <= '0;
+      not_ready_seen <= 1'b0;
     end else begin
       ring_ready <= 1'b1;
       case (ring_state)
@@ -168,11 +187,15 @@ module voq_ring_node
             packet_op <= in_op;
             byte_count <= 3'd1;
             overlong <= 1'b0;
+            not_ready_seen <= core_not_ready;
             ring_state <= RING_CAPTURE;
           end
         end
 
         RING_CAPTURE: begin
+          if (core_not_ready) begin
+            not_ready_seen <= 1'b1;
+          end
           if (ring_in_frame) begin
             if (byte_count == 3'(RING_PACKET_BYTES)) begin
               overlong <= 1'b1;
@@ -191,8 +214,12 @@ module voq_ring_node
         end
 
         RING_REQUEST: begin
-          if (!core_ready_sync || (request && ring_confirm != '0 && !acknowledge_sync)) begin
-            // Fail the access when the core domain resets or its reply is withdrawn
+          // Fail the access when the core domain has been seen not ready since
+          // its first byte, or when its reply is withdrawn. A core reset keeps
+          // the core domain not ready through the initialisation, so an access
+          // that meets a short reset never runs after it.
+          if (not_ready_seen || !core_ready_sync
+              || (request && ring_confirm != '0 && !acknowledge_sync)) begin
             request <= 1'b0;
             response_status <= RING_STATUS_ERROR;
             packet_body[31:0] <= '0;
@@ -303,8 +330,13 @@ module voq_ring_node
       reply_error <= 1'b0;
       reply_data <= '0;
     end else begin
-      core_ready <= 1'b1;
       reg_valid <= 1'b0;
+
+      // Hold the core domain not ready until its level has initialised. Only
+      // the reset clears it, so it falls together with the acknowledge.
+      if (ready) begin
+        core_ready <= 1'b1;
+      end
 
       // Note every low request, so that a stale or abandoned one is never taken
       if (settled && !request_sync) begin
@@ -313,7 +345,7 @@ module voq_ring_node
 
       case (core_state)
         CORE_IDLE: begin
-          if (settled && seen_low && ring_present) begin
+          if (core_ready && settled && seen_low && ring_present) begin
             reg_write <= packet_op[1];
             reg_address <= packet_body[BODY_BITS-1 -: 16];
             reg_wdata <= packet_body[31:0];

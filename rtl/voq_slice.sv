@@ -181,6 +181,7 @@ module voq_slice
     .ring_reset(ring_reset_node),
     .core_clk(core_clk),
     .core_reset(core_reset_node),
+    .ready(ready),
     .ring_in_data(ring_in_data_pin),
     .ring_in_frame(ring_in_frame_pin),
     .ring_out_data(ring_out_data),

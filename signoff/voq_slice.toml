@@ -86,7 +86,7 @@ reason = "the four-phase handshake of a ring access, through voq_sync, whose sta
 scheme = "reset"
 from = ["u_ring_node.core_ready", "u_ring_node.ring_ready"]
 gated_by = ["core_reset_node", "ring_reset_node"]
-reason = "each domain's reset state, synchronised into the other side of the handshake"
+reason = "each side's ready state, which its own reset clears and which on the core side rises only once its level has initialised, synchronised into the other side of the handshake"
 
 [[crossing]]
 scheme = "qualified"

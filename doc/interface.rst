@@ -476,8 +476,8 @@ write data echoed.
 A response with status 01 means that the access was done. A response with status
 10 means that it was not done, for one of these reasons:
 
-* the node's core domain is in reset, or has not been out of reset long enough
-  (see `Resets`_);
+* a core reset came during the access, or the node was not yet ready after one
+  (see `Core reset`_);
 * the op is 00 or 11, or the packet that the node took was not 7 bytes long;
 * the address is not mapped in that node;
 * a table access names an index at or above ``128 x BANKS``, or meets a table
@@ -687,22 +687,41 @@ unless ``core_rst_n`` falls inside the setup window of an edge):
 * grants are ignored;
 * every queue entry, count, bucket and register returns to its reset value
   once the reset ends, and reports, grants, commands and requests that were
-  inside the core are lost;
-* ring accesses to the core domain are answered with status 10, and an access
-  in progress when the reset came is answered with status 10 or, if the ring
-  side had already confirmed its acknowledge, with status 01. A status 10 here
-  means that the access ran at most once before the reset, and the reset then
-  cleared its effect. It never runs after the reset.
+  inside the core are lost.
 
 After ``core_rst_n`` rises, every slice writes a zeroed, disabled entry to all
 of its rows, and the core then becomes ready. The core is ready from the first
 edge at which ``enq_ready`` is high, at most 200 cycles after ``core_rst_n``
-rises. From that edge on, reports and grants are taken, and every register
-access is served. Before it, grants are ignored (from the end of the reset on,
-each one sets the top ``STATUS[10]``), and an access may be answered with status
-10. To find the end of a reset through the ring, read the top ``STATUS`` until
-it answers with status 01 and bit 0 set. The first access sent after that is
-served.
+rises. From that edge on, reports and grants are taken. Before it, grants are
+ignored (from the end of the reset on, each one sets the top ``STATUS[10]``).
+
+A node runs ring accesses only while its level is ready. The top node is ready
+with the core, and a slice's node once its slice has written its rows, a few
+cycles earlier. An access that meets a core reset gets the response below,
+which depends on the ``ring_clk`` edge that takes its first byte at
+``ring_in_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - First byte taken
+     - Response
+   * - before ``core_rst_n`` falls
+     - status 10, or status 01 if the ring side had already confirmed the
+       acknowledge when the reset came
+   * - after ``core_rst_n`` falls, and at least 10 ``ring_clk`` cycles before
+       the core is ready
+     - status 10
+   * - later, but before the 3rd ``ring_clk`` edge after the core is ready
+     - status 10, or served
+   * - on the 3rd ``ring_clk`` edge after the core is ready, or later
+     - served
+
+A status 10 here means that the access ran at most once before the reset, and
+the reset then cleared its effect. It never runs after the reset. To find the
+end of a reset through the ring, read the top ``STATUS`` until it answers with
+status 01 and bit 0 set. The first access sent after that is served.
 
 Ring reset
 ----------
@@ -854,7 +873,7 @@ events that arrive within a few cycles of each other is free.
    * - Ring reset during traffic or during an access
      - See `Ring reset`_.
    * - Access in the first cycle after a reset ends
-     - Served (see `Resets`_).
+     - See `Resets`_.
    * - Any port during a core reset or initialisation
      - ``enq_ready``, ``deq_valid`` and ``creq_valid`` are low, and grants are
        ignored.

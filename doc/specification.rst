@@ -619,15 +619,18 @@ Access handshake
 Each access crosses into the core domain by a four-phase request and
 acknowledge handshake. The request and the ring side's ready cross through one
 two-stage ``voq_sync``, and the acknowledge and the core side's ready through
-another. The op, address and data stay in ring-side flops, unchanged while the
+another. The core side's ready is set once its level is ready (the slice's
+``ready``, or in the top the ready bit of ``STATUS``), and only the core reset
+clears it. The op, address and data stay in ring-side flops, unchanged while the
 request is high, and the read data and error flag stay in core-side flops while
 the acknowledge is high.
 
-#. The ring side raises the request once it sees the acknowledge low and the
-   core domain out of reset.
-#. The core side takes the request only if it has seen it low since its own
-   reset and since the access before. It copies the address and data, waits three
-   more cycles with the request still high, and then pulses ``reg_valid``.
+#. The ring side raises the request once it sees the acknowledge low, if it has
+   seen the core side ready on every edge since it took the first byte.
+#. The core side takes the request only while it is ready, and only if it has
+   seen the request low since its own reset and since the access before. It
+   copies the address and data, waits three more cycles with the request still
+   high, and then pulses ``reg_valid``.
 #. On ``reg_done`` the core side stores the read data and error flag and raises
    the acknowledge.
 #. The ring side copies the reply when it sees the acknowledge, holds the
@@ -648,12 +651,17 @@ a core reset the core side also ignores the synchronised request for two cycles,
 until its synchroniser holds real samples, so that a cleared synchroniser cannot
 count as having seen the request low.
 
-The ring side answers a pending access with status 10 when it sees the core
-domain in reset, and raises a new request only after the acknowledge has
-fallen. The core side drops an access that it has taken but not yet run when
-the ring request falls. An access that the core side has already started when
-the ring reset arrives (``reg_valid`` given, for example a table access or a
-fill in the bank pipeline) completes, but raises no acknowledge. An access is
+The ring side answers an access with status 10 when it sees the core side not
+ready on any edge from the one that takes the first byte until it drops the
+request, and raises a new request only after the acknowledge has fallen. For two
+cycles after a ring reset it ignores the synchronised ready, until its
+synchroniser holds real samples. A core reset keeps the core side not ready
+until its level has initialised, far longer than a packet takes, so an access
+that meets a core reset before its request rises is always failed and never runs
+after the reset. The core side drops an access that it has taken but not yet run
+when the ring request falls. An access that the core side has already started
+when the ring reset arrives (``reg_valid`` given, for example a table access or
+a fill in the bank pipeline) completes, but raises no acknowledge. An access is
 never run twice, and no acknowledge is ever taken for a later access. The
 *Salon-VOQ interface*, section Resets, gives what the host sees in each case.
 
@@ -711,24 +719,28 @@ that scan controls the synchroniser's flops.
 
 A core reset is stretched to at least 16 core cycles and sent to the slices as
 payload of the spine stations. Each slice registers it once more at its pin, so
-all four leave reset in the same cycle, two cycles after the top. The slices then
-initialise their tables. The top's register block and the core side of its ring
-node leave reset with the stretched reset, so that the status register can show
-that the core is not yet ready. The rest of the top (west input, source queues,
-arbiter, buckets and output queues) stays in reset until every slice reports
-ready, and drops any offer or request that arrives from a slice that is not
-ready. Grants are taken only from the edge at which ``enq_ready`` is first high
-after the reset, and grants that arrive before it are ignored and flagged.
+all four leave reset in the same cycle, two cycles after the top. The slices
+then initialise their tables. The top's register block and the core side of its
+ring node leave reset with the stretched reset, and the node serves accesses
+once the ready bit of the status register is set. The rest of the top (west
+input, source queues, arbiter, buckets and output queues) stays in reset until
+every slice reports ready, and drops any offer or request that arrives from a
+slice that is not ready. Grants are taken only from the edge at which
+``enq_ready`` is first high after the reset, and grants that arrive before it
+are ignored and flagged.
 
-The stretch must outlast the time that the ring side needs to see the core
-reset and drop its request, plus the request synchroniser's delay back into the
-core domain. Otherwise a second core reset that starts as the first one ends
-lets the core side take a request that the ring side has already answered with
-status 10. The ring access model, with three confirm cycles on each side (see
-`Findings`_), passes with a stretch of 12 core cycles and fails with 11, so the
-stretch of 16 leaves four core cycles of margin. The
-ring reset must reach the ring nodes for at least two ring edges, so that the
-core side sees it, and its stretch of 11 cycles gives more than that.
+The core side of a ring node takes no request until its level has initialised,
+which outlasts the time that the ring side needs to see the core reset and drop
+its request, plus the request synchroniser's delay back into the core domain.
+The ring access model leaves out the initialisation and the ring side's check of
+the ready before its request state, so there the stretch alone must cover that
+time, or a second core reset that starts as the first one ends lets the core
+side take a request that the ring side has already answered with status 10. With
+three confirm cycles on each side (see `Findings`_) the model passes with a
+stretch of 12 core cycles and fails with 11, so the stretch of 16 leaves four
+core cycles of margin. The ring reset must reach the ring nodes for at least two
+ring edges, so that the core side sees it, and its stretch of 11 cycles gives
+more than that.
 
 A core reset alone clears all queue state and registers, and the ring keeps
 running and answers accesses to the core domain with an error. A ring reset
@@ -1335,9 +1347,9 @@ CE-6  read ``ID`` of slice 0, the node's core     status 10, or status 01 with
       side first sees ``acknowledge_sync``,
       and stage 0 of ``u_sync_to_ring`` forced
       to 2'b11 for the ring cycle after it
-CE-7  write ``QUANTUM_L`` of slice 0 with         status 10 leaves 0x0800, status 01
-      0x0123, a ``core_rst_n`` pulse in each      leaves 0x0123 (the write can only run
-      of the 7 ring cycles of its packet          after such a reset)
+CE-7  write ``QUANTUM_L`` of slice 0 with         status 10, and ``QUANTUM_L`` reads
+      0x0123, a ``core_rst_n`` pulse in each      0x0800 once the slice is ready
+      of the 7 ring cycles of its packet
 CE-8  ``THRESH1`` 3 and ``THRESH2`` 4, three      requests for the queue carry states 1
       1-byte reports to one queue on              then 2, or 2 alone, and agree with the
       consecutive cycles, ``creq_ready`` high     reference model

@@ -3410,6 +3410,138 @@ module voq_tb;
       fail($sformatf("%s: status 10 with data %h", what, data));
   endfunction
 
+  // Short core resets during a ring write
+
+  // Core edges from the drive of the first byte to the reset. Slice 0 takes
+  // the first byte about 12 core cycles after it is driven and the top node
+  // about 5, so these cover a packet still on the ring and one being captured.
+  // Resets that reach the node after its capture are answered with status 10
+  // and are covered by the sweeps above.
+  localparam int SLICE_WRITE_CUT_EDGES[2] = '{0, 5};
+  localparam int TOP_WRITE_CUT_EDGES[2] = '{0, 2};
+
+  // Send a write and hold core_rst_n low for one cycle, a number of core edges
+  // after its first byte is driven, or from before that byte for a negative
+  // number. Every such write was sent before the reset ended, and no
+  // acknowledge can have been confirmed by then, so it must be answered with
+  // status 10 and never run after the reset.
+  task automatic write_across_short_reset(int hop, int address, logic [31:0] write_data,
+                                          logic [31:0] reset_value, bit read_back, int offset);
+    logic [31:0] data;
+    int status;
+    string what;
+    if (offset < 0)
+      what = $sformatf("write of %h to hop %0d address %h sent during a core reset", write_data, hop, address);
+    else
+      what = $sformatf("write of %h to hop %0d address %h with a core reset %0d edges after its first byte",
+                       write_data, hop, address, offset);
+
+    // Start the reset a ring cycle early for the negative case, so that the
+    // first byte is driven while core_rst_n is low
+    fork
+      begin
+        if (offset < 0)
+          @(negedge core_rst_n);
+        ring_access(RING_OP_WRITE, hop, address, write_data, data, status);
+      end
+      begin
+        if (offset >= 0) begin
+          @(ring_byte);
+          repeat (offset) @(posedge core_clk);
+        end
+        core_reset_pulse(offset < 0 ? 4.5 : period_ns);
+      end
+    join
+
+    // Wait for the core, through the top STATUS, then check the register
+    wait_ready(250);
+    if (status != int'(RING_STATUS_ERROR) || data != 0)
+      fail($sformatf("%s: status %0d with data %h, expected status 10 and no data", what, status, data));
+    if (read_back) begin
+      reg_read(hop, address, data);
+      if (data != reset_value) begin
+        fail($sformatf("%s: the register reads %h after the reset, expected its reset value %h", what, data,
+                       reset_value));
+        reg_write(hop, address, reset_value);
+      end
+    end
+    $display("core_reset: %s, status %0d", what, status);
+  endtask
+
+  task automatic writes_across_short_resets();
+    foreach (SLICE_WRITE_CUT_EDGES[i])
+      write_across_short_reset(1, SL_QUANTUM_F, 32'h0123, 32'h0800, 1, SLICE_WRITE_CUT_EDGES[i]);
+    foreach (TOP_WRITE_CUT_EDGES[i])
+      write_across_short_reset(0, TOP_ARB_WEIGHT, 32'h0305, 32'h0101, 1, TOP_WRITE_CUT_EDGES[i]);
+
+    // Cover the other slices once each, with a fill of zeroed table registers
+    // at hop 3, which leaves the table as the reset does whether it runs or not
+    write_across_short_reset(2, SL_QUANTUM_F, 32'h0123, 32'h0800, 1, 10);
+    write_across_short_reset(3, SL_TBL_FILL, 32'h1, 32'h0, 0, 15);
+    write_across_short_reset(4, SL_QUANTUM_F, 32'h0123, 32'h0800, 1, -1);
+    $display("core_reset: writes across short resets done");
+  endtask
+
+  // Reports across the fall of core_rst_n
+
+  // The top's reset copies are set on the 3rd edge after core_rst_n falls
+  // between two edges, so the west input's capture register and skid queue
+  // take their reset on the 4th. A report taken on that edge or later would
+  // be lost inside the core, so enq_ready must be sampled low from that edge
+  // on. The watch below covers the edges up to the 8th, and the checks at
+  // every edge during a reset cover the rest.
+  localparam int WEST_RESET_EDGE = 4;
+  localparam int REPORT_WATCH_EDGES = 8;
+
+  task automatic reports_across_reset_fall();
+    bit valid_at[REPORT_WATCH_EDGES + 1];
+    bit taken_at[REPORT_WATCH_EDGES + 1];
+    longint taken_start;
+    string taken_edges;
+
+    // Offer a report on every edge, spread over the slices
+    for (int i = 0; i < 3 * REPORT_WATCH_EDGES; i++)
+      send_enqueue(i, 64);
+    taken_start = enq_taken;
+    cycles(4);
+    if (enq_taken == taken_start)
+      fail("reports not taken before the reset, so its fall cannot be judged");
+
+    // Sample both handshake signals half a cycle before each edge after the
+    // fall, once the driver has set enq_valid for that edge
+    fork
+      core_reset_pulse(4 * period_ns);
+      begin
+        @(negedge core_rst_n);
+        for (int k = 1; k <= REPORT_WATCH_EDGES; k++) begin
+          @(negedge core_clk);
+          #0.1ns;
+          valid_at[k] = enq_valid;
+          taken_at[k] = enq_valid && enq_ready === 1'b1;
+        end
+      end
+    join
+
+    // Withdraw the report still offered
+    @(posedge core_clk);
+    enq_pending.delete();
+    enq_holding = 0;
+
+    taken_edges = "";
+    for (int k = 1; k <= REPORT_WATCH_EDGES; k++) begin
+      if (!valid_at[k])
+        fail($sformatf("no report offered at edge %0d after core_rst_n fell", k));
+      if (taken_at[k]) begin
+        taken_edges = {taken_edges, $sformatf(" %0d", k)};
+        if (k >= WEST_RESET_EDGE)
+          fail($sformatf("report taken at edge %0d after core_rst_n fell, %s (edge %0d)", k,
+                         "on or after the edge at which the west input takes its reset", WEST_RESET_EDGE));
+      end
+    end
+    $display("core_reset: reports taken at edges%s after core_rst_n fell", taken_edges);
+    wait_ready(250);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     int status;
@@ -3557,6 +3689,9 @@ module voq_tb;
                gap, ring_offset, status, data);
     end
     $display("core_reset: counterexample sweeps done");
+
+    writes_across_short_resets();
+    reports_across_reset_fall();
 
     // Short pulse between two edges
     reg_write(0, TOP_ARB_WEIGHT, 32'h0202);

@@ -865,7 +865,8 @@ Errors and limits
 
 Grants are the only input that can be lost for lack of room, because they have
 no ready. A grant is dropped when its path's grant buffer in the slice is full
-of waiting grants for other queues. The
+of waiting grants for other queues. A grant that leaves the buffer on the edge
+at which another arrives is no longer waiting. The
 specification's grant-drop limit is as follows. No grant is dropped while the
 two grant interfaces together carry at most 11 grants for any one bank of one
 slice in every window of 16 cycles, outside a table fill. Grants for a single

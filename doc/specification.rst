@@ -583,10 +583,14 @@ instead of taking a new entry. One queue therefore takes one entry at most, and
 grants for a single queue are never dropped.
 
 A grant is dropped, and counted, only when its path's buffer already holds 8
-waiting grants for other queues. Because the buffers issue out of order by bank
-and grants keep 11 of every 16 slots of a bank, that needs more than 11/16 of a
-grant a cycle to one bank of one slice for longer than the buffer absorbs. The exact form of this grant-drop limit, as the testbench checks
-it, is given in the *Salon-VOQ interface*, section Errors and limits.
+waiting grants for other queues. An entry that issues in the cycle in which a
+grant arrives is not waiting. A grant for its queue never merges into it, and a
+grant that needs an entry takes it when no other entry is free. Because the
+buffers issue out of order by bank and grants keep 11 of every 16 slots of a
+bank, a drop needs more than 11/16 of a grant a cycle to one bank of one slice
+for longer than the buffer absorbs. The exact form of this grant-drop limit, as
+the testbench checks it, is given in the *Salon-VOQ interface*, section Errors
+and limits.
 
 
 Register ring

@@ -45,9 +45,14 @@ module voq_event_buffer
   logic in_taken;
   logic [DEPTH-1:0] merge_target;
   logic merged;
+  logic full;
   logic [DEPTH-1:0] first_free;
+  logic [DEPTH-1:0] replace;
+  logic replace_any;
   logic need_entry;
   logic [DEPTH-1:0] allocate;
+  logic [DEPTH-1:0] write_new;
+  logic [DEPTH-1:0] written;
   logic [AMOUNT_BITS-1:0] match_amount;
   logic [AMOUNT_BITS:0] merge_sum;
 
@@ -142,9 +147,25 @@ module voq_event_buffer
     end
   end
 
+  assign full = &valid;
+
+  // Reuse the issuing entry of the lowest bank when the buffer is full
+  // The free entries still come from the registered valid bits, so only this
+  // short priority over the banks waits for the bank arbitration.
+  always_comb begin
+    replace = '0;
+    replace_any = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (issue[b] && buffered_any[b] && !replace_any) begin
+        replace = pick[b];
+      end
+      replace_any = replace_any | (issue[b] & buffered_any[b]);
+    end
+  end
+
   assign need_entry = in_valid & ~in_taken & ~merged;
-  assign allocate = first_free & {DEPTH{need_entry}};
-  assign dropped = need_entry & ~|first_free;
+  assign allocate = (first_free | (replace & {DEPTH{full}})) & {DEPTH{need_entry}};
+  assign dropped = need_entry & full & ~replace_any;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -154,15 +175,24 @@ module voq_event_buffer
     end
   end
 
+  // Choose the entries that take the new event
+  // A full buffer writes it into every issuing entry and keeps only the one
+  // allocated, because the reused entry is known only after the bank
+  // arbitration.
+  assign write_new = first_free | (issuing & {DEPTH{full}});
+  assign written = write_new & {DEPTH{in_valid}};
+
   // Keep the age order
+  // Every written entry becomes the youngest, allocated or not, since an entry
+  // left free has no age that matters.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = i + 1; j < DEPTH; j++) begin
         if (reset) begin
           older[i][j] <= 1'b0;
-        end else if (allocate[j]) begin
+        end else if (written[j]) begin
           older[i][j] <= 1'b1;
-        end else if (allocate[i]) begin
+        end else if (written[i]) begin
           older[i][j] <= 1'b0;
         end
       end
@@ -170,11 +200,13 @@ module voq_event_buffer
   end
 
   // Write the payload
+  // A full buffer opens the clock of every entry, so that the clock enable never
+  // waits for the bank arbitration, and the entries not written hold.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     logic gated_clk;
     logic load;
 
-    assign load = in_valid & (first_free[e] | match[e]);
+    assign load = in_valid & (first_free[e] | match[e] | full);
 
     voq_clock_gate u_gate (
       .clk(clk),
@@ -187,13 +219,11 @@ module voq_event_buffer
     logic [AMOUNT_BITS-1:0] entry_amount;
 
     always_ff @(posedge gated_clk) begin
-      if (first_free[e]) begin
+      if (write_new[e]) begin
         entry_index <= in_index;
         entry_amount <= in_amount;
-      end else if (merge_sum[AMOUNT_BITS]) begin
-        entry_amount <= '1;
-      end else begin
-        entry_amount <= merge_sum[AMOUNT_BITS-1:0];
+      end else if (merge_target[e]) begin
+        entry_amount <= merge_sum[AMOUNT_BITS] ? '1 : merge_sum[AMOUNT_BITS-1:0];
       end
     end
 

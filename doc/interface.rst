@@ -599,12 +599,15 @@ Address  Name         Access             Reset       Fields
 0x0006   SBE_COUNT    RO, write clears   0           ``[15:0]`` events that corrected a single-bit error,
                                                      saturating
 0x0007   DBE_COUNT    RO, write clears   0           ``[15:0]`` events of any kind that found an
-                                                     uncorrectable entry, saturating
+                                                     uncorrectable entry, each grant merged in a
+                                                     buffer counted, saturating
 0x0008   DBE_QUEUE    RO, write clears   0           ``[8:0]`` index of the first uncorrectable entry since the
                                                      last clear, ``[31]`` valid
 0x0009   DROP_COUNT   RO, write clears   0           ``[15:0]`` reports and grants dropped for a disabled
-                                                     queue or an uncorrectable entry, saturating
-0x000A   GDROP_COUNT  RO, write clears   0           ``[15:0]`` grants dropped for a full buffer, saturating
+                                                     queue or an uncorrectable entry, each grant
+                                                     merged in a buffer counted, saturating
+0x000A   GDROP_COUNT  RO, write clears   0           ``[15:0]`` grants dropped for lack of room in a buffer,
+                                                     saturating
 0x000B   SAT_COUNT    RO, write clears   0           ``[15:0]`` saturations of credit or queued, saturating
 0x0010   INJECT_LO    RW                 0           codeword bits ``[31:0]`` to flip in the next table write
 0x0011   INJECT_HI    RW                 0           codeword bits ``[63:32]`` to flip in the next table write
@@ -865,8 +868,9 @@ Errors and limits
 
 Grants are the only input that can be lost for lack of room, because they have
 no ready. A grant is dropped when its path's grant buffer in the slice is full
-of waiting grants for other queues. A grant that leaves the buffer on the edge
-at which another arrives is no longer waiting. The
+of waiting grants for other queues, or when the waiting grant of its own queue
+on that path already holds 255 grants. A grant that leaves the buffer on the
+edge at which another arrives is no longer waiting. The
 specification's grant-drop limit is as follows. No grant is dropped while the
 two grant interfaces together carry at most 11 grants for any one bank of one
 slice in every window of 16 cycles, outside a table fill. Grants for a single

@@ -583,14 +583,23 @@ instead of taking a new entry. One queue therefore takes one entry at most, and
 grants for a single queue are never dropped.
 
 A grant is dropped, and counted, only when its path's buffer already holds 8
-waiting grants for other queues. An entry that issues in the cycle in which a
-grant arrives is not waiting. A grant for its queue never merges into it, and a
-grant that needs an entry takes it when no other entry is free. Because the
-buffers issue out of order by bank and grants keep 11 of every 16 slots of a
-bank, a drop needs more than 11/16 of a grant a cycle to one bank of one slice
-for longer than the buffer absorbs. The exact form of this grant-drop limit, as
-the testbench checks it, is given in the *Salon-VOQ interface*, section Errors
-and limits.
+waiting grants for other queues, or 255 for its own queue. An entry that issues
+in the cycle in which a grant arrives is not waiting. A grant for its queue
+never merges into it, and a grant that needs an entry takes it when no other
+entry is free. Because the buffers issue out of order by bank and grants keep 11
+of every 16 slots of a bank, a drop needs more than 11/16 of a grant a cycle to
+one bank of one slice for longer than the buffer absorbs. The exact form of this
+grant-drop limit, as the testbench checks it, is given in the *Salon-VOQ
+interface*, section Errors and limits.
+
+Each entry counts its grants in 8 bits, and a bank that drops the entry for a
+disabled or uncorrectable queue adds that count to ``DROP_COUNT`` and
+``DBE_COUNT``. An entry takes at most one grant a cycle. It waits longest when a
+fill holds its bank, for at most 130 cycles, and after the fill it has at most 7
+older entries of its bank ahead of it, so it leaves within 16 grant slots, or
+about 25 cycles. Within the grant-drop limit an entry therefore holds fewer than
+160 grants, and only a bank flooded beyond that limit can keep an entry waiting
+until it holds 255.
 
 
 Register ring

@@ -14,6 +14,7 @@ module voq_bank_controller
   input  logic [1:0] grant_valid,
   input  logic [ROW_BITS-1:0] grant_row [2],
   input  logic [GRANT_SUM_BITS-1:0] grant_bytes [2],
+  input  logic [GRANT_COUNT_BITS-1:0] grant_count [2],
   output logic [1:0] grant_issue,
   input  logic enqueue_valid,
   input  logic [ROW_BITS-1:0] enqueue_row,
@@ -87,9 +88,9 @@ module voq_bank_controller
 
   // Event counts
   output logic count_corrected,
-  output logic count_uncorrectable,
+  output logic [GRANT_COUNT_BITS-1:0] count_uncorrectable,
   output logic [ROW_BITS-1:0] uncorrectable_row,
-  output logic count_dropped,
+  output logic [GRANT_COUNT_BITS-1:0] count_dropped,
   output logic count_credit_saturated,
   output logic count_queued_saturated,
 
@@ -162,6 +163,7 @@ module voq_bank_controller
   logic s0_load;
   kind_t s0_kind;
   logic [GRANT_SUM_BITS-1:0] s0_amount;
+  logic [GRANT_COUNT_BITS-1:0] s0_count;
   logic s0_path;
   logic s0_table_write;
   kind_t s0_kind_next;
@@ -349,6 +351,7 @@ module voq_bank_controller
     s0_kind <= s0_kind_next;
     s0_row <= s0_row_next;
     s0_amount <= s0_amount_next;
+    s0_count <= grant_count[grant_path];
     s0_path <= s0_path_next;
     s0_table_write <= table_write;
   end
@@ -369,6 +372,7 @@ module voq_bank_controller
   kind_t s1_kind;
   logic [ROW_BITS-1:0] s1_row;
   logic [GRANT_SUM_BITS-1:0] s1_amount;
+  logic [GRANT_COUNT_BITS-1:0] s1_count;
   logic s1_path;
   logic s1_table_write;
   logic s1_from_written;
@@ -393,6 +397,7 @@ module voq_bank_controller
     s1_kind <= s0_kind;
     s1_row <= s0_row;
     s1_amount <= s0_amount;
+    s1_count <= s0_count;
     s1_path <= s0_path;
     s1_table_write <= s0_table_write;
     s1_from_written <= s0_from_written;
@@ -441,6 +446,7 @@ module voq_bank_controller
   kind_t s2_kind;
   logic [ROW_BITS-1:0] s2_row;
   logic [GRANT_SUM_BITS-1:0] s2_amount;
+  logic [GRANT_COUNT_BITS-1:0] s2_count;
   logic s2_path;
   logic s2_table_write;
   entry_t s2_read;
@@ -469,6 +475,7 @@ module voq_bank_controller
     s2_kind <= s1_kind;
     s2_row <= s1_row;
     s2_amount <= s1_amount;
+    s2_count <= s1_count;
     s2_path <= s1_path;
     s2_table_write <= s1_table_write;
     s2_read <= s1_entry;
@@ -494,6 +501,8 @@ module voq_bank_controller
   end
 
   // Apply the event
+  // A grant stands for every grant merged into its buffer entry.
+  logic [GRANT_COUNT_BITS-1:0] s2_events;
   logic s2_active;
   logic s2_dropped;
   logic signed [CREDIT_BITS:0] credit_sum;
@@ -506,6 +515,7 @@ module voq_bank_controller
   logic s2_in_flight;
   logic [PORT_BITS-1:0] fill_port;
 
+  assign s2_events = (s2_kind == KIND_GRANT) ? s2_count : GRANT_COUNT_BITS'(1);
   assign s2_active = s2_current.enabled & ~s2_current_poison;
   assign s2_dropped = s2_valid & ~s2_active & (s2_kind == KIND_GRANT || s2_kind == KIND_ENQUEUE);
   assign credit_sum = (CREDIT_BITS+1)'(s2_current.credit) + $signed({5'b0, s2_amount});
@@ -558,13 +568,13 @@ module voq_bank_controller
     if (reset) begin
       s3_valid <= 1'b0;
       s3_dequeue <= 1'b0;
-      count_dropped <= 1'b0;
+      count_dropped <= '0;
       count_credit_saturated <= 1'b0;
       count_queued_saturated <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
       s3_dequeue <= s2_valid & ((s2_kind == KIND_DEQUEUE) | fast_take);
-      count_dropped <= s2_dropped;
+      count_dropped <= s2_dropped ? s2_events : '0;
       count_credit_saturated <= s2_valid & (s2_kind == KIND_GRANT) & s2_active & credit_saturated;
       count_queued_saturated <= s2_valid & (s2_kind == KIND_ENQUEUE) & s2_active & queued_saturated;
     end
@@ -765,7 +775,7 @@ module voq_bank_controller
   // Count errors found in read data that was used, and every event that
   // meets a poisoned entry, whether read or forwarded
   assign count_corrected = s2_valid & s2_corrected & ~s2_from_s4;
-  assign count_uncorrectable = s2_valid & s2_current_poison;
+  assign count_uncorrectable = (s2_valid & s2_current_poison) ? s2_events : '0;
   assign uncorrectable_row = s2_row;
 
 endmodule

@@ -5,6 +5,7 @@ module voq_event_buffer
 #(
   parameter int DEPTH = 8,
   parameter int AMOUNT_BITS = 20,
+  parameter int COUNT_BITS = 8,
   parameter bit MERGE = 1'b1
 ) (
   input  logic clk,
@@ -21,6 +22,7 @@ module voq_event_buffer
   output logic [BANKS-1:0] candidate_valid,
   output logic [ROW_BITS-1:0] candidate_row [BANKS],
   output logic [AMOUNT_BITS-1:0] candidate_amount [BANKS],
+  output logic [COUNT_BITS-1:0] candidate_count [BANKS],
   input  logic [BANKS-1:0] issue,
 
   output logic dropped,
@@ -30,6 +32,8 @@ module voq_event_buffer
   logic [DEPTH-1:0] valid;
   logic [INDEX_BITS-1:0] index [DEPTH];
   logic [AMOUNT_BITS-1:0] amount [DEPTH];
+  logic [COUNT_BITS-1:0] count [DEPTH];
+  logic [DEPTH-1:0] count_full;
   logic older [DEPTH][DEPTH];
 
   logic [DEPTH-1:0] eligible [BANKS];
@@ -45,6 +49,7 @@ module voq_event_buffer
   logic in_taken;
   logic [DEPTH-1:0] merge_target;
   logic merged;
+  logic merge_refused;
   logic full;
   logic [DEPTH-1:0] first_free;
   logic [DEPTH-1:0] replace;
@@ -52,9 +57,11 @@ module voq_event_buffer
   logic need_entry;
   logic [DEPTH-1:0] allocate;
   logic [DEPTH-1:0] write_new;
+  logic [DEPTH-1:0] write_merge;
   logic [DEPTH-1:0] written;
   logic [AMOUNT_BITS-1:0] match_amount;
   logic [AMOUNT_BITS:0] merge_sum;
+  logic [COUNT_BITS-1:0] match_count;
 
   function automatic logic is_older(input int i, input int j);
     return (i < j) ? older[i][j] : ~older[j][i];
@@ -100,10 +107,12 @@ module voq_event_buffer
       candidate_valid[b] = buffered_any[b] | in_candidate[b];
       candidate_row[b] = in_row;
       candidate_amount[b] = in_amount;
+      candidate_count[b] = COUNT_BITS'(1);
       for (int e = 0; e < DEPTH; e++) begin
         if (pick[b][e]) begin
           candidate_row[b] = index_row(index[e]);
           candidate_amount[b] = amount[e];
+          candidate_count[b] = count[e];
         end
       end
     end
@@ -123,19 +132,25 @@ module voq_event_buffer
 
   // Merge into a waiting entry of the same queue
   // One queue holds at most one entry, so one adder serves every entry.
+  // An entry whose grant count is full takes no more, and the event is dropped
+  // instead, so that a later drop of the entry still counts every grant.
   always_comb begin
     match_amount = '0;
+    match_count = '0;
     for (int e = 0; e < DEPTH; e++) begin
+      count_full[e] = &count[e];
       merge_target[e] = match[e] & ~issuing[e];
       if (match[e]) begin
         match_amount = amount[e];
+        match_count = count[e];
       end
     end
   end
 
   assign merge_sum = {1'b0, match_amount} + {1'b0, in_amount};
   assign merged = in_valid & |merge_target;
-  assign merge_saturated = merged & merge_sum[AMOUNT_BITS];
+  assign merge_refused = in_valid & |(merge_target & count_full);
+  assign merge_saturated = merged & ~merge_refused & merge_sum[AMOUNT_BITS];
 
   // Allocate the lowest free entry
   always_comb begin
@@ -165,7 +180,7 @@ module voq_event_buffer
 
   assign need_entry = in_valid & ~in_taken & ~merged;
   assign allocate = (first_free | (replace & {DEPTH{full}})) & {DEPTH{need_entry}};
-  assign dropped = need_entry & full & ~replace_any;
+  assign dropped = (need_entry & full & ~replace_any) | merge_refused;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -180,6 +195,7 @@ module voq_event_buffer
   // allocated, because the reused entry is known only after the bank
   // arbitration.
   assign write_new = first_free | (issuing & {DEPTH{full}});
+  assign write_merge = merge_target & ~count_full;
   assign written = write_new & {DEPTH{in_valid}};
 
   // Keep the age order
@@ -217,18 +233,22 @@ module voq_event_buffer
 
     logic [INDEX_BITS-1:0] entry_index;
     logic [AMOUNT_BITS-1:0] entry_amount;
+    logic [COUNT_BITS-1:0] entry_count;
 
     always_ff @(posedge gated_clk) begin
       if (write_new[e]) begin
         entry_index <= in_index;
         entry_amount <= in_amount;
-      end else if (merge_target[e]) begin
+        entry_count <= COUNT_BITS'(1);
+      end else if (write_merge[e]) begin
         entry_amount <= merge_sum[AMOUNT_BITS] ? '1 : merge_sum[AMOUNT_BITS-1:0];
+        entry_count <= match_count + COUNT_BITS'(1);
       end
     end
 
     assign index[e] = entry_index;
     assign amount[e] = entry_amount;
+    assign count[e] = entry_count;
   end
 
 endmodule

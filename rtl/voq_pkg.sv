@@ -93,6 +93,7 @@ package voq_pkg;
   localparam int OUT_QUEUE_DEPTH = 4;
   localparam int RESET_STRETCH = 16;
   localparam int GRANT_SUM_BITS = 20;
+  localparam int GRANT_COUNT_BITS = 8;
   localparam int EVENT_WAIT_LIMIT = 16;
 
   // Top registers

@@ -215,9 +215,9 @@ module voq_slice
   logic inject_used;
   logic [BANKS-1:0] bank_ready;
   logic [BANKS-1:0] count_corrected;
-  logic [BANKS-1:0] count_uncorrectable;
+  logic [GRANT_COUNT_BITS-1:0] count_uncorrectable [BANKS];
   logic [INDEX_BITS-1:0] uncorrectable_index [BANKS];
-  logic [BANKS-1:0] count_dropped;
+  logic [GRANT_COUNT_BITS-1:0] count_dropped [BANKS];
   logic [BANKS-1:0] count_credit_saturated;
   logic [BANKS-1:0] count_queued_saturated;
   logic [1:0] grant_dropped;
@@ -270,6 +270,7 @@ module voq_slice
   logic [BANKS-1:0] grant_valid [2];
   logic [ROW_BITS-1:0] grant_row [2][BANKS];
   logic [GRANT_SUM_BITS-1:0] grant_bytes [2][BANKS];
+  logic [GRANT_COUNT_BITS-1:0] grant_count [2][BANKS];
   logic [BANKS-1:0] grant_issue [2];
   logic [BANKS-1:0] enqueue_valid;
   logic [ROW_BITS-1:0] enqueue_row [BANKS];
@@ -279,6 +280,7 @@ module voq_slice
   voq_event_buffer #(
     .DEPTH(GRANT_BUFFER_DEPTH),
     .AMOUNT_BITS(GRANT_SUM_BITS),
+    .COUNT_BITS(GRANT_COUNT_BITS),
     .MERGE(1'b1)
   ) u_fabric_grants (
     .clk(core_clk),
@@ -292,6 +294,7 @@ module voq_slice
     .candidate_valid(grant_valid[0]),
     .candidate_row(grant_row[0]),
     .candidate_amount(grant_bytes[0]),
+    .candidate_count(grant_count[0]),
     .issue(grant_issue[0]),
     .dropped(grant_dropped[0]),
     .merge_saturated(merge_saturated[0])
@@ -300,6 +303,7 @@ module voq_slice
   voq_event_buffer #(
     .DEPTH(GRANT_BUFFER_DEPTH),
     .AMOUNT_BITS(GRANT_SUM_BITS),
+    .COUNT_BITS(GRANT_COUNT_BITS),
     .MERGE(1'b1)
   ) u_local_grants (
     .clk(core_clk),
@@ -313,6 +317,7 @@ module voq_slice
     .candidate_valid(grant_valid[1]),
     .candidate_row(grant_row[1]),
     .candidate_amount(grant_bytes[1]),
+    .candidate_count(grant_count[1]),
     .issue(grant_issue[1]),
     .dropped(grant_dropped[1]),
     .merge_saturated(merge_saturated[1])
@@ -320,6 +325,10 @@ module voq_slice
 
   logic enqueue_dropped;
   logic enqueue_merge_saturated;
+  // Enqueues never merge, so each entry stands for one report.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [GRANT_COUNT_BITS-1:0] enqueue_count [BANKS];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   voq_event_buffer #(
     .DEPTH(ENQ_BUFFER_DEPTH),
@@ -337,6 +346,7 @@ module voq_slice
     .candidate_valid(enqueue_valid),
     .candidate_row(enqueue_row),
     .candidate_amount(enqueue_length),
+    .candidate_count(enqueue_count),
     .issue(enqueue_issue),
     .dropped(enqueue_dropped),
     .merge_saturated(enqueue_merge_saturated)
@@ -427,6 +437,7 @@ module voq_slice
       .grant_valid({grant_valid[1][b], grant_valid[0][b]}),
       .grant_row('{grant_row[0][b], grant_row[1][b]}),
       .grant_bytes('{grant_bytes[0][b], grant_bytes[1][b]}),
+      .grant_count('{grant_count[0][b], grant_count[1][b]}),
       .grant_issue({grant_issue[1][b], grant_issue[0][b]}),
       .enqueue_valid(enqueue_valid[b]),
       .enqueue_row(enqueue_row[b]),

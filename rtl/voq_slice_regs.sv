@@ -43,9 +43,9 @@ module voq_slice_regs
 
   // Events to count
   input  logic [BANKS-1:0] corrected,
-  input  logic [BANKS-1:0] uncorrectable,
+  input  logic [GRANT_COUNT_BITS-1:0] uncorrectable [BANKS],
   input  logic [INDEX_BITS-1:0] uncorrectable_index [BANKS],
-  input  logic [BANKS-1:0] dropped,
+  input  logic [GRANT_COUNT_BITS-1:0] dropped [BANKS],
   input  logic [BANKS-1:0] credit_saturated,
   input  logic [BANKS-1:0] queued_saturated,
   input  logic [1:0] grant_dropped,
@@ -160,11 +160,30 @@ module voq_slice_regs
   end
 
   // Saturating event counters
-  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [3:0] events);
+  localparam int EVENTS_BITS = GRANT_COUNT_BITS + $clog2(BANKS);
+
+  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [EVENTS_BITS-1:0] events);
     logic [16:0] sum;
     sum = {1'b0, count} + 17'(events);
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
+
+  // Add the events of every bank, a merged grant entry counting each grant
+  logic [BANKS-1:0] uncorrectable_seen;
+  logic [BANKS-1:0] dropped_seen;
+  logic [EVENTS_BITS-1:0] uncorrectable_events;
+  logic [EVENTS_BITS-1:0] dropped_events;
+
+  always_comb begin
+    uncorrectable_events = '0;
+    dropped_events = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      uncorrectable_seen[b] = uncorrectable[b] != '0;
+      dropped_seen[b] = dropped[b] != '0;
+      uncorrectable_events = uncorrectable_events + EVENTS_BITS'(uncorrectable[b]);
+      dropped_events = dropped_events + EVENTS_BITS'(dropped[b]);
+    end
+  end
 
   logic clear_sbe;
   logic clear_dbe;
@@ -184,7 +203,7 @@ module voq_slice_regs
     if (reset || clear_sbe) begin
       sbe_count <= '0;
     end else begin
-      sbe_count <= count_up(sbe_count, 4'($countones(corrected)));
+      sbe_count <= count_up(sbe_count, EVENTS_BITS'($countones(corrected)));
     end
   end
 
@@ -192,7 +211,7 @@ module voq_slice_regs
     if (reset || clear_dbe) begin
       dbe_count <= '0;
     end else begin
-      dbe_count <= count_up(dbe_count, 4'($countones(uncorrectable)));
+      dbe_count <= count_up(dbe_count, uncorrectable_events);
     end
   end
 
@@ -200,7 +219,7 @@ module voq_slice_regs
     if (reset || clear_drop) begin
       drop_count <= '0;
     end else begin
-      drop_count <= count_up(drop_count, 4'($countones(dropped)));
+      drop_count <= count_up(drop_count, dropped_events);
     end
   end
 
@@ -208,7 +227,7 @@ module voq_slice_regs
     if (reset || clear_gdrop) begin
       gdrop_count <= '0;
     end else begin
-      gdrop_count <= count_up(gdrop_count, 4'($countones(grant_dropped)));
+      gdrop_count <= count_up(gdrop_count, EVENTS_BITS'($countones(grant_dropped)));
     end
   end
 
@@ -216,7 +235,7 @@ module voq_slice_regs
     if (reset || clear_sat) begin
       sat_count <= '0;
     end else begin
-      sat_count <= count_up(sat_count, 4'($countones(credit_saturated) + $countones(queued_saturated)));
+      sat_count <= count_up(sat_count, EVENTS_BITS'($countones(credit_saturated) + $countones(queued_saturated)));
     end
   end
 
@@ -225,10 +244,10 @@ module voq_slice_regs
     if (reset || clear_dbe_queue) begin
       dbe_queue_valid <= 1'b0;
       dbe_queue <= '0;
-    end else if (!dbe_queue_valid && uncorrectable != '0) begin
+    end else if (!dbe_queue_valid && uncorrectable_seen != '0) begin
       dbe_queue_valid <= 1'b1;
       for (int b = BANKS - 1; b >= 0; b--) begin
-        if (uncorrectable[b]) begin
+        if (uncorrectable_seen[b]) begin
           dbe_queue <= uncorrectable_index[b];
         end
       end
@@ -246,9 +265,9 @@ module voq_slice_regs
     status_events[STATUS_CREDIT_SATURATED] = |credit_saturated;
     status_events[STATUS_QUEUED_SATURATED] = |queued_saturated;
     status_events[STATUS_CORRECTED] = |corrected;
-    status_events[STATUS_UNCORRECTABLE] = |uncorrectable;
+    status_events[STATUS_UNCORRECTABLE] = |uncorrectable_seen;
     status_events[STATUS_QUANTUM_REFUSED] = quantum_refused;
-    status_events[STATUS_EVENT_DROPPED] = |dropped;
+    status_events[STATUS_EVENT_DROPPED] = |dropped_seen;
     status_events[STATUS_MERGE_SATURATED] = |merge_saturated;
     status_clear = (write_access && reg_address == ADDRESS_STATUS) ? reg_wdata[16:8] : '0;
   end

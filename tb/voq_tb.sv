@@ -2996,6 +2996,91 @@ module voq_tb;
     $display("grant_flood: grant buffers of every slice full at 8 queues");
   endtask
 
+  // Eight queues of slice 3 bank 0 take a local and a fabric grant on every
+  // edge, from inside a fill until 80 cycles after its response. Edge k
+  // carries local queue k mod 8 and fabric queue (k + 3) mod 8. A buffer then
+  // never holds grants for more than these eight queues, so none may be
+  // dropped, also when a grant meets the issue of its own queue's entry. With
+  // all eight in one bank the buffers stay full after the fill as well. The
+  // fill sets every credit to -5,000,000, so no command spends the grants.
+  localparam longint FILL_END_CREDIT = -5000000;
+
+  task automatic grants_across_fill_end();
+    int queues[8];
+    longint expected[8];
+    bit filling;
+    int edge_index;
+    int after;
+    logic [31:0] data;
+    for (int k = 0; k < 8; k++) begin
+      queues[k] = queue_of(3, 0, 40 + k);
+      expected[k] = FILL_END_CREDIT;
+    end
+
+    // Clear the drops left by the capacity check
+    reg_write(4, SL_GDROP_COUNT, 0);
+    reg_write(4, SL_STATUS, 32'h0000_0300);
+    status_expected[3] = 32'h0;
+
+    // Fill the slice while grants arrive on both paths
+    set_table_registers(3, FILL_END_CREDIT, 0, control_word(1, 0, 0, 0));
+    model.fill(3, FILL_END_CREDIT, 0, 1, 0, 0, 0, 1);
+    $display("grant_flood: grants for eight queues across the end of a fill of slice 3 from cycle %0d", cycle);
+    filling = 1;
+    edge_index = 0;
+    fork
+      begin
+        reg_write(4, SL_TBL_FILL, 32'h3);
+        filling = 0;
+      end
+      begin
+        @(ring_sent);
+        cycles(88);
+        after = 0;
+        while (after < 80) begin
+          int local_queue;
+          int fabric_queue;
+          int local_bytes;
+          int fabric_bytes;
+          local_queue = edge_index % 8;
+          fabric_queue = (edge_index + 3) % 8;
+          local_bytes = 1 + (997 * edge_index) % 5000;
+          fabric_bytes = 1 + (1231 * edge_index + 2500) % 5000;
+          send_lgrant(queues[local_queue], local_bytes);
+          send_fgrant(queues[fabric_queue], fabric_bytes);
+          expected[local_queue] += local_bytes;
+          expected[fabric_queue] += fabric_bytes;
+          cycles(1);
+          edge_index++;
+          if (!filling)
+            after++;
+        end
+      end
+    join
+    drain_inputs();
+    cycles(30);
+
+    // Check that every grant was applied
+    reg_read(4, SL_GDROP_COUNT, data);
+    if (data[15:0] != 0)
+      fail($sformatf("GDROP_COUNT %0d after %0d grants for eight queues across the end of a fill", data[15:0],
+                     2 * edge_index));
+    reg_read(4, SL_STATUS, data);
+    if (data[9:8] != 2'b00)
+      fail($sformatf("slice 3 STATUS %h flags a drop of grants for eight queues", data));
+    for (int k = 0; k < 8; k++) begin
+      longint credit;
+      reg_write(4, SL_TBL_CMD, 32'(queues[k] / SLICES));
+      reg_read(4, SL_TBL_CREDIT, data);
+      credit = longint'(signed'(data[23:0]));
+      if (credit != expected[k])
+        fail($sformatf("queue %0d credit %0d after grants across the end of a fill, expected %0d", queues[k],
+                       credit, expected[k]));
+    end
+    table_shadow_valid[3] = 0;
+    $display("grant_flood: %0d grants for eight queues across the end of a fill done", 2 * edge_index);
+  endtask
+
   task automatic test_grant_flood();
     int flood[$];
     int others[$];
@@ -3118,6 +3203,7 @@ module voq_tb;
       check_entry(others[k]);
     flood_own_row();
     flood_every_bank();
+    grants_across_fill_end();
     final_checks(0);
   endtask
 
@@ -3153,6 +3239,73 @@ module voq_tb;
     $display("errors: requests beside uncorrectable rows done");
   endtask
 
+  // Send 100-byte grants for one queue, fabric on every edge and local on
+  // every third, and let them drain
+  task automatic grants_to_one_queue(int queue, int edges, output int sent);
+    sent = 0;
+    for (int i = 0; i < edges; i++) begin
+      send_fgrant(queue, 100);
+      sent++;
+      if (i % 3 == 0) begin
+        send_lgrant(queue, 100);
+        sent++;
+      end
+      cycles(1);
+    end
+    drain_inputs();
+    cycles(20);
+  endtask
+
+  // Grants for one disabled queue of slice 1 while a fill of disabled entries
+  // holds the banks, fabric on every edge and local on every third. Those
+  // that wait merge in the buffers, and each one must count as a drop.
+  task automatic merged_grants_on_disabled_queue();
+    int queue;
+    int sent;
+    logic [31:0] data;
+    queue = queue_of(1, 2, 45);
+    set_table_registers(1, 0, 0, control_word(0, 0, 0, 0));
+    model.fill(1, 0, 0, 0, 0, 0, 0, 1);
+    fork
+      reg_write(2, SL_TBL_FILL, 32'h3);
+      begin
+        @(ring_sent);
+        cycles(88);
+        grants_to_one_queue(queue, 80, sent);
+      end
+    join
+    reg_read(2, SL_DROP_COUNT, data);
+    if (data[15:0] != sent)
+      fail($sformatf("DROP_COUNT %0d after %0d grants for a disabled queue during a fill", data[15:0], sent));
+    $display("errors: %0d grants for a disabled queue during a fill, DROP_COUNT %0d", sent, data[15:0]);
+  endtask
+
+  // The same for an uncorrectable entry, without a fill, which would replace
+  // it. Grants of both paths for the one queue keep its row busy, so they
+  // merge as they wait. Each one counts in DBE_COUNT and in DROP_COUNT.
+  task automatic merged_grants_on_uncorrectable_entry();
+    int queue;
+    int sent;
+    logic [31:0] data;
+    queue = queue_of(1, 3, 46);
+    set_inject(1, 64'h0000_0000_0000_0101);
+    reg_write(2, SL_INJECT_ARM, 1);
+    table_write(queue, 0, 0, 1, 0, 0, 0);
+    model.poisoned[queue] = 1;
+    reg_write(2, SL_DROP_COUNT, 0);
+    grants_to_one_queue(queue, 60, sent);
+    reg_read(2, SL_DBE_COUNT, data);
+    if (data[15:0] != sent)
+      fail($sformatf("DBE_COUNT %0d after %0d grants for an uncorrectable entry", data[15:0], sent));
+    reg_read(2, SL_DROP_COUNT, data);
+    if (data[15:0] != sent)
+      fail($sformatf("DROP_COUNT %0d after %0d grants for an uncorrectable entry", data[15:0], sent));
+
+    // Clear the flags, since the run's last check expects others in slice 1
+    reg_write(2, SL_STATUS, 32'h0000_A000);
+    $display("errors: %0d grants for an uncorrectable entry done", sent);
+  endtask
+
   // Injected bit per slice: credit, queued, port, a check bit
   localparam int SINGLE_BIT_POSITION[SLICES] = '{22, 29, 49, 60};
 
@@ -3166,6 +3319,8 @@ module voq_tb;
     longint queued;
     logic [31:0] control;
     bring_up();
+    merged_grants_on_disabled_queue();
+    merged_grants_on_uncorrectable_entry();
 
     // Enable slice 2 alone, since the other slices see only table writes
     fill_slice(2, 0, 0, 1, 0, 0);

@@ -57,7 +57,7 @@ figure slvt_share_pct [format %.1f $share] "at most 35" [expr {$cells > 0 && $sh
 if {$level eq "slice"} {
     set die [$block getDieArea]
     set outline [format "%.3fx%.3f" [um [$die dx]] [um [$die dy]]]
-    figure slice_outline_um $outline "130.464x97.200" [expr {$outline eq "130.464x97.200"}]
+    figure slice_outline_um $outline "132.192x99.360" [expr {$outline eq "132.192x99.360"}]
     set core [$block getCoreArea]
     set rows_width [um [$core dx]]
     set core_area [expr {$rows_width * [um [$core dy]]}]

@@ -18,19 +18,19 @@ lef = "build/voq_slice/abstract/voq_slice.lef"
 gds = "build/voq_slice/6_final.gds"
 lib = { slow = "build/voq_slice/abstract/voq_slice_SS.lib", typical = "build/voq_slice/abstract/voq_slice_TT.lib", fast = "build/voq_slice/abstract/voq_slice_FF.lib" }
 
-# Core outline of release 1.2: four slices with their rows at 53%, the
-# spine at 50% for the top's own cells, 1.2:1
+# Core outline as derived: four slices with their rows at 53%, the spine at
+# 50% for the top's own cells, 1.2:1
 [[goal]]
 figure = "die_area_um2"
-max = 59397.0
+max = 61726.0
 
 # Supply feed points on the M9 mesh, at each crossing of the rail's M8 and M9
 # straps under a bump's pad, on a 40 um pitch for each rail, as written by the
 # top's power-grid stage (build/voq_core/reports/power_sources.toml), which
 # generates them from the outline and the straps
 [power]
-sources.VDD = [["M9", 10.988, 8.740], ["M9", 10.988, 18.740], ["M9", 20.988, 8.740], ["M9", 20.988, 18.740], ["M9", 50.988, 8.740], ["M9", 50.988, 18.740], ["M9", 60.988, 8.740], ["M9", 60.988, 18.740], ["M9", 90.988, 8.740], ["M9", 90.988, 18.740], ["M9", 100.988, 8.740], ["M9", 100.988, 18.740], ["M9", 130.988, 8.740], ["M9", 130.988, 18.740], ["M9", 140.988, 8.740], ["M9", 140.988, 18.740], ["M9", 170.988, 8.740], ["M9", 170.988, 18.740], ["M9", 180.988, 8.740], ["M9", 180.988, 18.740], ["M9", 210.988, 8.740], ["M9", 210.988, 18.740], ["M9", 220.988, 8.740], ["M9", 220.988, 18.740], ["M9", 250.988, 8.740], ["M9", 250.988, 18.740], ["M9", 260.988, 8.740], ["M9", 260.988, 18.740], ["M9", 10.988, 48.740], ["M9", 10.988, 58.740], ["M9", 20.988, 48.740], ["M9", 20.988, 58.740], ["M9", 50.988, 48.740], ["M9", 50.988, 58.740], ["M9", 60.988, 48.740], ["M9", 60.988, 58.740], ["M9", 90.988, 48.740], ["M9", 90.988, 58.740], ["M9", 100.988, 48.740], ["M9", 100.988, 58.740], ["M9", 130.988, 48.740], ["M9", 130.988, 58.740], ["M9", 140.988, 48.740], ["M9", 140.988, 58.740], ["M9", 170.988, 48.740], ["M9", 170.988, 58.740], ["M9", 180.988, 48.740], ["M9", 180.988, 58.740], ["M9", 210.988, 48.740], ["M9", 210.988, 58.740], ["M9", 220.988, 48.740], ["M9", 220.988, 58.740], ["M9", 250.988, 48.740], ["M9", 250.988, 58.740], ["M9", 260.988, 48.740], ["M9", 260.988, 58.740], ["M9", 10.988, 88.740], ["M9", 10.988, 98.740], ["M9", 20.988, 88.740], ["M9", 20.988, 98.740], ["M9", 50.988, 88.740], ["M9", 50.988, 98.740], ["M9", 60.988, 88.740], ["M9", 60.988, 98.740], ["M9", 90.988, 88.740], ["M9", 90.988, 98.740], ["M9", 100.988, 88.740], ["M9", 100.988, 98.740], ["M9", 130.988, 88.740], ["M9", 130.988, 98.740], ["M9", 140.988, 88.740], ["M9", 140.988, 98.740], ["M9", 170.988, 88.740], ["M9", 170.988, 98.740], ["M9", 180.988, 88.740], ["M9", 180.988, 98.740], ["M9", 210.988, 88.740], ["M9", 210.988, 98.740], ["M9", 220.988, 88.740], ["M9", 220.988, 98.740], ["M9", 250.988, 88.740], ["M9", 250.988, 98.740], ["M9", 260.988, 88.740], ["M9", 260.988, 98.740], ["M9", 10.988, 128.740], ["M9", 10.988, 138.740], ["M9", 20.988, 128.740], ["M9", 20.988, 138.740], ["M9", 50.988, 128.740], ["M9", 50.988, 138.740], ["M9", 60.988, 128.740], ["M9", 60.988, 138.740], ["M9", 90.988, 128.740], ["M9", 90.988, 138.740], ["M9", 100.988, 128.740], ["M9", 100.988, 138.740], ["M9", 130.988, 128.740], ["M9", 130.988, 138.740], ["M9", 140.988, 128.740], ["M9", 140.988, 138.740], ["M9", 170.988, 128.740], ["M9", 170.988, 138.740], ["M9", 180.988, 128.740], ["M9", 180.988, 138.740], ["M9", 210.988, 128.740], ["M9", 210.988, 138.740], ["M9", 220.988, 128.740], ["M9", 220.988, 138.740], ["M9", 250.988, 128.740], ["M9", 250.988, 138.740], ["M9", 260.988, 128.740], ["M9", 260.988, 138.740], ["M9", 10.988, 168.740], ["M9", 10.988, 178.740], ["M9", 20.988, 168.740], ["M9", 20.988, 178.740], ["M9", 50.988, 168.740], ["M9", 50.988, 178.740], ["M9", 60.988, 168.740], ["M9", 60.988, 178.740], ["M9", 90.988, 168.740], ["M9", 90.988, 178.740], ["M9", 100.988, 168.740], ["M9", 100.988, 178.740], ["M9", 130.988, 168.740], ["M9", 130.988, 178.740], ["M9", 140.988, 168.740], ["M9", 140.988, 178.740], ["M9", 170.988, 168.740], ["M9", 170.988, 178.740], ["M9", 180.988, 168.740], ["M9", 180.988, 178.740], ["M9", 210.988, 168.740], ["M9", 210.988, 178.740], ["M9", 220.988, 168.740], ["M9", 220.988, 178.740], ["M9", 250.988, 168.740], ["M9", 250.988, 178.740], ["M9", 260.988, 168.740], ["M9", 260.988, 178.740], ["M9", 10.988, 208.740], ["M9", 10.988, 218.740], ["M9", 20.988, 208.740], ["M9", 20.988, 218.740], ["M9", 50.988, 208.740], ["M9", 50.988, 218.740], ["M9", 60.988, 208.740], ["M9", 60.988, 218.740], ["M9", 90.988, 208.740], ["M9", 90.988, 218.740], ["M9", 100.988, 208.740], ["M9", 100.988, 218.740], ["M9", 130.988, 208.740], ["M9", 130.988, 218.740], ["M9", 140.988, 208.740], ["M9", 140.988, 218.740], ["M9", 170.988, 208.740], ["M9", 170.988, 218.740], ["M9", 180.988, 208.740], ["M9", 180.988, 218.740], ["M9", 210.988, 208.740], ["M9", 210.988, 218.740], ["M9", 220.988, 208.740], ["M9", 220.988, 218.740], ["M9", 250.988, 208.740], ["M9", 250.988, 218.740], ["M9", 260.988, 208.740], ["M9", 260.988, 218.740]]
-sources.VSS = [["M9", 25.988, 23.740], ["M9", 25.988, 33.740], ["M9", 35.988, 23.740], ["M9", 35.988, 33.740], ["M9", 65.988, 23.740], ["M9", 65.988, 33.740], ["M9", 75.988, 23.740], ["M9", 75.988, 33.740], ["M9", 105.988, 23.740], ["M9", 105.988, 33.740], ["M9", 115.988, 23.740], ["M9", 115.988, 33.740], ["M9", 145.988, 23.740], ["M9", 145.988, 33.740], ["M9", 155.988, 23.740], ["M9", 155.988, 33.740], ["M9", 185.988, 23.740], ["M9", 185.988, 33.740], ["M9", 195.988, 23.740], ["M9", 195.988, 33.740], ["M9", 225.988, 23.740], ["M9", 225.988, 33.740], ["M9", 235.988, 23.740], ["M9", 235.988, 33.740], ["M9", 25.988, 63.740], ["M9", 25.988, 73.740], ["M9", 35.988, 63.740], ["M9", 35.988, 73.740], ["M9", 65.988, 63.740], ["M9", 65.988, 73.740], ["M9", 75.988, 63.740], ["M9", 75.988, 73.740], ["M9", 105.988, 63.740], ["M9", 105.988, 73.740], ["M9", 115.988, 63.740], ["M9", 115.988, 73.740], ["M9", 145.988, 63.740], ["M9", 145.988, 73.740], ["M9", 155.988, 63.740], ["M9", 155.988, 73.740], ["M9", 185.988, 63.740], ["M9", 185.988, 73.740], ["M9", 195.988, 63.740], ["M9", 195.988, 73.740], ["M9", 225.988, 63.740], ["M9", 225.988, 73.740], ["M9", 235.988, 63.740], ["M9", 235.988, 73.740], ["M9", 25.988, 103.740], ["M9", 25.988, 113.740], ["M9", 35.988, 103.740], ["M9", 35.988, 113.740], ["M9", 65.988, 103.740], ["M9", 65.988, 113.740], ["M9", 75.988, 103.740], ["M9", 75.988, 113.740], ["M9", 105.988, 103.740], ["M9", 105.988, 113.740], ["M9", 115.988, 103.740], ["M9", 115.988, 113.740], ["M9", 145.988, 103.740], ["M9", 145.988, 113.740], ["M9", 155.988, 103.740], ["M9", 155.988, 113.740], ["M9", 185.988, 103.740], ["M9", 185.988, 113.740], ["M9", 195.988, 103.740], ["M9", 195.988, 113.740], ["M9", 225.988, 103.740], ["M9", 225.988, 113.740], ["M9", 235.988, 103.740], ["M9", 235.988, 113.740], ["M9", 25.988, 143.740], ["M9", 25.988, 153.740], ["M9", 35.988, 143.740], ["M9", 35.988, 153.740], ["M9", 65.988, 143.740], ["M9", 65.988, 153.740], ["M9", 75.988, 143.740], ["M9", 75.988, 153.740], ["M9", 105.988, 143.740], ["M9", 105.988, 153.740], ["M9", 115.988, 143.740], ["M9", 115.988, 153.740], ["M9", 145.988, 143.740], ["M9", 145.988, 153.740], ["M9", 155.988, 143.740], ["M9", 155.988, 153.740], ["M9", 185.988, 143.740], ["M9", 185.988, 153.740], ["M9", 195.988, 143.740], ["M9", 195.988, 153.740], ["M9", 225.988, 143.740], ["M9", 225.988, 153.740], ["M9", 235.988, 143.740], ["M9", 235.988, 153.740], ["M9", 25.988, 183.740], ["M9", 25.988, 193.740], ["M9", 35.988, 183.740], ["M9", 35.988, 193.740], ["M9", 65.988, 183.740], ["M9", 65.988, 193.740], ["M9", 75.988, 183.740], ["M9", 75.988, 193.740], ["M9", 105.988, 183.740], ["M9", 105.988, 193.740], ["M9", 115.988, 183.740], ["M9", 115.988, 193.740], ["M9", 145.988, 183.740], ["M9", 145.988, 193.740], ["M9", 155.988, 183.740], ["M9", 155.988, 193.740], ["M9", 185.988, 183.740], ["M9", 185.988, 193.740], ["M9", 195.988, 183.740], ["M9", 195.988, 193.740], ["M9", 225.988, 183.740], ["M9", 225.988, 193.740], ["M9", 235.988, 183.740], ["M9", 235.988, 193.740]]
+sources.VDD = [["M9", 13.580, 10.900], ["M9", 13.580, 20.900], ["M9", 23.580, 10.900], ["M9", 23.580, 20.900], ["M9", 53.580, 10.900], ["M9", 53.580, 20.900], ["M9", 63.580, 10.900], ["M9", 63.580, 20.900], ["M9", 93.580, 10.900], ["M9", 93.580, 20.900], ["M9", 103.580, 10.900], ["M9", 103.580, 20.900], ["M9", 133.580, 10.900], ["M9", 133.580, 20.900], ["M9", 143.580, 10.900], ["M9", 143.580, 20.900], ["M9", 173.580, 10.900], ["M9", 173.580, 20.900], ["M9", 183.580, 10.900], ["M9", 183.580, 20.900], ["M9", 213.580, 10.900], ["M9", 213.580, 20.900], ["M9", 223.580, 10.900], ["M9", 223.580, 20.900], ["M9", 253.580, 10.900], ["M9", 253.580, 20.900], ["M9", 263.580, 10.900], ["M9", 263.580, 20.900], ["M9", 13.580, 50.900], ["M9", 13.580, 60.900], ["M9", 23.580, 50.900], ["M9", 23.580, 60.900], ["M9", 53.580, 50.900], ["M9", 53.580, 60.900], ["M9", 63.580, 50.900], ["M9", 63.580, 60.900], ["M9", 93.580, 50.900], ["M9", 93.580, 60.900], ["M9", 103.580, 50.900], ["M9", 103.580, 60.900], ["M9", 133.580, 50.900], ["M9", 133.580, 60.900], ["M9", 143.580, 50.900], ["M9", 143.580, 60.900], ["M9", 173.580, 50.900], ["M9", 173.580, 60.900], ["M9", 183.580, 50.900], ["M9", 183.580, 60.900], ["M9", 213.580, 50.900], ["M9", 213.580, 60.900], ["M9", 223.580, 50.900], ["M9", 223.580, 60.900], ["M9", 253.580, 50.900], ["M9", 253.580, 60.900], ["M9", 263.580, 50.900], ["M9", 263.580, 60.900], ["M9", 13.580, 90.900], ["M9", 13.580, 100.900], ["M9", 23.580, 90.900], ["M9", 23.580, 100.900], ["M9", 53.580, 90.900], ["M9", 53.580, 100.900], ["M9", 63.580, 90.900], ["M9", 63.580, 100.900], ["M9", 93.580, 90.900], ["M9", 93.580, 100.900], ["M9", 103.580, 90.900], ["M9", 103.580, 100.900], ["M9", 133.580, 90.900], ["M9", 133.580, 100.900], ["M9", 143.580, 90.900], ["M9", 143.580, 100.900], ["M9", 173.580, 90.900], ["M9", 173.580, 100.900], ["M9", 183.580, 90.900], ["M9", 183.580, 100.900], ["M9", 213.580, 90.900], ["M9", 213.580, 100.900], ["M9", 223.580, 90.900], ["M9", 223.580, 100.900], ["M9", 253.580, 90.900], ["M9", 253.580, 100.900], ["M9", 263.580, 90.900], ["M9", 263.580, 100.900], ["M9", 13.580, 130.900], ["M9", 13.580, 140.900], ["M9", 23.580, 130.900], ["M9", 23.580, 140.900], ["M9", 53.580, 130.900], ["M9", 53.580, 140.900], ["M9", 63.580, 130.900], ["M9", 63.580, 140.900], ["M9", 93.580, 130.900], ["M9", 93.580, 140.900], ["M9", 103.580, 130.900], ["M9", 103.580, 140.900], ["M9", 133.580, 130.900], ["M9", 133.580, 140.900], ["M9", 143.580, 130.900], ["M9", 143.580, 140.900], ["M9", 173.580, 130.900], ["M9", 173.580, 140.900], ["M9", 183.580, 130.900], ["M9", 183.580, 140.900], ["M9", 213.580, 130.900], ["M9", 213.580, 140.900], ["M9", 223.580, 130.900], ["M9", 223.580, 140.900], ["M9", 253.580, 130.900], ["M9", 253.580, 140.900], ["M9", 263.580, 130.900], ["M9", 263.580, 140.900], ["M9", 13.580, 170.900], ["M9", 13.580, 180.900], ["M9", 23.580, 170.900], ["M9", 23.580, 180.900], ["M9", 53.580, 170.900], ["M9", 53.580, 180.900], ["M9", 63.580, 170.900], ["M9", 63.580, 180.900], ["M9", 93.580, 170.900], ["M9", 93.580, 180.900], ["M9", 103.580, 170.900], ["M9", 103.580, 180.900], ["M9", 133.580, 170.900], ["M9", 133.580, 180.900], ["M9", 143.580, 170.900], ["M9", 143.580, 180.900], ["M9", 173.580, 170.900], ["M9", 173.580, 180.900], ["M9", 183.580, 170.900], ["M9", 183.580, 180.900], ["M9", 213.580, 170.900], ["M9", 213.580, 180.900], ["M9", 223.580, 170.900], ["M9", 223.580, 180.900], ["M9", 253.580, 170.900], ["M9", 253.580, 180.900], ["M9", 263.580, 170.900], ["M9", 263.580, 180.900], ["M9", 13.580, 210.900], ["M9", 13.580, 220.900], ["M9", 23.580, 210.900], ["M9", 23.580, 220.900], ["M9", 53.580, 210.900], ["M9", 53.580, 220.900], ["M9", 63.580, 210.900], ["M9", 63.580, 220.900], ["M9", 93.580, 210.900], ["M9", 93.580, 220.900], ["M9", 103.580, 210.900], ["M9", 103.580, 220.900], ["M9", 133.580, 210.900], ["M9", 133.580, 220.900], ["M9", 143.580, 210.900], ["M9", 143.580, 220.900], ["M9", 173.580, 210.900], ["M9", 173.580, 220.900], ["M9", 183.580, 210.900], ["M9", 183.580, 220.900], ["M9", 213.580, 210.900], ["M9", 213.580, 220.900], ["M9", 223.580, 210.900], ["M9", 223.580, 220.900], ["M9", 253.580, 210.900], ["M9", 253.580, 220.900], ["M9", 263.580, 210.900], ["M9", 263.580, 220.900]]
+sources.VSS = [["M9", 28.580, 25.900], ["M9", 28.580, 35.900], ["M9", 38.580, 25.900], ["M9", 38.580, 35.900], ["M9", 68.580, 25.900], ["M9", 68.580, 35.900], ["M9", 78.580, 25.900], ["M9", 78.580, 35.900], ["M9", 108.580, 25.900], ["M9", 108.580, 35.900], ["M9", 118.580, 25.900], ["M9", 118.580, 35.900], ["M9", 148.580, 25.900], ["M9", 148.580, 35.900], ["M9", 158.580, 25.900], ["M9", 158.580, 35.900], ["M9", 188.580, 25.900], ["M9", 188.580, 35.900], ["M9", 198.580, 25.900], ["M9", 198.580, 35.900], ["M9", 228.580, 25.900], ["M9", 228.580, 35.900], ["M9", 238.580, 25.900], ["M9", 238.580, 35.900], ["M9", 28.580, 65.900], ["M9", 28.580, 75.900], ["M9", 38.580, 65.900], ["M9", 38.580, 75.900], ["M9", 68.580, 65.900], ["M9", 68.580, 75.900], ["M9", 78.580, 65.900], ["M9", 78.580, 75.900], ["M9", 108.580, 65.900], ["M9", 108.580, 75.900], ["M9", 118.580, 65.900], ["M9", 118.580, 75.900], ["M9", 148.580, 65.900], ["M9", 148.580, 75.900], ["M9", 158.580, 65.900], ["M9", 158.580, 75.900], ["M9", 188.580, 65.900], ["M9", 188.580, 75.900], ["M9", 198.580, 65.900], ["M9", 198.580, 75.900], ["M9", 228.580, 65.900], ["M9", 228.580, 75.900], ["M9", 238.580, 65.900], ["M9", 238.580, 75.900], ["M9", 28.580, 105.900], ["M9", 28.580, 115.900], ["M9", 38.580, 105.900], ["M9", 38.580, 115.900], ["M9", 68.580, 105.900], ["M9", 68.580, 115.900], ["M9", 78.580, 105.900], ["M9", 78.580, 115.900], ["M9", 108.580, 105.900], ["M9", 108.580, 115.900], ["M9", 118.580, 105.900], ["M9", 118.580, 115.900], ["M9", 148.580, 105.900], ["M9", 148.580, 115.900], ["M9", 158.580, 105.900], ["M9", 158.580, 115.900], ["M9", 188.580, 105.900], ["M9", 188.580, 115.900], ["M9", 198.580, 105.900], ["M9", 198.580, 115.900], ["M9", 228.580, 105.900], ["M9", 228.580, 115.900], ["M9", 238.580, 105.900], ["M9", 238.580, 115.900], ["M9", 28.580, 145.900], ["M9", 28.580, 155.900], ["M9", 38.580, 145.900], ["M9", 38.580, 155.900], ["M9", 68.580, 145.900], ["M9", 68.580, 155.900], ["M9", 78.580, 145.900], ["M9", 78.580, 155.900], ["M9", 108.580, 145.900], ["M9", 108.580, 155.900], ["M9", 118.580, 145.900], ["M9", 118.580, 155.900], ["M9", 148.580, 145.900], ["M9", 148.580, 155.900], ["M9", 158.580, 145.900], ["M9", 158.580, 155.900], ["M9", 188.580, 145.900], ["M9", 188.580, 155.900], ["M9", 198.580, 145.900], ["M9", 198.580, 155.900], ["M9", 228.580, 145.900], ["M9", 228.580, 155.900], ["M9", 238.580, 145.900], ["M9", 238.580, 155.900], ["M9", 28.580, 185.900], ["M9", 28.580, 195.900], ["M9", 38.580, 185.900], ["M9", 38.580, 195.900], ["M9", 68.580, 185.900], ["M9", 68.580, 195.900], ["M9", 78.580, 185.900], ["M9", 78.580, 195.900], ["M9", 108.580, 185.900], ["M9", 108.580, 195.900], ["M9", 118.580, 185.900], ["M9", 118.580, 195.900], ["M9", 148.580, 185.900], ["M9", 148.580, 195.900], ["M9", 158.580, 185.900], ["M9", 158.580, 195.900], ["M9", 188.580, 185.900], ["M9", 188.580, 195.900], ["M9", 198.580, 185.900], ["M9", 198.580, 195.900], ["M9", 228.580, 185.900], ["M9", 228.580, 195.900], ["M9", 238.580, 185.900], ["M9", 238.580, 195.900]]
 
 # Scan is swapped in and stitched by the layout scripts
 [[inserted]]

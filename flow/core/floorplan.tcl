@@ -53,11 +53,11 @@ set height [expr {$step_y * ceil($width / $aspect / $step_y)}]
 set width [expr {$step_x * round($aspect * $height / $step_x)}]
 puts [format "derived outline %.3f x %.3f um" $width $height]
 
-# Hold the outline of release 1.2
-# The derivation above gave this outline on the netlists of release 1.1.
-# Later changes to the top's area are absorbed inside it.
-set width 266.976
-set height 222.48
+# Hold the derived outline
+# The derivation above gave this outline on the netlists of release 1.4.
+# Small later changes to the top's area are absorbed inside it.
+set width 272.16
+set height 226.8
 set spine [expr {$height - 2 * $slice_height}]
 set channel [expr {min($most_channel, $width - 2 * $slice_width)}]
 set end_margin [expr {($width - 2 * $slice_width - $channel) / 2}]

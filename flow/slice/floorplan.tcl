@@ -74,11 +74,11 @@ for {set steps [expr {int(ceil($least_height / $height_step))}]} {$steps * $heig
 puts [format "derived outline %.3f x %.3f um, %.2f%% of the rows, core of %.0f um2" $width $height \
   [expr {100 * ($cell_area + $macro_area) / ($width * ($height - 2 * $core_space))}] $best_core]
 
-# Hold the outline of release 1.2
-# The derivation above gave this outline on the netlist of release 1.1.
-# Later changes to the cell area are absorbed inside it.
-set width 130.464
-set height 97.2
+# Hold the derived outline
+# The derivation above gave this outline on the netlist of release 1.4.
+# Small later changes to the cell area are absorbed inside it.
+set width 132.192
+set height 99.36
 puts [format "held outline %.3f x %.3f um, %.2f%% of the rows" $width $height \
   [expr {100 * ($cell_area + $macro_area) / ($width * ($height - 2 * $core_space))}]]
 

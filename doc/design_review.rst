@@ -598,3 +598,44 @@ and leaving strict priority and resets, found no fault of the RTL.
      - the reviewer's run of the arbiter alone; not at the ports, which can't
        place two writes with no pick between them
 
+
+
+Repairs of release 1.4
+======================
+
+This review took four repairs of release 1.4 after they were written: the
+ring node's failure of an access that meets a core reset, ``enq_ready``
+falling an edge before the west input takes its reset, the free entry of a
+full grant buffer, and the count of grants in each buffer entry. A random
+run of the event buffer against a reference model, six settings of 200,000
+cycles each with reuse of issuing entries, merges and the refusal at 255,
+found no fault, and neither did 360 trials of a one-cycle core reset around
+the ready edge at hops 0 and 4. The edges of the west input were checked by
+counting them in the RTL. The two findings are in the interface's wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - Both resets rise together and a read of the top's ``ID`` takes its
+       first byte on the 17th ``ring_clk`` edge after the rise: it is
+       answered with status 10, while the interface's ring reset section
+       promised that the first such access is served.
+     - low
+     - The section now says so only when no core reset or initialisation is
+       in progress, and points to the core reset table.
+     - the reviewer's run at the ports; the testbench has no case of both
+       resets with an access on the 17th edge
+   * - R7-2
+     - A read of a mapped top register during the initialisation is answered
+       with status 10, while the register access rules said that only an
+       unmapped address gives status 10 in the top node.
+     - low
+     - The rule now leaves out an access that meets a core reset.
+     - none (wording)

@@ -540,8 +540,9 @@ WO                   write only; reads return 0
 ===================  ==============================================================
 
 A write that a register refuses (a quantum of 0, or 0 in both arbiter weights) leaves the register
-unchanged, sets its status flag and is answered with status 01. Only an
-unmapped address gives status 10 in the top node. A write is answered with its
+unchanged, sets its status flag and is answered with status 01. Apart from
+an access that meets a core reset (see `Core reset`_), only an unmapped
+address gives status 10 in the top node. A write is answered with its
 own data echoed.
 
 A write that clears a counter in the same cycle as an event that it counts
@@ -763,7 +764,9 @@ If the core side had already started the access (for example a table access
 or a fill), it completes in the core domain, but no response comes for it.
 
 The ring takes packets whose first byte arrives on the 17th ``ring_clk`` edge
-after ``ring_rst_n`` rises or later, and the first such access is served. Do not
+after ``ring_rst_n`` rises or later. The first such access is served unless a
+core reset or the initialisation after it is still in progress, when it is
+answered as `Core reset`_ gives. Do not
 send during a ring reset or before that edge. A packet that starts earlier and
 is cut by that boundary may be taken for a new packet from its remaining bytes,
 and can then come back as a fragment or as a malformed packet with status 10.

@@ -946,29 +946,28 @@ The slice's floorplan script tries every slice height on its grid, from the
 least that holds two stacked SRAMs, their gap and a band of 8 um of rows
 (77.76 um), and keeps the one whose core is smallest. The core's floorplan
 script derives the core from the slices in the same way. Both print the
-derivation and then hold the outline that it gave for release 1.2, so that a
-later change of cell area moves the utilization and not the outline. The
-areas are those of the netlists of release 1.1, from which release 1.2 was
-derived without a change of the RTL, as the floorplan stages of the build of
-commit 1d1bb5e printed them.
+derivation and then hold the outline that it gave, so that a small later
+change of cell area moves the utilization and not the outline. The slice's
+cell area is that of the netlist of release 1.4, and the top's that of its
+synthesis in release 1.1, as the floorplan stages print them.
 
 ===============================  ==============================================  ==============
-Quantity                         Derivation                                      Release 1.2
+Quantity                         Derivation                                      Release 1.4
 ===============================  ==============================================  ==============
-slice cell area                  synthesis, SRAMs left out                       5,510 um²
+slice cell area                  synthesis, SRAMs left out                       5,762 um²
 slice SRAM area                  4 x 8.36 um x 33.6 um                           1,124 um²
-slice row area at 53%            (5,510 + 1,124) / 0.53                          12,516 um²
+slice row area at 53%            (5,762 + 1,124) / 0.53                          12,991 um²
 top cell area (own)              synthesis                                       3,696 um²
 spine area at 50%                3,696 / 0.5                                     7,391 um²
-slice height *h*                 the height on the 2.16 um grid whose core is    97.2 um
+slice height *h*                 the height on the 2.16 um grid whose core is    99.36 um
                                  smallest, from the table below
-slice width *w*                  12,516 / (97.2 - 2 x 0.54), rounded up to the   130.464 um
+slice width *w*                  12,991 / (99.36 - 2 x 0.54), rounded up to the  132.192 um
                                  0.432 um grid
-core width *W*                   *W* = 1.2 (2 x 97.2 + 7,391 / *W*), at least    266.976 um
+core width *W*                   *W* = 1.2 (2 x 99.36 + 7,391 / *W*), at least   272.16 um
                                  2 *w* + 2.16, on the grid
-core height                      *W* / 1.2, in steps of 2.16 um                  222.48 um
-spine height                     222.48 - 2 x 97.2                               28.08 um
-channel between a pair           266.976 - 2 x 130.464, at most 12 um            6.048 um
+core height                      *W* / 1.2, in steps of 2.16 um                  226.8 um
+spine height                     226.8 - 2 x 99.36                               28.08 um
+channel between a pair           272.16 - 2 x 132.192, at most 12 um             7.776 um
 margins at the spine's ends      what the core's width leaves beyond the         0
                                  slices and the channel
 ===============================  ==============================================  ==============
@@ -984,22 +983,20 @@ exceeds its limit.
 ============  ============  ======================  ==========  ========  ==========
 Slice height  Slice width   Core                    Core area   Spine     Channel
 ============  ============  ======================  ==========  ========  ==========
-95.04 um      133.488 um    269.568 x 224.64 um     60,556 um²  34.56 um  2.592 um
-97.2 um       130.464 um    266.976 x 222.48 um     59,397 um²  28.08 um  6.048 um
-99.36 um      127.44 um     272.16 x 226.8 um       61,726 um²  28.08 um  11.664 um
-101.52 um     124.848 um    277.344 x 231.12 um     64,100 um²  28.08 um  11.664 um
+97.2 um       135.216 um    274.752 x 228.96 um     62,907 um²  34.56 um  4.32 um
+99.36 um      132.192 um    272.16 x 226.8 um       61,726 um²  28.08 um  7.776 um
+101.52 um     129.6 um      277.344 x 231.12 um     64,100 um²  28.08 um  12 um
 ============  ============  ======================  ==========  ========  ==========
 
-A height of 97.2 um is the only one at which the core has neither margins
+A height of 99.36 um is the only one at which the core has neither margins
 at the spine's ends nor a spine higher than its cells need. It also suits the
 data flow. The crossings that bound the latency and the eligibility loop run
 from the middle of each slice's spine edge to the merged arbiter at the
-centre of the core, *w* / 2 + *c* / 2 = 68.3 um along the spine (71.5 um on
-the outline of release 1.1). The farthest row lies 96.7 um from the pin edge,
-6.5 um nearer than before, and the SRAM columns still stand in the corners on
-the spine edge with a band of 27.84 um of rows beyond them. With a slice only
-as high as two SRAMs (77.76 um) the slice would be about 163 um wide, and a
-1.2:1 core would then need a spine of about 118 um, mostly empty.
+centre of the core, *w* / 2 + *c* / 2 = 70.0 um along the spine. The
+farthest row lies 98.9 um from the pin edge, and the SRAM columns still
+stand in the corners on the spine edge with a band of rows beyond them. With
+a slice only as high as two SRAMs (77.76 um) the slice would be about 170 um
+wide, and a 1.2:1 core would then need a spine of about 130 um, mostly empty.
 
 The outline of release 1.1 was the one held since RTL freeze (see `Outline at
 RTL freeze`_). It was derived from the frozen RTL's synthesis (slice cells
@@ -1007,8 +1004,10 @@ RTL freeze`_). It was derived from the frozen RTL's synthesis (slice cells
 channel: a slice of 131.328 x 103.68 um and a core of 279.936 x 233.28 um
 (65,303 um²), with a spine of 25.92 um, a channel of 11.664 um and margins
 of 2.592 um and 3.024 um at the spine's west and east ends. After the slice's
-area recovery its rows started at 49.23% there. The outline of release 1.2
-takes 9.0% less core area and 6.9% less slice area.
+area recovery its rows started at 49.23% there. Release 1.2 derived a slice
+of 130.464 x 97.2 um and a core of 266.976 x 222.48 um (59,397 um²). The
+grant counts of release 1.4 grew the slice's cells to 5,762 um², 54.91% of
+those rows, and the outlines were derived again.
 
 Pins
 ----
@@ -1510,9 +1509,9 @@ the critical paths takes the smallest cells, while layout repair still adds
 none of them. Its rows then started at 49.23% (6,633 um²), with about 7% of
 every slice's rows empty (*Slice area recovery* run record).
 
-Release 1.2 derives both outlines again from the same netlists (see
-`Sizes`_), with no change of the RTL. The core's area of 59,397 um² is a goal
-of the project's own core configuration, within the locked one.
+Both outlines are derived again from the netlists of release 1.4 (see
+`Sizes`_). The core's area of 61,726 um² is a goal of the project's own core
+configuration, within the locked one.
 
 The slice's rows must start at 53% of their area. The width of the outline
 is solved from that area and rounded up to a grid of 0.432 um, the least
@@ -1521,10 +1520,9 @@ um), so that every spine-edge pin stays on a track. The height moves on its
 own grid of 2.16 um, but it is chosen from the core's shape and not from the
 area. One step of the width therefore moves the utilization by 53% times
 0.432 um over the rows' width, and the target holds within that step on
-either side of 53%. On the outline of release 1.2 (130.464 um wide) that is
-52.82% to 53.18%, or 6,624 to 6,668 um² of cells and SRAMs on 12,540 um² of
-rows, and the rows start at 52.90%. On the outline of release 1.1 it was
-52.83% to 53.17%, which 49.23% missed. The own target check applies this
+either side of 53%. On the outline of release 1.4 (132.192 um wide) that is
+52.83% to 53.17%, or 6,863 to 6,908 um² of cells and SRAMs on 12,992 um² of
+rows, and the rows start at 53.00%. The own target check applies this
 window to the slice's synthesized netlist.
 
 

@@ -194,15 +194,18 @@ report_corner_slack
 # register's early arrival, as the hand-off constraints state. The scan
 # outputs of the east slices cross the whole spine to the west edge and had
 # the least room under the hand-off reading, so repair takes their budget
-# tighter by the register's spread of arrival. The constraints are read again
-# after the repair.
+# tighter by the register's spread of arrival, and by 15 ps more, which the
+# extracted wires of the routed core took from two of them. Only the chains
+# on core_clk are tightened. The constraints are read again after the
+# repair.
 set reference [lindex $core_outside [expr {[lsearch $core_outside -reference_pin] + 1}]]
 with_output_to_variable text {report_arrival -scene SS -digits 6 $reference}
 set head "(core_clk ^) r "
 scan [string range $text [expr {[string first $head $text] + [string length $head]}] end] %f:%f early late
 set spread [expr {$late - $early}]
-set_output_delay {*}$core_outside -max [expr {444 + $spread}] [get_ports scan_out*]
-puts [format "  scan outputs repaired at %.1f ps, the reference register's spread %.1f ps" [expr {444 + $spread}] $spread]
+set route_loss 15
+set_output_delay {*}$core_outside -max [expr {444 + $spread + $route_loss}] [get_ports $core_scan_out]
+puts [format "  scan outputs repaired at %.1f ps, the reference register's spread %.1f ps" [expr {444 + $spread + $route_loss}] $spread]
 
 # Repair setup at SS and hold at SS and FF
 step "setup repair"

@@ -7,19 +7,19 @@ voq_core,bench_shaping_free_port_beside_slow_port_per_cycle,0.2
 voq_core,bench_shaping_open_port_per_cycle,0.2498
 voq_core,bench_shaping_paused_port_others_of_rate,0.992
 voq_core,bench_single_path_dequeue_per_cycle,1
-voq_core,cell_area_um2,5050.07
-voq_core,core_area_um2,6920.02
-voq_core,die_area_um2,59396.8
-voq_core,excepted_endpoints,751
+voq_core,cell_area_um2,4967.35
+voq_core,core_area_um2,7054.39
+voq_core,die_area_um2,61725.9
+voq_core,excepted_endpoints,720
 voq_core,exceptions,16
-voq_core,hold_slack_ns,0.009223
+voq_core,hold_slack_ns,0.009526
 voq_core,max_delays_ns,13.111
 voq_core,period_ns,1.111
-voq_core,power_mw,172.032
-voq_core,setup_slack_ns,0.050209
-voq_core,synth_cells,24505
-voq_core,timed_endpoints,31959
-voq_core,wire_length_um,246731
+voq_core,power_mw,172.544
+voq_core,setup_slack_ns,0.021866
+voq_core,synth_cells,24518
+voq_core,timed_endpoints,31974
+voq_core,wire_length_um,253904
 voq_core_eco,bench_dequeue_per_cycle,1
 voq_core_eco,bench_eligibility_loop_cycles,5
 voq_core_eco,bench_grant_to_dequeue_cycles,11

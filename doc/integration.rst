@@ -5,22 +5,68 @@ Salon-VOQ integration notes
 The chip holds four Salon-VOQ cores. Each core (``voq_core``) is a hard block
 that contains four placed instances of the hardened slice ``voq_slice``, so you
 place the assembled core and never the slices alone. The core is a rectangle
-of 266.976 x 222.48 um (1.2:1), with every signal pin on its west and east
+of 272.16 x 226.8 um (1.2:1), with every signal pin on its west and east
 edges and its supply on an M8 and M9 mesh that the chip's bumps feed from
 above. What the core does at its ports is given in the *Salon-VOQ
 interface*.
 
-These notes describe release 1.3, whose core is revision 2 (``ID``
-0x564F5102). Revision 2 is a functional ECO on the routed core of release
-1.2, commit 632bae2, and the slices are those of release 1.2 (*Salon-VOQ
-specification*, section Core revision 2 ECO). Every figure below names the
-run that gave it. The release run is ``make signoff`` in a clean clone of the
-release commit. It rebuilt both levels and both core revisions from
-synthesis to GDS with their abstracts, wrote the LEF and Liberty views to
-``build/handoff/``, ran the sign-off command on the slice and on each core
-revision and then the project's own checks on each. ``make handoff
-handoff-timing`` and ``make netlist-figures`` ran in the same clone after the
-sign-off, on revision 2.
+These notes describe release 1.4, whose core is revision 2 (``ID`` 0x564F5102)
+laid out anew from the RTL. Release 1.4's RTL holds revision 2's strict
+priority and four repairs (see `Changes from release 1.3`_), and both levels
+are synthesized and laid out from it. Every figure below names the run that
+gave it. The release run is ``make signoff`` in a clean clone of commit
+b472a73. It rebuilt both levels from synthesis to GDS with their abstracts,
+wrote the LEF and Liberty views to ``build/handoff/``, ran the sign-off
+command on the slice and on the core and then the project's own checks. The
+clone was then brought to release 1.4's build commit, whose only change to the
+layout scripts is a tighter repair of the core's scan outputs after the clock
+tree. The core was laid out again from its clock tree, and the sign-off
+command and the own checks ran again on it. ``make handoff handoff-timing``,
+``make netlist-figures`` and ``make scan-port-hold`` ran in the same clone
+after that. The slice's figures come from the first sign-off and the core's
+from the second.
+
+
+Changes from release 1.3
+========================
+
+Release 1.3's build is commit 0716cd1. A chip top built around its core must
+change the following.
+
+* The outline grows from 266.976 x 222.48 um to 272.16 x 226.8 um (61,726 um²
+  from 59,397 um²) and stays 1.2:1. Take the new size from ``voq_core.lef``.
+* Every signal pin keeps its name, edge and layer, but all of them move,
+  within a band from 100.5 to 126.3 um above the south edge in place of 98.3
+  to 124.1 um (see `Outline and pins`_).
+* The M8 and M9 supply straps follow the bump grid centred on the new
+  outline, still with 42 VDD and 30 VSS bumps (see `Power`_). Take the straps
+  from ``voq_core.lef`` and the bumps from the table under `Power`_.
+* The Liberty views, netlists, parasitics, GDS and hand-off constraints are
+  new.
+* Bits 7, 15, 23, 31 and 39 of ``scan_in`` and ``scan_out``, the ports of
+  the ring-clock scan chains, are timed against ``ring_clk`` in place of
+  ``core_clk``, with 1.6 ns outside in the functional mode (see `Port
+  budgets`_). Time them against ``ring_clk`` in the chip too.
+
+Software sees the following.
+
+* A ring access that meets a core reset never runs after the reset. It is
+  answered with status 10, or with 01 if it had already run, and every access
+  during the initialisation after the reset is answered with status 10
+  (*Salon-VOQ interface*, sections Core reset and Ring reset).
+* ``enq_ready`` falls one edge earlier after ``core_rst_n`` falls, so that no
+  report is taken on the edge at which the core's west input takes its
+  reset. The last edge with a transfer on each handshake is given in the
+  *Salon-VOQ interface*, section Core reset.
+* A grant that arrives at a full grant buffer takes the entry that another
+  grant leaves on the same edge and is no longer dropped. A grant whose
+  queue's waiting entry already holds 255 grants is dropped and counted in
+  ``GDROP_COUNT`` (*Salon-VOQ interface*, section Errors and limits).
+* ``DROP_COUNT`` and ``DBE_COUNT`` count every grant merged into a dropped
+  entry, where they counted the entry once (*Salon-VOQ interface*, section
+  Slice registers (hops 1 to 4)).
+* The top's ``ID`` still reads 0x564F5102, so software cannot tell release
+  1.4 from release 1.3 by it.
 
 
 Changes from release 1.2
@@ -151,7 +197,7 @@ Outline and pins
 The abstract closes every layer from M1 to M9 over the whole outline, so the
 chip routes around the core and reaches it only at its pins. The signal pins
 are on M4, on the west and east edges within the spine, in the band from
-98.3 to 124.1 um above the south edge. Nothing crosses the north or south
+100.5 to 126.3 um above the south edge. Nothing crosses the north or south
 edge. Within the band the pin placer chose the order by wire length, so the
 groups below interleave. Take the order from the LEF. The table gives the pin
 centres in ``voq_core.lef`` as the release run built it, which equals the
@@ -160,16 +206,16 @@ copy in ``handoff/``.
 ==================================================  ====  =====  ============================
 Pins                                                Edge  Layer  Centres (um from south edge)
 ==================================================  ====  =====  ============================
-``core_clk``                                        west  M4     111.6
-``ring_clk``                                        west  M4     105.3
-``core_rst_n``, ``ring_rst_n``                      west  M4     110.7 to 111.1
-``enq_*``                                           west  M4     113.2 to 120.0
-``fgrant_*``, ``lgrant_*``                          west  M4     101.4 to 120.2
-``ring_in_*``                                       west  M4     102.3 to 103.6
-``ring_out_*``                                      west  M4     120.3 to 121.1
-``scan_*``, ``test_mode``                           west  M4     98.3 to 124.1
-``deq_*``                                           east  M4     107.2 to 113.3
-``creq_*``                                          east  M4     108.2 to 112.7
+``core_clk``                                        west  M4     113.4
+``ring_clk``                                        west  M4     110.5
+``core_rst_n``, ``ring_rst_n``                      west  M4     116.0 to 116.6
+``enq_*``                                           west  M4     116.7 to 122.0
+``fgrant_*``, ``lgrant_*``                          west  M4     103.6 to 123.3
+``ring_in_*``                                       west  M4     107.0 to 108.7
+``ring_out_*``                                      west  M4     122.1 to 123.0
+``scan_*``, ``test_mode``                           west  M4     100.5 to 126.3
+``deq_*``                                           east  M4     109.8 to 113.9
+``creq_*``                                          east  M4     108.7 to 113.0
 ==================================================  ====  =====  ============================
 
 The 187 west and 45 east pins sit at least two M4 tracks (96 nm) apart. The
@@ -188,24 +234,22 @@ of it, as the timing views count it.
 ==============================  ==========  ==========  ==========
 Mean arrival (ps)               SS          TT          FF
 ==============================  ==========  ==========  ==========
-``core_clk``, top's registers   367.1       276.3       225.3
-``ring_clk``, top's registers   250.1       191.0       157.2
-``core_clk``, inside a slice    184.7       139.1       113.7
-``ring_clk``, inside a slice    71.5        54.9        45.7
+``core_clk``, top's registers   368.4       278.0       227.0
+``ring_clk``, top's registers   237.7       183.2       152.5
+``core_clk``, inside a slice    193.3       146.5       120.4
+``ring_clk``, inside a slice    65.9        50.5        42.1
 ==============================  ==========  ==========  ==========
 
 The core figures come from ``voq_core_SS.latency`` and its TT and FF
 companions as the abstract stage of the release run wrote them, and ``make
 handoff`` copies them unchanged. The slice figures, which count from the
 slice's own clock pin, come from ``voq_slice_SS.latency`` and its companions
-in the same run. Revision 2's core figures are 2 to 5 ps later than release
-1.2's (363.0, 273.5 and 223.1 ps for ``core_clk``), although the ECO held
-every clock net and buffer. The cause was not looked into.
+in the same run.
 
 The slices' registers are balanced against the top's by the core's clock
 tree. In the flat timing of the release run, with the BUFx4 driver of the
 constraints at the clock pin, the registers on port paths of both levels
-were clocked between 398.6 and 428.1 ps at SS, with at most 17.4 ps of skew
+were clocked between 405.8 and 445.1 ps at SS, with at most 25.5 ps of skew
 across a crossing.
 
 ``core_clk`` runs at 900 MHz (1.111 ns) in the functional mode and
@@ -232,11 +276,11 @@ Input            Requirement
 Keep both clocks running during either reset. Each reset can be applied alone.
 A core reset lasts at least 16 ``core_clk`` cycles inside the core, and the
 core is ready at most 200 cycles after ``core_rst_n`` rises, from the first
-edge at which ``enq_ready`` is high. The edge from which the outputs are low
-after ``core_rst_n`` falls, the edge from which the ring takes packets after
-``ring_rst_n`` rises, and what the ports do meanwhile are given in the
-*Salon-VOQ interface*, section Resets. Both edges allow for a first
-synchroniser flop that takes the pin one edge late.
+edge at which ``enq_ready`` is high. The last edge after ``core_rst_n`` falls
+at which each handshake can still transfer, the edge from which the ring
+takes packets after ``ring_rst_n`` rises, and what the ports and the ring do
+meanwhile are given in the *Salon-VOQ interface*, section Resets. The edges
+allow for a first synchroniser flop that takes the pin one edge late.
 
 Each reset pin feeds one synchroniser, and the top registers its output once
 for each unit, and each slice once more for each of its units (*Salon-VOQ
@@ -273,11 +317,12 @@ that shift on ``ring_clk`` (see `Scan chains`_). They are timed against
 
 In the release run the core's worst setup path at SS lies inside the top,
 from the ring node's register address to a counter of the register block,
-at +50.2 ps, and of the port paths ``scan_out[8]`` from ``u_slice_se`` comes
-closest, at +71.4 ps on the 444 ps external delay of the scan ports in the
-functional mode. The worst setup path of the flat run is that ``scan_out[8]``
-path, timed through the slice, at +32.4 ps (see `Timing and checks of the
-final layouts`_).
+at +21.9 ps. Of the port paths ``creq_ready`` into the credit request queue
+comes closest, at +40.2 ps on its 610 ps external delay, and of the outputs
+``scan_out[24]`` from ``u_slice_ne``, at +76.4 ps on the 444 ps of the scan
+ports in the functional mode. The flat run's worst setup path is the same
+path inside the top, at +21.8 ps (see `Timing and checks of the final
+layouts`_).
 
 The repository's constraints find the register nearest the mean arrival with a
 procedure of the sign-off installation. The hand-off constraints of both
@@ -300,19 +345,21 @@ handoff`` in the release clone, after its sign-off, took these arrivals:
 =====================  ==============  ==============  ==============
 Early / late (ps)      SS              TT              FF
 =====================  ==============  ==============  ==============
-core, ``core_clk``     355.8 / 413.1   267.8 / 309.4   217.3 / 251.6
-core, ``ring_clk``     249.4 / 286.0   189.7 / 217.5   155.5 / 177.9
-slice, ``core_clk``    184.9 / 222.4   138.4 / 163.8   111.4 / 132.3
-slice, ``ring_clk``    84.9 / 98.6     63.0 / 72.9     50.8 / 58.8
+core, ``core_clk``     360.3 / 416.9   270.4 / 313.9   220.8 / 254.2
+core, ``ring_clk``     242.6 / 277.5   185.1 / 212.8   153.5 / 175.4
+slice, ``core_clk``    194.8 / 230.7   145.0 / 171.2   117.6 / 138.1
+slice, ``ring_clk``    74.6 / 87.7     55.8 / 65.5     45.4 / 53.0
 =====================  ==============  ==============  ==============
 
-At SS the core's reference registers were ``u_regs.burst[18]`` and
-``u_ring_node.packet_body[42]``, and the slice's
-``u_fabric_offers.gen_entry[11].entry[7]`` and
-``u_ring_node.response_status[0]``. Sign-off's own constraints, in their
-session, referred the core's ``core_clk`` at SS to ``u_shaper.bucket[303]``.
-The mean arrivals that sign-off's constraints took were not tabulated for
-these layouts.
+At SS the core's reference registers were ``u_inbound_ne.control_q[32]`` and
+``ring_out_data[6]``, and the slice's
+``u_select.u_parked.gen_group[0].group_bits[26]`` and
+``u_ring_node.packet_body[14]``. Sign-off's own constraints, in their session,
+referred ``core_clk`` at SS to ``u_west_input.enq_length_q[1]`` at the core
+and to ``gen_bank[1].u_controller.dequeue_wait[1][3]`` at the slice, and
+``ring_clk`` to the same registers as the hand-off constraints. The mean
+arrivals that sign-off's constraints took were not tabulated for these
+layouts.
 
 Outputs against sign-off
 ------------------------
@@ -327,11 +374,12 @@ no pessimism between the two. An output is then allowed to arrive as if the
 register outside were clocked exactly with the core's latest register. The
 hand-off constraints take the early arrival in setup and the late one in
 hold, so each output budget is stricter by the reference register's spread
-between its early and late arrival. That spread is 57.3 ps at SS and 34.3 ps
-at FF on the core's ``core_clk``, 36.6 and 22.4 ps on its ``ring_clk``, and
-37.5 and 20.9 ps on the slice's ``core_clk``. Inputs take the same side in
-both sets. The core's scan outputs are repaired against the stricter
-reading (*Outlines of release 1.2* run record).
+between its early and late arrival. That spread is 56.6 ps at SS and 33.4 ps
+at FF on the core's ``core_clk``, 34.9 and 21.9 ps on its ``ring_clk``, and
+35.9 and 20.5 ps on the slice's ``core_clk``. Inputs take the same side in
+both sets. The core's scan outputs on ``core_clk`` are repaired against the
+stricter reading, with 15 ps more for what the extracted wires of the routed
+core take (*Outlines of release 1.2* run record).
 
 The stricter budget is what the chip needs. The register that captures a
 core output is clocked from the chip's own tree, which shares no buffer with
@@ -364,24 +412,24 @@ parasitics, at SS, TT and FF in both modes, under both sets of constraints.
 The core's slices are instances of the slice's timing view of the same
 corner, as the core's sign-off and the chip see them. The target fails when
 a port misses the hand-off constraints. The tables give the worst slack of
-each interface from ``make handoff handoff-timing`` in the release clone of
-release 1.3 after its sign-off, the core's for revision 2. Setup is worst at SS and hold at FF everywhere, and TT is
-never the worst. In scan shift every port has at least 5,349 ps of setup
-slack at the core and 3,688 ps at the slice under either set.
+each interface from ``make handoff handoff-timing`` in the release clone
+after its sign-off. Setup is worst at SS and hold at FF everywhere, and TT is
+never the worst. In scan shift every port has at least 5,352 ps of setup
+slack at the core and 3,658 ps at the slice under either set.
 
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 Core (ps)            Setup, func               Hold, func                Hold, shift
 -------------------  ------------------------  ------------------------  ------------------------
 Interface            Sign-off     Hand-off     Sign-off     Hand-off     Sign-off     Hand-off
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
-enqueue reports      266.9        267.5        31.5         31.8         34.1         31.8
-fabric grants        261.9        262.4        33.0         33.3         35.6         33.3
-local grants         261.8        262.4        31.6         31.8         34.2         31.8
-dequeue commands     152.9        145.5        27.6         27.8         30.2         27.8
-credit requests      57.1         57.5         26.5         19.1         29.1         19.1
-register ring        1,748.0      1,710.9      16.0         16.0         16.0         16.0
-scan                 54.9         16.4         18.3         18.5         20.9         18.5
-resets               979.3        974.7        not timed    not timed    not timed    not timed
+enqueue reports      266.8        267.5        32.5         32.7         34.0         32.7
+fabric grants        269.3        269.9        29.3         29.6         30.8         29.6
+local grants         280.5        281.2        32.6         32.8         34.1         32.8
+dequeue commands     151.8        152.4        22.0         22.3         23.5         22.3
+credit requests      40.2         40.8         29.1         23.7         30.6         23.7
+register ring        1,760.3      1,730.7      24.8         24.8         24.8         24.8
+scan                 70.6         19.1         11.2         11.4         12.7         11.4
+resets               983.6        978.4        not timed    not timed    not timed    not timed
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
@@ -389,28 +437,27 @@ Slice (ps)           Setup, func               Hold, func                Hold, s
 -------------------  ------------------------  ------------------------  ------------------------
 Interface            Sign-off     Hand-off     Sign-off     Hand-off     Sign-off     Hand-off
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
-enqueue reports      378.9        341.9        20.5         20.2         21.7         20.2
-fabric grants        413.9        413.3        22.2         21.9         23.4         21.9
-local grants         455.8        455.3        21.3         21.0         22.5         21.0
-source credits       475.5        475.0        26.1         25.8         27.3         25.8
-shaping              466.6        466.1        17.2         16.9         18.5         16.9
-offers               496.7        459.7        57.4         36.9         56.2         36.9
-credit requests      486.6        449.6        27.3         27.0         28.5         27.0
-ready                496.0        459.1        71.1         50.4         69.8         50.4
-register ring        1,419.3      1,405.5      11.0         11.0         11.0         11.0
-scan                 87.8         87.1         20.6         20.4         23.7         20.4
-resets               408.1        407.6        14.7         14.7         14.7         14.7
+enqueue reports      435.0        398.9        10.0         10.1         10.4         10.1
+fabric grants        466.0        465.9        9.2          9.2          9.5          9.2
+local grants         463.9        463.9        7.3          7.3          7.6          7.3
+source credits       507.9        507.9        6.1          6.1          6.4          6.1
+shaping              502.8        502.9        3.6          3.6          3.9          3.6
+offers               493.9        457.9        52.2         31.7         51.8         31.7
+credit requests      510.0        474.0        7.1          7.1          7.4          7.1
+ready                425.7        389.7        103.7        83.2         103.3        83.2
+register ring        1,384.1      1,371.0      12.7         12.7         12.7         12.7
+scan                 105.3        105.3        5.6          5.6          5.9          5.6
+resets               331.3        331.1        14.2         14.2         14.2         14.2
 ===================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The reset inputs of the core are bounded by ``set_max_delay
--ignore_clock_latency`` in both sets, and the 4.6 ps between the two columns
+-ignore_clock_latency`` in both sets, and the 5.2 ps between the two columns
 comes from the timers, the router's for the hand-off set and OpenROAD for
 sign-off.
 
-Every port of both levels meets the hand-off constraints. In the clean run
-of commit 9a81ea5, before the core's scan outputs were repaired against the
-hand-off reading, ``scan_out[24]`` missed them by 4.9 ps at SS in the
-functional mode. The scan ports of revision 2 meet them by 16.4 ps.
+Every port of both levels meets the hand-off constraints. The core's scan
+outputs come closest, with ``scan_out[24]`` at +19.1 ps at SS in the
+functional mode.
 
 Paths that a clock-crossing bound (``set_max_delay -ignore_clock_latency``)
 covers take the arrival inside the port delay, which that bound does not
@@ -425,46 +472,46 @@ resets. That comparison has not been repeated on these layouts.
 Timing and checks of the final layouts
 ======================================
 
-The release run ran every check of the sign-off command on the slice and on
-both core revisions, and all of them passed, 28 at the slice, 30 at the core
-of release 1.2 and 32 at revision 2. Antenna did not apply, because the kit
-has no antenna rules, nor record, because the run wrote the figures. Frozen
-applied to revision 2 alone, and levels, goals and faults did not apply at
-the slice. The figures below are those of revision 2. The core's goals check passed on the core's area
-(59,397 um² against at most 65,304 um² in the locked limits and 59,397 um²
-in the core's own configuration) and on the three testbench figures. The
-flat timing read the parasitics of sign-off's own extraction at both levels.
+The sign-off command ran every check on the slice in the first sign-off and on
+the core in the second, and all of them passed, 28 at the slice and 31 at the
+core. Antenna did not apply, because the kit has no antenna rules, nor frozen,
+because neither configuration freezes anything, nor record, because the runs
+wrote the figures. Levels, goals and faults did not apply at the slice. The
+core's goals check passed on the core's area (61,726 um² against at most
+65,304 um² in the locked limits and 61,726 um² in the core's own
+configuration) and on the three testbench figures. The own checks passed on
+the final layouts of both levels. The flat timing read the parasitics of
+sign-off's own extraction at both levels.
 
 ==========================================  ==============  ==============  ==============
 Figure                                      Slice           Core            Flat
 ==========================================  ==============  ==============  ==============
-setup at SS, functional                     +48.6 ps        +45.4 ps        +31.3 ps
-setup at SS, scan shift                     +3,725.5 ps     +5,407.7 ps     +5,364.3 ps
-hold at SS, both modes                      +31.7 ps        +28.3 ps        +28.3 ps
-hold at TT, both modes                      +19.5 ps        +15.8 ps        not run
-hold at FF, both modes                      +11.0 ps        +9.2 ps         +9.2 ps
-slice budgets, least margin                                                 172.8 ps
+setup at SS, functional                     +53.7 ps        +21.9 ps        +21.8 ps
+setup at SS, scan shift                     +3,694.9 ps     +5,407.6 ps     +5,382.6 ps
+hold at SS, both modes                      +15.6 ps        +28.7 ps        +28.7 ps
+hold at TT, both modes                      +8.4 ps         +16.3 ps        not run
+hold at FF, both modes                      +3.6 ps         +9.5 ps         +9.5 ps
+slice budgets, least margin                                                 123.0 ps
 router violations                           0               0
-crossing check items passed                 7 of 7          9 of 9
+crossing check items passed                 6 of 6          8 of 8
 slew, capacitance and fanout items passed   13 of 13        13 of 13
-placed cells                                60,349          33,741 (own)
-SLVT share of cells                         7.9%            3.9% (own)      7.4% (all)
-starting utilization of the slice's rows    52.90%
+placed cells                                62,671          32,892 (own)
+SLVT share of cells                         11.9%           5.6% (own)      11.2% (all)
+starting utilization of the slice's rows    53.00%
 core width to height                                        1.2000
-channel between the slices of a pair                        6.048 um
+channel between the slices of a pair                        7.776 um
 ==========================================  ==============  ==============  ==============
 
-The least slice budget margin is on the ``loffer_bytes[15]`` output of
-``u_slice_sw``, whose path on the top's side takes 227.2 ps of its 400 ps.
-The slice's worst setup path runs from an entry of the enqueue buffer to the
-enqueue return registers, and none of its worst paths passes through an
-SRAM. The worst setup path of the flat run runs from the last register of
-the west chain of ``u_slice_se`` to ``scan_out[8]``, which carries data only
-in scan shift (*Salon-VOQ design review*, R4-2). The scan shift setup of the
-slice is smaller than in release 1.1 because its ring and scan ports now
+The least slice budget margin is on the ``enq_credit`` output of
+``u_slice_ne``, whose path on the top's side takes 277.0 ps of its 400 ps. The
+slice's worst setup path runs from a bank controller's row register to the
+enqueue return registers. The next, at +56.7 ps, starts at an SRAM's read data
+and is therefore an estimate. The slice's worst hold path, at +3.6 ps at FF,
+runs from its ``port_over_rate[0]`` input to the pin register. The slice's
+scan shift setup is smaller than the core's because its ring and scan ports
 have 6,000 ps outside in scan shift. The four-state reset check on the final
-netlists (``make xprop-sim CHECK_STAGE=6_final``) passed in the same run,
-with 28 control outputs known from cycle 50 to 500.
+netlists (``make xprop-sim CHECK_STAGE=6_final``) passed among those own
+checks, with 28 control outputs known from cycle 50 to 500.
 
 
 Power
@@ -485,10 +532,10 @@ crosses two M8 straps of that rail.
 ====================================  ========================================  =====  =====
 Bumps                                 Centres, um from the core's origin        Count  Feeds
 ====================================  ========================================  =====  =====
-VDD                                   x = 13.488 + 40 i (i = 0 to 6),           42     168
-                                      y = 11.24 + 40 j (j = 0 to 5)
-VSS                                   x = 33.488 + 40 i (i = 0 to 5),           30     120
-                                      y = 31.24 + 40 j (j = 0 to 4)
+VDD                                   x = 16.08 + 40 i (i = 0 to 6),            42     168
+                                      y = 13.4 + 40 j (j = 0 to 5)
+VSS                                   x = 36.08 + 40 i (i = 0 to 5),            30     120
+                                      y = 33.4 + 40 j (j = 0 to 4)
 ====================================  ========================================  =====  =====
 
 ``make pdn-core`` writes the feed points under these pads (the crossings of
@@ -499,22 +546,24 @@ above come from the power grid stage's log (``2_pdn.log``) in the release
 run. The static IR-drop limit of 2.5% per rail is shared out between the
 levels, because their drops add.
 
-=============================  ===========  ===========  ===========
-Share of the IR-drop limit     Limit        Release 1.1  Release 1.2
-=============================  ===========  ===========  ===========
-slice                          1.0%         0.33%        0.36%
-top, with the slices' current  1.5%         0.93%        1.10%
-chip (package, bumps, RDL)     the rest     not analysed not analysed
-=============================  ===========  ===========  ===========
+=============================  ==========  ============  ============
+Share of the IR-drop limit     Limit       Release 1.3   Release 1.4
+=============================  ==========  ============  ============
+slice                          1.0%        0.36%         0.34%
+top, with the slices' current  1.5%        1.10%         0.97%
+chip (package, bumps, RDL)     the rest    not analysed  not analysed
+=============================  ==========  ============  ============
 
-The drops are sign-off's static analysis in each release's run, the worse
-of the two rails at each level. In release 1.2 the top's worst points lie
-over the slices (``u_slice_sw`` for VDD at 0.90%, ``u_slice_nw`` for VSS),
-not in the spine, and the slice's at its SRAMs. The core's analysis takes
-the bumps as ideal sources, so any drop in the package and bumps falls
-outside these shares and belongs to the chip's own budget. Each SRAM is
-taken at 4 mW. On the testbench's workload the slice drew 41.2 mW and the
-core 172.0 mW with its four slices, at TT in the release run.
+The drops are sign-off's static analysis, the worse of the two rails at each
+level. Release 1.4's come from its release run. Release 1.3's top figure
+comes from its own release run, and its slice, which was that of release
+1.2, gave 0.36% in release 1.2's run. In release 1.4 the top's worst VSS
+point lies over ``u_slice_nw`` and its worst VDD point, at 0.74%, at a clock
+buffer in the spine. The slice's worst points lie at its SRAMs. The core's
+analysis takes the bumps as ideal sources, so any drop in the package and
+bumps falls outside these shares and belongs to the chip's own budget. Each
+SRAM is taken at 4 mW. On the testbench's workload the slice drew 41.4 mW
+and the core 172.5 mW with its four slices, at TT in the release run.
 
 
 Scan chains
@@ -535,17 +584,34 @@ inverted output.
 ==============================  ==========  ==========  ==========  ==========
 Chains                          Clock       Flops       Level       Inverting
 ==============================  ==========  ==========  ==========  ==========
-``8k``                          core_clk    953         slice *k*   yes
-``8k+1`` to ``8k+6``            core_clk    956 each    slice *k*   no
-``8k+7``                        ring_clk    90          slice *k*   no
+``8k``                          core_clk    989         slice *k*   yes
+``8k+1`` to ``8k+6``            core_clk    992 each    slice *k*   no
+``8k+7``                        ring_clk    93          slice *k*   yes
 32 to 38                        core_clk    847 each    top         yes
-39                              ring_clk    109         top         yes
+39                              ring_clk    112         top         no
 ==============================  ==========  ==========  ==========  ==========
 
 The lengths come from the chain trace of ``make scan-sim CHECK_STAGE=6_final``
-in the release run, which found all 33,154 scan flops on the
-40 chains and shifted a pattern through every chain. The longest chain takes
-956 shift cycles, or 9.56 us at 100 MHz.
+in the release run, which found all 34,177 scan flops on the 40 chains and
+shifted a pattern through every chain. The longest chain takes 992 shift
+cycles, or 9.92 us at 100 MHz.
+
+``make scan-port-hold`` times the scan ports of the ring-clock chains on
+each level's routed layout, with the layout's own extracted parasitics, in
+both modes, under the present constraints and under those of commit 2094455,
+which timed them on ``core_clk``. Under the present constraints every one of
+these ports has a hold check against ``ring_clk`` at SS and at FF, and under
+the older ones none had. In the release clone after sign-off it gave these
+worst slacks against ``ring_clk``. Hold is the same in both modes.
+
+===================================  ==========  ==========  ====================
+Ports                                Hold, FF    Hold, SS    Setup, SS, functional
+===================================  ==========  ==========  ====================
+slice ``scan_in[7]``                 +15.3 ps    +41.9 ps    +1,443.9 ps
+slice ``scan_out[7]``                +73.0 ps    +148.9 ps   +1,366.2 ps
+core ``scan_in``, ring-clock bits    +20.6 ps    +57.6 ps    +1,990.5 ps
+core ``scan_out``, ring-clock bits   +69.0 ps    +149.1 ps   +1,780.8 ps
+===================================  ==========  ==========  ====================
 
 
 Register ring
@@ -622,15 +688,14 @@ BENCH PASS.
 =======================================  ==========  ==========  ==========
 Figure (``make netlist-figures``)        Limit       Measured    Run time
 =======================================  ==========  ==========  ==========
-dequeue commands a cycle, sustained      at least 1  1.0000      3.5 s
-grant to dequeue command                 at most 12  11 cycles   6.8 s
-eligibility loop                         at most 6   5 cycles    5.0 s
+dequeue commands a cycle, sustained      at least 1  1.0000      3.9 s
+grant to dequeue command                 at most 12  11 cycles   7.1 s
+eligibility loop                         at most 6   5 cycles    7.1 s
 =======================================  ==========  ==========  ==========
 
-These come from the runs' FIGURE lines, from ``make netlist-figures-eco`` in
-the release clone of release 1.3 after its sign-off, on the final netlists of
-revision 2 and the slice, from a
-random start with seed 1. All three runs ended in BENCH PASS. The latency
+These come from the runs' FIGURE lines, from ``make netlist-figures`` in the
+release clone after its sign-off, on the final netlists of both levels, from
+a random start with seed 1. All three runs ended in BENCH PASS. The latency
 run measured 11 cycles for every slice and path, and the loop run's shortest
 interval between two commands for one queue was 5 cycles. Building the bench
-on the netlists took about 13 minutes with three threads.
+on the netlists took about 12 minutes with four threads.

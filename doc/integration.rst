@@ -18,7 +18,7 @@ gave it. The release run is ``make signoff`` in a clean clone of commit
 b472a73. It rebuilt both levels from synthesis to GDS with their abstracts,
 wrote the LEF and Liberty views to ``build/handoff/``, ran the sign-off
 command on the slice and on the core and then the project's own checks. The
-clone was then brought to release 1.4's build commit, whose only change to the
+clone was then brought to release 1.4's build commit 1288ef2, whose only change to the
 layout scripts is a tighter repair of the core's scan outputs after the clock
 tree. The core was laid out again from its clock tree, and the sign-off
 command and the own checks ran again on it. ``make handoff handoff-timing``,
